@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and again later from the requirements and the plan alone. Each row below is a fault shown with a concrete case, the fix now in the specification, and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``) in the testbench ``qfm_tb``. A row that names a run or script which does not exist yet says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Quads of two draws at one position. A youngest flag kept per draw and position let the second draw's closed entry leave in an earlier warp than the first draw's open one, so one sample's records left out of API order.
+     - high
+     - One youngest entry per position, whatever the draw. A quad that does not merge closes the open entry at its position, and the draw only gates the merge.
+     - ``test=draws``, per-sample order scoreboard
+   * - 2
+     - Tokens required in issue order. Token 5 arriving before token 4 was dropped, warp 5 never retired, and issue stopped for good at 256 warps in flight.
+     - high
+     - Tokens in any order. An outstanding flag per warp ID, the early token's discard mask in the status word of the twelfth scatter SRAM, retire in issue order. Stray and repeated tokens are dropped and counted.
+     - ``test=tokens``
+   * - 3
+     - A record read given priority over the scatter write delayed the next warp by a cycle that is never made up at two quads per cycle.
+     - high
+     - The issue write goes first on the first eleven SRAMs. A read then waits at most one cycle, inside the 6-cycle token-to-record bound.
+     - ``test=workload`` (goals ``bench_quads_per_kcycle`` and ``bench_token_to_record_max_cycles``)
+   * - 4
+     - Rows of one full and one partial quad. Warps took the full entries, the partial ones stayed open in the head groups, and allocation stopped with free slots until the flush timeout.
+     - high
+     - Occupancy is the span from head to tail, holes included, and the pressure close shuts the open entries of the oldest groups when the tail enters the last free group.
+     - ``test=holes`` with the flush timeout at 255
+   * - 5
+     - A ready flag set when a synchronous reset arrived stayed high for one more edge and accepted a transfer that the reset then dropped. The AXI outputs were unknown at power-on.
+     - high
+     - Every handshake output is a flip-flop ANDed with its domain's asynchronously asserted synchronized reset.
+     - ``test=core_reset``, ``test=ctl_reset``, and the four-state reset simulation ``scripts/reset_xcheck.sh``
+   * - 6
+     - The divider was cleared by the core reset, so a core reset alone stopped the control clock, and at power-on the core could leave reset with unknown control settings.
+     - high
+     - The divider is held only while both resets are asserted, and the core uses the register defaults while the control domain is in reset.
+     - ``test=ctl_reset``, ``test=core_reset``, ``scripts/reset_xcheck.sh``
+   * - 7
+     - A core reset alone restarted the warp ID counter. A late token for the old warp 0 then retired the new warp 0 with the wrong discard mask.
+     - high
+     - A core reset alone retires every warp in flight and keeps the warp ID counter. Only both resets clear it. See also the second review, case 4.
+     - ``test=core_reset``
+   * - 8
+     - The final drop grows each window entry from about 145 to 190 bits, about 14% more logic, so an outline sized from the base at 44% with 8% growth placed the final drop near 49 to 53%.
+     - high
+     - The RTL carries ``MERGE_WAYS`` from the start, and the outline is fixed from a synthesis of the final drop with scan flip-flops counted, at 48%.
+     - outline derivation in :doc:`spec` (Floorplan) and the utilization figure of ``scripts/check_floorplan.tcl`` on both revisions
+   * - 9
+     - The window loop has about 815 ps at SS after setup, clock-to-output and derate, about 27 loaded LVT levels, and the head-row broadcast costs about 120 ps of it.
+     - medium
+     - The key compare of the next row is made one cycle ahead and registered. The loop corrects only for the entries allocated in the current cycle.
+     - placed timing at SS, worst window loop path in ``runs/``
+   * - 10
+     - Twelve SRAMs flush with the south and east edges left too little of the east edge for the 652 east pins.
+     - medium
+     - The SRAM field stays flush with the south edge but clear of a 20 um strip along the east edge, and the output merger pins and the unpack sit west of it.
+     - ``scripts/check_floorplan.tcl`` (pin sides, keep-outs) and the global-route congestion map
+   * - 11
+     - A crossbar in the east centre pulled sixteen wide inputs across the SRAM field.
+     - medium
+     - The group rotation and the crossbar sit at the window's east face, so only the eight selected slots travel east.
+     - global-route congestion map of the first placement
+   * - 12
+     - Registers about 300 um from the south-west clock entry add about 60 ps to a tree near 300 ps, against a 350 ps limit.
+     - medium
+     - A trunk on M6 and M7 at double width and spacing to the centre of the register mass, with SLVT clock buffers counted in the SLVT share.
+     - insertion delay and skew script after clock tree synthesis (not written yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Group 0 gets 5 full and 3 partial quads, group 1 gets 3 full and 5 partial. After the first warp, closing only the head group at the pressure point leaves 3 ready entries among the oldest 16, and input stops until the flush timeout.
+     - high
+     - The pressure close shuts the open entries of both oldest groups, and a warp with fewer than eight slots issues when the window cannot take the head row.
+     - ``test=holes``
+   * - 2
+     - A quad of draw 7 and one of draw 8 with equal primitive tags share a warp, and no field tells the dispatcher which draw's shader applies.
+     - high
+     - One draw per warp, carried in the warp's draw field. Helper lanes are lane code 3, which frees the helper mask bits.
+     - ``test=draws``
+   * - 3
+     - ``axi_rst_n`` falling alone just before a ``clk`` edge switched the core's settings asynchronously, so some window flip-flops could take "merge" and others "no merge".
+     - high
+     - The settings mux is selected by a fully synchronous copy of the control reset in the ``clk`` domain, and the control registers reset from a registered copy. Only the port gates use the asynchronous assertion.
+     - ``test=ctl_reset``; the synchronous select is a structural property of ``qfm_clock_gen``, not shown by simulation
+   * - 4
+     - All 256 warp IDs in flight, core reset alone, and the first new warp takes ID 0. The old warp 0's late token then retires the new warp before it is shaded.
+     - high
+     - The outstanding flags survive a core reset alone. A late token for an ID from before the reset is dropped and clears its flag, and issue does not reuse an ID whose flag is set.
+     - ``test=core_reset``
+   * - 5
+     - ``axi_phase`` was timed as a 2 ns AXI output, so a master sampling it with ``clk`` could infer opposite phases at the slow and fast corners.
+     - medium
+     - The port is now ``ctl_phase``, a ``clk`` flip-flop output timed against ``clk`` with a one-cycle budget, outside the ``axi_*`` budgets.
+     - ``test=registers``; ``ctl_phase`` output budget in the functional SDC
+   * - 6
+     - A burst of early tokens writing status words into the single-port twelfth SRAM ahead of reads delayed the oldest warp's records for many cycles.
+     - medium
+     - On the twelfth SRAM a record read goes before a status word write. A token waiting for its write holds ``cmpl_ready`` low, and its flag clears only when the word is written.
+     - ``test=tokens``

@@ -1,0 +1,231 @@
+Otsego-QFM specification
+========================
+
+Otsego-QFM is the quad fragment merging unit of a GPU pixel front end. It sits between the rasterizer and the shader warp dispatcher of one graphics processing cluster. It accepts up to two 2x2 pixel quads per cycle, merges quads of one draw that land on the same screen position with disjoint sample coverage, packs up to eight merged quads into a 32-lane warp, and on each warp's completion sends one fragment record per original quad to the output merger, in API order for every sample position.
+
+The block is one flat ASAP7 layout with 16 SRAM macros, signed off at 1.0 GHz in the slow corner (SS, 0.63 V, 100 C). It is built in two revisions from one RTL: the base revision merges up to two primitives per quad (``MERGE_WAYS`` = 2) and the final drop up to three (``MERGE_WAYS`` = 3). Both revisions have the same ports, the same formats and the same outline. Ports and registers are listed in :doc:`interface`.
+
+Terms
+-----
+
+A *quad* is a 2x2 block of pixels with 4x MSAA coverage. Pixel ``p`` of a quad lies at offset ``(p % 2, p / 2)``, so pixel 1 is the horizontal neighbor of pixel 0, pixel 2 its vertical neighbor and pixel 3 its diagonal neighbor. Sample ``s`` of pixel ``p`` is coverage bit ``4p + s``. A *position* is the pair (quad x, quad y). A *window entry* holds one merged quad. A *warp* holds up to eight merged quads in *slots*, and lane ``4s + p`` of a warp is pixel ``p`` of slot ``s``.
+
+Formats
+-------
+
+All fields are little-endian bit ranges. Reserved fields are ignored on input and driven to zero on output.
+
+Input quad (``rast0_quad``, ``rast1_quad``)
+
+========  =====  ===========================================================
+Bits      Width  Field
+========  =====  ===========================================================
+15:0      16     sample coverage, bit ``4p + s``
+28:16     13     quad x
+41:29     13     quad y
+57:42     16     draw ID
+89:58     32     primitive ID
+127:90    38     reserved
+========  =====  ===========================================================
+
+Warp slot (70 bits, slot ``s`` at ``warp_data[70s+69:70s]``)
+
+========  =====  ===========================================================
+Bits      Width  Field
+========  =====  ===========================================================
+12:0      13     quad x
+25:13     13     quad y
+33:26     8      lane code of pixel ``p`` at bits ``26+2p``: 0, 1 or 2 when primitive A, B or C owns the lane, 3 for a helper lane
+45:34     12     tag A, primitive ID bits 11:0 of primitive A
+57:46     12     tag B, zero when the slot has no primitive B
+69:58     12     tag C, zero when the slot has no primitive C
+========  =====  ===========================================================
+
+Warp (``warp_data``, 608 bits)
+
+========  =====  ===========================================================
+Bits      Width  Field
+========  =====  ===========================================================
+559:0     560    slots 0 to 7
+567:560   8      warp ID
+575:568   8      slot valid mask, bit ``s`` for slot ``s``; valid slots are always slots 0 to n-1
+591:576   16     draw ID, shared by every slot of the warp
+607:592   16     primitive count of slot ``s`` at bits ``592+2s`` (1 to ``MERGE_WAYS``; 0 for an empty slot)
+========  =====  ===========================================================
+
+An empty slot is all zeros. Earlier layouts of this block had a 4-bit helper mask in each slot and no draw ID. The helper lanes are now lane code 3, and the dispatcher finds their owner by the neighbor rule below, so the 32 bits carry the draw ID and the primitive counts.
+
+Completion token (``cmpl_token``, 40 bits)
+
+========  =====  ===========================================================
+Bits      Width  Field
+========  =====  ===========================================================
+7:0       8      warp ID
+39:8      32     discard mask, bit ``l`` set when lane ``l`` is discarded
+========  =====  ===========================================================
+
+Fragment record (80 bits, two per transfer on ``frag_data``)
+
+========  =====  ===========================================================
+Bits      Width  Field
+========  =====  ===========================================================
+15:0      16     source sequence number of the original quad
+23:16     8      warp ID
+26:24     3      slot
+28:27     2      primitive index in the slot (0 A, 1 B, 2 C)
+44:29     16     kept sample mask, bit ``4p + s``
+52:45     8      owning primitive of pixel ``p`` at bits ``45+2p``, helper lanes included
+56:53     4      helper mask, bit ``p`` set for a helper lane
+79:57     23     reserved
+========  =====  ===========================================================
+
+``frag_data[79:0]`` carries the older record of a pair and ``frag_data[159:80]`` the younger. ``frag_valid[1]`` is set only together with ``frag_valid[0]``.
+
+Slot scatter record (88 bits, internal)
+
+==========  =====  ==========================================================
+Bits        Width  Field
+==========  =====  ==========================================================
+15:0        16     sequence number of primitive A
+31:16       16     sequence number of primitive B
+47:32       16     sequence number of primitive C
+48+10p+1:   2      owning primitive of pixel ``p``
+48+10p
+48+10p+9:   8      owner code of sample ``s`` of pixel ``p`` at ``2+2s`` within the lane field: 0 to 2 for primitive A to C, 3 when uncovered
+48+10p+2
+==========  =====  ==========================================================
+
+The scatter record of a warp is 768 bits at the address of its warp ID. Slot ``s`` occupies bits ``88s+87:88s`` of the first 704 bits, which the first eleven scatter SRAMs hold 64 bits each. The twelfth SRAM holds the status word, whose bits 31:0 are the discard mask of an early token and whose bits 63:32 are reserved. An empty slot's record has every sample owner code at 3, so it yields no fragment record.
+
+Data flow
+---------
+
+Ingress
+~~~~~~~
+
+Both rasterizer ports share one ready flag, so a quad is accepted on a port when its valid and the shared ready are high at a rising edge of ``clk``. Both ports can transfer in the same cycle. Each accepted quad takes the next 16-bit sequence number, which counts from zero after a core reset and wraps. When both ports transfer in one cycle, port 0's quad is older and takes the lower number.
+
+The quads accepted in one cycle form a row of the ingress FIFO. Port 0's quad is stored in one pair of 128x64 two-port SRAMs and port 1's in the other pair, at the same address, with one valid bit per half in flip-flops. The FIFO holds 128 rows, and rows leave in the order written. The SRAM read takes one cycle and its output is registered, and a two-row prefetch buffer in front of the window delivers one row per cycle. The shared ready is a registered credit flag. It falls early enough that no accepted quad is ever lost, and it rises again as rows drain.
+
+Window
+~~~~~~
+
+The window holds ``WINDOW_DEPTH`` entries (32 in both revisions) in groups of eight, used as a circular buffer. An entry holds a valid flag, an open flag, a youngest flag, a primitive count, the draw ID, the position, an age, and for each primitive its coverage, its tag and its sequence number. At most one valid entry per position carries the youngest flag, whatever its draw.
+
+Each cycle the window takes at most one row. Quad 0 of the row is judged first, then quad 1 on the state that quad 0 leaves. A quad *merges* into the youngest entry at its position when all of the following hold.
+
+- Merging is enabled (``CONTROL.MERGE_ENABLE``).
+- The entry is open.
+- The entry has the quad's draw ID.
+- The entry's coverage and the quad's coverage have no sample in common.
+- The entry holds fewer than ``MERGE_WAYS`` primitives.
+
+A merge adds the quad as the entry's next primitive (B, then C) with its coverage, tag and sequence number. A quad that does not merge allocates a new entry at the tail, which becomes the youngest at its position, and the entry that was youngest there loses the flag and closes. A quad 1 at the same position as quad 0 of its row sees quad 0's merge or allocation. Because only the youngest entry at a position can take a merge and every older entry there is closed, the quads that cover any one sample position enter entries in arrival order, across draws too.
+
+An entry closes when any of these holds. A closed entry never changes again.
+
+- It holds ``MERGE_WAYS`` primitives.
+- Its coverage is full (all 16 samples).
+- It loses the youngest flag.
+- Its age has reached ``FLUSH_TIMEOUT``. The age is zero in the cycle after the allocation and counts up by one each cycle, saturating at 255, so an entry can take merges from the rows of at most ``FLUSH_TIMEOUT`` cycles after the one that allocated it. With ``FLUSH_TIMEOUT`` = 0 only quad 1 of the allocating row can merge into it.
+- Merging is disabled. Every open entry then closes, and while merging stays disabled every new entry closes in the cycle after its allocation, with no merge.
+- The tail has entered the last free group (pressure close). Every open entry in the two oldest groups then closes.
+
+The tail allocates slots in order. Occupancy is the span from the head group to the tail, holes included, because slots freed out of order are only reused once the head has passed them. The head advances past every group that holds no valid entry. A row is taken only when the span leaves room for both of its quads. The pressure close keeps the two oldest groups draining, so allocation never waits on an open entry with free slots behind it.
+
+Selection and issue
+~~~~~~~~~~~~~~~~~~~
+
+The oldest 16 entries are the two groups from the head group. An entry is *ready* when it is valid and closed. The draw of a warp is the draw of the oldest ready entry. The *candidates* are the ready entries among the oldest 16, taken in age order, up to the first ready entry of another draw. The selector ranks the candidates by prefix sum and takes the first eight. Stopping at the first ready entry of another draw keeps two entries of one position in age order across warps, because an older entry at a position is always ready before a younger one exists.
+
+A warp is issued when the issue stage can take it, at least 4 cycles have passed since the previous warp was transferred on ``warp_valid``/``warp_ready``, no warp is waiting in the output register, and one of these holds.
+
+- There are eight candidates.
+- A ready entry of another draw stops the candidates.
+- The window cannot take the head row.
+- The issue timer has reached ``FLUSH_TIMEOUT``. The timer counts cycles in which candidates exist and no warp is issued, and it restarts at each issue.
+
+The pack stage builds each slot from its entry. A pixel is covered when any primitive of the slot covers one of its samples. The *owner* of a covered pixel is the first primitive (A, then B, then C) that covers a sample of it. An uncovered pixel is a *helper lane*, and its owner is the owner of its horizontal neighbor if that pixel is covered, else of its vertical neighbor, else of its diagonal neighbor. Every slot has at least one covered pixel unless all its quads had empty coverage, in which case every lane of the slot is a helper lane owned by primitive A.
+
+The issue stage gives the warp the next warp ID, writes its scatter record into the first eleven scatter SRAMs at that address, and presents the warp on the dispatch port one cycle or more after the write. Warp IDs are issued in order and wrap at 256. ``warp_valid`` rises no sooner than 4 cycles after the previous warp's transfer. Issue stops while 256 warps are in flight, and while the next warp ID is still waiting for a token from before a core reset (see Resets). A warp is *in flight* from its issue until it retires.
+
+Return
+~~~~~~
+
+Completion tokens may arrive in any order. Each warp ID has an *outstanding* flag, set when the warp is transferred to the dispatcher and cleared when its token has been handled. A token is handled as follows.
+
+======================================================  =====================================================================
+Token                                                   Action
+======================================================  =====================================================================
+warp ID not outstanding (stray or repeated)              dropped and counted in ``TOKENS_DROPPED``
+outstanding, but not in flight (issued before a core     dropped, the flag cleared, and counted in ``TOKENS_DROPPED``
+reset)
+outstanding and the oldest warp in flight                discard mask kept in a register, flag cleared, the warp retires
+outstanding and a younger warp in flight                 discard mask written into the status word, then the flag cleared
+======================================================  =====================================================================
+
+``cmpl_ready`` stays low while a token is waiting for its status word write. The oldest warp in flight retires as soon as its flag is clear. Retiring reads the warp's 768-bit scatter record, expands it and releases the warp ID.
+
+The twelve scatter SRAMs are single-port. In one cycle the first eleven serve the issue write ahead of a record read. The twelfth serves a record read ahead of a status word write, and issue never writes it. Issue writes at most once in 4 cycles, so a record read waits at most one cycle, and a token waits for its status word write only while records are being read.
+
+The unpack stage expands each slot into one record per primitive, in slot order and primitive order. A record's kept sample mask holds the samples that the primitive owns in lanes that the discard mask does not discard. A record with no kept sample is dropped. Records leave two per cycle, and a pair may hold the last record of one warp and the first of the next. Warps retire in issue order, so the records of one sample position leave in API order. When the token is for the oldest warp in flight, the output is free and no earlier warp is still unpacking, the warp's first record is presented no later than 6 cycles after the token's transfer. One of those cycles is a possible wait behind an issue write.
+
+Handshakes
+~~~~~~~~~~
+
+Every port uses valid/ready. An output's valid, once high, stays high with its data unchanged until the transfer. An input's ready may fall without a transfer. Every handshake output (``rast0_ready``, ``rast1_ready``, ``warp_valid``, ``cmpl_ready``, ``frag_valid``, the AXI ready and valid outputs) is a flip-flop output ANDed with its domain's synchronized reset, which asserts asynchronously. No port can transfer from the moment its domain's reset input falls until the domain has left reset.
+
+Control
+-------
+
+The control slave is AXI4-Lite with 32-bit data and 12-bit addresses, in the ``axi_clk`` domain at 500 MHz. ``axi_clk`` is ``clk`` divided by two in the block, so the bus master must run on the same divided phase. ``ctl_phase`` is a ``clk`` flip-flop output that equals ``axi_clk``: it is high in every ``clk`` cycle that begins with a rising edge of ``axi_clk``. A master that samples ``ctl_phase`` high at a ``clk`` edge knows that the next ``clk`` edge is an ``axi_clk`` rising edge. The registers, their defaults and the outcome of requests that meet are listed in :doc:`interface`.
+
+The core reads ``CONTROL`` and ``FLUSH_TIMEOUT`` as ordinary timed paths, since both clocks come from one source. While the control domain is in reset the core uses the defaults, through a mux whose select is a fully synchronous copy of the control reset in the ``clk`` domain. A control reset therefore changes the core's settings only at a ``clk`` edge, and every flip-flop of the core sees the same value.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. Each is held for at least 8 ``clk`` cycles.
+
+====================  ===============================================================================================
+Reset                 Effect
+====================  ===============================================================================================
+``rst_n`` alone       The window, the FIFO, the pipelines, the event counters and the in-flight state are cleared. Every warp in flight is retired without records, and a warp waiting in the output register is withdrawn. The warp ID counter and the outstanding flags keep their values, so a late token for a warp from before the reset is dropped, and its ID is not issued again until that token arrives. The control domain keeps running and its registers keep their values.
+``axi_rst_n`` alone   The control registers return to their defaults and the AXI ports accept nothing. While it is asserted the core uses the default settings. The core keeps running, and the counters keep their values.
+both                  Everything above, and the warp ID counter and the outstanding flags are cleared. The ``axi_clk`` divider is held only in this case, so a reset of either domain alone leaves ``axi_clk`` running.
+====================  ===============================================================================================
+
+The dispatcher must return one token for every warp it has accepted, unless both resets are applied. A warp ID that never gets its token back after a core reset alone stops issue when the warp ID counter reaches it.
+
+The ready outputs stay low until at least two cycles of the domain's clock after its reset input rises. A request presented in the first cycle after a reset ends waits until ready rises and is then accepted normally.
+
+The datapath flip-flops have no reset. Control flip-flops use a synchronous reset from their domain's synchronizer, because ASAP7's scan flip-flops have no asynchronous reset. The synchronizers themselves use flip-flops with an asynchronous clear.
+
+Clocks
+------
+
+====================  ===========  ===================================================================
+Clock                 Period       Source
+====================  ===========  ===================================================================
+``clk``               1.0 ns       port ``clk``, entering at the south-west corner
+``axi_clk``           2.0 ns       ``clk`` divided by two, generated on the output of the test clock mux
+``clk`` (shift)       10 ns        port ``clk``; the mux gives the control domain ``clk`` itself
+====================  ===========  ===================================================================
+
+The two domains are synchronous. Paths between them are timed as ordinary paths, so no data crossing needs a synchronizer. Insertion delay is at most 350 ps on ``clk`` and 420 ps on ``axi_clk``, with at most 80 ps of skew.
+
+Test
+----
+
+Every flip-flop except the reset synchronizers and the clock divider is a scan flip-flop on one of 16 chains, stitched by placement and shifted at 100 MHz in mode ``shift`` (``test_mode`` = 1, ``scan_en`` = 1). ASAP7's scan flip-flop has only an inverted output, so a chain inverts at every stage. Clock gates take ``scan_en`` on their test enable, so every register shifts.
+
+Throughput and latency
+----------------------
+
+=============================================  ==================  ==============================================
+Figure                                         Requirement         How it is measured
+=============================================  ==================  ==============================================
+quads accepted per 1,000 cycles                at least 2,000      workload run, both ports offered every cycle
+warp spacing                                   at least 4 cycles   every warp transfer in every run
+token to first fragment record                 at most 6 cycles    workload run, output free
+=============================================  ==================  ==============================================
