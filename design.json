@@ -30,7 +30,19 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=core_reset +seed=3",
+      "+test=ctl_reset +seed=4",
+      "+test=registers +seed=5",
+      "+test=merge_toggle +seed=6",
+      "+test=timeout +seed=7",
+      "+test=tokens +seed=8",
+      "+test=draws +seed=9",
+      "+test=holes +seed=10",
+      "+test=merge_matrix +seed=11"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/qfm_ref.sv",

@@ -130,6 +130,7 @@ An entry closes when any of these holds. A closed entry never changes again.
 - Its age has reached ``FLUSH_TIMEOUT``. The age is zero in the cycle after the allocation and counts up by one each cycle, saturating at 255, so an entry can take merges from the rows of at most ``FLUSH_TIMEOUT`` cycles after the one that allocated it. With ``FLUSH_TIMEOUT`` = 0 only quad 1 of the allocating row can merge into it.
 - Merging is disabled. Every open entry then closes, and while merging stays disabled every new entry closes in the cycle after its allocation, with no merge.
 - The tail has entered the last free group (pressure close). Every open entry in the two oldest groups then closes.
+- The window takes a quad whose draw differs from the draw of the quad taken before it (draw change close). Every open entry then closes before that quad is judged, so the new quad cannot merge into an entry of the old draw and the old draw's entries are ready together.
 
 The tail allocates slots in order. Occupancy is the span from the head group to the tail, holes included, because slots freed out of order are only reused once the head has passed them. The head advances past every group that holds no valid entry. A row is taken only when the span leaves room for both of its quads. The pressure close keeps the two oldest groups draining, so allocation never waits on an open entry with free slots behind it.
 

@@ -1,0 +1,226 @@
+module qfm_select
+  import qfm_pkg::*;
+#(
+  parameter int WINDOW_DEPTH = 32,
+  localparam int GROUPS = WINDOW_DEPTH / 8,
+  localparam int GROUP_BITS = $clog2(GROUPS)
+) (
+  input  logic clk,
+  input  logic core_rst_n,
+
+  input  logic [WINDOW_DEPTH-1:0] entry_valid,
+  input  logic [WINDOW_DEPTH-1:0] entry_open,
+  input  logic [WINDOW_DEPTH-1:0][DRAW_WIDTH-1:0] entry_draw,
+  input  logic [GROUP_BITS-1:0] head_group,
+  input  logic window_blocked,
+  input  logic [7:0] flush_timeout,
+  input  logic issue_ready,
+
+  output logic select_fire,
+  output logic [SLOTS-1:0][15:0] select_rank,
+  output logic [GROUP_BITS-1:0] select_group,
+  output logic [DRAW_WIDTH-1:0] select_draw,
+  output logic [SLOTS-1:0] select_slot_valid,
+  output logic [WINDOW_DEPTH-1:0] entry_free
+);
+
+  // oldest 16 by group rotation
+  logic [15:0] ready;
+  logic [DRAW_WIDTH-1:0] draw [16];
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      ready[j] = 1'b0;
+      draw[j] = '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        if (head_group == GROUP_BITS'(g)) begin
+          ready[j] = entry_valid[(g * 8 + j) % WINDOW_DEPTH] & ~entry_open[(g * 8 + j) % WINDOW_DEPTH];
+          draw[j] = entry_draw[(g * 8 + j) % WINDOW_DEPTH];
+        end
+      end
+    end
+  end
+
+  // draw of the oldest ready entry, found per group before the rotation
+  logic [GROUPS-1:0] group_ready;
+  logic [DRAW_WIDTH-1:0] group_draw [GROUPS];
+  logic [GROUP_BITS-1:0] next_group;
+  logic [DRAW_WIDTH-1:0] warp_draw;
+  logic [15:0] other_draw;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      logic [7:0] group_entries;
+      logic [7:0] seen;
+      logic [7:0] earlier;
+      group_entries = entry_valid[8*g +: 8] & ~entry_open[8*g +: 8];
+      seen = group_entries;
+      for (int d = 1; d < 8; d = d * 2) begin
+        seen = seen | (seen << d);
+      end
+      earlier = seen << 1;
+      group_draw[g] = '0;
+      for (int m = 0; m < 8; m++) begin
+        if (group_entries[m] & ~earlier[m]) begin
+          group_draw[g] = group_draw[g] | entry_draw[8*g + m];
+        end
+      end
+      group_ready[g] = seen[7];
+    end
+  end
+
+  assign next_group = (head_group == GROUP_BITS'(GROUPS - 1)) ? '0 : head_group + 1'b1;
+  assign warp_draw = group_ready[head_group] ? group_draw[head_group] : group_draw[next_group];
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      other_draw[j] = ready[j] & (draw[j] != warp_draw);
+    end
+  end
+
+  // rank of each ready entry, counted by blocks of four
+  logic [2:0] block_count [4];
+  logic [3:0] block_offset [4];
+  logic [1:0] local_count [16];
+  logic [3:0] ready_count [16];
+  logic [SLOTS-1:0][15:0] ready_rank;
+  logic [15:0] ready_count_below_eight;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      block_count[b] = 3'(ready[4*b]) + 3'(ready[4*b+1]) + 3'(ready[4*b+2]) + 3'(ready[4*b+3]);
+      local_count[4*b] = 2'd0;
+      local_count[4*b+1] = 2'(ready[4*b]);
+      local_count[4*b+2] = 2'(ready[4*b]) + 2'(ready[4*b+1]);
+      local_count[4*b+3] = 2'(ready[4*b]) + 2'(ready[4*b+1]) + 2'(ready[4*b+2]);
+    end
+    block_offset[0] = 4'd0;
+    block_offset[1] = 4'(block_count[0]);
+    block_offset[2] = 4'(block_count[0]) + 4'(block_count[1]);
+    block_offset[3] = 4'(block_count[0]) + 4'(block_count[1]) + 4'(block_count[2]);
+    for (int j = 0; j < 16; j++) begin
+      ready_count[j] = block_offset[j / 4] + 4'(local_count[j]);
+      ready_count_below_eight[j] = ready_count[j] < 4'(SLOTS);
+      for (int s = 0; s < SLOTS; s++) begin
+        ready_rank[s][j] = ready[j] & (ready_count[j] == 4'(s));
+      end
+    end
+  end
+
+  // snapshot stage
+  logic candidates_q;
+  logic eight_q;
+  logic [15:0] first_eight_q;
+  logic [15:0] other_draw_q;
+  logic [SLOTS-1:0][15:0] ready_rank_q;
+  logic [DRAW_WIDTH-1:0] warp_draw_q;
+  logic [GROUP_BITS-1:0] snapshot_group_q;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      candidates_q <= 1'b0;
+    end else begin
+      candidates_q <= |ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    eight_q <= |ready_rank[SLOTS-1];
+    first_eight_q <= ready & (ready_count_below_eight);
+    other_draw_q <= other_draw;
+    ready_rank_q <= ready_rank;
+    warp_draw_q <= warp_draw;
+    snapshot_group_q <= head_group;
+  end
+
+  // candidates stop at the first ready entry of another draw
+  logic [15:0] before_stop;
+  logic [SLOTS-1:0][15:0] rank;
+  logic [15:0] chosen;
+  logic stopped;
+  logic timer_count;
+  logic timer_expired_q;
+  logic trigger;
+  logic fire;
+  logic [7:0] issue_timer_q;
+  logic [1:0] hold_q;
+
+  always_comb begin
+    logic [15:0] stop_seen;
+    stop_seen = other_draw_q;
+    for (int d = 1; d < 16; d = d * 2) begin
+      stop_seen = stop_seen | (stop_seen << d);
+    end
+    before_stop = ~stop_seen;
+    for (int s = 0; s < SLOTS; s++) begin
+      rank[s] = ready_rank_q[s] & before_stop;
+    end
+  end
+
+  assign chosen = first_eight_q & before_stop;
+
+  // eight ready entries count as eight candidates whenever no other draw stops them
+  assign stopped = |other_draw_q;
+  assign trigger = candidates_q & (eight_q | stopped | window_blocked | timer_expired_q);
+  assign fire = trigger & issue_ready & (hold_q == 2'd0);
+
+  // issue timer and spacing; the snapshot still shows the last warp's entries for two cycles after a fire
+  assign timer_count = candidates_q & ~hold_q[1] & (issue_timer_q != 8'hff);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      issue_timer_q <= '0;
+      timer_expired_q <= 1'b0;
+      hold_q <= '0;
+      select_fire <= 1'b0;
+    end else begin
+      if (fire) begin
+        issue_timer_q <= '0;
+        timer_expired_q <= flush_timeout == 8'd0;
+      end else if (timer_count) begin
+        issue_timer_q <= issue_timer_q + 8'd1;
+        timer_expired_q <= issue_timer_q + 8'd1 >= flush_timeout;
+      end else begin
+        timer_expired_q <= issue_timer_q >= flush_timeout;
+      end
+      if (fire) begin
+        hold_q <= 2'd3;
+      end else if (hold_q != 2'd0) begin
+        hold_q <= hold_q - 2'd1;
+      end
+      select_fire <= fire;
+    end
+  end
+
+  // selection for the pack stage
+  logic [WINDOW_DEPTH-1:0] chosen_entries;
+
+  always_comb begin
+    chosen_entries = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (snapshot_group_q == GROUP_BITS'(g)) begin
+        for (int j = 0; j < 16; j++) begin
+          chosen_entries[(g * 8 + j) % WINDOW_DEPTH] = chosen[j];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      entry_free <= '0;
+    end else begin
+      entry_free <= fire ? chosen_entries : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    select_rank <= rank;
+    select_group <= snapshot_group_q;
+    select_draw <= warp_draw_q;
+    for (int s = 0; s < SLOTS; s++) begin
+      select_slot_valid[s] <= |rank[s];
+    end
+  end
+
+endmodule

@@ -1,0 +1,2218 @@
+module qfm_tb;
+  import qfm_ref::*;
+
+  // run options
+  real period_ns = 1.0;
+  real drive_delay = 0.25;
+  string test_name = "workload";
+  int seed = 1;
+  longint max_cycles = 200000;
+
+  // ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic axi_rst_n = 1'b1;
+  logic rast0_valid = 1'b0;
+  logic rast0_ready;
+  logic [127:0] rast0_quad = '0;
+  logic rast1_valid = 1'b0;
+  logic rast1_ready;
+  logic [127:0] rast1_quad = '0;
+  logic warp_valid;
+  logic warp_ready = 1'b0;
+  logic [607:0] warp_data;
+  logic cmpl_valid = 1'b0;
+  logic cmpl_ready;
+  logic [39:0] cmpl_token = '0;
+  logic [1:0] frag_valid;
+  logic frag_ready = 1'b0;
+  logic [159:0] frag_data;
+  logic axi_awvalid = 1'b0;
+  logic axi_awready;
+  logic [11:0] axi_awaddr = '0;
+  logic axi_wvalid = 1'b0;
+  logic axi_wready;
+  logic [31:0] axi_wdata = '0;
+  logic [3:0] axi_wstrb = '0;
+  logic axi_bvalid;
+  logic axi_bready = 1'b0;
+  logic [1:0] axi_bresp;
+  logic axi_arvalid = 1'b0;
+  logic axi_arready;
+  logic [11:0] axi_araddr = '0;
+  logic axi_rvalid;
+  logic axi_rready = 1'b0;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic ctl_phase;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  qfm dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .axi_rst_n(axi_rst_n),
+    .rast0_valid(rast0_valid),
+    .rast0_ready(rast0_ready),
+    .rast0_quad(rast0_quad),
+    .rast1_valid(rast1_valid),
+    .rast1_ready(rast1_ready),
+    .rast1_quad(rast1_quad),
+    .warp_valid(warp_valid),
+    .warp_ready(warp_ready),
+    .warp_data(warp_data),
+    .cmpl_valid(cmpl_valid),
+    .cmpl_ready(cmpl_ready),
+    .cmpl_token(cmpl_token),
+    .frag_valid(frag_valid),
+    .frag_ready(frag_ready),
+    .frag_data(frag_data),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awaddr(axi_awaddr),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bresp(axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr(axi_araddr),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .ctl_phase(ctl_phase),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run state
+  longint cycle = 0;
+  bit started = 1'b0;
+  bit id_known = 1'b0;
+  bit failed = 1'b0;
+  int merge_ways = 2;
+  int window_depth = 32;
+
+  // accepted quads
+  typedef struct {
+    logic [127:0] quad;
+    logic [15:0] sequence_number;
+    longint accept_cycle;
+    longint row;
+    bit exact;
+    bit timeout_zero;
+    bit merge_off;
+    int entry;
+    longint issue_cycle;
+  } quad_t;
+
+  quad_t quads[$];
+  int position_queue[int][$];
+  int pending_quads = 0;
+  logic [15:0] next_sequence = 16'd0;
+  longint row_count = 0;
+  longint accepted_total = 0;
+  longint merged_total = 0;
+  longint window_start = -1;
+  longint window_end = -1;
+  longint window_quads = 0;
+
+  // rasterizer stimulus
+  typedef struct {
+    bit valid0;
+    logic [127:0] quad0;
+    bit valid1;
+    logic [127:0] quad1;
+    int gap;
+  } row_t;
+
+  row_t rows[$];
+  row_t current_row;
+  bit row_presented = 1'b0;
+  bit rast_transfer = 1'b0;
+  bit stream_on = 1'b0;
+  int row_mode = 0;
+  int hot_spot_percent = 0;
+  int empty_quad_permille = 0;
+  logic [127:0] stream[$];
+  logic [15:0] stream_draw = 16'd1;
+  logic [31:0] stream_primitive = 32'd1;
+  int patches_left_in_draw = 40;
+  int draw_patches_min = 20;
+  int draw_patches_span = 40;
+  int recent_x[$];
+  int recent_y[$];
+  logic [31:0] directed_primitive = 32'h0010_0000;
+
+  // dispatcher
+  int warp_ready_percent = 100;
+  int warp_stall_left = 0;
+  bit warp_transfer = 1'b0;
+  logic [7:0] next_warp_id = 8'd0;
+  bit warp_id_skip_allowed = 1'b0;
+  longint last_warp_cycle = -1;
+  int warp_gap_min = 1 << 30;
+  longint warps_total = 0;
+  longint last_warp_total_cycle = 0;
+  int warp_size_count[9];
+  longint stall_cycles = 0;
+
+  bit outstanding[256];
+  bit in_flight[256];
+  bit done[256];
+  logic [31:0] done_mask[256];
+  int outstanding_count = 0;
+  logic [7:0] in_flight_order[$];
+  int warp_slots[256];
+  int slot_count[256][8];
+  int slot_quad[256][8][3];
+  logic [7:0] slot_owners[256][8];
+  logic [3:0] slot_helpers[256][8];
+
+  // completion tokens
+  typedef struct {
+    logic [7:0] id;
+    logic [31:0] discard;
+    longint release_cycle;
+  } token_t;
+
+  token_t token_pool[$];
+  token_t held_tokens[$];
+  token_t current_token;
+  bit token_presented = 1'b0;
+  bit cmpl_transfer = 1'b0;
+  bit token_auto = 1'b1;
+  bit token_shuffle = 1'b0;
+  int token_latency_min = 4;
+  int token_latency_span = 12;
+  int token_delay_permille = 0;
+  int token_delay_min = 40;
+  int token_delay_span = 40;
+  int discard_percent = 0;
+  int discard_density = 25;
+
+  // output merger
+  typedef struct {
+    logic [79:0] record;
+    int quad;
+  } expected_t;
+
+  expected_t expected[$];
+  int frag_ready_percent = 100;
+  int frag_stall_left = 0;
+  bit frag_transfer = 1'b0;
+  longint records_total = 0;
+  longint last_retire_cycle = -1000;
+  bit latency_armed = 1'b0;
+  logic [7:0] latency_warp = 8'd0;
+  longint latency_edge = 0;
+  int latency_max = -1;
+  int latency_count = 0;
+  logic [255:0] sample_last[int];
+  logic [15:0] sample_seen[int];
+  int sample_quad[int];
+
+  // event counters as the bench counts them
+  logic [31:0] counter_model[COUNTERS];
+
+  // exact merge prediction for directed stimulus
+  typedef struct {
+    int id;
+    bit open;
+    logic [15:0] draw;
+    logic [15:0] coverage;
+    int count;
+    longint alloc_cycle;
+    longint row;
+  } entry_t;
+
+  bit exact_mode = 1'b0;
+  bit exact_merge_enable = 1'b1;
+  int exact_timeout = 64;
+  bit timeout_zero_mode = 1'b0;
+  bit merge_off_mode = 1'b0;
+  entry_t youngest[int];
+  int entry_size[$];
+
+  // reset and output history
+  bit prev_rst_n = 1'b0;
+  bit prev_axi_rst_n = 1'b0;
+  bit both_reset_seen = 1'b0;
+  longint core_release_cycle = 0;
+  int core_release_samples = 100;
+  int axi_release_samples = 100;
+  int both_quiet_samples = 0;
+  bit prev_ctl_phase = 1'b0;
+  bit prev_warp_pending = 1'b0;
+  logic [607:0] prev_warp_data = '0;
+  bit prev_frag_pending = 1'b0;
+  logic [1:0] prev_frag_valid = '0;
+  logic [159:0] prev_frag_data = '0;
+
+  // control bus
+  logic [31:0] shadow_control = CONTROL_DEFAULT;
+  logic [31:0] shadow_timeout = FLUSH_TIMEOUT_DEFAULT;
+  int bready_percent = 100;
+  int rready_percent = 100;
+  int writes_outstanding = 0;
+  int reads_outstanding = 0;
+  bit write_busy = 1'b0;
+  bit read_busy = 1'b0;
+  bit axi_mid_valid = 1'b0;
+  logic [39:0] axi_mid_outputs = '0;
+  bit axi_prev_valid = 1'b0;
+  bit prev_b_pending = 1'b0;
+  logic [1:0] prev_bresp = '0;
+  bit prev_r_pending = 1'b0;
+  logic [33:0] prev_r_payload = '0;
+  longint last_write_edge = -1;
+  longint last_read_edge = -1;
+
+  function automatic bit chance(input int percent);
+    return $urandom_range(99, 0) < percent;
+  endfunction
+
+  function automatic logic [127:0] random_bits128();
+    return {$urandom(), $urandom(), $urandom(), $urandom()};
+  endfunction
+
+  function automatic void fail(input string message);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL test=%s cycle=%0d: %s", test_name, cycle, message);
+      $finish;
+    end
+  endfunction
+
+  // stimulus streams
+  function automatic void push_recent(input int x, input int y);
+    recent_x.push_back(x);
+    recent_y.push_back(y);
+    if (recent_x.size() > 16) begin
+      void'(recent_x.pop_front());
+      void'(recent_y.pop_front());
+    end
+  endfunction
+
+  function automatic void next_draw_check();
+    patches_left_in_draw--;
+    if (patches_left_in_draw <= 0) begin
+      stream_draw = stream_draw + 16'(1 + $urandom_range(200, 0));
+      patches_left_in_draw = draw_patches_min + $urandom_range(draw_patches_span, 0);
+    end
+  endfunction
+
+  // adjacent primitives of one draw share the quads along their common edges
+  function automatic void generate_patch();
+    int width;
+    int height;
+    int primitives;
+    int x0;
+    int y0;
+    int a[3];
+    int b[3];
+    int c[3];
+    bit outer;
+    width = $urandom_range(7, 2);
+    height = $urandom_range(4, 1);
+    primitives = 2;
+    if (merge_ways > 2 && chance(35)) primitives = 3;
+    if (chance(10)) primitives = 1;
+    if (recent_x.size() > 0 && chance(20)) begin
+      int pick;
+      pick = $urandom_range(recent_x.size() - 1, 0);
+      x0 = recent_x[pick];
+      y0 = recent_y[pick];
+    end else begin
+      x0 = $urandom_range(8191 - 8, 0);
+      y0 = $urandom_range(8191 - 8, 0);
+    end
+    push_recent(x0, y0);
+    for (int l = 0; l < 3; l++) begin
+      int px;
+      int py;
+      a[l] = int'($urandom_range(6, 0)) - 3;
+      b[l] = int'($urandom_range(6, 0)) - 3;
+      if (a[l] == 0 && b[l] == 0) a[l] = 1;
+      px = $urandom_range(4 * width - 1, 0);
+      py = $urandom_range(4 * height - 1, 0);
+      c[l] = a[l] * px + b[l] * py;
+    end
+    outer = chance(50);
+    if (outer) begin
+      int px;
+      int py;
+      px = chance(50) ? 0 : 4 * width - 1;
+      py = chance(50) ? 0 : 4 * height - 1;
+      a[2] = (px == 0) ? -1 : 1;
+      b[2] = (py == 0) ? -1 : 1;
+      c[2] = a[2] * px + b[2] * py - int'($urandom_range(2, 0));
+    end
+    for (int prim = 0; prim < primitives; prim++) begin
+      for (int qy = 0; qy < height; qy++) begin
+        for (int qx = 0; qx < width; qx++) begin
+          logic [15:0] coverage;
+          coverage = '0;
+          for (int p = 0; p < 4; p++) begin
+            for (int s = 0; s < 4; s++) begin
+              int sx;
+              int sy;
+              int owner;
+              sx = 4 * qx + 2 * (p % 2) + (s % 2);
+              sy = 4 * qy + 2 * (p / 2) + (s / 2);
+              if (primitives == 1) owner = 0;
+              else if (a[0] * sx + b[0] * sy < c[0]) owner = 0;
+              else if (primitives == 2) owner = 1;
+              else if (a[1] * sx + b[1] * sy < c[1]) owner = 1;
+              else owner = 2;
+              if (outer && a[2] * sx + b[2] * sy >= c[2]) owner = -1;
+              if (owner == prim) coverage[4*p+s] = 1'b1;
+            end
+          end
+          if (coverage != 16'd0) begin
+            stream.push_back(make_quad(13'(x0 + qx), 13'(y0 + qy), stream_draw, stream_primitive + 32'(prim),
+                                       coverage, random_bits128()[37:0]));
+          end
+        end
+      end
+    end
+    stream_primitive = stream_primitive + 32'(primitives);
+    next_draw_check();
+  endfunction
+
+  // a few positions hit by sparse quads of two draws
+  function automatic void generate_hot_spot();
+    int x0;
+    int y0;
+    int count;
+    logic [15:0] draws[2];
+    x0 = $urandom_range(8191 - 4, 0);
+    y0 = $urandom_range(8191 - 4, 0);
+    draws[0] = stream_draw;
+    draws[1] = stream_draw + 16'd1;
+    count = $urandom_range(12, 4);
+    for (int i = 0; i < count; i++) begin
+      logic [15:0] coverage;
+      int bits;
+      coverage = '0;
+      bits = chance(15) ? 16 : $urandom_range(6, 1);
+      for (int k = 0; k < bits; k++) coverage[$urandom_range(15, 0)] = 1'b1;
+      if (empty_quad_permille > 0 && $urandom_range(999, 0) < empty_quad_permille) coverage = '0;
+      stream.push_back(make_quad(13'(x0 + $urandom_range(1, 0)), 13'(y0 + $urandom_range(1, 0)),
+                                 draws[chance(70) ? 0 : 1], stream_primitive, coverage, random_bits128()[37:0]));
+      stream_primitive = stream_primitive + 32'd1;
+    end
+    next_draw_check();
+  endfunction
+
+  function automatic logic [127:0] next_stream_quad();
+    while (stream.size() == 0) begin
+      if (hot_spot_percent > 0 && chance(hot_spot_percent)) generate_hot_spot();
+      else generate_patch();
+    end
+    return stream.pop_front();
+  endfunction
+
+  function automatic void make_row();
+    row_t row;
+    row.valid0 = 1'b1;
+    row.valid1 = 1'b1;
+    row.gap = 0;
+    if (row_mode == 1) begin
+      int pick;
+      pick = $urandom_range(99, 0);
+      if (pick < 20) row.valid1 = 1'b0;
+      else if (pick < 40) row.valid0 = 1'b0;
+      if (chance(15)) row.gap = $urandom_range(6, 1);
+    end
+    row.quad0 = row.valid0 ? next_stream_quad() : random_bits128();
+    row.quad1 = row.valid1 ? next_stream_quad() : random_bits128();
+    rows.push_back(row);
+  endfunction
+
+  function automatic void push_row(input bit valid0, input logic [127:0] quad0, input bit valid1,
+                                   input logic [127:0] quad1, input int gap);
+    row_t row;
+    row.valid0 = valid0;
+    row.quad0 = valid0 ? quad0 : random_bits128();
+    row.valid1 = valid1;
+    row.quad1 = valid1 ? quad1 : random_bits128();
+    row.gap = gap;
+    rows.push_back(row);
+  endfunction
+
+  function automatic logic [127:0] directed_quad(input int x, input int y, input int draw, input logic [15:0] coverage);
+    directed_primitive = directed_primitive + 32'd1;
+    return make_quad(13'(x), 13'(y), 16'(draw), directed_primitive, coverage, random_bits128()[37:0]);
+  endfunction
+
+  function automatic logic [15:0] random_partial(input int bits);
+    logic [15:0] coverage;
+    coverage = '0;
+    while (coverage == 16'd0 || $countones(coverage) < bits) coverage[$urandom_range(15, 0)] = 1'b1;
+    if (coverage == FULL_COVERAGE) coverage[$urandom_range(15, 0)] = 1'b0;
+    return coverage;
+  endfunction
+
+  // exact merge prediction
+  function automatic bit predicted_open(input entry_t entry, input int index);
+    longint age;
+    if (!entry.open) return 1'b0;
+    if (exact_timeout == 0) return quads[index].row == entry.row;
+    age = quads[index].accept_cycle - entry.alloc_cycle;
+    if (age + 4 < exact_timeout) return 1'b1;
+    if (age > exact_timeout + 4) return 1'b0;
+    fail($sformatf("directed stimulus lands within 4 cycles of the flush timeout (age %0d)", age));
+    return 1'b0;
+  endfunction
+
+  function automatic void predict_quad(input int index);
+    int key;
+    entry_t entry;
+    bit merge;
+    logic [15:0] coverage;
+    key = quad_position(quads[index].quad);
+    coverage = quad_coverage(quads[index].quad);
+    merge = 1'b0;
+    if (youngest.exists(key)) begin
+      entry = youngest[key];
+      entry.open = predicted_open(entry, index);
+      merge = can_merge(exact_merge_enable, entry.open, entry.draw, entry.coverage, entry.count,
+                        quad_draw(quads[index].quad), coverage, merge_ways);
+    end
+    if (merge) begin
+      entry.count++;
+      entry.coverage = entry.coverage | coverage;
+      if (entry_closes(entry.coverage, entry.count, merge_ways)) entry.open = 1'b0;
+      entry_size[entry.id]++;
+    end else begin
+      entry.id = entry_size.size();
+      entry_size.push_back(1);
+      entry.open = exact_merge_enable && !entry_closes(coverage, 1, merge_ways);
+      entry.draw = quad_draw(quads[index].quad);
+      entry.coverage = coverage;
+      entry.count = 1;
+      entry.alloc_cycle = quads[index].accept_cycle;
+      entry.row = quads[index].row;
+    end
+    youngest[key] = entry;
+    quads[index].entry = entry.id;
+  endfunction
+
+  function automatic void close_predicted_entries();
+    foreach (youngest[key]) youngest[key].open = 1'b0;
+  endfunction
+
+  // handshake bookkeeping
+  function automatic void accept_quad(input logic [127:0] quad);
+    quad_t entry;
+    int index;
+    entry.quad = quad;
+    entry.sequence_number = next_sequence;
+    entry.accept_cycle = cycle + 1;
+    entry.row = row_count;
+    entry.exact = exact_mode;
+    entry.timeout_zero = timeout_zero_mode;
+    entry.merge_off = merge_off_mode;
+    entry.entry = -1;
+    entry.issue_cycle = -1;
+    index = quads.size();
+    quads.push_back(entry);
+    position_queue[quad_position(quad)].push_back(index);
+    pending_quads++;
+    next_sequence = next_sequence + 16'd1;
+    accepted_total++;
+    counter_model[0] = counter_model[0] + 32'd1;
+    if (window_start >= 0 && cycle + 1 > window_start && (window_end < 0 || cycle + 1 <= window_end)) window_quads++;
+    if (exact_mode) predict_quad(index);
+  endfunction
+
+  function automatic void accept_row();
+    row_count++;
+    if (rast0_valid) accept_quad(rast0_quad);
+    if (rast1_valid) accept_quad(rast1_quad);
+  endfunction
+
+  function automatic logic [31:0] random_discard(input logic [7:0] mask);
+    logic [31:0] discard;
+    discard = '0;
+    if (!chance(discard_percent)) return discard;
+    for (int l = 0; l < LANES; l++) begin
+      if (mask[l/4] && chance(discard_density)) discard[l] = 1'b1;
+    end
+    if (chance(3)) discard = $urandom();
+    return discard;
+  endfunction
+
+  function automatic void schedule_token(input logic [7:0] id, input logic [7:0] mask);
+    token_t token;
+    token.id = id;
+    token.discard = random_discard(mask);
+    token.release_cycle = cycle + 1 + token_latency_min + $urandom_range(token_latency_span, 0);
+    if (token_delay_permille > 0 && $urandom_range(999, 0) < token_delay_permille) begin
+      token.release_cycle += token_delay_min + $urandom_range(token_delay_span, 0);
+    end
+    if (token_auto) token_pool.push_back(token);
+    else held_tokens.push_back(token);
+  endfunction
+
+  function automatic void take_warp();
+    logic [607:0] data;
+    logic [7:0] id;
+    logic [7:0] mask;
+    logic [15:0] draw;
+    longint edge_cycle;
+    int slots;
+    data = warp_data;
+    id = warp_id(data);
+    mask = warp_valid_mask(data);
+    draw = warp_draw(data);
+    edge_cycle = cycle + 1;
+    if (last_warp_cycle >= 0) begin
+      longint gap;
+      gap = edge_cycle - last_warp_cycle;
+      if (gap < longint'(warp_gap_min)) warp_gap_min = int'(gap);
+      if (gap < 4) fail($sformatf("warp %0d transferred %0d cycles after the previous warp", id, gap));
+    end
+    last_warp_cycle = edge_cycle;
+    if (id != next_warp_id && !(warp_id_skip_allowed && id == next_warp_id + 8'd1)) begin
+      fail($sformatf("warp ID %0d issued, %0d expected", id, next_warp_id));
+    end
+    warp_id_skip_allowed = 1'b0;
+    next_warp_id = id + 8'd1;
+    if (outstanding[id]) fail($sformatf("warp ID %0d issued again while its token is still out", id));
+    if (!valid_mask_contiguous(mask)) fail($sformatf("warp %0d slot valid mask %08b", id, mask));
+    slots = 0;
+    for (int s = 0; s < SLOTS; s++) begin
+      logic [69:0] slot;
+      int count;
+      int key;
+      logic [15:0] coverage[3];
+      logic [15:0] merged;
+      bit all_exact;
+      bit all_zero;
+      slot = warp_slot(data, s);
+      count = warp_count(data, s);
+      slot_count[id][s] = 0;
+      if (!mask[s]) begin
+        if (slot != '0 || count != 0) fail($sformatf("warp %0d empty slot %0d is not zero", id, s));
+        continue;
+      end
+      slots++;
+      if (count < 1 || count > merge_ways) fail($sformatf("warp %0d slot %0d primitive count %0d", id, s, count));
+      key = slot_position(slot);
+      if (!position_queue.exists(key) || position_queue[key].size() < count) begin
+        fail($sformatf("warp %0d slot %0d at (%0d,%0d) holds %0d quads that were never accepted there",
+                       id, s, slot_x(slot), slot_y(slot), count));
+        return;
+      end
+      merged = '0;
+      all_exact = 1'b1;
+      all_zero = 1'b1;
+      for (int i = 0; i < 3; i++) coverage[i] = '0;
+      for (int i = 0; i < count; i++) begin
+        int index;
+        index = position_queue[key].pop_front();
+        pending_quads--;
+        slot_quad[id][s][i] = index;
+        quads[index].issue_cycle = edge_cycle;
+        coverage[i] = quad_coverage(quads[index].quad);
+        if (quad_draw(quads[index].quad) != draw) begin
+          fail($sformatf("warp %0d draw %0d, slot %0d primitive %0d is quad %0d of draw %0d", id, draw, s, i,
+                         quads[index].sequence_number, quad_draw(quads[index].quad)));
+        end
+        if (slot_tag(slot, i) != quad_primitive(quads[index].quad)[11:0]) begin
+          fail($sformatf("warp %0d slot %0d tag %0d is %03x, quad %0d has primitive %08x", id, s, i,
+                         slot_tag(slot, i), quads[index].sequence_number, quad_primitive(quads[index].quad)));
+        end
+        if ((merged & coverage[i]) != 16'd0) begin
+          fail($sformatf("warp %0d slot %0d merges overlapping coverage (quad %0d)", id, s,
+                         quads[index].sequence_number));
+        end
+        merged = merged | coverage[i];
+        if (!quads[index].exact) all_exact = 1'b0;
+        if (!quads[index].timeout_zero) all_zero = 1'b0;
+        if (count > 1 && quads[index].merge_off) begin
+          fail($sformatf("warp %0d slot %0d merges quad %0d accepted while merging was disabled", id, s,
+                         quads[index].sequence_number));
+        end
+      end
+      for (int i = count; i < 3; i++) begin
+        if (slot_tag(slot, i) != 12'd0) fail($sformatf("warp %0d slot %0d unused tag %0d not zero", id, s, i));
+      end
+      if (all_zero && count > 1) begin
+        for (int i = 1; i < count; i++) begin
+          if (quads[slot_quad[id][s][i]].row != quads[slot_quad[id][s][0]].row) begin
+            fail($sformatf("warp %0d slot %0d merges quads of different rows with FLUSH_TIMEOUT 0", id, s));
+          end
+        end
+      end
+      if (all_exact) begin
+        int entry;
+        entry = quads[slot_quad[id][s][0]].entry;
+        for (int i = 1; i < count; i++) begin
+          if (quads[slot_quad[id][s][i]].entry != entry) entry = -2;
+        end
+        if (entry >= 0 && youngest.exists(key) && youngest[key].id == entry) begin
+          if (youngest[key].open && exact_timeout > 0 && edge_cycle - youngest[key].alloc_cycle < exact_timeout) begin
+            fail($sformatf("warp %0d slot %0d at (%0d,%0d) issued an entry that no close rule had closed", id, s,
+                           slot_x(slot), slot_y(slot)));
+          end
+          youngest[key].open = 1'b0;
+        end
+        if (entry < 0 || entry_size[entry] != count) begin
+          string text;
+          text = "";
+          for (int i = 0; i < count; i++) text = {text, $sformatf(" %0d", quads[slot_quad[id][s][i]].sequence_number)};
+          fail($sformatf("warp %0d slot %0d at (%0d,%0d) merges quads%s, the merge rule gives an entry of %0d from quad %0d",
+                         id, s, slot_x(slot), slot_y(slot), text, entry < 0 ? -1 : entry_size[entry],
+                         quads[slot_quad[id][s][0]].sequence_number));
+        end
+      end
+      slot_count[id][s] = count;
+      slot_owners[id][s] = pixel_owners(coverage[0], coverage[1], coverage[2], count);
+      slot_helpers[id][s] = helper_pixels(coverage[0], coverage[1], coverage[2], count);
+      if (slot_lane_codes(slot) != lane_codes(slot_owners[id][s], slot_helpers[id][s])) begin
+        fail($sformatf("warp %0d slot %0d lane codes %08b, the owner rule gives %08b", id, s, slot_lane_codes(slot),
+                       lane_codes(slot_owners[id][s], slot_helpers[id][s])));
+      end
+      merged_total += count - 1;
+      counter_model[1] = counter_model[1] + 32'(count - 1);
+    end
+    warp_slots[id] = slots;
+    warp_size_count[slots]++;
+    outstanding[id] = 1'b1;
+    outstanding_count++;
+    in_flight[id] = 1'b1;
+    done[id] = 1'b0;
+    in_flight_order.push_back(id);
+    warps_total++;
+    last_warp_total_cycle = edge_cycle;
+    counter_model[2] = counter_model[2] + 32'd1;
+    schedule_token(id, mask);
+  endfunction
+
+  function automatic void retire_warp(input logic [7:0] id, input longint edge_cycle, input bit measure);
+    bit first;
+    first = 1'b1;
+    in_flight[id] = 1'b0;
+    done[id] = 1'b0;
+    for (int s = 0; s < warp_slots[id]; s++) begin
+      for (int i = 0; i < slot_count[id][s]; i++) begin
+        int index;
+        logic [15:0] kept;
+        index = slot_quad[id][s][i];
+        kept = kept_samples(quad_coverage(quads[index].quad), slot_discard(done_mask[id], s));
+        if (kept != 16'd0) begin
+          expected_t record;
+          record.record = make_record(quads[index].sequence_number, id, s, i, kept, slot_owners[id][s],
+                                      slot_helpers[id][s]);
+          record.quad = index;
+          expected.push_back(record);
+          if (first && measure && s == 0) begin
+            latency_armed = 1'b1;
+            latency_warp = id;
+            latency_edge = edge_cycle;
+          end
+          first = 1'b0;
+        end
+      end
+    end
+    last_retire_cycle = edge_cycle;
+  endfunction
+
+  function automatic void take_token();
+    logic [7:0] id;
+    longint edge_cycle;
+    token_class_t kind;
+    bit qualifies;
+    id = token_id(cmpl_token);
+    edge_cycle = cycle + 1;
+    if (warp_transfer && warp_id(warp_data) == id) begin
+      fail($sformatf("bench sent a token for warp %0d in the cycle of its transfer", id));
+    end
+    kind = classify_token(outstanding[id], in_flight[id], in_flight_order.size() > 0 && in_flight_order[0] == id);
+    if (token_dropped(kind)) begin
+      counter_model[3] = counter_model[3] + 32'd1;
+      if (kind == TOKEN_STALE) begin
+        outstanding[id] = 1'b0;
+        outstanding_count--;
+      end
+      return;
+    end
+    outstanding[id] = 1'b0;
+    outstanding_count--;
+    done[id] = 1'b1;
+    done_mask[id] = token_discard(cmpl_token);
+    qualifies = kind == TOKEN_OLDEST && expected.size() == 0 && edge_cycle - last_retire_cycle >= 32
+                && edge_cycle - core_release_cycle >= 32 && frag_ready && !latency_armed;
+    while (in_flight_order.size() > 0 && done[in_flight_order[0]]) begin
+      logic [7:0] retiring;
+      retiring = in_flight_order.pop_front();
+      retire_warp(retiring, edge_cycle, qualifies && retiring == id);
+    end
+  endfunction
+
+  function automatic void check_sample_order(input logic [79:0] record, input int index);
+    int key;
+    logic [15:0] kept;
+    logic [15:0] sequence_number;
+    key = quad_position(quads[index].quad);
+    kept = record_kept(record);
+    sequence_number = record_sequence(record);
+    // sequence numbers compare only within half their range
+    if (!sample_seen.exists(key) || index - sample_quad[key] >= 32768) begin
+      sample_seen[key] = '0;
+      sample_last[key] = '0;
+    end
+    sample_quad[key] = index;
+    for (int b = 0; b < 16; b++) begin
+      if (kept[b]) begin
+        if (sample_seen[key][b] && !sequence_before(sample_last[key][16*b +: 16], sequence_number)) begin
+          fail($sformatf("sample %0d at (%0d,%0d): quad %0d leaves after quad %0d", b, quad_x(quads[index].quad),
+                         quad_y(quads[index].quad), sequence_number, sample_last[key][16*b +: 16]));
+        end
+        sample_seen[key][b] = 1'b1;
+        sample_last[key][16*b +: 16] = sequence_number;
+      end
+    end
+  endfunction
+
+  function automatic void take_records();
+    for (int r = 0; r < 2; r++) begin
+      logic [79:0] record;
+      expected_t want;
+      if (!frag_valid[r]) continue;
+      record = frag_data[80*r +: 80];
+      if (expected.size() == 0) begin
+        fail($sformatf("record for quad %0d of warp %0d with no retired warp left to unpack", record_sequence(record),
+                       record_warp(record)));
+        return;
+      end
+      want = expected.pop_front();
+      if (record != want.record) begin
+        fail($sformatf("record %0d: %020x (quad %0d warp %0d slot %0d prim %0d kept %04x), expected %020x (quad %0d warp %0d slot %0d prim %0d kept %04x)",
+                       r, record, record_sequence(record), record_warp(record), record_slot(record),
+                       record_primitive(record), record_kept(record), want.record, record_sequence(want.record),
+                       record_warp(want.record), record_slot(want.record), record_primitive(want.record),
+                       record_kept(want.record)));
+      end
+      check_sample_order(record, want.quad);
+      records_total++;
+      counter_model[4] = counter_model[4] + 32'd1;
+    end
+  endfunction
+
+  function automatic void check_latency();
+    longint latency;
+    if (!latency_armed) return;
+    latency = cycle - latency_edge;
+    if (frag_valid[0]) begin
+      if (record_warp(frag_data[79:0]) != latency_warp) begin
+        fail($sformatf("first record after the token for warp %0d belongs to warp %0d", latency_warp,
+                       record_warp(frag_data[79:0])));
+      end
+      if (latency > 6) fail($sformatf("first record of warp %0d presented %0d cycles after its token", latency_warp, latency));
+      if (int'(latency) > latency_max) latency_max = int'(latency);
+      latency_count++;
+      latency_armed = 1'b0;
+    end else if (latency >= 6) begin
+      fail($sformatf("no record of warp %0d within 6 cycles of its token with the output free", latency_warp));
+    end else if (!frag_ready) begin
+      latency_armed = 1'b0;
+    end
+  endfunction
+
+  // resets as the bench models them
+  function automatic void core_reset_event();
+    expected.delete();
+    latency_armed = 1'b0;
+    foreach (in_flight_order[i]) in_flight[in_flight_order[i]] = 1'b0;
+    in_flight_order.delete();
+    for (int w = 0; w < WARP_IDS; w++) done[w] = 1'b0;
+    position_queue.delete();
+    pending_quads = 0;
+    youngest.delete();
+    sample_seen.delete();
+    sample_last.delete();
+    sample_quad.delete();
+    next_sequence = 16'd0;
+    warp_id_skip_allowed = 1'b1;
+    for (int c = 0; c < COUNTERS; c++) counter_model[c] = '0;
+  endfunction
+
+  function automatic void both_reset_event();
+    for (int w = 0; w < WARP_IDS; w++) outstanding[w] = 1'b0;
+    outstanding_count = 0;
+    next_warp_id = 8'd0;
+    warp_id_skip_allowed = 1'b0;
+    token_pool.delete();
+    held_tokens.delete();
+    token_presented = 1'b0;
+  endfunction
+
+  function automatic void control_reset_event();
+    shadow_control = CONTROL_DEFAULT;
+    shadow_timeout = FLUSH_TIMEOUT_DEFAULT;
+    writes_outstanding = 0;
+    reads_outstanding = 0;
+  endfunction
+
+  function automatic void check_resets();
+    if (!rst_n && prev_rst_n) core_reset_event();
+    if (!rst_n && !axi_rst_n) begin
+      if (!both_reset_seen) both_reset_event();
+      both_reset_seen = 1'b1;
+      both_quiet_samples = 0;
+    end else begin
+      both_reset_seen = 1'b0;
+      if (both_quiet_samples < 1000) both_quiet_samples++;
+    end
+    if (!axi_rst_n && prev_axi_rst_n) control_reset_event();
+    if (rst_n && !prev_rst_n) begin
+      core_release_cycle = cycle;
+      core_release_samples = 0;
+    end
+    if (!rst_n) begin
+      if (rast0_ready || rast1_ready || cmpl_ready || warp_valid || frag_valid != 2'b00) begin
+        fail("core port handshake output high while rst_n is low");
+      end
+    end else if (core_release_samples < 2) begin
+      if (rast0_ready || rast1_ready || cmpl_ready) fail("core ready high within two cycles of the rst_n release");
+      core_release_samples++;
+    end
+    if (!axi_rst_n) begin
+      if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid) begin
+        fail("control port handshake output high while axi_rst_n is low");
+      end
+      axi_release_samples = 0;
+      axi_mid_valid = 1'b0;
+      axi_prev_valid = 1'b0;
+    end
+  endfunction
+
+  // payloads count only while their valid is high
+  function automatic logic [39:0] axi_outputs();
+    return {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_bvalid ? axi_bresp : 2'b00, axi_rvalid,
+            axi_rvalid ? {axi_rdata, axi_rresp} : 34'd0};
+  endfunction
+
+  function automatic void check_control_port();
+    bit write_taken;
+    bit read_taken;
+    if (!axi_rst_n) return;
+    if (ctl_phase == 1'b1) begin
+      axi_mid_outputs = axi_outputs();
+      axi_mid_valid = 1'b1;
+      return;
+    end
+
+    // the next clk edge is an axi_clk rising edge
+    if (axi_mid_valid && axi_mid_outputs != axi_outputs()) begin
+      fail($sformatf("control port outputs changed on an axi_clk falling edge (%010x to %010x)", axi_mid_outputs,
+                     axi_outputs()));
+    end
+    axi_mid_valid = 1'b0;
+    if (axi_release_samples < 2) begin
+      if (axi_awready || axi_wready || axi_arready) fail("control ready high within two axi_clk cycles of the reset release");
+      axi_release_samples++;
+    end
+    write_taken = axi_awvalid && axi_awready;
+    if (write_taken != (axi_wvalid && axi_wready)) fail("write address and write data not taken together");
+    if (write_taken && axi_bvalid && !axi_bready) fail("write taken while a B response is waiting");
+    read_taken = axi_arvalid && axi_arready;
+    if (read_taken && axi_rvalid && !axi_rready) fail("read taken while an R response is waiting");
+    if (axi_bvalid && writes_outstanding == 0) fail("B response with no write taken");
+    if (axi_rvalid && reads_outstanding == 0) fail("R response with no read taken");
+    if (axi_prev_valid) begin
+      if (prev_b_pending && (!axi_bvalid || axi_bresp != prev_bresp)) fail("B response changed before bready");
+      if (prev_r_pending && (!axi_rvalid || {axi_rdata, axi_rresp} != prev_r_payload)) fail("R response changed before rready");
+    end
+    if (write_taken) writes_outstanding++;
+    if (axi_bvalid && axi_bready) writes_outstanding--;
+    if (read_taken) reads_outstanding++;
+    if (axi_rvalid && axi_rready) reads_outstanding--;
+    prev_b_pending = axi_bvalid && !axi_bready;
+    prev_bresp = axi_bresp;
+    prev_r_pending = axi_rvalid && !axi_rready;
+    prev_r_payload = {axi_rdata, axi_rresp};
+    axi_prev_valid = 1'b1;
+  endfunction
+
+  function automatic void check_held_outputs();
+    bit core_quiet;
+    core_quiet = rst_n && prev_rst_n;
+    if (core_quiet && prev_warp_pending) begin
+      if (!warp_valid || warp_data != prev_warp_data) fail("warp_valid or warp_data changed before warp_ready");
+    end
+    if (core_quiet && prev_frag_pending) begin
+      if (frag_valid != prev_frag_valid) fail($sformatf("frag_valid changed from %02b to %02b before frag_ready",
+                                                         prev_frag_valid, frag_valid));
+      if (frag_data[79:0] != prev_frag_data[79:0]) fail("older record changed before frag_ready");
+      if (prev_frag_valid[1] && frag_data[159:80] != prev_frag_data[159:80]) fail("younger record changed before frag_ready");
+    end
+    prev_warp_pending = warp_valid && !warp_ready;
+    prev_warp_data = warp_data;
+    prev_frag_pending = frag_valid[0] && !frag_ready;
+    prev_frag_valid = frag_valid;
+    prev_frag_data = frag_data;
+  endfunction
+
+  function automatic void sample_cycle();
+    if (!started) begin
+      prev_rst_n = rst_n;
+      prev_axi_rst_n = axi_rst_n;
+      prev_ctl_phase = ctl_phase;
+      return;
+    end
+    check_resets();
+    if (both_quiet_samples > 4 && ctl_phase == prev_ctl_phase) fail("ctl_phase did not toggle");
+    if (rast0_ready !== rast1_ready) fail("rast0_ready and rast1_ready differ");
+    if (frag_valid == 2'b10) fail("frag_valid[1] without frag_valid[0]");
+    if (scan_out != 16'd0) fail("scan_out not low in functional mode");
+    check_held_outputs();
+    rast_transfer = rst_n && rast0_ready && (rast0_valid || rast1_valid);
+    warp_transfer = rst_n && warp_valid && warp_ready;
+    cmpl_transfer = rst_n && cmpl_valid && cmpl_ready;
+    frag_transfer = rst_n && frag_valid[0] && frag_ready;
+    if (rast_transfer) accept_row();
+    if (rst_n && (rast0_valid || rast1_valid) && !rast0_ready) begin
+      stall_cycles++;
+    end
+    if (warp_transfer) take_warp();
+    check_latency();
+    if (cmpl_transfer) take_token();
+    if (frag_transfer) take_records();
+    check_control_port();
+    prev_rst_n = rst_n;
+    prev_axi_rst_n = axi_rst_n;
+    prev_ctl_phase = ctl_phase;
+  endfunction
+
+  function automatic void drive_tokens();
+    if (cmpl_transfer) token_presented = 1'b0;
+    cmpl_transfer = 1'b0;
+    if (!token_presented) begin
+      int pick;
+      pick = -1;
+      for (int i = 0; i < token_pool.size(); i++) begin
+        if (token_pool[i].release_cycle <= cycle) begin
+          if (pick < 0) pick = i;
+          else if (token_shuffle && chance(30)) pick = i;
+          if (!token_shuffle) break;
+        end
+      end
+      if (pick >= 0) begin
+        current_token = token_pool[pick];
+        token_pool.delete(pick);
+        token_presented = 1'b1;
+      end
+    end
+    cmpl_valid = token_presented;
+    cmpl_token = token_presented ? make_token(current_token.id, current_token.discard) : 40'(random_bits128());
+  endfunction
+
+  function automatic void drive_cycle();
+    if (rast_transfer) row_presented = 1'b0;
+    rast_transfer = 1'b0;
+    while (stream_on && rows.size() < 4) make_row();
+    if (!row_presented && rows.size() > 0) begin
+      if (rows[0].gap > 0) rows[0].gap--;
+      else begin
+        current_row = rows.pop_front();
+        row_presented = 1'b1;
+      end
+    end
+    rast0_valid = row_presented && current_row.valid0;
+    rast0_quad = row_presented ? current_row.quad0 : random_bits128();
+    rast1_valid = row_presented && current_row.valid1;
+    rast1_quad = row_presented ? current_row.quad1 : random_bits128();
+
+    if (warp_stall_left > 0) begin
+      warp_stall_left--;
+      warp_ready = 1'b0;
+    end else begin
+      warp_ready = chance(warp_ready_percent);
+      if (warp_ready_percent < 100 && chance(1)) warp_stall_left = $urandom_range(40, 10);
+    end
+    if (frag_stall_left > 0) begin
+      frag_stall_left--;
+      frag_ready = 1'b0;
+    end else begin
+      frag_ready = chance(frag_ready_percent);
+      if (frag_ready_percent < 100 && chance(1)) frag_stall_left = $urandom_range(40, 10);
+    end
+    drive_tokens();
+  endfunction
+
+  always @(negedge clk) sample_cycle();
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    #(drive_delay);
+    drive_cycle();
+  end
+
+  // waits
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+    #(drive_delay);
+  endtask
+
+  function automatic bit core_idle();
+    return rows.size() == 0 && !row_presented && pending_quads == 0 && expected.size() == 0 && outstanding_count == 0
+           && token_pool.size() == 0 && !token_presented && held_tokens.size() == 0;
+  endfunction
+
+  task automatic wait_idle(input int limit, input string what);
+    longint start;
+    start = cycle;
+    while (!core_idle()) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: not idle after %0d cycles (%0d rows, %0d quads waiting, %0d records due, %0d tokens out)",
+                       what, limit, rows.size(), pending_quads, expected.size(), outstanding_count));
+      end
+    end
+    #(drive_delay);
+  endtask
+
+  task automatic wait_rows_sent(input int limit);
+    longint start;
+    start = cycle;
+    while (rows.size() != 0 || row_presented) begin
+      @(posedge clk);
+      if (cycle - start > limit) fail($sformatf("rasterizer rows not accepted within %0d cycles", limit));
+    end
+    #(drive_delay);
+  endtask
+
+  task automatic wait_warps_settle(input int quiet);
+    longint start;
+    start = cycle;
+    while (cycle - last_warp_total_cycle < quiet) begin
+      @(posedge clk);
+      if (cycle - start > 20000) fail("warp issue never settled");
+    end
+    #(drive_delay);
+  endtask
+
+  // control bus master, driving just after axi_clk rising edges
+  task automatic axi_sample_point(output bit in_reset);
+    forever begin
+      @(negedge clk);
+      if (!axi_rst_n) begin
+        in_reset = 1'b1;
+        return;
+      end
+      if (ctl_phase == 1'b0) begin
+        in_reset = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic align_phase();
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (ctl_phase != 1'b0 && waited < 4);
+    @(posedge clk);
+    #(drive_delay);
+  endtask
+
+  task automatic axi_align();
+    bit in_reset;
+    axi_sample_point(in_reset);
+    @(posedge clk);
+    #(drive_delay);
+  endtask
+
+  function automatic void apply_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe);
+    if (address == ADDR_CONTROL) shadow_control = register_update(address, shadow_control, data, strobe);
+    if (address == ADDR_FLUSH_TIMEOUT) shadow_timeout = register_update(address, shadow_timeout, data, strobe);
+    if (address == ADDR_COUNTER_CLEAR) begin
+      logic [4:0] clear;
+      clear = counter_clear_bits(data, strobe);
+      for (int c = 0; c < COUNTERS; c++) if (clear[c]) counter_model[c] = '0;
+    end
+  endfunction
+
+  function automatic bit expected_read(input logic [11:0] address, output logic [31:0] data);
+    data = '0;
+    if (!register_mapped(address)) return 1'b1;
+    case (address)
+      ADDR_ID: begin
+        if (!id_known) return 1'b0;
+        data = id_value(merge_ways, window_depth);
+      end
+      ADDR_CONTROL: data = shadow_control;
+      ADDR_FLUSH_TIMEOUT: data = shadow_timeout;
+      ADDR_COUNTER_CLEAR: data = '0;
+      default: return 1'b0;
+    endcase
+    return 1'b1;
+  endfunction
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output bit completed, input bit immediate = 1'b0);
+    bit in_reset;
+    bit taken;
+    logic [1:0] response;
+    completed = 1'b0;
+    if (write_busy) fail("bench started two writes at once");
+    write_busy = 1'b1;
+    if (!immediate) axi_align();
+    axi_awvalid = 1'b1;
+    axi_awaddr = address;
+    axi_wvalid = 1'b1;
+    axi_wdata = data;
+    axi_wstrb = strobe;
+    taken = 1'b0;
+    while (!taken) begin
+      axi_sample_point(in_reset);
+      if (in_reset) break;
+      taken = axi_awready && axi_wready;
+      @(posedge clk);
+      if (taken) last_write_edge = cycle;
+      #(drive_delay);
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_awaddr = 12'($urandom());
+    axi_wdata = $urandom();
+    axi_wstrb = 4'($urandom());
+    if (in_reset) begin
+      write_busy = 1'b0;
+      return;
+    end
+    apply_write(address, data, strobe);
+    forever begin
+      axi_bready = chance(bready_percent);
+      axi_sample_point(in_reset);
+      if (in_reset) break;
+      if (axi_bvalid && axi_bready) begin
+        response = axi_bresp;
+        completed = 1'b1;
+      end
+      @(posedge clk);
+      #(drive_delay);
+      if (completed) break;
+    end
+    axi_bready = 1'b0;
+    write_busy = 1'b0;
+    if (completed && response != (register_mapped(address) ? RESP_OKAY : RESP_SLVERR)) begin
+      fail($sformatf("write to %03x answered %02b", address, response));
+    end
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output bit completed,
+                          input bit immediate = 1'b0);
+    bit in_reset;
+    bit taken;
+    bit checkable;
+    logic [31:0] want;
+    logic [1:0] response;
+    completed = 1'b0;
+    data = '0;
+    want = '0;
+    checkable = 1'b0;
+    if (read_busy) fail("bench started two reads at once");
+    read_busy = 1'b1;
+    if (!immediate) axi_align();
+    axi_arvalid = 1'b1;
+    axi_araddr = address;
+    taken = 1'b0;
+    while (!taken) begin
+      axi_sample_point(in_reset);
+      if (in_reset) break;
+      taken = axi_arready;
+      if (taken) checkable = expected_read(address, want);
+      @(posedge clk);
+      if (taken) last_read_edge = cycle;
+      #(drive_delay);
+    end
+    axi_arvalid = 1'b0;
+    axi_araddr = 12'($urandom());
+    if (in_reset) begin
+      read_busy = 1'b0;
+      return;
+    end
+    forever begin
+      axi_rready = chance(rready_percent);
+      axi_sample_point(in_reset);
+      if (in_reset) break;
+      if (axi_rvalid && axi_rready) begin
+        data = axi_rdata;
+        response = axi_rresp;
+        completed = 1'b1;
+      end
+      @(posedge clk);
+      #(drive_delay);
+      if (completed) break;
+    end
+    axi_rready = 1'b0;
+    read_busy = 1'b0;
+    if (!completed) return;
+    if (response != (register_mapped(address) ? RESP_OKAY : RESP_SLVERR)) begin
+      fail($sformatf("read of %03x answered %02b", address, response));
+    end
+    if (checkable && data != want) fail($sformatf("read of %03x returned %08x, expected %08x", address, data, want));
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    bit completed;
+    axi_write(address, data, 4'hf, completed);
+    if (!completed) fail($sformatf("write to %03x did not complete", address));
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    bit completed;
+    axi_read(address, data, completed);
+    if (!completed) fail($sformatf("read of %03x did not complete", address));
+  endtask
+
+  task automatic check_counters(input string when);
+    for (int c = 0; c < COUNTERS; c++) begin
+      logic [31:0] value;
+      read_register(counter_address(c), value);
+      if (value != counter_model[c]) begin
+        fail($sformatf("%s: counter %0d at %03x reads %0d, the bench counted %0d", when, c, counter_address(c), value,
+                       counter_model[c]));
+      end
+    end
+  endtask
+
+  // the wait lets a setting reach the core before the stimulus that depends on it
+  task automatic set_control(input bit merge_enable);
+    write_register(ADDR_CONTROL, {31'd0, merge_enable});
+    wait_cycles(8);
+  endtask
+
+  task automatic set_timeout(input int timeout);
+    write_register(ADDR_FLUSH_TIMEOUT, 32'(timeout));
+    wait_cycles(8);
+  endtask
+
+  task automatic set_exact(input bit enable, input int timeout, input bit merge_enable);
+    exact_mode = enable;
+    exact_timeout = timeout;
+    exact_merge_enable = merge_enable;
+    youngest.delete();
+  endtask
+
+  // resets driven between clock edges
+  task automatic pulse_reset(input bit core, input bit control, input int cycles);
+    @(posedge clk);
+    #(drive_delay);
+    if (core) rst_n = 1'b0;
+    if (control) axi_rst_n = 1'b0;
+    repeat (cycles) @(posedge clk);
+    #(drive_delay);
+    if (core) rst_n = 1'b1;
+    if (control) axi_rst_n = 1'b1;
+  endtask
+
+  task automatic release_held_tokens(input bit shuffle, input int gap_max);
+    while (held_tokens.size() > 0) begin
+      int pick;
+      token_t token;
+      pick = shuffle ? $urandom_range(held_tokens.size() - 1, 0) : 0;
+      token = held_tokens[pick];
+      held_tokens.delete(pick);
+      token.release_cycle = cycle + $urandom_range(gap_max, 0);
+      token_pool.push_back(token);
+    end
+  endtask
+
+  task automatic send_token(input logic [7:0] id, input logic [31:0] discard);
+    token_t token;
+    token.id = id;
+    token.discard = discard;
+    token.release_cycle = cycle;
+    token_pool.push_back(token);
+  endtask
+
+  function automatic int held_index(input logic [7:0] id);
+    foreach (held_tokens[i]) if (held_tokens[i].id == id) return i;
+    return -1;
+  endfunction
+
+  task automatic release_token(input logic [7:0] id);
+    int index;
+    token_t token;
+    index = held_index(id);
+    if (index < 0) fail($sformatf("bench holds no token for warp %0d", id));
+    token = held_tokens[index];
+    held_tokens.delete(index);
+    token.release_cycle = cycle;
+    token_pool.push_back(token);
+  endtask
+
+  // an ID that is neither out nor due for issue soon
+  function automatic int stray_id();
+    for (int tries = 0; tries < 64; tries++) begin
+      logic [7:0] id;
+      logic [7:0] distance;
+      id = 8'($urandom());
+      distance = id - next_warp_id;
+      if (!outstanding[id] && distance >= 8'd64 && distance <= 8'd192) return int'(id);
+    end
+    return -1;
+  endfunction
+
+  task automatic send_stray_tokens(input int count);
+    for (int i = 0; i < count; i++) begin
+      int id;
+      id = stray_id();
+      if (id >= 0) send_token(8'(id), $urandom());
+      wait_cycles($urandom_range(3, 0));
+    end
+  endtask
+
+  task automatic start_stream(input int mode);
+    row_mode = mode;
+    stream_on = 1'b1;
+  endtask
+
+  task automatic stop_stream();
+    stream_on = 1'b0;
+    wait_rows_sent(20000);
+    stream.delete();
+  endtask
+
+  function automatic void far_ends_ready();
+    warp_ready_percent = 100;
+    frag_ready_percent = 100;
+    warp_stall_left = 0;
+    frag_stall_left = 0;
+  endfunction
+
+  // runs
+  task automatic run_workload();
+    longint stream_start;
+    set_timeout(64);
+    far_ends_ready();
+    token_latency_min = 6;
+    token_latency_span = 14;
+    token_delay_permille = 12;
+    token_delay_min = 40;
+    token_delay_span = 40;
+    discard_percent = 25;
+    discard_density = 25;
+    draw_patches_min = 30;
+    draw_patches_span = 40;
+    stream_start = cycle;
+    start_stream(0);
+    window_start = stream_start + 2000;
+    window_end = stream_start + 36000;
+    wait_cycles(36000);
+    stop_stream();
+    wait_idle(5000, "workload drain");
+    check_counters("workload");
+    $display("FIGURE quads_per_kcycle %0d", window_quads * 1000 / (window_end - window_start));
+    if (latency_count == 0) fail("no token met the conditions of the token-to-record bound");
+    $display("FIGURE token_to_record_max_cycles %0d", latency_max);
+    $display("FIGURE warp_gap_min_cycles %0d", warp_gap_min);
+    $display("FIGURE merge_rate_pct %0d", merged_total * 100 / accepted_total);
+    $display("workload: %0d quads, %0d warps, %0d records, %0d latency samples, %0d input stall cycles",
+             accepted_total, warps_total, records_total, latency_count, stall_cycles);
+    $display("workload: warps by slot count %0d %0d %0d %0d %0d %0d %0d %0d", warp_size_count[1], warp_size_count[2],
+             warp_size_count[3], warp_size_count[4], warp_size_count[5], warp_size_count[6], warp_size_count[7],
+             warp_size_count[8]);
+  endtask
+
+  task automatic random_control_traffic(input int duration);
+    longint stop;
+    stop = cycle + duration;
+    while (cycle < stop) begin
+      logic [31:0] value;
+      int pick;
+      pick = $urandom_range(9, 0);
+      if (pick < 4) read_register(counter_address($urandom_range(COUNTERS - 1, 0)), value);
+      else if (pick < 6) read_register(ADDR_ID + 12'(4 * $urandom_range(2, 0)), value);
+      else if (pick < 7) begin
+        merge_off_mode = 1'b0;
+        write_register(ADDR_CONTROL, {31'd0, 1'(chance(70))});
+      end else if (pick < 8) begin
+        int choices[5] = '{0, 1, 5, 64, 255};
+        timeout_zero_mode = 1'b0;
+        write_register(ADDR_FLUSH_TIMEOUT, 32'(choices[$urandom_range(4, 0)]));
+      end else read_register(12'h100 + 12'(4 * $urandom_range(60, 0)), value);
+      wait_cycles($urandom_range(30, 0));
+    end
+  endtask
+
+  task automatic run_backpressure();
+    warp_ready_percent = 60;
+    frag_ready_percent = 50;
+    token_shuffle = 1'b1;
+    token_latency_min = 1;
+    token_latency_span = 60;
+    discard_percent = 40;
+    discard_density = 30;
+    hot_spot_percent = 30;
+    empty_quad_permille = 20;
+    draw_patches_min = 2;
+    draw_patches_span = 8;
+    bready_percent = 40;
+    rready_percent = 40;
+    start_stream(1);
+    fork
+      random_control_traffic(9000);
+      begin
+        wait_cycles(4000);
+        send_stray_tokens(6);
+      end
+    join
+    stop_stream();
+    write_register(ADDR_FLUSH_TIMEOUT, 32'd8);
+    write_register(ADDR_CONTROL, 32'd1);
+    wait_idle(6000, "backpressure drain");
+    check_counters("backpressure");
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] value;
+    int old_warps;
+    set_timeout(48);
+    warp_ready_percent = 85;
+    frag_ready_percent = 85;
+    token_latency_min = 2;
+    token_latency_span = 30;
+    discard_percent = 20;
+    start_stream(1);
+    wait_cycles(1500);
+
+    // reset with tokens flowing and a read on the control port
+    fork
+      pulse_reset(1'b1, 1'b0, 12);
+      begin
+        wait_cycles(4);
+        read_register(ADDR_FLUSH_TIMEOUT, value);
+        if (value != 32'd48) fail("FLUSH_TIMEOUT lost across a core reset");
+      end
+    join
+    wait_cycles(1500);
+
+    // warps held over a reset, then more new warps than there are free IDs
+    token_auto = 1'b0;
+    wait_cycles(300);
+    pulse_reset(1'b1, 1'b0, 10);
+    begin
+      token_t late[$];
+      longint start;
+      late = held_tokens;
+      foreach (token_pool[i]) late.push_back(token_pool[i]);
+      held_tokens.delete();
+      token_pool.delete();
+      old_warps = late.size();
+      token_auto = 1'b1;
+      warp_ready_percent = 100;
+      frag_ready_percent = 100;
+      hot_spot_percent = 0;
+      start = cycle;
+      while (!(outstanding[next_warp_id] && cycle - last_warp_total_cycle > 400)) begin
+        @(posedge clk);
+        if (cycle - start > 12000) fail("issue never reached an ID still waiting for its pre-reset token");
+      end
+      #(drive_delay);
+      $display("core_reset: %0d warps held over the reset, issue waits at ID %0d", old_warps, next_warp_id);
+      held_tokens = late;
+      release_held_tokens(1'b1, 20);
+    end
+    wait_cycles(1000);
+    stop_stream();
+    wait_idle(6000, "core reset drain");
+    check_counters("core reset");
+    if (old_warps == 0) fail("no warps were in flight at the core reset");
+  endtask
+
+  task automatic run_ctl_reset();
+    logic [31:0] value;
+
+    // pairs in one row with merging disabled
+    set_control(1'b0);
+    set_timeout(0);
+    set_exact(1'b1, 0, 1'b0);
+    merge_off_mode = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      push_row(1'b1, directed_quad(100 + i, 50, 7, 16'h00ff), 1'b1, directed_quad(100 + i, 50, 7, 16'hff00), 0);
+    end
+    wait_idle(3000, "merge-disabled pairs");
+    merge_off_mode = 1'b0;
+    set_exact(1'b0, 0, 1'b0);
+
+    // control reset in mid-traffic with a read waiting for rready
+    warp_ready_percent = 80;
+    frag_ready_percent = 80;
+    discard_percent = 20;
+    start_stream(1);
+    wait_cycles(600);
+    rready_percent = 0;
+    bready_percent = 0;
+    fork
+      begin
+        bit read_done;
+        axi_read(ADDR_CONTROL, value, read_done);
+        if (read_done) fail("read completed across a control reset with rready low");
+      end
+      begin
+        bit write_done;
+        axi_write(ADDR_FLUSH_TIMEOUT, 32'h77, 4'hf, write_done);
+        if (write_done) fail("write completed across a control reset with bready low");
+      end
+      begin
+        wait_cycles(20);
+        pulse_reset(1'b0, 1'b1, 10);
+      end
+    join
+    rready_percent = 100;
+    bready_percent = 100;
+    stop_stream();
+    wait_idle(4000, "traffic through the control reset");
+
+    // the core runs on the defaults while axi_rst_n is low
+    set_control(1'b0);
+    set_timeout(0);
+    @(posedge clk);
+    #(drive_delay);
+    axi_rst_n = 1'b0;
+    wait_cycles(10);
+    set_exact(1'b1, 64, 1'b1);
+
+    // rows one cycle apart merge under the defaults but not under the values written before the reset
+    for (int i = 0; i < 4; i++) begin
+      push_row(1'b1, directed_quad(200 + i, 60, 9, 16'h0f0f), 1'b0, '0, 0);
+      push_row(1'b0, '0, 1'b1, directed_quad(200 + i, 60, 9, 16'h00f0), 0);
+      push_row(1'b1, directed_quad(200 + i, 60, 9, 16'hf000), 1'b0, '0, 0);
+    end
+    wait_idle(3000, "default settings in control reset");
+    set_exact(1'b0, 0, 1'b0);
+
+    // requests in the first axi_clk cycle after the release
+    align_phase();
+    axi_rst_n = 1'b1;
+    fork
+      begin
+        bit write_done;
+        axi_write(ADDR_FLUSH_TIMEOUT, 32'h20, 4'hf, write_done, 1'b1);
+        if (!write_done) fail("write after the control reset did not complete");
+      end
+      begin
+        bit read_done;
+        axi_read(ADDR_CONTROL, value, read_done, 1'b1);
+        if (!read_done) fail("read after the control reset did not complete");
+      end
+    join
+    read_register(ADDR_FLUSH_TIMEOUT, value);
+    if (value != 32'h20) fail($sformatf("FLUSH_TIMEOUT after the first write reads %08x", value));
+    check_counters("after the control reset");
+
+    // both resets in mid-traffic, requests in the first cycle after
+    warp_ready_percent = 90;
+    start_stream(1);
+    wait_cycles(800);
+    token_auto = 1'b0;
+    wait_cycles(40);
+    @(posedge clk);
+    #(drive_delay);
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    wait_cycles(12);
+    token_auto = 1'b1;
+    align_phase();
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    fork
+      begin
+        bit read_done;
+        axi_read(ADDR_FLUSH_TIMEOUT, value, read_done, 1'b1);
+        if (!read_done) fail("read after both resets did not complete");
+      end
+    join
+    if (value != FLUSH_TIMEOUT_DEFAULT) fail("FLUSH_TIMEOUT not at its default after both resets");
+    wait_cycles(800);
+    stop_stream();
+    wait_idle(4000, "after both resets");
+    check_counters("after both resets");
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    bit completed;
+    logic [11:0] unmapped[7] = '{12'h024, 12'h028, 12'h030, 12'h0fc, 12'h100, 12'h800, 12'hffc};
+
+    // reset values
+    for (int a = 0; a <= 8; a++) read_register(12'(4 * a), value);
+    check_counters("after reset");
+
+    // strobes
+    axi_write(ADDR_CONTROL, 32'h0, 4'h0, completed);
+    read_register(ADDR_CONTROL, value);
+    axi_write(ADDR_CONTROL, 32'hffff_fffe, 4'h1, completed);
+    read_register(ADDR_CONTROL, value);
+    axi_write(ADDR_CONTROL, 32'hffff_ffff, 4'he, completed);
+    read_register(ADDR_CONTROL, value);
+    axi_write(ADDR_CONTROL, 32'hffff_ffff, 4'hf, completed);
+    read_register(ADDR_CONTROL, value);
+    axi_write(ADDR_FLUSH_TIMEOUT, 32'h1234_5678, 4'h1, completed);
+    read_register(ADDR_FLUSH_TIMEOUT, value);
+    axi_write(ADDR_FLUSH_TIMEOUT, 32'hffff_ffab, 4'he, completed);
+    read_register(ADDR_FLUSH_TIMEOUT, value);
+    axi_write(ADDR_FLUSH_TIMEOUT, 32'hffff_ffff, 4'hf, completed);
+    read_register(ADDR_FLUSH_TIMEOUT, value);
+    write_register(ADDR_FLUSH_TIMEOUT, 32'h40);
+
+    // read-only and unmapped addresses
+    write_register(ADDR_ID, 32'h0);
+    write_register(ADDR_QUADS_IN, 32'hffff_ffff);
+    foreach (unmapped[i]) begin
+      write_register(unmapped[i], 32'hffff_ffff);
+      read_register(unmapped[i], value);
+    end
+    for (int a = 0; a <= 8; a++) read_register(12'(4 * a), value);
+
+    // write address alone is not taken
+    axi_align();
+    axi_awvalid = 1'b1;
+    axi_awaddr = ADDR_CONTROL;
+    for (int i = 0; i < 4; i++) begin
+      bit in_reset;
+      axi_sample_point(in_reset);
+      if (axi_awready) fail("write address taken without write data");
+      @(posedge clk);
+      #(drive_delay);
+    end
+    axi_awvalid = 1'b0;
+
+    // traffic against the counters
+    discard_percent = 30;
+    hot_spot_percent = 20;
+    empty_quad_permille = 50;
+    start_stream(1);
+    wait_cycles(600);
+    stop_stream();
+    send_stray_tokens(3);
+    wait_idle(3000, "register traffic");
+    check_counters("after traffic");
+    if (counter_model[1] == 0 || counter_model[3] == 0) fail("traffic produced no merge or no dropped token");
+
+    // clear one counter at a time, a clear with no strobe, and all at once
+    axi_write(ADDR_COUNTER_CLEAR, 32'h1f, 4'h0, completed);
+    check_counters("after a clear without strobes");
+    for (int c = 0; c < COUNTERS; c++) begin
+      write_register(ADDR_COUNTER_CLEAR, 32'(1 << c));
+      check_counters($sformatf("after clearing counter %0d", c));
+      start_stream(0);
+      wait_cycles(40);
+      stop_stream();
+      send_stray_tokens(1);
+      wait_idle(3000, "counter traffic");
+    end
+    write_register(ADDR_COUNTER_CLEAR, 32'h1f);
+    check_counters("after clearing all");
+    read_register(ADDR_COUNTER_CLEAR, value);
+
+    // write and read of one register in one cycle
+    begin
+      int coincided;
+      coincided = 0;
+      for (int i = 0; i < 8; i++) begin
+        logic [31:0] old_value;
+        old_value = shadow_timeout;
+        axi_align();
+        fork
+          write_register(ADDR_FLUSH_TIMEOUT, 32'(8'h11 * (i + 1)));
+          begin
+            repeat (i % 4) axi_align();
+            read_register(ADDR_FLUSH_TIMEOUT, value);
+          end
+        join
+        if (last_write_edge == last_read_edge) begin
+          coincided++;
+          if (value != old_value) fail("read in the cycle of a write returned the new value");
+        end
+      end
+      $display("registers: %0d of 8 write and read pairs taken in one cycle", coincided);
+    end
+
+    // random register traffic with slow response ready
+    bready_percent = 30;
+    rready_percent = 30;
+    fork
+      for (int i = 0; i < 40; i++) begin
+        logic [11:0] address;
+        address = chance(70) ? 12'(4 * $urandom_range(3, 0)) : unmapped[$urandom_range(6, 0)];
+        axi_write(address, $urandom(), 4'($urandom()), completed);
+      end
+      for (int i = 0; i < 40; i++) begin
+        logic [31:0] data;
+        logic [11:0] address;
+        address = chance(80) ? 12'(4 * $urandom_range(3, 0)) : unmapped[$urandom_range(6, 0)];
+        axi_read(address, data, completed);
+      end
+    join
+    bready_percent = 100;
+    rready_percent = 100;
+    write_register(ADDR_CONTROL, 32'h1);
+    write_register(ADDR_FLUSH_TIMEOUT, 32'h40);
+  endtask
+
+  task automatic run_merge_toggle();
+    int base;
+    set_timeout(255);
+    set_control(1'b1);
+    set_exact(1'b1, 255, 1'b1);
+
+    // open entries, then disable merging
+    for (int i = 0; i < 6; i++) push_row(1'b1, directed_quad(300 + i, 10, 3, 16'h0003), 1'b0, '0, 0);
+    wait_rows_sent(200);
+    wait_cycles(30);
+    write_register(ADDR_CONTROL, 32'h0);
+    wait_cycles(8);
+    close_predicted_entries();
+    exact_merge_enable = 1'b0;
+    merge_off_mode = 1'b1;
+
+    // mergeable quads while disabled
+    for (int i = 0; i < 6; i++) push_row(1'b1, directed_quad(300 + i, 10, 3, 16'h0030), 1'b0, '0, 0);
+    for (int i = 0; i < 3; i++) begin
+      push_row(1'b1, directed_quad(320 + i, 10, 3, 16'h000f), 1'b1, directed_quad(320 + i, 10, 3, 16'h00f0), 0);
+    end
+    wait_rows_sent(200);
+    wait_cycles(30);
+    merge_off_mode = 1'b0;
+    set_control(1'b1);
+    exact_merge_enable = 1'b1;
+
+    wait_idle(3000, "merge disabled wave");
+
+    // merges resume, closed entries stay closed
+    for (int i = 0; i < 6; i++) push_row(1'b1, directed_quad(300 + i, 10, 3, 16'h0300), 1'b0, '0, 0);
+    push_row(1'b1, directed_quad(300, 10, 3, 16'h3000), 1'b0, '0, 0);
+    wait_idle(3000, "merges resume");
+    for (int i = 0; i < 3; i++) begin
+      push_row(1'b1, directed_quad(330 + i, 10, 3, 16'h000f), 1'b1, directed_quad(330 + i, 10, 3, 16'h00f0), 0);
+    end
+    for (int i = 0; i < 3; i++) begin
+      push_row(1'b1, directed_quad(340 + i, 10, 3, 16'h0f00), 1'b0, '0, 0);
+      push_row(1'b1, directed_quad(340 + i, 10, 3, 16'hf000), 1'b0, '0, 0);
+    end
+    wait_idle(3000, "merge toggle directed");
+    set_exact(1'b0, 0, 1'b0);
+    if (counter_model[1] < 7) fail($sformatf("only %0d merges in the directed merge toggle", counter_model[1]));
+
+    // toggling in random traffic
+    set_timeout(64);
+    warp_ready_percent = 90;
+    discard_percent = 15;
+    start_stream(0);
+    // a quad can wait in the ingress FIFO for more than 128 cycles, so the check window closes early
+    for (int i = 0; i < 6; i++) begin
+      write_register(ADDR_CONTROL, 32'h0);
+      wait_cycles(8);
+      merge_off_mode = 1'b1;
+      wait_cycles($urandom_range(200, 50));
+      merge_off_mode = 1'b0;
+      wait_cycles(300);
+      write_register(ADDR_CONTROL, 32'h1);
+      wait_cycles($urandom_range(200, 50));
+    end
+    stop_stream();
+    wait_idle(4000, "merge toggle traffic");
+    check_counters("merge toggle");
+  endtask
+
+  // one combo is MERGE_WAYS or twice MERGE_WAYS disjoint quads of one draw at one position
+  task automatic run_merge_matrix();
+    logic [127:0] combo_quads[$][$];
+    int active[$];
+    int started_row[$];
+    longint completed[int];
+    int first_quad;
+    int combos;
+    int patterns;
+    int row;
+    set_timeout(255);
+    set_exact(1'b1, 255, 1'b1);
+    discard_percent = 10;
+    patterns = (merge_ways + 1) ** 4;
+    combos = 3 * patterns + 200;
+    for (int c = 0; c < combos; c++) begin
+      logic [127:0] combo[$];
+      logic [15:0] used;
+      int entries;
+      used = '0;
+      entries = chance(30) ? 2 : 1;
+      for (int e = 0; e < entries; e++) begin
+        logic [15:0] coverage[3];
+        int code;
+        for (int i = 0; i < 3; i++) coverage[i] = '0;
+        code = (e == 0 && c < 3 * patterns) ? (c * 7 + c / patterns) % patterns : $urandom_range(patterns - 1, 0);
+
+        // pixel owner from the pattern, sometimes with a later primitive on another sample
+        for (int p = 0; p < 4; p++) begin
+          int owner;
+          owner = code % (merge_ways + 1) - 1;
+          code = code / (merge_ways + 1);
+          if (owner < 0) continue;
+          for (int k = 0; k < 2; k++) begin
+            int prim;
+            int sample;
+            prim = k == 0 ? owner : $urandom_range(merge_ways - 1, owner);
+            if (k == 1 && (prim == owner || chance(60))) break;
+            sample = $urandom_range(3, 0);
+            while (used[4*p+sample]) sample = (sample + 1) % 4;
+            used[4*p+sample] = 1'b1;
+            coverage[prim][4*p+sample] = 1'b1;
+          end
+        end
+        for (int i = 0; i < merge_ways; i++) combo.push_back(directed_quad(c % 4096, 1200 + c / 4096, 13, coverage[i]));
+      end
+      combo_quads.push_back(combo);
+    end
+
+    // interleave the combos into rows so that merges come on either port, in one row or rows apart
+    first_quad = quads.size();
+    row = 0;
+    for (int c = 0; c < combos || active.size() > 0; ) begin
+      logic [127:0] picked[2];
+      bit valid[2];
+      while (active.size() < (window_depth >= 32 ? 2 : 1) && c < combos) begin
+        active.push_back(c);
+        started_row.push_back(row);
+        c++;
+      end
+      for (int port = 0; port < 2; port++) begin
+        int pick;
+        valid[port] = 1'b0;
+        if (active.size() == 0 || (port == 1 && chance(20))) continue;
+        pick = $urandom_range(active.size() - 1, 0);
+        if (row - started_row[0] >= 2) pick = 0;
+        picked[port] = combo_quads[active[pick]].pop_front();
+        valid[port] = 1'b1;
+        if (combo_quads[active[pick]].size() == 0) begin
+          active.delete(pick);
+          started_row.delete(pick);
+        end
+      end
+      if (valid[0] || valid[1]) push_row(valid[0], picked[0], valid[1], picked[1], chance(10) ? $urandom_range(8, 1) : 0);
+      row++;
+    end
+
+    // full quads of another position fill the last warps
+    for (int i = 0; i < 8; i++) push_row(1'b1, directed_quad(i, 1300, 13, FULL_COVERAGE), 1'b0, '0, 0);
+    wait_idle(6000, "merge matrix");
+    set_exact(1'b0, 0, 1'b0);
+
+    // an entry that reaches MERGE_WAYS closes at once and leaves with the next warps
+    for (int i = first_quad; i < quads.size() - 8; i++) begin
+      if (!completed.exists(quads[i].entry) || completed[quads[i].entry] < quads[i].accept_cycle) begin
+        completed[quads[i].entry] = quads[i].accept_cycle;
+      end
+    end
+    for (int i = first_quad; i < quads.size() - 8; i++) begin
+      if (quads[i].issue_cycle - completed[quads[i].entry] > 120) begin
+        fail($sformatf("entry of quad %0d completed with MERGE_WAYS primitives but left %0d cycles later",
+                       quads[i].sequence_number, quads[i].issue_cycle - completed[quads[i].entry]));
+      end
+    end
+    check_counters("merge matrix");
+  endtask
+
+  task automatic check_issue_delay(input int index, input int low, input int high, input string what);
+    longint delay;
+    delay = quads[index].issue_cycle - quads[index].accept_cycle;
+    if (quads[index].issue_cycle < 0) fail($sformatf("%s: quad never issued", what));
+    if (delay < low || delay > high) fail($sformatf("%s: lone partial quad issued %0d cycles after acceptance, expected %0d to %0d",
+                                                    what, delay, low, high));
+  endtask
+
+  task automatic run_timeout();
+    int lone;
+    int lone_timeouts[4] = '{64, 20, 100, 1};
+
+    // FLUSH_TIMEOUT 0: only quad 1 of the allocating row merges
+    set_timeout(0);
+    set_exact(1'b1, 0, 1'b1);
+    timeout_zero_mode = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      push_row(1'b1, directed_quad(400 + i, 20, 5, 16'h000f), 1'b1, directed_quad(400 + i, 20, 5, 16'h00f0), 0);
+      push_row(1'b1, directed_quad(400 + i, 20, 5, 16'h0f00), 1'b0, '0, 0);
+      push_row(1'b0, '0, 1'b1, directed_quad(410 + i, 20, 5, 16'h0001), 0);
+      push_row(1'b1, directed_quad(410 + i, 20, 5, 16'h0002), 1'b0, '0, 0);
+    end
+    wait_idle(2000, "timeout 0 directed");
+    lone = quads.size();
+    push_row(1'b1, directed_quad(420, 20, 5, 16'h0011), 1'b0, '0, 0);
+    wait_idle(2000, "timeout 0 lone quad");
+    check_issue_delay(lone, 0, 40, "FLUSH_TIMEOUT 0");
+
+    // random traffic at FLUSH_TIMEOUT 0
+    set_exact(1'b0, 0, 1'b0);
+    warp_ready_percent = 90;
+    start_stream(0);
+    wait_cycles(1500);
+    stop_stream();
+    wait_idle(3000, "timeout 0 traffic");
+    timeout_zero_mode = 1'b0;
+
+    // FLUSH_TIMEOUT 255: merges across rows, a lone quad waits the timeout
+    far_ends_ready();
+    set_timeout(255);
+    set_exact(1'b1, 255, 1'b1);
+    for (int i = 0; i < 4; i++) begin
+      push_row(1'b1, directed_quad(500 + i, 30, 6, 16'h0101), 1'b0, '0, 0);
+      push_row(1'b1, directed_quad(500 + i, 30, 6, 16'h1010), 1'b0, '0, 0);
+    end
+    push_row(1'b1, directed_quad(510, 30, 6, 16'h0007), 1'b0, '0, 0);
+    push_row(1'b1, directed_quad(510, 30, 6, 16'h0070), 1'b0, '0, 100);
+    wait_idle(2000, "timeout 255 directed");
+    lone = quads.size();
+    push_row(1'b1, directed_quad(520, 30, 6, 16'h0011), 1'b0, '0, 0);
+    wait_idle(2000, "timeout 255 lone quad");
+    check_issue_delay(lone, 255, 2 * 255 + 40, "FLUSH_TIMEOUT 255");
+
+    // lone quads at other timeouts
+    foreach (lone_timeouts[t]) begin
+      set_timeout(lone_timeouts[t]);
+      set_exact(1'b1, lone_timeouts[t], 1'b1);
+      lone = quads.size();
+      push_row(1'b1, directed_quad(530 + t, 30, 6, 16'h0011), 1'b0, '0, 0);
+      wait_idle(2000, "lone quad");
+      check_issue_delay(lone, lone_timeouts[t], 2 * lone_timeouts[t] + 40, $sformatf("FLUSH_TIMEOUT %0d", lone_timeouts[t]));
+    end
+    set_exact(1'b0, 0, 1'b0);
+
+    // random traffic at FLUSH_TIMEOUT 255
+    set_timeout(255);
+    start_stream(0);
+    wait_cycles(1500);
+    stop_stream();
+    wait_idle(3000, "timeout 255 traffic");
+    check_counters("timeout");
+  endtask
+
+  task automatic run_tokens();
+    // 256 warps in flight, then tokens in random order
+    token_auto = 1'b0;
+    start_stream(0);
+    begin
+      longint start;
+      start = cycle;
+      while (!(outstanding_count == 256 && cycle - last_warp_total_cycle > 300)) begin
+        @(posedge clk);
+        if (cycle - start > 6000) fail($sformatf("only %0d warps in flight", outstanding_count));
+      end
+    end
+    #(drive_delay);
+    if (rast0_ready) fail("rasterizer still accepted with 256 warps in flight and the window full");
+    token_auto = 1'b1;
+    token_shuffle = 1'b1;
+    token_latency_min = 1;
+    token_latency_span = 100;
+    discard_percent = 30;
+    release_held_tokens(1'b1, 400);
+    wait_cycles(200);
+
+    // repeated and stray tokens
+    for (int i = 0; i < 6; i++) begin
+      int id;
+      id = stray_id();
+      if (id >= 0) begin
+        send_token(8'(id), 32'h0);
+        send_token(8'(id), 32'hffff_ffff);
+      end
+      wait_cycles($urandom_range(20, 1));
+    end
+    wait_cycles(1500);
+    stop_stream();
+    wait_idle(4000, "shuffled tokens");
+
+    // young tokens in a burst while old warps unpack
+    token_auto = 1'b0;
+    token_shuffle = 1'b0;
+    for (int i = 0; i < 160; i++) begin
+      push_row(1'b1, directed_quad(i % 64, 700 + i / 64, 11, FULL_COVERAGE), 1'b1,
+               directed_quad(i % 64, 710 + i / 64, 11, FULL_COVERAGE), 0);
+    end
+    wait_rows_sent(2000);
+    wait_warps_settle(300);
+    begin
+      logic [7:0] order[$];
+      int count;
+      foreach (held_tokens[i]) order.push_back(held_tokens[i].id);
+      count = order.size();
+      if (count < 30) fail($sformatf("only %0d warps for the token burst", count));
+      release_token(order[0]);
+      wait_cycles(1);
+      for (int i = count - 1; i >= count / 2; i--) begin
+        release_token(order[i]);
+      end
+      wait_cycles(60);
+      release_token(order[1]);
+      wait_cycles(2);
+      for (int i = 2; i < count / 2; i++) release_token(order[i]);
+      send_token(order[3], 32'h0);
+    end
+    wait_idle(3000, "token burst");
+    token_auto = 1'b1;
+    check_counters("tokens");
+    if (latency_count < 2) fail($sformatf("only %0d tokens met the token-to-record conditions", latency_count));
+  endtask
+
+  task automatic run_draws();
+    // two draws at one position keep their sample order
+    set_timeout(64);
+    set_exact(1'b1, 64, 1'b1);
+    push_row(1'b1, directed_quad(600, 40, 1, 16'h0001), 1'b0, '0, 0);
+    push_row(1'b1, directed_quad(600, 40, 2, FULL_COVERAGE), 1'b0, '0, 0);
+    push_row(1'b1, directed_quad(601, 40, 1, 16'h000f), 1'b1, directed_quad(601, 40, 2, 16'h00f0), 0);
+    push_row(1'b1, directed_quad(601, 40, 1, 16'h0f00), 1'b0, '0, 0);
+    push_row(1'b1, directed_quad(601, 40, 1, 16'hf000), 1'b0, '0, 0);
+    wait_idle(2000, "two draws directed");
+
+    // an entry takes at most MERGE_WAYS primitives
+    for (int i = 0; i < 4; i++) push_row(1'b1, directed_quad(602, 40, 1, 16'(1 << i)), 1'b0, '0, 0);
+    wait_idle(2000, "merge ways directed");
+
+    // random draws at a few positions
+    for (int wave = 0; wave < 12; wave++) begin
+      for (int i = 0; i < 4; i++) begin
+        push_row(1'b1, directed_quad(610 + $urandom_range(1, 0), 40, chance(75) ? 1 : 2, random_partial($urandom_range(3, 1))),
+                 chance(50), directed_quad(610 + $urandom_range(1, 0), 40, chance(75) ? 1 : 2,
+                                           random_partial($urandom_range(3, 1))), $urandom_range(6, 0));
+      end
+      wait_idle(2000, "random draws directed");
+    end
+    set_exact(1'b0, 0, 1'b0);
+
+    // draw changes at full rate
+    hot_spot_percent = 60;
+    draw_patches_min = 1;
+    draw_patches_span = 3;
+    warp_ready_percent = 90;
+    discard_percent = 20;
+    start_stream(0);
+    wait_cycles(2500);
+    stop_stream();
+    wait_idle(3000, "draw traffic");
+    check_counters("draws");
+  endtask
+
+  task automatic run_holes();
+    longint start;
+    longint accepted;
+    int figure;
+    set_timeout(255);
+
+    // start from an empty window so that the first quads fill groups 0 and 1
+    pulse_reset(1'b1, 1'b0, 10);
+    wait_cycles(4);
+    begin
+      bit pattern[16] = '{1, 1, 1, 1, 1, 0, 0, 0, 1, 1, 1, 0, 0, 0, 0, 0};
+      for (int i = 0; i < 16; i += 2) begin
+        push_row(1'b1, directed_quad(i, 900, 12, pattern[i] ? FULL_COVERAGE : 16'h0033), 1'b1,
+                 directed_quad(i + 1, 900, 12, pattern[i+1] ? FULL_COVERAGE : 16'h0033), 0);
+      end
+    end
+
+    // full and partial quads alternating at distinct positions
+    for (int i = 0; i < 3500; i++) begin
+      push_row(1'b1, directed_quad(i % 4096, 1000 + i / 4096 * 2, 12, FULL_COVERAGE), 1'b1,
+               directed_quad(i % 4096, 1001 + i / 4096 * 2, 12, random_partial($urandom_range(8, 1))), 0);
+    end
+    start = cycle;
+    accepted = accepted_total;
+    wait_rows_sent(20000);
+    figure = int'((accepted_total - accepted) * 1000 / (cycle - start));
+    $display("FIGURE holes_quads_per_kcycle %0d", figure);
+    if (figure < 1000) fail($sformatf("input stalls with holes in the window: %0d quads per 1000 cycles", figure));
+    wait_idle(4000, "holes drain");
+    check_counters("holes");
+  endtask
+
+  // watchdog
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (cycle > max_cycles) fail($sformatf("watchdog: run exceeds %0d cycles", max_cycles));
+    end
+  end
+
+  initial begin
+    logic [31:0] value;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    drive_delay = period_ns * 0.25;
+    void'($urandom(seed));
+    for (int c = 0; c < COUNTERS; c++) counter_model[c] = '0;
+    for (int n = 0; n < 9; n++) warp_size_count[n] = 0;
+    for (int w = 0; w < WARP_IDS; w++) begin
+      outstanding[w] = 1'b0;
+      in_flight[w] = 1'b0;
+      done[w] = 1'b0;
+      done_mask[w] = '0;
+      warp_slots[w] = 0;
+    end
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+    join_none
+
+    // both resets fall just after time zero so that the asynchronous clears see an edge
+    #(period_ns * 0.1);
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    started = 1'b1;
+    repeat (13) @(posedge clk);
+    #(drive_delay);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    wait_cycles(6);
+
+    // the same bench serves both revisions
+    read_register(ADDR_ID, value);
+    if (value[31:8] != ID_CODE) fail($sformatf("ID reads %08x", value));
+    merge_ways = int'(value[7:4]);
+    window_depth = 8 * int'(value[3:0]);
+    if (merge_ways < 2 || merge_ways > 3 || window_depth < 24 || window_depth > 40) begin
+      fail($sformatf("ID gives MERGE_WAYS %0d and WINDOW_DEPTH %0d", merge_ways, window_depth));
+    end
+    id_known = 1'b1;
+    $display("test %s seed %0d: MERGE_WAYS %0d WINDOW_DEPTH %0d", test_name, seed, merge_ways, window_depth);
+
+    case (test_name)
+      "workload": run_workload();
+      "backpressure": run_backpressure();
+      "core_reset": run_core_reset();
+      "ctl_reset": run_ctl_reset();
+      "registers": run_registers();
+      "merge_toggle": run_merge_toggle();
+      "timeout": run_timeout();
+      "tokens": run_tokens();
+      "draws": run_draws();
+      "holes": run_holes();
+      "merge_matrix": run_merge_matrix();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (pending_quads != 0 || expected.size() != 0) fail("quads or records left at the end");
+    $display("FIGURE cycles %0d", cycle);
+    if (!failed) $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
