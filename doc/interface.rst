@@ -48,7 +48,7 @@ Port                     Dir    Width  Clock       Description
 ``test_mode``            in     1      static      1 in scan shift and capture
 ``scan_en``              in     1      ``clk``     scan shift enable
 ``scan_in``              in     16     ``clk``     scan chain inputs
-``scan_out``             out    16     ``clk``     scan chain outputs, low in functional mode
+``scan_out``             out    16     ``clk``     scan chain outputs, without meaning in functional mode
 =======================  =====  =====  ==========  ===============================================
 
 Registers
@@ -70,7 +70,7 @@ Address  Name                Access  Reset         Fields
 0x020    ``RECORDS_OUT``     RO      0             counter 4, fragment records transferred
 =======  ==================  ======  ============  ======================================================
 
-The counters are 32 bits, wrap, and are cleared by a core reset. Any other address answers with ``SLVERR`` (``2'b10``): a write there changes nothing and a read returns zero. Every mapped access answers ``OKAY``.
+The counters are 32 bits, wrap, and are cleared by a core reset. Each counts its events one cycle after they happen. Any other address answers with ``SLVERR`` (``2'b10``): a write there changes nothing and a read returns zero. Every mapped access answers ``OKAY``.
 
 Transfers
 ---------

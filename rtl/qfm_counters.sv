@@ -11,6 +11,7 @@ module qfm_counters (
 );
 
   logic [4:0][1:0] increment;
+  logic [4:0][1:0] event_q;
   logic [4:0][31:0] count_q;
 
   assign increment[0] = quads_accepted;
@@ -19,15 +20,27 @@ module qfm_counters (
   assign increment[3] = {1'b0, tokens_dropped};
   assign increment[4] = records_sent;
 
-  // a clear lasts both clk cycles of its axi_clk cycle and wins over events
   for (genvar i = 0; i < 5; i++) begin : g_counter
+    // register the events ahead of the adders, so that no port reaches an
+    // adder. An event in a cycle with the clear high is dropped here, because
+    // the clear wins for both clk cycles of its axi_clk cycle.
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        event_q[i] <= '0;
+      end else if (counter_clear[i]) begin
+        event_q[i] <= '0;
+      end else begin
+        event_q[i] <= increment[i];
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
         count_q[i] <= '0;
       end else if (counter_clear[i]) begin
         count_q[i] <= '0;
       end else begin
-        count_q[i] <= count_q[i] + 32'(increment[i]);
+        count_q[i] <= count_q[i] + 32'(event_q[i]);
       end
     end
   end

@@ -164,7 +164,8 @@ module qfm_select
   assign trigger = candidates_q & (eight_q | stopped | window_blocked | timer_expired_q);
   assign fire = trigger & issue_ready & (hold_q == 2'd0);
 
-  // issue timer and spacing; the snapshot still shows the last warp's entries for two cycles after a fire
+  // issue timer and spacing
+  // the timer pauses just after a fire, while the snapshot may still show the entries just taken
   assign timer_count = candidates_q & ~hold_q[1] & (issue_timer_q != 8'hff);
 
   always_ff @(posedge clk) begin
@@ -206,13 +207,9 @@ module qfm_select
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      entry_free <= '0;
-    end else begin
-      entry_free <= fire ? chosen_entries : '0;
-    end
-  end
+  // free the chosen entries at the fire edge: the tail can reuse a freed slot at the next edge at the
+  // earliest, which is the edge at which the pack stage captures the old contents
+  assign entry_free = {WINDOW_DEPTH{fire}} & chosen_entries;
 
   always_ff @(posedge clk) begin
     select_rank <= rank;

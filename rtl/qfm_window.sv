@@ -76,6 +76,7 @@ module qfm_window
   // pointers
   logic [WINDOW_DEPTH-1:0] tail_q;
   logic [SPAN_BITS-1:0] span_q;
+  logic room_q;
   logic [GROUP_BITS-1:0] head_group_q;
   logic [SEQ_WIDTH-1:0] next_sequence_q;
   logic [1:0] quads_merged_q;
@@ -87,13 +88,13 @@ module qfm_window
   logic [COV_WIDTH-1:0] coverage1;
   logic [SEQ_WIDTH-1:0] sequence0;
   logic [SEQ_WIDTH-1:0] sequence1;
-  logic room_q;
 
   assign row_take = head_valid & compare_valid_q & room_q & core_rst_n;
   assign window_blocked = head_valid & ~room_q;
 
-  assign quad_valid0 = row_take & head_quad_valid[0];
-  assign quad_valid1 = row_take & head_quad_valid[1];
+  // the loop judges the head row as if it were taken, and row_take gates only the state updates
+  assign quad_valid0 = head_quad_valid[0];
+  assign quad_valid1 = head_quad_valid[1];
   assign coverage0 = head_quad0[COV_LSB +: COV_WIDTH];
   assign coverage1 = head_quad1[COV_LSB +: COV_WIDTH];
   assign sequence0 = next_sequence_q;
@@ -176,10 +177,12 @@ module qfm_window
   logic close_all0;
   logic close_all1;
   logic close_all;
+  logic close_all_taken;
 
   assign close_all0 = quad_valid0 & draw_change0_q;
   assign close_all1 = quad_valid1 & draw_change1_q;
   assign close_all = close_all0 | close_all1;
+  assign close_all_taken = row_take & close_all;
 
   // merge loop
   logic [WINDOW_DEPTH-1:0] hit0;
@@ -194,6 +197,9 @@ module qfm_window
   logic [WINDOW_DEPTH-1:0] far_merge1;
   logic [WINDOW_DEPTH-1:0] merge_into1;
   logic [WINDOW_DEPTH-1:0] lose_youngest;
+  logic [WINDOW_DEPTH-1:0] taken_into0;
+  logic [WINDOW_DEPTH-1:0] taken_into1;
+  logic [WINDOW_DEPTH-1:0] taken_lose;
   logic [COV_WIDTH-1:0] coverage_union [WINDOW_DEPTH];
   logic same_position;
   logic merge0;
@@ -218,16 +224,19 @@ module qfm_window
       full_after1[i] = &(coverage_union[i] | coverage1);
       full_after_both[i] = &(coverage_union[i] | coverage0 | coverage1);
       merge_into0[i] = hit0[i] & key_match0_q[i] & merge_allowed[i] & ~close_all0 & count_room1[i] & ~overlap0[i];
-      near_merge1[i] = merge_into0[i] & quad_valid1 & ~draw_change1_q & same_draw_q & ~overlap_between_q & ~overlap1[i] & count_room2[i] & ~(empty1_q & full_after0[i]);
+      near_merge1[i] = merge_into0[i] & quad_valid1 & same_draw_q & ~overlap_between_q & ~overlap1[i] & count_room2[i] & ~(empty1_q & full_after0[i]);
       far_merge1[i] = hit1[i] & key_match1_q[i] & merge_allowed[i] & ~close_all & count_room1[i] & ~overlap1[i];
       merge_into1[i] = same_position ? near_merge1[i] : far_merge1[i];
       lose_youngest[i] = (hit0[i] & ~merge_into0[i]) | (same_position ? (quad_valid1 & merge_into0[i] & ~near_merge1[i]) : (hit1[i] & ~far_merge1[i]));
     end
   end
 
+  assign taken_into0 = {WINDOW_DEPTH{row_take}} & merge_into0;
+  assign taken_into1 = {WINDOW_DEPTH{row_take}} & merge_into1;
+  assign taken_lose = {WINDOW_DEPTH{row_take}} & lose_youngest;
   assign merge0 = |merge_into0;
   assign allocate0 = quad_valid0 & ~merge0;
-  assign merge_new1 = same_position & allocate0 & quad_valid1 & ~draw_change1_q & merge_enable & same_draw_q & ~overlap_between_q & ~(empty1_q & full0_q);
+  assign merge_new1 = same_position & allocate0 & quad_valid1 & merge_enable & same_draw_q & ~overlap_between_q & ~(empty1_q & full0_q);
   assign merge1 = (|merge_into1) | merge_new1;
   assign allocate1 = quad_valid1 & ~merge1;
 
@@ -235,6 +244,8 @@ module qfm_window
   logic first_is_quad1;
   logic first_valid;
   logic second_valid;
+  logic first_taken;
+  logic second_taken;
   logic first_youngest;
   logic first_open;
   logic second_open;
@@ -252,6 +263,8 @@ module qfm_window
   assign first_is_quad1 = ~allocate0;
   assign first_valid = allocate0 | allocate1;
   assign second_valid = allocate0 & allocate1;
+  assign first_taken = row_take & first_valid;
+  assign second_taken = row_take & second_valid;
   assign first_youngest = first_is_quad1 | ~(same_position & allocate1);
   assign first_open = first_is_quad1 ? ~full1_q : ~(same_position & allocate1) & ~close_all1 & ~(merge_new1 ? (full_both_q | (MERGE_WAYS == 2)) : full0_q);
   assign second_open = ~full1_q;
@@ -275,7 +288,7 @@ module qfm_window
   assign second_slot = {tail_q[WINDOW_DEPTH-2:0], tail_q[WINDOW_DEPTH-1]};
   assign key_write = {WINDOW_DEPTH{row_take}} & (first_slot | second_slot);
 
-  // pointers
+  // head advance and span
   logic group_empty;
   logic advance;
   logic [SPAN_BITS-1:0] span_base;
@@ -288,13 +301,13 @@ module qfm_window
   assign group_empty = ~|(valid_q[head_group_q * 8 +: 8] & ~entry_free[head_group_q * 8 +: 8]);
   assign advance = group_empty & (span_q >= GROUP_SPAN);
   assign span_base = advance ? span_q - GROUP_SPAN : span_q;
-  assign span_next = second_valid ? span_base + SPAN_BITS'(2) : first_valid ? span_base + SPAN_BITS'(1) : span_base;
+  assign span_next = second_taken ? span_base + SPAN_BITS'(2) : first_taken ? span_base + SPAN_BITS'(1) : span_base;
   assign head_group_next = !advance ? head_group_q : (head_group_q == GROUP_BITS'(GROUPS - 1)) ? '0 : head_group_q + 1'b1;
   assign second_group_next = (head_group_next == GROUP_BITS'(GROUPS - 1)) ? '0 : head_group_next + 1'b1;
 
   // room for two quads, and pressure close when the tail is in the last free group
-  assign room_next = second_valid ? span_base <= ROOM_LIMIT - SPAN_BITS'(2) : first_valid ? span_base <= ROOM_LIMIT - SPAN_BITS'(1) : span_base <= ROOM_LIMIT;
-  assign pressure_next = second_valid ? span_base >= PRESSURE_LIMIT - SPAN_BITS'(2) : first_valid ? span_base >= PRESSURE_LIMIT - SPAN_BITS'(1) : span_base >= PRESSURE_LIMIT;
+  assign room_next = second_taken ? span_base <= ROOM_LIMIT - SPAN_BITS'(2) : first_taken ? span_base <= ROOM_LIMIT - SPAN_BITS'(1) : span_base <= ROOM_LIMIT;
+  assign pressure_next = second_taken ? span_base >= PRESSURE_LIMIT - SPAN_BITS'(2) : first_taken ? span_base >= PRESSURE_LIMIT - SPAN_BITS'(1) : span_base >= PRESSURE_LIMIT;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -307,9 +320,9 @@ module qfm_window
       quads_merged_q <= '0;
       last_draw_q <= '0;
     end else begin
-      if (second_valid) begin
+      if (second_taken) begin
         tail_q <= {tail_q[WINDOW_DEPTH-3:0], tail_q[WINDOW_DEPTH-1:WINDOW_DEPTH-2]};
-      end else if (first_valid) begin
+      end else if (first_taken) begin
         tail_q <= {tail_q[WINDOW_DEPTH-2:0], tail_q[WINDOW_DEPTH-1]};
       end
       span_q <= span_next;
@@ -320,7 +333,7 @@ module qfm_window
         last_draw_q <= taken_draw;
       end
       compare_valid_q <= row_take ? next_valid : head_valid;
-      quads_merged_q <= {merge0 & merge1, merge0 ^ merge1};
+      quads_merged_q <= {row_take & merge0 & merge1, row_take & (merge0 ^ merge1)};
     end
   end
 
@@ -350,8 +363,8 @@ module qfm_window
         youngest_q[i] <= first_slot[i] ? first_valid & first_youngest : second_valid;
       end else begin
         valid_q[i] <= valid_q[i] & ~entry_free[i];
-        open_q[i] <= merge_allowed[i] & ~close_all & ~lose_youngest[i] & ~(merge_into0[i] & merge_into1[i] ? full_after_both[i] : merge_into0[i] ? full_after0[i] : merge_into1[i] & full_after1[i]) & ~((merge_into0[i] | merge_into1[i]) & (count_q[i] + 2'(merge_into0[i]) + 2'(merge_into1[i]) >= FULL_COUNT));
-        youngest_q[i] <= youngest_q[i] & ~lose_youngest[i] & ~entry_free[i];
+        open_q[i] <= merge_allowed[i] & ~close_all_taken & ~taken_lose[i] & ~(taken_into0[i] & taken_into1[i] ? full_after_both[i] : taken_into0[i] ? full_after0[i] : taken_into1[i] & full_after1[i]) & ~((taken_into0[i] | taken_into1[i]) & (count_q[i] + 2'(merge_into0[i]) + 2'(merge_into1[i]) >= FULL_COUNT));
+        youngest_q[i] <= youngest_q[i] & ~taken_lose[i] & ~entry_free[i];
       end
     end
   end
@@ -375,7 +388,7 @@ module qfm_window
         key_match0_q[i] <= first_slot[i] ? first_key_match0 : direct_key_equal0[1];
         key_match1_q[i] <= first_slot[i] ? first_key_match1 : direct_key_equal1[1];
       end else begin
-        count_q[i] <= count_q[i] + 2'(merge_into0[i]) + 2'(merge_into1[i]);
+        count_q[i] <= count_q[i] + 2'(taken_into0[i]) + 2'(taken_into1[i]);
         age_q[i] <= (age_q[i] == 8'hff) ? age_q[i] : age_q[i] + 8'd1;
         position_match0_q[i] <= entry_position_equal0[i];
         position_match1_q[i] <= entry_position_equal1[i];
@@ -433,8 +446,8 @@ module qfm_window
       logic [TAG_WIDTH-1:0] tag_q;
       logic [SEQ_WIDTH-1:0] sequence_q;
 
-      assign write0 = merge_into0[i] & (count_q[i] == 2'(k));
-      assign write1 = merge_into1[i] & (count_q[i] + 2'(merge_into0[i]) == 2'(k));
+      assign write0 = taken_into0[i] & (count_q[i] == 2'(k));
+      assign write1 = taken_into1[i] & (count_q[i] + 2'(merge_into0[i]) == 2'(k));
 
       always_ff @(posedge clk) begin
         if (key_write[i]) begin
@@ -474,7 +487,7 @@ module qfm_window
 
   // an entry that cannot merge in this cycle closes at its end and never changes again, so the selector may take it now
   assign entry_valid = valid_q;
-  assign entry_open = merge_allowed & ~{WINDOW_DEPTH{close_all}};
+  assign entry_open = merge_allowed;
   assign head_group = head_group_q;
   assign quads_merged = quads_merged_q;
 
