@@ -1,0 +1,26 @@
+include flow/flow.mk
+
+CHECKS := build/checks
+SIGNOFF := signoff run signoff/qfm.toml -j $(NUM_CORES)
+
+.PHONY: bench function xcheck early ci signoff
+
+# bench and mutants on the RTL
+bench:
+	$(SIGNOFF) --only lock,design,bench --out $(CHECKS)/bench
+
+function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(CHECKS)/function
+
+# four-state reset simulation
+xcheck:
+	scripts/reset_xcheck.sh --elaborate --out $(CHECKS)/reset_xcheck
+
+# constraints and taps on the placed database
+early: place
+	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out $(CHECKS)/early_$(REV)
+
+ci: function xcheck place check-floorplan early
+
+signoff: place
+	$(SIGNOFF)

@@ -1,0 +1,94 @@
+SHELL := /bin/bash
+REV ?= base
+ifeq ($(REV),final)
+MERGE_WAYS ?= 3
+else
+MERGE_WAYS ?= 2
+endif
+WINDOW_DEPTH ?= 32
+NUM_CORES ?= 8
+BUILD_DIR ?= build/$(REV)
+
+QFM_ROOT := $(CURDIR)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv 2>/dev/null)
+
+# the platform sets DONT_USE_CELLS itself, so only the command line can add DFFHQx4
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+WORK := $(QFM_ROOT)/$(BUILD_DIR)
+RESULTS := $(WORK)/results/asap7/qfm/$(REV)
+REPORTS := $(WORK)/reports
+STAMPS := $(WORK)/stamps
+
+# plain make, not $(MAKE): a dry run of these targets must not run the flow or write stamps
+ORFS = make --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(QFM_ROOT)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(REV) \
+	QFM_ROOT=$(QFM_ROOT) QFM_RTL_FILES="$(RTL_FILES)" MERGE_WAYS=$(MERGE_WAYS) WINDOW_DEPTH=$(WINDOW_DEPTH) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+OPENROAD = cd $(QFM_ROOT) && TMPDIR=/tmp openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+SYNTH_INPUTS = $(RTL_FILES) $(wildcard design.json) flow/config.mk flow/synth.mk
+FLOORPLAN_INPUTS = $(wildcard flow/constraints/*.sdc) flow/floorplan.mk flow/outline.mk flow/field.tcl flow/pins.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl
+
+SYNTH_RESULTS = clock_period.txt 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc
+FLOORPLAN_RESULTS = 1_synth.odb 1_synth.sdc 2_1_floorplan.odb 2_1_floorplan.sdc 2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb \
+	2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc
+PLACE_RESULTS = 3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb 3_4_place_resized.odb \
+	3_5_place_dp.odb 3_place.odb 3_place.sdc
+
+# content stamps
+# A stage reruns when the hash of its inputs, parameters and the previous stage's stamp changes. Otherwise its
+# results are touched forward in order, so that the flow's own date rules see them as current in a fresh checkout.
+define stage
+	@mkdir -p $(STAMPS) $(REPORTS)
+	@hash=$$( { cat $(2); echo "$(MERGE_WAYS) $(WINDOW_DEPTH) $(DONT_USE) $(RTL_FILES)"; cat $(STAMPS)/$(4).hash 2>/dev/null; } | sha256sum | cut -c1-64 ); \
+	if [ "$$hash" = "$$(cat $(STAMPS)/$(1).hash 2>/dev/null)" ] && ( cd $(RESULTS) && ls $(3) >/dev/null 2>&1 ); then \
+	  echo "$(1): inputs unchanged, results kept"; \
+	  for file in $(3); do touch $(RESULTS)/$$file; sleep 0.01; done; \
+	else \
+	  rm -f $(STAMPS)/$(1).hash; \
+	  start=$$(date +%s); \
+	  $(7) \
+	  $(ORFS) $(5) && \
+	  $(6) \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" >> $(REPORTS)/run_times.txt && \
+	  echo "$$hash" > $(STAMPS)/$(1).hash; \
+	fi
+endef
+
+.PHONY: synth floorplan place
+synth:
+	$(call stage,synth,$(SYNTH_INPUTS),$(SYNTH_RESULTS),none,do-yosys-canonicalize do-yosys do-1_synth,\
+	  $(OPENROAD) flow/synth_report.tcl -log $(REPORTS)/synth_report.log &&)
+
+# the constraints enter at the synthesized database, so that a change to them does not rerun Yosys
+floorplan: synth
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(FLOORPLAN_RESULTS),synth,do-1_synth do-floorplan,,\
+	  cp flow/constraints/qfm_flow.sdc $(RESULTS)/1_2_yosys.sdc &&)
+
+place: floorplan
+	$(call stage,place,$(PLACE_INPUTS),$(PLACE_RESULTS),floorplan,do-place,make --no-print-directory REV=$(REV) BUILD_DIR=$(BUILD_DIR) MERGE_WAYS=$(MERGE_WAYS) WINDOW_DEPTH=$(WINDOW_DEPTH) place-report &&)
+
+.PHONY: place-report
+place-report:
+	$(ORFS) run RUN_SCRIPT=$(QFM_ROOT)/flow/place_report.tcl RUN_LOG_NAME_STEM=place_report > /dev/null
+	$(OPENROAD) flow/place_image.tcl > /dev/null
+	klayout -zz -r flow/layout_image.py -rd def_file=$(RESULTS)/3_place.def -rd png_file=$(REPORTS)/place.png
+	cat $(REPORTS)/place_summary.txt
+
+export QFM_RESULTS = $(RESULTS)
+export QFM_REPORTS = $(REPORTS)
+export QFM_REV = $(REV)
+export MERGE_WAYS WINDOW_DEPTH
+
+.PHONY: check-floorplan
+check-floorplan:
+	@mkdir -p $(REPORTS)
+	export QFM_ODB=$(RESULTS)/3_place.odb; \
+	export QFM_MAX_ROUTING_LAYER=$$($(ORFS) print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p'); \
+	$(OPENROAD) scripts/check_floorplan.tcl | tee $(REPORTS)/check_floorplan.txt; exit $${PIPESTATUS[0]}
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(WORK)

@@ -1,0 +1,5 @@
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(QFM_ROOT)/flow/scan_stitch.tcl
+export HOLD_SLACK_MARGIN = 10
