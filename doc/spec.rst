@@ -144,6 +144,7 @@ A warp is issued when the issue stage can take it, at least 4 cycles have passed
 - There are eight candidates.
 - A ready entry of another draw stops the candidates.
 - The window cannot take the head row.
+- The pressure close is in force, that is, the tail is in the last free group.
 - The issue timer has reached ``FLUSH_TIMEOUT``. The timer counts cycles in which candidates exist and no warp is issued, and it restarts at each issue.
 
 The pack stage builds each slot from its entry. A pixel is covered when any primitive of the slot covers one of its samples. The *owner* of a covered pixel is the first primitive (A, then B, then C) that covers a sample of it. An uncovered pixel is a *helper lane*, and its owner is the owner of its horizontal neighbor if that pixel is covered, else of its vertical neighbor, else of its diagonal neighbor. Every slot has at least one covered pixel unless all its quads had empty coverage, in which case every lane of the slot is a helper lane owned by primitive A.
@@ -153,7 +154,7 @@ The issue stage gives the warp the next warp ID, writes its scatter record into 
 Return
 ~~~~~~
 
-Completion tokens may arrive in any order. Each warp ID has an *outstanding* flag, set when the warp is transferred to the dispatcher and cleared when its token has been handled. A token is handled as follows.
+Completion tokens may arrive in any order. Each warp ID has an *outstanding* flag, set when the warp is issued and cleared when its token has been handled or when a core reset withdraws the warp before its transfer. A legal dispatcher returns tokens only for warps that it has accepted. A token is handled as follows.
 
 ======================================================  =====================================================================
 Token                                                   Action

@@ -77,6 +77,8 @@ module qfm_window
   logic [WINDOW_DEPTH-1:0] tail_q;
   logic [SPAN_BITS-1:0] span_q;
   logic room_q;
+  logic pressure_q;
+  logic pressure_snapshot_q;
   logic [GROUP_BITS-1:0] head_group_q;
   logic [SEQ_WIDTH-1:0] next_sequence_q;
   logic [1:0] quads_merged_q;
@@ -90,7 +92,9 @@ module qfm_window
   logic [SEQ_WIDTH-1:0] sequence1;
 
   assign row_take = head_valid & compare_valid_q & room_q & core_rst_n;
-  assign window_blocked = head_valid & ~room_q;
+  // the pressure close also fires a warp, one cycle late so that the selector's snapshot already
+  // shows the entries it closed, since a fire on the older snapshot takes only one or two entries
+  assign window_blocked = head_valid & ~room_q | pressure_snapshot_q;
 
   // the loop judges the head row as if it were taken, and row_take gates only the state updates
   assign quad_valid0 = head_quad_valid[0];
@@ -314,6 +318,8 @@ module qfm_window
       tail_q <= WINDOW_DEPTH'(1);
       span_q <= '0;
       room_q <= 1'b0;
+      pressure_q <= 1'b0;
+      pressure_snapshot_q <= 1'b0;
       head_group_q <= '0;
       next_sequence_q <= '0;
       compare_valid_q <= 1'b0;
@@ -327,6 +333,8 @@ module qfm_window
       end
       span_q <= span_next;
       room_q <= room_next;
+      pressure_q <= pressure_next;
+      pressure_snapshot_q <= pressure_q;
       head_group_q <= head_group_next;
       if (row_take) begin
         next_sequence_q <= next_sequence_q + SEQ_WIDTH'(head_quad_valid[0]) + SEQ_WIDTH'(head_quad_valid[1]);
