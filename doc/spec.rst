@@ -231,3 +231,52 @@ quads accepted per 1,000 cycles                at least 2,000      workload run,
 warp spacing                                   at least 4 cycles   every warp transfer in every run
 token to first fragment record                 at most 6 cycles    workload run, output free
 =============================================  ==================  ==============================================
+
+Floorplan
+---------
+
+The block is a 1.5:1 wide rectangle whose outline is the same for both revisions. Utilization means the standard-cell area at placement (logic, buffers, clock tree and taps) over the core area less the macro area. The outline is set from a synthesis of the final drop with its flip-flops counted as scan flip-flops, at 48%.
+
+==============================================  ===================
+Figure                                          Value
+==============================================  ===================
+final drop cell area with scan flip-flops       12,234 um2
+macro area (12 x 702.2 um2 and 4 x 280.9 um2)   9,550 um2
+core area at 48%                                35,038 um2
+die                                             232.47 x 154.98 um
+core (1.08 um margin)                           230.31 x 152.82 um
+==============================================  ===================
+
+The cell area comes from the first synthesis of ``MERGE_WAYS`` = 3 at 32 entries (commit a25e3a8), in the flow's synthesis step at the slow corner. The base revision placed at 40.7% in that outline. Both figures still move with the RTL until it is frozen, and the outline is fixed at RTL freeze.
+
+==============================  ================================================================================
+Region                          Contents
+==============================  ================================================================================
+west edge                       rasterizer pins (port 0 in the north half, port 1 in the south half), the four FIFO SRAMs mirrored so that their pins face east
+west centre                     window, its compare and update logic, with the group rotation and crossbar at its east face
+east strip (24 um)              pack, warp register and completion registers, with the warp and completion pins on M4 and M6
+south, east half                the twelve scatter SRAMs in six mirrored pairs with shared pin channels open to the north, flush with the south edge
+south, west of the SRAMs        unpack and the output merger pins
+north                           AXI and test pins, control slave and counters
+south-west corner               clock entry, clock generation and reset synchronizers
+==============================  ================================================================================
+
+Macro pins lie on M4 and their obstructions cover M1 to M4, so signals pass over them on M5 and above. Signals use M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps, and M8 straps as the block's supply pins, with an M5 grid over each SRAM.
+
+Timing budgets
+--------------
+
+Each external delay applies to both directions of its interface. The inside budget is the period less the outside delay and the 30 ps setup uncertainty.
+
+=================================  ======  =======  =======
+Path                               Period  Outside  Inside
+=================================  ======  =======  =======
+rasterizer port to register        1000    400      570
+completion port to register        1000    500      470
+register to warp port              1000    550      420
+register to output merger port     1000    450      520
+``ctl_phase`` to the bus master    1000    500      470
+AXI port to register and back      2000    900      1070
+=================================  ======  =======  =======
+
+The window update loop is the longest internal path. At SS, after clock-to-output, setup and the 5% derate, about 815 ps remain, about 27 loaded LVT gate levels. The key compare of the next row is made a cycle ahead, so the loop holds the coverage test, the youngest and count tests, the quad 1 correction and the next-state mux.

@@ -10,9 +10,14 @@ module qfm_counters (
   output logic [4:0][31:0] counter_value
 );
 
+  logic reset_q;
   logic [4:0][1:0] increment;
-  logic [4:0][1:0] event_q;
   logic [4:0][31:0] count_q;
+
+  // local reset copy
+  (* keep *) always_ff @(posedge clk) begin
+    reset_q <= core_rst_n;
+  end
 
   assign increment[0] = quads_accepted;
   assign increment[1] = quads_merged;
@@ -21,26 +26,38 @@ module qfm_counters (
   assign increment[4] = records_sent;
 
   for (genvar i = 0; i < 5; i++) begin : g_counter
+    logic [1:0] counted;
+
     // register the events ahead of the adders, so that no port reaches an
     // adder. An event in a cycle with the clear high is dropped here, because
-    // the clear wins for both clk cycles of its axi_clk cycle.
-    always_ff @(posedge clk) begin
-      if (!core_rst_n) begin
-        event_q[i] <= '0;
-      end else if (counter_clear[i]) begin
-        event_q[i] <= '0;
-      end else begin
-        event_q[i] <= increment[i];
+    // the clear wins for both clk cycles of its axi_clk cycle. warp_sent comes
+    // from a register in the issue stage already and goes straight in, so that
+    // every counter counts one cycle after its event.
+    if (i == 2) begin : g_registered
+      assign counted = increment[i];
+    end else begin : g_event
+      logic [1:0] event_q;
+
+      always_ff @(posedge clk) begin
+        if (!reset_q) begin
+          event_q <= '0;
+        end else if (counter_clear[i]) begin
+          event_q <= '0;
+        end else begin
+          event_q <= increment[i];
+        end
       end
+
+      assign counted = event_q;
     end
 
     always_ff @(posedge clk) begin
-      if (!core_rst_n) begin
+      if (!reset_q) begin
         count_q[i] <= '0;
       end else if (counter_clear[i]) begin
         count_q[i] <= '0;
       end else begin
-        count_q[i] <= count_q[i] + 32'(event_q[i]);
+        count_q[i] <= count_q[i] + 32'(counted);
       end
     end
   end

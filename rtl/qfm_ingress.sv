@@ -30,6 +30,7 @@ module qfm_ingress
   localparam int ROW_WIDTH = 2 * QUAD_USED + 2;
   localparam int UPPER_USED = QUAD_USED - 64;
 
+  logic                 reset_q;
   logic                 rast_ready_q;
   logic                 accept0;
   logic                 accept1;
@@ -59,6 +60,11 @@ module qfm_ingress
   logic                 pop;
   logic                 land_second;
   logic [1:0]           queue_count_d;
+
+  // local reset copy
+  (* keep *) always_ff @(posedge clk) begin
+    reset_q <= core_rst_n;
+  end
 
   // port registers
   assign rast_ready = rast_ready_q & core_rst_gate_n;
@@ -90,7 +96,7 @@ module qfm_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!reset_q) begin
       port_valid_q <= '0;
     end else begin
       port_valid_q <= {accept1, accept0};
@@ -99,7 +105,7 @@ module qfm_ingress
 
   // credit flag over the port registers and the rams
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!reset_q) begin
       fifo_count_q <= '0;
       rast_ready_q <= 1'b0;
     end else begin
@@ -116,7 +122,7 @@ module qfm_ingress
 
   // row fifo write
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!reset_q) begin
       write_ptr_q <= '0;
     end else if (port_valid_q != 2'b00) begin
       write_ptr_q <= write_ptr_q + 1'b1;
@@ -145,7 +151,7 @@ module qfm_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!reset_q) begin
       read_ptr_q <= '0;
       landing_q <= 1'b0;
     end else begin
@@ -211,7 +217,7 @@ module qfm_ingress
   assign land_second = landing_q & (queue_count_q - {1'b0, pop} == 2'd1);
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!reset_q) begin
       head_valid_q <= 1'b0;
       queue_count_q <= '0;
     end else begin

@@ -30,21 +30,34 @@ module qfm_issue
   input  logic                          id_available
 );
 
+  logic                     reset_q;
+  logic                     all_reset_q;
   logic                     warp_valid_q;
+  logic                     warp_transfer;
+  logic                     warp_sent_q;
   logic                     issue_ready_q;
   logic [WARP_ID_WIDTH-1:0] next_id_q;
   logic [WARP_WIDTH-1:0]    warp_data_q;
   logic                     warp_clk;
 
+  // local reset copies
+  (* keep *) always_ff @(posedge clk) begin
+    reset_q <= core_rst_n;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    all_reset_q <= all_rst_n;
+  end
+
   // scatter write at the warp id
-  assign issue_fire = pack_valid & core_rst_n;
+  assign issue_fire = pack_valid & reset_q;
   assign ram_write = issue_fire;
   assign ram_write_addr = next_id_q;
   assign ram_write_data = pack_scatter;
 
   // warp id counter, kept through a core reset alone
   always_ff @(posedge clk) begin
-    if (!all_rst_n) begin
+    if (!all_reset_q) begin
       next_id_q <= '0;
     end else if (issue_fire) begin
       next_id_q <= next_id_q + 1'b1;
@@ -67,26 +80,38 @@ module qfm_issue
 
   assign warp_data = warp_data_q;
   assign warp_valid = warp_valid_q & core_rst_gate_n;
-  assign warp_sent = warp_valid & warp_ready;
-  assign warp_sent_id = warp_data_q[WARP_ID_LSB+:WARP_ID_WIDTH];
+  assign warp_transfer = warp_valid & warp_ready;
 
   // a core reset withdraws a waiting warp
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!reset_q) begin
       warp_valid_q <= 1'b0;
     end else if (issue_fire) begin
       warp_valid_q <= 1'b1;
-    end else if (warp_sent) begin
+    end else if (warp_transfer) begin
       warp_valid_q <= 1'b0;
     end
   end
 
+  // warp_ready has most of its cycle outside, so the transfer leaves only
+  // as a registered event and in the copy of the output valid below
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      warp_sent_q <= 1'b0;
+    end else begin
+      warp_sent_q <= warp_transfer;
+    end
+  end
+
+  assign warp_sent = warp_sent_q;
+  assign warp_sent_id = warp_data_q[WARP_ID_LSB+:WARP_ID_WIDTH];
+
   // one warp between select and the dispatcher
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!reset_q) begin
       issue_ready_q <= 1'b0;
     end else begin
-      issue_ready_q <= id_available & ~issue_fire & ~(warp_valid_q & ~warp_sent);
+      issue_ready_q <= id_available & ~issue_fire & ~(warp_valid_q & ~warp_transfer);
     end
   end
 

@@ -43,11 +43,12 @@ module qfm_unpack
   localparam int CANDIDATES = SLOTS * MERGE_WAYS;
   localparam int LANE_BITS = 2 + 2 * 4;
 
+  logic                     reset_q;
+  logic                     all_reset_q;
   logic                     cmpl_ready_q;
   logic                     token_valid_q;
   logic                     status_pending_q;
   logic [TOKEN_WIDTH-1:0]   token_q;
-  logic                     token_before_warp_q;
   logic                     token_accept;
   logic [WARP_ID_WIDTH-1:0] token_id;
   logic [LANES-1:0]         token_mask;
@@ -61,6 +62,8 @@ module qfm_unpack
   logic                     dropped;
   logic                     token_done;
   logic                     token_valid_d;
+  logic                     token_clear;
+  logic                     withdraw;
 
   logic [WARPS-1:0]         outstanding_q;
   logic [WARPS-1:0]         outstanding_d;
@@ -70,13 +73,17 @@ module qfm_unpack
   logic [WARP_ID_WIDTH-1:0] head_d;
   logic [WARP_ID_WIDTH:0]   in_flight_q;
   logic [WARP_ID_WIDTH:0]   in_flight_d;
+  logic [WARP_ID_WIDTH-1:0] head_step;
   logic [WARP_ID_WIDTH-1:0] available_id;
-  logic                     unsent_q;
+  logic                     waiting_q;
   logic                     head_flag_q;
+  logic                     head_flag_d;
+  logic                     full_d;
+  logic                     available_flag;
   logic                     id_available_q;
-  logic                     head_sent;
   logic                     head_done;
-  logic                     buffer_free;
+  logic                     buffer_free_q;
+  logic                     buffer_free_d;
   logic                     retire_fast_q;
   logic [LANES-1:0]         retire_mask_q;
 
@@ -108,16 +115,22 @@ module qfm_unpack
   logic [2*RECORD_WIDTH-1:0] frag_data_q;
   logic                      frag_clk;
 
+  // local reset copies
+  (* keep *) always_ff @(posedge clk) begin
+    reset_q <= core_rst_n;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    all_reset_q <= all_rst_n;
+  end
+
   // completion port register
   assign cmpl_ready = cmpl_ready_q & core_rst_gate_n;
   assign token_accept = cmpl_valid & cmpl_ready;
 
-  // a token taken at the edge that transfers its warp counts as earlier
-  // than the warp, so it finds the flag clear
   always_ff @(posedge clk) begin
     if (token_accept) begin
       token_q <= cmpl_token;
-      token_before_warp_q <= warp_sent & (warp_sent_id == cmpl_token[WARP_ID_WIDTH-1:0]);
     end
   end
 
@@ -125,12 +138,12 @@ module qfm_unpack
   assign token_mask = token_q[TOKEN_MASK_LSB+:LANES];
 
   // token classification
-  assign token_flag = outstanding_q[token_id] & ~token_before_warp_q;
+  assign token_flag = outstanding_q[token_id];
   assign token_offset = token_id - head_q;
   assign token_in_flight = in_flight_q[WARP_ID_WIDTH] | ({1'b0, token_offset} < in_flight_q);
   assign token_is_head = token_id == head_q;
   assign classify = token_valid_q & ~status_pending_q;
-  assign fast = classify & token_is_head & head_flag_q & ~token_before_warp_q & (in_flight_q != '0);
+  assign fast = classify & token_is_head & head_flag_q & (in_flight_q != '0);
   assign younger = classify & token_flag & token_in_flight & ~token_is_head;
   assign dropped = classify & ~(token_flag & token_in_flight);
   assign token_done = dropped | fast | (status_pending_q & status_write_grant);
@@ -138,7 +151,7 @@ module qfm_unpack
   assign tokens_dropped = dropped;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!reset_q) begin
       token_valid_q <= 1'b0;
       status_pending_q <= 1'b0;
       cmpl_ready_q <= 1'b0;
@@ -159,51 +172,83 @@ module qfm_unpack
   assign status_write_data = token_mask;
 
   // outstanding flags
-  // a token still held when a core reset begins clears its flag, so that
-  // its id does not stop issue for good
+  // a core reset clears the flag of a token still held and of a warp still
+  // waiting for the dispatcher, since neither is handled after the reset
+  assign token_clear = token_valid_q & ((token_done & token_flag) | ~reset_q);
+  assign withdraw = waiting_q & ~reset_q;
+
   always_comb begin
     flag_set = '0;
     flag_clear = '0;
-    flag_set[warp_sent_id] = warp_sent;
-    flag_clear[token_id] = token_valid_q & ((token_done & token_flag) | (~core_rst_n & ~token_before_warp_q));
+    flag_set[next_id] = issue_fire;
+    flag_clear[token_id] = token_clear;
+    flag_clear[warp_sent_id] = flag_clear[warp_sent_id] | withdraw;
   end
 
-  assign outstanding_d = all_rst_n ? ((outstanding_q & ~flag_clear) | flag_set) : '0;
+  assign outstanding_d = all_reset_q ? ((outstanding_q & ~flag_clear) | flag_set) : '0;
 
   always_ff @(posedge clk) begin
     outstanding_q <= outstanding_d;
   end
 
+  // next state of one flag, from its registered value
+  function automatic logic flag_next(input logic [WARP_ID_WIDTH-1:0] id, input logic flag);
+    logic cleared;
+    logic set;
+    cleared = (token_clear & (token_id == id)) | (withdraw & (warp_sent_id == id));
+    set = issue_fire & (next_id == id);
+    return all_reset_q & ((flag & ~cleared) | set);
+  endfunction
+
   // in-flight range from head_q to next_id - 1
-  assign head_sent = ~(unsent_q & (in_flight_q == 9'd1));
-  assign head_done = (in_flight_q != '0) & head_sent & ~head_flag_q;
-  assign buffer_free = ({1'b0, buffer_valid_q[0]} + {1'b0, buffer_valid_q[1]} + {1'b0, landing_q}) < 2'd2;
-  assign read_request = core_rst_n & buffer_free & (fast | head_done);
+  assign head_done = (in_flight_q != '0) & ~head_flag_q;
+  assign read_request = reset_q & buffer_free_q & (fast | head_done);
   assign read_addr = head_q;
 
-  assign head_d = core_rst_n ? head_q + {7'd0, read_grant} : next_id;
-  assign in_flight_d = core_rst_n ? in_flight_q + {8'd0, issue_fire} - {8'd0, read_grant} : '0;
-  assign available_id = next_id + {7'd0, issue_fire};
+  assign head_d = reset_q ? head_q + {7'd0, read_grant} : next_id;
+  assign in_flight_d = reset_q ? in_flight_q + {8'd0, issue_fire} - {8'd0, read_grant} : '0;
+
+  // the flag lookups use registered indices and leave read_grant to the
+  // last select, because the grant comes late through the record buffers.
+  // head_flag_q always equals outstanding_q[head_q].
+  assign head_step = head_q + 1'b1;
+  assign available_id = next_id + 1'b1;
+
+  always_comb begin
+    if (!reset_q) begin
+      head_flag_d = flag_next(next_id, outstanding_q[next_id]);
+    end else if (read_grant) begin
+      head_flag_d = flag_next(head_step, outstanding_q[head_step]);
+    end else begin
+      head_flag_d = flag_next(head_q, head_flag_q);
+    end
+  end
+
+  assign available_flag = issue_fire ? flag_next(available_id, outstanding_q[available_id])
+                                     : flag_next(next_id, outstanding_q[next_id]);
+  assign full_d = ~read_grant & (in_flight_q[WARP_ID_WIDTH] | (issue_fire & (in_flight_q == 9'd255)));
 
   always_ff @(posedge clk) begin
     head_q <= head_d;
-    head_flag_q <= outstanding_d[head_d];
+    head_flag_q <= head_flag_d;
     in_flight_q <= in_flight_d;
-    id_available_q <= core_rst_n & ~in_flight_d[WARP_ID_WIDTH] & ~outstanding_d[available_id];
+    id_available_q <= reset_q & ~full_d & ~available_flag;
   end
 
   assign id_available = id_available_q;
 
+  // a warp waits from its issue until the registered transfer event
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      unsent_q <= 1'b0;
+    if (!reset_q) begin
+      waiting_q <= 1'b0;
       retire_fast_q <= 1'b0;
       landing_q <= 1'b0;
+      buffer_free_q <= 1'b1;
     end else begin
       if (issue_fire) begin
-        unsent_q <= 1'b1;
+        waiting_q <= 1'b1;
       end else if (warp_sent) begin
-        unsent_q <= 1'b0;
+        waiting_q <= 1'b0;
       end
       if (read_grant) begin
         retire_fast_q <= 1'b0;
@@ -211,6 +256,7 @@ module qfm_unpack
         retire_fast_q <= 1'b1;
       end
       landing_q <= read_grant;
+      buffer_free_q <= buffer_free_d;
     end
   end
 
@@ -380,7 +426,7 @@ module qfm_unpack
     assign release_buffer = is_current ? take & ~has3[buffer] : take_first & ~has2[buffer];
 
     always_comb begin
-      if (!core_rst_n) begin
+      if (!reset_q) begin
         valid_next = 1'b0;
         ready_next = 1'b0;
       end else if (load) begin
@@ -410,10 +456,15 @@ module qfm_unpack
     end
   end
 
+  // a buffer is free for the next read when at most one of the two buffers
+  // and the landing read is taken after this edge. Registered, so that the
+  // read request does not wait on the buffer state.
+  assign buffer_free_d = ({1'b0, buffer_valid_d[0]} + {1'b0, buffer_valid_d[1]} + {1'b0, read_grant}) < 2'd2;
+
   always_ff @(posedge clk) begin
     buffer_valid_q <= buffer_valid_d;
     buffer_ready_q <= buffer_ready_d;
-    if (!core_rst_n) begin
+    if (!reset_q) begin
       current_q <= 1'b0;
     end else if (!buffer_valid_d[current_q] && buffer_valid_d[~current_q]) begin
       current_q <= ~current_q;
@@ -457,7 +508,7 @@ module qfm_unpack
   end
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!reset_q) begin
       skid_valid_q <= 1'b0;
       frag_valid_q <= '0;
     end else if (output_load) begin
