@@ -279,4 +279,6 @@ register to output merger port     1000    450      520
 AXI port to register and back      2000    900      1070
 =================================  ======  =======  =======
 
+Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives 4 fF. In mode ``shift`` every port has 3 ns outside of the 10 ns period. In mode ``func`` the scan ports are held by case analysis and given 500 ps against ``clk``.
+
 The window update loop is the longest internal path. At SS, after clock-to-output, setup and the 5% derate, about 815 ps remain, about 27 loaded LVT gate levels. The key compare of the next row is made a cycle ahead, so the loop holds the coverage test, the youngest and count tests, the quad 1 correction and the next-state mux.

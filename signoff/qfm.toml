@@ -33,13 +33,19 @@ modes = ["func"]
 output_ns = [0.0, 0.5]
 
 [[timing.port]]
-name = ["scan_en", "scan_in*"]
-modes = ["shift"]
-input_ns = [0.0, 3.0]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["*"]
 modes = ["shift"]
+input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
 [[inserted]]
