@@ -64,7 +64,7 @@ if [ $elaborate -eq 1 ]; then
     [ -f "$lib/$file" ] || fail "missing liberty $lib/$file"
     liberty="$liberty $lib/$file"
   done
-  TMPDIR=/tmp timeout 600 yosys -q -l "$out/yosys.log" -p "read_liberty -lib $liberty; read_slang ${defines[*]} ${sources[*]} --top qfm; hierarchy -top qfm; proc; opt_clean; write_verilog -noattr $out/qfm_elaborated.v" > /dev/null 2>&1 \
+  TMPDIR=/tmp timeout 600 yosys -q -l "$out/yosys.log" -p "read_liberty -lib $liberty; read_slang ${defines[*]} ${sources[*]} --top qfm; hierarchy -top qfm; proc; opt_clean; techmap t:\$bwmux; write_verilog -noattr $out/qfm_elaborated.v" > /dev/null 2>&1 \
     || { tail -20 "$out/yosys.log"; fail "yosys could not elaborate qfm"; }
   sources=("$out/qfm_elaborated.v")
 fi
