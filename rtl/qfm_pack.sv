@@ -32,6 +32,27 @@ module qfm_pack
 );
 
   localparam int ENTRY_WIDTH = 2 + POSITION_WIDTH + MERGE_WAYS * (COV_WIDTH + TAG_WIDTH + SEQ_WIDTH);
+  localparam int WORD_WIDTH = 2 + SLOT_WIDTH + SCATTER_SLOT_WIDTH;
+  localparam int WORD_SLOT_LSB = 2;
+  localparam int WORD_RECORD_LSB = 2 + SLOT_WIDTH;
+
+  // group select per rotated position
+  // select_group leads the rank by one cycle, so each rotated position registers its own one-hot copy
+  // here instead of one register fanning out to every rotated bit. keep stops synthesis from merging them.
+  logic [GROUPS-1:0] group_select [16];
+
+  for (genvar j = 0; j < 16; j++) begin : g_position
+    logic [GROUPS-1:0] group_select_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        group_select_q[g] <= select_group == GROUP_BITS'(g);
+      end
+    end
+
+    assign group_select[j] = group_select_q;
+  end
 
   // group rotation of the oldest 16 entries
   logic [ENTRY_WIDTH-1:0] entry_packed [WINDOW_DEPTH];
@@ -44,63 +65,37 @@ module qfm_pack
     for (int j = 0; j < 16; j++) begin
       rotated[j] = '0;
       for (int g = 0; g < GROUPS; g++) begin
-        if (select_group == GROUP_BITS'(g)) begin
-          rotated[j] = entry_packed[(g * 8 + j) % WINDOW_DEPTH];
-        end
+        rotated[j] = rotated[j] | (group_select[j][g] ? entry_packed[(g * 8 + j) % WINDOW_DEPTH] : '0);
       end
     end
   end
 
-  // crossbar by rank
-  logic [ENTRY_WIDTH-1:0] crossed [SLOTS];
-
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      crossed[s] = '0;
-      for (int j = 0; j < 16; j++) begin
-        crossed[s] = crossed[s] | (select_rank[s][j] ? rotated[j] : '0);
-      end
-    end
-  end
-
-  // slot build
-  logic [SLOTS*SLOT_WIDTH-1:0] slots;
-  logic [SCATTER_WIDTH-1:0] scatter;
-  logic [2*SLOTS-1:0] prim_count;
+  // slot and record of each rotated position, built before the crossbar
+  // an empty slot crosses as all zeros, so the sample codes cross inverted and come out as 3
+  logic [WORD_WIDTH-1:0] position_word [16];
 
   always_comb begin
     logic [1:0] count;
-    logic [POSITION_WIDTH-1:0] position;
     logic [COV_WIDTH-1:0] coverage [3];
     logic [TAG_WIDTH-1:0] tag [3];
     logic [SEQ_WIDTH-1:0] sequence_number [3];
-    logic [2:0] present;
     logic [3:0] covered;
     logic [1:0] owner [4];
     logic [1:0] lane_owner [4];
+    logic [1:0] sample_code;
     logic [SLOT_WIDTH-1:0] slot;
     logic [SCATTER_SLOT_WIDTH-1:0] record;
 
-    slots = '0;
-    scatter = '0;
-    prim_count = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      count = crossed[s][1:0];
-      position = crossed[s][2 +: POSITION_WIDTH];
+    for (int j = 0; j < 16; j++) begin
+      count = rotated[j][1:0];
       for (int k = 0; k < 3; k++) begin
-        present[k] = select_slot_valid[s] & (count > 2'(k));
         coverage[k] = '0;
         tag[k] = '0;
         sequence_number[k] = '0;
-        if (k < MERGE_WAYS) begin
-          coverage[k] = crossed[s][2 + POSITION_WIDTH + k * COV_WIDTH +: COV_WIDTH];
-          tag[k] = crossed[s][2 + POSITION_WIDTH + MERGE_WAYS * COV_WIDTH + k * TAG_WIDTH +: TAG_WIDTH];
-          sequence_number[k] = crossed[s][2 + POSITION_WIDTH + MERGE_WAYS * (COV_WIDTH + TAG_WIDTH) + k * SEQ_WIDTH +: SEQ_WIDTH];
-        end
-        if (!present[k]) begin
-          coverage[k] = '0;
-          tag[k] = '0;
-          sequence_number[k] = '0;
+        if (k < MERGE_WAYS && count > 2'(k)) begin
+          coverage[k] = rotated[j][2 + POSITION_WIDTH + k * COV_WIDTH +: COV_WIDTH];
+          tag[k] = rotated[j][2 + POSITION_WIDTH + MERGE_WAYS * COV_WIDTH + k * TAG_WIDTH +: TAG_WIDTH];
+          sequence_number[k] = rotated[j][2 + POSITION_WIDTH + MERGE_WAYS * (COV_WIDTH + TAG_WIDTH) + k * SEQ_WIDTH +: SEQ_WIDTH];
         end
       end
 
@@ -135,14 +130,12 @@ module qfm_pack
 
       // warp slot
       slot = '0;
-      if (select_slot_valid[s]) begin
-        slot[SLOT_X_LSB +: POSITION_WIDTH] = position;
-        for (int p = 0; p < 4; p++) begin
-          slot[SLOT_LANE_LSB + 2*p +: 2] = covered[p] ? lane_owner[p] : 2'(LANE_HELPER);
-        end
-        for (int k = 0; k < 3; k++) begin
-          slot[SLOT_TAG_LSB + k * TAG_WIDTH +: TAG_WIDTH] = tag[k];
-        end
+      slot[SLOT_X_LSB +: POSITION_WIDTH] = rotated[j][2 +: POSITION_WIDTH];
+      for (int p = 0; p < 4; p++) begin
+        slot[SLOT_LANE_LSB + 2*p +: 2] = covered[p] ? lane_owner[p] : 2'(LANE_HELPER);
+      end
+      for (int k = 0; k < 3; k++) begin
+        slot[SLOT_TAG_LSB + k * TAG_WIDTH +: TAG_WIDTH] = tag[k];
       end
 
       // scatter record
@@ -154,20 +147,48 @@ module qfm_pack
         record[SCATTER_LANE_LSB + SCATTER_LANE_WIDTH*p +: 2] = lane_owner[p];
         for (int m = 0; m < 4; m++) begin
           if (coverage[0][4*p + m]) begin
-            record[SCATTER_LANE_LSB + SCATTER_LANE_WIDTH*p + 2 + 2*m +: 2] = 2'd0;
+            sample_code = 2'd0;
           end else if (coverage[1][4*p + m]) begin
-            record[SCATTER_LANE_LSB + SCATTER_LANE_WIDTH*p + 2 + 2*m +: 2] = 2'd1;
+            sample_code = 2'd1;
           end else if (coverage[2][4*p + m]) begin
-            record[SCATTER_LANE_LSB + SCATTER_LANE_WIDTH*p + 2 + 2*m +: 2] = 2'd2;
+            sample_code = 2'd2;
           end else begin
-            record[SCATTER_LANE_LSB + SCATTER_LANE_WIDTH*p + 2 + 2*m +: 2] = 2'(SAMPLE_UNCOVERED);
+            sample_code = 2'(SAMPLE_UNCOVERED);
           end
+          record[SCATTER_LANE_LSB + SCATTER_LANE_WIDTH*p + 2 + 2*m +: 2] = ~sample_code;
         end
       end
 
-      slots[s * SLOT_WIDTH +: SLOT_WIDTH] = slot;
+      position_word[j] = {record, slot, count};
+    end
+  end
+
+  // crossbar by rank
+  logic [WORD_WIDTH-1:0] crossed [SLOTS];
+  logic [SLOTS*SLOT_WIDTH-1:0] slots;
+  logic [SCATTER_WIDTH-1:0] scatter;
+  logic [2*SLOTS-1:0] prim_count;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      crossed[s] = '0;
+      for (int j = 0; j < 16; j++) begin
+        crossed[s] = crossed[s] | (select_rank[s][j] ? position_word[j] : '0);
+      end
+    end
+  end
+
+  always_comb begin
+    logic [SCATTER_SLOT_WIDTH-1:0] record;
+
+    for (int s = 0; s < SLOTS; s++) begin
+      record = crossed[s][WORD_RECORD_LSB +: SCATTER_SLOT_WIDTH];
+      for (int p = 0; p < 4; p++) begin
+        record[SCATTER_LANE_LSB + SCATTER_LANE_WIDTH*p + 2 +: 8] = ~record[SCATTER_LANE_LSB + SCATTER_LANE_WIDTH*p + 2 +: 8];
+      end
+      slots[s * SLOT_WIDTH +: SLOT_WIDTH] = crossed[s][WORD_SLOT_LSB +: SLOT_WIDTH];
       scatter[s * SCATTER_SLOT_WIDTH +: SCATTER_SLOT_WIDTH] = record;
-      prim_count[2*s +: 2] = select_slot_valid[s] ? count : 2'd0;
+      prim_count[2*s +: 2] = crossed[s][1:0];
     end
   end
 

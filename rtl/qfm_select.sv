@@ -72,37 +72,67 @@ module qfm_select
   assign next_group = (head_group == GROUP_BITS'(GROUPS - 1)) ? '0 : head_group + 1'b1;
   assign warp_draw = group_ready[head_group] ? group_draw[head_group] : group_draw[next_group];
 
+  // compare against both groups' draws and choose after the compare, since group_ready is late;
+  // the first eight only need the head group, as they are not ready when it has no ready entry
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      other_draw[j] = ready[j] & (draw[j] != warp_draw);
+      if (j < 8) begin
+        other_draw[j] = ready[j] & (draw[j] != group_draw[head_group]);
+      end else begin
+        other_draw[j] = ready[j] & (group_ready[head_group] ? draw[j] != group_draw[head_group] : draw[j] != group_draw[next_group]);
+      end
     end
   end
 
-  // rank of each ready entry, counted by blocks of four
-  logic [2:0] block_count [4];
-  logic [3:0] block_offset [4];
-  logic [1:0] local_count [16];
-  logic [3:0] ready_count [16];
+  // rank of each ready entry, as counts in thermometer code saturating at eight
+  // bit k of a count is high when the count is at least k; adders here put a carry chain on the snapshot path
+  typedef logic [SLOTS:0] count_t;
+
+  function automatic count_t count_of(input logic bit_in);
+    count_t result;
+    result = '0;
+    result[0] = 1'b1;
+    result[1] = bit_in;
+    return result;
+  endfunction
+
+  function automatic count_t count_sum(input count_t a, input count_t b);
+    count_t result;
+    for (int k = 0; k <= SLOTS; k++) begin
+      result[k] = 1'b0;
+      for (int i = 0; i <= k; i++) begin
+        result[k] = result[k] | (a[i] & b[k - i]);
+      end
+    end
+    return result;
+  endfunction
+
+  count_t block_count [4];
+  count_t block_offset [4];
+  count_t local_count [16];
+  count_t ready_count [16];
+  count_t total_count;
   logic [SLOTS-1:0][15:0] ready_rank;
-  logic [15:0] ready_count_below_eight;
+  logic [15:0] first_eight;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      block_count[b] = 3'(ready[4*b]) + 3'(ready[4*b+1]) + 3'(ready[4*b+2]) + 3'(ready[4*b+3]);
-      local_count[4*b] = 2'd0;
-      local_count[4*b+1] = 2'(ready[4*b]);
-      local_count[4*b+2] = 2'(ready[4*b]) + 2'(ready[4*b+1]);
-      local_count[4*b+3] = 2'(ready[4*b]) + 2'(ready[4*b+1]) + 2'(ready[4*b+2]);
+      local_count[4*b] = count_of(1'b0);
+      local_count[4*b+1] = count_of(ready[4*b]);
+      local_count[4*b+2] = count_sum(count_of(ready[4*b]), count_of(ready[4*b+1]));
+      local_count[4*b+3] = count_sum(local_count[4*b+2], count_of(ready[4*b+2]));
+      block_count[b] = count_sum(local_count[4*b+2], count_sum(count_of(ready[4*b+2]), count_of(ready[4*b+3])));
     end
-    block_offset[0] = 4'd0;
-    block_offset[1] = 4'(block_count[0]);
-    block_offset[2] = 4'(block_count[0]) + 4'(block_count[1]);
-    block_offset[3] = 4'(block_count[0]) + 4'(block_count[1]) + 4'(block_count[2]);
+    block_offset[0] = count_of(1'b0);
+    block_offset[1] = block_count[0];
+    block_offset[2] = count_sum(block_count[0], block_count[1]);
+    block_offset[3] = count_sum(block_count[0], count_sum(block_count[1], block_count[2]));
+    total_count = count_sum(block_offset[2], count_sum(block_count[2], block_count[3]));
     for (int j = 0; j < 16; j++) begin
-      ready_count[j] = block_offset[j / 4] + 4'(local_count[j]);
-      ready_count_below_eight[j] = ready_count[j] < 4'(SLOTS);
+      ready_count[j] = count_sum(block_offset[j / 4], local_count[j]);
+      first_eight[j] = ready[j] & ~ready_count[j][SLOTS];
       for (int s = 0; s < SLOTS; s++) begin
-        ready_rank[s][j] = ready[j] & (ready_count[j] == 4'(s));
+        ready_rank[s][j] = ready[j] & ready_count[j][s] & ~ready_count[j][s+1];
       end
     end
   end
@@ -125,8 +155,8 @@ module qfm_select
   end
 
   always_ff @(posedge clk) begin
-    eight_q <= |ready_rank[SLOTS-1];
-    first_eight_q <= ready & (ready_count_below_eight);
+    eight_q <= total_count[SLOTS];
+    first_eight_q <= first_eight;
     other_draw_q <= other_draw;
     ready_rank_q <= ready_rank;
     warp_draw_q <= warp_draw;
@@ -211,9 +241,11 @@ module qfm_select
   // earliest, which is the edge at which the pack stage captures the old contents
   assign entry_free = {WINDOW_DEPTH{fire}} & chosen_entries;
 
+  // the group leaves one cycle ahead of the rank: the pack stage registers its own copies
+  assign select_group = snapshot_group_q;
+
   always_ff @(posedge clk) begin
     select_rank <= rank;
-    select_group <= snapshot_group_q;
     select_draw <= warp_draw_q;
     for (int s = 0; s < SLOTS; s++) begin
       select_slot_valid[s] <= |rank[s];
