@@ -239,6 +239,22 @@ package qfm_ref;
     return count >= merge_ways || coverage == FULL_COVERAGE;
   endfunction
 
+  // a quad of another draw than the quad taken before it closes every open entry
+  function automatic bit draw_change_close(input bit previous_known, input logic [15:0] previous_draw,
+                                           input logic [15:0] draw);
+    return previous_known && draw != previous_draw;
+  endfunction
+
+  // rows up to FLUSH_TIMEOUT cycles after the allocating row may still merge
+  function automatic bit age_allows_merge(input longint row_distance, input int flush_timeout);
+    return row_distance <= longint'(flush_timeout);
+  endfunction
+
+  // the tail must advance this far past an entry before a pressure close can reach it
+  function automatic int pressure_close_distance(input int window_depth);
+    return window_depth - 3 * SLOTS + 1;
+  endfunction
+
   // token classification
   function automatic token_class_t classify_token(input bit outstanding, input bit in_flight, input bit oldest);
     if (!outstanding) return TOKEN_STRAY;

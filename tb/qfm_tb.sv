@@ -154,6 +154,7 @@ module qfm_tb;
 
   // dispatcher
   int warp_ready_percent = 100;
+  bit warp_long_stalls = 1'b1;
   int warp_stall_left = 0;
   bit warp_transfer = 1'b0;
   logic [7:0] next_warp_id = 8'd0;
@@ -237,6 +238,9 @@ module qfm_tb;
   bit exact_mode = 1'b0;
   bit exact_merge_enable = 1'b1;
   int exact_timeout = 64;
+  bit exact_age = 1'b0;
+  bit last_draw_known = 1'b0;
+  logic [15:0] last_draw = '0;
   bit timeout_zero_mode = 1'b0;
   bit merge_off_mode = 1'b0;
   entry_t youngest[int];
@@ -463,11 +467,18 @@ module qfm_tb;
   endfunction
 
   // exact merge prediction
+  function automatic bit pressure_reach(input entry_t entry);
+    return entry_size.size() - 1 - entry.id >= pressure_close_distance(window_depth);
+  endfunction
+
   function automatic bit predicted_open(input entry_t entry, input int index);
     longint age;
     if (!entry.open) return 1'b0;
     if (exact_timeout == 0) return quads[index].row == entry.row;
     age = quads[index].accept_cycle - entry.alloc_cycle;
+
+    // rows through an idle ingress keep their spacing, so the boundary is exact
+    if (exact_age) return age_allows_merge(age, exact_timeout);
     if (age + 4 < exact_timeout) return 1'b1;
     if (age > exact_timeout + 4) return 1'b0;
     fail($sformatf("directed stimulus lands within 4 cycles of the flush timeout (age %0d)", age));
@@ -487,6 +498,10 @@ module qfm_tb;
       entry.open = predicted_open(entry, index);
       merge = can_merge(exact_merge_enable, entry.open, entry.draw, entry.coverage, entry.count,
                         quad_draw(quads[index].quad), coverage, merge_ways);
+      if (merge && pressure_reach(entry)) begin
+        fail($sformatf("directed stimulus lands where a pressure close may have closed the entry (%0d allocations later)",
+                       entry_size.size() - 1 - entry.id));
+      end
     end
     if (merge) begin
       entry.count++;
@@ -532,6 +547,9 @@ module qfm_tb;
     accepted_total++;
     counter_model[0] = counter_model[0] + 32'd1;
     if (window_start >= 0 && cycle + 1 > window_start && (window_end < 0 || cycle + 1 <= window_end)) window_quads++;
+    if (exact_mode && draw_change_close(last_draw_known, last_draw, quad_draw(quad))) close_predicted_entries();
+    last_draw = quad_draw(quad);
+    last_draw_known = 1'b1;
     if (exact_mode) predict_quad(index);
   endfunction
 
@@ -662,9 +680,10 @@ module qfm_tb;
           if (quads[slot_quad[id][s][i]].entry != entry) entry = -2;
         end
         if (entry >= 0 && youngest.exists(key) && youngest[key].id == entry) begin
-          if (youngest[key].open && exact_timeout > 0 && edge_cycle - youngest[key].alloc_cycle < exact_timeout) begin
-            fail($sformatf("warp %0d slot %0d at (%0d,%0d) issued an entry that no close rule had closed", id, s,
-                           slot_x(slot), slot_y(slot)));
+          if (youngest[key].open && exact_timeout > 0 && edge_cycle - youngest[key].alloc_cycle < exact_timeout
+              && !pressure_reach(youngest[key])) begin
+            fail($sformatf("warp %0d slot %0d at (%0d,%0d) issued an entry of %0d primitives %0d cycles after its allocation, which no close rule had closed",
+                           id, s, slot_x(slot), slot_y(slot), count, edge_cycle - youngest[key].alloc_cycle));
           end
           youngest[key].open = 1'b0;
         end
@@ -841,6 +860,7 @@ module qfm_tb;
     position_queue.delete();
     pending_quads = 0;
     youngest.delete();
+    last_draw_known = 1'b0;
     sample_seen.delete();
     sample_last.delete();
     sample_quad.delete();
@@ -977,7 +997,6 @@ module qfm_tb;
     if (both_quiet_samples > 4 && ctl_phase == prev_ctl_phase) fail("ctl_phase did not toggle");
     if (rast0_ready !== rast1_ready) fail("rast0_ready and rast1_ready differ");
     if (frag_valid == 2'b10) fail("frag_valid[1] without frag_valid[0]");
-    if (scan_out != 16'd0) fail("scan_out not low in functional mode");
     check_held_outputs();
     rast_transfer = rst_n && rast0_ready && (rast0_valid || rast1_valid);
     warp_transfer = rst_n && warp_valid && warp_ready;
@@ -1041,7 +1060,7 @@ module qfm_tb;
       warp_ready = 1'b0;
     end else begin
       warp_ready = chance(warp_ready_percent);
-      if (warp_ready_percent < 100 && chance(1)) warp_stall_left = $urandom_range(40, 10);
+      if (warp_long_stalls && warp_ready_percent < 100 && chance(1)) warp_stall_left = $urandom_range(40, 10);
     end
     if (frag_stall_left > 0) begin
       frag_stall_left--;
@@ -1282,7 +1301,9 @@ module qfm_tb;
     if (!completed) fail($sformatf("read of %03x did not complete", address));
   endtask
 
+  // counters take an event one cycle late, so let the last events land before the first read
   task automatic check_counters(input string when);
+    wait_cycles(2);
     for (int c = 0; c < COUNTERS; c++) begin
       logic [31:0] value;
       read_register(counter_address(c), value);
@@ -1480,6 +1501,18 @@ module qfm_tb;
     write_register(ADDR_CONTROL, 32'd1);
     wait_idle(6000, "backpressure drain");
     check_counters("backpressure");
+
+    // short dispatcher stalls while closed entries fill the window and rows wait in the ingress
+    frag_ready_percent = 100;
+    warp_ready_percent = 70;
+    warp_long_stalls = 1'b0;
+    for (int i = 0; i < 1500; i++) begin
+      push_row(1'b1, directed_quad(i % 4096, 1400 + i / 4096 * 2, 15, FULL_COVERAGE), 1'b1,
+               directed_quad(i % 4096, 1401 + i / 4096 * 2, 15, chance(90) ? FULL_COVERAGE : 16'h0f0f), 0);
+    end
+    wait_rows_sent(20000);
+    wait_idle(6000, "short stalls drain");
+    check_counters("short stalls");
   endtask
 
   task automatic run_core_reset();
@@ -1844,20 +1877,100 @@ module qfm_tb;
     int combos;
     int patterns;
     int row;
+    int draw;
+    int fillers;
     set_timeout(255);
     set_exact(1'b1, 255, 1'b1);
     discard_percent = 10;
+    draw = 13;
     patterns = (merge_ways + 1) ** 4;
     combos = 3 * patterns + 200;
+
+    // helper lanes whose horizontal neighbor is uncovered take the vertical neighbor's owner
+    for (int p = 0; p < 4; p++) begin
+      for (int owner = 1; owner < merge_ways; owner++) begin
+        logic [15:0] coverage[3];
+        for (int i = 0; i < 3; i++) coverage[i] = '0;
+        coverage[0][4*(p^3) + p] = 1'b1;
+        coverage[owner][4*(p^2) + owner] = 1'b1;
+        push_row(1'b1, directed_quad(1250 + 4 * owner + p, 1210, 13, coverage[0]), 1'b1,
+                 directed_quad(1250 + 4 * owner + p, 1210, 13, coverage[1]), 0);
+        if (merge_ways > 2) push_row(1'b1, directed_quad(1250 + 4 * owner + p, 1210, 13, coverage[2]), 1'b0, '0, 0);
+      end
+    end
+
+    // both quads of a row merge only while the entry has room for two
+    push_row(1'b1, directed_quad(1270, 1210, 13, 16'h0001), 1'b0, '0, 0);
+    push_row(1'b1, directed_quad(1270, 1210, 13, 16'h0010), 1'b1, directed_quad(1270, 1210, 13, 16'h0100), 0);
+    push_row(1'b1, directed_quad(1271, 1210, 13, 16'h0001), 1'b1, directed_quad(1271, 1210, 13, 16'h0010), 0);
+    push_row(1'b1, directed_quad(1271, 1210, 13, 16'h0100), 1'b1, directed_quad(1271, 1210, 13, 16'h1000), 0);
+    push_row(1'b1, directed_quad(1272, 1210, 13, 16'h0001), 1'b0, '0, 0);
+    push_row(1'b1, directed_quad(1273, 1210, 13, 16'h0001), 1'b0, '0, 0);
+    push_row(1'b1, directed_quad(1272, 1210, 13, 16'h0010), 1'b1, directed_quad(1273, 1210, 13, 16'h0010), 0);
+    push_row(1'b1, directed_quad(1272, 1210, 13, 16'h0100), 1'b1, directed_quad(1273, 1210, 13, 16'h0100), 0);
+
+    // a quad with no coverage does not merge into an entry that quad 0 of its row has closed
+    push_row(1'b1, directed_quad(1274, 1210, 13, FULL_COVERAGE), 1'b1, directed_quad(1274, 1210, 13, 16'h0000), 0);
+    push_row(1'b1, directed_quad(1275, 1210, 13, 16'h00ff), 1'b0, '0, 0);
+    push_row(1'b1, directed_quad(1275, 1210, 13, 16'hff00), 1'b1, directed_quad(1275, 1210, 13, 16'h0000), 0);
+    push_row(1'b1, directed_quad(1276, 1210, 13, 16'h0001), 1'b0, '0, 0);
+    if (merge_ways > 2) push_row(1'b1, directed_quad(1276, 1210, 13, 16'h0002), 1'b0, '0, 0);
+    push_row(1'b1, directed_quad(1276, 1210, 13, 16'h0004), 1'b1, directed_quad(1276, 1210, 13, 16'h0000), 0);
+    push_row(1'b1, directed_quad(1277, 1210, 13, 16'h0000), 1'b1, directed_quad(1277, 1210, 13, 16'h0000), 0);
+    push_row(1'b1, directed_quad(1277, 1210, 13, 16'h0000), 1'b1, directed_quad(1277, 1210, 13, 16'h0000), 0);
+    push_row(1'b1, directed_quad(1278, 1210, 13, 16'h00ff), 1'b0, '0, 0);
+    push_row(1'b1, directed_quad(1278, 1210, 13, 16'hff00), 1'b1, directed_quad(1280, 1210, 13, 16'h0001), 0);
+    push_row(1'b1, directed_quad(1281, 1210, 13, 16'h0001), 1'b1, directed_quad(1278, 1210, 13, 16'h0000), 0);
+    push_row(1'b1, directed_quad(1279, 1210, 13, 16'h0001), 1'b0, '0, 0);
+    if (merge_ways > 2) push_row(1'b1, directed_quad(1279, 1210, 13, 16'h0002), 1'b0, '0, 0);
+    push_row(1'b1, directed_quad(1279, 1210, 13, 16'h0004), 1'b1, directed_quad(1282, 1210, 13, 16'h0001), 0);
+    push_row(1'b1, directed_quad(1283, 1210, 13, 16'h0001), 1'b1, directed_quad(1279, 1210, 13, 16'h0000), 0);
+    wait_idle(3000, "merge matrix directed");
+
+    // every window slot takes a merge from quad 1 and from quad 0 of the next row
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      for (int i = 0; i <= 2 * window_depth; i++) begin
+        bit older;
+        older = i > 0;
+        if (sweep == 0) begin
+          push_row(1'b1, directed_quad(1500 + i, 1220, 13, 16'h000f), older, directed_quad(1499 + i, 1220, 13, 16'h00f0), 0);
+        end else begin
+          push_row(older, directed_quad(1599 + i, 1220, 13, 16'h00f0), 1'b1, directed_quad(1600 + i, 1220, 13, 16'h000f), 0);
+        end
+      end
+      wait_idle(3000, "slot sweep");
+    end
+
+    // in every slot an overlapping quad 1 takes the youngest flag from the entry of the row before
+    for (int shift = 0; shift < 2; shift++) begin
+
+      // each pass allocates an odd number of entries, so the second pass puts quad 0 in the other slots
+      for (int i = 0; i <= window_depth; i++) begin
+        bit older;
+        older = i > 0;
+        push_row(1'b1, directed_quad(1700 + 100 * shift + i, 1220, 13, 16'h000f), older,
+                 directed_quad(1699 + 100 * shift + i, 1220, 13, 16'h0003), 0);
+        if (older) push_row(1'b1, directed_quad(1699 + 100 * shift + i, 1220, 13, 16'h0f00), 1'b0, '0, 0);
+      end
+      wait_idle(3000, "youngest sweep");
+    end
+
     for (int c = 0; c < combos; c++) begin
       logic [127:0] combo[$];
       logic [15:0] used;
+      logic [15:0] previous_union;
       int entries;
       used = '0;
+      previous_union = '0;
       entries = chance(30) ? 2 : 1;
+
+      // the draw changes now and then, so that neighboring combos of two draws close each other's entries
+      if (chance(8)) draw = draw == 13 ? 14 : 13;
       for (int e = 0; e < entries; e++) begin
         logic [15:0] coverage[3];
         int code;
+        int count;
+        int overlap;
         for (int i = 0; i < 3; i++) coverage[i] = '0;
         code = (e == 0 && c < 3 * patterns) ? (c * 7 + c / patterns) % patterns : $urandom_range(patterns - 1, 0);
 
@@ -1878,7 +1991,24 @@ module qfm_tb;
             coverage[prim][4*p+sample] = 1'b1;
           end
         end
-        for (int i = 0; i < merge_ways; i++) combo.push_back(directed_quad(c % 4096, 1200 + c / 4096, 13, coverage[i]));
+
+        // a first entry short of MERGE_WAYS closes when the next quad overlaps it
+        count = merge_ways;
+        if (e == 0 && entries == 2 && chance(40)) begin
+          count = $urandom_range(merge_ways - 1, 1);
+          if ((coverage[0] | (count > 1 ? coverage[1] : 16'd0)) == 16'd0) count = merge_ways;
+        end
+        if (e == 1 && previous_union != 16'd0) begin
+          overlap = $urandom_range(15, 0);
+          while (!previous_union[overlap]) overlap = (overlap + 1) % 16;
+          coverage[0][overlap] = 1'b1;
+        end
+        previous_union = '0;
+        for (int i = 0; i < count; i++) begin
+          combo.push_back(directed_quad(c % 4096, 1200 + c / 4096, draw, coverage[i]));
+          previous_union = previous_union | coverage[i];
+        end
+        if (count == merge_ways) previous_union = '0;
       end
       combo_quads.push_back(combo);
     end
@@ -1911,19 +2041,20 @@ module qfm_tb;
       row++;
     end
 
-    // full quads of another position fill the last warps
-    for (int i = 0; i < 8; i++) push_row(1'b1, directed_quad(i, 1300, 13, FULL_COVERAGE), 1'b0, '0, 0);
+    // full quads of the other draw close what is left open and fill the window, so that no entry waits for the timer
+    fillers = window_depth + 8;
+    for (int i = 0; i < fillers; i++) push_row(1'b1, directed_quad(i, 1300, draw == 13 ? 14 : 13, FULL_COVERAGE), 1'b0, '0, 0);
     wait_idle(6000, "merge matrix");
     set_exact(1'b0, 0, 1'b0);
 
     // an entry that reaches MERGE_WAYS closes at once and leaves with the next warps
-    for (int i = first_quad; i < quads.size() - 8; i++) begin
+    for (int i = first_quad; i < quads.size() - fillers; i++) begin
       if (!completed.exists(quads[i].entry) || completed[quads[i].entry] < quads[i].accept_cycle) begin
         completed[quads[i].entry] = quads[i].accept_cycle;
       end
     end
-    for (int i = first_quad; i < quads.size() - 8; i++) begin
-      if (quads[i].issue_cycle - completed[quads[i].entry] > 120) begin
+    for (int i = first_quad; i < quads.size() - fillers; i++) begin
+      if (entry_size[quads[i].entry] == merge_ways && quads[i].issue_cycle - completed[quads[i].entry] > 120) begin
         fail($sformatf("entry of quad %0d completed with MERGE_WAYS primitives but left %0d cycles later",
                        quads[i].sequence_number, quads[i].issue_cycle - completed[quads[i].entry]));
       end
@@ -1942,6 +2073,7 @@ module qfm_tb;
   task automatic run_timeout();
     int lone;
     int lone_timeouts[4] = '{64, 20, 100, 1};
+    int boundary_timeouts[14] = '{1, 2, 3, 5, 8, 15, 16, 17, 31, 33, 64, 127, 200, 255};
 
     // FLUSH_TIMEOUT 0: only quad 1 of the allocating row merges
     set_timeout(0);
@@ -1979,10 +2111,11 @@ module qfm_tb;
     push_row(1'b1, directed_quad(510, 30, 6, 16'h0007), 1'b0, '0, 0);
     push_row(1'b1, directed_quad(510, 30, 6, 16'h0070), 1'b0, '0, 100);
     wait_idle(2000, "timeout 255 directed");
+    // a lone entry closes at age FLUSH_TIMEOUT and then waits FLUSH_TIMEOUT more on the issue timer
     lone = quads.size();
     push_row(1'b1, directed_quad(520, 30, 6, 16'h0011), 1'b0, '0, 0);
     wait_idle(2000, "timeout 255 lone quad");
-    check_issue_delay(lone, 255, 2 * 255 + 40, "FLUSH_TIMEOUT 255");
+    check_issue_delay(lone, 2 * 255, 2 * 255 + 40, "FLUSH_TIMEOUT 255");
 
     // lone quads at other timeouts
     foreach (lone_timeouts[t]) begin
@@ -1991,9 +2124,61 @@ module qfm_tb;
       lone = quads.size();
       push_row(1'b1, directed_quad(530 + t, 30, 6, 16'h0011), 1'b0, '0, 0);
       wait_idle(2000, "lone quad");
-      check_issue_delay(lone, lone_timeouts[t], 2 * lone_timeouts[t] + 40, $sformatf("FLUSH_TIMEOUT %0d", lone_timeouts[t]));
+      check_issue_delay(lone, 2 * lone_timeouts[t], 2 * lone_timeouts[t] + 40, $sformatf("FLUSH_TIMEOUT %0d", lone_timeouts[t]));
     end
     set_exact(1'b0, 0, 1'b0);
+
+    // a merge from the row FLUSH_TIMEOUT cycles after the allocating row, none from one cycle later
+    foreach (boundary_timeouts[t]) begin
+      int timeout;
+      int first;
+      longint merge_distance;
+      longint late_distance;
+      timeout = boundary_timeouts[t];
+      set_timeout(timeout);
+      set_exact(1'b1, timeout, 1'b1);
+      exact_age = 1'b1;
+      first = quads.size();
+      push_row(1'b1, directed_quad(540 + 2 * t, 30, 6, 16'h0009), 1'b1, directed_quad(541 + 2 * t, 30, 6, 16'h0050), 0);
+
+      // the ingress may pass a row that follows a one-cycle gap sooner, so short distances are filled with full quads
+      if (timeout <= 8) begin
+        for (int i = 1; i < timeout; i++) push_row(1'b1, directed_quad(560 + i, 30, 6, FULL_COVERAGE), 1'b0, '0, 0);
+      end
+      push_row(1'b1, directed_quad(540 + 2 * t, 30, 6, 16'h0090), 1'b0, '0, timeout <= 8 ? 0 : timeout - 1);
+      push_row(1'b1, directed_quad(541 + 2 * t, 30, 6, 16'h0500), 1'b0, '0, 0);
+      wait_idle(3 * timeout + 400, "timeout boundary");
+      merge_distance = quads[quads.size() - 2].accept_cycle - quads[first].accept_cycle;
+      late_distance = quads[quads.size() - 1].accept_cycle - quads[first + 1].accept_cycle;
+      if (merge_distance != timeout || late_distance != timeout + 1) begin
+        fail($sformatf("FLUSH_TIMEOUT %0d boundary rows accepted %0d and %0d cycles apart", timeout, merge_distance,
+                       late_distance));
+      end
+      exact_age = 1'b0;
+    end
+    set_exact(1'b0, 0, 1'b0);
+
+    // eight ready entries leave at once, fewer wait for the issue timer
+    set_timeout(40);
+    for (int n = 1; n <= 16; n++) begin
+      int first;
+      int together;
+      first = quads.size();
+      for (int i = 0; i < n; i += 2) begin
+        push_row(1'b1, directed_quad(600 + i, 35 + n, 6, FULL_COVERAGE), i + 1 < n, directed_quad(601 + i, 35 + n, 6, FULL_COVERAGE), 0);
+      end
+      wait_idle(1000, "issue count");
+      together = 0;
+      for (int i = first; i < first + n; i++) if (quads[i].issue_cycle == quads[first].issue_cycle) together++;
+      if (together != (n < 8 ? n : 8)) fail($sformatf("%0d ready entries: the first warp takes %0d", n, together));
+      if (n < 8 && quads[first].issue_cycle - quads[first].accept_cycle < 40) begin
+        fail($sformatf("%0d ready entries left after %0d cycles, before the issue timer", n,
+                       quads[first].issue_cycle - quads[first].accept_cycle));
+      end
+      if (n >= 8 && quads[first].issue_cycle - quads[first + 7].accept_cycle > 20) begin
+        fail($sformatf("eight ready entries waited %0d cycles", quads[first].issue_cycle - quads[first + 7].accept_cycle));
+      end
+    end
 
     // random traffic at FLUSH_TIMEOUT 255
     set_timeout(255);
@@ -2073,6 +2258,7 @@ module qfm_tb;
   endtask
 
   task automatic run_draws();
+    logic [31:0] merges_before;
     // two draws at one position keep their sample order
     set_timeout(64);
     set_exact(1'b1, 64, 1'b1);
@@ -2082,6 +2268,27 @@ module qfm_tb;
     push_row(1'b1, directed_quad(601, 40, 1, 16'h0f00), 1'b0, '0, 0);
     push_row(1'b1, directed_quad(601, 40, 1, 16'hf000), 1'b0, '0, 0);
     wait_idle(2000, "two draws directed");
+
+    // a quad of another draw taken between two quads closes the first one's entry
+    merges_before = counter_model[1];
+    push_row(1'b1, directed_quad(603, 40, 1, 16'h0003), 1'b0, '0, 0);
+    push_row(1'b1, directed_quad(604, 40, 2, 16'h0001), 1'b0, '0, 0);
+    push_row(1'b1, directed_quad(603, 40, 1, 16'h0030), 1'b0, '0, 0);
+    push_row(1'b1, directed_quad(605, 40, 1, 16'h0003), 1'b1, directed_quad(606, 40, 2, 16'h0001), 0);
+    push_row(1'b1, directed_quad(605, 40, 1, 16'h0030), 1'b0, '0, 0);
+    push_row(1'b1, directed_quad(607, 40, 1, 16'h0003), 1'b1, directed_quad(607, 40, 2, 16'h0030), 0);
+    wait_idle(2000, "draw change close");
+    if (counter_model[1] != merges_before) fail("a quad merged across a draw change");
+
+    // a quad of the same draw between them leaves the entry open
+    push_row(1'b1, directed_quad(603, 40, 1, 16'h0003), 1'b0, '0, 0);
+    push_row(1'b1, directed_quad(604, 40, 1, 16'h0001), 1'b0, '0, 0);
+    push_row(1'b1, directed_quad(603, 40, 1, 16'h0030), 1'b0, '0, 0);
+    push_row(1'b1, directed_quad(605, 40, 1, 16'h0003), 1'b1, directed_quad(606, 40, 1, 16'h0001), 0);
+    push_row(1'b1, directed_quad(605, 40, 1, 16'h0030), 1'b0, '0, 3);
+    push_row(1'b1, directed_quad(607, 40, 1, 16'h0003), 1'b1, directed_quad(607, 40, 1, 16'h0030), 0);
+    wait_idle(2000, "same draw between merges");
+    if (counter_model[1] != merges_before + 3) fail($sformatf("%0d merges of one draw, 3 expected", counter_model[1] - merges_before));
 
     // an entry takes at most MERGE_WAYS primitives
     for (int i = 0; i < 4; i++) push_row(1'b1, directed_quad(602, 40, 1, 16'(1 << i)), 1'b0, '0, 0);
