@@ -31,6 +31,13 @@ module qfm_pack
   output logic [SCATTER_WIDTH-1:0] pack_scatter
 );
 
+  logic reset_q;
+
+  // local reset copy
+  (* keep *) always_ff @(posedge clk) begin
+    reset_q <= core_rst_n;
+  end
+
   localparam int ENTRY_WIDTH = 2 + POSITION_WIDTH + MERGE_WAYS * (COV_WIDTH + TAG_WIDTH + SEQ_WIDTH);
   localparam int WORD_WIDTH = 2 + SLOT_WIDTH + SCATTER_SLOT_WIDTH;
   localparam int WORD_SLOT_LSB = 2;
@@ -211,7 +218,7 @@ module qfm_pack
   end
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!reset_q) begin
       pack_valid <= 1'b0;
     end else begin
       pack_valid <= select_fire;

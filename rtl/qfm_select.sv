@@ -24,6 +24,13 @@ module qfm_select
   output logic [WINDOW_DEPTH-1:0] entry_free
 );
 
+  logic reset_q;
+
+  // local reset copy
+  (* keep *) always_ff @(posedge clk) begin
+    reset_q <= core_rst_n;
+  end
+
   // oldest 16 by group rotation
   logic [15:0] ready;
   logic [DRAW_WIDTH-1:0] draw [16];
@@ -147,7 +154,7 @@ module qfm_select
   logic [GROUP_BITS-1:0] snapshot_group_q;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!reset_q) begin
       candidates_q <= 1'b0;
     end else begin
       candidates_q <= |ready;
@@ -199,7 +206,7 @@ module qfm_select
   assign timer_count = candidates_q & ~hold_q[1] & (issue_timer_q != 8'hff);
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!reset_q) begin
       issue_timer_q <= '0;
       timer_expired_q <= 1'b0;
       hold_q <= '0;

@@ -38,6 +38,13 @@ module qfm_window
   input  logic [WINDOW_DEPTH-1:0] entry_free
 );
 
+  logic reset_q;
+
+  // local reset copy
+  (* keep *) always_ff @(posedge clk) begin
+    reset_q <= core_rst_n;
+  end
+
   localparam int SPAN_BITS = $clog2(WINDOW_DEPTH + 1);
   localparam logic [SPAN_BITS-1:0] ROOM_LIMIT = SPAN_BITS'(WINDOW_DEPTH - 2);
   localparam logic [SPAN_BITS-1:0] PRESSURE_LIMIT = SPAN_BITS'(WINDOW_DEPTH - 8);
@@ -91,7 +98,7 @@ module qfm_window
   logic [SEQ_WIDTH-1:0] sequence0;
   logic [SEQ_WIDTH-1:0] sequence1;
 
-  assign row_take = head_valid & compare_valid_q & room_q & core_rst_n;
+  assign row_take = head_valid & compare_valid_q & room_q & reset_q;
   // the pressure close also fires a warp, one cycle late so that the selector's snapshot already
   // shows the entries it closed, since a fire on the older snapshot takes only one or two entries
   assign window_blocked = head_valid & ~room_q | pressure_snapshot_q;
@@ -314,7 +321,7 @@ module qfm_window
   assign pressure_next = second_taken ? span_base >= PRESSURE_LIMIT - SPAN_BITS'(2) : first_taken ? span_base >= PRESSURE_LIMIT - SPAN_BITS'(1) : span_base >= PRESSURE_LIMIT;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!reset_q) begin
       tail_q <= WINDOW_DEPTH'(1);
       span_q <= '0;
       room_q <= 1'b0;
@@ -361,7 +368,7 @@ module qfm_window
   // per-entry control
   always_ff @(posedge clk) begin
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
-      if (!core_rst_n) begin
+      if (!reset_q) begin
         valid_q[i] <= 1'b0;
         open_q[i] <= 1'b0;
         youngest_q[i] <= 1'b0;
