@@ -74,7 +74,7 @@ First review
      - Registers about 300 um from the south-west clock entry add about 60 ps to a tree near 300 ps, against a 350 ps limit.
      - medium
      - A trunk on M6 and M7 at double width and spacing to the centre of the register mass, with SLVT clock buffers counted in the SLVT share.
-     - insertion delay and skew script after clock tree synthesis (not written yet)
+     - ``scripts/clock_report.tcl`` after clock tree synthesis (not run on a signed-off tree yet)
 
 Second review
 -------------
@@ -118,3 +118,33 @@ Second review
      - medium
      - On the twelfth SRAM a record read goes before a status word write. A token waiting for its write holds ``cmpl_ready`` low, and its flag clears only when the word is written.
      - ``test=tokens``
+
+Later changes
+-------------
+
+These rules were added to the specification after the workload run and the first placements showed a fault. Each was checked against the cases above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - At a draw change the old draw's open entries waited for their timeout while its ready ones left in short warps, and about 97 of 36,000 cycles of input were lost (1,993 quads per 1,000 cycles).
+     - high
+     - Draw change close: a quad of another draw closes every open entry before it is judged.
+     - ``test=workload``, ``test=draws``, ``test=merge_matrix``
+   * - L2
+     - With the draw change close the input rate met 2,000 with no margin, because the head group still held only one or two ready entries when the span filled.
+     - medium
+     - A warp also fires while the pressure close is in force. Cycles in which the window cannot take a row fell from 98 to 10 in the workload run.
+     - ``test=workload``, ``test=holes``
+   * - L3
+     - ``warp_ready`` reached the outstanding flag array and the head-flag lookup in the same cycle and missed the 420 ps inside budget by 193 ps at placement.
+     - medium
+     - The outstanding flag is set when a warp is issued and cleared if a core reset withdraws it before its transfer.
+     - ``test=core_reset``, ``test=tokens``; placed timing in ``runs/placement.rst``

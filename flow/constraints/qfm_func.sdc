@@ -74,8 +74,10 @@ set_input_delay {*}$core_outside -max 500 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# the flow times the free test pins against the 1 ns clock only so that they get hold repair; their setup is
+# judged in mode shift at 10 ns, so here they get the whole cycle and scan_en's fanout tree is not upsized
 if {[info exists qfm_test_pins_free]} {
-  set_input_delay -clock clk -max 500 [get_ports {test_mode scan_en}]
+  set_input_delay -clock clk -max 0 [get_ports {test_mode scan_en}]
   set_input_delay -clock clk -min 0 [get_ports {test_mode scan_en}]
 }
 

@@ -1,0 +1,17 @@
+Runs
+====
+
+One row per flow run that decided something. Stage is the last stage reached. WNS and TNS are setup figures at SS (placement with ideal clocks, 5% derates, 30 ps uncertainty). Hold, overflow and DRC count need a clock tree and routing, so they stand as "none yet" until a run reaches those stages. Area is standard-cell area at the last stage.
+
+=================  ==========  ========  =========  ==========  ========  =========  ==========  =========================
+Run                RTL         Stage     WNS, ps    TNS, ns     Hold      Overflow   DRC         Area, um2
+=================  ==========  ========  =========  ==========  ========  =========  ==========  =========================
+depth 24, synth    17:50       synth     none yet   none yet    none yet  none yet   none yet    7,936 (62,404 cells)
+depth 40, synth    17:50       synth     none yet   none yet    none yet  none yet   none yet    10,361 (81,800 cells)
+final, synth       18:35       synth     none yet   none yet    none yet  none yet   none yet    11,686 (95,324 cells)
+base, place 1      a25e3a8     place     -312.9     not kept    none yet  none yet   none yet    10,439
+base, place 2      b8e179e     place     -192.6     -37.9       none yet  none yet   none yet    not kept
+base, place 3      18:35       place     -256.8     -26.5       none yet  none yet   none yet    10,234
+=================  ==========  ========  =========  ==========  ========  =========  ==========  =========================
+
+Records: window_depth.rst (depth from the first synthesis), placement.rst (the placements of the base revision).
