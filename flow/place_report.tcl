@@ -13,10 +13,19 @@ report_wns -max >> $report_dir/place_timing.rpt
 report_checks -scenes slow -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] \
   -group_path_count 10 -sort_by_slack -format full_clock_expanded > $report_dir/place_timing_registers.rpt
 
+# window update loop, entry state back to entry state
+set loop_state {}
+foreach name {valid_q open_q youngest_q count_q coverage_q tail_q span_q} {
+  set loop_state [concat $loop_state [get_cells -quiet u_window.${name}*]]
+}
+report_checks -scenes slow -path_delay max -from $loop_state -to $loop_state -group_path_count 3 -sort_by_slack \
+  -format full_clock_expanded > $report_dir/place_timing_window_loop.rpt
+
 set summary [open $report_dir/place_summary.txt w]
 puts $summary "setup wns [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
 puts $summary "setup tns [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
-foreach {label from to} [list "worst path" {} {} "worst register path" [all_registers -clock_pins] [all_registers -data_pins]] {
+foreach {label from to} [list "worst path" {} {} "worst register path" [all_registers -clock_pins] [all_registers -data_pins] \
+                             "worst window loop path" $loop_state $loop_state] {
   set options [list -scenes slow -path_delay max -sort_by_slack]
   if {$from ne ""} { lappend options -from $from -to $to }
   set path [lindex [find_timing_paths {*}$options] 0]

@@ -12,6 +12,8 @@ final, synth       18:35       synth     none yet   none yet    none yet  none y
 base, place 1      a25e3a8     place     -312.9     not kept    none yet  none yet   none yet    10,439
 base, place 2      b8e179e     place     -192.6     -37.9       none yet  none yet   none yet    not kept
 base, place 3      18:35       place     -256.8     -26.5       none yet  none yet   none yet    10,234
+base, place 4      0357c00     place     -58.0      -0.7        none yet  none yet   none yet    not kept
+base, place 5      ef9f03f     place     18.9       0.0         none yet  none yet   none yet    10,000 (71,541 cells)
 =================  ==========  ========  =========  ==========  ========  =========  ==========  =========================
 
 Records: window_depth.rst (depth from the first synthesis), placement.rst (the placements of the base revision).
