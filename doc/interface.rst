@@ -75,7 +75,7 @@ The counters are 32 bits, wrap, and are cleared by a core reset. Each counts its
 Transfers
 ---------
 
-The slave takes a write when both ``axi_awvalid`` and ``axi_wvalid`` are high, raising ``axi_awready`` and ``axi_wready`` together in that cycle, and answers on the B channel from the next cycle. It takes no new write while a B response is waiting. It takes a read when ``axi_arvalid`` is high and no R response is waiting, and answers on the R channel from the next cycle. A write and a read may be taken in the same cycle.
+The slave takes a write only when both ``axi_awvalid`` and ``axi_wvalid`` are high. It raises ``axi_awready`` and ``axi_wready`` together for one cycle, in the cycle after it has seen both valids with no B response waiting, takes the write in that cycle and answers on the B channel from the next cycle. ``axi_arready`` is high whenever no R response is waiting, and the R response follows in the next cycle. A write and a read may be taken in the same cycle. Addresses are decoded exactly, so an address that is not a multiple of four answers ``SLVERR``.
 
 Requests that meet
 ------------------
