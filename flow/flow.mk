@@ -29,7 +29,7 @@ OPENROAD = cd $(QFM_ROOT) && TMPDIR=/tmp openroad -no_init -no_splash -exit -thr
 
 SYNTH_INPUTS = $(RTL_FILES) $(wildcard design.json) flow/config.mk flow/synth.mk
 FLOORPLAN_INPUTS = $(wildcard flow/constraints/*.sdc) flow/floorplan.mk flow/outline.mk flow/field.tcl flow/pins.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl
+PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/place_connect.tcl
 
 SYNTH_RESULTS = clock_period.txt 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc
 FLOORPLAN_RESULTS = 1_synth.odb 1_synth.sdc 2_1_floorplan.odb 2_1_floorplan.sdc 2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb \
@@ -92,3 +92,53 @@ check-floorplan:
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(WORK)
+
+CTS_INPUTS = flow/cts.mk flow/clock.tcl flow/clock_balance.tcl flow/post_cts.tcl flow/timing_summary.tcl $(wildcard flow/constraints/*.sdc)
+CTS_RESULTS = 4_1_cts_tree.odb 4_1_cts.odb 4_cts.odb 4_cts.sdc
+
+.PHONY: cts
+cts: place
+	$(call stage,cts,$(CTS_INPUTS),$(CTS_RESULTS),place,do-cts,)
+
+GRT_INPUTS = flow/route.mk flow/global_route.tcl flow/timing_summary.tcl
+GRT_RESULTS = 5_1_grt.odb 5_1_grt.sdc
+
+.PHONY: grt
+grt: cts
+	$(call stage,grt,$(GRT_INPUTS),$(GRT_RESULTS),cts,do-grt,\
+	  grep -h 'overflow\|GRT-0096\|GRT-0097' $(WORK)/logs/asap7/qfm/$(REV)/5_1_grt.log > $(REPORTS)/grt_overflow.txt; cat $(REPORTS)/grt_overflow.txt;)
+
+ROUTE_INPUTS = flow/route.mk
+ROUTE_RESULTS = 5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc
+FINAL_INPUTS = flow/final.mk flow/layer_rc.tcl
+FINAL_RESULTS = 6_1_fill.odb 6_final.odb 6_final.sdc 6_final.v 6_final.gds
+
+.PHONY: route final
+route: grt
+	$(call stage,route,$(ROUTE_INPUTS),$(ROUTE_RESULTS),grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,)
+
+final: route
+	$(call stage,final,$(FINAL_INPUTS),$(FINAL_RESULTS),route,do-finish do-gds,)
+
+# clock tree and cell mix checks
+CLOCK_STAGE ?= 4_cts
+CLOCK_LIMITS ?= clk 350 axi_clk 420
+SKEW_LIMIT ?= 80
+SLVT_LIMIT ?= 32
+HOLD_AREA_LIMIT ?= 10
+
+.PHONY: clock-report cell-mix
+# one session a corner: with both loaded, axi_clk gets the slow latency up to its divider at the fast corner too
+clock-report:
+	@mkdir -p $(REPORTS)
+	@rm -f $(REPORTS)/clock_report_$(CLOCK_STAGE).txt
+	set -o pipefail; for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(QFM_ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(CLOCK_STAGE)_$$corner CORNERS=$$corner \
+	    QFM_CLOCK_STAGE=$(CLOCK_STAGE) QFM_CLOCK_LIMITS="$(CLOCK_LIMITS)" QFM_SKEW_LIMIT=$(SKEW_LIMIT) \
+	    | grep -v '^\[\|^read_\|^source\|^Took\|^(' | tee -a $(REPORTS)/clock_report_$(CLOCK_STAGE).txt || status=1; \
+	done; exit $${status:-0}
+
+cell-mix:
+	@mkdir -p $(REPORTS)
+	set -o pipefail; export QFM_CELL_MIX_DB=$(RESULTS)/$(CLOCK_STAGE).odb QFM_SLVT_LIMIT=$(SLVT_LIMIT) QFM_HOLD_AREA_LIMIT=$(HOLD_AREA_LIMIT); \
+	  $(OPENROAD) scripts/cell_mix.tcl | grep -v '^\[' | tee $(REPORTS)/cell_mix_$(CLOCK_STAGE).txt

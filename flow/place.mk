@@ -3,3 +3,4 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(QFM_ROOT)/flow/scan_stitch.tcl
 export HOLD_SLACK_MARGIN = 10
+export POST_DETAIL_PLACE_TCL = $(QFM_ROOT)/flow/place_connect.tcl

@@ -325,5 +325,33 @@ foreach domain {clk axi_clk} {
   figure "chain lengths in $domain, shortest..longest" "$shortest..$longest" "within 1" [expr {$longest - $shortest <= 1}]
 }
 
+# macro legality
+foreach inst $macros {
+  set status [$inst getPlacementStatus]
+  figure "macro [$inst getName] placement status" $status "FIRM or LOCKED" [expr {$status in {FIRM LOCKED}}]
+}
+
+# supplies
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} { incr unconnected }
+  }
+}
+figure "supply pins off their supply net" $unconnected 0 [expr {$unconnected == 0}]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set ok [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
+  figure "$net_name has block pins" [expr {$ok ? "yes" : "no"}] yes $ok
+  if {$ok} {
+    set grid_ok 0
+    if {![catch {check_power_grid -net $net_name} connected]} { set grid_ok [expr {$connected == 1}] }
+    figure "$net_name grid in one piece" [expr {$grid_ok ? "yes" : "no"}] yes $grid_ok
+  }
+}
+
 puts "check_floorplan: $failures misses"
 exit [expr {$failures ? 1 : 0}]

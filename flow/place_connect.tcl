@@ -1,0 +1,2 @@
+# buffers added by placement repair arrive without supply connections
+global_connect
