@@ -240,14 +240,14 @@ The block is a 1.5:1 wide rectangle whose outline is the same for both revisions
 ==============================================  ===================
 Figure                                          Value
 ==============================================  ===================
-final drop cell area with scan flip-flops       12,234 um2
+final drop cell area with scan flip-flops       12,543 um2
 macro area (12 x 702.2 um2 and 4 x 280.9 um2)   9,550 um2
-core area at 48%                                35,038 um2
-die                                             232.47 x 154.98 um
-core (1.08 um margin)                           230.31 x 152.82 um
+core area at 48%                                35,694 um2
+die                                             234.09 x 156.06 um
+core (1.08 um margin)                           231.93 x 153.90 um
 ==============================================  ===================
 
-The cell area comes from the first synthesis of ``MERGE_WAYS`` = 3 at 32 entries (commit a25e3a8), in the flow's synthesis step at the slow corner. The base revision placed at 40.7% in that outline. Both figures still move with the RTL until it is frozen, and the outline is fixed at RTL freeze.
+The cell area comes from a synthesis of ``MERGE_WAYS`` = 3 at 32 entries in the flow's synthesis step at the slow corner (RTL of about 18:35, between commits e980c3c and 92ab03e). The final drop is about 27% larger than the base, not 14%, so the base revision places at 38.3% in this outline (commit 9160097, ``make check-floorplan``), below the 44% the plan expected. Both figures still move with the RTL until it is frozen, and the outline is fixed at RTL freeze.
 
 ==============================  ================================================================================
 Region                          Contents
