@@ -3,7 +3,7 @@ include flow/flow.mk
 CHECKS := build/checks
 SIGNOFF := signoff run signoff/qfm.toml -j $(NUM_CORES)
 
-.PHONY: bench function xcheck early ci signoff
+.PHONY: bench function xcheck early scan-flush ci signoff
 
 # bench and mutants on the RTL
 bench:
@@ -20,7 +20,11 @@ xcheck:
 early: place
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out $(CHECKS)/early_$(REV)
 
-ci: function xcheck place check-floorplan early
+# every chain shifted through the placed netlist
+scan-flush: place
+	scripts/scan_flush.sh --odb $(RESULTS)/3_place.odb --chains $(REPORTS)/scan_chains.txt --out $(CHECKS)/scan_flush_$(REV)
+
+ci: function xcheck place check-floorplan early scan-flush
 
 signoff: place
 	$(SIGNOFF)
