@@ -21,6 +21,8 @@ The base revision is placed and meets 1.0 GHz at the slow corner with ideal cloc
 | insertion delay, skew | 350 ps (420 ps on axi_clk), 80 ps | not measured | no clock tree yet |
 | hold, SLVT share, hold-buffer area, IR drop | 8 ps at SS and FF, 32%, 10%, 3% | not measured | no clock tree or routing yet |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `make function` |
+| scan flush | every chain shifts | 16 of 16 (placed netlist, zero delay) | `make scan-flush` |
+| no unknown control output after reset | 0 | 0 | `make xcheck` |
 | sign-off | SIGNOFF PASS | not run beyond lock, design, bench, mutants and the early checks | signoff/pending |
 
 Closed: the specification and interface (doc/), the review table with a test or run for every finding, the full-size RTL for both revisions, the testbench with its locked goals met on the RTL, constraints by mode, and the flow of the base revision through placement with 16 scan chains stitched.
@@ -28,7 +30,7 @@ Closed: the specification and interface (doc/), the review table with a test or 
 Open:
 - clock tree, hold repair, routing, GDS, abstracts and timing models, and the whole sign-off run (every check that needs a routed database stands in signoff/pending);
 - the final drop's layout, its own sign-off configuration and the pin comparison of the two revisions;
-- RTL freeze, coverage in CI, the scan flush simulation, IR drop, and the insertion delay, skew, SLVT and hold-buffer figures;
+- RTL freeze, coverage in CI, IR drop, and the insertion delay, skew, SLVT and hold-buffer figures;
 - the cell count is about 1.4 times the planned 50,000 (runs/window_depth.rst);
 - the input rate meets 2,000 quads per 1,000 cycles with no margin, and the token-to-record bound rests on few samples in the workload run;
 - the window depth stays at 32, not the depth nearest 50,000 cells (24), because 24 misses the input rate.
@@ -41,7 +43,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs the bench and its mutants on the RTL, the four-state reset simulation, the flow of the base revision through placement, the floorplan and scan check, and `signoff run --early` on the placed database.
+It runs the bench and its mutants on the RTL, the four-state reset simulation, the flow of the base revision through placement, the floorplan and scan check, `signoff run --early` on the placed database, and the scan flush simulation through every chain. On this machine it takes about 30 minutes.
 
 | Target | What it does |
 |---|---|
@@ -51,6 +53,7 @@ It runs the bench and its mutants on the RTL, the four-state reset simulation, t
 | `make synth floorplan place` | the flow stages, `REV=base` (default) or `REV=final`, results in build/REV |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains and layers of the placed design |
 | `make early` | constraints and taps on the placed database |
+| `make scan-flush` | shifts patterns through the 16 chains of the placed netlist (`scripts/scan_flush.sh`) |
 
 Stages rerun when the content of their inputs changes, so build/ may be kept between checkouts.
 
