@@ -19,4 +19,6 @@ export SKIP_REPORT_METRICS = 1
 include $(QFM_ROOT)/flow/synth.mk
 include $(QFM_ROOT)/flow/floorplan.mk
 include $(QFM_ROOT)/flow/place.mk
+include $(QFM_ROOT)/flow/cts.mk
+include $(QFM_ROOT)/flow/route.mk
 include $(QFM_ROOT)/flow/final.mk

@@ -1,0 +1,78 @@
+set block [ord::get_db_block]
+
+# sram clock pins onto the register tree
+# Each pin joins the leaf net that passes nearest, judged by the registers on it, so that the SRAM is clocked
+# with the registers around it and adds little wire to the net.
+proc leaf_nets {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend pending $output }
+      } elseif {[regexp {^(S?DFF|SDF)} $master]} {
+        set box [$inst getBBox]
+        lappend registers [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    if {[llength $registers]} { lappend leaves [list $net $registers] }
+  }
+  return $leaves
+}
+
+set leaves_of [dict create]
+set feed_distance 15000
+set sram_feed_buffer BUFx12_ASAP7_75t_SL
+set feed_count 0
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name root_name
+  if {![dict exists $leaves_of $root_name]} {
+    set leaves [leaf_nets [$block findNet $root_name]]
+    if {![llength $leaves]} { error "post_cts: clock $root_name has no leaf net" }
+    dict set leaves_of $root_name $leaves
+  }
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach leaf [dict get $leaves_of $root_name] {
+    lassign $leaf net registers
+    foreach register $registers {
+      lassign $register register_x register_y
+      set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+
+  # a pin far from any register gets a buffer of its own, fed one level up the tree
+  if {$best_distance > $feed_distance} {
+    set leaf_buffer ""
+    foreach leaf_iterm [$best getITerms] {
+      if {[[$leaf_iterm getMTerm] getIoType] eq "OUTPUT"} { set leaf_buffer [$leaf_iterm getInst] }
+    }
+    set name "sram_clock_feed_[incr feed_count]"
+    set feed [odb::dbNet_create $block $name]
+    $feed setSigType CLOCK
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_feed_buffer] $name]
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $feed
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $iterm connect $feed
+    puts "post_cts: $inst_name/$pin_name on $name, fed from the net above [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its nearest register"
+  } else {
+    $iterm connect $best
+    puts "post_cts: $inst_name/$pin_name on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its nearest register"
+  }
+}
+
