@@ -8,7 +8,7 @@ The picture shows the base revision after detailed placement: the four FIFO SRAM
 
 ## Status
 
-The base revision is placed and meets 1.0 GHz at the slow corner with ideal clocks. It has no clock tree in the committed flow, is not routed and is not signed off. The RTL is not frozen yet. Figures below come from commit ef9f03f (a run of `.ci/run` on a clean clone) unless a row says otherwise.
+The base revision is placed and meets 1.0 GHz at the slow corner with ideal clocks. A first clock tree and global route ran on an earlier placement; the block is not routed in detail and is not signed off. The RTL is not frozen yet. Figures below come from commit ef9f03f (a run of `.ci/run` on a clean clone) unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -18,10 +18,13 @@ The base revision is placed and meets 1.0 GHz at the slow corner with ideal cloc
 | cells, base / final drop | about 50,000 (sign-off size 100,000) | 71,541 / 95,324 (final at 18:35 RTL) | `make synth`, runs/window_depth.rst |
 | utilization at placement | final drop 48%, base near 44% | base 38.3%; final drop not placed | `make check-floorplan` |
 | setup WNS at SS, placed, ideal clocks | at least 0 | +18.9 ps, TNS 0; window loop +197 ps | runs/placement.rst |
-| insertion delay, skew | 350 ps (420 ps on axi_clk), 80 ps | not measured | no clock tree yet |
-| hold, SLVT share, hold-buffer area, IR drop | 8 ps at SS and FF, 32%, 10%, 3% | not measured | no clock tree or routing yet |
+| insertion delay, skew at SS | 350 ps (420 ps on axi_clk), 80 ps | clk 365 ps, 68 ps; axi_clk 377 ps, 4 ps | `make clock-report` on the 18:35 RTL's placement, runs/clock_tree.rst |
+| SLVT share, hold-buffer area | 32%, 10% | 8.6%, 3.6% | `make cell-mix`, same run |
+| hold after the tree | met at SS and FF | -44.7 ps at SS, -117.9 ps at FF | same run, before routing |
+| IR drop | 3% per rail | not measured | no routed database |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `make function` |
-| scan flush | every chain shifts | 16 of 16 (placed netlist, zero delay) | `make scan-flush` |
+| scan flush | every chain shifts | 16 of 16 (placed netlist, zero delay) | `make cts grt`, `make clock-report cell-mix` | clock tree and global route, then insertion delay, skew, SLVT share and hold-buffer area |
+| `make scan-flush` |
 | no unknown control output after reset | 0 | 0 | `make xcheck` |
 | sign-off | SIGNOFF PASS | not run beyond lock, design, bench, mutants and the early checks | signoff/pending |
 
@@ -53,6 +56,7 @@ It runs the bench and its mutants on the RTL, the four-state reset simulation, t
 | `make synth floorplan place` | the flow stages, `REV=base` (default) or `REV=final`, results in build/REV |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains and layers of the placed design |
 | `make early` | constraints and taps on the placed database |
+| `make cts grt`, `make clock-report cell-mix` | clock tree and global route, then insertion delay, skew, SLVT share and hold-buffer area |
 | `make scan-flush` | shifts patterns through the 16 chains of the placed netlist (`scripts/scan_flush.sh`) |
 
 Stages rerun when the content of their inputs changes, so build/ may be kept between checkouts.
