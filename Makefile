@@ -11,6 +11,7 @@ bench:
 
 function:
 	$(SIGNOFF) --only lock,design,bench,mutants --out $(CHECKS)/function
+	signoff run signoff/qfm_final.toml -j $(NUM_CORES) --only lock,design,bench --out $(CHECKS)/function_final
 
 # four-state reset simulation
 xcheck:

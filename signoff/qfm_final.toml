@@ -1,0 +1,15 @@
+include = "signoff/qfm.limits.toml"
+design = "designs/qfm_final.json"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[files]
+synth = "build/final/results/asap7/qfm/final/1_2_yosys.v"
+odb = "build/final/results/asap7/qfm/final/6_final.odb"
+gds = "build/final/results/asap7/qfm/final/6_final.gds"
