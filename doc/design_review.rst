@@ -54,7 +54,7 @@ First review
      - The final drop grows each window entry from about 145 to 190 bits, about 14% more logic, so an outline sized from the base at 44% with 8% growth placed the final drop near 49 to 53%.
      - high
      - The RTL carries ``MERGE_WAYS`` from the start, and the outline is fixed from a synthesis of the final drop with scan flip-flops counted, at 48%.
-     - outline derivation in :doc:`spec` (Floorplan) and the utilization figure of ``scripts/check_floorplan.tcl`` on both revisions
+     - outline derivation in :doc:`spec` (Floorplan) and the utilization figure of ``scripts/check_floorplan.tcl`` (base revision placed so far, the final drop not yet)
    * - 9
      - The window loop has about 815 ps at SS after setup, clock-to-output and derate, about 27 loaded LVT levels, and the head-row broadcast costs about 120 ps of it.
      - medium

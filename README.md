@@ -12,7 +12,7 @@ The base revision is placed and meets 1.0 GHz at the slow corner with ideal cloc
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| input rate, workload | at least 2,000 quads per 1,000 cycles | 2,000 | bench `test=workload`, RTL |
+| input rate, workload | at least 2,000 quads per 1,000 cycles | 2,000 (final drop 2,000) | bench `test=workload`, RTL; final drop by signoff/qfm_final.toml at 3bd6203 |
 | token to first record | at most 6 cycles | 4 | bench `test=workload`, RTL |
 | warp spacing | at least 4 cycles | 4 | bench, every run |
 | cells, base / final drop | about 50,000 (sign-off size 100,000) | 71,541 / 95,324 (final at 18:35 RTL) | `make synth`, runs/window_depth.rst |
@@ -32,7 +32,7 @@ Closed: the specification and interface (doc/), the review table with a test or 
 
 Open:
 - clock tree, hold repair, routing, GDS, abstracts and timing models, and the whole sign-off run (every check that needs a routed database stands in signoff/pending);
-- the final drop's layout, its own sign-off configuration and the pin comparison of the two revisions;
+- the final drop's layout and the pin comparison of the two revisions (the final drop has its own configuration and passes the bench);
 - RTL freeze, coverage in CI, IR drop, and the insertion delay, skew, SLVT and hold-buffer figures;
 - the cell count is about 1.4 times the planned 50,000 (runs/window_depth.rst);
 - the input rate meets 2,000 quads per 1,000 cycles with no margin, and the token-to-record bound rests on few samples in the workload run;
