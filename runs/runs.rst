@@ -14,6 +14,8 @@ base, place 2      b8e179e     place     -192.6     -37.9       none yet  none y
 base, place 3      18:35       place     -256.8     -26.5       none yet  none yet   none yet    10,234
 base, place 4      0357c00     place     -58.0      -0.7        none yet  none yet   none yet    not kept
 base, place 5      ef9f03f     place     18.9       0.0         none yet  none yet   none yet    10,000 (71,541 cells)
+base, place 6      3bd6203     place     18.9       0.0         none yet  none yet   none yet    10,000 (same as place 5)
+base, cts + grt    18:35       grt       -403.2     -492.4      -76.0     0          none yet    10,825 (81,821 cells)
 =================  ==========  ========  =========  ==========  ========  =========  ==========  =========================
 
-Records: window_depth.rst (depth from the first synthesis), placement.rst (the placements of the base revision).
+The clock tree and global route row is the first run of those stages, on the third placement, before repair after global routing (hold at SS). Records: window_depth.rst (depth from the first synthesis), placement.rst (the placements of the base revision), clock_tree.rst (the first clock tree and global route).

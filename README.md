@@ -8,7 +8,7 @@ The picture shows the base revision after detailed placement: the four FIFO SRAM
 
 ## Status
 
-The base revision is placed and meets 1.0 GHz at the slow corner with ideal clocks. A first clock tree and global route ran on an earlier placement; the block is not routed in detail and is not signed off. The RTL is not frozen yet. Figures below come from commit ef9f03f (a run of `.ci/run` on a clean clone) unless a row says otherwise.
+The base revision is placed and meets 1.0 GHz at the slow corner with ideal clocks. A first clock tree and global route ran on an earlier placement; the block is not routed in detail and is not signed off. The RTL is not frozen yet. Figures below come from runs of `.ci/run` on clean clones of commits ef9f03f and 3bd6203, which gave the same placement, unless a row says otherwise. The run of 3bd6203 took 26 minutes with 8 threads and an empty home folder.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
