@@ -1,5 +1,7 @@
 include = "signoff/qfm.limits.toml"
 design = "designs/qfm_final.json"
+# over 80,000 cells and 16 macros once routed, so every tool gets four times its stock time-out
+patience = 4
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1518,6 +1518,8 @@ module qfm_tb;
   task automatic run_core_reset();
     logic [31:0] value;
     int old_warps;
+    logic [7:0] withdrawn;
+    longint warps_before;
     set_timeout(48);
     warp_ready_percent = 85;
     frag_ready_percent = 85;
@@ -1562,9 +1564,53 @@ module qfm_tb;
       #(drive_delay);
       $display("core_reset: %0d warps held over the reset, issue waits at ID %0d", old_warps, next_warp_id);
       held_tokens = late;
+
+      // walk to a waiting ID whose successor also waits for its token
+      while (!outstanding[next_warp_id + 8'd1]) begin
+        logic [7:0] waiting;
+        waiting = next_warp_id;
+        release_token(waiting);
+        start = cycle;
+        while (!(next_warp_id != waiting && outstanding[next_warp_id] && cycle - last_warp_total_cycle > 100)) begin
+          @(posedge clk);
+          if (cycle - start > 4000) fail($sformatf("issue did not move on from ID %0d after its late token", waiting));
+        end
+        #(drive_delay);
+      end
+
+      // a warp withdrawn from the output register while issue waits behind it
+      withdrawn = next_warp_id;
+      warp_ready_percent = 0;
+      release_token(withdrawn);
+      start = cycle;
+      while (!(warp_valid && warp_id(warp_data) == withdrawn)) begin
+        @(negedge clk);
+        if (cycle - start > 200) fail($sformatf("warp %0d not presented after its late token", withdrawn));
+      end
+      wait_cycles(20);
+      pulse_reset(1'b1, 1'b0, 10);
+      warps_before = warps_total;
+      $display("core_reset: warp %0d withdrawn, issue waits at ID %0d", withdrawn, withdrawn + 8'd1);
+
+      // the withdrawn ID is spent, and the next one still waits for its late token
+      next_warp_id = withdrawn + 8'd1;
+      warp_id_skip_allowed = 1'b0;
+      warp_ready_percent = 100;
+      wait_cycles(300);
+      if (warps_total != warps_before) fail("warp issued before the late token of the ID it takes");
       release_held_tokens(1'b1, 20);
     end
-    wait_cycles(1000);
+
+    // new warps run through every ID, the withdrawn one included
+    begin
+      longint start;
+      start = cycle;
+      while (warps_total - warps_before < 260) begin
+        @(posedge clk);
+        if (cycle - start > 8000) fail($sformatf("only %0d warps after the withdrawal", warps_total - warps_before));
+      end
+      #(drive_delay);
+    end
     stop_stream();
     wait_idle(6000, "core reset drain");
     check_counters("core reset");
