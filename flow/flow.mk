@@ -122,6 +122,7 @@ final: route
 
 # clock tree and cell mix checks
 CLOCK_STAGE ?= 4_cts
+CLOCK_DETAIL ?=
 CLOCK_LIMITS ?= clk 350 axi_clk 420
 SKEW_LIMIT ?= 80
 SLVT_LIMIT ?= 32
@@ -134,7 +135,7 @@ clock-report:
 	@rm -f $(REPORTS)/clock_report_$(CLOCK_STAGE).txt
 	set -o pipefail; for corner in slow fast; do \
 	  $(ORFS) run RUN_SCRIPT=$(QFM_ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(CLOCK_STAGE)_$$corner CORNERS=$$corner \
-	    QFM_CLOCK_STAGE=$(CLOCK_STAGE) QFM_CLOCK_LIMITS="$(CLOCK_LIMITS)" QFM_SKEW_LIMIT=$(SKEW_LIMIT) \
+	    QFM_CLOCK_STAGE=$(CLOCK_STAGE) QFM_CLOCK_LIMITS="$(CLOCK_LIMITS)" QFM_SKEW_LIMIT=$(SKEW_LIMIT) QFM_CLOCK_DETAIL=$(CLOCK_DETAIL) \
 	    | grep -v '^\[\|^read_\|^source\|^Took\|^(' | tee -a $(REPORTS)/clock_report_$(CLOCK_STAGE).txt || status=1; \
 	done; exit $${status:-0}
 

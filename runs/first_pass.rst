@@ -15,7 +15,24 @@ The tree stage (commit cd60b36) built the stock tree with SLVT BUFx12 buffers, m
     axi_clk  slow       55      0   349.7 ps 420 ps     3.6 ps  80 ps  ok
     clk      fast     9747     20   248.2 ps 350 ps    64.5 ps  80 ps  ok
 
-Insertion delay at SS misses by 22 ps and skew by 11 ps. Most registers arrive between 280 and 310 ps, a tail of about 1,000 sinks reaches 320 to 372 ps, and the gated branches of the rasterizer port 1 and some key gates arrive 30 to 50 ps before the median. After repair, setup WNS was +1.0 ps at SS, hold WNS -53.1 ps at SS (the inputs of the first FIFO SRAM, clocked 117 ps after the port 0 registers that feed it) and -104.1 ps at FF (scan input to an ``axi_clk`` register, where both corners in one session give ``axi_clk`` the slow latency up to its divider). Repair inserted 5,346 hold buffers (3.68% of cell area, limit 10%), and SLVT cells were 8.60% of all cells (limit 32%).
+Insertion delay at SS misses by 22 ps and skew by 11 ps. ``make clock-report CLOCK_DETAIL=1`` on the same database traces each sink back to the gate, mux or port that starts its branch. At SS the free register tree (3,798 sinks) alone spans 304.5 to 372.3 ps, and the gated branches arrive earlier:
+
+::
+
+    clk slow branches with more than 40 sinks: root net, sinks, earliest, mean, latest
+      u_ingress.port0_clk                             90   283.9   285.0   285.8 ps
+      u_unpack.frag_clk                              112   286.5   288.3   290.2 ps
+      u_unpack.g_buffer[0].buffer_clk                616   309.2   312.5   315.9 ps
+      u_pack.pack_clk                               1048   294.3   315.3   335.7 ps
+      u_ingress.port1_clk                             90   326.6   327.2   327.7 ps
+      u_issue.u_warp_gate.gated_clk                  512   329.6   338.9   356.9 ps
+      clk                                           3798   304.5   341.8   372.3 ps
+    clk slow branch clk by 40 um columns: x, sinks, mean
+         0 um   784   329.8 ps
+        80 um   793   344.5 ps
+       200 um   428   357.1 ps
+
+The free tree is rooted at the clock pin in the southwest, and its sinks arrive about 27 ps later in the east columns than in the west, so its latest sinks set both the insertion delay and the skew. The 32 key gates lie between 285 and 347 ps. The plan's trunk to the centre of the register mass, with the free tree built from there, addresses the first cause, and the gate balance then has to align the gated branches to the free tree's mean rather than to the earliest registers. After repair, setup WNS was +1.0 ps at SS, hold WNS -53.1 ps at SS (the inputs of the first FIFO SRAM, clocked 117 ps after the port 0 registers that feed it) and -104.1 ps at FF (scan input to an ``axi_clk`` register, where both corners in one session give ``axi_clk`` the slow latency up to its divider). Repair inserted 5,346 hold buffers (3.68% of cell area, limit 10%), and SLVT cells were 8.60% of all cells (limit 32%).
 
 Three variants of the tree ran on copies of the same placement, judged on the tree before repair at SS:
 

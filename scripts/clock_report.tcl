@@ -118,6 +118,59 @@ foreach name $sram_sinks {
   if {![dict exists $sram_clock $name]} { fail "SRAM clock pin $name has no propagated clock" }
 }
 
+# arrivals by branch
+# With QFM_CLOCK_DETAIL set, each sink is traced back through the tree's buffers to the gate, mux or port that
+# starts its branch, and every branch of clk with more than 40 sinks is listed, with its largest one by 40 um
+# columns.
+proc branch_root {net_name} {
+  global branch_of
+  if {[info exists branch_of($net_name)]} { return $branch_of($net_name) }
+  set root $net_name
+  set driver [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction==output"]
+  if {$driver ne ""} {
+    set cell [get_property [get_cells -of_objects $driver] ref_name]
+    if {[regexp {^(BUF|INV|HB)} $cell]} {
+      set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
+      set root [branch_root [get_full_name [get_nets -of_objects $input]]]
+    }
+  }
+  set branch_of($net_name) $root
+  return $root
+}
+if {[info exists ::env(QFM_CLOCK_DETAIL)] && $::env(QFM_CLOCK_DETAIL) ne ""} {
+  foreach corner $::env(CORNERS) {
+    set key [list clk $corner]
+    if {![dict exists $latency $key]} continue
+    array unset members
+    array unset columns
+    dict for {name time} [dict get $latency $key] {
+      set pin [get_pins $name]
+      set root [branch_root [get_full_name [get_nets -of_objects $pin]]]
+      lappend members($root) $time
+      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+      lappend columns($root,[expr {[$box xMin] / 40000 * 40}]) $time
+    }
+    set rows {}
+    foreach root [array names members] {
+      set times $members($root)
+      if {[llength $times] <= 40} continue
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      lappend rows [list $root [llength $times] [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+    }
+    puts "clk $corner branches with more than 40 sinks: root net, sinks, earliest, mean, latest"
+    foreach row [lsort -real -index 3 $rows] {
+      puts [format "  %-44s %5d %7.1f %7.1f %7.1f ps" {*}$row]
+    }
+    set largest [lindex [lsort -integer -index 1 $rows] end 0]
+    puts "clk $corner branch $largest by 40 um columns: x, sinks, mean"
+    foreach column [lsort -dictionary [array names columns $largest,*]] {
+      set times $columns($column)
+      puts [format "  %4d um %5d %7.1f ps" [lindex [split $column ,] end] [llength $times] \
+        [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+    }
+  }
+}
+
 # figures against limits
 set misses 0
 puts [format "%-8s %-6s %6s %6s %10s %6s %10s %6s" clock corner sinks srams insertion limit skew limit]

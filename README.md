@@ -61,7 +61,7 @@ It runs the bench, its mutants and coverage on the RTL of both revisions, the fo
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains and layers of the placed design |
 | `make early` | constraints and taps on the placed database |
 | `make cts grt route final` | clock tree, global route, detailed route, fill, final database, netlist and GDS |
-| `make clock-report cell-mix CLOCK_STAGE=...` | insertion delay and skew at each corner, SLVT share and hold-buffer area of a stage's database |
+| `make clock-report cell-mix CLOCK_STAGE=...` | insertion delay and skew at each corner (with `CLOCK_DETAIL=1`, arrivals by branch), SLVT share and hold-buffer area of a stage's database |
 | `make final-image` | the routed layout picture |
 | `make signoff` | the base revision to GDS, the own scripts on its final database, and the whole `signoff run`, recorded in runs/signoff.csv |
 | `make scan-flush` | shifts patterns through the 16 chains of the placed netlist (`scripts/scan_flush.sh`) |
