@@ -89,24 +89,39 @@ FF      +150.3 ps, 0    +1.3 ps, 0
 Detailed route
 --------------
 
-Detailed routing started at once on the globally routed database, with 8 threads and the router's stock settings. Markers after each pass:
+Detailed routing ran twice on the same globally routed database, with 8 threads and the router's stock settings. The first run ended with the session after its tenth pass. The second, in the next session, gave exactly the same marker count after every pass that both reached:
 
-=====  ========  ===========
-Pass   Markers   Ended about
-=====  ========  ===========
-0      55,005    01:24
-1      20,662    02:12
-2      18,514    02:46
-3      3,604     03:00
-4      1,525     03:08
-5      1,025     03:13
-6      592       03:19
-7      378       03:23
-8      335       03:28
-9      239       03:33
-=====  ========  ===========
+=====  ========  ==========
+Pass   Markers   Pass time
+=====  ========  ==========
+0      55,005    39 min
+1      20,662    48 min
+2      18,514    40 min
+3      3,604     21 min
+4      1,525     7 min
+5      1,025     4 min
+6      592       3 min
+7      378       4 min
+8      335       5 min
+9      239       6 min
+10     215       7 min
+11     182       11 min
+12     171       15 min
+13     156       20 min
+=====  ========  ==========
 
-The first three passes took 34, 48 and 34 minutes at about 31 GB of memory, and the later ones 4 to 5 minutes each. The denser upper layers that cured the global overflow are the likely reason for the large first counts. The run was still converging when the session had to land, so routing, antennas, fill, GDS, extraction and every sign-off check that needs them were not run.
+The pass times are those of the second run, which shared the machine with the final drop's global route. The first three passes used about 31 GB. From pass 10 on, each pass ran longer on fewer markers with about one thread busy, because the markers gather in a few places. The router's report after pass 10 (5_route_drc.rpt-10.rpt) places them by 10 um squares:
+
+=====================  ========  =========  ======================================================
+Square (x, y), um      Pass 5    Pass 10    Place
+=====================  ========  =========  ======================================================
+90, 90                 282       145        north mouth of the channel between scatter SRAMs 6 and 7
+70, 90 and 70, 80      203       45         northwest corner of the scatter field
+140, 90 and 140, 80    147       14         north mouth of the channel between SRAMs 8 and 9
+elsewhere              393       11
+=====================  ========  =========  ======================================================
+
+They are shorts, end-of-line and spacing markers on M2 to M4 between signal nets and the rails. By a query of the globally routed database, which is not kept as a script, the square at (90, 90) holds 436 cells on 100 um2, 185 of them OA22x2 multiplexers of the pack crossbar, which lead from the window registers to the scatter record (``u_pack.pack_scatter``) that the SRAMs write. They sit where every pin of two SRAMs leaves its channel. The channels themselves have soft blockages, but their mouths do not, so the global placer packs the crossbar right where the SRAM wires turn north. The next pass keeps logic out of the channel mouths before placement. The run was still converging slowly when the session had to land, so routing, antennas, fill, GDS, extraction and every sign-off check that needs them were not run.
 
 Not run
 -------

@@ -8,7 +8,7 @@ The picture shows the base revision after detailed placement: the four FIFO SRAM
 
 ## Status
 
-The RTL of both revisions is frozen at commit 75a4c17. The base revision is placed, has its clock tree and a global route with no overflow, and meets setup and hold at global route in both corners. Its detailed route was converging (239 router markers after ten passes) but had not finished when these figures were recorded, so there is no GDS yet (runs/first_pass.rst). The block is not signed off. Figures below come from this machine's runs of commits cd60b36 to fcb3036, the flow stages with 8 threads in build/base and build/final, unless a row says otherwise.
+The RTL of both revisions is frozen at commit 75a4c17. The base revision is placed, has its clock tree and a global route with no overflow, and meets setup and hold at global route in both corners. Its detailed route has been run twice from that global route. The second run repeated the first marker for marker and had 156 router markers left after 14 passes, with each pass taking up to 20 minutes, when these figures were recorded. The markers gather at the north mouths of two SRAM pin channels, where the placer packs the pack crossbar (runs/first_pass.rst). So there is no GDS and no whole sign-off run yet, and the block is not signed off. Figures below come from this machine's runs of commits cd60b36 to aeb9a98, the flow stages with 8 threads in build/base and build/final, unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -16,7 +16,7 @@ The RTL of both revisions is frozen at commit 75a4c17. The base revision is plac
 | token to first record | at most 6 cycles | 4 (final drop 5) | same run |
 | warp spacing | at least 4 cycles | 4 | bench, every run |
 | coverage, lines and branches | 90% each | 99.5% and 99.3% (final drop 100% and 100%) | `make function` |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `make function` with 1 thread on fcb3036 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff run --only mutants` with 3 threads on aeb9a98 |
 | cells, base / final drop | about 50,000 (sign-off size 100,000) | 71,541 / 88,019 | `make synth` |
 | utilization at placement | final drop 48%, base near 44% | final drop 46.9%, base 38.3% | `make check-floorplan` |
 | setup WNS at SS, placed, ideal clocks | at least 0 | base +18.9 ps, final drop +18.3 ps, TNS 0 | runs/placement.rst |
@@ -33,11 +33,12 @@ Closed: the specification and interface (doc/), the review table with a test or 
 
 Open:
 - detailed routing, fill, GDS, the final database and netlist, abstracts and timing models, and the whole sign-off run (every check that needs a routed database stands in signoff/pending);
-- clock insertion delay (372.3 ps) and skew (91.0 ps) at SS miss their limits; larger clock buffers took 21 ps off in a trial (runs/first_pass.rst), and the plan's M6-M7 trunk rule congested global routing (doc/design_review.rst, L4);
+- clock insertion delay (372.3 ps) and skew (91.0 ps) at SS miss their limits. The free register tree is rooted at the clock pin in the southwest and arrives about 27 ps later in the east than in the west, and most gated branches arrive up to 57 ps before its mean (`make clock-report CLOCK_DETAIL=1`, runs/first_pass.rst). Larger clock buffers took 21 ps off in a trial, and the plan's M6-M7 trunk rule congested global routing (doc/design_review.rst, L4);
+- detailed routing converges slowly at the north mouths of the channels between scatter SRAMs 6 and 7 and between 8 and 9, where the pack crossbar is placed. Those mouths have no blockage yet;
 - hold at sign-off, with one corner a session, is not known yet. The flow repairs both corners in one session, where `axi_clk` gets the slow latency up to its divider at FF too, so some of its 10,249 hold buffers serve misses that sign-off does not see;
 - the final drop's layout and the pin comparison of the two revisions;
 - the final drop places at 46.9% rather than 48%, because the frozen RTL is 3.6% smaller than the synthesis that set the outline; the outline was kept (doc/spec.rst, Floorplan);
-- three mutants survive: the reset synchronizer clocked on the wrong edge (no port shows it), bit 4 of the entry age (proved equivalent in two draws), and, in control logic, the inverted clear of an outstanding flag by a withdrawn warp in the unpack's head-flag lookup. The last needs a better directed test, which has not been written;
+- three mutants survive: the reset synchronizer clocked on the wrong edge, bit 4 of the entry age, and, in control logic, the inverted clear of an outstanding flag by a withdrawn warp in the unpack's head-flag load. The `core_reset` run now withdraws a presented warp and runs every warp ID again, and the last mutant still survives. The reasons that follow come from reading the RTL and from port traces of a scratch build, not from a proof. The inverted term is false in every reachable state, because a waiting warp's ID is always the next ID less one. The age bit only changes when an entry at age 255 wraps instead of saturating, and the timeout closes every open entry before then. The wrong synchronizer edge restarts `axi_clk` one `clk` cycle early, which the specification leaves free;
 - the cell count is about 1.4 times the planned 50,000 (runs/window_depth.rst);
 - the input rate meets 2,000 quads per 1,000 cycles with no margin, and the token-to-record bound rests on few samples in the workload run;
 - the window depth stays at 32, not the depth nearest 50,000 cells (24), because 24 misses the input rate.
