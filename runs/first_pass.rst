@@ -32,7 +32,7 @@ Insertion delay at SS misses by 22 ps and skew by 11 ps. ``make clock-report CLO
         80 um   793   344.5 ps
        200 um   428   357.1 ps
 
-The free tree is rooted at the clock pin in the southwest, and its sinks arrive about 27 ps later in the east columns than in the west, so its latest sinks set both the insertion delay and the skew. The 32 key gates lie between 285 and 347 ps. The plan's trunk to the centre of the register mass, with the free tree built from there, addresses the first cause, and the gate balance then has to align the gated branches to the free tree's mean rather than to the earliest registers. After repair, setup WNS was +1.0 ps at SS, hold WNS -53.1 ps at SS (the inputs of the first FIFO SRAM, clocked 117 ps after the port 0 registers that feed it) and -104.1 ps at FF (scan input to an ``axi_clk`` register, where both corners in one session give ``axi_clk`` the slow latency up to its divider). Repair inserted 5,346 hold buffers (3.68% of cell area, limit 10%), and SLVT cells were 8.60% of all cells (limit 32%).
+The free tree's sinks arrive about 27 ps later in the east columns than in the west, so its latest sinks set both the insertion delay and the skew. A query of the tree's buffers at SS (not kept as a script) shows where that builds up. The output of the free tree's root buffer at (120, 88) um switches at 156 ps, behind a repeater from the southwest pin and one more buffer. That root also drives 18 of the SRAM clock feeds, and its two level-1 buffers follow at 193 ps (west) and 199 ps (east). The east level-2 buffers arrive at 238 and 250 ps against 227 and 229 ps in the west, and the east leaf drivers at 301 to 318 ps against 291 to 306 ps. Each level of the east half is longer in wire and later by 5 to 10 ps. The 32 key gates lie between 285 and 347 ps. The plan's trunk to the centre of the register mass, with the free tree built from there, addresses the first cause, and the gate balance then has to align the gated branches to the free tree's mean rather than to the earliest registers. After repair, setup WNS was +1.0 ps at SS, hold WNS -53.1 ps at SS (the inputs of the first FIFO SRAM, clocked 117 ps after the port 0 registers that feed it) and -104.1 ps at FF (scan input to an ``axi_clk`` register, where both corners in one session give ``axi_clk`` the slow latency up to its divider). Repair inserted 5,346 hold buffers (3.68% of cell area, limit 10%), and SLVT cells were 8.60% of all cells (limit 32%).
 
 Three variants of the tree ran on copies of the same placement, judged on the tree before repair at SS:
 
