@@ -123,6 +123,22 @@ elsewhere              393       11
 
 They are shorts, end-of-line and spacing markers on M2 to M4 between signal nets and the rails. By a query of the globally routed database, which is not kept as a script, the square at (90, 90) holds 436 cells on 100 um2, 185 of them OA22x2 multiplexers of the pack crossbar, which lead from the window registers to the scatter record (``u_pack.pack_scatter``) that the SRAMs write. They sit where every pin of two SRAMs leaves its channel. The channels themselves have soft blockages, but their mouths do not, so the global placer packs the crossbar right where the SRAM wires turn north. The next pass keeps logic out of the channel mouths before placement. The run was still converging slowly when the session had to land, so routing, antennas, fill, GDS, extraction and every sign-off check that needs them were not run.
 
+Placement trials against the markers
+------------------------------------
+
+Three placements of the same netlist were made on copies of the repository in the second session, each with one change to the first pass's settings, to test the cause. The cell area in the two mouth squares and the setup WNS at SS of the placement (ideal clocks) were read from each:
+
+=====================================================  =========  ========  =========
+Placement                                              WNS        (90, 90)  (140, 90)
+=====================================================  =========  ========  =========
+as placed for the first pass (PLACE_DENSITY 0.62)      +18.9 ps   51.2 um2  48.1 um2
+PLACE_DENSITY 0.50                                     -405.8 ps  not read  not read
+one site of padding each side, global and detailed     +28.2 ps   43.1 um2  40.1 um2
+soft blockages 10 um deep over the three north mouths  +45.6 ps   30.7 um2  22.5 um2
+=====================================================  =========  ========  =========
+
+The mouth blockages extend 4 um beyond each channel on both sides. The lower density spread the ``merge_enable`` broadcast to the window keys and lost 406 ps, so it was dropped. The mouth blockages took the most logic out of the mouths and gave the best WNS. Neither trial has been routed in detail yet, and the northwest corner of the field (48 to 53 um2 a square) is the same in all of them. Their clock trees and global routes were started at landing and have no figures here.
+
 Not run
 -------
 

@@ -34,7 +34,7 @@ Closed: the specification and interface (doc/), the review table with a test or 
 Open:
 - detailed routing, fill, GDS, the final database and netlist, abstracts and timing models, and the whole sign-off run (every check that needs a routed database stands in signoff/pending);
 - clock insertion delay (372.3 ps) and skew (91.0 ps) at SS miss their limits. The free register tree is rooted at the clock pin in the southwest and arrives about 27 ps later in the east than in the west, and most gated branches arrive up to 57 ps before its mean (`make clock-report CLOCK_DETAIL=1`, runs/first_pass.rst). Larger clock buffers took 21 ps off in a trial, and the plan's M6-M7 trunk rule congested global routing (doc/design_review.rst, L4);
-- detailed routing converges slowly at the north mouths of the channels between scatter SRAMs 6 and 7 and between 8 and 9, where the pack crossbar is placed. Those mouths have no blockage yet;
+- detailed routing converges slowly at the north mouths of the channels between scatter SRAMs 6 and 7 and between 8 and 9, where the pack crossbar is placed. Those mouths have no blockage yet. A trial placement with soft blockages over them took most of the logic out and placed at +45.6 ps, but it is not routed yet (runs/first_pass.rst);
 - hold at sign-off, with one corner a session, is not known yet. The flow repairs both corners in one session, where `axi_clk` gets the slow latency up to its divider at FF too, so some of its 10,249 hold buffers serve misses that sign-off does not see;
 - the final drop's layout and the pin comparison of the two revisions;
 - the final drop places at 46.9% rather than 48%, because the frozen RTL is 3.6% smaller than the synthesis that set the outline; the outline was kept (doc/spec.rst, Floorplan);
