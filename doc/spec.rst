@@ -273,7 +273,7 @@ north                           AXI and test pins, control slave and counters
 south-west corner               clock entry, clock generation and reset synchronizers
 ==============================  ================================================================================
 
-Macro pins lie on M4 and their obstructions cover M1 to M4, so signals pass over them on M5 and above. Signals use M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps, and M8 straps as the block's supply pins, with an M5 grid over each SRAM.
+Macro pins lie on M4 and their obstructions cover M1 to M4, so signals pass over them on M5 and above. The pin channels between the scatter SRAMs carry soft placement blockages, as do their north mouths, 10 um deep and 4 um wider than the channel on each side, so that the SRAM wires leave the field clear of logic. Signals use M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps, and M8 straps as the block's supply pins, with an M5 grid over each SRAM.
 
 Timing budgets
 --------------

@@ -50,6 +50,16 @@ foreach channel $channels {
   blockage {*}$channel soft
 }
 
+# channel mouths
+# Every SRAM pin of a pair leaves through the north end of its channel, and the crossbar logic that the placer
+# packed there held most of the detailed router's last markers. A soft blockage 10 um deep and 4 um wider than
+# the channel on each side keeps the global placer out.
+foreach channel $channels {
+  lassign $channel left bottom right top
+  if {$top < $field_top - 1.0} continue
+  blockage [expr {$left - 4.0}] $top [expr {$right + 4.0}] [expr {$top + 10.0}] soft
+}
+
 # a sliver above the FIFO column is too short for taps, so it takes no cells
 if {$core_top - $fifo_top < 14.0} {
   blockage $core_left $fifo_top [expr {$fifo_column_right + 1.0}] $core_top
