@@ -23,6 +23,7 @@ pass 1, grt try 2  cd60b36     grt       failed     failed      failed    238   
 pass 1, grt        13ad651     grt       0.1        0.0         +1.3      0          none yet    not kept
 pass 1, route      13ad651     route     not done   not done    not done  0          239         not finished
 pass 1, route 2    13ad651     route     not done   not done    not done  0          156         not finished
+mouth trial        1298bb3     place     45.6       0.0         none yet  none yet   none yet    10,014
 =================  ==========  ========  =========  ==========  ========  =========  ==========  =========================
 
-The clock tree and global route row is the first run of those stages, on the third placement, before repair after global routing (hold at SS). The pass 1 rows are the first full pass of the base revision on the frozen RTL, with hold as the worse of SS and FF after repair, and the route rows' DRC counts the router's markers after its tenth pass in the first run and its fourteenth in the second, from the same global route, when the record was written (runs/first_pass.rst). Records: first_pass.rst (the first full pass), window_depth.rst (depth from the first synthesis), placement.rst (the placements of the base revision), clock_tree.rst (the first clock tree and global route).
+The clock tree and global route row is the first run of those stages, on the third placement, before repair after global routing (hold at SS). The pass 1 rows are the first full pass of the base revision on the frozen RTL, with hold as the worse of SS and FF after repair, and the route rows' DRC counts the router's markers after its tenth pass in the first run and its fourteenth in the second, from the same global route, when the record was written (runs/first_pass.rst). The mouth trial row is the placement with the channel-mouth blockages, made with 3 threads before the commit that adds them to the flow. Records: first_pass.rst (the first full pass and the placement trials), window_depth.rst (depth from the first synthesis), placement.rst (the placements of the base revision), clock_tree.rst (the first clock tree and global route).

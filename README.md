@@ -8,7 +8,7 @@ The picture shows the base revision after detailed placement: the four FIFO SRAM
 
 ## Status
 
-The RTL of both revisions is frozen at commit 75a4c17. The base revision is placed, has its clock tree and a global route with no overflow, and meets setup and hold at global route in both corners. Its detailed route has been run twice from that global route. The second run repeated the first marker for marker and had 156 router markers left after 14 passes, with each pass taking up to 20 minutes, when these figures were recorded. The markers gather at the north mouths of two SRAM pin channels, where the placer packs the pack crossbar (runs/first_pass.rst). So there is no GDS and no whole sign-off run yet, and the block is not signed off. Figures below come from this machine's runs of commits cd60b36 to aeb9a98, the flow stages with 8 threads in build/base and build/final, unless a row says otherwise.
+The RTL of both revisions is frozen at commit 75a4c17. The base revision is placed, has its clock tree and a global route with no overflow, and meets setup and hold at global route in both corners. Its detailed route has been run twice from that global route. The second run repeated the first marker for marker and had 156 router markers left after 14 passes, with each pass taking up to 20 minutes, when these figures were recorded. The markers gather at the north mouths of two SRAM pin channels, where the placer packs the pack crossbar (runs/first_pass.rst). So there is no GDS and no whole sign-off run yet, and the block is not signed off. The first pass ran the flow as it stood before the channel-mouth blockages (commit 1298bb3), from which the next pass starts. Figures below come from this machine's runs of commits cd60b36 to aeb9a98, the flow stages with 8 threads in build/base and build/final, unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -34,7 +34,7 @@ Closed: the specification and interface (doc/), the review table with a test or 
 Open:
 - detailed routing, fill, GDS, the final database and netlist, abstracts and timing models, and the whole sign-off run (every check that needs a routed database stands in signoff/pending);
 - clock insertion delay (372.3 ps) and skew (91.0 ps) at SS miss their limits. The free register tree is rooted at the clock pin in the southwest and arrives about 27 ps later in the east than in the west, and most gated branches arrive up to 57 ps before its mean (`make clock-report CLOCK_DETAIL=1`, runs/first_pass.rst). Larger clock buffers took 21 ps off in a trial, and the plan's M6-M7 trunk rule congested global routing (doc/design_review.rst, L4);
-- detailed routing converges slowly at the north mouths of the channels between scatter SRAMs 6 and 7 and between 8 and 9, where the pack crossbar is placed. Those mouths have no blockage yet. A trial placement with soft blockages over them took most of the logic out and placed at +45.6 ps, but it is not routed yet (runs/first_pass.rst);
+- detailed routing converges slowly at the north mouths of the channels between scatter SRAMs 6 and 7 and between 8 and 9, where the pack crossbar was placed. The flow blocks those mouths from commit 1298bb3 on. A trial placement with the blockages, made with 3 threads, took most of the logic out of them and placed at +45.6 ps, but it is not routed yet (runs/first_pass.rst);
 - hold at sign-off, with one corner a session, is not known yet. The flow repairs both corners in one session, where `axi_clk` gets the slow latency up to its divider at FF too, so some of its 10,249 hold buffers serve misses that sign-off does not see;
 - the final drop's layout and the pin comparison of the two revisions;
 - the final drop places at 46.9% rather than 48%, because the frozen RTL is 3.6% smaller than the synthesis that set the outline; the outline was kept (doc/spec.rst, Floorplan);
