@@ -19,7 +19,7 @@ The RTL of both revisions is frozen at commit 75a4c17. The base revision is plac
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff run --only mutants` with 3 threads on aeb9a98 |
 | cells, base / final drop | about 50,000 (sign-off size 100,000) | 71,541 / 88,019 | `make synth` |
 | utilization at placement | final drop 48%, base near 44% | final drop 46.9%, base 38.3% | `make check-floorplan` |
-| setup WNS at SS, placed, ideal clocks | at least 0 | base +18.9 ps, final drop +18.3 ps, TNS 0 | runs/placement.rst |
+| setup WNS at SS, placed, ideal clocks | at least 0 | base +45.6 ps with the channel-mouth blockages (first pass +18.9 ps), final drop +18.3 ps before them, TNS 0 | `.ci/run` on a clean clone of 899937d with 8 threads; runs/placement.rst |
 | insertion delay, skew at SS | 350 ps (420 ps on axi_clk), 80 ps | clk 372.3 ps, 91.0 ps; axi_clk 349.7 ps, 3.6 ps | `make clock-report`, tree before repair |
 | insertion delay, skew at FF | as at SS | clk 248.2 ps, 64.5 ps; axi_clk 209.4 ps | same run |
 | setup and hold at global route | at least 0 at SS and FF | setup +0.1 ps (SS), hold +1.3 ps (FF), both corners in one session | runs/first_pass.rst |
@@ -34,7 +34,7 @@ Closed: the specification and interface (doc/), the review table with a test or 
 Open:
 - detailed routing, fill, GDS, the final database and netlist, abstracts and timing models, and the whole sign-off run (every check that needs a routed database stands in signoff/pending);
 - clock insertion delay (372.3 ps) and skew (91.0 ps) at SS miss their limits. The free register tree is rooted at the clock pin in the southwest and arrives about 27 ps later in the east than in the west, and most gated branches arrive up to 57 ps before its mean (`make clock-report CLOCK_DETAIL=1`, runs/first_pass.rst). Larger clock buffers took 21 ps off in a trial, and the plan's M6-M7 trunk rule congested global routing (doc/design_review.rst, L4);
-- detailed routing converges slowly at the north mouths of the channels between scatter SRAMs 6 and 7 and between 8 and 9, where the pack crossbar was placed. The flow blocks those mouths from commit 1298bb3 on. A trial placement with the blockages, made with 3 threads, took most of the logic out of them and placed at +45.6 ps, but it is not routed yet (runs/first_pass.rst);
+- detailed routing converges slowly at the north mouths of the channels between scatter SRAMs 6 and 7 and between 8 and 9, where the pack crossbar was placed. The flow blocks those mouths from commit 1298bb3 on. A placement with the blockages took most of the logic out of them and placed at +45.6 ps, with 3 threads in a trial and again with 8 in `.ci/run` of 899937d, but it is not routed yet (runs/first_pass.rst);
 - hold at sign-off, with one corner a session, is not known yet. The flow repairs both corners in one session, where `axi_clk` gets the slow latency up to its divider at FF too, so some of its 10,249 hold buffers serve misses that sign-off does not see;
 - the final drop's layout and the pin comparison of the two revisions;
 - the final drop places at 46.9% rather than 48%, because the frozen RTL is 3.6% smaller than the synthesis that set the outline; the outline was kept (doc/spec.rst, Floorplan);
