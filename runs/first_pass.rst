@@ -137,7 +137,7 @@ one site of padding each side, global and detailed     +28.2 ps   43.1 um2  40.1
 soft blockages 10 um deep over the three north mouths  +45.6 ps   30.7 um2  22.5 um2
 =====================================================  =========  ========  =========
 
-The mouth blockages extend 4 um beyond each channel on both sides. The lower density spread the ``merge_enable`` broadcast to the window keys and lost 406 ps, so it was dropped. The mouth blockages took the most logic out of the mouths and gave the best WNS. Neither trial has been routed in detail yet, and the northwest corner of the field (48 to 53 um2 a square) is the same in all of them. The mouth trial's clock tree, built by the flow of commit b6234fa with 4 threads, gave 370.9 ps of insertion and 81.5 ps of skew at SS before repair (``make clock-report``), against 372.3 and 91.0 ps in the first pass, and after the tree's repair setup WNS +19.8 ps at SS and hold WNS -45.9 ps at SS and -130.1 ps at FF. Its global route was still running at landing.
+The mouth blockages extend 4 um beyond each channel on both sides. The lower density spread the ``merge_enable`` broadcast to the window keys and lost 406 ps, so it was dropped. The mouth blockages took the most logic out of the mouths and gave the best WNS. Neither trial has been routed in detail yet, and the northwest corner of the field (48 to 53 um2 a square) is the same in all of them. The mouth trial's clock tree, built by the flow of commit b6234fa with 4 threads, gave 370.9 ps of insertion and 81.5 ps of skew at SS before repair (``make clock-report``), against 372.3 and 91.0 ps in the first pass, and after the tree's repair setup WNS +19.8 ps at SS and hold WNS -45.9 ps at SS and -130.1 ps at FF. Its global route ended with no overflow after 335 s of routing (M4 at 38.64% and all layers at 29.69%, against 38.91% and 29.81% in the first pass). Before repair on the global routes, setup WNS was -120.0 ps at SS (TNS -12.2 ns, first pass -239.3 ps and -15.5 ns), and hold WNS -75.6 ps at SS and -97.6 ps at FF (first pass -48.4 and -71.9 ps). That repair was still running at landing, so the trial has no detailed route.
 
 Not run
 -------
