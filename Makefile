@@ -3,7 +3,7 @@ include flow/flow.mk
 CHECKS := build/checks
 SIGNOFF := signoff run signoff/qfm.toml -j $(NUM_CORES)
 
-.PHONY: bench function xcheck early scan-flush ci signoff
+.PHONY: bench function xcheck early scan-flush ci signoff compare-pins
 
 # bench, mutants and coverage on the RTL
 bench:
@@ -26,6 +26,12 @@ scan-flush: place
 	scripts/scan_flush.sh --odb $(RESULTS)/3_place.odb --chains $(REPORTS)/scan_chains.txt --out $(CHECKS)/scan_flush_$(REV)
 
 ci: function xcheck place check-floorplan early scan-flush
+
+# pins and outline of the two revisions, which share one floorplan
+PIN_STAGE ?= 3_place
+compare-pins:
+	scripts/compare_pins.sh build/base/results/asap7/qfm/base/$(PIN_STAGE).odb build/final/results/asap7/qfm/final/$(PIN_STAGE).odb \
+	  $(CHECKS)/compare_pins_$(PIN_STAGE)
 
 # the base revision to GDS, the own scripts on its final database, then the whole sign-off run, recorded
 signoff: final xcheck

@@ -66,6 +66,7 @@ It runs the bench, its mutants and coverage on the RTL of both revisions, the fo
 | `make final-image` | the routed layout picture |
 | `make signoff` | the base revision to GDS, the own scripts on its final database, and the whole `signoff run`, recorded in runs/signoff.csv |
 | `make scan-flush` | shifts patterns through the 16 chains of the placed netlist (`scripts/scan_flush.sh`) |
+| `make compare-pins PIN_STAGE=...` | pins and die outline of both revisions at one stage (default `3_place`), which must be equal (`scripts/compare_pins.sh`) |
 
 Stages rerun when the content of their inputs changes, so build/ may be kept between checkouts.
 
