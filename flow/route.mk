@@ -11,5 +11,5 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # The detailed router's last passes here ran 7 to 20 minutes each on one thread and left the same markers for
 # several passes. The cap bounds the stage; markers left at the cap stay in 5_route_drc.rpt and come out in
-# sign-off's drc check, which an ECO stage then mends.
+# sign-off's routing check, which an ECO stage then mends.
 export DETAILED_ROUTE_END_ITERATION = 15
