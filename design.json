@@ -41,7 +41,8 @@
       "+test=tokens +seed=8",
       "+test=draws +seed=9",
       "+test=holes +seed=10",
-      "+test=merge_matrix +seed=11"
+      "+test=merge_matrix +seed=11",
+      "+test=reset_overlap +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

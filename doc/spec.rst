@@ -197,7 +197,7 @@ Reset                 Effect
 both                  Everything above, and the warp ID counter and the outstanding flags are cleared. The ``axi_clk`` divider is held only in this case, so a reset of either domain alone leaves ``axi_clk`` running.
 ====================  ===============================================================================================
 
-Each reset reaches the ``clk`` domain through a two-stage synchronizer, whose output rises at the second rising ``clk`` edge after the reset input rises. Both resets count as applied when one falls while the other is low, or before the second rising ``clk`` edge after the other rose; a reset that falls after that edge acts alone. When both apply, the warp ID counter, the outstanding flags and the unpack head restart at warp ID 0, and the ``axi_clk`` divider is held while both synchronized copies are low, which can be a single ``clk`` cycle.
+Each reset reaches the ``clk`` domain through a two-stage synchronizer, whose output rises at the second rising ``clk`` edge after the reset input rises. Both resets count as applied when one falls while the other is low, or before the second rising ``clk`` edge after the other rose; a reset that falls after that edge acts alone. When both apply, the warp ID counter, the outstanding flags and the unpack head restart at warp ID 0, and the ``axi_clk`` divider is cleared. The two synchronized copies are registered once more, and while that register reads both low the divider is cleared to 0 at each rising ``clk`` edge, so ``axi_clk`` and ``ctl_phase`` stay low. This can last a single ``clk`` cycle.
 
 The dispatcher must return one token for every warp it has accepted, unless both resets are applied. A warp ID that never gets its token back after a core reset alone stops issue when the warp ID counter reaches it.
 

@@ -249,17 +249,28 @@ module qfm_tb;
   // reset and output history
   bit prev_rst_n = 1'b0;
   bit prev_axi_rst_n = 1'b0;
-  bit both_reset_seen = 1'b0;
   longint core_release_cycle = 0;
   int core_release_samples = 100;
   int axi_release_samples = 100;
-  int both_quiet_samples = 0;
+  int divider_quiet_samples = 0;
   bit prev_ctl_phase = 1'b0;
   bit prev_warp_pending = 1'b0;
   logic [607:0] prev_warp_data = '0;
   bit prev_frag_pending = 1'b0;
   logic [1:0] prev_frag_valid = '0;
   logic [159:0] prev_frag_data = '0;
+
+  // reset synchronizers and axi_clk divider
+  int core_release_edges = 0;
+  int axi_release_edges = 0;
+  bit both_pending = 1'b0;
+  longint both_resets = 0;
+  bit divider_held = 1'b0;
+  longint held_edges = 0;
+  longint divider_stops = 0;
+  longint last_stop_cycle = -1;
+  int divider_lag = 0;
+  bit quiet_ports = 1'b0;
 
   // control bus
   logic [31:0] shadow_control = CONTROL_DEFAULT;
@@ -888,13 +899,10 @@ module qfm_tb;
 
   function automatic void check_resets();
     if (!rst_n && prev_rst_n) core_reset_event();
-    if (!rst_n && !axi_rst_n) begin
-      if (!both_reset_seen) both_reset_event();
-      both_reset_seen = 1'b1;
-      both_quiet_samples = 0;
-    end else begin
-      both_reset_seen = 1'b0;
-      if (both_quiet_samples < 1000) both_quiet_samples++;
+    if (both_pending) begin
+      both_pending = 1'b0;
+      both_resets++;
+      both_reset_event();
     end
     if (!axi_rst_n && prev_axi_rst_n) control_reset_event();
     if (rst_n && !prev_rst_n) begin
@@ -994,7 +1002,17 @@ module qfm_tb;
       return;
     end
     check_resets();
-    if (both_quiet_samples > 4 && ctl_phase == prev_ctl_phase) fail("ctl_phase did not toggle");
+
+    // the divider may follow the synchronizers through one more register, so it may stand still one edge longer
+    if (divider_held) begin
+      held_edges++;
+      divider_quiet_samples = 0;
+    end else if (divider_quiet_samples < 1000) divider_quiet_samples++;
+    if (ctl_phase == prev_ctl_phase) begin
+      divider_stops++;
+      last_stop_cycle = cycle;
+    end
+    if (divider_quiet_samples > 1 && ctl_phase == prev_ctl_phase) fail("ctl_phase did not toggle");
     if (rast0_ready !== rast1_ready) fail("rast0_ready and rast1_ready differ");
     if (frag_valid == 2'b10) fail("frag_valid[1] without frag_valid[0]");
     check_held_outputs();
@@ -1070,7 +1088,38 @@ module qfm_tb;
       if (frag_ready_percent < 100 && chance(1)) frag_stall_left = $urandom_range(40, 10);
     end
     drive_tokens();
+
+    // a reset that falls after the sample point would stop transfers that the sample has already counted
+    if (quiet_ports) begin
+      rast0_valid = 1'b0;
+      rast1_valid = 1'b0;
+      warp_ready = 1'b0;
+      frag_ready = 1'b0;
+      cmpl_valid = 1'b0;
+    end
   endfunction
+
+  // reset synchronizer model
+  function automatic bit core_synchronized();
+    return rst_n && core_release_edges >= 2;
+  endfunction
+
+  function automatic bit axi_synchronized();
+    return axi_rst_n && axi_release_edges >= 2;
+  endfunction
+
+  always @(posedge clk) begin
+    divider_held = !core_synchronized() && !axi_synchronized();
+    if (!rst_n) core_release_edges = 0;
+    else if (core_release_edges < 2) core_release_edges++;
+    if (!axi_rst_n) axi_release_edges = 0;
+    else if (axi_release_edges < 2) axi_release_edges++;
+  end
+
+  // pairs that count as both
+  always @(negedge rst_n) if (!axi_synchronized()) both_pending = 1'b1;
+
+  always @(negedge axi_rst_n) if (!core_synchronized()) both_pending = 1'b1;
 
   always @(negedge clk) sample_cycle();
 
@@ -2396,6 +2445,159 @@ module qfm_tb;
     check_counters("holes");
   endtask
 
+  function automatic void set_reset(input bit core, input logic level);
+    if (core) rst_n = level;
+    else axi_rst_n = level;
+  endfunction
+
+  // the second reset falls offset clk cycles after the first rising edge that follows the first reset's release
+  task automatic reset_overlap_case(input bit core_first, input real offset);
+    string name;
+    string outcome;
+    bit both_expected;
+    bit both;
+    int offset_cycles;
+    int held_warps;
+    longint fall_edge;
+    int warps_needed;
+    logic [7:0] id_at_reset;
+    longint start;
+    longint start_warps;
+    longint reset_warps;
+    longint both_before;
+    longint held_before;
+    longint stops_before;
+    token_t late[$];
+    logic [31:0] value;
+    name = core_first ? "rst_n" : "axi_rst_n";
+    name = $sformatf("%s first, second reset %.2f cycles after", name, offset);
+
+    // both before the second edge
+    both_expected = offset < 1.0;
+    offset_cycles = int'($floor(offset));
+
+    // warps in flight
+    set_timeout(48);
+    start_stream(1);
+    start = cycle;
+    start_warps = warps_total;
+    while (warps_total - start_warps < 60 || next_warp_id < 8'd50 || next_warp_id > 8'd160) begin
+      @(posedge clk);
+      if (cycle - start > 8000) begin
+        fail($sformatf("%s: only %0d warps before the resets", name, warps_total - start_warps));
+      end
+    end
+    token_auto = 1'b0;
+    start_warps = warps_total;
+    while (warps_total - start_warps < 24) begin
+      @(posedge clk);
+      if (cycle - start > 10000) fail($sformatf("%s: only %0d warps held", name, warps_total - start_warps));
+    end
+
+    // first reset alone
+    @(posedge clk);
+    #(drive_delay);
+    held_warps = outstanding_count;
+    set_reset(core_first, 1'b0);
+    wait_cycles(10);
+
+    // release it so that axi_clk is low before the edge that a hold would stop, whether held in reset or stopped
+    do @(negedge clk); while (ctl_phase != 1'((offset_cycles + divider_lag) % 2));
+    @(posedge clk);
+    #(drive_delay);
+    set_reset(core_first, 1'b1);
+    quiet_ports = offset - offset_cycles >= 0.5;
+    both_before = both_resets;
+    held_before = held_edges;
+    stops_before = divider_stops;
+
+    // second reset
+    @(posedge clk);
+    #(offset * period_ns);
+    set_reset(!core_first, 1'b0);
+    fall_edge = cycle;
+    late = held_tokens;
+    id_at_reset = next_warp_id;
+    reset_warps = warps_total;
+    quiet_ports = 1'b0;
+    wait_cycles(12);
+    set_reset(!core_first, 1'b1);
+    wait_cycles(4);
+
+    both = both_resets != both_before;
+    if (both != both_expected) fail($sformatf("%s: the reset model gives %s", name, both ? "both applied" : "alone"));
+    if (held_edges - held_before != (both ? 1 : 0)) begin
+      fail($sformatf("%s: the reset model holds axi_clk at %0d edges", name, held_edges - held_before));
+    end
+    if (divider_stops - stops_before != held_edges - held_before) begin
+      fail($sformatf("%s: axi_clk stood still at %0d clk edges, %0d expected", name, divider_stops - stops_before,
+                     held_edges - held_before));
+    end
+    if (both && last_stop_cycle != fall_edge + 1 + divider_lag) begin
+      fail($sformatf("%s: axi_clk stood still at the clk edge %0d after the second reset fell, %0d expected", name,
+                     last_stop_cycle - fall_edge, 1 + divider_lag));
+    end
+    outcome = both ? "both applied" : "alone";
+    $display("reset_overlap: %s: %s, %0d warps out, warp ID counter at %0d", name, outcome, held_warps, id_at_reset);
+
+    // late tokens
+    if (both) begin
+      held_tokens.delete();
+      for (int i = 0; i < 3 && i < late.size(); i++) held_tokens.push_back(late[i]);
+    end
+    token_auto = 1'b1;
+    release_held_tokens(1'b1, 20);
+    read_register(ADDR_FLUSH_TIMEOUT, value);
+
+    // after both, most old tokens never come back, and issue must pass their IDs
+    warps_needed = both ? int'(id_at_reset) + 8 : 60;
+    start = cycle;
+    while (warps_total - reset_warps < warps_needed) begin
+      @(posedge clk);
+      if (cycle - start > 6000) begin
+        fail($sformatf("%s: %0d warps after the resets, issue waits at ID %0d", name, warps_total - reset_warps,
+                       next_warp_id));
+      end
+    end
+    stop_stream();
+    wait_idle(6000, name);
+    check_counters(name);
+  endtask
+
+  task automatic run_reset_overlap();
+    real offsets[3] = '{0.25, 0.75, 1.25};
+    longint held_before;
+    longint stops_before;
+
+    // divider lag on a joint release
+    @(posedge clk);
+    #(drive_delay);
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    wait_cycles(10);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    held_before = held_edges;
+    stops_before = divider_stops;
+    wait_cycles(8);
+    divider_lag = int'((divider_stops - stops_before) - (held_edges - held_before));
+    if (divider_lag < 0 || divider_lag > 1) begin
+      fail($sformatf("axi_clk restarts %0d clk edges after the synchronizers", divider_lag));
+    end
+    $display("reset_overlap: axi_clk divider lags the synchronizers by %0d clk edge", divider_lag);
+
+    warp_ready_percent = 90;
+    frag_ready_percent = 90;
+    discard_percent = 20;
+    token_latency_min = 2;
+    token_latency_span = 20;
+
+    // six overlap cases
+    for (int order = 0; order < 2; order++) begin
+      foreach (offsets[i]) reset_overlap_case(order == 0, offsets[i]);
+    end
+  endtask
+
   // watchdog
   initial begin
     forever begin
@@ -2459,6 +2661,7 @@ module qfm_tb;
       "draws": run_draws();
       "holes": run_holes();
       "merge_matrix": run_merge_matrix();
+      "reset_overlap": run_reset_overlap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
