@@ -205,7 +205,9 @@ module qfm_unpack
   assign read_request = reset_q & buffer_free_q & (fast | head_done);
   assign read_addr = head_q;
 
-  assign head_d = reset_q ? head_q + {7'd0, read_grant} : next_id;
+  // with both resets applied the issue side restarts its IDs at 0 in the same
+  // cycle, so the head must not load the ID counter's old value
+  assign head_d = reset_q ? head_q + {7'd0, read_grant} : all_reset_q ? next_id : '0;
   assign in_flight_d = reset_q ? in_flight_q + {8'd0, issue_fire} - {8'd0, read_grant} : '0;
 
   // the flag lookups use registered indices and leave read_grant to the
