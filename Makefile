@@ -3,7 +3,7 @@ include flow/flow.mk
 CHECKS := build/checks
 SIGNOFF := signoff run signoff/qfm.toml -j $(NUM_CORES)
 
-.PHONY: bench function xcheck early scan-flush ci signoff compare-pins
+.PHONY: bench function xcheck mutant-proofs early scan-flush ci signoff compare-pins
 
 # bench, mutants and coverage on the RTL
 bench:
@@ -17,6 +17,11 @@ function:
 xcheck:
 	scripts/reset_xcheck.sh --elaborate --out $(CHECKS)/reset_xcheck
 
+# proofs that two surviving mutants change no output
+mutant-proofs:
+	mkdir -p $(CHECKS)
+	sby -f -j 2 --prefix $(CHECKS)/mutant_proofs scripts/formal/mutants.sby
+
 # constraints and taps on the placed database
 early: place
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out $(CHECKS)/early_$(REV)
@@ -25,7 +30,7 @@ early: place
 scan-flush: place
 	scripts/scan_flush.sh --odb $(RESULTS)/3_place.odb --chains $(REPORTS)/scan_chains.txt --out $(CHECKS)/scan_flush_$(REV)
 
-ci: function xcheck place check-floorplan early scan-flush
+ci: function xcheck mutant-proofs place check-floorplan early scan-flush
 
 # pins and outline of the two revisions, which share one floorplan
 PIN_STAGE ?= 3_place
