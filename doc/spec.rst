@@ -3,7 +3,7 @@ Otsego-QFM specification
 
 Otsego-QFM is the quad fragment merging unit of a GPU pixel front end. It sits between the rasterizer and the shader warp dispatcher of one graphics processing cluster. It accepts up to two 2x2 pixel quads per cycle, merges quads of one draw that land on the same screen position with disjoint sample coverage, packs up to eight merged quads into a 32-lane warp, and on each warp's completion sends one fragment record per original quad to the output merger, in API order for every sample position.
 
-The block is one flat ASAP7 layout with 16 SRAM macros, signed off at 1.0 GHz in the slow corner (SS, 0.63 V, 100 C). It is built in two revisions from one RTL: the base revision merges up to two primitives per quad (``MERGE_WAYS`` = 2) and the final drop up to three (``MERGE_WAYS`` = 3). Both revisions have the same ports, the same formats and the same outline. Ports and registers are listed in :doc:`interface`. The RTL of both revisions is frozen at commit 75a4c17. A later change to it needs a reason from a report, a review or a failing test, given in its commit message.
+The block is one flat ASAP7 layout with 16 SRAM macros, signed off at 1.0 GHz in the slow corner (SS, 0.63 V, 100 C). It is built in two revisions from one RTL: the base revision merges up to two primitives per quad (``MERGE_WAYS`` = 2) and the final drop up to three (``MERGE_WAYS`` = 3). Both revisions have the same ports, the same formats and the same outline. Ports and registers are listed in :doc:`interface`. The RTL of both revisions was frozen at commit 75a4c17. A later change to it needs a reason from a report, a review or a failing test, given in its commit message. One such change has been made: commit a1abbee restarts the unpack head at 0 when both resets apply, because the bench run ``reset_overlap`` failed on the frozen RTL.
 
 Terms
 -----
