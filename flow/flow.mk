@@ -27,7 +27,8 @@ ORFS = make --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 OPENROAD = cd $(QFM_ROOT) && TMPDIR=/tmp openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-SYNTH_INPUTS = $(RTL_FILES) $(wildcard design.json) flow/config.mk flow/synth.mk
+# synthesis reads only the file list of design.json, which enters the hash through RTL_FILES
+SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/synth.mk
 FLOORPLAN_INPUTS = $(wildcard flow/constraints/*.sdc) flow/floorplan.mk flow/outline.mk flow/field.tcl flow/pins.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/place_connect.tcl
 
