@@ -14,10 +14,11 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 estimate_parasitics -global_routing
 repair_timing_helper -setup -repair_tns 20
-# Hold repair stops after 2,500 iterations. In the first pass it ran 3,700 iterations in 85 minutes, most of
-# them stacking buffers on the FIFO SRAM data inputs, and spent its last 300 on a few scan inputs without
-# gain. Misses left at the cap stand in the timing summary below and go to the ECO stage on the routed database.
-repair_timing_helper -hold -max_iterations 2500
+# hold at global route
+# In the first two passes hold repair here ran over 3,000 iterations, and in the second it ignored
+# -max_iterations and made no gain after its 250th, stuck on the SRAM data pins. The SRAM inputs get
+# delay chains instead, and the other hold misses stay to the ECO round on the routed database.
+source $::env(QFM_ROOT)/flow/sram_hold.tcl
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
