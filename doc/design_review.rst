@@ -153,3 +153,8 @@ These changes were made after the workload run, the first placements and the fir
      - medium
      - The tree is routed with the default rules on M4 to M7. The builder's root buffer already carries the clock from the south-west entry to the centre of the register mass in one segment of about 50 ps at SS. Insertion delay stays over its limit (``runs/first_pass.rst``) and is worked on with larger clock buffers and the gate balance instead.
      - ``make clock-report`` on the tree and on the final database
+   * - L5
+     - ``axi_rst_n`` fell in the cycle before the core reset synchronizer released. The joint reset then lasted one cycle, the issue stage cleared its warp ID counter, and the unpack head loaded the counter's old value (84), so records were read for a warp that had not retired. Found after RTL freeze by a bench run written for the case.
+     - high
+     - The specification says when two resets count as applied together, and the unpack head loads 0 whenever the joint reset is applied (commit a1abbee).
+     - ``test=reset_overlap``

@@ -45,19 +45,20 @@ Open:
 
 ## Using it
 
-Required tools: the `signoff` command (the project's sign-off), Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Verilator 5, Icarus Verilog, KLayout, GNU make and Python 3.
+Required tools: the `signoff` command (the project's sign-off), Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Verilator 5, Icarus Verilog, SymbiYosys with Yices, KLayout, GNU make and Python 3.
 
 The test command, which CI runs:
 
     make ci
 
-It runs the bench, its mutants and coverage on the RTL of both revisions, the four-state reset simulation, the flow of the base revision through placement, the floorplan and scan check, `signoff run --early` on the placed database, and the scan flush simulation through every chain. On this machine it takes about 30 minutes.
+It runs the bench, its mutants and coverage on the RTL of both revisions, the four-state reset simulation, the proofs for the two surviving mutants, the flow of the base revision through placement, the floorplan and scan check, `signoff run --early` on the placed database, and the scan flush simulation through every chain. On this machine it takes about 30 minutes.
 
 | Target | What it does |
 |---|---|
 | `make bench` | `signoff run --only lock,design,bench` on the RTL |
 | `make function` | the bench, its mutants and coverage, for both revisions |
 | `make xcheck` | four-state reset simulation in Icarus (`scripts/reset_xcheck.sh`) |
+| `make mutant-proofs` | k-induction proofs that the two surviving mutants change no output (`scripts/formal/`) |
 | `make synth floorplan place` | the flow stages, `REV=base` (default) or `REV=final`, results in build/REV |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains and layers of the placed design |
 | `make early` | constraints and taps on the placed database |
