@@ -145,6 +145,21 @@ cell-mix:
 	set -o pipefail; export QFM_CELL_MIX_DB=$(RESULTS)/$(CLOCK_STAGE).odb QFM_SLVT_LIMIT=$(SLVT_LIMIT) QFM_HOLD_AREA_LIMIT=$(HOLD_AREA_LIMIT); \
 	  $(OPENROAD) scripts/cell_mix.tcl | grep -v '^\[' | tee $(REPORTS)/cell_mix_$(CLOCK_STAGE).txt
 
+# hand-off views
+# timing models and the abstract from the final database, with the netlist, parasitics, GDS and constraints
+VIEWS := $(WORK)/views
+.PHONY: views
+views: final
+	@mkdir -p $(VIEWS)
+	set -e; for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(QFM_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner QFM_VIEWS=$(VIEWS) > /dev/null; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/qfm.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/qfm.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/qfm.spef
+	cp flow/constraints/qfm_func.sdc flow/constraints/qfm_shift.sdc $(VIEWS)/
+	ls -l $(VIEWS)
+
 # routed layout picture
 .PHONY: final-image
 final-image:
