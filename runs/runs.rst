@@ -24,6 +24,11 @@ pass 1, grt        13ad651     grt       0.1        0.0         +1.3      0     
 pass 1, route      13ad651     route     not done   not done    not done  0          239         not finished
 pass 1, route 2    13ad651     route     not done   not done    not done  0          156         not finished
 mouth trial        1298bb3     place     45.6       0.0         none yet  none yet   none yet    10,014
+full, place        a1abbee     place     -6.9       -0.1        none yet  none yet   none yet    10,073 (utilization 38.5%)
+full, cts          a1abbee     cts       0.8        0.0         -106.5    none yet   none yet    10,695 (78,691 cells)
+full, grt 1        30e9953     grt       stopped    stopped     stopped   0          none yet    not kept
+full, grt 2        084ec43     grt       -21.2      -0.6        -113.4    0          none yet    not read
+full, final        084ec43     final     -128.9     -44.1       -97.3     0          243         11,002 (82,410 cells)
 =================  ==========  ========  =========  ==========  ========  =========  ==========  =========================
 
-The clock tree and global route row is the first run of those stages, on the third placement, before repair after global routing (hold at SS). The pass 1 rows are the first full pass of the base revision on the frozen RTL, with hold as the worse of SS and FF after repair, and the route rows' DRC counts the router's markers after its tenth pass in the first run and its fourteenth in the second, from the same global route, when the record was written (runs/first_pass.rst). The mouth trial row is the placement with the channel-mouth blockages, made with 3 threads before the commit that adds them to the flow. Records: first_pass.rst (the first full pass and the placement trials), window_depth.rst (depth from the first synthesis), placement.rst (the placements of the base revision), clock_tree.rst (the first clock tree and global route).
+The clock tree and global route row is the first run of those stages, on the third placement, before repair after global routing (hold at SS). The pass 1 rows are the first full pass of the base revision on the frozen RTL, with hold as the worse of SS and FF after repair, and the route rows' DRC counts the router's markers after its tenth pass in the first run and its fourteenth in the second, from the same global route, when the record was written (runs/first_pass.rst). The mouth trial row is the placement with the channel-mouth blockages, made with 3 threads before the commit that adds them to the flow. The full rows are the pass from the RTL of commit a1abbee to GDS, with hold as the worse of SS and FF in the flow's two-corner session, and the final row gives the whole sign-off run's setup and hold (worst of SS, TT and FF) and the router's markers after its last pass (runs/full_pass.rst). Records: full_pass.rst (RTL to GDS and the whole sign-off run), first_pass.rst (the first full pass and the placement trials), window_depth.rst (depth from the first synthesis), placement.rst (the placements of the base revision), clock_tree.rst (the first clock tree and global route).

@@ -2,46 +2,47 @@
 
 Otsego-QFM is the quad fragment merging unit of a GPU pixel front end, one per graphics processing cluster between the rasterizer and the shader warp dispatcher. It takes two 2x2 quads per cycle, merges quads of one draw that cover disjoint samples of the same screen position, packs up to eight merged quads into a 32-lane warp, and on each warp's completion returns the original quads' fragment records to the output merger in API order. It is one flat ASAP7 block at 1.0 GHz (SS, 0.63 V, 100 C) with 16 SRAM macros, built in two revisions from one RTL: the base (two primitives per quad) and the final drop (three).
 
-![placed base revision](runs/place_base.png)
+![routed base revision](runs/final_base.png)
 
-The picture shows the base revision after detailed placement: the four FIFO SRAMs on the west edge, the twelve scatter SRAMs in mirrored pairs on the south-east, and the east pin strip.
+The picture shows the routed base revision on M4 to M7: the four FIFO SRAMs on the west edge, the twelve scatter SRAMs in mirrored pairs on the south-east, and the logic above and between them (runs/full_pass.rst).
 
 ## Status
 
-The RTL of both revisions is frozen at commit 75a4c17. The base revision is placed, has its clock tree and a global route with no overflow, and meets setup and hold at global route in both corners. Its detailed route has been run twice from that global route. The second run repeated the first marker for marker and had 156 router markers left after 14 passes, with each pass taking up to 20 minutes, when these figures were recorded. The markers gather at the north mouths of two SRAM pin channels, where the placer packs the pack crossbar (runs/first_pass.rst). So there is no GDS and no whole sign-off run yet, and the block is not signed off. The first pass ran the flow as it stood before the channel-mouth blockages (commit 1298bb3), from which the next pass starts. Figures below come from this machine's runs of commits cd60b36 to aeb9a98, the flow stages with 8 threads in build/base and build/final, unless a row says otherwise.
+The RTL of both revisions was frozen at commit 75a4c17 and changed once since, in commit a1abbee, because the bench run `reset_overlap` failed on it (doc/design_review.rst, L5). The base revision has been taken from synthesis through placement, clock tree, global and detailed routing, fill and GDS on that RTL, with the flow of commit 084ec43 (runs/full_pass.rst). The block is not signed off. Figures below come from this machine's runs of commits a1abbee to 084ec43, the flow stages with 8 threads to placement, 10 for the clock tree and global route and 14 from detailed routing on, in build/base, unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| input rate, workload | at least 2,000 quads per 1,000 cycles | 2,000 (final drop 2,000) | `make function`, bench `test=workload` on the RTL |
+| input rate, workload | at least 2,000 quads per 1,000 cycles | 2,000 (final drop 2,000) | `make function` on a1abbee, bench `test=workload` |
 | token to first record | at most 6 cycles | 4 (final drop 5) | same run |
 | warp spacing | at least 4 cycles | 4 | bench, every run |
-| coverage, lines and branches | 90% each | 99.5% and 99.3% (final drop 100% and 100%) | `make function` |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff run --only mutants` with 3 threads on aeb9a98 |
-| cells, base / final drop | about 50,000 (sign-off size 100,000) | 71,541 / 88,019 | `make synth` |
-| utilization at placement | final drop 48%, base near 44% | final drop 46.9%, base 38.3% | `make check-floorplan` |
-| setup WNS at SS, placed, ideal clocks | at least 0 | base +45.6 ps with the channel-mouth blockages (first pass +18.9 ps), final drop +18.3 ps before them, TNS 0 | `.ci/run` on a clean clone of 899937d with 8 threads; runs/placement.rst |
-| insertion delay, skew at SS | 350 ps (420 ps on axi_clk), 80 ps | clk 372.3 ps, 91.0 ps; axi_clk 349.7 ps, 3.6 ps | `make clock-report`, tree before repair |
-| insertion delay, skew at FF | as at SS | clk 248.2 ps, 64.5 ps; axi_clk 209.4 ps | same run |
-| setup and hold at global route | at least 0 at SS and FF | setup +0.1 ps (SS), hold +1.3 ps (FF), both corners in one session | runs/first_pass.rst |
-| SLVT share, hold-buffer area | 32%, 10% | 8.1%, 6.8% (10,249 hold buffers) | `make cell-mix` at global route |
-| IR drop | 3% per rail | not measured | no routed database |
-| scan flush | every chain shifts | 16 of 16 (placed netlist, zero delay) | `make scan-flush` in `.ci/run` of 3bd6203 |
-| no unknown control output after reset | 0 | 0 | `make xcheck` in `.ci/run` of 3bd6203 |
-| sign-off | SIGNOFF PASS | not run as a whole; size, equiv, gatesim, rtl, structure and crossings passed on the clock tree database; the early checks pass on the placed one | signoff/pending |
+| coverage, lines and branches | 90% each | 99.5% and 99.3% (final drop 100% and 100%) | `make function` on a1abbee |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; both survivors proved to change no output | `make function` with 3 threads on a1abbee; `make mutant-proofs` |
+| cells, base / final drop | about 50,000 (sign-off size 100,000) | 71,534 / 88,019 (final drop on 75a4c17) | `make synth` |
+| utilization at placement | final drop 48%, base near 44% | final drop 47.5%, base 38.5% | `make check-floorplan` |
+| setup WNS at SS, placed, ideal clocks | at least 0 | base -6.9 ps (TNS -0.09 ns), final drop -302.0 ps | `make place` |
+| insertion delay, skew at SS | 350 ps (420 ps on axi_clk), 80 ps | clk 473.5 ps, 133.9 ps; axi_clk 337.1 ps, 4.9 ps (after the tree stage 387.3 ps, 101.5 ps) | `make clock-report CLOCK_STAGE=6_final` |
+| insertion delay, skew at FF | as at SS | clk 350.2 ps, 116.5 ps; axi_clk 197.9 ps, 4.3 ps | same run |
+| setup and hold at global route | at least 0 at SS and FF | setup -21.2 ps (SS), hold -113.4 ps (SS) and -85.2 ps (FF), both corners in one session | runs/full_pass.rst |
+| setup and hold at sign-off | at least 0 in every mode and corner | setup -128.9 ps (SS, 1,846 endpoints), hold -60.8 ps (SS), -97.3 ps (FF) | whole sign-off run |
+| SLVT share, hold-buffer area | 32%, 10% | 8.90%, 3.82% | `make cell-mix CLOCK_STAGE=6_final` |
+| pins of the two revisions | equal | 1,221 pins and the die equal | `make compare-pins` at placement |
+| IR drop | 3% per rail | VDD 3.10% (static) | whole sign-off run |
+| scan flush | every chain shifts | 16 of 16 on the final netlist (zero delay) | `scripts/scan_flush.sh` on 6_final.odb |
+| no unknown control output after reset | 0 | 0 | `make xcheck` |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: routing, drc, lvs, slack, clocks, electrical and ir open, 21 checks pass | signoff/pending, runs/signoff.csv |
 
-Closed: the specification and interface (doc/), the review table with a test or run for every finding, the full-size RTL for both revisions, frozen, the testbench with its locked goals met on the RTL, coverage in CI, constraints by mode, the flow of the base revision through global routing with 16 scan chains stitched, and the outline derivation at freeze (doc/spec.rst, Floorplan).
+Closed: the specification and interface (doc/), the review table with a test or run for every finding, the full-size RTL for both revisions, the testbench with its locked goals met on the RTL, coverage and the mutant proofs in CI, constraints by mode, the flow of the base revision from RTL to GDS with 16 scan chains stitched, the pin comparison of the two revisions at placement, and the outline derivation at freeze (doc/spec.rst, Floorplan).
 
 Open:
-- detailed routing, fill, GDS, the final database and netlist, abstracts and timing models, and the whole sign-off run (every check that needs a routed database stands in signoff/pending);
-- clock insertion delay (372.3 ps) and skew (91.0 ps) at SS miss their limits. The free register tree is rooted at the clock pin in the southwest and arrives about 27 ps later in the east than in the west, and most gated branches arrive up to 57 ps before its mean (`make clock-report CLOCK_DETAIL=1`, runs/first_pass.rst). Larger clock buffers took 21 ps off in a trial, and the plan's M6-M7 trunk rule congested global routing (doc/design_review.rst, L4);
-- detailed routing converges slowly at the north mouths of the channels between scatter SRAMs 6 and 7 and between 8 and 9, where the pack crossbar was placed. The flow blocks those mouths from commit 1298bb3 on. A placement with the blockages took most of the logic out of them and placed at +45.6 ps, with 3 threads in a trial and again with 8 in `.ci/run` of 899937d, but it is not routed yet (runs/first_pass.rst);
-- hold at sign-off, with one corner a session, is not known yet. The flow repairs both corners in one session, where `axi_clk` gets the slow latency up to its divider at FF too, so some of its 10,249 hold buffers serve misses that sign-off does not see;
-- the final drop's layout and the pin comparison of the two revisions;
-- the final drop places at 46.9% rather than 48%, because the frozen RTL is 3.6% smaller than the synthesis that set the outline; the outline was kept (doc/spec.rst, Floorplan);
-- three mutants survive: the reset synchronizer clocked on the wrong edge, bit 4 of the entry age, and, in control logic, the inverted clear of an outstanding flag by a withdrawn warp in the unpack's head-flag load. The `core_reset` run now withdraws a presented warp and runs every warp ID again, and the last mutant still survives. The reasons that follow come from reading the RTL and from port traces of a scratch build, not from a proof. The inverted term is false in every reachable state, because a waiting warp's ID is always the next ID less one. The age bit only changes when an entry at age 255 wraps instead of saturating, and the timeout closes every open entry before then. The wrong synchronizer edge restarts `axi_clk` one `clk` cycle early, which the specification leaves free;
-- the cell count is about 1.4 times the planned 50,000 (runs/window_depth.rst);
+- setup and hold at sign-off (signoff/pending, qfm:slack). Both come mostly from the clock tree, whose routed insertion delay (473.5 ps at SS) and skew (133.9 ps) miss their limits by 124 and 54 ps: the tree is built against M5 wire estimates and routed on M4 to M7, the free register tree arrives late and the gated branches early. The flow repairs only the worst fifth of setup endpoints at global route, and after the tree only the SRAM inputs get hold fixes (delay chains); a hold ECO round on the routed database is drafted but not run (runs/full_pass.rst);
+- 243 router markers, with the one DRC marker and the 29 LVS shorts among them, at the northwest corner of the scatter SRAM field, where the first pass had already found them and the channel-mouth blockages do not reach;
+- clock port skew, clock slew at TT, data slew on 445 pins at SS, and IR drop on VDD 3.10% against 3%;
+- the typical-only SRAM views make every path through an SRAM, the power (102.5 mW at SS) and the IR drop estimates;
+- the final drop's clock tree, routing and sign-off. With the channel-mouth blockages it places at 47.5% with setup -302.0 ps at SS (ideal clocks), against +18.3 ps without them; its bench, coverage and the pin comparison at placement pass;
+- the cell count is about 1.4 times the planned 50,000 (runs/window_depth.rst), and the window depth stays at 32, not the depth nearest 50,000 cells (24), because 24 misses the input rate;
 - the input rate meets 2,000 quads per 1,000 cycles with no margin, and the token-to-record bound rests on few samples in the workload run;
-- the window depth stays at 32, not the depth nearest 50,000 cells (24), because 24 misses the input rate.
+- two mutants survive the bench (the entry age's bit 4 and the inverted withdraw term in the unpack's head-flag load). Both are proved to change no output by k-induction (`make mutant-proofs`); the proofs leave registers behind clock gates free and assume that the joint reset implies the core reset, which the clock generator's registers give. Which signals read the age, expiry and head flag was checked by reading the RTL;
+- `reset_overlap` shows the head fault only with `rst_n` falling first, runs one seed with an idle control bus, and measures the divider's lag once and accepts 0 or 1 edge, so it does not hold the RTL to the exact latency that the specification now states.
 
 ## Using it
 
@@ -65,6 +66,7 @@ It runs the bench, its mutants and coverage on the RTL of both revisions, the fo
 | `make cts grt route final` | clock tree, global route, detailed route, fill, final database, netlist and GDS |
 | `make clock-report cell-mix CLOCK_STAGE=...` | insertion delay and skew at each corner (with `CLOCK_DETAIL=1`, arrivals by branch), SLVT share and hold-buffer area of a stage's database |
 | `make final-image` | the routed layout picture |
+| `make views` | hand-off views in build/REV/views: timing models at SS and FF, each from a session of its own, the abstract LEF, netlist, SPEF, GDS and the constraints by mode |
 | `make signoff` | the base revision to GDS, the own scripts on its final database, and the whole `signoff run`, recorded in runs/signoff.csv |
 | `make scan-flush` | shifts patterns through the 16 chains of the placed netlist (`scripts/scan_flush.sh`) |
 | `make compare-pins PIN_STAGE=...` | pins and die outline of both revisions at one stage (default `3_place`), which must be equal (`scripts/compare_pins.sh`) |
