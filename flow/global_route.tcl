@@ -18,8 +18,8 @@ repair_timing_helper -setup -repair_tns 20
 # In the first two passes hold repair here ran over 3,000 iterations, and in the second it ignored
 # -max_iterations and made no gain after its 250th, stuck on the SRAM data pins. The SRAM inputs get
 # delay chains instead, and the other hold misses stay to the ECO round on the routed database.
-source $::env(QFM_ROOT)/flow/sram_hold.tcl
 global_route -start_incremental
+source $::env(QFM_ROOT)/flow/sram_hold.tcl
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 check_placement -verbose

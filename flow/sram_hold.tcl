@@ -2,7 +2,8 @@
 # The SRAM views ask 50 ps of hold on every input. repair_timing stopped on their data pins with RSZ-0064
 # after the tree, and at global route it spent 2,500 iterations without moving the worst of them. Each SRAM
 # input short of hold gets a chain of BUFx2, about 10 ps each at FF, 10 ps beyond the miss, as long as its
-# setup keeps 200 ps. The caller has estimated the parasitics.
+# setup keeps 200 ps. The caller has estimated the parasitics and opens the incremental global route, which
+# routes the chains' nets when the caller closes it.
 set block [ord::get_db_block]
 
 # pins and chain lengths first, so that no insertion waits for a timing update
@@ -22,6 +23,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+# insertions on placement estimates
+# Under global-route parasitics each insert_buffer re-routed its nets at once: 3,442 insertions took 40 minutes.
+# On placement estimates nothing is routed until the caller ends the incremental route.
+estimate_parasitics -placement
 set chain_buffers 0
 foreach chain $chains {
   lassign $chain name count location
