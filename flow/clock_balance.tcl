@@ -2,6 +2,10 @@
 # coarsely: gate branches came out up to 100 ps apart, and axi_clk reached 695 ps at SS. Each of these cells is
 # moved to the tree net whose arrival, plus the cell's own delay down to its registers, comes closest to the
 # median arrival at the registers that hang directly on the tree.
+# After the tree the arrivals come from placement estimates; global_route.tcl sources this file again with
+# ::clock_balance_parasitics set to -global_routing and a feed buffer prefix of its own for each round.
+if {![info exists ::clock_balance_parasitics]} { set ::clock_balance_parasitics -placement }
+if {![info exists ::clock_balance_prefix]} { set ::clock_balance_prefix clock_feed }
 set block [ord::get_db_block]
 set clock_buffer BUFx12_ASAP7_75t_SL
 set near_distance 40.0
@@ -84,7 +88,10 @@ foreach inst [$block getInsts] {
 puts "clock_balance: $delay_buffers delay buffers taken out"
 
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# on global routes the caller has estimated them, before its incremental route began
+if {$::clock_balance_parasitics eq "-placement"} {
+  estimate_parasitics -placement
+}
 sta::worst_slack_cmd max
 
 # tree nets of clk with their arrival
@@ -192,7 +199,7 @@ foreach move $moves {
     set stages [expr {max(1, int(ceil($distance / $feed_length)))}]
     set driver_net $net
     for {set stage 0} {$stage < $stages} {incr stage} {
-      set name "clock_feed_[incr feed_count]"
+      set name "${::clock_balance_prefix}_[incr feed_count]"
       set feed [odb::dbNet_create $block $name]
       $feed setSigType CLOCK
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $name]
@@ -229,4 +236,7 @@ while {$removed} {
     incr removed
   }
 }
-estimate_parasitics -placement
+# on global routes the caller estimates them again once its incremental route has routed the changed nets
+if {$::clock_balance_parasitics eq "-placement"} {
+  estimate_parasitics -placement
+}

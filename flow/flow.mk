@@ -101,7 +101,7 @@ CTS_RESULTS = 4_1_cts_tree.odb 4_1_cts.odb 4_cts.odb 4_cts.sdc
 cts: place
 	$(call stage,cts,$(CTS_INPUTS),$(CTS_RESULTS),place,do-cts,)
 
-GRT_INPUTS = flow/route.mk flow/pre_global_route.tcl flow/global_route.tcl flow/sram_hold.tcl flow/timing_summary.tcl
+GRT_INPUTS = flow/route.mk flow/pre_global_route.tcl flow/global_route.tcl flow/clock_balance.tcl flow/sram_hold.tcl flow/timing_summary.tcl
 GRT_RESULTS = 5_1_grt.odb 5_1_grt.sdc
 
 .PHONY: grt

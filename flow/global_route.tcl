@@ -1,6 +1,26 @@
 source $::env(QFM_ROOT)/flow/timing_summary.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+timing_summary $::env(QFM_REPORTS)/grt_timing_before_balance.txt
+
+# clock gates again, on the global routes
+# The tree stage balanced the gate branches against placement estimates with clock wires on M5. On the global
+# routes the free register tree came out later than those estimates and the gate branches earlier: at SS the
+# registers behind the window key gates arrived 340 to 390 ps against 408 ps on the free tree. Each round moves
+# the gates again on the global routes' arrivals, and the incremental route routes what moved. The first round
+# overshoots where it adds feed buffers, whose delay it underestimates; the second and third correct that.
+# The moves edit the database directly. With only an estimate on global routes after them, repair_design stopped
+# with EST-0104 (inconsistent parasitics state); with an estimate from placement first, it ran.
+set ::clock_balance_parasitics -global_routing
+foreach round {1 2 3} {
+  global_route -start_incremental
+  set ::clock_balance_prefix clock_feed_grt$round
+  source $::env(QFM_ROOT)/flow/clock_balance.tcl
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+}
 timing_summary $::env(QFM_REPORTS)/grt_timing_before_repair.txt
 
 # repair on global routes
