@@ -8,7 +8,7 @@ The picture shows the routed base revision on M4 to M7: the four FIFO SRAMs on t
 
 ## Status
 
-The RTL of both revisions was frozen at commit 75a4c17 and changed once since, in commit a1abbee, because the bench run `reset_overlap` failed on it (doc/design_review.rst, L5). The base revision has been taken from synthesis through placement, clock tree, global and detailed routing, fill and GDS on that RTL, with the flow of commit 084ec43 (runs/full_pass.rst). The block is not signed off. Figures below come from this machine's runs of commits a1abbee to 084ec43, the flow stages with 8 threads to placement, 10 for the clock tree and global route and 14 from detailed routing on, in build/base, unless a row says otherwise.
+The RTL of both revisions was frozen at commit 75a4c17 and changed once since, in commit a1abbee, because the bench run `reset_overlap` failed on it (doc/design_review.rst, L5). The base revision has been taken from synthesis through placement, clock tree, global and detailed routing, fill and GDS on that RTL, with the flow of commit 084ec43 (runs/full_pass.rst). A single `make signoff NUM_CORES=12` from a clean clone of commit e047cc1 was started on 2026-12-21 at 18:40 UTC and had reached detailed routing when this status was written; its record is runs/clean_pass.rst. Commit c89b8ae, after it, balances the clock gates again at global route and was measured through global route only. The block is not signed off. Figures below come from this machine's runs of commits a1abbee to 084ec43, the flow stages with 8 threads to placement, 10 for the clock tree and global route and 14 from detailed routing on, in build/base, unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
