@@ -1,12 +1,12 @@
 Clean-checkout pass of the base revision
 ========================================
 
-One ``make signoff NUM_CORES=12`` on a fresh clone of commit e047cc1 (frozen RTL of a1abbee, flow of e047cc1), with an empty build folder, from 2026-12-21 18:40 UTC. It ran every flow stage from synthesis to GDS, the four-state reset simulation, the own scripts on the final database (clock report, cell mix, floorplan check, scan flush) and the whole ``signoff run signoff/qfm.toml -j 12 --record``. All stages ran with 12 threads.
+One ``make signoff NUM_CORES=12`` on a fresh clone of commit e047cc1 (frozen RTL of a1abbee, flow of e047cc1), with an empty build folder, started on 2026-12-21 at 18:40 UTC. The target runs every flow stage from synthesis to GDS, the four-state reset simulation, the own scripts on the final database (clock report, cell mix, floorplan check, scan flush) and the whole ``signoff run signoff/qfm.toml -j 12 --record``. All stages ran with 12 threads. The run reached pass 14 of detailed routing (passes count from 0) and did not end (below).
 
 Stage times
 -----------
 
-Synthesis 227 s, floorplan 57 s, placement 486 s, tree 344 s, global route 2,043 s. The detailed route was still running when this record was written.
+Synthesis 227 s, floorplan 57 s, placement 486 s, tree 344 s, global route 2,043 s; the detailed route from about 19:37 UTC (below).
 
 Synthesis to global route
 -------------------------
@@ -23,10 +23,33 @@ The SRAM delay chains (3,442 BUFx2 on 541 inputs) now go in on placement estimat
 
 Setup at the end of the stage is 47 ps worse than the -21.2 ps of the incremental pass, where the chains went in on global-route parasitics. The setup repair's last row gave +0.03 ps at ``u_window.g_key[19].tag_q[7]``, and the same endpoint (from ``u_ingress.head_row_q[4]``) is the worst at -68.3 ps after the chains, their legalization and the incremental route, so that step cost the path 68 ps. Which part of it (the 3,442 buffers legalized at the SRAM pins, 1,907 of them within 30 um of the west edge, beside the FIFO column and the ingress logic, or the re-routing) was not measured.
 
-Detailed route, final stage and sign-off
-----------------------------------------
+Detailed route
+--------------
 
-Not ended when this record was written.
+The router ran with 12 threads and the cap of 15 passes that commit e047cc1 sets. Pass times and marker counts from its log:
+
+=====  ========  ==========
+Pass   Markers   Pass time
+=====  ========  ==========
+0      54,974    15.8 min
+1      21,520    18.8 min
+2      19,839    16.1 min
+3      4,804     14.1 min
+4      2,561     10.8 min
+5      1,967     9.6 min
+6      1,821     7.8 min
+7      1,662     7.1 min
+8      1,569     8.9 min
+9      1,334     10.7 min
+10     1,049     12.9 min
+11     898       16.7 min
+12     798       20.0 min
+13     789       28.2 min
+=====  ========  ==========
+
+After pass 10, 986 of the 1,049 markers (the router's report ``5_route_drc.rpt-10.rpt``) lay in the square from 60 to 80 um and 80 to 100 um, the northwest corner of the scatter SRAM field, as in the incremental pass. The passes converge more slowly than in that pass (403 markers after pass 10 there, 1,049 here), from a global route whose SRAM chains were inserted the new way.
+
+The run did not end in the working window: pass 14 had started at about 23:00 UTC, four hours and twenty minutes after the clone, and the final stage, the own scripts and the sign-off run were still to come. The run stopped with the session, so this pass gives no final database and no sign-off verdict. Commit 99fe9de caps the router at pass 10, which in this run would have ended the stage about two hours earlier.
 
 Clock gates balanced on the global routes (commit c89b8ae)
 ----------------------------------------------------------
@@ -45,8 +68,16 @@ Commit c89b8ae runs three rounds in the global-route stage. ``make grt NUM_CORES
 The stage took 3,172 s with 3 threads. Setup at the end of the stage is 38 ps better and TNS a tenth, hold at SS 32 ps better and at FF 16 ps worse (in the two-corner session, where ``axi_clk`` endpoints at FF carry the slow latency up to the divider). The change has not been taken through detailed routing or sign-off.
 
 Hold on the routed database, measured one mode and corner a session (trial)
---------------------------------------------------------------------------
+---------------------------------------------------------------------------
 
 A session for each of func and shift at SS and FF, with the extraction read back and the mode's constraints read after it with the tree counted as built, lists every endpoint short of hold. On the previous pass's ``6_final.odb`` at FF in func it found 1,873 endpoints below +5 ps, and its worst three (``u_clock_gen.ctl_rst_core_n`` -97.3 ps, ``u_window.g_key[6].sequence_q[4]/SI`` -73.5 ps, ``u_unpack.outstanding_q[33]/SI`` -43.3 ps) equal the whole sign-off run's figures, with the session's own extraction or with sign-off's SPEF. On ``5_3_fillcell.odb`` of the same pass, before the final stage, the same session read the extraction with 1,001 warnings (STA-1652, pins of the ``clock_feed`` nets not found) and gave -129.0 ps on ``u_unpack.outstanding_q[33]/SI``, so a hold ECO must be measured on the final database; the cause of the warnings was not found.
 
 An ECO round that inserts BUFx2 chains at those pins, legalizes them with every other cell locked and routes the changed nets was tried once, from a list made with the flow's constraints (7,024 buffers on 2,153 pins). Its detailed route needed 30 GB with 3 threads and stopped after 14 minutes with DRT-1231 on a pin with a chain (``u_window.g_key[12].tag_q[5]/SE``). The round is not in the flow.
+
+Next steps
+----------
+
+- Run ``make signoff`` again from a clean checkout, now with the gate balance at global route (c89b8ae) and the router capped at pass 10 (99fe9de). From this pass's stage times, with 12 threads: about 15 minutes to the tree, 55 minutes of global route (its repairs run mostly on one thread), 135 minutes of detailed route, and 30 minutes for the final stage, the own scripts and sign-off: about four hours.
+- Find what the new SRAM chain insertion costs setup at global route (68 ps on the worst path), for instance by placing each chain along its net rather than all at the SRAM pin.
+- Keep logic out of the scatter field's northwest corner, where the router leaves nearly all of its markers, as the channel mouths already are.
+- Hold ECO on the final database: measure there (the sessions above equal sign-off), retry the detailed route on DRT-1231, and run it alone, since its router needed 30 GB.

@@ -8,7 +8,7 @@ The picture shows the routed base revision on M4 to M7: the four FIFO SRAMs on t
 
 ## Status
 
-The RTL of both revisions was frozen at commit 75a4c17 and changed once since, in commit a1abbee, because the bench run `reset_overlap` failed on it (doc/design_review.rst, L5). The base revision has been taken from synthesis through placement, clock tree, global and detailed routing, fill and GDS on that RTL, with the flow of commit 084ec43 (runs/full_pass.rst). A single `make signoff NUM_CORES=12` from a clean clone of commit e047cc1 was started on 2026-12-21 at 18:40 UTC and had reached detailed routing when this status was written; its record is runs/clean_pass.rst. Commit c89b8ae, after it, balances the clock gates again at global route and was measured through global route only. The block is not signed off. Figures below come from this machine's runs of commits a1abbee to 084ec43, the flow stages with 8 threads to placement, 10 for the clock tree and global route and 14 from detailed routing on, in build/base, unless a row says otherwise.
+The RTL of both revisions was frozen at commit 75a4c17 and changed once since, in commit a1abbee, because the bench run `reset_overlap` failed on it (doc/design_review.rst, L5). The base revision has been taken from synthesis through placement, clock tree, global and detailed routing, fill and GDS on that RTL, with the flow of commit 084ec43, and given a whole sign-off verdict (SIGNOFF OPEN) from that incremental build (runs/full_pass.rst). A single `make signoff NUM_CORES=12` from a clean clone of commit e047cc1 reproduced that pass's figures up to the tree, reached pass 14 of detailed routing in four hours and twenty minutes, and did not end within the working window, so no clean-checkout run has yet given a verdict (runs/clean_pass.rst). Commits after it balance the clock gates again at global route (c89b8ae, measured through global route only) and cap the router at pass 10 (99fe9de). The block is not signed off. Figures below come from this machine's runs of commits a1abbee to 084ec43, the flow stages with 8 threads to placement, 10 for the clock tree and global route and 14 from detailed routing on, in build/base, unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -22,7 +22,7 @@ The RTL of both revisions was frozen at commit 75a4c17 and changed once since, i
 | setup WNS at SS, placed, ideal clocks | at least 0 | base -6.9 ps (TNS -0.09 ns), final drop -302.0 ps | `make place` |
 | insertion delay, skew at SS | 350 ps (420 ps on axi_clk), 80 ps | clk 473.5 ps, 133.9 ps; axi_clk 337.1 ps, 4.9 ps (after the tree stage 387.3 ps, 101.5 ps) | `make clock-report CLOCK_STAGE=6_final` |
 | insertion delay, skew at FF | as at SS | clk 350.2 ps, 116.5 ps; axi_clk 197.9 ps, 4.3 ps | same run |
-| setup and hold at global route | at least 0 at SS and FF | setup -21.2 ps (SS), hold -113.4 ps (SS) and -85.2 ps (FF), both corners in one session | runs/full_pass.rst |
+| setup and hold at global route | at least 0 at SS and FF | setup -21.2 ps (SS), hold -113.4 ps (SS) and -85.2 ps (FF), both corners in one session; on e047cc1 (clean clone) setup -68.3 ps; with the gate balance of c89b8ae setup -30.2 ps (TNS -2.2 ns), hold -81.4 ps (SS) and -100.8 ps (FF) | runs/full_pass.rst, runs/clean_pass.rst |
 | setup and hold at sign-off | at least 0 in every mode and corner | setup -128.9 ps (SS, 1,846 endpoints), hold -60.8 ps (SS), -97.3 ps (FF) | whole sign-off run |
 | SLVT share, hold-buffer area | 32%, 10% | 8.90%, 3.82% | `make cell-mix CLOCK_STAGE=6_final` |
 | pins of the two revisions | equal | 1,221 pins and the die equal | `make compare-pins` at placement |
@@ -34,8 +34,10 @@ The RTL of both revisions was frozen at commit 75a4c17 and changed once since, i
 Closed: the specification and interface (doc/), the review table with a test or run for every finding, the full-size RTL for both revisions, the testbench with its locked goals met on the RTL, coverage and the mutant proofs in CI, constraints by mode, the flow of the base revision from RTL to GDS with 16 scan chains stitched, the pin comparison of the two revisions at placement, and the outline derivation at freeze (doc/spec.rst, Floorplan).
 
 Open:
-- setup and hold at sign-off (signoff/pending, qfm:slack). Both come mostly from the clock tree, whose routed insertion delay (473.5 ps at SS) and skew (133.9 ps) miss their limits by 124 and 54 ps: the tree is built against M5 wire estimates and routed on M4 to M7, the free register tree arrives late and the gated branches early. The flow repairs only the worst fifth of setup endpoints at global route, and after the tree only the SRAM inputs get hold fixes (delay chains); a hold ECO round on the routed database is drafted but not run (runs/full_pass.rst);
-- 243 router markers, with the one DRC marker and the 29 LVS shorts among them, at the northwest corner of the scatter SRAM field, where the first pass had already found them and the channel-mouth blockages do not reach;
+- one `make signoff` from a clean checkout to GDS and a whole verdict: the run of e047cc1 did not end in the working window (runs/clean_pass.rst). With the router capped at pass 10 a whole run is expected to take about four hours;
+- setup and hold at sign-off (signoff/pending, qfm:slack). Both come mostly from the clock tree, whose routed insertion delay (473.5 ps at SS) and skew (133.9 ps) miss their limits by 124 and 54 ps: the tree is built against M5 wire estimates and routed on M4 to M7, the free register tree arrives late and the gated branches early. Commit c89b8ae balances the gates again on the global routes, which took setup at the end of global route from -68.3 to -30.2 ps; it has not been routed. The flow repairs only the worst fifth of setup endpoints at global route, and after the tree only the SRAM inputs get hold fixes (delay chains). A hold ECO round on the routed database was tried once and stopped in detailed routing (DRT-1231); it is not in the flow (runs/clean_pass.rst);
+- the SRAM delay chains, inserted on placement estimates since e047cc1 (40 s instead of 40 minutes), left setup at -68.3 ps at the end of global route in the clean-checkout run, where the repair before them had reached +0.03 ps on the same endpoint, against -21.2 ps after the older insertion; which part of the insertion costs it was not measured;
+- 243 router markers in the incremental pass (789 after pass 13 of the clean-checkout run), with the one DRC marker and the 29 LVS shorts among them, at the northwest corner of the scatter SRAM field, where the first pass had already found them and the channel-mouth blockages do not reach;
 - clock port skew, clock slew at TT, data slew on 445 pins at SS, and IR drop on VDD 3.10% against 3%;
 - the typical-only SRAM views make every path through an SRAM, the power (102.5 mW at SS) and the IR drop estimates;
 - the final drop's clock tree, routing and sign-off. With the channel-mouth blockages it places at 47.5% with setup -302.0 ps at SS (ideal clocks), against +18.3 ps without them; its bench, coverage and the pin comparison at placement pass;
@@ -67,7 +69,7 @@ It runs the bench, its mutants and coverage on the RTL of both revisions, the fo
 | `make clock-report cell-mix CLOCK_STAGE=...` | insertion delay and skew at each corner (with `CLOCK_DETAIL=1`, arrivals by branch), SLVT share and hold-buffer area of a stage's database |
 | `make final-image` | the routed layout picture |
 | `make views` | hand-off views in build/REV/views: timing models at SS and FF, each from a session of its own, the abstract LEF, netlist, SPEF, GDS and the constraints by mode |
-| `make signoff` | the base revision to GDS, the own scripts on its final database, and the whole `signoff run`, recorded in runs/signoff.csv |
+| `make signoff` | the base revision to GDS, the own scripts on its final database, and the whole `signoff run`, recorded in runs/signoff.csv; from a clean checkout it takes hours (runs/clean_pass.rst, Next steps) |
 | `make scan-flush` | shifts patterns through the 16 chains of the placed netlist (`scripts/scan_flush.sh`) |
 | `make compare-pins PIN_STAGE=...` | pins and die outline of both revisions at one stage (default `3_place`), which must be equal (`scripts/compare_pins.sh`) |
 
