@@ -200,7 +200,9 @@ foreach move $moves {
     set driver_net $net
     for {set stage 0} {$stage < $stages} {incr stage} {
       set name "${::clock_balance_prefix}_[incr feed_count]"
-      set feed [odb::dbNet_create $block $name]
+      # Net and buffer get different names. With one name, the extraction's nodes on the net read as pins of the
+      # buffer (STA-1652) until the final stage renamed the net, and hold read before it was up to 86 ps off.
+      set feed [odb::dbNet_create $block ${name}_net]
       $feed setSigType CLOCK
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $name]
       [$buffer findITerm A] connect $driver_net

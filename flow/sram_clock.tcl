@@ -67,7 +67,8 @@ foreach entry $::sram_clock_pins {
       set source_net [[$driver findITerm A] getNet]
     }
     set name "sram_clock_feed_[incr feed_count]"
-    set feed [odb::dbNet_create $block $name]
+    # net and buffer get different names, as in clock_balance.tcl
+    set feed [odb::dbNet_create $block ${name}_net]
     $feed setSigType CLOCK
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_feed_buffer] $name]
     [$buffer findITerm A] connect $source_net
