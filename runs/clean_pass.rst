@@ -70,7 +70,7 @@ The stage took 3,172 s with 3 threads. Setup at the end of the stage is 38 ps be
 Hold on the routed database, measured one mode and corner a session (trial)
 ---------------------------------------------------------------------------
 
-A session for each of func and shift at SS and FF, with the extraction read back and the mode's constraints read after it with the tree counted as built, lists every endpoint short of hold. On the previous pass's ``6_final.odb`` at FF in func it found 1,873 endpoints below +5 ps, and its worst three (``u_clock_gen.ctl_rst_core_n`` -97.3 ps, ``u_window.g_key[6].sequence_q[4]/SI`` -73.5 ps, ``u_unpack.outstanding_q[33]/SI`` -43.3 ps) equal the whole sign-off run's figures, with the session's own extraction or with sign-off's SPEF. On ``5_3_fillcell.odb`` of the same pass, before the final stage, the same session read the extraction with 1,001 warnings (STA-1652, pins of the ``clock_feed`` nets not found) and gave -129.0 ps on ``u_unpack.outstanding_q[33]/SI``, so a hold ECO must be measured on the final database; the cause of the warnings was not found.
+A session for each of func and shift at SS and FF, with the extraction read back and the mode's constraints read after it with the tree counted as built, lists every endpoint short of hold. On the previous pass's ``6_final.odb`` at FF in func it found 1,873 endpoints below +5 ps, and its worst three (``u_clock_gen.ctl_rst_core_n`` -97.3 ps, ``u_window.g_key[6].sequence_q[4]/SI`` -73.5 ps, ``u_unpack.outstanding_q[33]/SI`` -43.3 ps) equal the whole sign-off run's figures, with the session's own extraction or with sign-off's SPEF. On ``5_3_fillcell.odb`` of the same pass, before the final stage, the same session read the extraction with 1,001 warnings (STA-1652, pins of the ``clock_feed`` nets not found) and gave -129.0 ps on ``u_unpack.outstanding_q[33]/SI``, so a hold ECO must be measured on the final database. The warnings came from the clock feed nets, which carried their buffers' names (``clock_feed_4`` was both a net and a buffer in ``5_3_fillcell.odb``; in ``6_final.odb`` the net had another name). Commit 9842410 names the nets apart; the tree stage rerun with it gave the same figures and no net named as an instance.
 
 An ECO round that inserts BUFx2 chains at those pins, legalizes them with every other cell locked and routes the changed nets was tried once, from a list made with the flow's constraints (7,024 buffers on 2,153 pins). Its detailed route needed 30 GB with 3 threads and stopped after 14 minutes with DRT-1231 on a pin with a chain (``u_window.g_key[12].tag_q[5]/SE``). The round is not in the flow.
 
