@@ -8,7 +8,7 @@ The picture shows the routed base revision on M4 to M7: the four FIFO SRAMs on t
 
 ## Status
 
-The RTL of both revisions was frozen at commit 75a4c17 and changed once since, in commit a1abbee, because the bench run `reset_overlap` failed on it (doc/design_review.rst, L5). The base revision has been taken from synthesis through placement, clock tree, global and detailed routing, fill and GDS on that RTL, with the flow of commit 084ec43, and given a whole sign-off verdict (SIGNOFF OPEN) from that incremental build (runs/full_pass.rst). A single `make signoff NUM_CORES=12` from a clean clone of commit e047cc1 reproduced that pass's figures up to the tree, reached the last pass of detailed routing after five hours, and did not end within the working window, so no clean-checkout run has yet given a verdict (runs/clean_pass.rst). Commits after it balance the clock gates again at global route (c89b8ae, measured through global route only) and cap the router at pass 10 (99fe9de). The block is not signed off. Figures below come from this machine's runs of commits a1abbee to 084ec43, the flow stages with 8 threads to placement, 10 for the clock tree and global route and 14 from detailed routing on, in build/base, unless a row says otherwise.
+The RTL of both revisions was frozen at commit 75a4c17 and changed once since, in commit a1abbee, because the bench run `reset_overlap` failed on it (doc/design_review.rst, L5). The base revision has been taken from synthesis through placement, clock tree, global and detailed routing, fill and GDS on that RTL, with the flow of commit 084ec43, and given a whole sign-off verdict (SIGNOFF OPEN) from that incremental build (runs/full_pass.rst). A single `make signoff NUM_CORES=12` from a clean clone of commit e047cc1 reproduced that pass's figures up to the tree, reached the last pass of detailed routing after five hours, and did not end within the working window, so no clean-checkout run has yet given a verdict (runs/clean_pass.rst). Commits after it balance the clock gates again at global route (c89b8ae, measured through global route only), cap the router at pass 10 (99fe9de) and name the clock feed nets apart from their buffers (9842410, tree stage rerun with the same figures). The block is not signed off. Figures below come from this machine's runs of commits a1abbee to 084ec43, the flow stages with 8 threads to placement, 10 for the clock tree and global route and 14 from detailed routing on, in build/base, unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
