@@ -41,7 +41,8 @@ compare-pins:
 # the base revision to GDS, the own scripts on its final database, then the whole sign-off run, recorded
 signoff: final xcheck
 	status=0; \
-	$(MAKE) --no-print-directory clock-report cell-mix CLOCK_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory cell-mix CLOCK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	scripts/scan_flush.sh --odb $(RESULTS)/6_final.odb --chains $(REPORTS)/scan_chains.txt --out $(CHECKS)/scan_flush_final_$(REV) || status=1; \
 	$(SIGNOFF) --record --out $(CHECKS)/signoff || status=1; \
