@@ -1,12 +1,12 @@
 Clean-checkout pass of the base revision
 ========================================
 
-One ``make signoff NUM_CORES=12`` on a fresh clone of commit e047cc1 (frozen RTL of a1abbee, flow of e047cc1), with an empty build folder, started on 2026-12-21 at 18:40 UTC. The target runs every flow stage from synthesis to GDS, the four-state reset simulation, the own scripts on the final database (clock report, cell mix, floorplan check, scan flush) and the whole ``signoff run signoff/qfm.toml -j 12 --record``. All stages ran with 12 threads. The run finished detailed routing and reached the final stage, and did not end in the working window (below).
+One ``make signoff NUM_CORES=12`` on a fresh clone of commit e047cc1 (frozen RTL of a1abbee, flow of e047cc1), with an empty build folder, started on 2026-12-21 at 18:40 UTC. The target runs every flow stage from synthesis to GDS, the four-state reset simulation, the own scripts on the final database (clock report, cell mix, floorplan check, scan flush) and the whole ``signoff run signoff/qfm.toml -j 12 --record``. The stages to the route ran with 12 threads. The run finished detailed routing and was stopped in the final stage at the end of the working window; the same target, restarted in the same clone with 3 threads, ran the final stage, the own scripts and sign-off to the verdict SIGNOFF OPEN (below).
 
 Stage times
 -----------
 
-Synthesis 227 s, floorplan 57 s, placement 486 s, tree 344 s, global route 2,043 s; the detailed route from about 19:37 UTC (below).
+Synthesis 227 s, floorplan 57 s, placement 486 s, tree 344 s, global route 2,043 s, detailed route and fill 16,396 s (12 threads); final stage 381 s and sign-off 2,525 s (3 threads, after the restart).
 
 Synthesis to global route
 -------------------------
@@ -51,7 +51,44 @@ Pass   Markers   Pass time
 
 After pass 10, 986 of the 1,049 markers (the router's report ``5_route_drc.rpt-10.rpt``) lay in the square from 60 to 80 um and 80 to 100 um, the northwest corner of the scatter SRAM field, as in the incremental pass. The passes converge more slowly than in that pass (403 markers after pass 10 there, 1,049 here), from a global route whose SRAM chains were inserted the new way.
 
-The stage ended after 16,396 s (4 h 33 min of detailed routing, fill included) with 752 markers, 703 of them in the square from 60 to 80 um and 80 to 100 um; the router's antenna check found no violation. The final stage was running at 00:07 UTC, five and a half hours after the clone, with the own scripts and the sign-off run still to come. The session's working window ended before them, so this pass gives no final figures and no sign-off verdict. Commit 99fe9de caps the router at pass 10, which in this run would have ended the stage 136 minutes earlier (passes 11 to 15), at 1,049 markers instead of 752.
+The stage ended after 16,396 s (4 h 33 min of detailed routing, fill included) with 752 markers, 703 of them in the square from 60 to 80 um and 80 to 100 um; the router's antenna check found no violation. Commit 99fe9de caps the router at pass 10, which in this run would have ended the stage 136 minutes earlier (passes 11 to 15), at 1,049 markers instead of 752.
+
+Final stage, own scripts and sign-off
+-------------------------------------
+
+The working window ended at 00:07 UTC while the final stage ran, and the stop ended the run. On 2026-12-22 at 00:34 UTC ``make signoff NUM_CORES=3`` was started again in the same clone, on the same commit and build folder: every stage up to the route found its inputs unchanged and kept its results, and the target ran the final stage (381 s), the four-state reset simulation, the own scripts and ``signoff run signoff/qfm.toml -j 3 --record`` (2,525 s), ending at 01:30 UTC. Apart from that restart, this is a whole run from a clean checkout to GDS and a sign-off verdict. Its figures:
+
+::
+
+    clock report, SS   clk 9,747 sinks (20 SRAM pins)  insertion 475.7 ps (limit 350)  skew 135.7 ps (limit 80)  MISS
+                       axi_clk 55 sinks                 insertion 339.0 ps (limit 420)  skew   5.1 ps                 ok
+    clock report, FF   clk                              insertion 352.9 ps              skew 118.6 ps                  MISS
+                       axi_clk                          insertion 199.4 ps              skew   4.5 ps                  ok
+    cell mix           82,410 cells, 11,001.5 um2; SLVT 8.90% (limit 32); hold buffers 3.82% of cell area (limit 10)
+    floorplan check    0 misses (utilization at placement 38.5%)
+    scan flush         16 of 16 chains on 6_final.odb
+    reset simulation   control outputs known in the 50 cycles after release
+
+``make signoff`` ran the clock report and the cell mix in one make call, so the clock report's miss stopped it before the cell mix; the cell mix above was run by hand with ``make cell-mix CLOCK_STAGE=6_final`` in the same clone afterwards, and commit 3cb27d3 gives each script a make call of its own.
+
+The sign-off verdict was SIGNOFF OPEN: 20 checks pass, seven are open under the rows of signoff/pending (routing, ir, drc, lvs, slack, clocks, electrical), none failed. Lock was not applicable there (the clone has no locked limits beside it to compare); ``signoff run signoff/qfm.toml --only lock`` in the project's own checkout passed. Excerpt:
+
+::
+
+    routing     752 markers: Lef58EolKeepOut 348, Short 185, Lef58SpacingEndOfLine 95, Metal Spacing 78,
+                Lef58CutSpacingTable 38, Cut Short 8; 461 of them in the 10 um square at 70, 80 um
+    lvs         34 shorts (VDD to _020369_ among them), at the routing markers
+    drc         M5.S.2 twice at (80.17, 90.73) um, on the 77 windows that the deck ran
+    ir          VDD 3.09% (limit 3), 21.6 mV at clock_feed_5 (122.4, 86.1) um
+    slack       setup func SS -161.7 ps, u_pack.g_position[15].group_select_q[2] to u_pack.pack_slots[475],
+                2,599 of 20,535 endpoints; setup TT and FF met
+                hold func SS -64.3 ps (203 endpoints), TT -73.6 ps (599), FF -99.5 ps (1,418),
+                u_clock_gen.u_ctl_reset_sync.u_stage1 to ctl_rst_core_n at FF, window key sequence SI pins otherwise;
+                shift SS -64.3, TT -73.6, FF -76.7 ps
+    clocks      port skew at SS 63.3 ps (limit 50, 290 of 897 port registers), clock slew at TT 152.6 ps on 66 pins
+    electrical  data slew over 320 ps on 491 pins at SS (worst 430.6 ps), 159 at TT and FF
+
+The markers, shorts and the DRC marker sit in one place: the pack crossbar's multiplexers (AO32x1 and AO221x1, 123 and 43 of the cells between 65 and 75 um and 83 and 92 um) are placed at the northwest corner of the scatter SRAM field, at a cell density of 43 to 55% in 5 um bins, and their select nets each reach 20 or more of them (``net16054``, ``net15929``); the nets with most markers are these select and data nets. That placement, read on the final database, is the cause as far as it was looked at; no change to it was tried.
 
 Clock gates balanced on the global routes (commit c89b8ae)
 ----------------------------------------------------------

@@ -10,11 +10,11 @@ qfm,core_area_um2,35694
 qfm,die_area_um2,36532.1
 qfm,excepted_endpoints,24
 qfm,exceptions,7
-qfm,hold_slack_ns,-0.0973
+qfm,hold_slack_ns,-0.099532
 qfm,max_delays_ns,1
 qfm,period_ns,1
-qfm,power_mw,102.549
-qfm,setup_slack_ns,-0.128869
+qfm,power_mw,102.557
+qfm,setup_slack_ns,-0.161731
 qfm,synth_cells,71534
 qfm,timed_endpoints,52270
-qfm,wire_length_um,911046
+qfm,wire_length_um,911857

@@ -8,7 +8,7 @@ The picture shows the routed base revision on M4 to M7: the four FIFO SRAMs on t
 
 ## Status
 
-The RTL of both revisions was frozen at commit 75a4c17 and changed once since, in commit a1abbee, because the bench run `reset_overlap` failed on it (doc/design_review.rst, L5). The base revision has been taken from synthesis through placement, clock tree, global and detailed routing, fill and GDS on that RTL, with the flow of commit 084ec43, and given a whole sign-off verdict (SIGNOFF OPEN) from that incremental build (runs/full_pass.rst). A single `make signoff NUM_CORES=12` from a clean clone of commit e047cc1 reproduced that pass's figures up to the tree, finished detailed routing after five and a half hours (752 markers), and did not end within the working window, so no clean-checkout run has yet given a verdict (runs/clean_pass.rst). Commits after it balance the clock gates again at global route (c89b8ae, measured through global route only), cap the router at pass 10 (99fe9de) and name the clock feed nets apart from their buffers (9842410, tree stage rerun with the same figures). The block is not signed off. Figures below come from this machine's runs of commits a1abbee to 084ec43, the flow stages with 8 threads to placement, 10 for the clock tree and global route and 14 from detailed routing on, in build/base, unless a row says otherwise.
+The RTL of both revisions was frozen at commit 75a4c17 and changed once since, in commit a1abbee, because the bench run `reset_overlap` failed on it (doc/design_review.rst, L5). The base revision has been taken from synthesis through placement, clock tree, global and detailed routing, fill and GDS on that RTL, with the flow of commit 084ec43, and given a whole sign-off verdict (SIGNOFF OPEN) from that incremental build (runs/full_pass.rst). A single `make signoff NUM_CORES=12` from a clean clone of commit e047cc1 reproduced that pass's figures up to the tree, finished detailed routing after five and a half hours (752 markers), was stopped in the final stage at the end of a working window, and, restarted in the same clone with 3 threads, ran the final stage, the own scripts and the whole sign-off run to SIGNOFF OPEN (20 checks pass; routing, ir, drc, lvs, slack, clocks and electrical open under their pending rows; setup -161.7 ps at SS, hold -99.5 ps at FF; runs/clean_pass.rst, runs/signoff.csv). Commits after it balance the clock gates again at global route (c89b8ae, measured through global route only), cap the router at pass 10 (99fe9de) and name the clock feed nets apart from their buffers (9842410, tree stage rerun with the same figures). The block is not signed off. Figures below come from this machine's runs of commits a1abbee to 084ec43, the flow stages with 8 threads to placement, 10 for the clock tree and global route and 14 from detailed routing on, in build/base, unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -34,7 +34,7 @@ The RTL of both revisions was frozen at commit 75a4c17 and changed once since, i
 Closed: the specification and interface (doc/), the review table with a test or run for every finding, the full-size RTL for both revisions, the testbench with its locked goals met on the RTL, coverage and the mutant proofs in CI, constraints by mode, the flow of the base revision from RTL to GDS with 16 scan chains stitched, the pin comparison of the two revisions at placement, and the outline derivation at freeze (doc/spec.rst, Floorplan).
 
 Open:
-- one `make signoff` from a clean checkout to GDS and a whole verdict: the run of e047cc1 did not end in the working window (runs/clean_pass.rst). With the router capped at pass 10 a whole run is expected to take about four hours;
+- one `make signoff` from a clean checkout to GDS and a whole verdict without a restart, on the flow of the current commit: the run of e047cc1 needed a restart for its last 56 minutes (runs/clean_pass.rst). With the router capped at pass 10 a whole run is expected to take about four hours;
 - setup and hold at sign-off (signoff/pending, qfm:slack). Both come mostly from the clock tree, whose routed insertion delay (473.5 ps at SS) and skew (133.9 ps) miss their limits by 124 and 54 ps: the tree is built against M5 wire estimates and routed on M4 to M7, the free register tree arrives late and the gated branches early. Commit c89b8ae balances the gates again on the global routes, which took setup at the end of global route from -68.3 to -30.2 ps; it has not been routed. The flow repairs only the worst fifth of setup endpoints at global route, and after the tree only the SRAM inputs get hold fixes (delay chains). A hold ECO round on the routed database was tried once and stopped in detailed routing (DRT-1231); it is not in the flow (runs/clean_pass.rst);
 - the SRAM delay chains, inserted on placement estimates since e047cc1 (40 s instead of 40 minutes), left setup at -68.3 ps at the end of global route in the clean-checkout run, where the repair before them had reached +0.03 ps on the same endpoint, against -21.2 ps after the older insertion; which part of the insertion costs it was not measured;
 - 243 router markers in the incremental pass (752 after the clean-checkout run's last pass), with the one DRC marker and the 29 LVS shorts among them, at the northwest corner of the scatter SRAM field, where the first pass had already found them and the channel-mouth blockages do not reach;
