@@ -5,16 +5,16 @@ qfm,bench_merge_rate_pct,16
 qfm,bench_quads_per_kcycle,2000
 qfm,bench_token_to_record_max_cycles,4
 qfm,bench_warp_gap_min_cycles,4
-qfm,cell_area_um2,11001.5
+qfm,cell_area_um2,10840.6
 qfm,core_area_um2,35694
 qfm,die_area_um2,36532.1
 qfm,excepted_endpoints,24
 qfm,exceptions,7
-qfm,hold_slack_ns,-0.099532
+qfm,hold_slack_ns,-0.10511
 qfm,max_delays_ns,1
 qfm,period_ns,1
-qfm,power_mw,102.557
-qfm,setup_slack_ns,-0.161731
+qfm,power_mw,102.232
+qfm,setup_slack_ns,-0.154809
 qfm,synth_cells,71534
 qfm,timed_endpoints,52270
-qfm,wire_length_um,911857
+qfm,wire_length_um,905183
