@@ -4,11 +4,11 @@ Otsego-QFM is the quad fragment merging unit of a GPU pixel front end, one per g
 
 ![routed base revision](runs/final_base.png)
 
-The picture shows the routed base revision on M4 to M7: the four FIFO SRAMs on the west edge, the twelve scatter SRAMs in mirrored pairs on the south-east, and the logic above and between them (runs/full_pass.rst).
+The picture shows the routed base revision on M4 to M7 from the clean-checkout run of commit ac559bf: the four FIFO SRAMs on the west edge, the twelve scatter SRAMs in mirrored pairs on the south-east, and the logic above and between them (runs/clean_pass.rst).
 
 ## Status
 
-The RTL of both revisions was frozen at commit 75a4c17 and changed once since, in commit a1abbee, because the bench run `reset_overlap` failed on it (doc/design_review.rst, L5). The base revision has been taken from synthesis through placement, clock tree, global and detailed routing, fill and GDS on that RTL, with the flow of commit 084ec43, and given a whole sign-off verdict (SIGNOFF OPEN) from that incremental build (runs/full_pass.rst). A single `make signoff NUM_CORES=12` from a clean clone of commit e047cc1 reproduced that pass's figures up to the tree, finished detailed routing after five and a half hours (752 markers), was stopped in the final stage at the end of a working window, and, restarted in the same clone with 3 threads, ran the final stage, the own scripts and the whole sign-off run to SIGNOFF OPEN (20 checks pass; routing, ir, drc, lvs, slack, clocks and electrical open under their pending rows; setup -161.7 ps at SS, hold -99.5 ps at FF; runs/clean_pass.rst, runs/signoff.csv). Commits after it balance the clock gates again at global route (c89b8ae, measured through global route only), cap the router at pass 10 (99fe9de) and name the clock feed nets apart from their buffers (9842410, tree stage rerun with the same figures). The block is not signed off. Figures below come from this machine's runs of commits a1abbee to 084ec43, the flow stages with 8 threads to placement, 10 for the clock tree and global route and 14 from detailed routing on, in build/base, unless a row says otherwise.
+The RTL of both revisions was frozen at commit 75a4c17 and changed once since, in commit a1abbee, because the bench run `reset_overlap` failed on it (doc/design_review.rst, L5). One `make signoff NUM_CORES=12` on a fresh clone of commit ac559bf, with an empty build folder, took the base revision from synthesis to GDS, ran the own scripts on the final database and the whole sign-off run, in 2 h 20 min with no restart (runs/clean_pass.rst). Its verdict was SIGNOFF FAIL only because nothing failed any more under the pending row for IR drop; with that row removed and the other rows given the run's figures (commit fd0da86), the sign-off run repeated on the same databases gave SIGNOFF OPEN: 21 checks pass, and routing, drc, lvs, slack, clocks and electrical are open under their rows in signoff/pending. The block is not signed off. Figures below come from that run of ac559bf unless a row names another; the RTL figures come from `make function` on a1abbee, whose RTL ac559bf keeps. An earlier clean-checkout run of e047cc1 and the incremental pass of 084ec43 are recorded in runs/clean_pass.rst and runs/full_pass.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -20,26 +20,27 @@ The RTL of both revisions was frozen at commit 75a4c17 and changed once since, i
 | cells, base / final drop | about 50,000 (sign-off size 100,000) | 71,534 / 88,019 (final drop on 75a4c17) | `make synth` |
 | utilization at placement | final drop 48%, base near 44% | final drop 47.5%, base 38.5% | `make check-floorplan` |
 | setup WNS at SS, placed, ideal clocks | at least 0 | base -6.9 ps (TNS -0.09 ns), final drop -302.0 ps | `make place` |
-| insertion delay, skew at SS | 350 ps (420 ps on axi_clk), 80 ps | clk 473.5 ps, 133.9 ps; axi_clk 337.1 ps, 4.9 ps (after the tree stage 387.3 ps, 101.5 ps) | `make clock-report CLOCK_STAGE=6_final` |
-| insertion delay, skew at FF | as at SS | clk 350.2 ps, 116.5 ps; axi_clk 197.9 ps, 4.3 ps | same run |
-| setup and hold at global route | at least 0 at SS and FF | setup -21.2 ps (SS), hold -113.4 ps (SS) and -85.2 ps (FF), both corners in one session; on e047cc1 (clean clone) setup -68.3 ps; with the gate balance of c89b8ae setup -30.2 ps (TNS -2.2 ns), hold -81.4 ps (SS) and -100.8 ps (FF) | runs/full_pass.rst, runs/clean_pass.rst |
-| setup and hold at sign-off | at least 0 in every mode and corner | setup -128.9 ps (SS, 1,846 endpoints), hold -60.8 ps (SS), -97.3 ps (FF) | whole sign-off run |
-| SLVT share, hold-buffer area | 32%, 10% | 8.90%, 3.82% | `make cell-mix CLOCK_STAGE=6_final` |
+| insertion delay, skew at SS | 350 ps (420 ps on axi_clk), 80 ps | clk 446.1 ps, 142.7 ps; axi_clk 370.2 ps, 5.1 ps | `make clock-report CLOCK_STAGE=6_final` in the run of ac559bf |
+| insertion delay, skew at FF | as at SS | clk 325.7 ps, 130.2 ps; axi_clk 219.9 ps, 4.4 ps | same run |
+| setup and hold at global route | at least 0 at SS and FF | setup -30.2 ps (SS, TNS -2.2 ns), hold -81.4 ps (SS) and -100.8 ps (FF), both corners in the flow's one session | run of ac559bf (runs/clean_pass.rst) |
+| setup and hold at sign-off | at least 0 in every mode and corner | setup -154.8 ps (func, SS, 2,046 endpoints; met at TT and FF and in shift), hold -94.1 ps (SS), -103.1 ps (TT), -105.1 ps (FF, 1,104 endpoints in func) | whole sign-off run of ac559bf |
+| SLVT share, hold-buffer area | 32%, 10% | 8.98%, 3.88% | `make cell-mix CLOCK_STAGE=6_final`, by hand in the clone of ac559bf (runs/clean_pass.rst) |
 | pins of the two revisions | equal | 1,221 pins and the die equal | `make compare-pins` at placement |
-| IR drop | 3% per rail | VDD 3.10% (static) | whole sign-off run |
-| scan flush | every chain shifts | 16 of 16 on the final netlist (zero delay) | `scripts/scan_flush.sh` on 6_final.odb |
+| IR drop | 3% per rail | VDD 2.34%, VSS 1.64% (static) | whole sign-off run of ac559bf |
+| scan flush | every chain shifts | 16 of 16 on the final netlist (zero delay) | `scripts/scan_flush.sh` on 6_final.odb in the run of ac559bf |
 | no unknown control output after reset | 0 | 0 | `make xcheck` |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: routing, drc, lvs, slack, clocks, electrical and ir open, 21 checks pass | signoff/pending, runs/signoff.csv |
+| router markers | 0 | 523 after pass 10 (the cap), 511 of the 524 routing-check items between 60 and 85 um x 80 and 100 um | run of ac559bf |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: routing, drc, lvs, slack, clocks and electrical open, 21 checks pass | signoff/pending, runs/signoff.csv (sign-off repeated on the ac559bf clone's databases) |
 
-Closed: the specification and interface (doc/), the review table with a test or run for every finding, the full-size RTL for both revisions, the testbench with its locked goals met on the RTL, coverage and the mutant proofs in CI, constraints by mode, the flow of the base revision from RTL to GDS with 16 scan chains stitched, the pin comparison of the two revisions at placement, and the outline derivation at freeze (doc/spec.rst, Floorplan).
+Closed: the specification and interface (doc/), the review table with a test or run for every finding, the full-size RTL for both revisions, the testbench with its locked goals met on the RTL, coverage and the mutant proofs in CI, constraints by mode, the flow of the base revision from RTL to GDS with 16 scan chains stitched, one `make signoff` from a clean checkout to GDS and a whole verdict in both modes at every corner (ac559bf), the pin comparison of the two revisions at placement, and the outline derivation at freeze (doc/spec.rst, Floorplan).
 
 Open:
-- one `make signoff` from a clean checkout to GDS and a whole verdict without a restart, on the flow of the current commit: the run of e047cc1 needed a restart for its last 56 minutes (runs/clean_pass.rst). With the router capped at pass 10 a whole run is expected to take about four hours;
-- setup and hold at sign-off (signoff/pending, qfm:slack). Both come mostly from the clock tree, whose routed insertion delay (473.5 ps at SS) and skew (133.9 ps) miss their limits by 124 and 54 ps: the tree is built against M5 wire estimates and routed on M4 to M7, the free register tree arrives late and the gated branches early. Commit c89b8ae balances the gates again on the global routes, which took setup at the end of global route from -68.3 to -30.2 ps; it has not been routed. The flow repairs only the worst fifth of setup endpoints at global route, and after the tree only the SRAM inputs get hold fixes (delay chains). A hold ECO round on the routed database was tried once and stopped in detailed routing (DRT-1231); it is not in the flow (runs/clean_pass.rst);
-- the SRAM delay chains, inserted on placement estimates since e047cc1 (40 s instead of 40 minutes), left setup at -68.3 ps at the end of global route in the clean-checkout run, where the repair before them had reached +0.03 ps on the same endpoint, against -21.2 ps after the older insertion; which part of the insertion costs it was not measured;
-- 243 router markers in the incremental pass (752 after the clean-checkout run's last pass), with the one DRC marker and the 29 LVS shorts among them, at the northwest corner of the scatter SRAM field, where the first pass had already found them and the channel-mouth blockages do not reach;
-- clock port skew, clock slew at TT, data slew on 445 pins at SS, and IR drop on VDD 3.10% against 3%;
-- the typical-only SRAM views make every path through an SRAM, the power (102.5 mW at SS) and the IR drop estimates;
+- setup and hold at sign-off (signoff/pending, qfm:slack): setup -154.8 ps at SS, hold down to -105.1 ps at FF. Both come mostly from the clock tree, whose routed insertion delay (446.1 ps at SS) and skew (142.7 ps) miss their limits by 96 and 63 ps (pending rows clock_insertion_clk, clock_skew_clk): the free register tree arrives late and the gated branches early, even after the gates are balanced again on the global routes (c89b8ae). The worst setup path also runs through 1.02 ns of the pack crossbar's logic at SS. The flow repairs only the worst fifth of setup endpoints at global route, and after the tree only the SRAM inputs get hold fixes (delay chains); the worst hold paths are scan shifts between window keys. A hold ECO round on the routed database is not in the flow (runs/clean_pass.rst);
+- 523 router markers, with the four DRC markers and the 57 LVS shorts among them (pending rows routing, drc, lvs): 511 of the 524 routing-check items lie between 60 and 85 um x 80 and 100 um, where the pack crossbar's multiplexers sit beside the northwest corner of the scatter SRAM field and the channel-mouth blockages do not reach. What makes that spot fail while GRT shows no overflow there was not found;
+- clock slew at TT on 60 register clock pins (155.4 ps against 60) and data slew over 320 ps on 405 pins at SS (worst 454.6 ps, in the crossbar), 135 at TT and 121 at FF; the flow repairs slew with no margin before routing;
+- the SRAM delay chains, inserted on placement estimates since e047cc1 (40 s instead of 40 minutes), cost setup at global route in the e047cc1 run (-68.3 ps where the repair before them had reached +0.03 ps on the same endpoint); which part of the insertion costs it was not measured;
+- `make signoff` gave SIGNOFF FAIL in its own run only because a pending row had gone stale; the verdict SIGNOFF OPEN comes from the sign-off run repeated on the same databases after the row was removed. In both clean-checkout runs the cell mix was run by hand after the clock report's miss ended its make call (fixed in 3cb27d3, not yet run inside `make signoff`);
+- the typical-only SRAM views make every path through an SRAM, the power (102.2 mW in the run of ac559bf) and the IR drop estimates;
 - the final drop's clock tree, routing and sign-off. With the channel-mouth blockages it places at 47.5% with setup -302.0 ps at SS (ideal clocks), against +18.3 ps without them; its bench, coverage and the pin comparison at placement pass;
 - the cell count is about 1.4 times the planned 50,000 (runs/window_depth.rst), and the window depth stays at 32, not the depth nearest 50,000 cells (24), because 24 misses the input rate;
 - the input rate meets 2,000 quads per 1,000 cycles with no margin, and the token-to-record bound rests on few samples in the workload run;
@@ -69,7 +70,7 @@ It runs the bench, its mutants and coverage on the RTL of both revisions, the fo
 | `make clock-report cell-mix CLOCK_STAGE=...` | insertion delay and skew at each corner (with `CLOCK_DETAIL=1`, arrivals by branch), SLVT share and hold-buffer area of a stage's database |
 | `make final-image` | the routed layout picture |
 | `make views` | hand-off views in build/REV/views: timing models at SS and FF, each from a session of its own, the abstract LEF, netlist, SPEF, GDS and the constraints by mode |
-| `make signoff` | the base revision to GDS, the own scripts on its final database, and the whole `signoff run`, recorded in runs/signoff.csv; from a clean checkout it takes hours (runs/clean_pass.rst, Next steps) |
+| `make signoff` | the base revision to GDS, the own scripts on its final database, and the whole `signoff run`, recorded in runs/signoff.csv; from a clean checkout about 2 h 20 min with 12 threads and 35 GB of memory (runs/clean_pass.rst) |
 | `make scan-flush` | shifts patterns through the 16 chains of the placed netlist (`scripts/scan_flush.sh`) |
 | `make compare-pins PIN_STAGE=...` | pins and die outline of both revisions at one stage (default `3_place`), which must be equal (`scripts/compare_pins.sh`) |
 
