@@ -61,12 +61,12 @@ Own scripts on the final database
     scan flush         16 of 16 chains on 6_final.odb
     reset simulation   control outputs known in the 50 cycles after release
 
-The earliest register at SS is ``u_window.g_key[28].position_q[11]`` (303.5 ps), the latest ``u_window.g_key[6].coverage_q[6]`` (446.1 ps). As in the e047cc1 pass, the clock report's miss ended the make call that also ran the cell mix, so the cell mix above was run by hand with ``make cell-mix CLOCK_STAGE=6_final`` in the same clone; commit 3cb27d3 runs each script in a make call of its own.
+The earliest register at SS is ``u_window.g_key[28].position_q[11]`` (303.5 ps), the latest ``u_window.g_key[6].coverage_q[6]`` (446.1 ps). As in the e047cc1 pass, the clock report's miss ended the make call that also ran the cell mix, so the cell mix above was first run by hand with ``make cell-mix CLOCK_STAGE=6_final`` in the same clone; commit 3cb27d3 runs each script in a make call of its own, and the repeated ``make signoff`` below ran it so, with the same figures.
 
 Sign-off
 ~~~~~~~~
 
-The run's verdict was SIGNOFF FAIL: 20 checks passed, routing, drc, lvs, slack, clocks and electrical were open under their rows, and ir failed only because nothing failed under its pending row any more (static drop VDD 2.34%, 16.4 mV at ``clkbuf_regs_0_clk``; VSS 1.64%). That row was removed from signoff/pending, the other rows were given this run's figures, and ``signoff run signoff/qfm.toml -j 12 --record`` was run again in the same clone on the same databases (13 minutes): SIGNOFF OPEN, 21 checks pass; routing, drc, lvs, slack, clocks and electrical open; runs/signoff.csv is its record. Lock is not applicable in a clone with no locked limits beside it; ``signoff run signoff/qfm.toml --only lock`` in the project's own checkout passed. Excerpt of the second run:
+The run's verdict was SIGNOFF FAIL: 20 checks passed, routing, drc, lvs, slack, clocks and electrical were open under their rows, and ir failed only because nothing failed under its pending row any more (static drop VDD 2.34%, 16.4 mV at ``clkbuf_regs_0_clk``; VSS 1.64%). That row was removed from signoff/pending, the other rows were given this run's figures, and ``signoff run signoff/qfm.toml -j 12 --record`` was run again in the same clone on the same databases (13 minutes): SIGNOFF OPEN, 21 checks pass; routing, drc, lvs, slack, clocks and electrical open; runs/signoff.csv is its record. Then the clone was brought to commit d32492d (the new pending list and 3cb27d3; no stage input changed) and ``make signoff NUM_CORES=4`` was run there once more from 03:42 to 04:12 UTC: every stage kept its results by its input hashes, the reset simulation, the clock report (the same misses), the cell mix (now in a make call of its own, the figures above), the floorplan check and the scan flush ran, and sign-off gave SIGNOFF OPEN again with the same record. Lock is not applicable in a clone with no locked limits beside it; ``signoff run signoff/qfm.toml --only lock`` in the project's own checkout passed. Excerpt of the second run:
 
 ::
 

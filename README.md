@@ -8,7 +8,7 @@ The picture shows the routed base revision on M4 to M7 from the clean-checkout r
 
 ## Status
 
-The RTL of both revisions was frozen at commit 75a4c17 and changed once since, in commit a1abbee, because the bench run `reset_overlap` failed on it (doc/design_review.rst, L5). One `make signoff NUM_CORES=12` on a fresh clone of commit ac559bf, with an empty build folder, took the base revision from synthesis to GDS, ran the own scripts on the final database and the whole sign-off run, in 2 h 20 min with no restart (runs/clean_pass.rst). Its verdict was SIGNOFF FAIL only because nothing failed any more under the pending row for IR drop; with that row removed and the other rows given the run's figures (commit fd0da86), the sign-off run repeated on the same databases gave SIGNOFF OPEN: 21 checks pass, and routing, drc, lvs, slack, clocks and electrical are open under their rows in signoff/pending. The block is not signed off. Figures below come from that run of ac559bf unless a row names another; the RTL figures come from `make function` on a1abbee, whose RTL ac559bf keeps. An earlier clean-checkout run of e047cc1 and the incremental pass of 084ec43 are recorded in runs/clean_pass.rst and runs/full_pass.rst.
+The RTL of both revisions was frozen at commit 75a4c17 and changed once since, in commit a1abbee, because the bench run `reset_overlap` failed on it (doc/design_review.rst, L5). One `make signoff NUM_CORES=12` on a fresh clone of commit ac559bf, with an empty build folder, took the base revision from synthesis to GDS, ran the own scripts on the final database and the whole sign-off run, in 2 h 20 min with no restart (runs/clean_pass.rst). Its verdict was SIGNOFF FAIL only because nothing failed any more under the pending row for IR drop; with that row removed and the other rows given the run's figures (commit fd0da86), the sign-off run repeated on the same databases gave SIGNOFF OPEN, and so did `make signoff` run again in that clone on commit d32492d, with every stage kept by its input hashes and every own script run: 21 checks pass, and routing, drc, lvs, slack, clocks and electrical are open under their rows in signoff/pending. The block is not signed off. Figures below come from that run of ac559bf unless a row names another; the RTL figures come from `make function` on a1abbee, whose RTL ac559bf keeps. An earlier clean-checkout run of e047cc1 and the incremental pass of 084ec43 are recorded in runs/clean_pass.rst and runs/full_pass.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -24,7 +24,7 @@ The RTL of both revisions was frozen at commit 75a4c17 and changed once since, i
 | insertion delay, skew at FF | as at SS | clk 325.7 ps, 130.2 ps; axi_clk 219.9 ps, 4.4 ps | same run |
 | setup and hold at global route | at least 0 at SS and FF | setup -30.2 ps (SS, TNS -2.2 ns), hold -81.4 ps (SS) and -100.8 ps (FF), both corners in the flow's one session | run of ac559bf (runs/clean_pass.rst) |
 | setup and hold at sign-off | at least 0 in every mode and corner | setup -154.8 ps (func, SS, 2,046 endpoints; met at TT and FF and in shift), hold -94.1 ps (SS), -103.1 ps (TT), -105.1 ps (FF, 1,104 endpoints in func) | whole sign-off run of ac559bf |
-| SLVT share, hold-buffer area | 32%, 10% | 8.98%, 3.88% | `make cell-mix CLOCK_STAGE=6_final`, by hand in the clone of ac559bf (runs/clean_pass.rst) |
+| SLVT share, hold-buffer area | 32%, 10% | 8.98%, 3.88% | `make cell-mix CLOCK_STAGE=6_final`, inside `make signoff` repeated in the clone of ac559bf on d32492d (runs/clean_pass.rst) |
 | pins of the two revisions | equal | 1,221 pins and the die equal | `make compare-pins` at placement |
 | IR drop | 3% per rail | VDD 2.34%, VSS 1.64% (static) | whole sign-off run of ac559bf |
 | scan flush | every chain shifts | 16 of 16 on the final netlist (zero delay) | `scripts/scan_flush.sh` on 6_final.odb in the run of ac559bf |
@@ -39,7 +39,7 @@ Open:
 - 523 router markers, with the four DRC markers and the 57 LVS shorts among them (pending rows routing, drc, lvs): 511 of the 524 routing-check items lie between 60 and 85 um x 80 and 100 um, where the pack crossbar's multiplexers sit beside the northwest corner of the scatter SRAM field and the channel-mouth blockages do not reach. What makes that spot fail while GRT shows no overflow there was not found;
 - clock slew at TT on 60 register clock pins (155.4 ps against 60) and data slew over 320 ps on 405 pins at SS (worst 454.6 ps, in the crossbar), 135 at TT and 121 at FF; the flow repairs slew with no margin before routing;
 - the SRAM delay chains, inserted on placement estimates since e047cc1 (40 s instead of 40 minutes), cost setup at global route in the e047cc1 run (-68.3 ps where the repair before them had reached +0.03 ps on the same endpoint); which part of the insertion costs it was not measured;
-- `make signoff` gave SIGNOFF FAIL in its own run only because a pending row had gone stale; the verdict SIGNOFF OPEN comes from the sign-off run repeated on the same databases after the row was removed. In both clean-checkout runs the cell mix was run by hand after the clock report's miss ended its make call (fixed in 3cb27d3, not yet run inside `make signoff`);
+- the clean-checkout `make signoff` gave SIGNOFF FAIL in its own run only because a pending row had gone stale, and its cell mix did not run, since the clock report's miss ended the make call that held both (fixed in 3cb27d3); the verdict SIGNOFF OPEN comes from sign-off and `make signoff` repeated in the same clone on the same databases;
 - the typical-only SRAM views make every path through an SRAM, the power (102.2 mW in the run of ac559bf) and the IR drop estimates;
 - the final drop's clock tree, routing and sign-off. With the channel-mouth blockages it places at 47.5% with setup -302.0 ps at SS (ideal clocks), against +18.3 ps without them; its bench, coverage and the pin comparison at placement pass;
 - the cell count is about 1.4 times the planned 50,000 (runs/window_depth.rst), and the window depth stays at 32, not the depth nearest 50,000 cells (24), because 24 misses the input rate;
