@@ -91,6 +91,21 @@ The run's verdict was SIGNOFF FAIL: 20 checks passed, routing, drc, lvs, slack, 
 
 Against the e047cc1 pass: setup -154.8 ps against -161.7 (2,046 endpoints against 2,599), hold at FF -105.1 ps against -99.5 (1,104 endpoints against 1,418), 523 markers against 752 in 74 minutes of routing instead of 269, IR drop now within its limit, and the port skew now passes. The worst setup path is the same, launched on the free register tree at 406 ps and captured on the pack's gated branch about 87 ps earlier (read in the e047cc1 pass's report) through 1.02 ns of crossbar logic; the worst hold paths are scan shifts between window keys.
 
+Hold ECO trial on the ac559bf pass's database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A trial, on a copy of that clone's build folder, with the draft ECO scripts that are not in the repository (four hold sessions, one mode and corner each, on ``5_3_fillcell.odb``; BUFx2 chains sized to lift each endpoint to +5 ps at both corners while keeping 20 ps of setup at SS; insertion, legalization with every other cell locked, wires removed from the changed nets, incremental global route, detailed route with the pass-10 cap). The sessions listed 1,977 endpoints below +5 ps at FF (313 at SS), and the chains took 3,156 buffers on 1,963 pins (1,417 SI, 482 D, 64 SRAM inputs). Routing only the 5,117 changed nets stopped twice with DRT-1231 on the SE pin of a flop whose D or SI got a chain, and the third attempt's log ended without a message during its first pass while a sign-off run shared the machine (42 of 47 GB in use minutes before), most likely ended for memory. With the wires of the chained cells' other signal nets removed as well (4,421 more), the router took 72 minutes with 12 threads (passes 0 to 10: 32,215, 7,980, 6,187, 3,689, 3,057, 2,801, 2,590, 2,437, 2,301, 2,165 and 1,628 markers). The final stage and ``signoff run signoff/qfm.toml -j 12`` on the result (no record) gave:
+
+::
+
+    hold    SS met; TT -2.9 ps (2 endpoints); FF -9.3 ps (450 endpoints, 0.91 ns in all), against -94.1, -103.1, -105.1 ps
+    setup   func SS -132.2 ps (2,073 endpoints), u_ctrl.merge_enable_q to u_window.g_key[15].tag_q[4], against -154.8 ps
+    routing 1,628 router markers after pass 10, against 523
+    lvs     78 shorts, a VDD to VSS short among them, against 57
+    drc     M4.AUX.3 9 times and M4.S.1 twice near (88, 99) um, among other rules
+
+So the chains nearly close hold, but re-routing about 9,500 nets left three times the markers and a supply short. Before such a round goes into the flow, the hot spot has to be cleared and the re-routed set kept small (fewer, stronger delay cells; only nets whose pins lost access).
+
 Pass of commit e047cc1
 ----------------------
 
@@ -213,5 +228,5 @@ Next steps
 - Hot spot: the routing, DRC and LVS misses of both passes, and the worst data slews, lie at the pack crossbar beside the scatter field's northwest corner. Find why the router fails there while the global route shows no overflow (the crossbar's select nets each reach 20 or more multiplexers there, and nets to the first scatter SRAM's pins cross that SRAM on the upper layers) before changing the placement, for instance with cell padding or a partial blockage over that corner only.
 - Clock tree: after the gate balance at global route the registers' clock arrivals at SS still spread over 142.7 ps (``u_window.g_key[28].position_q[11]`` at 303.5 ps to ``u_window.g_key[6].coverage_q[6]`` at 446.1 ps), and axi_clk's latest register arrives before clk's (370.2 against 446.1 ps). Find which branches are early and late in this run (``make clock-report CLOCK_DETAIL=1``), balance them against the routed tree, and balance axi_clk against clk.
 - Slew: repair with a margin (SLEW_MARGIN) so that routing detours stay under 320 ps, and judge the cost at global route.
-- Hold ECO on the final database: measure there (the sessions of the e047cc1 pass equal sign-off), retry the detailed route on DRT-1231, and run it alone, since its router needed 30 GB.
+- Hold ECO: the trial above nearly closes hold but leaves 1,628 markers; keep the re-routed set small, and run it alone, since its router needs 30 GB.
 - Find what the SRAM chain insertion on placement estimates costs setup at global route, for instance by placing each chain along its net rather than at the SRAM pin.
