@@ -89,7 +89,7 @@ The run's verdict was SIGNOFF FAIL: 20 checks passed, routing, drc, lvs, slack, 
     shift TT    +6,059.6 ps                                               -103.1 ps  same pair; 490 endpoints
     shift FF    +6,229.4 ps                                               -105.1 ps  same pair; 1,105 endpoints
 
-Against the e047cc1 pass: setup -154.8 ps against -161.7 (2,046 endpoints against 2,599), hold at FF -105.1 ps against -99.5 (1,104 endpoints against 1,418), 523 markers against 752 in 74 minutes of routing instead of 269, IR drop now within its limit, and the port skew now passes. The worst setup path is the same, launched on the free register tree at 406 ps and captured on the pack's gated branch about 87 ps earlier (read in the e047cc1 pass's report) through 1.02 ns of crossbar logic; the worst hold paths are scan shifts between window keys.
+Against the e047cc1 pass: setup -154.8 ps against -161.7 (2,046 endpoints against 2,599), hold at FF -105.1 ps against -99.5 (1,104 endpoints against 1,418), 523 markers against 752 in 74 minutes of routing instead of 269, IR drop now within its limit, and the port skew now passes. The worst setup path is the same in both passes: here it is launched at 362.8 ps on the free register tree and captured 37 ps earlier on the pack's gated branch, and its data path through the pack crossbar takes 1.07 ns, more than the period by itself (in the e047cc1 pass 1.02 ns, with the capture 87 ps early). The worst hold paths are scan shifts between window keys.
 
 Hold ECO trial on the ac559bf pass's database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -35,7 +35,7 @@ The RTL of both revisions was frozen at commit 75a4c17 and changed once since, i
 Closed: the specification and interface (doc/), the review table with a test or run for every finding, the full-size RTL for both revisions, the testbench with its locked goals met on the RTL, coverage and the mutant proofs in CI, constraints by mode, the flow of the base revision from RTL to GDS with 16 scan chains stitched, one `make signoff` from a clean checkout to GDS and a whole verdict in both modes at every corner (ac559bf), the pin comparison of the two revisions at placement, and the outline derivation at freeze (doc/spec.rst, Floorplan).
 
 Open:
-- setup and hold at sign-off (signoff/pending, qfm:slack): setup -154.8 ps at SS, hold down to -105.1 ps at FF. Both come mostly from the clock tree, whose routed insertion delay (446.1 ps at SS) and skew (142.7 ps) miss their limits by 96 and 63 ps (pending rows clock_insertion_clk, clock_skew_clk): the free register tree arrives late and the gated branches early, even after the gates are balanced again on the global routes (c89b8ae). The worst setup path also runs through 1.02 ns of the pack crossbar's logic at SS. The flow repairs only the worst fifth of setup endpoints at global route, and after the tree only the SRAM inputs get hold fixes (delay chains); the worst hold paths are scan shifts between window keys. A hold ECO round on the routed database is not in the flow: a trial with draft scripts outside the repository (3,156 delay buffers) took hold to -9.3 ps at FF but left 1,628 router markers and a supply short (runs/clean_pass.rst);
+- setup and hold at sign-off (signoff/pending, qfm:slack): setup -154.8 ps at SS, hold down to -105.1 ps at FF. The worst setup path's data path through the pack crossbar takes 1.07 ns at SS, more than the period by itself, and its capture register on the pack's gated branch is clocked 37 ps before the launch; the clock tree's routed insertion delay (446.1 ps at SS) and skew (142.7 ps) miss their limits by 96 and 63 ps (pending rows clock_insertion_clk, clock_skew_clk) even after the gates are balanced again on the global routes (c89b8ae). The flow repairs only the worst fifth of setup endpoints at global route, and after the tree only the SRAM inputs get hold fixes (delay chains); the worst hold paths are scan shifts between window keys. A hold ECO round on the routed database is not in the flow: a trial with draft scripts outside the repository (3,156 delay buffers) took hold to -9.3 ps at FF but left 1,628 router markers and a supply short (runs/clean_pass.rst);
 - 523 router markers, with the four DRC markers and the 57 LVS shorts among them (pending rows routing, drc, lvs): 511 of the 524 routing-check items lie between 60 and 85 um x 80 and 100 um, where the pack crossbar's multiplexers sit beside the northwest corner of the scatter SRAM field and the channel-mouth blockages do not reach. What makes that spot fail while GRT shows no overflow there was not found;
 - clock slew at TT on 60 register clock pins (155.4 ps against 60) and data slew over 320 ps on 405 pins at SS (worst 454.6 ps, in the crossbar), 135 at TT and 121 at FF; the flow repairs slew with no margin before routing;
 - the SRAM delay chains, inserted on placement estimates since e047cc1 (40 s instead of 40 minutes), cost setup at global route in the e047cc1 run (-68.3 ps where the repair before them had reached +0.03 ps on the same endpoint); which part of the insertion costs it was not measured;
