@@ -2,8 +2,9 @@ include flow/flow.mk
 
 CHECKS := build/checks
 SIGNOFF := signoff run signoff/qfm.toml -j $(NUM_CORES)
+SIGNOFF_REV := signoff run $(if $(filter final,$(REV)),signoff/qfm_final.toml,signoff/qfm.toml) -j $(NUM_CORES)
 
-.PHONY: bench function bench-internal xcheck mutant-proofs early scan-flush ci signoff compare-pins
+.PHONY: bench function bench-internal xcheck mutant-proofs early scan-flush ci signoff signoff-rev compare-pins
 
 # bench, mutants and coverage on the RTL
 bench:
@@ -43,13 +44,22 @@ compare-pins:
 	scripts/compare_pins.sh build/base/results/asap7/qfm/base/$(PIN_STAGE).odb build/final/results/asap7/qfm/final/$(PIN_STAGE).odb \
 	  $(CHECKS)/compare_pins_$(PIN_STAGE)
 
-# the base revision to GDS, the own scripts on its final database, then the whole sign-off run, recorded
-signoff: final xcheck
+# both revisions to GDS, the base first, since the final drop's frozen pins are checked against its final database;
+# then the pins of the two routed databases
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-rev REV=base || status=1; \
+	$(MAKE) --no-print-directory signoff-rev REV=final || status=1; \
+	$(MAKE) --no-print-directory compare-pins PIN_STAGE=6_final || status=1; \
+	exit $$status
+
+# one revision to GDS, the own scripts on its final database, then the whole sign-off run, recorded
+signoff-rev: final xcheck
 	status=0; \
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory cell-mix CLOCK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory bench-internal || status=1; \
 	scripts/scan_flush.sh --odb $(RESULTS)/6_final.odb --chains $(REPORTS)/scan_chains.txt --out $(CHECKS)/scan_flush_final_$(REV) || status=1; \
-	$(SIGNOFF) --record --out $(CHECKS)/signoff || status=1; \
+	$(SIGNOFF_REV) --record --out $(CHECKS)/signoff_$(REV) || status=1; \
 	exit $$status
