@@ -6,50 +6,50 @@ This page lists what is seen at the ports and registers of ``qfm``. Formats are 
 Ports
 -----
 
-=======================  =====  =====  ==========  ===============================================
-Port                     Dir    Width  Clock       Description
-=======================  =====  =====  ==========  ===============================================
-``clk``                  in     1                  core clock, 1.0 GHz
-``rst_n``                in     1      async       core reset, active low
-``axi_rst_n``            in     1      async       control reset, active low
-``rast0_valid``          in     1      ``clk``     rasterizer port 0 quad valid
-``rast0_ready``          out    1      ``clk``     ready, shared with port 1
-``rast0_quad``           in     128    ``clk``     input quad
-``rast1_valid``          in     1      ``clk``     rasterizer port 1 quad valid
-``rast1_ready``          out    1      ``clk``     ready, equal to ``rast0_ready``
-``rast1_quad``           in     128    ``clk``     input quad
-``warp_valid``           out    1      ``clk``     warp valid
-``warp_ready``           in     1      ``clk``     dispatcher ready
-``warp_data``            out    608    ``clk``     warp
-``cmpl_valid``           in     1      ``clk``     completion token valid
-``cmpl_ready``           out    1      ``clk``     completion ready
-``cmpl_token``           in     40     ``clk``     completion token
-``frag_valid``           out    2      ``clk``     record valid, bit 0 the older record
-``frag_ready``           in     1      ``clk``     output merger ready, for both records
-``frag_data``            out    160    ``clk``     two fragment records
-``axi_awvalid``          in     1      ``axi_clk`` write address valid
-``axi_awready``          out    1      ``axi_clk`` write address ready
-``axi_awaddr``           in     12     ``axi_clk`` write byte address
-``axi_wvalid``           in     1      ``axi_clk`` write data valid
-``axi_wready``           out    1      ``axi_clk`` write data ready
-``axi_wdata``            in     32     ``axi_clk`` write data
-``axi_wstrb``            in     4      ``axi_clk`` write byte strobes
-``axi_bvalid``           out    1      ``axi_clk`` write response valid
-``axi_bready``           in     1      ``axi_clk`` write response ready
-``axi_bresp``            out    2      ``axi_clk`` write response
-``axi_arvalid``          in     1      ``axi_clk`` read address valid
-``axi_arready``          out    1      ``axi_clk`` read address ready
-``axi_araddr``           in     12     ``axi_clk`` read byte address
-``axi_rvalid``           out    1      ``axi_clk`` read data valid
-``axi_rready``           in     1      ``axi_clk`` read data ready
-``axi_rdata``            out    32     ``axi_clk`` read data
-``axi_rresp``            out    2      ``axi_clk`` read response
-``ctl_phase``            out    1      ``clk``     phase of ``axi_clk``
-``test_mode``            in     1      static      1 in scan shift and capture
-``scan_en``              in     1      ``clk``     scan shift enable
-``scan_in``              in     16     ``clk``     scan chain inputs
-``scan_out``             out    16     ``clk``     scan chain outputs, without meaning in functional mode
-=======================  =====  =====  ==========  ===============================================
+=======================  =====  =====  ============  ===============================================
+Port                     Dir    Width  Clock         Description
+=======================  =====  =====  ============  ===============================================
+``clk``                  in     1                    core clock, 1.0 GHz
+``rst_n``                in     1      async         core reset, active low
+``axi_rst_n``            in     1      async         control reset, active low
+``rast0_valid``          in     1      ``clk``       rasterizer port 0 quad valid
+``rast0_ready``          out    1      ``clk``       ready, shared with port 1
+``rast0_quad``           in     128    ``clk``       input quad
+``rast1_valid``          in     1      ``clk``       rasterizer port 1 quad valid
+``rast1_ready``          out    1      ``clk``       ready, equal to ``rast0_ready``
+``rast1_quad``           in     128    ``clk``       input quad
+``warp_valid``           out    1      ``clk``       warp valid
+``warp_ready``           in     1      ``clk``       dispatcher ready
+``warp_data``            out    608    ``clk``       warp
+``cmpl_valid``           in     1      ``clk``       completion token valid
+``cmpl_ready``           out    1      ``clk``       completion ready
+``cmpl_token``           in     40     ``clk``       completion token
+``frag_valid``           out    2      ``clk``       record valid, bit 0 the older record
+``frag_ready``           in     1      ``clk``       output merger ready, for both records
+``frag_data``            out    160    ``clk``       two fragment records
+``axi_awvalid``          in     1      ``axi_clk``   write address valid
+``axi_awready``          out    1      ``axi_clk``   write address ready
+``axi_awaddr``           in     12     ``axi_clk``   write byte address
+``axi_wvalid``           in     1      ``axi_clk``   write data valid
+``axi_wready``           out    1      ``axi_clk``   write data ready
+``axi_wdata``            in     32     ``axi_clk``   write data
+``axi_wstrb``            in     4      ``axi_clk``   write byte strobes
+``axi_bvalid``           out    1      ``axi_clk``   write response valid
+``axi_bready``           in     1      ``axi_clk``   write response ready
+``axi_bresp``            out    2      ``axi_clk``   write response
+``axi_arvalid``          in     1      ``axi_clk``   read address valid
+``axi_arready``          out    1      ``axi_clk``   read address ready
+``axi_araddr``           in     12     ``axi_clk``   read byte address
+``axi_rvalid``           out    1      ``axi_clk``   read data valid
+``axi_rready``           in     1      ``axi_clk``   read data ready
+``axi_rdata``            out    32     ``axi_clk``   read data
+``axi_rresp``            out    2      ``axi_clk``   read response
+``ctl_phase``            out    1      ``clk``       phase of ``axi_clk``
+``test_mode``            in     1      static        1 in scan shift and capture
+``scan_en``              in     1      ``clk``       scan shift enable
+``scan_in``              in     16     ``clk``       scan chain inputs
+``scan_out``             out    16     ``clk``       scan chain outputs, without meaning in functional mode
+=======================  =====  =====  ============  ===============================================
 
 Registers
 ---------
