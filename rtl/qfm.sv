@@ -96,7 +96,8 @@ module qfm
   logic [WINDOW_DEPTH-1:0][MERGE_WAYS-1:0][TAG_WIDTH-1:0] entry_tag;
   logic [WINDOW_DEPTH-1:0][MERGE_WAYS-1:0][SEQ_WIDTH-1:0] entry_sequence;
   logic [WINDOW_DEPTH-1:0]                                entry_free;
-  logic                                                   head_drain_next;
+  logic                                                   head_drain_idle;
+  logic                                                   head_drain_on_transfer;
   logic [GROUP_BITS-1:0]                                  head_group;
   logic                                                   window_blocked;
   logic                                                   select_fire;
@@ -108,7 +109,8 @@ module qfm
 
   // pack to issue
   logic                           issue_ready;
-  logic                           issue_ready_next;
+  logic                           issue_ready_idle;
+  logic                           issue_ready_on_transfer;
   logic                           pack_valid;
   logic [SLOTS*SLOT_WIDTH-1:0]    pack_slots;
   logic [SLOTS-1:0]               pack_slot_valid;
@@ -215,7 +217,9 @@ module qfm
     .head_group      (head_group),
     .window_blocked  (window_blocked),
     .entry_free      (entry_free),
-    .head_drain_next (head_drain_next)
+    .head_drain_idle (head_drain_idle),
+    .head_drain_on_transfer (head_drain_on_transfer),
+    .warp_ready      (warp_ready)
   );
 
   qfm_select #(
@@ -230,7 +234,8 @@ module qfm
     .window_blocked      (window_blocked),
     .flush_timeout       (core_flush_timeout),
     .issue_ready         (issue_ready),
-    .issue_ready_next    (issue_ready_next),
+    .issue_ready_idle    (issue_ready_idle),
+    .issue_ready_on_transfer (issue_ready_on_transfer),
     .select_fire         (select_fire),
     .select_cross_enable (select_cross_enable),
     .select_cross_rank   (select_cross_rank),
@@ -238,7 +243,8 @@ module qfm
     .select_draw         (select_draw),
     .select_slot_valid   (select_slot_valid),
     .entry_free          (entry_free),
-    .head_drain_next     (head_drain_next)
+    .head_drain_idle     (head_drain_idle),
+    .head_drain_on_transfer (head_drain_on_transfer)
   );
 
   qfm_pack #(
@@ -280,7 +286,8 @@ module qfm
     .pack_prim_count (pack_prim_count),
     .pack_scatter    (pack_scatter),
     .issue_ready     (issue_ready),
-    .issue_ready_next (issue_ready_next),
+    .issue_ready_idle (issue_ready_idle),
+    .issue_ready_on_transfer (issue_ready_on_transfer),
     .warp_valid      (warp_valid),
     .warp_data       (warp_data),
     .warp_ready      (warp_ready),

@@ -14,7 +14,8 @@ module qfm_issue
   input  logic [2*SLOTS-1:0]            pack_prim_count,
   input  logic [SCATTER_WIDTH-1:0]      pack_scatter,
   output logic                          issue_ready,
-  output logic                          issue_ready_next,
+  output logic                          issue_ready_idle,
+  output logic                          issue_ready_on_transfer,
 
   output logic                          warp_valid,
   output logic [WARP_WIDTH-1:0]         warp_data,
@@ -95,7 +96,7 @@ module qfm_issue
   end
 
   // warp_ready has most of its cycle outside, so the transfer leaves only as a registered event,
-  // in the copy of the output valid below, and in issue_ready_next, which the window's room flag registers
+  // in the copy of the output valid below, and in the last gate of the window's room flag
   always_ff @(posedge clk) begin
     if (!reset_q) begin
       warp_sent_q <= 1'b0;
@@ -108,7 +109,13 @@ module qfm_issue
   assign warp_sent_id = warp_data_q[WARP_ID_LSB+:WARP_ID_WIDTH];
 
   // one warp between select and the dispatcher
-  assign issue_ready_next = id_available & ~issue_fire & ~(warp_valid_q & ~warp_transfer);
+  // The flag is split on warp_ready, which arrives late, so that the window's room flag can take it in its
+  // last gate: ready whatever warp_ready does, or ready if the waiting warp transfers now.
+  logic issue_ready_next;
+
+  assign issue_ready_idle = id_available & ~issue_fire & ~warp_valid_q;
+  assign issue_ready_on_transfer = id_available & ~issue_fire & core_rst_gate_n;
+  assign issue_ready_next = issue_ready_idle | issue_ready_on_transfer & warp_ready;
 
   always_ff @(posedge clk) begin
     if (!reset_q) begin

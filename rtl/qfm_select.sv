@@ -15,7 +15,8 @@ module qfm_select
   input  logic window_blocked,
   input  logic [7:0] flush_timeout,
   input  logic issue_ready,
-  input  logic issue_ready_next,
+  input  logic issue_ready_idle,
+  input  logic issue_ready_on_transfer,
 
   output logic select_fire,
   output logic select_cross_enable,
@@ -24,7 +25,8 @@ module qfm_select
   output logic [DRAW_WIDTH-1:0] select_draw,
   output logic [SLOTS-1:0] select_slot_valid,
   output logic [WINDOW_DEPTH-1:0] entry_free,
-  output logic head_drain_next
+  output logic head_drain_idle,
+  output logic head_drain_on_transfer
 );
 
   logic reset_q;
@@ -262,7 +264,11 @@ module qfm_select
   end
 
   assign head_drains = ~group_open[head_group] & ~|other_draw[7:0] & |ready[7:0];
-  assign head_drain_next = head_drains & ~fire & (hold_q <= 2'd1) & issue_ready_next;
+  logic head_drain_allowed;
+
+  assign head_drain_allowed = head_drains & ~fire & (hold_q <= 2'd1);
+  assign head_drain_idle = head_drain_allowed & issue_ready_idle;
+  assign head_drain_on_transfer = head_drain_allowed & issue_ready_on_transfer;
 
   // selection for the pack stage
   logic [WINDOW_DEPTH-1:0] chosen_entries;

@@ -36,7 +36,9 @@ module qfm_window
   output logic [GROUP_BITS-1:0] head_group,
   output logic window_blocked,
   input  logic [WINDOW_DEPTH-1:0] entry_free,
-  input  logic head_drain_next
+  input  logic head_drain_idle,
+  input  logic head_drain_on_transfer,
+  input  logic warp_ready
 );
 
   logic reset_q;
@@ -332,6 +334,8 @@ module qfm_window
   logic pressure_next;
   logic room_next;
   logic take_room_next;
+  (* keep *) logic take_room_early;
+  (* keep *) logic take_room_on_transfer;
 
   assign group_empty = ~|(valid_q[head_group_q * 8 +: 8] & ~entry_free[head_group_q * 8 +: 8]);
   assign advance = group_empty & (span_q >= GROUP_SPAN);
@@ -346,9 +350,10 @@ module qfm_window
   // a row may also be taken when the next cycle's fire drains the head group, because the head then advances in
   // that cycle and the row's slots are written at the edge that frees them.
   // window_blocked keeps the plain room flag, since that flag is what makes the fire certain.
-  assign take_room_next = second_taken ? (span_base <= ROOM_LIMIT - SPAN_BITS'(2)) | head_drain_next
-                          : first_taken ? (span_base <= ROOM_LIMIT - SPAN_BITS'(1)) | head_drain_next
-                          : (span_base <= ROOM_LIMIT) | head_drain_next;
+  // warp_ready arrives late and enters in the last gate only; the kept terms stop synthesis from moving it deeper.
+  assign take_room_early = room_next | head_drain_idle;
+  assign take_room_on_transfer = head_drain_on_transfer;
+  assign take_room_next = take_room_early | take_room_on_transfer & warp_ready;
   assign pressure_next = second_taken ? span_base >= PRESSURE_LIMIT - SPAN_BITS'(2) : first_taken ? span_base >= PRESSURE_LIMIT - SPAN_BITS'(1) : span_base >= PRESSURE_LIMIT;
 
   always_ff @(posedge clk) begin
