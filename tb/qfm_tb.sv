@@ -315,6 +315,10 @@ module qfm_tb;
   entry_t youngest[int];
   int entry_size[$];
 
+  // window slots as the tail allocates them, counted from the slots that leave in warps
+  longint entries_issued = 0;
+  bit merge_close_seen[64];
+
   // reset and output history
   bit prev_rst_n = 1'b0;
   bit prev_axi_rst_n = 1'b0;
@@ -872,6 +876,7 @@ module qfm_tb;
       counter_model[1] = counter_model[1] + 32'(count - 1);
     end
     warp_slots[id] = slots;
+    entries_issued += slots;
     warp_size_count[slots]++;
     outstanding[id] = 1'b1;
     outstanding_count++;
@@ -1039,6 +1044,7 @@ module qfm_tb;
     sample_last.delete();
     sample_quad.delete();
     next_sequence = 16'd0;
+    entries_issued = 0;
     warp_id_skip_allowed = 1'b1;
     for (int c = 0; c < COUNTERS; c++) counter_model[c] = '0;
   endfunction
@@ -2464,6 +2470,84 @@ module qfm_tb;
                                                     what, delay, low, high));
   endtask
 
+  // one trial fills the oldest 16 entries from the tail, so the window must be idle and the head group hold the tail.
+  // a ready entry is full or reaches MERGE_WAYS primitives by merges in later rows, and the rest stay open.
+  task automatic ready_spread_trial(input string name, input int entries, input logic [15:0] ready,
+                                    input logic [15:0] merged, input int timeout);
+    int start;
+    int wanted;
+    int last_quad[16];
+    int entry_of[$];
+    logic [127:0] trial_quads[$];
+    int first;
+    longint base;
+    longint ready_cycles[$];
+    longint first_issue;
+    int together;
+    logic [15:0] pieces[3];
+    pieces[0] = 16'h0003;
+    pieces[1] = 16'h0030;
+    pieces[2] = 16'h0300;
+    base = entries_issued;
+    start = int'(base % 8);
+    if (start + entries > 16) fail($sformatf("%s: %0d entries from place %0d", name, entries, start));
+    ready = ready & 16'((17'd1 << entries) - 17'd1);
+    wanted = $countones(ready);
+
+    // the merges of an entry follow two quads after its allocation, so they always come in a later row
+    for (int e = 0; e < entries + 2; e++) begin
+      if (e < entries) begin
+        trial_quads.push_back(directed_quad(700 + e, 1400 + int'(base % 512), 6, ready[e] && !merged[e] ? FULL_COVERAGE : pieces[0]));
+        entry_of.push_back(e);
+      end
+      if (e >= 2 && ready[e - 2] && merged[e - 2]) begin
+        for (int k = 1; k < merge_ways; k++) begin
+          trial_quads.push_back(directed_quad(700 + e - 2, 1400 + int'(base % 512), 6, pieces[k]));
+          entry_of.push_back(e - 2);
+        end
+      end
+    end
+    first = quads.size();
+    for (int i = 0; i < trial_quads.size(); i += 2) begin
+      push_row(1'b1, trial_quads[i], i + 1 < trial_quads.size(), i + 1 < trial_quads.size() ? trial_quads[i + 1] : '0, 0);
+    end
+    wait_idle(6 * timeout + 400, name);
+    if (quads.size() != first + trial_quads.size()) fail($sformatf("%s: quads accepted out of the trial", name));
+
+    // an entry is ready from the acceptance of its last quad
+    for (int i = 0; i < entry_of.size(); i++) last_quad[entry_of[i]] = first + i;
+    first_issue = -1;
+    for (int i = first; i < quads.size(); i++) begin
+      if (first_issue < 0 || quads[i].issue_cycle < first_issue) first_issue = quads[i].issue_cycle;
+    end
+    for (int e = 0; e < entries; e++) if (ready[e]) ready_cycles.push_back(quads[last_quad[e]].accept_cycle);
+    ready_cycles.sort();
+    together = 0;
+    for (int e = 0; e < entries; e++) if (quads[last_quad[e]].issue_cycle == first_issue) together++;
+
+    if (wanted >= 8) begin
+      if (first_issue <= ready_cycles[7] || first_issue - ready_cycles[7] > 20) begin
+        fail($sformatf("%s: ready entries %04x of %0d from place %0d, the first warp left %0d cycles after the eighth was complete",
+                       name, ready, entries, start, first_issue - ready_cycles[7]));
+      end
+      if (together != 8) fail($sformatf("%s: ready entries %04x from place %0d, the first warp took %0d entries", name, ready, start, together));
+    end else if (first_issue - quads[first].accept_cycle < timeout) begin
+      fail($sformatf("%s: ready entries %04x of %0d from place %0d, a warp left %0d cycles after the first quad, before FLUSH_TIMEOUT %0d",
+                     name, ready, entries, start, first_issue - quads[first].accept_cycle, timeout));
+    end
+    if (wanted == 8) begin
+      for (int e = 0; e < entries; e++) if (ready[e] && merged[e]) merge_close_seen[int'((base + e) % window_depth)] = 1'b1;
+    end
+  endtask
+
+  function automatic logic [7:0] random_byte_with(input int ones, input int forced);
+    logic [7:0] bits;
+    bits = '0;
+    if (forced >= 0) bits[forced] = 1'b1;
+    while ($countones(bits) < ones) bits[$urandom_range(7, 0)] = 1'b1;
+    return bits;
+  endfunction
+
   task automatic run_timeout();
     int lone;
     int lone_timeouts[4] = '{64, 20, 100, 1};
@@ -2572,6 +2656,40 @@ module qfm_tb;
       if (n >= 8 && quads[first].issue_cycle - quads[first + 7].accept_cycle > 20) begin
         fail($sformatf("eight ready entries waited %0d cycles", quads[first].issue_cycle - quads[first + 7].accept_cycle));
       end
+    end
+
+    // ready entries scattered among open ones in the oldest 16: every count in each of the two groups, then exactly
+    // eight ready with each window slot once among them closed by its last merge
+    set_timeout(48);
+    set_exact(1'b1, 48, 1'b1);
+    for (int w = 0; w < 64; w++) merge_close_seen[w] = 1'b0;
+    if (entries_issued % 8 != 0) begin
+      ready_spread_trial("ready spread alignment", 16 - int'(entries_issued % 8), 16'h00ff, 16'h0000, 48);
+    end
+    begin
+      int pairs[$];
+      for (int n = 0; n < 81; n++) pairs.push_back(n);
+      pairs.shuffle();
+      foreach (pairs[n]) begin
+        logic [15:0] ready;
+        ready = {random_byte_with(pairs[n] % 9, -1), random_byte_with(pairs[n] / 9, -1)};
+        ready_spread_trial($sformatf("ready spread %0d then %0d", pairs[n] / 9, pairs[n] % 9), 16, ready, 16'($urandom()), 48);
+      end
+    end
+    for (int n = 0; n < 2 * window_depth; n++) begin
+      int place;
+      int early;
+      logic [15:0] ready;
+      place = (n / 2) % 16;
+      early = $urandom_range(8, 0);
+      if (place < 8 && early == 0) early = 1;
+      if (place >= 8 && early == 8) early = 7;
+      ready = {random_byte_with(8 - early, place >= 8 ? place - 8 : -1), random_byte_with(early, place < 8 ? place : -1)};
+      ready_spread_trial($sformatf("merge close at place %0d", place), 16, ready, 16'hffff, 48);
+    end
+    set_exact(1'b0, 0, 1'b0);
+    for (int w = 0; w < window_depth; w++) begin
+      if (!merge_close_seen[w]) fail($sformatf("ready spread: no trial of eight ready entries closed the one in slot %0d by a merge", w));
     end
 
     // random traffic at FLUSH_TIMEOUT 255
