@@ -23,7 +23,7 @@ bench-internal:
 xcheck:
 	scripts/reset_xcheck.sh --elaborate --out $(CHECKS)/reset_xcheck
 
-# proofs that two surviving mutants change no output
+# proofs that surviving mutants change no output
 mutant-proofs:
 	mkdir -p $(CHECKS)
 	sby -f -j 2 --prefix $(CHECKS)/mutant_proofs scripts/formal/mutants.sby
