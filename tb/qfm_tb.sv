@@ -551,8 +551,9 @@ module qfm_tb;
   endfunction
 
   // exact merge prediction
+  // the tail stands one slot past the last entry allocated after this one
   function automatic bit pressure_reach(input entry_t entry);
-    return entry_size.size() - 1 - entry.id >= pressure_close_distance(window_depth);
+    return entry_size.size() - entry.id >= pressure_close_distance(window_depth);
   endfunction
 
   function automatic bit predicted_open(input entry_t entry, input int index);
@@ -2617,7 +2618,9 @@ module qfm_tb;
       set_exact(1'b1, timeout, 1'b1);
       exact_age = 1'b1;
       first = quads.size();
-      push_row(1'b1, directed_quad(540 + 2 * t, 30, 6, 16'h0009), 1'b1, directed_quad(541 + 2 * t, 30, 6, 16'h0050), 0);
+
+      // the entry that must merge is quad 1, so that no more than seven allocations follow it, as the pressure guard needs
+      push_row(1'b1, directed_quad(541 + 2 * t, 30, 6, 16'h0050), 1'b1, directed_quad(540 + 2 * t, 30, 6, 16'h0009), 0);
 
       // the ingress may pass a row that follows a one-cycle gap sooner, so short distances are filled with full quads
       if (timeout <= 8) begin
@@ -2626,8 +2629,8 @@ module qfm_tb;
       push_row(1'b1, directed_quad(540 + 2 * t, 30, 6, 16'h0090), 1'b0, '0, timeout <= 8 ? 0 : timeout - 1);
       push_row(1'b1, directed_quad(541 + 2 * t, 30, 6, 16'h0500), 1'b0, '0, 0);
       wait_idle(3 * timeout + 400, "timeout boundary");
-      merge_distance = quads[quads.size() - 2].accept_cycle - quads[first].accept_cycle;
-      late_distance = quads[quads.size() - 1].accept_cycle - quads[first + 1].accept_cycle;
+      merge_distance = quads[quads.size() - 2].accept_cycle - quads[first + 1].accept_cycle;
+      late_distance = quads[quads.size() - 1].accept_cycle - quads[first].accept_cycle;
       if (merge_distance != timeout || late_distance != timeout + 1) begin
         fail($sformatf("FLUSH_TIMEOUT %0d boundary rows accepted %0d and %0d cycles apart", timeout, merge_distance,
                        late_distance));
