@@ -267,13 +267,6 @@ package qfm_ref;
     return kind == TOKEN_STRAY || kind == TOKEN_STALE;
   endfunction
 
-  // sequence order across the 16-bit wrap
-  function automatic bit sequence_before(input logic [15:0] older, input logic [15:0] younger);
-    logic [15:0] distance;
-    distance = younger - older;
-    return distance != 16'd0 && !distance[15];
-  endfunction
-
   // registers
   function automatic logic [31:0] id_value(input int merge_ways, input int window_depth);
     return {ID_CODE, 4'(merge_ways), 4'(window_depth / 8)};

@@ -286,9 +286,9 @@ module qfm_tb;
   bit latency_on_write = 1'b0;
   int write_samples = 0;
   int write_latency_max = -1;
-  logic [255:0] sample_last[int];
-  logic [15:0] sample_seen[int];
-  int sample_quad[int];
+
+  // last quad of each sample position, by acceptance index, since sequence numbers wrap
+  int sample_last[longint];
 
   // event counters as the bench counts them
   logic [31:0] counter_model[COUNTERS];
@@ -954,27 +954,17 @@ module qfm_tb;
   endfunction
 
   function automatic void check_sample_order(input logic [79:0] record, input int index);
-    int key;
+    longint key;
     logic [15:0] kept;
-    logic [15:0] sequence_number;
-    key = quad_position(quads[index].quad);
     kept = record_kept(record);
-    sequence_number = record_sequence(record);
-    // sequence numbers compare only within half their range
-    if (!sample_seen.exists(key) || index - sample_quad[key] >= 32768) begin
-      sample_seen[key] = '0;
-      sample_last[key] = '0;
-    end
-    sample_quad[key] = index;
     for (int b = 0; b < 16; b++) begin
-      if (kept[b]) begin
-        if (sample_seen[key][b] && !sequence_before(sample_last[key][16*b +: 16], sequence_number)) begin
-          fail($sformatf("sample %0d at (%0d,%0d): quad %0d leaves after quad %0d", b, quad_x(quads[index].quad),
-                         quad_y(quads[index].quad), sequence_number, sample_last[key][16*b +: 16]));
-        end
-        sample_seen[key][b] = 1'b1;
-        sample_last[key][16*b +: 16] = sequence_number;
+      if (!kept[b]) continue;
+      key = 16 * longint'(quad_position(quads[index].quad)) + b;
+      if (sample_last.exists(key) && sample_last[key] >= index) begin
+        fail($sformatf("sample %0d at (%0d,%0d): quad %0d leaves after quad %0d", b, quad_x(quads[index].quad),
+                       quad_y(quads[index].quad), quads[index].sequence_number, quads[sample_last[key]].sequence_number));
       end
+      sample_last[key] = index;
     end
   endfunction
 
@@ -1041,9 +1031,7 @@ module qfm_tb;
     pending_quads = 0;
     youngest.delete();
     last_draw_known = 1'b0;
-    sample_seen.delete();
     sample_last.delete();
-    sample_quad.delete();
     next_sequence = 16'd0;
     entries_issued = 0;
     warp_id_skip_allowed = 1'b1;
