@@ -277,7 +277,7 @@ The testbench ``qfm_tb`` checks both revisions at the ports against the rules of
 
 Every entry that leaves in a warp is checked against the merge rules of the Window section, in both directions. A merge fails when a draw change lies between the entry's first quad and the merged quad, or when the entry's coverage was already full. While the settings have not changed since 8 cycles before the entry's first quad was accepted, a merge also fails with merging disabled or when its row was taken more than ``FLUSH_TIMEOUT`` cycles after the entry's row. A quad that opens a new entry fails when the rules required it to merge into the entry before it at its position. That is decided only where every close rule is known to have left the entry open, so the quad must be at most ``WINDOW_DEPTH`` - 24 quads after the entry's first quad, because a pressure close reaches an entry only once the tail stands ``WINDOW_DEPTH`` - 23 slots past it. From the ports alone the age of an entry is known only for two quads of one row.
 
-The same bench built with ``QFM_TB_INTERNAL`` also reads signals inside the design: the row take between the ingress and the window (``row_take`` with ``head_quad_valid``), the ingress FIFO count (``u_ingress.fifo_count_q``), and the issue write and record read request at the scatter store (``ram_write``, ``read_request``). With them it decides the age of every entry exactly, measures the rate at which the window takes quads, and finds the tokens whose record read meets an issue write. The gate-level and mutant runs of the sign-off see a flat netlist, so this build stays out of the sign-off configuration and runs as ``make bench-internal`` (``REV=final`` for the final drop), with the workload and ``test=token_write``. Its figures are printed in its logs and are not sign-off figures. The design's bench holds twelve runs, the most that the sign-off takes, so ``test=ctl_reset_traffic``, which needs no internal signal, runs as an extra bench of each configuration and counts for coverage and mutants.
+The same bench built with ``QFM_TB_INTERNAL`` also reads signals inside the design: the row take between the ingress and the window (``row_take`` with ``head_quad_valid``), the ingress FIFO count (``u_ingress.fifo_count_q``), the issue write and record read request at the scatter store (``ram_write``, ``read_request``), and the selector's fire (``u_select.fire``). With them it decides the age of every entry exactly, measures the rate at which the window takes quads, and finds the tokens whose record read meets an issue write. The gate-level and mutant runs of the sign-off see a flat netlist, so this build stays out of the sign-off configuration and runs as ``make bench-internal`` (``REV=final`` for the final drop), with the workload and ``test=token_write``. Its figures are printed in its logs and are not sign-off figures. The design's bench holds twelve runs, the most that the sign-off takes, so ``test=ctl_reset_traffic``, which needs no internal signal, runs as an extra bench of each configuration and counts for coverage and mutants.
 
 ==============================================  =========================================  ========================
 Check                                           Limit                                      Run
@@ -293,7 +293,7 @@ The window take is counted over the same span as the input rate, from 2,000 to 3
 
 The merge rate floor lies one point under the rates of the current RTL (16% for the base and 18% for the final drop, ``make function`` on commit 76fd0c1). A change that keeps the input rate but closes entries before their neighbours arrive fails it, as a window of 24 entries did at 7%.
 
-``test=token_write`` holds every token, and sends the oldest warp's token while the unpack is idle and the next issue write is expected 4 or 5 cycles after the last one. A token counts when its record read and an issue write fall in the cycle after its transfer, so that the read waits behind the write.
+``test=token_write`` holds every token, and sends the oldest warp's token while the unpack is idle, in the cycle after a fire, so that its record read falls in the cycle of that warp's issue write. The spacing of issue writes varies from 4 to 11 cycles under full input, so a token timed from the last write would often miss. A token counts when its record read and an issue write fall in the cycle after its transfer, so that the read waits behind the write.
 
 ``test=ctl_reset_traffic`` resets the control domain alone four times while the core streams, with a write and a read of ``FLUSH_TIMEOUT`` standing through each reset. The control port must accept neither while ``axi_rst_n`` is low, the read in the first ``axi_clk`` cycle after the release must return the default, the write must land, and every record and counter must match the bench's model.
 

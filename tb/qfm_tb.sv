@@ -120,6 +120,7 @@ module qfm_tb;
   wire [7:0] probe_fifo_rows = dut.u_ingress.fifo_count_q;
   wire probe_issue_write = dut.ram_write;
   wire probe_read_request = dut.read_request;
+  wire probe_fire = dut.u_select.fire;
 `else
   bit probe_built = 1'b0;
   wire probe_row_take = 1'b0;
@@ -127,6 +128,7 @@ module qfm_tb;
   wire [7:0] probe_fifo_rows = 8'd0;
   wire probe_issue_write = 1'b0;
   wire probe_read_request = 1'b0;
+  wire probe_fire = 1'b0;
 `endif
 
   // run state
@@ -280,8 +282,7 @@ module qfm_tb;
 
   // oldest-warp tokens whose record read meets an issue write
   bit token_write_mode = 1'b0;
-  int token_write_offset = 2;
-  longint last_issue_write = -100;
+  bit fire_seen = 1'b0;
   longint write_watch_cycle = -1;
   bit latency_on_write = 1'b0;
   int write_samples = 0;
@@ -1205,7 +1206,7 @@ module qfm_tb;
 
     // the read for the token goes out in the cycle after its transfer, and a write in that cycle goes first
     if (latency_armed && cycle == write_watch_cycle && probe_read_request && probe_issue_write) latency_on_write = 1'b1;
-    if (probe_built && rst_n && probe_issue_write) last_issue_write = cycle + 1;
+    fire_seen = probe_built && rst_n && probe_fire;
     check_latency();
     if (cmpl_transfer) take_token();
     if (frag_transfer) take_records();
@@ -1215,17 +1216,15 @@ module qfm_tb;
     prev_ctl_phase = ctl_phase;
   endfunction
 
-  // the oldest warp's token, timed for an issue write 4 or 5 cycles after the last one, the usual spacing under full input
+  // the oldest warp's token in the cycle after a fire, so that its record read meets that warp's issue write
   function automatic void drive_token_on_write();
     int index;
-    if (token_presented || in_flight_order.size() == 0 || expected.size() != 0 || latency_armed) return;
-    if (cycle != last_issue_write + token_write_offset) return;
+    if (token_presented || in_flight_order.size() == 0 || expected.size() != 0 || latency_armed || !fire_seen) return;
     index = held_index(in_flight_order[0]);
     if (index < 0) return;
     current_token = held_tokens[index];
     held_tokens.delete(index);
     token_presented = 1'b1;
-    token_write_offset = token_write_offset == 3 ? 2 : 3;
   endfunction
 
   function automatic void drive_tokens();
