@@ -61,4 +61,4 @@ Records, by title:
 - *Clock tree trials on the placed base revision*: the tree builder with a trunk, split gates and its own balancing
 - *Window take at the ingress FIFO*: the rate at which the window takes quads from the ingress FIFO
 - *Worst placed paths of the final drop*: the failing paths of the placed final drop, grouped by register array
-- *Bench, coverage and mutants*: ``make function`` on both revisions, the mutant proofs, and the equivalence check of the window change
+- *Bench, coverage and mutants*: ``make function`` on both revisions, the mutant proofs, the equivalence check of the window change, and the selector trials and bench repairs that answer survivors 1, 3 and 110
