@@ -120,6 +120,7 @@ module qfm_tb;
   wire [7:0] probe_fifo_rows = dut.u_ingress.fifo_count_q;
   wire probe_issue_write = dut.ram_write;
   wire probe_read_request = dut.read_request;
+  wire probe_fire = dut.u_select.fire;
 `else
   bit probe_built = 1'b0;
   wire probe_row_take = 1'b0;
@@ -127,6 +128,7 @@ module qfm_tb;
   wire [7:0] probe_fifo_rows = 8'd0;
   wire probe_issue_write = 1'b0;
   wire probe_read_request = 1'b0;
+  wire probe_fire = 1'b0;
 `endif
 
   // run state
@@ -280,15 +282,14 @@ module qfm_tb;
 
   // oldest-warp tokens whose record read meets an issue write
   bit token_write_mode = 1'b0;
-  int token_write_offset = 2;
-  longint last_issue_write = -100;
+  bit fire_seen = 1'b0;
   longint write_watch_cycle = -1;
   bit latency_on_write = 1'b0;
   int write_samples = 0;
   int write_latency_max = -1;
-  logic [255:0] sample_last[int];
-  logic [15:0] sample_seen[int];
-  int sample_quad[int];
+
+  // last quad of each sample position, by acceptance index, since sequence numbers wrap
+  int sample_last[longint];
 
   // event counters as the bench counts them
   logic [31:0] counter_model[COUNTERS];
@@ -314,6 +315,10 @@ module qfm_tb;
   bit merge_off_mode = 1'b0;
   entry_t youngest[int];
   int entry_size[$];
+
+  // window slots as the tail allocates them, counted from the slots that leave in warps
+  longint entries_issued = 0;
+  bit merge_close_seen[64];
 
   // reset and output history
   bit prev_rst_n = 1'b0;
@@ -547,8 +552,9 @@ module qfm_tb;
   endfunction
 
   // exact merge prediction
+  // the tail stands one slot past the last entry allocated after this one
   function automatic bit pressure_reach(input entry_t entry);
-    return entry_size.size() - 1 - entry.id >= pressure_close_distance(window_depth);
+    return entry_size.size() - entry.id >= pressure_close_distance(window_depth);
   endfunction
 
   function automatic bit predicted_open(input entry_t entry, input int index);
@@ -872,6 +878,7 @@ module qfm_tb;
       counter_model[1] = counter_model[1] + 32'(count - 1);
     end
     warp_slots[id] = slots;
+    entries_issued += slots;
     warp_size_count[slots]++;
     outstanding[id] = 1'b1;
     outstanding_count++;
@@ -948,27 +955,17 @@ module qfm_tb;
   endfunction
 
   function automatic void check_sample_order(input logic [79:0] record, input int index);
-    int key;
+    longint key;
     logic [15:0] kept;
-    logic [15:0] sequence_number;
-    key = quad_position(quads[index].quad);
     kept = record_kept(record);
-    sequence_number = record_sequence(record);
-    // sequence numbers compare only within half their range
-    if (!sample_seen.exists(key) || index - sample_quad[key] >= 32768) begin
-      sample_seen[key] = '0;
-      sample_last[key] = '0;
-    end
-    sample_quad[key] = index;
     for (int b = 0; b < 16; b++) begin
-      if (kept[b]) begin
-        if (sample_seen[key][b] && !sequence_before(sample_last[key][16*b +: 16], sequence_number)) begin
-          fail($sformatf("sample %0d at (%0d,%0d): quad %0d leaves after quad %0d", b, quad_x(quads[index].quad),
-                         quad_y(quads[index].quad), sequence_number, sample_last[key][16*b +: 16]));
-        end
-        sample_seen[key][b] = 1'b1;
-        sample_last[key][16*b +: 16] = sequence_number;
+      if (!kept[b]) continue;
+      key = 16 * longint'(quad_position(quads[index].quad)) + b;
+      if (sample_last.exists(key) && sample_last[key] >= index) begin
+        fail($sformatf("sample %0d at (%0d,%0d): quad %0d leaves after quad %0d", b, quad_x(quads[index].quad),
+                       quad_y(quads[index].quad), quads[index].sequence_number, quads[sample_last[key]].sequence_number));
       end
+      sample_last[key] = index;
     end
   endfunction
 
@@ -1035,10 +1032,9 @@ module qfm_tb;
     pending_quads = 0;
     youngest.delete();
     last_draw_known = 1'b0;
-    sample_seen.delete();
     sample_last.delete();
-    sample_quad.delete();
     next_sequence = 16'd0;
+    entries_issued = 0;
     warp_id_skip_allowed = 1'b1;
     for (int c = 0; c < COUNTERS; c++) counter_model[c] = '0;
   endfunction
@@ -1210,7 +1206,7 @@ module qfm_tb;
 
     // the read for the token goes out in the cycle after its transfer, and a write in that cycle goes first
     if (latency_armed && cycle == write_watch_cycle && probe_read_request && probe_issue_write) latency_on_write = 1'b1;
-    if (probe_built && rst_n && probe_issue_write) last_issue_write = cycle + 1;
+    fire_seen = probe_built && rst_n && probe_fire;
     check_latency();
     if (cmpl_transfer) take_token();
     if (frag_transfer) take_records();
@@ -1220,17 +1216,15 @@ module qfm_tb;
     prev_ctl_phase = ctl_phase;
   endfunction
 
-  // the oldest warp's token, timed for an issue write 4 or 5 cycles after the last one, the usual spacing under full input
+  // the oldest warp's token in the cycle after a fire, so that its record read meets that warp's issue write
   function automatic void drive_token_on_write();
     int index;
-    if (token_presented || in_flight_order.size() == 0 || expected.size() != 0 || latency_armed) return;
-    if (cycle != last_issue_write + token_write_offset) return;
+    if (token_presented || in_flight_order.size() == 0 || expected.size() != 0 || latency_armed || !fire_seen) return;
     index = held_index(in_flight_order[0]);
     if (index < 0) return;
     current_token = held_tokens[index];
     held_tokens.delete(index);
     token_presented = 1'b1;
-    token_write_offset = token_write_offset == 3 ? 2 : 3;
   endfunction
 
   function automatic void drive_tokens();
@@ -2464,6 +2458,84 @@ module qfm_tb;
                                                     what, delay, low, high));
   endtask
 
+  // one trial fills the oldest 16 entries from the tail, so the window must be idle and the head group hold the tail.
+  // a ready entry is full or reaches MERGE_WAYS primitives by merges in later rows, and the rest stay open.
+  task automatic ready_spread_trial(input string name, input int entries, input logic [15:0] ready,
+                                    input logic [15:0] merged, input int timeout);
+    int start;
+    int wanted;
+    int last_quad[16];
+    int entry_of[$];
+    logic [127:0] trial_quads[$];
+    int first;
+    longint base;
+    longint ready_cycles[$];
+    longint first_issue;
+    int together;
+    logic [15:0] pieces[3];
+    pieces[0] = 16'h0003;
+    pieces[1] = 16'h0030;
+    pieces[2] = 16'h0300;
+    base = entries_issued;
+    start = int'(base % 8);
+    if (start + entries > 16) fail($sformatf("%s: %0d entries from place %0d", name, entries, start));
+    ready = ready & 16'((17'd1 << entries) - 17'd1);
+    wanted = $countones(ready);
+
+    // the merges of an entry follow two quads after its allocation, so they always come in a later row
+    for (int e = 0; e < entries + 2; e++) begin
+      if (e < entries) begin
+        trial_quads.push_back(directed_quad(700 + e, 1400 + int'(base % 512), 6, ready[e] && !merged[e] ? FULL_COVERAGE : pieces[0]));
+        entry_of.push_back(e);
+      end
+      if (e >= 2 && ready[e - 2] && merged[e - 2]) begin
+        for (int k = 1; k < merge_ways; k++) begin
+          trial_quads.push_back(directed_quad(700 + e - 2, 1400 + int'(base % 512), 6, pieces[k]));
+          entry_of.push_back(e - 2);
+        end
+      end
+    end
+    first = quads.size();
+    for (int i = 0; i < trial_quads.size(); i += 2) begin
+      push_row(1'b1, trial_quads[i], i + 1 < trial_quads.size(), i + 1 < trial_quads.size() ? trial_quads[i + 1] : '0, 0);
+    end
+    wait_idle(6 * timeout + 400, name);
+    if (quads.size() != first + trial_quads.size()) fail($sformatf("%s: quads accepted out of the trial", name));
+
+    // an entry is ready from the acceptance of its last quad
+    for (int i = 0; i < entry_of.size(); i++) last_quad[entry_of[i]] = first + i;
+    first_issue = -1;
+    for (int i = first; i < quads.size(); i++) begin
+      if (first_issue < 0 || quads[i].issue_cycle < first_issue) first_issue = quads[i].issue_cycle;
+    end
+    for (int e = 0; e < entries; e++) if (ready[e]) ready_cycles.push_back(quads[last_quad[e]].accept_cycle);
+    ready_cycles.sort();
+    together = 0;
+    for (int e = 0; e < entries; e++) if (quads[last_quad[e]].issue_cycle == first_issue) together++;
+
+    if (wanted >= 8) begin
+      if (first_issue <= ready_cycles[7] || first_issue - ready_cycles[7] > 20) begin
+        fail($sformatf("%s: ready entries %04x of %0d from place %0d, the first warp left %0d cycles after the eighth was complete",
+                       name, ready, entries, start, first_issue - ready_cycles[7]));
+      end
+      if (together != 8) fail($sformatf("%s: ready entries %04x from place %0d, the first warp took %0d entries", name, ready, start, together));
+    end else if (first_issue - quads[first].accept_cycle < timeout) begin
+      fail($sformatf("%s: ready entries %04x of %0d from place %0d, a warp left %0d cycles after the first quad, before FLUSH_TIMEOUT %0d",
+                     name, ready, entries, start, first_issue - quads[first].accept_cycle, timeout));
+    end
+    if (wanted == 8) begin
+      for (int e = 0; e < entries; e++) if (ready[e] && merged[e]) merge_close_seen[int'((base + e) % window_depth)] = 1'b1;
+    end
+  endtask
+
+  function automatic logic [7:0] random_byte_with(input int ones, input int forced);
+    logic [7:0] bits;
+    bits = '0;
+    if (forced >= 0) bits[forced] = 1'b1;
+    while ($countones(bits) < ones) bits[$urandom_range(7, 0)] = 1'b1;
+    return bits;
+  endfunction
+
   task automatic run_timeout();
     int lone;
     int lone_timeouts[4] = '{64, 20, 100, 1};
@@ -2533,7 +2605,9 @@ module qfm_tb;
       set_exact(1'b1, timeout, 1'b1);
       exact_age = 1'b1;
       first = quads.size();
-      push_row(1'b1, directed_quad(540 + 2 * t, 30, 6, 16'h0009), 1'b1, directed_quad(541 + 2 * t, 30, 6, 16'h0050), 0);
+
+      // the entry that must merge is quad 1, so that no more than seven allocations follow it, as the pressure guard needs
+      push_row(1'b1, directed_quad(541 + 2 * t, 30, 6, 16'h0050), 1'b1, directed_quad(540 + 2 * t, 30, 6, 16'h0009), 0);
 
       // the ingress may pass a row that follows a one-cycle gap sooner, so short distances are filled with full quads
       if (timeout <= 8) begin
@@ -2542,8 +2616,8 @@ module qfm_tb;
       push_row(1'b1, directed_quad(540 + 2 * t, 30, 6, 16'h0090), 1'b0, '0, timeout <= 8 ? 0 : timeout - 1);
       push_row(1'b1, directed_quad(541 + 2 * t, 30, 6, 16'h0500), 1'b0, '0, 0);
       wait_idle(3 * timeout + 400, "timeout boundary");
-      merge_distance = quads[quads.size() - 2].accept_cycle - quads[first].accept_cycle;
-      late_distance = quads[quads.size() - 1].accept_cycle - quads[first + 1].accept_cycle;
+      merge_distance = quads[quads.size() - 2].accept_cycle - quads[first + 1].accept_cycle;
+      late_distance = quads[quads.size() - 1].accept_cycle - quads[first].accept_cycle;
       if (merge_distance != timeout || late_distance != timeout + 1) begin
         fail($sformatf("FLUSH_TIMEOUT %0d boundary rows accepted %0d and %0d cycles apart", timeout, merge_distance,
                        late_distance));
@@ -2572,6 +2646,40 @@ module qfm_tb;
       if (n >= 8 && quads[first].issue_cycle - quads[first + 7].accept_cycle > 20) begin
         fail($sformatf("eight ready entries waited %0d cycles", quads[first].issue_cycle - quads[first + 7].accept_cycle));
       end
+    end
+
+    // ready entries scattered among open ones in the oldest 16: every count in each of the two groups, then exactly
+    // eight ready with each window slot once among them closed by its last merge
+    set_timeout(48);
+    set_exact(1'b1, 48, 1'b1);
+    for (int w = 0; w < 64; w++) merge_close_seen[w] = 1'b0;
+    if (entries_issued % 8 != 0) begin
+      ready_spread_trial("ready spread alignment", 16 - int'(entries_issued % 8), 16'h00ff, 16'h0000, 48);
+    end
+    begin
+      int pairs[$];
+      for (int n = 0; n < 81; n++) pairs.push_back(n);
+      pairs.shuffle();
+      foreach (pairs[n]) begin
+        logic [15:0] ready;
+        ready = {random_byte_with(pairs[n] % 9, -1), random_byte_with(pairs[n] / 9, -1)};
+        ready_spread_trial($sformatf("ready spread %0d then %0d", pairs[n] / 9, pairs[n] % 9), 16, ready, 16'($urandom()), 48);
+      end
+    end
+    for (int n = 0; n < 2 * window_depth; n++) begin
+      int place;
+      int early;
+      logic [15:0] ready;
+      place = (n / 2) % 16;
+      early = $urandom_range(8, 0);
+      if (place < 8 && early == 0) early = 1;
+      if (place >= 8 && early == 8) early = 7;
+      ready = {random_byte_with(8 - early, place >= 8 ? place - 8 : -1), random_byte_with(early, place < 8 ? place : -1)};
+      ready_spread_trial($sformatf("merge close at place %0d", place), 16, ready, 16'hffff, 48);
+    end
+    set_exact(1'b0, 0, 1'b0);
+    for (int w = 0; w < window_depth; w++) begin
+      if (!merge_close_seen[w]) fail($sformatf("ready spread: no trial of eight ready entries closed the one in slot %0d by a merge", w));
     end
 
     // random traffic at FLUSH_TIMEOUT 255
