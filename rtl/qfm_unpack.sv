@@ -287,8 +287,6 @@ module qfm_unpack
     logic [WARP_ID_WIDTH-1:0] id_q;
     logic [CANDIDATES-1:0]    remaining_q;
     logic [CANDIDATES-1:0]    nonempty;
-    logic [CANDIDATES-1:0]    any_before;
-    logic [CANDIDATES-1:0]    two_before;
     logic [CANDIDATES-1:0]    first;
     logic [CANDIDATES-1:0]    second;
     logic                     is_current;
@@ -334,20 +332,78 @@ module qfm_unpack
     end
 
     // first two remaining records
-    for (genvar index = 0; index < CANDIDATES; index++) begin : g_find
-      if (index == 0) begin : g_low
-        assign any_before[index] = 1'b0;
-        assign two_before[index] = 1'b0;
-      end else begin : g_high
-        assign any_before[index] = |remaining_q[index-1:0];
-        assign two_before[index] = |(remaining_q[index-1:0] & any_before[index-1:0]);
-      end
-    end
+    if (MERGE_WAYS > 2) begin : g_registered_choice
+      logic [CANDIDATES-1:0] first_q;
+      logic [CANDIDATES-1:0] second_q;
+      logic [CANDIDATES-1:0] rest;
+      logic [CANDIDATES-1:0] rest_any_before;
+      logic [CANDIDATES-1:0] rest_two_before;
+      logic [CANDIDATES-1:0] third;
+      logic [CANDIDATES-1:0] fourth;
+      logic [CANDIDATES-1:0] nonempty_any_before;
+      logic [CANDIDATES-1:0] nonempty_two_before;
+      logic [CANDIDATES-1:0] nonempty_first;
+      logic [CANDIDATES-1:0] nonempty_second;
 
-    assign first = remaining_q & ~any_before;
-    assign second = remaining_q & any_before & ~two_before;
-    assign has2[buffer] = |(remaining_q & any_before);
-    assign has3[buffer] = |(remaining_q & two_before);
+      // the next choices are taken from the records after the current two, and not from the next
+      // remaining set, to keep the take decision out of the prefix
+      assign rest = remaining_q & ~first_q & ~second_q;
+
+      for (genvar index = 0; index < CANDIDATES; index++) begin : g_find
+        if (index == 0) begin : g_low
+          assign rest_any_before[index] = 1'b0;
+          assign rest_two_before[index] = 1'b0;
+          assign nonempty_any_before[index] = 1'b0;
+          assign nonempty_two_before[index] = 1'b0;
+        end else begin : g_high
+          assign rest_any_before[index] = |rest[index-1:0];
+          assign rest_two_before[index] = |(rest[index-1:0] & rest_any_before[index-1:0]);
+          assign nonempty_any_before[index] = |nonempty[index-1:0];
+          assign nonempty_two_before[index] = |(nonempty[index-1:0] & nonempty_any_before[index-1:0]);
+        end
+      end
+
+      assign third = rest & ~rest_any_before;
+      assign fourth = rest & rest_any_before & ~rest_two_before;
+      assign nonempty_first = nonempty & ~nonempty_any_before;
+      assign nonempty_second = nonempty & nonempty_any_before & ~nonempty_two_before;
+
+      always_ff @(posedge clk) begin
+        if (is_valid && !is_ready) begin
+          first_q <= nonempty_first;
+          second_q <= nonempty_second;
+        end else if (take_second) begin
+          first_q <= third;
+          second_q <= fourth;
+        end else if (take_first) begin
+          first_q <= second_q;
+          second_q <= third;
+        end
+      end
+
+      assign first = first_q;
+      assign second = second_q;
+      assign has2[buffer] = |second_q;
+      assign has3[buffer] = |rest;
+    end else begin : g_prefix_choice
+      logic [CANDIDATES-1:0] any_before;
+      logic [CANDIDATES-1:0] two_before;
+
+      for (genvar index = 0; index < CANDIDATES; index++) begin : g_find
+        if (index == 0) begin : g_low
+          assign any_before[index] = 1'b0;
+          assign two_before[index] = 1'b0;
+        end else begin : g_high
+          assign any_before[index] = |remaining_q[index-1:0];
+          assign two_before[index] = |(remaining_q[index-1:0] & any_before[index-1:0]);
+        end
+      end
+
+      assign first = remaining_q & ~any_before;
+      assign second = remaining_q & any_before & ~two_before;
+      assign has2[buffer] = |(remaining_q & any_before);
+      assign has3[buffer] = |(remaining_q & two_before);
+    end
 
     // record build: the slot is picked first, then the primitive
     for (genvar pick = 0; pick < 2; pick++) begin : g_pick
