@@ -497,19 +497,38 @@ module qfm_window
       assign write0 = taken_into0[i] & (count_q[i] == 2'(k));
       assign write1 = taken_into1[i] & (count_q[i] + 2'(merge_into0[i]) == 2'(k));
 
-      always_ff @(posedge clk) begin
-        if (key_write[i]) begin
-          coverage_q <= (k == 1 && first_slot[i] && merge_new1) ? coverage1 : '0;
-          tag_q <= head_quad1[PRIM_LSB +: TAG_WIDTH];
-          sequence_q <= sequence1;
-        end else if (write0) begin
-          coverage_q <= coverage0;
-          tag_q <= head_quad0[PRIM_LSB +: TAG_WIDTH];
-          sequence_q <= sequence0;
-        end else if (write1) begin
-          coverage_q <= coverage1;
-          tag_q <= head_quad1[PRIM_LSB +: TAG_WIDTH];
-          sequence_q <= sequence1;
+      if (k < 2) begin : g_late_data
+        always_ff @(posedge clk) begin
+          if (key_write[i]) begin
+            coverage_q <= (k == 1 && first_slot[i] && merge_new1) ? coverage1 : '0;
+            tag_q <= head_quad1[PRIM_LSB +: TAG_WIDTH];
+            sequence_q <= sequence1;
+          end else if (write0) begin
+            coverage_q <= coverage0;
+            tag_q <= head_quad0[PRIM_LSB +: TAG_WIDTH];
+            sequence_q <= sequence0;
+          end else if (write1) begin
+            coverage_q <= coverage1;
+            tag_q <= head_quad1[PRIM_LSB +: TAG_WIDTH];
+            sequence_q <= sequence1;
+          end
+        end
+      end else begin : g_early_data
+        logic allocating;
+        logic quad0_way;
+
+        // data follow the way that quad 0 would fill, from registered terms, so only the enable waits
+        // for the merge. quad 1 never fills this way alone while quad 0 hits the entry, because quad 1
+        // merges into an entry at quad 0's position only behind quad 0's own merge.
+        assign allocating = first_slot[i] | second_slot[i];
+        assign quad0_way = hit0[i] & key_match0_q[i] & (count_q[i] == 2'(k)) & ~allocating;
+
+        always_ff @(posedge clk) begin
+          if (key_write[i] || write0 || write1) begin
+            coverage_q <= quad0_way ? coverage0 : allocating ? '0 : coverage1;
+            tag_q <= quad0_way ? head_quad0[PRIM_LSB +: TAG_WIDTH] : head_quad1[PRIM_LSB +: TAG_WIDTH];
+            sequence_q <= quad0_way ? sequence0 : sequence1;
+          end
         end
       end
 
