@@ -75,4 +75,66 @@ Before the channel-mouth blockages were added to the flow the final drop placed 
 Not checked
 -----------
 
-Only the slow corner at placement was timed, with ideal clocks and estimated wires. The proposed RTL changes were not written or tried, and the RTL was not changed. The pack stage, which is being split into two stages separately, is not among the failing groups of the placed final drop, but it is the worst path of the routed base revision (-154.8 ps at sign-off), and it is 56 to 93 ps slower in the final drop at placement than in the base revision, so it will fail once the final drop is routed unless it is split. The final drop has no clock tree or routed database, so hold and the routed setup are not known.
+Only the slow corner at placement was timed, with ideal clocks and estimated wires. The proposed RTL changes were not written or tried for this report (see Record choice and merge-way data). The pack stage, which is being split into two stages separately, is not among the failing groups of the placed final drop, but it is the worst path of the routed base revision (-154.8 ps at sign-off), and it is 56 to 93 ps slower in the final drop at placement than in the base revision, so it will fail once the final drop is routed unless it is split. The final drop has no clock tree or routed database, so hold and the routed setup are not known.
+
+Record choice and merge-way data
+--------------------------------
+
+Two of the changes above were then written, each in a branch that only the final drop builds (commits fdea052 and 26abbdb). Neither has been placed.
+
+In ``qfm_unpack`` each record buffer holds its two choices in one-hot registers (``first_q`` and ``second_q``, 24 bits each, 96 flip-flops in the two buffers) beside ``remaining_q``. They load the lowest two records of ``nonempty`` at the edge that loads ``remaining_q``. On a transfer they load the second choice and the third record, or the third and fourth records, and the third and fourth come from a prefix over ``remaining_q`` without the current two. The take decision therefore steers only the mux in front of the registers, while the prefix runs from registers beside it, and the loop back to the choices holds the OR of ``second_q`` (``has2``), the take terms and that mux. ``has3`` is the OR of the records behind the two choices. The record build and the pair and skid data start from flip-flops, so the 674.6 ps of choice logic in the excerpt above leaves the groups into ``frag_data``, ``skid_data_q``, ``remaining_q`` and ``buffer_free_q``. One path is new. It runs from ``slots_q`` through ``nonempty`` and its prefix into the choice registers, in the cycle in which a buffer becomes ready.
+
+In ``qfm_window`` primitive C (the ``g_way`` branch for ``k`` = 2) selects its write data from ``hit0``, ``key_match0_q`` and ``count_q`` with the two tail slots left out, which are all registers, so the merge decision reaches only the write enable. Quad 1 never writes that way alone while quad 0 hits the entry, because quad 1 merges at quad 0's position only behind quad 0's own merge, so the data written are the same. That argument rests on the bench alone, since the equivalence run below covers the base revision only. Primitive B and the key fields still select on the merge decision, and the copy of the head row in ``qfm_ingress`` was not made.
+
+Checks
+~~~~~~
+
+All runs used two cores. The runs on 33c16b0 were made on a copy of that commit exported with ``git archive``, the others in the worktree on the commits named. The lock check is not applicable in either place, since no locked limits lie beside them.
+
+===============================================================================================================  =======  ===================================================
+Command                                                                                                          RTL of   Result
+===============================================================================================================  =======  ===================================================
+``signoff run signoff/qfm_final.toml -j 2 --only design,bench``                                                  33c16b0  bench 15 of 15
+``signoff run signoff/qfm.toml -j 2 --only design,bench``                                                        33c16b0  bench 15 of 15
+``signoff run signoff/qfm_final.toml -j 2 --only design,bench``                                                  fdea052  bench 15 of 15
+``signoff run signoff/qfm_final.toml -j 2 --only design,bench``                                                  26abbdb  bench 15 of 15
+``signoff run signoff/qfm_final.toml -j 2 --only lock,design,bench,coverage --out build/checks/function_final``  26abbdb  bench 15 of 15, coverage 3 of 3
+``signoff run signoff/qfm.toml -j 2 --only lock,design,bench,coverage --out build/checks/function_base``         26abbdb  bench 15 of 15, coverage 3 of 3
+``signoff run signoff/qfm_final.toml -j 2 --only lock,design,bench,mutants --out build/checks/mutants_final``    26abbdb  bench 15 of 15, mutants FAIL on a stale pending row
+``scripts/base_equiv.sh --ref 33c16b0``                                                                          26abbdb  19,307 of 19,307 points proven
+``scripts/base_equiv.sh``, with ``main`` at 4c08d7b                                                              26abbdb  19,278 of 19,278 points proven
+``scripts/base_equiv.sh --ref 33c16b0`` on a changed copy                                                        26abbdb  4 of 19,307 points unproven, FAIL
+===============================================================================================================  =======  ===================================================
+
+Every bench log prints the same lines before and after the change in both revisions, apart from the source path and the simulator's wall time, so the records leave in the same cycles. Coverage is 100.0% of lines and branches in the final drop and 99.2% and 99.0% in the base revision.
+
+=============================  =============  =============  ==============  ==============
+Figure                         Base, 33c16b0  Base, 26abbdb  Final, 33c16b0  Final, 26abbdb
+=============================  =============  =============  ==============  ==============
+quads per 1,000 cycles         2,000          2,000          2,000           2,000
+token to first record, cycles  4              4              4               4
+least warp gap, cycles         4              4              4               4
+merge rate                     16%            16%            18%             18%
+workload cycles                36,244         36,244         36,208          36,208
+holes run, quads per kcycle    1,998          1,998          1,998           1,998
+=============================  =============  =============  ==============  ==============
+
+``scripts/base_equiv.sh`` synthesizes the reference commit's RTL and the worktree's RTL at ``MERGE_WAYS`` = 2 with Yosys (``read_slang``, top ``qfm``, files from ``design.json``, ``synth -flatten -noabc``), cuts out the kit cells and macros, and runs ``equiv_make``, ``equiv_struct``, ``equiv_simple -seq 2`` and ``equiv_induct -seq 1``. Any unproven point fails it. Against 33c16b0 it proved all 19,307 points in 120 s. Against ``main`` at 4c08d7b, whose window, select, issue and top were changed meanwhile by a restructuring of the room flag, it proved all 19,278. On a copy in which the base branch's ``has3`` took ``any_before`` in place of ``two_before`` it failed with 4 points unproven (``has3`` of both buffers and their ``release_buffer``). ABC was left out of the synthesis, because after ABC the two netlists no longer matched structurally, and neither ``equiv_simple`` nor ``equiv_induct`` finished within 15 minutes.
+
+The mutant run caught 28 of 30 mutants over all modules and 19 of 20 in control logic, above both bars (26 and 14). Two were proved equivalent and replaced in the first draw (25 and 28), and in the control draw one was proved (101) and one set aside by the tool's rule (105). The check still reported FAIL, only because the pending row ``qfm_final:mutants`` had nothing left to cover. The row is removed, and the run was not repeated. Four mutants fell in the new branch of the window (21, 93, 110 and 111), and the bench caught all of them. None was drawn in the new registers of the unpack. The survivors are listed below with their effect as read from the RTL.
+
+======  ================================================================  ==========================================================================================
+Mutant  Change                                                            Effect
+======  ================================================================  ==========================================================================================
+1       ``qfm_window.sv`` line 267, bit 0 of ``count_q`` stuck at 0       An entry is not closed by its count after its last merge and stays open until another
+        in ``count_full_next``                                            close rule reaches it, which delays its warp but changes no record.
+3       ``qfm_select.sv`` line 90, ``draw[j] != group_draw[head_group]``  The selector no longer stops at a ready entry of another draw, so a warp can take the next
+        stuck at 0 in ``other_draw``                                      draw's ready entries behind the oldest draw's and give them the oldest draw's ID.
+106     ``qfm_unpack.sv`` line 197, the withdraw term of ``head_flag_d``  The same survivor as in the base revision, proved to change no output by
+        inverted                                                          ``make mutant-proofs`` (not rerun on this commit).
+======  ================================================================  ==========================================================================================
+
+Not run
+~~~~~~~
+
+Neither change was synthesized by the flow or placed, so its effect on the slack, the logic depth of the new loop and the area is not measured. Gate-level simulation of the final drop was not run. The window's new data select was not proved equivalent at ``MERGE_WAYS`` = 3. The runs used the branch's own bench, which predates the bench repairs and mutant proofs that ``main`` gained after 33c16b0.

@@ -51,7 +51,7 @@ Open:
 - The SRAM delay chains, inserted on placement estimates since e047cc1 (the global-route stage took 2,043 s instead of 4,475 s), cost setup at global route in the e047cc1 run (-68.3 ps where the repair before them had reached +0.03 ps on the same endpoint). Which part of the insertion costs it was not measured.
 - The clean-checkout `make signoff` gave SIGNOFF FAIL in its own run only because a pending row had gone stale. Its cell mix did not run, since the clock report's miss ended the make call that held both (fixed in 3cb27d3). The verdict SIGNOFF OPEN comes from sign-off and `make signoff` repeated in the same clone on the same databases.
 - The typical-only SRAM views make every path through an SRAM, the power (102.2 mW in the run of ac559bf, runs/signoff.csv) and the IR drop estimates.
-- The final drop's clock tree, routing, sign-off and mutants. On a1abbee with the channel-mouth blockages it places at 47.5% with setup -302.0 ps at SS (ideal clocks), in the unpack's record build, against +18.3 ps on 75a4c17 without the blockages. Which of the two changes cost the slack was not measured. Its bench and coverage pass, and its pins equal the base's at placement.
+- The final drop's clock tree, routing and sign-off. On a1abbee with the channel-mouth blockages it places at 47.5% with setup -302.0 ps at SS (ideal clocks), in the unpack's record build, against +18.3 ps on 75a4c17 without the blockages. Which of the two changes cost the slack was not measured. Its bench and coverage pass, and its pins equal the base's at placement. The record choice and the write data of primitive C start from registers since 26abbdb, which has not been placed. Its mutant run catches 28 of 30 and 19 of 20, with three survivors ([Worst placed paths of the final drop](runs/final_paths.rst)).
 - The cell count is about 1.4 times the planned 50,000 ([Window depth from the first synthesis](runs/window_depth.rst)). The window depth stays at 32, not the depth nearest 50,000 cells (24), because 24 misses the input rate.
 - The input rate meets 2,000 quads per 1,000 cycles with no margin, and the token-to-record bound rests on few samples in the workload run.
 - Two mutants survive the bench (the entry age's bit 4 and the inverted withdraw term in the unpack's head-flag load). Both are proved to change no output by k-induction (`make mutant-proofs`). The proofs leave registers behind clock gates free and assume that the joint reset implies the core reset, which the clock generator's registers give. Which signals read the age, expiry and head flag was checked by reading the RTL.
