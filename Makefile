@@ -12,7 +12,7 @@ bench:
 
 function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(CHECKS)/function
-	signoff run signoff/qfm_final.toml -j $(NUM_CORES) --only lock,design,bench,coverage --out $(CHECKS)/function_final
+	signoff run signoff/qfm_final.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out $(CHECKS)/function_final
 
 # bench runs that read inside the design: window take and FIFO growth, tokens that meet an issue write
 bench-internal:

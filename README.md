@@ -71,7 +71,7 @@ It runs the bench and coverage on the RTL of both revisions and the mutants on t
 | Target | What it does |
 |---|---|
 | `make bench` | `signoff run --only lock,design,bench` on the RTL |
-| `make function` | the bench and coverage for both revisions, and the mutants for the base |
+| `make function` | the bench, coverage and mutants for both revisions |
 | `make xcheck` | four-state reset simulation in Icarus (`scripts/reset_xcheck.sh`) |
 | `make mutant-proofs` | k-induction proofs that the two surviving mutants change no output (`scripts/formal/`) |
 | `make synth floorplan place` | the flow stages, `REV=base` (default) or `REV=final`, results in build/REV |
@@ -82,7 +82,7 @@ It runs the bench and coverage on the RTL of both revisions and the mutants on t
 | `make clock-report cell-mix CLOCK_STAGE=...` | insertion delay and skew at each corner (with `CLOCK_DETAIL=1`, arrivals by branch), SLVT share and hold-buffer area of a stage's database |
 | `make final-image` | the routed layout picture |
 | `make views` | hand-off views in build/REV/views: timing models at SS and FF, each from a session of its own, the abstract LEF, netlist, SPEF, GDS and the constraints by mode |
-| `make signoff` | the base revision to GDS, the own scripts on its final database, and the whole `signoff run`, recorded in runs/signoff.csv; from a clean checkout about 2 h 20 min with 12 threads and 35 GB of memory |
+| `make signoff` | both revisions to GDS, the base first, each with the own scripts on its final database and the whole `signoff run`, recorded in runs/signoff.csv, then `make compare-pins` on the two final databases. The base alone took 2 h 20 min from a clean checkout with 12 threads and 35 GB of memory (run of ac559bf) |
 | `make scan-flush` | shifts patterns through the 16 chains of the placed netlist (`scripts/scan_flush.sh`) |
 | `make compare-pins PIN_STAGE=...` | pins and die outline of both revisions at one stage (default `3_place`), which must be equal (`scripts/compare_pins.sh`) |
 
