@@ -24,20 +24,13 @@ STAMPS := $(WORK)/stamps
 ORFS = make --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(QFM_ROOT)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(REV) \
 	QFM_ROOT=$(QFM_ROOT) QFM_RTL_FILES="$(RTL_FILES)" MERGE_WAYS=$(MERGE_WAYS) WINDOW_DEPTH=$(WINDOW_DEPTH) \
-	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(REV_ARGS)
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 OPENROAD = cd $(QFM_ROOT) && TMPDIR=/tmp openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
 # synthesis reads only the file list of design.json, which enters the hash through RTL_FILES
 SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/synth.mk
 FLOORPLAN_INPUTS = $(wildcard flow/constraints/*.sdc) flow/floorplan.mk flow/outline.mk flow/field.tcl flow/pins.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/place_connect.tcl
-
-# settings of the final drop alone, given on the flow's command line so that the base revision's inputs stay as they are
-ifeq ($(REV),final)
-include flow/place_final.mk
-PLACE_INPUTS += flow/place_final.mk
-REV_ARGS = PLACE_DENSITY=$(PLACE_DENSITY_FINAL)
-endif
 
 SYNTH_RESULTS = clock_period.txt 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc
 FLOORPLAN_RESULTS = 1_synth.odb 1_synth.sdc 2_1_floorplan.odb 2_1_floorplan.sdc 2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb \
