@@ -34,6 +34,11 @@ balance, grt       c89b8ae     grt       -30.2      -2.2        -100.8    0     
 clean, final       e047cc1     final     -161.7     -108.9      -99.5     0          752         11,002 (82,410 cells)
 clean 2, grt       ac559bf     grt       -30.2      -2.2        -100.8    0          none yet    not read
 clean 2, final     ac559bf     final     -154.8     -56.9       -105.1    0          523         10,841 (80,242 cells)
+clean 3, place     33c16b0     place     -90.0      -0.2        none yet  none yet   none yet    10,152 (utilization 38.8%)
+clean 3, grt       33c16b0     grt       19.3       0.0         -32.5     0          none yet    not read
+clean 3, final     33c16b0     final     -45.1      -2.6        -37.9     0          73          11,169 (82,978 cells)
+final 3, grt       33c16b0     grt       failed     failed      failed    292        none yet    not read
+final 4, grt       4c08d7b     grt       failed     failed      failed    587        none yet    not read
 =================  ==========  ========  =========  ==========  ========  =========  ==========  =========================
 
 The clock tree and global route row is the first run of those stages, on the third placement, before repair after global routing (hold at SS).
@@ -62,3 +67,4 @@ Records, by title:
 - *Window take at the ingress FIFO*: the rate at which the window takes quads from the ingress FIFO
 - *Worst placed paths of the final drop*: the failing paths of the placed final drop, grouped by register array
 - *Bench, coverage and mutants*: ``make function`` on both revisions, the mutant proofs, the equivalence check of the window change, and the selector trials and bench repairs that answer survivors 1, 3 and 110
+- *Clean-checkout run of commit 33c16b0*: the base revision from a fresh clone to GDS and sign-off with the pack split and the flow repairs, 73 router markers, and the final drop's failed global route at two placement densities
