@@ -120,9 +120,12 @@ route: grt
 
 include flow/eco.mk
 
-# final reads the routed database; the ECO stage (make eco) is not yet run on a routed database of this flow
-final: route
-	$(call stage,final,$(FINAL_INPUTS),$(FINAL_RESULTS),route,do-finish do-gds,)
+# The final stage starts from the ECO's database in place of 5_route.odb. The platform has no metal fill
+# (USE_FILL 0), so 6_1_fill is that database as it stands, which is what the stock fill step would copy.
+final: eco
+	$(call stage,final,$(FINAL_INPUTS),$(FINAL_RESULTS),eco,do-6_report elapsed do-gds,,\
+	  cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb && cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_1_fill.sdc && \
+	  cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_final.sdc &&)
 
 # clock tree and cell mix checks
 CLOCK_STAGE ?= 4_cts
