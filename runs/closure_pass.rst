@@ -99,7 +99,23 @@ Final drop in the same clone
 
 A second trial placed the final drop at a target density of 0.56 (commit 4c08d7b, with the ``warp_ready`` change): setup at placement rose to -16.2 ps and after the tree to +19.9 ps, but global routing ended with 587 overflows (375 on M6, 129 on M4, 81 on M2), now along the whole vertical cut at x = 80 um from the bottom to the top of the core. The flow went back to 0.62 for both revisions. Which nets cross that cut, and why the final drop needs nearly twice the base revision's wire, was not found.
 
+ECO round on the routed database
+--------------------------------
+
+``make eco NUM_CORES=6`` ran in the same clone on the routed database after sign-off. A first start, beside the sign-off run, was stopped by the kernel when memory ran out in the router's first pass (28 GB for the round, on 47 GB). The second ran alone. Timing came from extracted parasitics, one mode and corner a session, before and after the round. The round added 49 hold delay cells on 48 endpoints (mostly scan-in pins between window keys and in the pack outputs) and resized 9 cells, 2 for slew and 7 on setup paths, and routed 128 nets again with their wires removed. Its detailed route ended at pass 3 (``ECO_ROUTE_ITERATIONS`` 3): 598 markers after pass 0, 103 after pass 2 and 58 after pass 3.
+
+::
+
+    mode   corner setup wns        setup tns            setup misses  hold wns       hold misses  slew misses
+    func   slow   -45.1 to -34.8   -2586.4 to -1243.7   352 to 172    2.2 to 14.8    0 to 0       22 to 0
+    func   fast   179.4 to 179.1   0.0 to 0.0           0 to 0        -37.9 to -0.1  48 to 1      15 to 0
+    shift  fast   980.7 to 980.7   0.0 to 0.0           0 to 0        -37.9 to -0.1  48 to 1      15 to 0
+
+    markers before: 73   markers after: 58   markers on nets routed again: 3
+
+The stage failed on its own rule, because 3 of the 58 markers lie on nets that it routed again, so the final stage kept the routed database and the sign-off above has no ECO in it. Setup at SS stays short on 172 endpoints, where most paths share the resized cells or have none stronger (``OR3x4`` on the worst). Commit cbd85dd lets the round's route run to pass 8 and makes the final stage start from the ECO's database.
+
 Not run
 -------
 
-The ECO stage on this database is recorded in the section below when it has run. The final drop's detailed route, sign-off and pin comparison on routed databases were not run.
+The final drop's detailed route, sign-off and pin comparison on routed databases were not run.

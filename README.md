@@ -47,12 +47,12 @@ Closed:
 - The base revision's flow from RTL to GDS with 16 scan chains, run from a clean checkout to a whole sign-off verdict in both modes at every corner.
 - The pack's long path (split into two stages, 5f06259): it passes with 182 ps at placement.
 - DRC: no marker in the deck's windows on the routed base revision.
-- Setup repair on every failing endpoint with a 20 ps margin, slew repair with 20% margins and a 250 ps flow limit, and hold repair after global routing.
+- Setup repair on every failing endpoint with a 20 ps margin, slew repair with 20% margins and a 250 ps flow limit, hold repair after global routing, and an ECO stage on the routed database.
 
 Open:
 - Routing and LVS: 73 router markers and 13 shorts. The crossbar-corner adjustment took the count from 523 to 73, but 67 of them sit just north of its box. The design review's first-review row 11 stays open.
 - Setup at sign-off (-45.1 ps on 352 endpoints), lost in detailed routing on the window's merge-way fan-out from the control-reset select. Hold at FF (-37.9 ps on 48 endpoints, mostly scan-in pins).
-- The ECO stage (`make eco`) planned 49 delay cells and 9 resizes for this database. Its first attempt ran out of memory beside the sign-off run, and the final stage still reads the routed database.
+- The ECO stage (`make eco`) on that database took hold at FF from -37.9 ps to -0.1 ps, slew misses from 22 to 0, setup from -45.1 ps (352 endpoints) to -34.8 ps (172) and markers from 73 to 58, with 49 delay cells and 9 resizes. It failed its own rule, since 3 markers lay on nets that it routed again, so the recorded sign-off has no ECO in it. Since cbd85dd the round routes to pass 8 and the final stage starts from its database.
 - The clock tree misses its insertion delay and skew (432.7 ps and 124.8 ps at SS) and the clock slew at TT. The trunk of the specification is not built, because the trials at placement were worse than the flow's own balance ([Clock tree trials on the placed base revision](runs/clock_trials.rst)).
 - The final drop's global route overflows at both placement densities tried (292 at 0.62, 587 at 0.56), along the scatter field's edges and the x = 80 um cut. So it has no tree report, route, sign-off, views or routed pin comparison.
 - `make bench-internal` seeds 21 to 23 still lose one window cycle (pending row bench_internal_seeds).
