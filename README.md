@@ -38,7 +38,7 @@ The RTL has changed twice since 33c16b0, and neither change has been through the
 | scan flush | every chain shifts | 16 of 16 on the final netlist | not routed | `scripts/scan_flush.sh` in the run of 33c16b0 |
 | no unknown control output after reset | 0 | 0 | | `make xcheck` in the run of 33c16b0 |
 | pins of the two revisions | equal | 1,221 pins and the die equal at placement | | `make compare-pins` on the placements of a1abbee ([Placement of the final drop and pin comparison](runs/final_place.rst)) |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN (routing, lvs, slack, clocks, electrical) | not run | runs/signoff.csv |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL, only from the stale DRC row; open: routing, lvs, slack, clocks, electrical | not run | run of 33c16b0, runs/signoff.csv |
 
 Power and IR drop rest on the typical-only SRAM views and are estimates, as is every path through an SRAM.
 
@@ -46,7 +46,7 @@ Closed:
 - The specification, interface and integration notes (doc/), the full-size RTL of both revisions, the testbench, coverage, mutants and the mutant proofs, and the four-state reset simulation.
 - The base revision's flow from RTL to GDS with 16 scan chains, run from a clean checkout to a whole sign-off verdict in both modes at every corner.
 - The pack's long path (split into two stages, 5f06259): it passes with 182 ps at placement.
-- DRC: no marker in the deck's windows on the routed base revision.
+- DRC: no marker on the routed base revision in the 77 of 384 windows that the deck drew.
 - Setup repair on every failing endpoint with a 20 ps margin, slew repair with 20% margins and a 250 ps flow limit, hold repair after global routing, and an ECO stage on the routed database.
 
 Open:
