@@ -115,6 +115,39 @@ ECO round on the routed database
 
 The stage failed on its own rule, because 3 of the 58 markers lie on nets that it routed again, so the final stage kept the routed database and the sign-off above has no ECO in it. Setup at SS stays short on 172 endpoints, where most paths share the resized cells or have none stronger (``OR3x4`` on the worst). Commit cbd85dd lets the round's route run to pass 8 and makes the final stage start from the ECO's database.
 
+Second ECO round
+----------------
+
+With commit cbd85dd checked out in the same clone (the same RTL and flow as 33c16b0, with the round's route ending at pass 8 and the final stage starting from the ECO's database), ``make eco NUM_CORES=8`` ran the round again on the same routed database. It planned the same 49 delay cells and 9 resizes and routed the same 128 nets again. The router's markers after passes 0 to 8 were 598, 106, 103, 58, 53, 53, 5, 5 and 5, and the stage passed its own rule.
+
+::
+
+    mode   corner setup wns        setup tns            setup misses  hold wns       hold misses  slew misses
+    func   slow   -45.1 to -34.9   -2586.4 to -1239.4   352 to 169    2.2 to 14.8    0 to 0       22 to 0
+    func   fast   179.4 to 179.1   0.0 to 0.0           0 to 0        -37.9 to -0.1  48 to 1      15 to 0
+    shift  fast   980.7 to 980.7   0.0 to 0.0           0 to 0        -37.9 to -0.1  48 to 1      15 to 0
+
+    markers before: 73   markers after: 5   markers on nets routed again: 0
+
+Besides the hold and slew fixes, the round's route cleared 68 of the 73 markers in the hot spot, which the route stage had left at its cap. 53 misses stay listed as left in the round's record, all setup endpoints whose slowest cell was already resized or has no stronger cell (``NOR2x2`` on ``u_pack.crossed_q[1][102]`` at -35.3 ps, ``OR3x4`` on ``u_window.first_slot[7]`` at -18.6 ps).
+
+Sign-off after the ECO round
+----------------------------
+
+``make signoff-rev NUM_CORES=12`` in the same clone on cbd85dd then ran the final stage from the ECO's database, the own scripts and ``signoff run signoff/qfm.toml -j 12 --record``. Sign-off gave SIGNOFF FAIL, only because nothing failed any more under the pending rows for DRC, LVS and electrical, which have since been removed. Three checks stay open and 21 pass.
+
+::
+
+    OPEN  routing      5 markers, M4 spacing between read_data[0] of ram_7 to ram_11 and the obstruction of the SRAM beside it, at y 43.1 um
+    OPEN  slack        setup/func/SS -34.9 ps, 169 of 22,194 endpoints; hold/FF -0.13 ps on one SRAM write-data pin (estimate)
+    OPEN  clocks       clock slew at TT 95.8 ps on 162 of 10,612 register clock pins (limit 60)
+    PASS  lvs, electrical, drc (77 of 384 windows), slack at TT, gatesim, power (102.8 mW, estimate), ir (VDD 1.54%, VSS 1.64%, estimate)
+
+    clock report, SS   clk insertion 433.2 ps, skew 125.3 ps  MISS;  FF 312.2 ps, 103.4 ps  MISS;  axi_clk ok
+    cell mix           83,027 cells, 11,173.3 um2; SLVT 9.14%; hold buffers 5.42% of cell area
+
+The five routing markers were among the six that the route stage left outside the hot spot. They sit at the first read-data pin of the second-row SRAMs, where a pin wire on M4 meets the obstruction of the neighbouring macro. The setup misses are the window's merge-way fan-out and the pack's crossed register, where the round had no stronger cell left to use.
+
 Not run
 -------
 

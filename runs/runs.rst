@@ -37,6 +37,7 @@ clean 2, final     ac559bf     final     -154.8     -56.9       -105.1    0     
 clean 3, place     33c16b0     place     -90.0      -0.2        none yet  none yet   none yet    10,152 (utilization 38.8%)
 clean 3, grt       33c16b0     grt       19.3       0.0         -32.5     0          none yet    not read
 clean 3, final     33c16b0     final     -45.1      -2.6        -37.9     0          73          11,169 (82,978 cells)
+clean 3, eco       cbd85dd     final     -34.9      -1.2        -0.1      0          5           11,173 (83,027 cells)
 final 3, grt       33c16b0     grt       failed     failed      failed    292        none yet    not read
 final 4, grt       4c08d7b     grt       failed     failed      failed    587        none yet    not read
 =================  ==========  ========  =========  ==========  ========  =========  ==========  =========================

@@ -4,13 +4,15 @@ Otsego-QFM is the quad fragment merging unit of a GPU pixel front end, one per g
 
 ![routed base revision](runs/final_base.png)
 
-The picture shows the routed base revision on M4 to M7 from the clean-checkout run of commit 33c16b0 ([Clean-checkout run of commit 33c16b0](runs/closure_pass.rst)). The four FIFO SRAMs sit on the west edge, the twelve scatter SRAMs in mirrored pairs on the south-east, and the logic above and between them.
+The picture shows the routed base revision on M4 to M7 after the ECO round on cbd85dd, from the clean-checkout run of commit 33c16b0 ([Clean-checkout run of commit 33c16b0](runs/closure_pass.rst)). The four FIFO SRAMs sit on the west edge, the twelve scatter SRAMs in mirrored pairs on the south-east, and the logic above and between them.
 
 ## Status
 
 The block is not signed off, and release 1.0 is not declared. Neither revision has SIGNOFF PASS.
 
-One `make signoff NUM_CORES=10` on a fresh clone of commit 33c16b0 took the base revision from synthesis to GDS, its own scripts and the whole sign-off run in 3 h 49 min, beside other jobs. Sign-off gave SIGNOFF FAIL only because the pending row for DRC no longer covered a failure, and the row has since been removed. The other open checks are routing, lvs, slack, clocks and electrical, and 21 checks pass. The final drop's half of that target was stopped, since its global route had already failed in the same clone with 292 overflows.
+One `make signoff NUM_CORES=10` on a fresh clone of commit 33c16b0 took the base revision from synthesis to GDS, its own scripts and the whole sign-off run in 3 h 49 min, beside other jobs. Sign-off gave SIGNOFF FAIL only because the pending row for DRC no longer covered a failure, with routing, lvs, slack, clocks and electrical open. The final drop's half of that target was stopped, since its global route had already failed in the same clone with 292 overflows.
+
+In the same clone, commit cbd85dd (the same RTL and flow, with the ECO round's route to pass 8 and the final stage starting from its database) then ran `make eco` and `make signoff-rev` on that routed database. The round took the router's markers from 73 to 5, cleared the slew misses and left one hold miss of 0.13 ps. Sign-off gave SIGNOFF FAIL only because the rows for DRC, LVS and electrical no longer covered a failure, and they have since been removed. Routing (5 markers), slack and clocks stay open, and 21 checks pass. The base revision's layout figures below name their run.
 
 The RTL has changed twice since 33c16b0, and neither change has been through the flow. Commit 041f485 takes `warp_ready` in the last gate of the window's room flag, where 33c16b0 placed it 14 cells deep (-90.0 ps at placement). Commits fdea052 and 26abbdb register the final drop's record choice and primitive C's write data. `scripts/base_equiv.sh` proves the base revision's logic the same as that of 33c16b0 at `MERGE_WAYS` = 2, and the bench, coverage and mutants pass on both revisions.
 
@@ -26,19 +28,19 @@ The RTL has changed twice since 33c16b0, and neither change has been through the
 | utilization at placement | final drop 48%, base near 44% | 38.8% | 49.6% | `make check-floorplan` in the run of 33c16b0 |
 | setup WNS at SS, placed | at least 0 | -90.0 ps (`warp_ready`, changed since) | -253.3 ps | run of 33c16b0 |
 | setup and hold at global route | at least 0 | setup +19.3 ps (SS), hold +13.1 ps (SS), -32.5 ps (FF) | global route failed, 292 overflows | run of 33c16b0 |
-| router markers | 0 | 73 after pass 10, 67 of them in one 11 x 10 um box | not routed | run of 33c16b0 |
-| setup and hold at sign-off | at least 0 in every mode and corner | setup -45.1 ps (SS, 352 endpoints), hold -37.9 ps (FF, 48 endpoints), -24.7 ps (TT, 3) | not routed | sign-off in the run of 33c16b0 |
-| insertion delay, skew at SS | 350 ps (420 ps on axi_clk), 80 ps | clk 432.7 ps, 124.8 ps; axi_clk 325.9 ps, 3.9 ps | not routed | `make clock-report CLOCK_STAGE=6_final` in the run of 33c16b0 |
-| insertion delay, skew at FF | as at SS | clk 311.8 ps, 103.0 ps; axi_clk 193.1 ps, 3.7 ps | not routed | same run |
-| clock slew at TT | 60 ps | 95.8 ps on 162 register clock pins | not routed | sign-off in the run of 33c16b0 |
-| data slew | 320 ps | 353.5 ps on 22 pins at SS, 15 at TT and FF | not routed | same run |
-| SLVT share, hold-buffer area | 32%, 10% | 9.14%, 5.42% | not routed | `make cell-mix CLOCK_STAGE=6_final` in the run of 33c16b0 |
-| IR drop | 3% per rail | VDD 1.54%, VSS 1.64% (static, estimate) | not routed | sign-off in the run of 33c16b0 |
+| router markers | 0 | 5 after the ECO round, at SRAM read-data pins (73 after the route stage's pass 10) | not routed | `make eco` on cbd85dd, on the routed database of 33c16b0 |
+| setup and hold at sign-off | at least 0 in every mode and corner | setup -34.9 ps (SS, 169 endpoints), hold -0.13 ps (FF, one SRAM input, estimate); before the ECO -45.1 ps and -37.9 ps | not routed | sign-off on cbd85dd after the ECO round |
+| insertion delay, skew at SS | 350 ps (420 ps on axi_clk), 80 ps | clk 433.2 ps, 125.3 ps; axi_clk 325.9 ps, 3.9 ps | not routed | `make clock-report CLOCK_STAGE=6_final` on cbd85dd after the ECO round |
+| insertion delay, skew at FF | as at SS | clk 312.2 ps, 103.4 ps; axi_clk 193.1 ps, 3.7 ps | not routed | same run |
+| clock slew at TT | 60 ps | 95.8 ps on 162 register clock pins | not routed | sign-off on cbd85dd after the ECO round |
+| data slew | 320 ps | met (22 pins over at SS before the ECO round) | not routed | same run |
+| SLVT share, hold-buffer area | 32%, 10% | 9.14%, 5.42% | not routed | `make cell-mix CLOCK_STAGE=6_final` on cbd85dd after the ECO round |
+| IR drop | 3% per rail | VDD 1.54%, VSS 1.64% (static, estimate) | not routed | sign-off on cbd85dd after the ECO round |
 | power | | 102.8 mW (estimate) | not routed | same run |
 | scan flush | every chain shifts | 16 of 16 on the final netlist | not routed | `scripts/scan_flush.sh` in the run of 33c16b0 |
 | no unknown control output after reset | 0 | 0 | | `make xcheck` in the run of 33c16b0 |
 | pins of the two revisions | equal | 1,221 pins and the die equal at placement | | `make compare-pins` on the placements of a1abbee ([Placement of the final drop and pin comparison](runs/final_place.rst)) |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, only from the stale DRC row; open: routing, lvs, slack, clocks, electrical | not run | run of 33c16b0, runs/signoff.csv |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL, only from the stale DRC, LVS and electrical rows; open: routing, slack, clocks | not run | sign-off on cbd85dd after the ECO round, runs/signoff.csv |
 
 Power and IR drop rest on the typical-only SRAM views and are estimates, as is every path through an SRAM.
 
@@ -46,13 +48,13 @@ Closed:
 - The specification, interface and integration notes (doc/), the full-size RTL of both revisions, the testbench, coverage, mutants and the mutant proofs, and the four-state reset simulation.
 - The base revision's flow from RTL to GDS with 16 scan chains, run from a clean checkout to a whole sign-off verdict in both modes at every corner.
 - The pack's long path (split into two stages, 5f06259): it passes with 182 ps at placement.
-- DRC: no marker on the routed base revision in the 77 of 384 windows that the deck drew.
-- Setup repair on every failing endpoint with a 20 ps margin, slew repair with 20% margins and a 250 ps flow limit, hold repair after global routing, and an ECO stage on the routed database.
+- DRC, LVS and electrical on the base revision after the ECO round (DRC in the 77 of 384 windows that the deck drew).
+- The ECO stage on the routed database: 49 delay cells and 9 resizes, hold at FF from -37.9 ps to -0.1 ps, slew misses from 22 to 0, and 73 router markers down to 5, none on the nets it routed again.
+- Setup repair on every failing endpoint with a 20 ps margin, slew repair with 20% margins and a 250 ps flow limit, and hold repair after global routing.
 
 Open:
-- Routing and LVS: 73 router markers and 13 shorts. The crossbar-corner adjustment took the count from 523 to 73, but 67 of them sit just north of its box. The design review's first-review row 11 stays open.
-- Setup at sign-off (-45.1 ps on 352 endpoints), lost in detailed routing on the window's merge-way fan-out from the control-reset select. Hold at FF (-37.9 ps on 48 endpoints, mostly scan-in pins).
-- The ECO stage (`make eco`) on that database took hold at FF from -37.9 ps to -0.1 ps, slew misses from 22 to 0, setup from -45.1 ps (352 endpoints) to -34.8 ps (172) and markers from 73 to 58, with 49 delay cells and 9 resizes. It failed its own rule, since 3 markers lay on nets that it routed again, so the recorded sign-off has no ECO in it. Since cbd85dd the round routes to pass 8 and the final stage starts from its database.
+- Routing: 5 markers after the ECO round, M4 spacing at the first read-data pin of the second-row scatter SRAMs. The route stage alone still ends at its cap with 73, 67 of them just north of the crossbar-corner box, which only the ECO round's route clears. The design review's first-review row 11 stays open.
+- Setup at sign-off: -34.9 ps on 169 endpoints after the ECO round, lost in detailed routing on the window's merge-way fan-out and the pack's crossed register. Hold at FF misses by 0.13 ps on one SRAM write-data pin.
 - The clock tree misses its insertion delay and skew (432.7 ps and 124.8 ps at SS) and the clock slew at TT. The trunk of the specification is not built, because the trials at placement were worse than the flow's own balance ([Clock tree trials on the placed base revision](runs/clock_trials.rst)).
 - The final drop's global route overflows at both placement densities tried (292 at 0.62, 587 at 0.56), along the scatter field's edges and the x = 80 um cut. So it has no tree report, route, sign-off, views or routed pin comparison.
 - `make bench-internal` seeds 21 to 23 still lose one window cycle (pending row bench_internal_seeds).
