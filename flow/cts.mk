@@ -4,4 +4,6 @@ export POST_CTS_TCL = $(QFM_ROOT)/flow/post_cts.tcl
 # SLVT clock buffers took 60 ps off the insertion delay at SS; they count in the SLVT share
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 # setup repair keeps this margin, in ps, on every endpoint, against the parasitics of later stages
-export SETUP_SLACK_MARGIN = 20
+# With 20 ps, the merge-way endpoints passed at global route and missed by 45 ps at sign-off: about 65 ps
+# went to detailed routing (run record "Clean-checkout run of commit 33c16b0").
+export SETUP_SLACK_MARGIN = 60

@@ -18,5 +18,10 @@ set pairs_per_row 3
 set pair_width [expr {2 * $ram_width + $pin_channel}]
 set field_right [expr {$core_right - $east_strip}]
 set field_left [expr {$field_right - $pairs_per_row * $pair_width}]
-set field_top [expr {$core_bottom + 2 * $ram_height}]
+# gap between the two SRAM rows
+# Abutted, the first read-data pin of each second-row SRAM touched the first row's M4 obstruction, and the
+# router left one spacing marker at each of five such pins (run record "Clean-checkout run of commit 33c16b0").
+set row_gap 1.08
+set row_pitch [expr {$ram_height + $row_gap}]
+set field_top [expr {$core_bottom + $ram_height + $row_pitch}]
 set fifo_column_right [expr {$core_left + $fifo_width}]

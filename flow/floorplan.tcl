@@ -33,7 +33,7 @@ if {[llength $rams] != 4 * $pairs_per_row} { error "expected [expr {4 * $pairs_p
 set channels {}
 for {set pair 0} {$pair < 2 * $pairs_per_row} {incr pair} {
   set x [expr {$field_left + ($pair % $pairs_per_row) * $pair_width}]
-  set y [expr {$core_bottom + ($pair / $pairs_per_row) * $ram_height}]
+  set y [expr {$core_bottom + ($pair / $pairs_per_row) * $row_pitch}]
   place_macro -macro_name [lindex $rams [expr {2 * $pair}]] -location [list $x $y] -orientation MY
   place_macro -macro_name [lindex $rams [expr {2 * $pair + 1}]] -location [list [expr {$x + $ram_width + $pin_channel}] $y] -orientation R0
   lappend channels [list [expr {$x + $ram_width}] $y [expr {$x + $ram_width + $pin_channel}] [expr {$y + $ram_height}]]
@@ -49,6 +49,9 @@ foreach name [concat $fifos $rams] {
 foreach channel $channels {
   blockage {*}$channel soft
 }
+
+# the gap between the rows takes no cells, since all of it lies in the macros' halo
+blockage $field_left [expr {$core_bottom + $ram_height}] $field_right [expr {$core_bottom + $row_pitch}]
 
 # channel mouths
 # Every SRAM pin of a pair leaves through the north end of its channel, and the crossbar logic that the placer

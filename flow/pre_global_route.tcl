@@ -14,8 +14,10 @@ set_global_routing_layer_adjustment M4-M7 0.10
 # column and overflowed 55 times there.
 # The box starts above the field's halo: over a macro a layer has no tracks to hold back, and an adjustment
 # there wrapped the router's capacity round to 65,532 (GRT-0113).
+# With the box 15 um deep, 67 of the route stage's last 73 markers lay just north of it, 21 to 31 um above the
+# field (run record "Clean-checkout run of commit 33c16b0"), so it now reaches 31.5 um up.
 source $::env(QFM_ROOT)/flow/field.tcl
-set corner_box [list [expr {$field_left - 25.0}] [expr {$field_top + 1.5}] [expr {$field_left + 15.0}] [expr {$field_top + 16.5}]]
+set corner_box [list [expr {$field_left - 25.0}] [expr {$field_top + 1.5}] [expr {$field_left + 15.0}] [expr {$field_top + 31.5}]]
 foreach layer {M2 M3 M4} {
   set_global_routing_region_adjustment $corner_box -layer $layer -adjustment 0.30
 }
