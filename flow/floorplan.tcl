@@ -36,7 +36,9 @@ for {set pair 0} {$pair < 2 * $pairs_per_row} {incr pair} {
   set y [expr {$core_bottom + ($pair / $pairs_per_row) * $row_pitch}]
   place_macro -macro_name [lindex $rams [expr {2 * $pair}]] -location [list $x $y] -orientation MY
   place_macro -macro_name [lindex $rams [expr {2 * $pair + 1}]] -location [list [expr {$x + $ram_width + $pin_channel}] $y] -orientation R0
-  lappend channels [list [expr {$x + $ram_width}] $y [expr {$x + $ram_width + $pin_channel}] [expr {$y + $ram_height}]]
+  # a first-row channel runs on through the gap between the rows, where the macros' halo cuts every other row
+  set channel_top [expr {$y + ($pair < $pairs_per_row ? $row_pitch : $ram_height)}]
+  lappend channels [list [expr {$x + $ram_width}] $y [expr {$x + $ram_width + $pin_channel}] $channel_top]
 }
 
 foreach name [concat $fifos $rams] {
@@ -49,9 +51,6 @@ foreach name [concat $fifos $rams] {
 foreach channel $channels {
   blockage {*}$channel soft
 }
-
-# the gap between the rows takes no cells, since all of it lies in the macros' halo
-blockage $field_left [expr {$core_bottom + $ram_height}] $field_right [expr {$core_bottom + $row_pitch}]
 
 # channel mouths
 # Every SRAM pin of a pair leaves through the north end of its channel, and the crossbar logic that the placer

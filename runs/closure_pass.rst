@@ -95,7 +95,7 @@ The worst setup path starts at ``u_clock_gen.ctl_rst_core_n`` and runs through t
 Final drop in the same clone
 ----------------------------
 
-``make grt REV=final NUM_CORES=4`` took the final drop of 33c16b0 to global route. It placed at 49.6% utilization with setup -253.3 ps at SS (TNS -44.3 ns, worst ``u_ingress.head_valid`` to ``u_window.same_draw_q``), reached -8.9 ps after the tree, and its global route ended with 292 overflows, 208 of them on M6, 64 on M4 and 18 on M2, all horizontal, at 54.5% of all tracks and 1.81 mm of wire (the base revision: 0.98 mm). The congested cells lie along the scatter field's west edge (x 60 to 100 um, y 0 to 60 um) and east edge (x 180 to 220 um), where the scatter read data and anonymous logic nets cross. The stock incremental route after power recovery then stopped with GRT-0116, so the stage failed.
+``make grt REV=final NUM_CORES=4`` took the final drop of 33c16b0 to global route. It placed at 49.6% utilization with setup -253.3 ps at SS (TNS -44.3 ns, worst ``u_ingress.head_valid`` to ``u_window.same_draw_q``), reached -8.9 ps after the tree, and its global route ended with 292 overflows, 208 of them on M6, 64 on M4 and 18 on M2, all horizontal, at 54.5% of all tracks and 1.81 m of wire (the base revision: 0.98 m). The congested cells lie along the scatter field's west edge (x 60 to 100 um, y 0 to 60 um) and east edge (x 180 to 220 um), where the scatter read data and anonymous logic nets cross. The stock incremental route after power recovery then stopped with GRT-0116, so the stage failed.
 
 A second trial placed the final drop at a target density of 0.56 (commit 4c08d7b, with the ``warp_ready`` change): setup at placement rose to -16.2 ps and after the tree to +19.9 ps, but global routing ended with 587 overflows (375 on M6, 129 on M4, 81 on M2), now along the whole vertical cut at x = 80 um from the bottom to the top of the core. The flow went back to 0.62 for both revisions. Which nets cross that cut, and why the final drop needs nearly twice the base revision's wire, was not found.
 
