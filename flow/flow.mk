@@ -1,9 +1,12 @@
 SHELL := /bin/bash
 REV ?= base
+# the final drop's record buffers stand in a band north of the field (flow/record_band.tcl)
 ifeq ($(REV),final)
 MERGE_WAYS ?= 3
+RECORD_BAND ?= 1
 else
 MERGE_WAYS ?= 2
+RECORD_BAND ?= 0
 endif
 WINDOW_DEPTH ?= 32
 NUM_CORES ?= 8
@@ -29,7 +32,7 @@ OPENROAD = cd $(QFM_ROOT) && TMPDIR=/tmp openroad -no_init -no_splash -exit -thr
 
 # synthesis reads only the file list of design.json, which enters the hash through RTL_FILES
 SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/synth.mk
-FLOORPLAN_INPUTS = $(wildcard flow/constraints/*.sdc) flow/floorplan.mk flow/outline.mk flow/field.tcl flow/pins.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl
+FLOORPLAN_INPUTS = $(wildcard flow/constraints/*.sdc) flow/floorplan.mk flow/outline.mk flow/field.tcl flow/pins.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/tapcell.tcl flow/record_band.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/place_connect.tcl
 
 SYNTH_RESULTS = clock_period.txt 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc
@@ -43,7 +46,7 @@ PLACE_RESULTS = 3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb 3_4_
 # results are touched forward in order, so that the flow's own date rules see them as current in a fresh checkout.
 define stage
 	@mkdir -p $(STAMPS) $(REPORTS)
-	@hash=$$( { cat $(2); echo "$(MERGE_WAYS) $(WINDOW_DEPTH) $(DONT_USE) $(RTL_FILES)"; cat $(STAMPS)/$(4).hash 2>/dev/null; } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { cat $(2); echo "$(MERGE_WAYS) $(WINDOW_DEPTH) $(RECORD_BAND) $(DONT_USE) $(RTL_FILES)"; cat $(STAMPS)/$(4).hash 2>/dev/null; } | sha256sum | cut -c1-64 ); \
 	if [ "$$hash" = "$$(cat $(STAMPS)/$(1).hash 2>/dev/null)" ] && ( cd $(RESULTS) && ls $(3) >/dev/null 2>&1 ); then \
 	  echo "$(1): inputs unchanged, results kept"; \
 	  for file in $(3); do touch $(RESULTS)/$$file; sleep 0.01; done; \
@@ -81,6 +84,7 @@ place-report:
 export QFM_RESULTS = $(RESULTS)
 export QFM_REPORTS = $(REPORTS)
 export QFM_REV = $(REV)
+export QFM_RECORD_BAND = $(RECORD_BAND)
 export MERGE_WAYS WINDOW_DEPTH
 
 .PHONY: check-floorplan

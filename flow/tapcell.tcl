@@ -25,3 +25,6 @@ foreach row [$block getRows] {
   }
 }
 puts "rows without a tap: $bare"
+
+# the final drop's record buffers, placed after the taps
+source $::env(QFM_ROOT)/flow/record_band.tcl
