@@ -353,15 +353,19 @@ Region                          Contents
 west edge                       rasterizer pins (port 0 in the north half, port 1 in the south half), the four FIFO SRAMs mirrored so that their pins face east
 west centre                     window, its compare and update logic, with the group rotation and crossbar at its east face
 east strip (24 um)              pack, warp register and completion registers, with the warp and completion pins on M4 and M6
-south, east half                the twelve scatter SRAMs in six mirrored pairs with shared pin channels open to the north, flush with the south edge
-south, west of the SRAMs        unpack and the output merger pins
+south, east half                the twelve scatter SRAMs in six mirrored pairs with shared pin channels open to the north, flush with the south edge, the two rows 1.08 um apart
+south, west of the SRAMs        unpack and the output merger pins; in the final drop the unpack's record buffers stand north of the field
 north                           AXI and test pins, control slave and counters
 south-west corner               clock entry, clock generation and reset synchronizers
 ==============================  ================================================================================
 
 Macro pins lie on M4 and their obstructions cover M1 to M4, so signals pass over them on M5 and above. The pin channels between the scatter SRAMs carry soft placement blockages, as do their north mouths, 10 um deep and 4 um wider than the channel on each side, so that the SRAM wires leave the field clear of logic. Signals use M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps, and M8 straps as the block's supply pins, with an M5 grid over each SRAM.
 
-The read data do not leave the channels at their north ends. In the routed run of ac559bf they rise to M6 inside the channels and cross the field's west edge over the SRAMs (563 of 576 crossings south of the field's top edge), and only 35 of the 608 read bits with a load passed the corner north-west of the field (run record *Router hot spot at the scatter field's northwest corner*). The router's last markers in that run lay in that corner, on the pack crossbar's multiplexers between the window and the field, where global routing had filled M2 to M6 to about 90% of their tracks without an overflow. The unpack therefore stays south-west of the field, and global routing keeps 30% of M2 to M4 back in a box from 25 um west to 15 um east of the field's north-west corner and from 1.5 um to 16.5 um above its top edge, so that a clean global route leaves the detailed router room there.
+The read data do not leave the channels at their north ends. In the routed run of ac559bf they rise to M6 inside the channels and cross the field's west edge over the SRAMs (563 of 576 crossings south of the field's top edge), and only 35 of the 608 read bits with a load passed the corner north-west of the field (run record *Router hot spot at the scatter field's northwest corner*). The router's last markers in that run lay in that corner, on the pack crossbar's multiplexers between the window and the field, where global routing had filled M2 to M6 to about 90% of their tracks without an overflow. The unpack therefore stays south-west of the field, and global routing keeps 30% of M2 to M4 back in a box from 25 um west to 15 um east of the field's north-west corner and from 1.5 um to 31.5 um above its top edge, so that a clean global route leaves the detailed router room there. The box was 15 um deep until the route stage of 33c16b0 left 67 of its last 73 markers just north of it (run record *Clean-checkout run of commit 33c16b0*).
+
+The two SRAM rows stand 1.08 um apart: abutted, the first read-data pin of each second-row SRAM touched the first row's M4 obstruction, which left five spacing markers after the ECO round of that run.
+
+The final drop reads all 64 bits of each scatter SRAM, and with the unpack's record buffers south-west of the field its global route overflowed along the field's first SRAM column, where only M6 runs horizontally (run record *Final drop's global route at the field's west column*). In the final drop, the flow therefore places the buffers' 1,634 registers in a band 16 um deep from 11 um above the field's top, each over the SRAM that feeds it (``flow/record_band.tcl``), so that the read data rise in the channels and only the fragment pair runs south-west. The base revision keeps its buffers south-west of the field, as routed.
 
 Area by unit
 ~~~~~~~~~~~~

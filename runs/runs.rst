@@ -40,6 +40,11 @@ clean 3, final     33c16b0     final     -45.1      -2.6        -37.9     0     
 clean 3, eco       cbd85dd     final     -34.9      -1.2        -0.1      0          5           11,173 (83,027 cells)
 final 3, grt       33c16b0     grt       failed     failed      failed    292        none yet    not read
 final 4, grt       4c08d7b     grt       failed     failed      failed    587        none yet    not read
+clean 4, place     bdd0d0f     place     21.6       0.0         none yet  none yet   none yet    10,079 (utilization 38.6%)
+clean 4, grt       bdd0d0f     grt       44.8       0.0         -97.4     0          none yet    not read
+final 5, grt       bdd0d0f     grt       failed     failed      failed    1,104      none yet    not read
+final 6, grt       bdd0d0f     grt       failed     failed      failed    2,091      none yet    not read
+final 7, grt       bdd0d0f     grt       see rec.   see rec.    see rec.  0          none yet    not read
 =================  ==========  ========  =========  ==========  ========  =========  ==========  =========================
 
 The clock tree and global route row is the first run of those stages, on the third placement, before repair after global routing (hold at SS).
@@ -69,3 +74,5 @@ Records, by title:
 - *Worst placed paths of the final drop*: the failing paths of the placed final drop, grouped by register array
 - *Bench, coverage and mutants*: ``make function`` on both revisions, the mutant proofs, the equivalence check of the window change, and the selector trials and bench repairs that answer survivors 1, 3 and 110
 - *Clean-checkout run of commit 33c16b0*: the base revision from a fresh clone to GDS and sign-off with the pack split and the flow repairs, 73 router markers, and the final drop's failed global route at two placement densities
+- *Clean-checkout run of commit bdd0d0f*: the base revision with the RTL of 2b755fc, the row gap, the deeper corner box and the 60 ps setup margin
+- *Final drop's global route at the field's west column*: the final drop's overflows along x = 80 to 100 um, the nets across that line, and the record-buffer band that removed them (final 5 to 7)

@@ -16,6 +16,8 @@ In the same clone, commit cbd85dd (the same RTL and flow, with the ECO round's r
 
 The RTL has changed twice since 33c16b0, and neither change has been through the flow. Commit 041f485 takes `warp_ready` in the last gate of the window's room flag, where 33c16b0 placed it 14 cells deep (-90.0 ps at placement). Commits fdea052 and 26abbdb register the final drop's record choice and primitive C's write data. `scripts/base_equiv.sh` proves the base revision's logic the same as that of 33c16b0 at `MERGE_WAYS` = 2, and the bench, coverage and mutants pass on both revisions.
 
+Commits 7d6dbbb to a9d2ab4 change the flow after those runs: a 1.08 um gap between the two SRAM rows, the crossbar-corner box of global routing 31.5 um deep, a setup margin of 60 ps, and, in the final drop only, the unpack's record buffers in a band north of the SRAM field. A fresh-clone run of bdd0d0f took the base revision with the current RTL to global route with no overflow and setup +44.8 ps at SS ([Clean-checkout run of commit bdd0d0f](runs/closure_bdd0d0f.rst)). The final drop's overflows lay along the field's first SRAM column, which every scatter read bit crossed on M6; with the record buffers north of the field, a trial's global route ended with no overflow ([Final drop's global route at the field's west column](runs/final_cut.rst)). The table's figures come from the earlier runs that it names.
+
 | Target | Limit | Base | Final drop | Run |
 |---|---|---|---|---|
 | input rate, workload | at least 2,000 quads per 1,000 cycles | 2,000 | 2,000 | `make function NUM_CORES=2` on ceaa125 |
