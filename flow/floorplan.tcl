@@ -33,10 +33,12 @@ if {[llength $rams] != 4 * $pairs_per_row} { error "expected [expr {4 * $pairs_p
 set channels {}
 for {set pair 0} {$pair < 2 * $pairs_per_row} {incr pair} {
   set x [expr {$field_left + ($pair % $pairs_per_row) * $pair_width}]
-  set y [expr {$core_bottom + ($pair / $pairs_per_row) * $ram_height}]
+  set y [expr {$core_bottom + ($pair / $pairs_per_row) * $row_pitch}]
   place_macro -macro_name [lindex $rams [expr {2 * $pair}]] -location [list $x $y] -orientation MY
   place_macro -macro_name [lindex $rams [expr {2 * $pair + 1}]] -location [list [expr {$x + $ram_width + $pin_channel}] $y] -orientation R0
-  lappend channels [list [expr {$x + $ram_width}] $y [expr {$x + $ram_width + $pin_channel}] [expr {$y + $ram_height}]]
+  # a first-row channel runs on through the gap between the rows, where the macros' halo cuts every other row
+  set channel_top [expr {$y + ($pair < $pairs_per_row ? $row_pitch : $ram_height)}]
+  lappend channels [list [expr {$x + $ram_width}] $y [expr {$x + $ram_width + $pin_channel}] $channel_top]
 }
 
 foreach name [concat $fifos $rams] {
