@@ -54,4 +54,39 @@ Stage times: synthesis 176 s, floorplan 53 s, placement 406 s, tree 309 s, globa
 Detailed route
 --------------
 
-Not finished when this record was written.
+The route stage took 6,881 s and ended at its cap of ten optimization passes with 47 markers. Markers after each pass:
+
+::
+
+    50793 15480 14217 1410 566 234 160 83 70 63 47
+
+The five M4 spacing markers at the second-row SRAMs' first read-data pins are gone: no marker lies at the field. 46 of the 47 lie between x = 76 and 98 um and y = 111 and 123 um, at the top edge of the deeper corner box (which ends at y = 117.7 um) and just north of it, on anonymous nets of the crossbar logic (``5_route_drc.rpt``): M2 and M3 end-of-line keep-out (18), spacing and shorts on M3 (10), and M4 (8). The run of 33c16b0 had 73 markers at its cap, 67 of them from y = 106 to 116 um, north of the 15 um box. So the deeper box took a third of the markers away and moved the rest about 5 um north, with it: the cause is the density of pins in the crossbar corner, which holding back routing capacity does not remove.
+
+Timing of the routed database
+-----------------------------
+
+The ECO stage first times the routed database on its extracted parasitics, one mode and corner a session (``eco_timing``):
+
+::
+
+    eco_timing: 5_route func fast: 711 endpoints below 10 ps of hold (21 below 0), 0 below 0 of setup, 28 pins over the slew limit
+    eco_timing: 5_route shift fast: 753 endpoints below 10 ps of hold (21 below 0), 0 below 0 of setup, 28 pins over the slew limit
+    eco_timing: 5_route func slow: 0 endpoints below 10 ps of hold (0 below 0), 12 below 0 of setup, 42 pins over the slew limit
+    eco_timing: 5_route shift slow: 0 endpoints below 10 ps of hold (0 below 0), 0 below 0 of setup, 42 pins over the slew limit
+
+The worst setup miss is -4.4 ps (``u_window.g_key[23].sequence_q[7]``) where the run of 33c16b0 had -45.1 ps on 352 endpoints at sign-off, and the worst hold miss -11.7 ps (a scan input in the window) where it had -37.9 ps. The 60 ps margin at global route thus covered most of what detailed routing took. Among the slew misses is a clock net of the pack's gated clock, 543.95 ps at the input of ``clkbuf_leaf_105_u_pack.pack_clk`` (func, fast), which the stage resizes.
+
+ECO round
+---------
+
+The round (``make eco``, inside the same target) took 4,082 s. It added 21 delay cells, one on each hold endpoint below 0 ps at FF (the worst -11.7 ps), 14 of them ahead of SRAM write-data pins, and resized 6 cells: the pack's gated-clock buffer ``clkbuf_3_0_0_u_pack.pack_clk`` to BUFx16f for the 543.95 ps slew, two data buffers for slew and three cells on setup paths of -4.4 to -1.6 ps. It left three misses with no stronger cell (two slew pins of 377.8 and 367.8 ps at SS and a setup path of -2.2 ps). Its first route stopped with DRT-1231 on a net that it had not touched, whose wires it then took away as well; the second routed 62 nets:
+
+::
+
+    eco: 27 cells, 62 nets routed again, markers 47 before and 0 after, 0 of them on nets routed again
+    eco_timing: 5_4_eco func fast: 685 endpoints below 10 ps of hold (0 below 0), 0 below 0 of setup, 27 pins over the slew limit
+    eco_timing: 5_4_eco shift fast: 719 endpoints below 10 ps of hold (0 below 0), 0 below 0 of setup, 27 pins over the slew limit
+    eco_timing: 5_4_eco func slow: 0 endpoints below 10 ps of hold (0 below 0), 6 below 0 of setup, 37 pins over the slew limit
+    eco_timing: 5_4_eco shift slow: 0 endpoints below 10 ps of hold (0 below 0), 0 below 0 of setup, 37 pins over the slew limit
+
+So the routed base revision has no router marker for the first time at the end of the flow, and the crossbar corner's 47 markers were cleared by the round's route, as in the run of 33c16b0. The round's setup and slew counts are the flow's own, on its extraction; sign-off's figures follow.

@@ -15,7 +15,8 @@ Trial                       utilization   setup, ps     HPWL, m       overflows 
 density 0.62                not run       -202.9        not run       see below     see below
 density 0.70                48.4%         -45.2         0.77          1,104         1.34
 density 0.78                48.6%         -25.1         0.75          2,091         not read
-density 0.62, buffer band   49.2%         -11.8         see below     see below     see below
+density 0.62, buffer band   49.2%         -11.8         not read      0             1.33
+flow of a9d2ab4, 0.62       49.3%         -40.6         not read      0             1.37
 ==========================  ============  ============  ============  ============  ==============
 
 Setup is the placement's worst path at SS with ideal clocks; at 0.70 and 0.78 it is the port path from the core reset synchronizer to ``frag_valid[1]``, and the worst register path passes with 28.9 and 25.6 ps. At 0.62 the unpack's token logic spread over the east strip and its path into ``u_unpack.outstanding_q`` missed by 202.9 ps. HPWL is the half-perimeter length of the signal nets, from ``scripts/wire_spread.tcl`` on the placed database. Utilization is by the specification's definition (``make check-floorplan``).
@@ -44,9 +45,35 @@ Buffer band
 
 The trial "buffer band" places the 1,634 record-buffer registers by script, after the taps, in a band 16 um deep from 11 um above the field's top (x 109.5 to 203.0 um), ordered by the x of the SRAM that feeds each one, and holds them FIRM through placement; the rest of the logic is placed around them. The read data then rise in the channels, and the crossings below the field's top at x = 90 um fall to 968, as in the base revision. Two earlier tries with an exclusive fence region for the same registers stopped the global placer (GPL-0307 with the fence sized for 60% fill, GPL-0305 at 40%).
 
-Global route of the band trial: not finished when this record was written.
+The trial's global route ended with no overflow and 1.33 m of wire. Its repairs left setup at -49.1 ps on one endpoint (the enable of the unpack's skid clock gate) and hold at -154.1 ps at FF (``u_ctrl.bvalid_q``, a scan input). Why they differ from the flow's run below, which holds the same registers FIRM in the same band, was not looked into.
+
+Record band in the flow
+-----------------------
+
+Commit a9d2ab4 takes the band into the flow as ``flow/record_band.tcl``, sourced after the taps in the floorplan stage and switched by ``RECORD_BAND`` (1 for the final drop, 0 for the base revision, whose run of bdd0d0f routed without it). ``make grt REV=final NUM_CORES=4`` on a fresh clone of a9d2ab4, started at 00:33 UTC:
+
+::
+
+    record band: 1634 registers in 59 rows and 28 columns, 3.34 um apart
+    utilization at placement, %                                    49.3   <= 60              ok
+    check_floorplan: 0 misses
+    setup wns -40.6 ps
+    worst path at slow: u_clock_gen.u_core_reset_sync.u_stage1/QN -> warp_valid, slack -40.6 ps
+    worst register path at slow: u_ingress.head_valid$_SDFF_PN0_/QN -> u_window.key_match1_q[27]$_DFF_P_/D, slack -13.6 ps
+
+======================================  ==================  ==================
+figure                                  SS                  FF
+======================================  ==================  ==================
+setup after the tree                    +2.5 ps             +154.4 ps
+hold after the tree                     -70.2 ps            -96.2 ps
+setup before repair at global route     -63.8 ps            +176.5 ps
+setup at the end of global route        +56.9 ps            +177.3 ps
+hold at the end of global route         +11.2 ps            -71.0 ps (1 endpoint)
+======================================  ==================  ==================
+
+Global routing ended with no overflow, at 59.9% of M2, 55.3% of M3 and 41.2% of M6, and 1,368,132 um of wire (the base revision of bdd0d0f: 45.2% of M2 and 971,831 um). The one hold miss at FF is ``scan_in[15]`` into ``u_ctrl.arready_q``, captured by ``axi_clk``, the same path as the base revision's, whose fast-corner latency the flow takes from the slow corner (run record *Clean-checkout run of commit bdd0d0f*). Stage times: synthesis 238 s, floorplan 92 s, placement 711 s, tree 682 s, global route 3,792 s.
 
 Not done
 --------
 
-No trial reached detailed routing. The band is a trial script outside the flow; the flow's floorplan has no such step yet, and the base revision has not been run with it.
+Detailed routing of the final drop started in the same clone at 02:30 UTC with four threads and had not ended when this record was written. The base revision has not been run with the band. M2 stands at 59.9% at global route, 15 points above the base revision, which may slow the detailed router.

@@ -44,7 +44,8 @@ clean 4, place     bdd0d0f     place     21.6       0.0         none yet  none y
 clean 4, grt       bdd0d0f     grt       44.8       0.0         -97.4     0          none yet    not read
 final 5, grt       bdd0d0f     grt       failed     failed      failed    1,104      none yet    not read
 final 6, grt       bdd0d0f     grt       failed     failed      failed    2,091      none yet    not read
-final 7, grt       bdd0d0f     grt       see rec.   see rec.    see rec.  0          none yet    not read
+final 7, grt       bdd0d0f     grt       -49.1      -0.05       -154.1    0          none yet    not read
+final 8, grt       a9d2ab4     grt       56.9       0.0         -71.0     0          none yet    not read
 =================  ==========  ========  =========  ==========  ========  =========  ==========  =========================
 
 The clock tree and global route row is the first run of those stages, on the third placement, before repair after global routing (hold at SS).
