@@ -90,3 +90,54 @@ The round (``make eco``, inside the same target) took 4,082 s. It added 21 delay
     eco_timing: 5_4_eco shift slow: 0 endpoints below 10 ps of hold (0 below 0), 0 below 0 of setup, 37 pins over the slew limit
 
 So the routed base revision has no router marker for the first time at the end of the flow, and the crossbar corner's 47 markers were cleared by the round's route, as in the run of 33c16b0. The round's setup and slew counts are the flow's own, on its extraction; sign-off's figures follow.
+
+Own scripts on the final database
+---------------------------------
+
+::
+
+    clk      slow    10576     20   548.7 ps 350 ps   209.7 ps  80 ps  MISS
+      earliest u_pack.pack_scatter[528]$_SDFF_PP0_/CLK 339.0 ps, latest u_pack.pack_scatter[141]$_SDFF_PP0_/CLK 548.7 ps
+    axi_clk  slow       55      0   378.6 ps 420 ps     3.7 ps  80 ps  ok
+    clk      fast    10576     20   439.4 ps 350 ps   212.0 ps  80 ps  MISS
+    axi_clk  fast       55      0   228.1 ps 420 ps     3.7 ps  80 ps  ok
+    SLVT share of cells                9.47 % (limit 32 %, 7845 cells)  ok
+    hold buffer share of cell area     5.49 % (limit 10 %, 8388 buffers, 611.5 um2)  ok
+    check_floorplan: 0 misses
+    BENCH_INTERNAL PASS
+    SCAN_FLUSH PASS: 16 chains flushed over 832 shift cycles
+    RESET_XCHECK PASS: control outputs known in the 50 cycles after release
+
+The final database has 82,840 cells and 11,132.4 um2 of cell area. The clock tree is worse than in the run of 33c16b0 (432.7 ps and 124.8 ps at SS). Its latest sinks hang on the pack's gated clock: the tree builder put ``clkbuf_3_0_0_u_pack.pack_clk`` at (144.1, 67.8) um, inside the second pin channel, and it drives 15 leaf buffers between x = 58.9 and 77.5 um, west of the field, across the SRAMs (read from the final database). Sign-off's slew misses below are the inputs of those leaf buffers.
+
+Sign-off
+--------
+
+``signoff run --record`` on the final database, in the same target:
+
+::
+
+    PASS  lvs          7 of 7 items passed, 277 s
+    FAIL  electrical   7 of 13 items passed, 518 s
+            fail slew/func/SS: 37 pins over; worst clkbuf_leaf_105_u_pack.pack_clk/A 0.5761 ns (at most 0.32), clkbuf_leaf_103_u_pack.pack_clk/A 0.5754 ns (at most 0.32)
+            fail slew/func/FF: 27 pins over; worst clkbuf_leaf_105_u_pack.pack_clk/A 0.6071 ns (at most 0.32), clkbuf_leaf_103_u_pack.pack_clk/A 0.6063 ns (at most 0.32)
+    OPEN  slack        41 of 42 items passed, 519 s
+            fail setup/func/SS: -0.005684 ns (at least 0), u_ingress.head_row_q[3]$_DFFE_PP_/QN to u_window.g_key[23].coverage_q[10]$_DFF_P_/D; 6 of 22194 endpoints miss, by 0.01451 ns in all
+    FAIL  routing      6 of 7 items passed, 1222 s
+            fail pending/*: nothing fails under the pending row qfm:routing: remove the row
+    OPEN  clocks       11 of 13 items passed, 1388 s
+            fail slew/func/TT: 75.12 ps (at most 60), u_ingress.queue_row_q[0][182]$_DFFE_PP_/CLK; 18 of 10612 pins over
+
+Routing is clean: the check failed only because the pending row no longer covered a failure, and the row is removed. Hold passes in every mode and corner (worst +0.13 ps, the figure that sign-off recorded). Setup misses by 5.7 ps on 6 endpoints, against -45.1 ps on 352 before the ECO round of 33c16b0 and -34.9 ps on 169 after it. The electrical check fails on the pack's clock net above, which the pending rows did not cover since the run of cbd85dd had met slew; it now has its row. Clock slew at TT misses on 18 pins (162 in the run of 33c16b0).
+
+The verdict, recorded in runs/signoff.csv:
+
+::
+
+    PASS  ir           2 of 2 items passed, 1447 s
+    PASS  drc          3 of 3 items passed, 1530 s
+            note: the deck ran on 77 of the die's 384 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 1646 s
+    SIGNOFF FAIL qfm (not signed off): 23 passed; failed: routing, electrical; open: slack, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+IR drop is 1.77% on VDD and 1.65% on VSS (static, estimate), power 102.6 mW (estimate), DRC 0 in the windows drawn. Wire length at sign-off is 822,667 um.

@@ -42,6 +42,8 @@ final 3, grt       33c16b0     grt       failed     failed      failed    292   
 final 4, grt       4c08d7b     grt       failed     failed      failed    587        none yet    not read
 clean 4, place     bdd0d0f     place     21.6       0.0         none yet  none yet   none yet    10,079 (utilization 38.6%)
 clean 4, grt       bdd0d0f     grt       44.8       0.0         -97.4     0          none yet    not read
+clean 4, route     bdd0d0f     route     not read   not read    not read  0          47          not read
+clean 4, eco       bdd0d0f     final     -5.7       -0.01       +0.1      0          0           11,132 (82,840 cells)
 final 5, grt       bdd0d0f     grt       failed     failed      failed    1,104      none yet    not read
 final 6, grt       bdd0d0f     grt       failed     failed      failed    2,091      none yet    not read
 final 7, grt       bdd0d0f     grt       -49.1      -0.05       -154.1    0          none yet    not read

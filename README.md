@@ -4,19 +4,15 @@ Otsego-QFM is the quad fragment merging unit of a GPU pixel front end, one per g
 
 ![routed base revision](runs/final_base.png)
 
-The picture shows the routed base revision on M4 to M7 after the ECO round on cbd85dd, from the clean-checkout run of commit 33c16b0 ([Clean-checkout run of commit 33c16b0](runs/closure_pass.rst)). The four FIFO SRAMs sit on the west edge, the twelve scatter SRAMs in mirrored pairs on the south-east, and the logic above and between them.
+The picture shows the routed base revision on M4 to M7 after the ECO round, from the clean-checkout run of commit bdd0d0f ([Clean-checkout run of commit bdd0d0f](runs/closure_bdd0d0f.rst)), written by `make final-image`. The four FIFO SRAMs sit on the west edge, the twelve scatter SRAMs in mirrored pairs on the south-east, in two rows 1.08 um apart, and the logic above and between them.
 
 ## Status
 
 The block is not signed off, and release 1.0 is not declared. Neither revision has SIGNOFF PASS.
 
-One `make signoff NUM_CORES=10` on a fresh clone of commit 33c16b0 took the base revision from synthesis to GDS, its own scripts and the whole sign-off run in 3 h 49 min, beside other jobs. Sign-off gave SIGNOFF FAIL only because the pending row for DRC no longer covered a failure, with routing, lvs, slack, clocks and electrical open. The final drop's half of that target was stopped, since its global route had already failed in the same clone with 292 overflows.
+A fresh-clone `make signoff-rev REV=base NUM_CORES=6` of commit bdd0d0f took the base revision with the current RTL from synthesis through the ECO round to GDS, its own scripts and the whole sign-off run ([Clean-checkout run of commit bdd0d0f](runs/closure_bdd0d0f.rst)). The flow of bdd0d0f adds a 1.08 um gap between the two SRAM rows, a crossbar-corner box of global routing 31.5 um deep and a 60 ps setup margin to that of 33c16b0. The route stage ended at its cap with 47 markers, and the ECO round left none. Sign-off gave SIGNOFF FAIL: routing failed only because its pending row no longer covered a failure (the row is removed), and electrical failed on a new miss, 37 slew pins on the pack's gated clock, which now has its row. Slack (setup -5.7 ps at SS on 6 endpoints) and clocks stay open; hold, DRC, LVS, IR drop and 19 more checks pass. The block is therefore still not signed off.
 
-In the same clone, commit cbd85dd (the same RTL and flow, with the ECO round's route to pass 8 and the final stage starting from its database) then ran `make eco` and `make signoff-rev` on that routed database. The round took the router's markers from 73 to 5, cleared the slew misses and left one hold miss of 0.13 ps. Sign-off gave SIGNOFF FAIL only because the rows for DRC, LVS and electrical no longer covered a failure, and they have since been removed. Routing (5 markers), slack and clocks stay open, and 21 checks pass. The base revision's layout figures below name their run.
-
-The RTL has changed twice since 33c16b0, and neither change has been through the flow. Commit 041f485 takes `warp_ready` in the last gate of the window's room flag, where 33c16b0 placed it 14 cells deep (-90.0 ps at placement). Commits fdea052 and 26abbdb register the final drop's record choice and primitive C's write data. `scripts/base_equiv.sh` proves the base revision's logic the same as that of 33c16b0 at `MERGE_WAYS` = 2, and the bench, coverage and mutants pass on both revisions.
-
-Commits 7d6dbbb to a9d2ab4 change the flow after those runs: a 1.08 um gap between the two SRAM rows, the crossbar-corner box of global routing 31.5 um deep, a setup margin of 60 ps, and, in the final drop only, the unpack's record buffers in a band north of the SRAM field. A fresh-clone run of bdd0d0f took the base revision with the current RTL to global route with no overflow and setup +44.8 ps at SS ([Clean-checkout run of commit bdd0d0f](runs/closure_bdd0d0f.rst)). The final drop's overflows lay along the field's first SRAM column, which every scatter read bit crossed on M6; with the record buffers north of the field, a trial's global route ended with no overflow ([Final drop's global route at the field's west column](runs/final_cut.rst)). The table's figures come from the earlier runs that it names.
+The final drop's global route used to overflow along the field's first SRAM column, which every scatter read bit crossed on M6 on its way to the unpack's record buffers south-west of the field. Commit a9d2ab4 places those buffers' registers in a band north of the field in the final drop, and its global route then ended with no overflow and setup +56.9 ps at SS ([Final drop's global route at the field's west column](runs/final_cut.rst)). Its detailed route was started and stopped to leave the base revision's sign-off the memory, so the final drop has no route, sign-off, views or routed pin comparison yet, and a9d2ab4 has not been run as one `make signoff`.
 
 | Target | Limit | Base | Final drop | Run |
 |---|---|---|---|---|
@@ -26,42 +22,44 @@ Commits 7d6dbbb to a9d2ab4 change the flow after those runs: a 1.08 um gap betwe
 | warp spacing | at least 4 cycles | 4 | 4 | same run |
 | coverage, lines and branches | 90% each | 99.2% and 99.0% | 100% and 100% | same run |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 | same run; the base revision's survivors 3 and 105 are proved to change no output by `make mutant-proofs`, the final drop's (3, 28 and 106) only at `MERGE_WAYS` = 2 |
-| cells after synthesis | about 50,000 (sign-off size 100,000) | 70,253 | 87,475 | run of 33c16b0 |
-| utilization at placement | final drop 48%, base near 44% | 38.8% | 49.6% | `make check-floorplan` in the run of 33c16b0 |
-| setup WNS at SS, placed | at least 0 | -90.0 ps (`warp_ready`, changed since) | -253.3 ps | run of 33c16b0 |
-| setup and hold at global route | at least 0 | setup +19.3 ps (SS), hold +13.1 ps (SS), -32.5 ps (FF) | global route failed, 292 overflows | run of 33c16b0 |
-| router markers | 0 | 5 after the ECO round, at SRAM read-data pins (73 after the route stage's pass 10) | not routed | `make eco` on cbd85dd, on the routed database of 33c16b0 |
-| setup and hold at sign-off | at least 0 in every mode and corner | setup -34.9 ps (SS, 169 endpoints), hold -0.13 ps (FF, one SRAM input, estimate); before the ECO -45.1 ps and -37.9 ps | not routed | sign-off on cbd85dd after the ECO round |
-| insertion delay, skew at SS | 350 ps (420 ps on axi_clk), 80 ps | clk 433.2 ps, 125.3 ps; axi_clk 325.9 ps, 3.9 ps | not routed | `make clock-report CLOCK_STAGE=6_final` on cbd85dd after the ECO round |
-| insertion delay, skew at FF | as at SS | clk 312.2 ps, 103.4 ps; axi_clk 193.1 ps, 3.7 ps | not routed | same run |
-| clock slew at TT | 60 ps | 95.8 ps on 162 register clock pins | not routed | sign-off on cbd85dd after the ECO round |
-| data slew | 320 ps | met (22 pins over at SS before the ECO round) | not routed | same run |
-| SLVT share, hold-buffer area | 32%, 10% | 9.14%, 5.42% | not routed | `make cell-mix CLOCK_STAGE=6_final` on cbd85dd after the ECO round |
-| IR drop | 3% per rail | VDD 1.54%, VSS 1.64% (static, estimate) | not routed | sign-off on cbd85dd after the ECO round |
-| power | | 102.8 mW (estimate) | not routed | same run |
-| scan flush | every chain shifts | 16 of 16 on the final netlist | not routed | `scripts/scan_flush.sh` in the run of 33c16b0 |
-| no unknown control output after reset | 0 | 0 | | `make xcheck` in the run of 33c16b0 |
+| cells after synthesis | about 50,000 (sign-off size 100,000) | 69,959 | 88,247 | base: run of bdd0d0f; final drop: run of a9d2ab4 |
+| utilization at placement | final drop 48%, base near 44% | 38.6% | 49.3% | `make check-floorplan` in the same runs |
+| setup WNS at SS, placed | at least 0 | +21.6 ps | -40.6 ps (port path to `warp_valid`; registers -13.6 ps) | same runs |
+| setup and hold at global route | at least 0 | setup +44.8 ps (SS), hold +11.3 ps (SS), -97.4 ps (FF, one scan input into `axi_clk`, which the flow times with the slow corner's divider latency) | setup +56.9 ps (SS), hold +11.2 ps (SS), -71.0 ps (FF, the same kind of path), no overflow | same runs |
+| router markers | 0 | 0 after the ECO round (47 at the route stage's cap) | not routed | run of bdd0d0f |
+| setup and hold at sign-off | at least 0 in every mode and corner | setup -5.7 ps (SS, 6 endpoints), hold met | not routed | sign-off in the run of bdd0d0f |
+| insertion delay, skew at SS | 350 ps (420 ps on axi_clk), 80 ps | clk 548.7 ps, 209.7 ps; axi_clk 378.6 ps, 3.7 ps | not routed | `make clock-report CLOCK_STAGE=6_final` in the run of bdd0d0f |
+| insertion delay, skew at FF | as at SS | clk 439.4 ps, 212.0 ps; axi_clk 228.1 ps, 3.7 ps | not routed | same run |
+| clock slew at TT | 60 ps | 75.1 ps on 18 register clock pins | not routed | sign-off in the run of bdd0d0f |
+| data slew | 320 ps | 37 pins over at SS, worst 576.1 ps at two leaf buffers of the pack's gated clock | not routed | same run |
+| SLVT share, hold-buffer area | 32%, 10% | 9.47%, 5.49% | not routed | `make cell-mix CLOCK_STAGE=6_final` in the run of bdd0d0f |
+| IR drop | 3% per rail | VDD 1.77%, VSS 1.65% (static, estimate) | not routed | sign-off in the run of bdd0d0f |
+| power | | 102.6 mW (estimate) | not routed | same run |
+| scan flush | every chain shifts | 16 of 16 on the final netlist | not routed | `scripts/scan_flush.sh` in the run of bdd0d0f |
+| no unknown control output after reset | 0 | 0 | | `make xcheck` in the run of bdd0d0f |
 | pins of the two revisions | equal | 1,221 pins and the die equal at placement | | `make compare-pins` on the placements of a1abbee ([Placement of the final drop and pin comparison](runs/final_place.rst)) |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, only from the stale DRC, LVS and electrical rows; open: routing, slack, clocks | not run | sign-off on cbd85dd after the ECO round, runs/signoff.csv |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL; failed: routing (stale pending row, removed), electrical; open: slack, clocks | not run | sign-off in the run of bdd0d0f, runs/signoff.csv |
 
 Power and IR drop rest on the typical-only SRAM views and are estimates, as is every path through an SRAM.
 
 Closed:
 - The specification, interface and integration notes (doc/), the full-size RTL of both revisions, the testbench, coverage, mutants and the mutant proofs, and the four-state reset simulation.
-- The base revision's flow from RTL to GDS with 16 scan chains, run from a clean checkout to a whole sign-off verdict in both modes at every corner.
-- The pack's long path (split into two stages, 5f06259): it passes with 182 ps at placement.
-- DRC, LVS and electrical on the base revision after the ECO round (DRC in the 77 of 384 windows that the deck drew).
-- The ECO stage on the routed database: 49 delay cells and 9 resizes, hold at FF from -37.9 ps to -0.1 ps, slew misses from 22 to 0, and 73 router markers down to 5, none on the nets it routed again.
-- Setup repair on every failing endpoint with a 20 ps margin, slew repair with 20% margins and a 250 ps flow limit, and hold repair after global routing.
+- The base revision's flow from RTL to GDS with 16 scan chains, run from a clean checkout to a whole sign-off verdict in both modes at every corner, with the current RTL (run of bdd0d0f).
+- Routing of the base revision: no router marker after the ECO round, and sign-off's routing check finds nothing (run of bdd0d0f). The five SRAM-pin markers of 33c16b0 are gone with the row gap.
+- Hold at every corner and LVS on the base revision (run of bdd0d0f).
+- The pack's long path (split into two stages, 5f06259) and the `warp_ready` path (041f485): placement passes setup with +21.6 ps.
+- Setup repair on every failing endpoint with a 60 ps margin, slew repair with 20% margins and a 250 ps flow limit, hold repair after global routing, and the ECO stage on the routed database.
+- The final drop's global-route overflows, traced to the read data crossing the field's first SRAM column and removed by the record-buffer band (a9d2ab4).
 
 Open:
-- Routing: 5 markers after the ECO round, M4 spacing at the first read-data pin of the second-row scatter SRAMs. The route stage alone still ends at its cap with 73, 67 of them just north of the crossbar-corner box, which only the ECO round's route clears. The design review's first-review row 11 stays open.
-- Setup at sign-off: -34.9 ps on 169 endpoints after the ECO round, lost in detailed routing on the window's merge-way fan-out and the pack's crossed register. Hold at FF misses by 0.13 ps on one SRAM write-data pin.
-- The clock tree misses its insertion delay and skew (432.7 ps and 124.8 ps at SS) and the clock slew at TT. The trunk of the specification is not built, because the trials at placement were worse than the flow's own balance ([Clock tree trials on the placed base revision](runs/clock_trials.rst)).
-- The final drop's global route overflows at both placement densities tried (292 at 0.62, 587 at 0.56), along the scatter field's edges and the x = 80 um cut. So it has no tree report, route, sign-off, views or routed pin comparison.
+- Setup at sign-off: -5.7 ps on 6 endpoints at SS (14.5 ps in all), the worst into `u_window.g_key[23].coverage_q[10]`, after the ECO round, which resized three cells on setup paths and found no stronger cell for a fourth.
+- The pack's gated clock: the tree builder put a buffer of its third level in a pin channel, 70 to 85 um from its 15 leaf buffers west of the field, so their inputs see 576 ps of slew (37 data-slew misses at SS, 27 at FF, electrical check), and the clock report misses insertion delay and skew (548.7 ps and 209.7 ps at SS). The trunk of the specification is not built, because the trials at placement were worse than the flow's own balance ([Clock tree trials on the placed base revision](runs/clock_trials.rst)). Clock slew at TT misses on 18 pins (75.1 ps).
+- The route stage alone still ends at its cap (47 markers at the crossbar corner, moved north with the deeper box); only the ECO round's route clears them. The design review's first-review row 11 stays open.
+- The final drop: routed database, sign-off, views and routed pin comparison. Its global route with the band is clean, and its detailed route has not run to the end.
 - `make bench-internal` seeds 21 to 23 still lose one window cycle (pending row bench_internal_seeds).
 - The cell count is about 1.4 times the planned 50,000 ([Window depth from the first synthesis](runs/window_depth.rst)).
 - No bench run shows the second review's case 3 (a control reset just before a `clk` edge), since zero-delay simulation cannot.
+- A placement density given on make's command line does not enter the stage hash, so a stage can keep results made at another density; the trials of the final drop's density met it once and were rerun.
 
 ## Using it
 
