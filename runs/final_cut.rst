@@ -76,4 +76,4 @@ Global routing ended with no overflow, at 59.9% of M2, 55.3% of M3 and 41.2% of 
 Not done
 --------
 
-Detailed routing of the final drop started in the same clone at 02:30 UTC with four threads and had not ended when this record was written. The base revision has not been run with the band. M2 stands at 59.9% at global route, 15 points above the base revision, which may slow the detailed router.
+Detailed routing of the final drop started in the same clone at 02:30 UTC with four threads, was stopped at 02:56 to leave the base revision's sign-off run the memory (the router had reached 24.6 GB), and started again at 03:15 with six threads. It had not ended when this record was written. The base revision has not been run with the band. M2 stands at 59.9% at global route, 15 points above the base revision, which may slow the detailed router.
