@@ -161,6 +161,21 @@ proc stronger_cell {master_name} {
   return ""
 }
 
+# a faster cell for a setup path: the same cell in SLVT, which has the same footprint and needs no move, else a
+# stronger one. In the run of bdd0d0f the round found no stronger LVT cell for one of the four setup endpoints, and
+# the worst path left at sign-off ran through 16 LVT cells.
+proc faster_cell {master_name} {
+  if {[regexp {^(.+_ASAP7_75t_)L$} $master_name -> stem]} {
+    set name ${stem}SL
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} { set barred 1 }
+    }
+    if {!$barred && [[ord::get_db] findMaster $name] ne "NULL"} { return $name }
+  }
+  return [stronger_cell $master_name]
+}
+
 # hold picks
 # An endpoint below 0 at either corner is lifted to the flow's hold margin at both.
 set worst_hold [dict create]
@@ -200,8 +215,8 @@ foreach entry $hold_order {
 }
 
 # slew and setup picks
-# A driver whose net is over the slew limit, and the slowest cell of each path short of setup, take the next
-# stronger cell of their family. A cell on both lists is resized once.
+# A driver whose net is over the slew limit takes the next stronger cell of its family, and the slowest cell of each
+# path short of setup its SLVT twin or else a stronger cell. A cell on both lists is resized once.
 set resizes [dict create]
 foreach {kind table} [list slew $slew_misses setup $setup_misses] {
   set order {}
@@ -222,8 +237,8 @@ foreach {kind table} [list slew $slew_misses setup $setup_misses] {
     if {$worst > 0 && $picked >= $worst} { lappend left [list $pin $reason "beyond the $worst worst"]; continue }
     incr picked
     if {[dict exists $resizes $inst]} continue
-    set stronger [stronger_cell $master]
-    if {$stronger eq ""} { lappend left [list $pin $reason "$master has no stronger cell"]; continue }
+    set stronger [expr {$kind eq "setup" ? [faster_cell $master] : [stronger_cell $master]}]
+    if {$stronger eq ""} { lappend left [list $pin $reason "$master has no stronger or faster cell"]; continue }
     dict set resizes $inst [list $master $stronger $reason]
   }
 }
