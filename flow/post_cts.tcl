@@ -1,3 +1,6 @@
+source $::env(QFM_ROOT)/flow/clock_place.tcl
+detailed_placement
+
 source $::env(QFM_ROOT)/flow/clock_balance.tcl
 
 source $::env(QFM_ROOT)/flow/sram_clock.tcl
