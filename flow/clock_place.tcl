@@ -1,12 +1,13 @@
-# tree buffers by their loads
+# lowest tree buffers by their loads
 # Where a branch point of the tree falls on the SRAM field, the builder's buffer is legalized to the nearest free
 # rows, which can be a pin channel far from the buffer's own loads. In the run of bdd0d0f,
 # clkbuf_3_0_0_u_pack.pack_clk stood at (144.1, 67.8) um, 70 to 85 um east of its 15 leaf buffers, whose inputs
-# then saw 576 ps of slew. Each builder buffer with two or more loads that stands more than
-# ::clock_place_distance um from their centroid is moved there, the long wire then running to it alone. Where the
-# centroid lies on a macro, the buffer goes to the load nearest the centroid instead. A buffer's centroid counts
-# its loads where they stand, so the passes repeat until no buffer moves, lower levels first. Detailed
-# placement legalizes the moved buffers afterwards.
+# then saw 576 ps of slew. A leaf buffer, or a builder buffer that drives only leaf buffers and registers, that
+# stands more than ::clock_place_distance um from the centroid of its loads is moved there, so that the long wire
+# runs to it alone. A centroid on a macro leaves the buffer where it is. The levels above keep the builder's
+# places: in a trial that moved them too, the pack's gate ended up driving a 67 um wire to a root buffer that
+# then ran 107 um back, and the pack's branch came out 100 ps late. Leaves go first, so that their drivers see
+# them where they end up. Detailed placement legalizes the moved buffers afterwards.
 if {![info exists ::clock_place_distance]} { set ::clock_place_distance 30.0 }
 
 proc clock_place_on_macro {x y macros} {
@@ -33,12 +34,15 @@ proc clock_place {} {
     set output [[$inst findITerm Y] getNet]
     if {$output eq "NULL"} continue
     set loads {}
+    set upper 0
     foreach iterm [$output getITerms] {
       if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-      set box [[$iterm getInst] getBBox]
+      set load [$iterm getInst]
+      if {[string match BUF* [[$load getMaster] getName]] && ![string match clkbuf_leaf_* [$load getName]]} { incr upper }
+      set box [$load getBBox]
       lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
     }
-    if {[llength $loads] < 2} continue
+    if {[llength $loads] < 2 || $upper} continue
     set sum_x 0.0
     set sum_y 0.0
     foreach load $loads {
@@ -50,17 +54,8 @@ proc clock_place {} {
     set box [$inst getBBox]
     set old_x [expr {[$box xMin] / 1000.0}]
     set old_y [expr {[$box yMin] / 1000.0}]
-    if {abs($x - $old_x) + abs($y - $old_y) <= $::clock_place_distance} continue
-    if {[clock_place_on_macro $x $y $macros]} {
-      set nearest ""
-      foreach load $loads {
-        set gap [expr {abs([lindex $load 0] - $x) + abs([lindex $load 1] - $y)}]
-        if {$nearest eq "" || $gap < [lindex $nearest 0]} { set nearest [list $gap {*}$load] }
-      }
-      lassign $nearest - x y
-    }
     set distance [expr {abs($x - $old_x) + abs($y - $old_y)}]
-    if {$distance <= $::clock_place_distance} continue
+    if {$distance <= $::clock_place_distance || [clock_place_on_macro $x $y $macros]} continue
     $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
     $inst setPlacementStatus PLACED
     puts [format "clock_place: %s from (%.1f, %.1f) to (%.1f, %.1f) um, %d loads" [$inst getName] $old_x $old_y $x $y \
@@ -68,7 +63,7 @@ proc clock_place {} {
     set worst [expr {max($worst, $distance)}]
     incr moved
   }
-  puts [format "clock_place: %d tree buffers moved to their loads, the farthest %.1f um away" $moved $worst]
+  puts [format "clock_place: %d lowest tree buffers moved to their loads, the farthest %.1f um away" $moved $worst]
   return $moved
 }
 

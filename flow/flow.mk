@@ -158,7 +158,7 @@ cell-mix:
 # hand-off views
 # timing models and the abstract from the final database, with the netlist, parasitics, GDS and constraints by mode
 VIEWS := $(WORK)/views
-VIEW_FILES := qfm.gds qfm.lef qfm.v qfm.spef qfm_slow.lib qfm_fast.lib qfm_func.sdc qfm_shift.sdc
+VIEW_FILES := qfm.gds qfm.lef qfm.v qfm_slow.spef qfm_fast.spef qfm_slow.lib qfm_fast.lib qfm_func.sdc qfm_shift.sdc
 .PHONY: views check-views
 views: final
 	@mkdir -p $(VIEWS)
@@ -169,7 +169,9 @@ views: final
 	done
 	cp $(RESULTS)/6_final.gds $(VIEWS)/qfm.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/qfm.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/qfm.spef
+	# the kit has one set of extraction rules, so the parasitics of both corners are the same extraction
+	cp $(RESULTS)/6_final.spef $(VIEWS)/qfm_slow.spef
+	cp $(RESULTS)/6_final.spef $(VIEWS)/qfm_fast.spef
 	$(MAKE) --no-print-directory check-views
 
 # every view present and not empty
