@@ -347,6 +347,18 @@ cell area with scan flip-flops, um2               9,845.1   9,691.8   12,090.7  
 
 The slot build now covers eight entries instead of sixteen, which more than pays for the crossed register in the base revision. The final drop's wider entries make the register cost more, and its cell area with scan flip-flops grows by 1.4%. Scaled from its placement above, the final drop would place near 47.5% in this outline, and would come to about 49% once the clock tree and hold buffers are added, if they add as much as in the base revision. Both figures are estimates, because neither revision has been placed with the split. The outline is kept, since the final drop now places closer to the 48% for which the outline was set.
 
+Both revisions have since been placed with the two-cycle pack and the current flow, and ``make check-floorplan`` gives:
+
+==============================================  ==============  ==============
+Figure                                          Base            Final drop
+==============================================  ==============  ==============
+standard-cell area at placement                 10,078.9 um2    12,886.1 um2
+core area less macros                           26,143.6 um2    26,143.6 um2
+utilization at placement in this outline        38.6%           49.3%
+==============================================  ==============  ==============
+
+The base figures come from the clean-checkout run of commit bdd0d0f (run record *Clean-checkout run of commit bdd0d0f*), and the final drop's from its run of commit a9d2ab4 with the record-buffer band (run record *Final drop's global route at the field's west column*). The final drop places 1.3 points above the 48% for which the outline was set, and its global and detailed routes in this outline finished with no overflow and with 2 router markers at the route stage's cap, both gone after the ECO round (run record *Lowest tree buffers by their loads, and the final drop routed*).
+
 ==============================  ================================================================================
 Region                          Contents
 ==============================  ================================================================================

@@ -6,13 +6,17 @@ Otsego-QFM is the quad fragment merging unit of a GPU pixel front end, one per g
 
 The picture shows the routed base revision on M4 to M7 after the ECO round, from the clean-checkout run of commit bdd0d0f ([Clean-checkout run of commit bdd0d0f](runs/closure_bdd0d0f.rst)), written by `make final-image`. The four FIFO SRAMs sit on the west edge, the twelve scatter SRAMs in mirrored pairs on the south-east, in two rows 1.08 um apart, and the logic above and between them.
 
+![routed final drop](runs/final_drop.png)
+
+The second picture shows the routed final drop in the same outline after its ECO round, written by `make final-image REV=final` from the run in [Lowest tree buffers by their loads, and the final drop routed](runs/closure_4ab24b5.rst). The band of record-buffer registers stands over the field's top edge.
+
 ## Status
 
 The block is not signed off, and release 1.0 is not declared. Neither revision has SIGNOFF PASS.
 
-A fresh-clone `make signoff-rev REV=base NUM_CORES=6` of commit bdd0d0f took the base revision with the current RTL from synthesis through the ECO round to GDS, its own scripts and the whole sign-off run ([Clean-checkout run of commit bdd0d0f](runs/closure_bdd0d0f.rst)). The flow of bdd0d0f adds a 1.08 um gap between the two SRAM rows, a crossbar-corner box of global routing 31.5 um deep and a 60 ps setup margin to that of 33c16b0. The route stage ended at its cap with 47 markers, and the ECO round left none. Sign-off gave SIGNOFF FAIL: routing failed only because its pending row no longer covered a failure (the row is removed), and electrical failed on a new miss, 37 slew pins on the pack's gated clock, which now has its row. Slack (setup -5.7 ps at SS on 6 endpoints) and clocks stay open; hold, DRC, LVS, IR drop and 19 more checks pass. The block is therefore still not signed off.
+The final drop is routed for the first time, in the base revision's outline with no pin moved ([Lowest tree buffers by their loads, and the final drop routed](runs/closure_4ab24b5.rst)). From the global route of a9d2ab4, its route stage ended with 2 markers at pass 10, and the ECO round of 5456d3c left none. Its sign-off run gives SIGNOFF OPEN: slack (setup -6.9 ps at SS on 16 endpoints, hold -1.4 ps and -2.0 ps at FF) and clocks (clock slew at TT) are open, and routing, DRC, LVS, the frozen pins and outline, IR drop and every other check pass. `make compare-pins PIN_STAGE=6_final` finds the 1,221 pins and the die of the two routed databases equal, and `make views` has built both revisions' views.
 
-The final drop's global route used to overflow along the field's first SRAM column, which every scatter read bit crossed on M6 on its way to the unpack's record buffers south-west of the field. Commit a9d2ab4 places those buffers' registers in a band north of the field in the final drop, and its global route then ended with no overflow and setup +56.9 ps at SS ([Final drop's global route at the field's west column](runs/final_cut.rst)). Its detailed route was started and stopped to leave the base revision's sign-off the memory, so the final drop has no route, sign-off, views or routed pin comparison yet, and a9d2ab4 has not been run as one `make signoff`.
+The base revision's sign-off figures still come from the fresh-clone `make signoff-rev REV=base` of commit bdd0d0f ([Clean-checkout run of commit bdd0d0f](runs/closure_bdd0d0f.rst)): SIGNOFF FAIL, with electrical failing on 37 slew pins of the pack's gated clock, and slack (setup -5.7 ps) and clocks (clock slew at TT) open. The flow of 4ab24b5 answers each of these at its cause: the lowest tree buffers move to their loads (the pack's buffer in a pin channel), every SRAM gets a clock buffer of its own (the FIFO SRAMs' 50 fF on one leaf gave the clock slew), the ECO round takes a cell's SLVT twin on a setup path, and the route stage's cap rises from pass 10 to 24, where the bdd0d0f run's markers were still falling. Its base run reached detailed routing in this session and has no sign-off yet.
 
 | Target | Limit | Base | Final drop | Run |
 |---|---|---|---|---|
@@ -23,39 +27,42 @@ The final drop's global route used to overflow along the field's first SRAM colu
 | coverage, lines and branches | 90% each | 99.2% and 99.0% | 100% and 100% | same run |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 | same run; the base revision's survivors 3 and 105 are proved to change no output by `make mutant-proofs`, the final drop's (3, 28 and 106) only at `MERGE_WAYS` = 2 |
 | cells after synthesis | about 50,000 (sign-off size 100,000) | 69,959 | 88,247 | base: run of bdd0d0f; final drop: run of a9d2ab4 |
-| utilization at placement | final drop 48%, base near 44% | 38.6% | 49.3% | `make check-floorplan` in the same runs |
+| standard-cell area and utilization at placement | final drop 48%, base near 44% | 10,078.9 um2, 38.6% | 12,886.1 um2, 49.3% | `make check-floorplan` in the same runs |
 | setup WNS at SS, placed | at least 0 | +21.6 ps | -40.6 ps (port path to `warp_valid`; registers -13.6 ps) | same runs |
 | setup and hold at global route | at least 0 | setup +44.8 ps (SS), hold +11.3 ps (SS), -97.4 ps (FF, one scan input into `axi_clk`, which the flow times with the slow corner's divider latency) | setup +56.9 ps (SS), hold +11.2 ps (SS), -71.0 ps (FF, the same kind of path), no overflow | same runs |
-| router markers | 0 | 0 after the ECO round (47 at the route stage's cap) | not routed | run of bdd0d0f |
-| setup and hold at sign-off | at least 0 in every mode and corner | setup -5.7 ps (SS, 6 endpoints), hold met | not routed | sign-off in the run of bdd0d0f |
-| insertion delay, skew at SS | 350 ps (420 ps on axi_clk), 80 ps | clk 548.7 ps, 209.7 ps; axi_clk 378.6 ps, 3.7 ps | not routed | `make clock-report CLOCK_STAGE=6_final` in the run of bdd0d0f |
-| insertion delay, skew at FF | as at SS | clk 439.4 ps, 212.0 ps; axi_clk 228.1 ps, 3.7 ps | not routed | same run |
-| clock slew at TT | 60 ps | 75.1 ps on 18 register clock pins | not routed | sign-off in the run of bdd0d0f |
-| data slew | 320 ps | 37 pins over at SS, worst 576.1 ps at two leaf buffers of the pack's gated clock | not routed | same run |
-| SLVT share, hold-buffer area | 32%, 10% | 9.47%, 5.49% | not routed | `make cell-mix CLOCK_STAGE=6_final` in the run of bdd0d0f |
-| IR drop | 3% per rail | VDD 1.77%, VSS 1.65% (static, estimate) | not routed | sign-off in the run of bdd0d0f |
-| power | | 102.6 mW (estimate) | not routed | same run |
-| scan flush | every chain shifts | 16 of 16 on the final netlist | not routed | `scripts/scan_flush.sh` in the run of bdd0d0f |
-| no unknown control output after reset | 0 | 0 | | `make xcheck` in the run of bdd0d0f |
-| pins of the two revisions | equal | 1,221 pins and the die equal at placement | | `make compare-pins` on the placements of a1abbee ([Placement of the final drop and pin comparison](runs/final_place.rst)) |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL; failed: routing (stale pending row, removed), electrical; open: slack, clocks | not run | sign-off in the run of bdd0d0f, runs/signoff.csv |
+| router markers | 0 | 0 after the ECO round (47 at the route stage's cap) | 0 after the ECO round (2 at the route stage's cap) | base: run of bdd0d0f; final drop: its route from the global route of a9d2ab4 and the ECO round of 5456d3c ([Lowest tree buffers by their loads, and the final drop routed](runs/closure_4ab24b5.rst)) |
+| setup and hold at sign-off | at least 0 in every mode and corner | setup -5.7 ps (SS, 6 endpoints), hold met | setup -6.9 ps (SS, 16 endpoints), hold -1.4 ps (FF, 1 endpoint), output hold -2.0 ps (FF, shift, 4 ports) | sign-off in the run of bdd0d0f; the final drop's sign-off run |
+| insertion delay, skew at SS | 350 ps (420 ps on axi_clk), 80 ps | clk 548.7 ps, 209.7 ps; axi_clk 378.6 ps, 3.7 ps | clk 453.8 ps, 115.4 ps; axi_clk 360.1 ps, 5.3 ps | `make clock-report CLOCK_STAGE=6_final` in the same runs |
+| insertion delay, skew at FF | as at SS | clk 439.4 ps, 212.0 ps; axi_clk 228.1 ps, 3.7 ps | clk 326.0 ps, 110.3 ps; axi_clk 210.2 ps, 4.8 ps | same runs |
+| clock slew at TT | 60 ps | 75.1 ps on 18 register clock pins | 112.9 ps on 578 register clock pins | sign-off in the same runs |
+| data slew | 320 ps | 37 pins over at SS, worst 576.1 ps at two leaf buffers of the pack's gated clock | none over | same runs |
+| SLVT share, hold-buffer area | 32%, 10% | 9.47%, 5.49% | 8.41%, 4.51% | `make cell-mix CLOCK_STAGE=6_final` in the same runs |
+| IR drop | 3% per rail | VDD 1.77%, VSS 1.65% (static, estimate) | VDD 2.16%, VSS 1.70% (static, estimate) | sign-off in the same runs |
+| power | | 102.6 mW (estimate) | 110.2 mW (estimate) | same runs |
+| scan flush | every chain shifts | 16 of 16 on the final netlist | 16 of 16 on the final netlist | `scripts/scan_flush.sh` in the same runs |
+| no unknown control output after reset | 0 | 0 | | `make xcheck` in the run of bdd0d0f and in the final drop's run |
+| pins of the two revisions | equal | 1,221 pins and the die equal on the routed databases; sign-off's frozen check finds 0 changes | | `make compare-pins PIN_STAGE=6_final` on the routed base of bdd0d0f and the routed final drop, and the final drop's sign-off run ([Lowest tree buffers by their loads, and the final drop routed](runs/closure_4ab24b5.rst)) |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL; failed: routing (stale pending row, removed), electrical; open: slack, clocks | SIGNOFF OPEN; open: slack, clocks; 26 checks pass | sign-off in the same runs, runs/signoff.csv |
 
 Power and IR drop rest on the typical-only SRAM views and are estimates, as is every path through an SRAM.
 
 Closed:
 - The specification, interface and integration notes (doc/), the full-size RTL of both revisions, the testbench, coverage, mutants and the mutant proofs, and the four-state reset simulation.
 - The base revision's flow from RTL to GDS with 16 scan chains, run from a clean checkout to a whole sign-off verdict in both modes at every corner, with the current RTL (run of bdd0d0f).
-- Routing of the base revision: no router marker after the ECO round, and sign-off's routing check finds nothing (run of bdd0d0f). The five SRAM-pin markers of 33c16b0 are gone with the row gap.
+- Routing of both revisions: no router marker after the ECO round, and sign-off's routing, DRC and LVS checks find nothing (base: run of bdd0d0f; final drop: its run).
+- The final drop through every stage to GDS in the base revision's outline: in its sign-off every check but slack and clocks passes (26, the frozen pins, pin order and outline among them), and so do the own scripts' cell mix, floorplan check, bench-internal, scan flush and four-state simulation.
+- The pin comparison of the two routed databases: 1,221 pins and the die equal.
+- `make views` for both revisions (built, not committed); the Liberty models come from one corner a session.
 - Hold at every corner and LVS on the base revision (run of bdd0d0f).
 - The pack's long path (split into two stages, 5f06259) and the `warp_ready` path (041f485): placement passes setup with +21.6 ps.
 - Setup repair on every failing endpoint with a 60 ps margin, slew repair with 20% margins and a 250 ps flow limit, hold repair after global routing, and the ECO stage on the routed database.
 - The final drop's global-route overflows, traced to the read data crossing the field's first SRAM column and removed by the record-buffer band (a9d2ab4).
 
 Open:
-- Setup at sign-off: -5.7 ps on 6 endpoints at SS (14.5 ps in all), the worst into `u_window.g_key[23].coverage_q[10]`, after the ECO round, which resized three cells on setup paths and found no stronger cell for a fourth.
-- The pack's gated clock: the tree builder put a buffer of its third level in a pin channel, 70 to 85 um from its 15 leaf buffers west of the field, so their inputs see 576 ps of slew (37 data-slew misses at SS, 27 at FF, electrical check), and the clock report misses insertion delay and skew (548.7 ps and 209.7 ps at SS). The trunk of the specification is not built, because the trials at placement were worse than the flow's own balance ([Clock tree trials on the placed base revision](runs/clock_trials.rst)). Clock slew at TT misses on 18 pins (75.1 ps).
-- The route stage alone still ends at its cap (47 markers at the crossbar corner, moved north with the deeper box); only the ECO round's route clears them. The design review's first-review row 11 stays open.
-- The final drop: routed database, sign-off, views and routed pin comparison. Its global route with the band is clean, and its detailed route has not run to the end.
+- Base revision, not signed off: the flow of 4ab24b5 (lowest tree buffers by their loads, a clock buffer for each SRAM, SLVT twins in the ECO round, route cap at pass 24) has run to global route (no overflow, setup +18.0 ps at SS, 42 ps short of the repair's margin, not yet looked into) and into detailed routing, with no ECO round or sign-off yet. Until then the figures of bdd0d0f stand: setup -5.7 ps on 6 endpoints, 37 slew misses on the pack's gated clock (electrical), clock slew at TT on 18 pins.
+- Clock insertion delay and skew in both revisions (own clock report, 548.7 ps and 209.7 ps at SS on the base of bdd0d0f, 453.8 ps and 115.4 ps on the final drop). The base's free register tree alone has a mean arrival of 389.6 ps at SS, so the tree misses 350 ps without any bad branch; the trunk of the specification is not built, because the trials at placement were worse than the flow's own balance ([Clock tree trials on the placed base revision](runs/clock_trials.rst)).
+- Final drop: setup -6.9 ps on 16 endpoints at SS, seven of them behind an SLVT AND4x2 with no faster cell; hold -1.4 ps on one endpoint and -2.0 ps on four AXI read outputs in shift at FF; clock slew at TT on 578 pins (112.9 ps) from the tree of a9d2ab4. Its views and sign-off are of the flow of a9d2ab4 with the ECO round of 5456d3c, not of one `make signoff`.
+- The route stage of bdd0d0f ended at its cap (47 markers at the crossbar corner); the cap is now pass 24, and whether the route stage reaches 0 markers by itself is not yet known. The design review's first-review row 11 stays open.
 - `make bench-internal` seeds 21 to 23 still lose one window cycle (pending row bench_internal_seeds).
 - The cell count is about 1.4 times the planned 50,000 ([Window depth from the first synthesis](runs/window_depth.rst)).
 - No bench run shows the second review's case 3 (a control reset just before a `clk` edge), since zero-delay simulation cannot.
