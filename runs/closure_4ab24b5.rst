@@ -104,7 +104,7 @@ Global route again ended with no overflow, after 4,847 s:
     slow        18.0 ps         0.0 ps      11.4 ps         0.0 ps
     fast       172.9 ps         0.0 ps    -110.2 ps      -342.7 ps
 
-Setup came out 37.9 ps below that of 7a960d6, from the same tree apart from the SRAM buffers; the worst setup path runs from ``u_ingress.head_row_q[3]`` into ``u_window.g_key[27].sequence_q[12]`` (18.1 ps), the ingress-to-window paths that also lead the sign-off misses of bdd0d0f. Why the setup repair stopped there, 42 ps short of its 60 ps margin, was not looked into in this session. The FF figure is again the two-corner session's scan input path into ``axi_clk``.
+Setup came out 37.9 ps below that of 7a960d6, from the same tree apart from the SRAM buffers; the worst setup path runs from ``u_ingress.head_row_q[3]`` into ``u_window.g_key[27].sequence_q[12]`` (18.1 ps), the ingress-to-window paths that also lead the sign-off misses of bdd0d0f. The stage's log shows where it went: the setup repair ended at +51.5 ps with 31 endpoints inside its margin, then the SRAM input delay chains (872 cells on 192 inputs, against 924 on 330 in the run of 7a960d6) and the hold repair (175 buffers) left +18.0 ps. Which of the two took the 33 ps, and why the hold repair did not keep its setup margin, was not read further. The FF figure is again the two-corner session's scan input path into ``axi_clk``.
 
 Final drop: own scripts and sign-off
 ------------------------------------
@@ -146,7 +146,14 @@ power, TT                              110.2 mW on the workload (estimate)
 wire length                            1,183,519 um
 =====================================  ===========================================================
 
-Power and IR drop rest on the typical-only SRAM views and are estimates. Nothing but slack and clocks is open on the final drop. Its clock slew at TT comes from the tree of a9d2ab4, which has neither the SRAM clock buffers nor the moved leaf drivers of 4ab24b5; the worst pins were not read further in this session.
+Power and IR drop rest on the typical-only SRAM views and are estimates. Nothing but slack and clocks is open on the final drop. Its clock slew at TT comes from the tree of a9d2ab4, which has neither the SRAM clock buffers nor the moved leaf drivers of 4ab24b5. Of the 578 pins over 60 ps, 567 are window key registers (``position_q``, ``sequence_q``, ``draw_q``, ``tag_q``), behind the key gates. The worst one's net, read from the final database:
+
+::
+
+    net clknet_3_3_0_u_window.g_key[11].key_clk loads 12 bbox 40.057 86.0 99.079 154.299
+        driver clkbuf_3_3_0_u_window.g_key[11].key_clk BUFx12_ASAP7_75t_SL at 56.052 123.93
+
+The builder clustered 12 registers of one key spread over 59 x 68 um onto one buffer: in the final drop a key's registers spread over much of the west half. Tighter sink clusters (the flow sets neither ``CTS_CLUSTER_SIZE`` nor ``CTS_CLUSTER_DIAMETER``) are the next thing to try; moving the buffer to its loads' centroid, as 4ab24b5 does, shortens the longest branch but does not shrink such a cluster.
 
 Pins and views
 --------------
