@@ -184,3 +184,26 @@ qfm_shift.sdc      440,194            469,354
 =================  =================  =================
 
 The two abstracts are the same size and have the same 1,221 pins and ``SIZE 234.09 BY 156.06``. The slow model has ``nom_voltage 0.63`` and ``nom_temperature 100.0``, the fast one 0.77 and 0.0. In the base revision's models the clock-to-output of ``warp_valid`` at the smallest load is 624.1 ps at SS and 447.3 ps at FF, so the fast view does not carry the slow clock-to-output. The views are not committed.
+
+Final drop: the tree of 4ab24b5
+-------------------------------
+
+To see whether the tree changes of 4ab24b5 also answer the final drop's clock slew, its tree stage was run twice more from the same placement, in clones of 666481a with the placement of the final drop's run copied in (the stage hashes kept synthesis to placement), 4 threads each: once as the flow stands, once with ``CTS_CLUSTER_SIZE=16 CTS_CLUSTER_DIAMETER=20`` on make's command line. Each tree was read at SS with placement parasitics and the clock wires on M5, counting register clock pins over 60 ps of slew. Sign-off judges clock slew at TT on routed parasitics, so these counts only compare the trees:
+
+==========================================  =============  =============  =============
+tree stage of the final drop                a9d2ab4        4ab24b5        4ab24b5, clusters of 16 within 20 um
+==========================================  =============  =============  =============
+clock pins over 60 ps, SS, estimate         559            36             36
+clock pins over 45 ps, SS, estimate         not read       232            234
+worst clock pin slew, SS, estimate          103.5 ps       131.3 ps       131.3 ps
+setup / hold at SS after the stage          +2.5 / -70.2   +4.0 / -66.8   +6.2 / -49.7
+==========================================  =============  =============  =============
+
+The flow's tree of 4ab24b5 takes most of the window keys' misses away; the tighter clusters change nothing that this count sees. The worst pin left, ``u_unpack.skid_second_q``, hangs on a leaf net of the unpack's skid branch whose 5 registers spread over 81 x 94 um:
+
+::
+
+    net clknet_4_11__leaf_u_unpack.skid_clk loads 5 bbox 76.237 2.025 157.075 95.979
+        driver clkbuf_4_11__f_u_unpack.skid_clk BUFx12_ASAP7_75t_SL at 103.95 22.41
+
+Neither tree was routed.
