@@ -207,3 +207,15 @@ The flow's tree of 4ab24b5 takes most of the window keys' misses away; the tight
         driver clkbuf_4_11__f_u_unpack.skid_clk BUFx12_ASAP7_75t_SL at 103.95 22.41
 
 Neither tree was routed.
+
+Base revision of 4ab24b5: detailed route
+----------------------------------------
+
+The route stage (5 threads, 8,080 s) ended by itself at pass 9 with no marker, before the cap of pass 24:
+
+::
+
+    pass      0      1      2     3    4    5   6   7  8  9
+    markers 50706  16014  14989  1858  498  263  67  20  20  0
+
+No ECO round or sign-off has run on it. The final drop's global route with the flow of 4ab24b5 (tree stage of the first trial above, 4 threads, 2,749 s) ended with no overflow, setup +32.8 ps and hold +16.6 ps at SS, hold -75.1 ps at FF in the two-corner session.

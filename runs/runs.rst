@@ -52,6 +52,7 @@ final 8, route     a9d2ab4     route     not read   not read    not read  0     
 final 8, eco       5456d3c     final     -6.9       -0.06       -2.0      0          0           13,996 (102,847 cells)
 tree 1, grt        7a960d6     grt       55.9       0.0         -76.4     0          none yet    not read
 tree 2, grt        4ab24b5     grt       18.0       0.0         -110.2    0          none yet    not read
+tree 2, route      4ab24b5     route     not read   not read    not read  0          0           not read
 =================  ==========  ========  =========  ==========  ========  =========  ==========  =========================
 
 The clock tree and global route row is the first run of those stages, on the third placement, before repair after global routing (hold at SS).

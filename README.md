@@ -62,7 +62,7 @@ Open:
 - Base revision, not signed off: the flow of 4ab24b5 (lowest tree buffers by their loads, a clock buffer for each SRAM, SLVT twins in the ECO round, route cap at pass 24) has run to global route (no overflow, setup +18.0 ps at SS, 42 ps short of the repair's margin, not yet looked into) and into detailed routing, with no ECO round or sign-off yet. Until then the figures of bdd0d0f stand: setup -5.7 ps on 6 endpoints, 37 slew misses on the pack's gated clock (electrical), clock slew at TT on 18 pins.
 - Clock insertion delay and skew in both revisions (own clock report, 548.7 ps and 209.7 ps at SS on the base of bdd0d0f, 453.8 ps and 115.4 ps on the final drop). The base's free register tree alone has a mean arrival of 389.6 ps at SS, so the tree misses 350 ps without any bad branch; the trunk of the specification is not built, because the trials at placement were worse than the flow's own balance ([Clock tree trials on the placed base revision](runs/clock_trials.rst)).
 - Final drop: setup -6.9 ps on 16 endpoints at SS, seven of them behind an SLVT AND4x2 with no faster cell; hold -1.4 ps on one endpoint and -2.0 ps on four AXI read outputs in shift at FF; clock slew at TT on 578 pins (112.9 ps) from the tree of a9d2ab4. Its views and sign-off are of the flow of a9d2ab4 with the ECO round of 5456d3c, not of one `make signoff`.
-- The route stage of bdd0d0f ended at its cap (47 markers at the crossbar corner); the cap is now pass 24, and whether the route stage reaches 0 markers by itself is not yet known. The design review's first-review row 11 stays open.
+- The route stage of bdd0d0f ended at its cap (47 markers at the crossbar corner). With the flow of 4ab24b5 the base revision's route stage reached 0 markers by itself at pass 9 ([Lowest tree buffers by their loads, and the final drop routed](runs/closure_4ab24b5.rst)); that database has no ECO round or sign-off yet, so the design review's first-review row 11 stays open until one does.
 - `make bench-internal` seeds 21 to 23 still lose one window cycle (pending row bench_internal_seeds).
 - The cell count is about 1.4 times the planned 50,000 ([Window depth from the first synthesis](runs/window_depth.rst)).
 - No bench run shows the second review's case 3 (a control reset just before a `clk` edge), since zero-delay simulation cannot.
