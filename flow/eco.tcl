@@ -143,10 +143,12 @@ foreach library [[ord::get_db] getLibs] {
     dict lappend families "$family $vt" [list $drive [$master getName]]
   }
 }
-proc stronger_cell {master_name} {
+# With a ratio, the weakest cell whose drive is at least that many times the present one, else the strongest.
+proc stronger_cell {master_name {ratio 1.0}} {
   if {![regexp {^(.+?)x(p?)(\d+)(p\d+)?f?_ASAP7_75t_(\w+)$} $master_name -> family point whole fraction vt]} { return "" }
   set drive [expr {$point eq "p" ? "0.$whole" : "$whole[string map {p .} $fraction]"}]
   set pins [lsort [lmap mterm [[[ord::get_db] findMaster $master_name] getMTerms] { $mterm getName }]]
+  set found ""
   foreach candidate [lsort -real -index 0 [dict get $::families "$family $vt"]] {
     lassign $candidate candidate_drive name
     if {$candidate_drive <= $drive} continue
@@ -156,9 +158,10 @@ proc stronger_cell {master_name} {
     }
     if {$barred} continue
     if {[lsort [lmap mterm [[[ord::get_db] findMaster $name] getMTerms] { $mterm getName }]] ne $pins} continue
-    return $name
+    set found $name
+    if {$candidate_drive >= $ratio * $drive} break
   }
-  return ""
+  return $found
 }
 
 # a faster cell for a setup path: the same cell in SLVT, which has the same footprint and needs no move, else a
@@ -215,8 +218,11 @@ foreach entry $hold_order {
 }
 
 # slew and setup picks
-# A driver whose net is over the slew limit takes the next stronger cell of its family, and the slowest cell of each
-# path short of setup its SLVT twin or else a stronger cell. A cell on both lists is resized once.
+# A driver whose net is over the slew limit takes a stronger cell of its family, sized so that its slew, taken as
+# falling with the drive, ends at the slew target below the limit. The round of the final drop with the flow of
+# 4ab24b5 took one step up, and 4 of its slew pins stayed over (worst 346.1 ps). The slowest cell of each path
+# short of setup takes its SLVT twin or else a stronger cell. A cell on both lists is resized once.
+set slew_target 0.8
 set resizes [dict create]
 foreach {kind table} [list slew $slew_misses setup $setup_misses] {
   set order {}
@@ -237,7 +243,11 @@ foreach {kind table} [list slew $slew_misses setup $setup_misses] {
     if {$worst > 0 && $picked >= $worst} { lappend left [list $pin $reason "beyond the $worst worst"]; continue }
     incr picked
     if {[dict exists $resizes $inst]} continue
-    set stronger [expr {$kind eq "setup" ? [faster_cell $master] : [stronger_cell $master]}]
+    if {$kind eq "setup"} {
+      set stronger [faster_cell $master]
+    } else {
+      set stronger [stronger_cell $master [expr {$slew / ($slew_target * $limit)}]]
+    }
     if {$stronger eq ""} { lappend left [list $pin $reason "$master has no stronger or faster cell"]; continue }
     dict set resizes $inst [list $master $stronger $reason]
   }
