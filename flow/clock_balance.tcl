@@ -168,7 +168,11 @@ foreach gate $gates {
 
   # nearby nets first; a far net gets a buffer chain of its own, one buffer every 100 um from its driver
   set best ""
+  # on global routes a round corrects the tree stage's moves: near nets only, and only where one beats the gate's
+  # present arrival
+  set correction [expr {$::clock_balance_parasitics eq "-global_routing"}]
   foreach far {0 1} {
+    if {$far && $correction} break
     foreach entry $tree_nets {
       lassign $entry net net_arrival net_x net_y
       set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
@@ -180,6 +184,10 @@ foreach gate $gates {
       if {$best eq "" || $miss < [lindex $best 1]} { set best [list $net $miss $far $net_x $net_y] }
     }
     if {$best ne "" && [lindex $best 1] < 15.0} break
+  }
+  if {$correction && ($best eq "" || [lindex $best 1] >= abs($arrival - $wanted))} {
+    puts [format "clock_balance: %s stays, wanted %.1f ps, arrival %.1f ps" [$inst getName] $wanted $arrival]
+    continue
   }
   lappend moves [list $iterm $wanted $arrival {*}$best]
   if {![lindex $best 2]} { dict incr assigned [lindex $best 0] }

@@ -2,7 +2,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(QFM_ROOT)/flow/clock.tcl
 export POST_CTS_TCL = $(QFM_ROOT)/flow/post_cts.tcl
 # SLVT clock buffers took 60 ps off the insertion delay at SS; they count in the SLVT share
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL
 # Tree nets longer than 40 um get a buffer. With the builder's own spacing, the run of 4ab24b5 reached 467.8 ps of
 # insertion at SS on global-route parasitics (489.4 ps routed); with 40 um, 438.8 ps.
 export CTS_BUF_DISTANCE = 40
