@@ -44,9 +44,18 @@ PLACE_RESULTS = 3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb 3_4_
 # content stamps
 # A stage reruns when the hash of its inputs, parameters and the previous stage's stamp changes. Otherwise its
 # results are touched forward in order, so that the flow's own date rules see them as current in a fresh checkout.
+# A stage's settings that make's command line or the environment can change (its name followed by _SETTINGS) enter
+# its hash too, when given.
+place_SETTINGS = $(call overrides,PLACE_DENSITY)
+cts_SETTINGS = $(call overrides,CTS_BUF_LIST CTS_BUF_DISTANCE SETUP_SLACK_MARGIN) $(call switches,QFM_GATE_TREE QFM_GATE_CLONE)
+# variables of the stage files given on make's command line, which win over the files' own values
+overrides = $(foreach name,$(1),$(if $(filter command line,$(origin $(name))),$(name)=$($(name))))
+# trial switches, which the Tcl scripts read from the environment
+switches = $(foreach name,$(1),$(if $(filter-out undefined,$(origin $(name))),$(name)=$($(name))))
 define stage
 	@mkdir -p $(STAMPS) $(REPORTS)
-	@hash=$$( { cat $(2); echo "$(MERGE_WAYS) $(WINDOW_DEPTH) $(RECORD_BAND) $(DONT_USE) $(RTL_FILES)"; cat $(STAMPS)/$(4).hash 2>/dev/null; } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { cat $(2); echo "$(MERGE_WAYS) $(WINDOW_DEPTH) $(RECORD_BAND) $(DONT_USE) $(RTL_FILES)"; \
+	  $(if $(strip $($(1)_SETTINGS)),echo "$(strip $($(1)_SETTINGS))";) cat $(STAMPS)/$(4).hash 2>/dev/null; } | sha256sum | cut -c1-64 ); \
 	if [ "$$hash" = "$$(cat $(STAMPS)/$(1).hash 2>/dev/null)" ] && ( cd $(RESULTS) && ls $(3) >/dev/null 2>&1 ); then \
 	  echo "$(1): inputs unchanged, results kept"; \
 	  for file in $(3); do touch $(RESULTS)/$$file; sleep 0.01; done; \
@@ -98,7 +107,8 @@ check-floorplan:
 clean-flow:
 	rm -rf $(WORK)
 
-CTS_INPUTS = flow/cts.mk flow/clock.tcl flow/clock_place.tcl flow/clock_balance.tcl flow/sram_clock.tcl flow/post_cts.tcl flow/timing_summary.tcl $(wildcard flow/constraints/*.sdc)
+CTS_INPUTS = flow/cts.mk flow/clock.tcl flow/clock_place.tcl flow/clock_balance.tcl flow/sram_clock.tcl flow/post_cts.tcl flow/timing_summary.tcl $(wildcard flow/constraints/*.sdc) \
+	$(if $(call switches,QFM_GATE_TREE),scripts/clock_gate_tree.tcl) $(if $(call switches,QFM_GATE_CLONE),scripts/clock_gate_clone.tcl)
 CTS_RESULTS = 4_1_cts_tree.odb 4_1_cts.odb 4_cts.odb 4_cts.sdc
 
 .PHONY: cts
