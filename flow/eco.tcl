@@ -38,6 +38,7 @@ set hold_slack [dict create]
 set hold_setup [dict create]
 set setup_misses [dict create]
 set slew_misses [dict create]
+set slew_pins [dict create]
 proc keep_lower {name key value} {
   upvar 1 $name table
   if {![dict exists $table $key] || $value < [lindex [dict get $table $key] 0]} { return 1 }
@@ -60,13 +61,18 @@ foreach mode {func shift} {
         if {$corner eq "slow" && $setup ne "none" && [keep_lower hold_setup $name $setup]} {
           dict set hold_setup $name $setup
         }
-      } elseif {$kind eq "setup" && $fields in {4 5}} {
-        lassign $line - name slack inst master
-        if {[keep_lower setup_misses $name $slack]} { dict set setup_misses $name [list $slack $inst $master $mode $corner] }
+      } elseif {$kind eq "setup" && (($fields == 4 && [lindex $line 3] eq "none") || ($fields in {5 7 9} && [lindex $line 3] ne "none"))} {
+        # the slowest cells of the path, slowest first, as pairs of instance and master
+        lassign $line - name slack
+        set cells [expr {$fields == 4 ? {} : [lrange $line 3 end]}]
+        if {[keep_lower setup_misses $name $slack]} { dict set setup_misses $name [list $slack $cells $mode $corner] }
       } elseif {$kind eq "slew" && $fields in {5 6}} {
         lassign $line - name slew limit inst master
         set over [expr {$limit - $slew}]
         if {[keep_lower slew_misses $inst $over]} { dict set slew_misses $inst [list $over $name $master $slew $limit $mode $corner] }
+        if {$inst ne "none" && (![dict exists $slew_pins $inst] || $name ni [dict get $slew_pins $inst])} {
+          dict lappend slew_pins $inst $name
+        }
       } else {
         fail "unparsed line '$line' in $file"
       }
@@ -81,6 +87,17 @@ proc pin_location {name} {
   if {$pin eq ""} { return "" }
   set box [[sta::sta_to_db_pin $pin] getBBox]
   return [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+}
+# an output port's net and the location of the cell that drives it
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { return "" }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} continue
+    set box [[$iterm getInst] getBBox]
+    return [list [[$bterm getNet] getName] [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+  }
+  return ""
 }
 proc avoided {location} {
   if {$::avoid eq "" || $location eq ""} { return 0 }
@@ -198,8 +215,14 @@ set picked 0
 foreach entry $hold_order {
   lassign $entry name hold
   if {"hold" ni $kinds} { lappend left [list $name "hold $hold ps" "hold not in ECO_KINDS"]; continue }
-  if {[string first / $name] < 0} { lappend left [list $name "hold $hold ps" "port"]; continue }
-  set location [pin_location $name]
+  # an output port takes its delay cells between its driver and the port, beside the driver
+  if {[string first / $name] < 0} {
+    set port [port_net $name]
+    if {$port eq ""} { fail "hold endpoint $name is neither a pin nor an output port with a driver" }
+    set location [lrange $port 1 2]
+  } else {
+    set location [pin_location $name]
+  }
   if {$location eq ""} { fail "hold endpoint $name not found" }
   if {[avoided $location]} { lappend left [list $name "hold $hold ps" "inside ECO_AVOID"]; continue }
   if {$worst > 0 && $picked >= $worst} { lappend left [list $name "hold $hold ps" "beyond the $worst worst"]; continue }
@@ -220,10 +243,21 @@ foreach entry $hold_order {
 # slew and setup picks
 # A driver whose net is over the slew limit takes a stronger cell of its family, sized so that its slew, taken as
 # falling with the drive, ends at the slew target below the limit. The round of the final drop with the flow of
-# 4ab24b5 took one step up, and 4 of its slew pins stayed over (worst 346.1 ps). The slowest cell of each path
-# short of setup takes its SLVT twin or else a stronger cell. A cell on both lists is resized once.
+# 4ab24b5 took one step up, and 4 of its slew pins stayed over (worst 346.1 ps).
+# Where the pins over the limit lie far from their driver, the wire sets their slew, not the drive: in the base
+# revision's round of 3e92474 a BUFx5 taken to BUFx8 left its 8 pins, 70 um west of it, at 348.7 ps (351.7 ps
+# before). Those pins get a repeater of their own, halfway between the driver and their centre.
+# Each path short of setup takes the SLVT twin, else a stronger cell, for the slowest of its three slowest cells
+# that has one. A cell on both lists is resized once.
 set slew_target 0.8
+set far_distance 30.0
+set repeater_cell BUFx4f_ASAP7_75t_L
+proc inst_location {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  return [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+}
 set resizes [dict create]
+set repeaters {}
 foreach {kind table} [list slew $slew_misses setup $setup_misses] {
   set order {}
   dict for {key entry} $table { lappend order [concat [list $key] $entry] }
@@ -233,23 +267,48 @@ foreach {kind table} [list slew $slew_misses setup $setup_misses] {
     if {$kind eq "slew"} {
       lassign $entry inst over pin master slew limit mode corner
       set reason "slew $slew ps at $pin ($mode, $corner), limit $limit ps"
+      set cells [expr {$inst in {"" none} ? {} : [list $inst $master]}]
     } else {
-      lassign $entry pin slack inst master mode corner
+      lassign $entry pin slack cells mode corner
       set reason "setup $slack ps at $pin ($mode, $corner)"
     }
     if {$kind ni $kinds} { lappend left [list $pin $reason "$kind not in ECO_KINDS"]; continue }
-    if {$inst in {"" none}} { lappend left [list $pin $reason "no cell to resize"]; continue }
+    if {![llength $cells]} { lappend left [list $pin $reason "no cell to resize"]; continue }
     if {[avoided [pin_location $pin]]} { lappend left [list $pin $reason "inside ECO_AVOID"]; continue }
     if {$worst > 0 && $picked >= $worst} { lappend left [list $pin $reason "beyond the $worst worst"]; continue }
     incr picked
-    if {[dict exists $resizes $inst]} continue
-    if {$kind eq "setup"} {
-      set stronger [faster_cell $master]
-    } else {
+    if {$kind eq "slew"} {
+      if {[dict exists $resizes $inst]} continue
+      # the pins over the limit, their centre and its distance from the driver
+      set pins [dict get $slew_pins $inst]
+      set xs [lmap name $pins { lindex [pin_location $name] 0 }]
+      set ys [lmap name $pins { lindex [pin_location $name] 1 }]
+      set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+      lassign [inst_location $inst] driver_x driver_y
+      set distance [expr {abs([lindex $centre 0] - $driver_x) + abs([lindex $centre 1] - $driver_y)}]
+      if {$distance > $far_distance} {
+        set location [list [expr {($driver_x + [lindex $centre 0]) / 2.0}] [expr {($driver_y + [lindex $centre 1]) / 2.0}]]
+        lappend repeaters [list $inst $pins $location [format "%s, %d pins over at %.0f um from %s" $reason [llength $pins] $distance $inst]]
+        continue
+      }
       set stronger [stronger_cell $master [expr {$slew / ($slew_target * $limit)}]]
+      if {$stronger eq ""} { lappend left [list $pin $reason "$master has no stronger cell"]; continue }
+      dict set resizes $inst [list $master $stronger $reason]
+      continue
     }
-    if {$stronger eq ""} { lappend left [list $pin $reason "$master has no stronger or faster cell"]; continue }
-    dict set resizes $inst [list $master $stronger $reason]
+    set done 0
+    set tried {}
+    foreach {cell_inst cell_master} $cells {
+      if {[dict exists $resizes $cell_inst]} { set done 1; break }
+      set faster [faster_cell $cell_master]
+      if {$faster ne ""} {
+        dict set resizes $cell_inst [list $cell_master $faster $reason]
+        set done 1
+        break
+      }
+      lappend tried $cell_master
+    }
+    if {!$done} { lappend left [list $pin $reason "[join $tried {, }] have no stronger or faster cell"] }
   }
 }
 
@@ -260,11 +319,14 @@ foreach entry $chains {
 dict for {inst entry} $resizes {
   puts "eco: plan $inst from [lindex $entry 0] to [lindex $entry 1], [lindex $entry 2]"
 }
+foreach entry $repeaters {
+  puts "eco: plan a $repeater_cell at [lindex $entry 2] for [lindex $entry 3]"
+}
 
 # size of the round
-set cells [expr {$hold_cells + [dict size $resizes]}]
+set cells [expr {$hold_cells + [dict size $resizes] + [llength $repeaters]}]
 puts "eco: [llength $chains] hold endpoints take $hold_cells delay cells, [dict size $resizes] cells are resized,\
-  [llength $left] misses are left"
+  [llength $repeaters] nets take a repeater, [llength $left] misses are left"
 if {$cells > $max_cells} {
   fail "the round needs $cells cells, over ECO_MAX_CELLS ($max_cells): [llength $hold_order] hold endpoints,\
     [dict size $slew_misses] drivers over the slew limit and [dict size $setup_misses] setup endpoints miss. A round\
@@ -324,10 +386,16 @@ foreach entry $chains {
   lassign $entry name hold need setup chain location
   foreach cell $chain {
     set buffer_name eco_hold_$buffer_index
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -location $location \
-      -buffer_name $buffer_name -net_name ${buffer_name}_net
-    # insert_buffer appends a number to the names it is given, so the new cell is found as the pin's driver
-    set net [get_nets -of_objects [get_pins $name]]
+    if {[string first / $name] < 0} {
+      # on a port's net the new cell drives the port, which keeps its net
+      set net [get_nets [lindex [port_net $name] 0]]
+      insert_buffer -buffer_cell $cell -net $net -location $location -buffer_name $buffer_name -net_name ${buffer_name}_net
+    } else {
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -location $location \
+        -buffer_name $buffer_name -net_name ${buffer_name}_net
+      set net [get_nets -of_objects [get_pins $name]]
+    }
+    # insert_buffer appends a number to the names it is given, so the new cell is found as the driver
     set driver [get_pins -of_objects $net -filter "direction == output"]
     lappend added [list [get_full_name [get_cells -of_objects $driver]] [get_full_name $net] $cell $name \
       [format "hold %.1f ps, needs %.0f ps at FF and %.0f ps at SS, chain of %d gives %d and %d, setup at SS %s ps" \
@@ -338,6 +406,18 @@ foreach entry $chains {
 dict for {inst entry} $resizes {
   lassign $entry master stronger reason
   replace_cell [get_cells $inst] [lindex [get_lib_cells */$stronger] 0]
+}
+set repeater_index 0
+foreach entry $repeaters {
+  lassign $entry inst pins location reason
+  set buffer_name eco_slew_$repeater_index
+  insert_buffer -buffer_cell $repeater_cell -load_pins [get_pins $pins] -location $location \
+    -buffer_name $buffer_name -net_name ${buffer_name}_net
+  set net [get_nets -of_objects [get_pins [lindex $pins 0]]]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  lappend added [list [get_full_name [get_cells -of_objects $driver]] [get_full_name $net] $repeater_cell \
+    "[llength $pins] pins, [lindex $pins 0] first" $reason]
+  incr repeater_index
 }
 
 # the new and resized cells alone are legalized
@@ -431,7 +511,8 @@ foreach line [split [read $source] \n] {
 close $source
 
 # record
-lappend record "" [format "changes: %d cells added on %d endpoints, %d resized" $hold_cells [llength $chains] [dict size $resizes]] ""
+lappend record "" [format "changes: %d cells added on %d endpoints, %d repeaters, %d resized" $hold_cells [llength $chains] \
+  [llength $repeaters] [dict size $resizes]] ""
 lappend record [format "%-16s %-22s %-20s %-52s %s" cell master location "net and load pin" reason]
 foreach entry $added {
   lassign $entry buffer_name net_name cell pin reason

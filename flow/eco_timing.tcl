@@ -73,15 +73,15 @@ dict for {name hold} $listed {
   puts $out "hold $name $hold $setup"
 }
 
-# setup misses and the slowest cell of each worst path
-# The cell that a resize would speed up is the one with the largest delay from input to output pin on the path,
-# leaving out the launch register.
+# setup misses and the slowest cells of each worst path
+# The cells that a resize would speed up are those with the largest delay from input to output pin on the path,
+# leaving out the launch register; the three slowest are listed, slowest first, so that the round can take the
+# next where the slowest has no faster cell (60 endpoints of the base revision's round of 3e92474 were left so).
 set setup_misses 0
 foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
   set endpoint [get_full_name [$path_end pin]]
   set slack [format %.1f [expr {[$path_end slack] * 1e12}]]
-  set slowest none
-  set largest 0.0
+  set delays {}
   set previous_pin ""
   set previous_arrival 0.0
   foreach point [lrange [get_property $path_end points] 1 end] {
@@ -89,14 +89,18 @@ foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_cou
     set arrival [get_property $point arrival]
     if {$previous_pin ne "" && [get_property $pin direction] eq "output"} {
       set cell [get_cells -of_objects $pin]
-      if {$cell eq [get_cells -of_objects $previous_pin] && $arrival - $previous_arrival > $largest} {
-        set largest [expr {$arrival - $previous_arrival}]
-        set slowest "[get_full_name $cell] [get_property $cell ref_name]"
+      if {$cell eq [get_cells -of_objects $previous_pin]} {
+        lappend delays [list [expr {$arrival - $previous_arrival}] [get_full_name $cell] [get_property $cell ref_name]]
       }
     }
     set previous_pin $pin
     set previous_arrival $arrival
   }
+  set slowest {}
+  foreach entry [lrange [lsort -real -decreasing -index 0 $delays] 0 2] {
+    lappend slowest {*}[lrange $entry 1 2]
+  }
+  if {![llength $slowest]} { set slowest none }
   puts $out "setup $endpoint $slack $slowest"
   incr setup_misses
 }
