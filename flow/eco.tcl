@@ -95,7 +95,8 @@ proc port_net {name} {
   foreach iterm [[$bterm getNet] getITerms] {
     if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} continue
     set box [[$iterm getInst] getBBox]
-    return [list [[$bterm getNet] getName] [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+    return [list [[$bterm getNet] getName] [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
   }
   return ""
 }
@@ -253,8 +254,10 @@ set slew_target 0.8
 set far_distance 30.0
 set repeater_cell BUFx4f_ASAP7_75t_L
 proc inst_location {name} {
-  set box [[[ord::get_db_block] findInst $name] getBBox]
-  return [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+  set cell [get_cells -quiet $name]
+  if {$cell eq ""} { fail "cell $name not found" }
+  set box [[sta::sta_to_db_inst $cell] getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 set resizes [dict create]
 set repeaters {}

@@ -76,7 +76,7 @@ dict for {name hold} $listed {
 # setup misses and the slowest cells of each worst path
 # The cells that a resize would speed up are those with the largest delay from input to output pin on the path,
 # leaving out the launch register; the three slowest are listed, slowest first, so that the round can take the
-# next where the slowest has no faster cell (60 endpoints of the base revision's round of 3e92474 were left so).
+# next where the slowest has no faster cell (59 endpoints of the base revision's round of 3e92474 were left so).
 set setup_misses 0
 foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
   set endpoint [get_full_name [$path_end pin]]
