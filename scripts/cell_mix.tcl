@@ -19,7 +19,8 @@ set block [ord::get_db_block]
 if {$block eq "NULL"} { fail "$database holds no block" }
 
 # cell count and area, without macros and physical-only cells
-# hold buffers are the resizer's, named hold<number>
+# hold buffers: the resizer's (hold<number>), the SRAM inputs' delay chains (sram_delay_<number>) and the ECO
+# round's delay cells (eco_hold_<number>)
 set cells 0
 set area 0.0
 set slvt 0
@@ -33,7 +34,7 @@ foreach inst [$block getInsts] {
   incr cells
   set area [expr {$area + $cell_area}]
   if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {[regexp {^(hold|sram_delay_|eco_hold_)[0-9]+$} [$inst getName]]} {
     incr hold_cells
     set hold_area [expr {$hold_area + $cell_area}]
   }
