@@ -5,19 +5,19 @@ qfm,bench_merge_rate_pct,16
 qfm,bench_quads_per_kcycle,2000
 qfm,bench_token_to_record_max_cycles,4
 qfm,bench_warp_gap_min_cycles,4
-qfm,cell_area_um2,11132.4
+qfm,cell_area_um2,11210.3
 qfm,core_area_um2,35694
 qfm,die_area_um2,36532.1
 qfm,excepted_endpoints,24
 qfm,exceptions,7
-qfm,hold_slack_ns,0.000129
+qfm,hold_slack_ns,-0.000716
 qfm,max_delays_ns,1
 qfm,period_ns,1
-qfm,power_mw,102.589
-qfm,setup_slack_ns,-0.005684
+qfm,power_mw,102.403
+qfm,setup_slack_ns,-0.029567
 qfm,synth_cells,69959
 qfm,timed_endpoints,56418
-qfm,wire_length_um,822667
+qfm,wire_length_um,825656
 qfm_final,bench_cycles,36208
 qfm_final,bench_holes_quads_per_kcycle,1998
 qfm_final,bench_merge_rate_pct,18
