@@ -82,7 +82,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs the bench and coverage on the RTL of both revisions and the mutants on the base, the four-state reset simulation, the proofs for the two surviving mutants, the flow of the base revision through placement, the floorplan and scan check, `signoff run --early` on the placed database, and the scan flush simulation through every chain. `.ci/run` on a clean clone of 0090282, with an empty home folder and its default of 8 threads, passed in 27 min 47 s.
+It runs the bench and coverage on the RTL of both revisions and the mutants on the base, the four-state reset simulation, the proofs for the two surviving mutants, the flow of the base revision through placement, the floorplan and scan check, `signoff run --early` on the placed database, and the scan flush simulation through every chain. `.ci/run` on a clean clone of dea8da3, with an empty home folder and its default of 8 threads, passed in 20 min 19 s.
 
 | Target | What it does |
 |---|---|
