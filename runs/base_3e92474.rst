@@ -108,7 +108,7 @@ Routing, DRC, LVS, electrical and every other check pass. Own scripts: clock rep
 Final drop on the tree of 3e92474
 ---------------------------------
 
-A clone of 3e92474 ran ``make grt REV=final NUM_CORES=1`` beside the base run (synthesis 199 s, floorplan 74 s, placement 687 s, tree 1,100 s, global route 4,597 s). Global route ended with no overflow, setup -0.8 ps at SS (TNS -0.8 ps), hold +11.7 ps at SS and -81.2 ps at FF in the two-corner session, where the flow of 4ab24b5 had ended at +32.8 ps, +16.6 ps and -75.1 ps. The final drop was not routed on this tree.
+A clone of 3e92474 ran ``make grt REV=final NUM_CORES=1`` beside the base run (synthesis 199 s, floorplan 74 s, placement 687 s, tree 1,100 s, global route 4,597 s). Global route ended with no overflow, setup -0.8 ps at SS (TNS -0.8 ps), hold +11.7 ps at SS and -81.2 ps at FF in the two-corner session, where the flow of 4ab24b5 had ended at +32.8 ps, +16.6 ps and -75.1 ps. ``make clock-estimate REV=final NUM_CORES=4`` on its tree stage gave 417.0 ps of insertion and 127.7 ps of skew at SS (311.8 ps and 129.4 ps at FF), where the final drop's routed tree of 4ab24b5 had 425.3 ps and 96.6 ps. The final drop was not routed on this tree.
 
 Attempts by class
 -----------------
