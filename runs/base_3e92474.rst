@@ -119,4 +119,4 @@ The base revision's open classes and the attempts that went through global route
 - Setup. (1) The pack split into two stages and the ``warp_ready`` path (5f06259, 041f485; placement +21.6 ps). (2) Setup repair on every failing endpoint with a 60 ps margin (run of bdd0d0f: -5.7 ps on 6 endpoints at sign-off). (3) The ECO round's resizes on the routed database (runs of 33c16b0, bdd0d0f, 4ab24b5 and this one), with the fallback to a path's next slowest cell in e028047. Routing cost 76 ps and 72 ps on the window's paths from the ingress head registers (runs of 4ab24b5 and 3e92474), more than the 60 ps margin.
 - Hold. Met at every corner in the run of bdd0d0f after the ECO round's delay cells; open in the runs of 4ab24b5 and 3e92474 on output ports, which the ECO round did not handle before e028047.
 - Slew (electrical). (1) Repair with 20% margins and a 250 ps flow limit (405 pins to 37 in the run of bdd0d0f). (2) The pack's gated-clock leaf buffers by their loads (4ab24b5: those 37 gone, 26 data pins left). (3) The ECO round: one step up (4ab24b5, 3e92474), sized by the slew ratio (9e01c04), and a repeater for far pins (e028047).
-- IR drop. First met in this run, at the BUFx16f tree root; no attempt yet.
+- IR drop. First met in this run; no attempt yet. In sign-off's voltage map (``VDD.voltage.csv`` of the ir check) only two instances lie below 97% of the 700 mV supply, side by side on the row at y = 87.2 um: the tree root ``clkbuf_regs_0_clk`` (``BUFx16f``, 678.7 mV) and ``clock_feed_1`` (``BUFx12``, 678.9 mV), the first buffer of the feed chain that flow/clock_balance.tcl hangs on the root's output for the ingress port gates. The balance places a chain's first buffer at its driver's location, so the two clock buffers share one stretch of the row's rail; moving that buffer along its chain is the first fix to try.

@@ -65,7 +65,7 @@ Closed:
 - Settings given on make's command line (placement density, tree buffers and their distance, setup margin) and the trial switches `QFM_GATE_TREE` and `QFM_GATE_CLONE` enter the stage hashes (c455a07).
 
 Open:
-- Base revision, not signed off (run of e028047, [Base revision with BUFx16f tree buffers](runs/base_3e92474.rst)): setup -29.6 ps at SS on 94 window endpoints, after global route had ended at +23.0 ps; hold -0.4 ps at FF on 3 scan inputs and -0.7 ps on 10 output ports, where the ECO round's delay cells came out a little short and the round runs once; port skew 55.7 ps on 50 port registers and clock slew at TT on 6 pins; static IR drop on VDD 3.05% at the `BUFx16f` tree root (2.34% there with `BUFx12` in the run of ac559bf). The run of bdd0d0f keeps the base revision's best setup (-5.7 ps).
+- Base revision, not signed off (run of e028047, [Base revision with BUFx16f tree buffers](runs/base_3e92474.rst)): setup -29.6 ps at SS on 94 window endpoints, after global route had ended at +23.0 ps; hold -0.4 ps at FF on 3 scan inputs and -0.7 ps on 10 output ports, where the ECO round's delay cells came out a little short and the round runs once; port skew 55.7 ps on 50 port registers and clock slew at TT on 6 pins; static IR drop on VDD 3.05% at the `BUFx16f` tree root and the feed buffer that flow/clock_balance.tcl places beside it, the only two instances below 97% of the supply (2.34% there with `BUFx12` in the run of ac559bf). The run of bdd0d0f keeps the base revision's best setup (-5.7 ps).
 - Clock insertion delay and skew in both revisions (own clock report at SS: 441.0 ps and 136.8 ps on the base of e028047, 489.4 ps and 139.0 ps on that of 4ab24b5, 425.3 ps and 96.6 ps on the final drop of 4ab24b5). Five tree designs have gone through global route or further, listed with their records under "Attempts by class" in [Base revision with BUFx16f tree buffers](runs/base_3e92474.rst); none reached 350 ps or 80 ps. The routed trees come out 22 to 43 ps later than their global-route estimates, and the free tree reaches its root through a 108 ps wire from the clock port's buffer.
 - Setup lost in detailed routing: about 72 ps on the window's paths in the run of e028047 and 76 ps in that of 4ab24b5, more than the 60 ps margin of the setup repair. On the one path read at both stages the data path grew 47.5 ps on cells that drive long nets while both clocks arrived earlier, so the global router's estimate of the data wires is short of the extraction.
 - Final drop, not signed off: 4 data pins over the slew limit at SS (worst 346.1 ps), which the ECO round of 4ab24b5 resized one step; setup -9.4 ps on 10 endpoints at SS, three of them behind an SLVT AND4x2 with no faster cell; clock slew at TT on 43 pins (138.7 ps); insertion 425.3 ps and skew 96.6 ps at SS. Its views and sign-off come from a clone at commit 666481a, whose flow is that of 4ab24b5, not from one `make signoff`, and it has not run with the tree of 3e92474 or the ECO round of e028047 past global route (-0.8 ps there). Its hold-buffer share (3.94%) was counted before the cell mix counted the SRAM delay chains and the ECO round's delay cells.
