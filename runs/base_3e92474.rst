@@ -108,7 +108,16 @@ Routing, DRC, LVS, electrical and every other check pass. Own scripts: clock rep
 Final drop on the tree of 3e92474
 ---------------------------------
 
-A clone of 3e92474 ran ``make grt REV=final NUM_CORES=1`` beside the base run (synthesis 199 s, floorplan 74 s, placement 687 s, tree 1,100 s, global route 4,597 s). Global route ended with no overflow, setup -0.8 ps at SS (TNS -0.8 ps), hold +11.7 ps at SS and -81.2 ps at FF in the two-corner session, where the flow of 4ab24b5 had ended at +32.8 ps, +16.6 ps and -75.1 ps. ``make clock-estimate REV=final NUM_CORES=4`` on its tree stage gave 417.0 ps of insertion and 127.7 ps of skew at SS (311.8 ps and 129.4 ps at FF), where the final drop's routed tree of 4ab24b5 had 425.3 ps and 96.6 ps. The final drop was not routed on this tree.
+A clone of 3e92474 ran ``make grt REV=final NUM_CORES=1`` beside the base run (synthesis 199 s, floorplan 74 s, placement 687 s, tree 1,100 s, global route 4,597 s). Global route ended with no overflow, setup -0.8 ps at SS (TNS -0.8 ps), hold +11.7 ps at SS and -81.2 ps at FF in the two-corner session, where the flow of 4ab24b5 had ended at +32.8 ps, +16.6 ps and -75.1 ps. ``make clock-estimate REV=final NUM_CORES=4`` on its tree stage gave 417.0 ps of insertion and 127.7 ps of skew at SS (311.8 ps and 129.4 ps at FF), where the final drop's routed tree of 4ab24b5 had 425.3 ps and 96.6 ps.
+
+The same clone, moved to cb65f51 (no stage hash changed up to the global route), then ran ``make signoff-rev REV=final NUM_CORES=14`` with build/base linked to the base revision's build folder of e028047 for the frozen pins. The route stage ended by itself at pass 8 with no marker (2,880 s):
+
+::
+
+    pass      0      1      2     3    4   5   6   7  8
+    markers 64126  18215  16541  1142  165  44  13  13  0
+
+The ECO stage's one-corner sessions on the routed database: setup -50.5 ps at SS on 24 endpoints (TNS -0.51 ns; 12 on ``g_merge[].g_way[].sequence_q`` behind the BUFx4 ``clone33037``, 10 on ``u_unpack.frag_data``), hold -7.2 ps at FF on 8 endpoints, no pin over the slew limit. The round planned 8 delay cells and 10 resizes on 47 nets. Its result, the final stage and the sign-off had not finished when this record was written, and are not recorded here.
 
 Attempts by class
 -----------------
