@@ -117,7 +117,7 @@ The same clone, moved to cb65f51 (no stage hash changed up to the global route),
     pass      0      1      2     3    4   5   6   7  8
     markers 64126  18215  16541  1142  165  44  13  13  0
 
-The ECO stage's one-corner sessions on the routed database: setup -50.5 ps at SS on 24 endpoints (TNS -0.51 ns; 12 on ``g_merge[].g_way[].sequence_q`` behind the BUFx4 ``clone33037``, 10 on ``u_unpack.frag_data``), hold -7.2 ps at FF on 8 endpoints, no pin over the slew limit. The round planned 8 delay cells and 10 resizes on 47 nets. Its result, the final stage and the sign-off had not finished when this record was written, and are not recorded here.
+The ECO stage's one-corner sessions on the routed database: setup -50.5 ps at SS on 24 endpoints (TNS -0.51 ns; 12 on ``g_merge[].g_way[].sequence_q`` behind the BUFx4 ``clone33037``, 10 on ``u_unpack.frag_data``), hold -7.2 ps at FF on 8 endpoints, no pin over the slew limit. The round placed 8 delay cells on 8 hold endpoints and resized 10 cells, routed 47 nets again with no marker before or after, and left no miss on its list. After it: setup -33.9 ps at SS on 16 endpoints (TNS -0.23 ns), hold +0.3 ps at FF in both modes, no pin over the slew limit. The final stage and the sign-off had not finished when this record was written, and are not recorded here.
 
 Attempts by class
 -----------------

@@ -67,6 +67,7 @@ bufx16f 2, eco     3e92474     final     -31.6      -1.26       -15.5     0     
 bufx16f 2, eco 2   e028047     final     -29.6      -0.87       -0.7      0          0           11,210 (83,230 cells)
 final 10, grt      3e92474     grt       -0.8       -0.001      -81.2     0          none yet    not read
 final 10, route    cb65f51     route     -50.5      -0.51       -7.2      0          0           not read
+final 10, eco      cb65f51     eco       -33.9      -0.23       +0.3      0          0           not read
 =================  ==========  ========  =========  ==========  ========  =========  ==========  =========================
 
 The clock tree and global route row is the first run of those stages, on the third placement, before repair after global routing (hold at SS).
@@ -83,7 +84,7 @@ The final 8 rows go on from the global route of a9d2ab4 in the same clone: the r
 
 The final 9 eco row is the final drop's ECO round, final stage and whole sign-off run (worst setup and hold of every mode and corner) on the route of the final 9 row. The clone rows are the base revision's tree stage and global route with the clock gates cloned by location (third trial, ``QFM_GATE_CLONE``), on the placement of 4ab24b5 with the flow of d0c4acc, and the bufx16f row the same global route with ``BUFx16f`` tree buffers; hold is the worse of SS and FF in the flow's two-corner session (*Final drop with the flow of 4ab24b5, and clock gates cloned by location*).
 
-The base 5 row is the global route of the flow of 8804a18 on a fresh placement, a repeat of the tree 3 row. The bufx16f 2 rows are the base revision with the tree of 3e92474 on the same placement: global route (hold as the worse of SS and FF in the flow's two-corner session), the route stage and the ECO stage's one-corner sessions before the round (hold at FF), the ECO round of 3e92474 with the final stage and the whole sign-off run, and the ECO round of e028047 on the same route with its sign-off (worst setup and hold of every mode and corner). The final 10 rows are the final drop's global route on the tree of 3e92474 and its route stage with the ECO stage's one-corner sessions before the round (hold at FF) (*Base revision with BUFx16f tree buffers*).
+The base 5 row is the global route of the flow of 8804a18 on a fresh placement, a repeat of the tree 3 row. The bufx16f 2 rows are the base revision with the tree of 3e92474 on the same placement: global route (hold as the worse of SS and FF in the flow's two-corner session), the route stage and the ECO stage's one-corner sessions before the round (hold at FF), the ECO round of 3e92474 with the final stage and the whole sign-off run, and the ECO round of e028047 on the same route with its sign-off (worst setup and hold of every mode and corner). The final 10 rows are the final drop's global route on the tree of 3e92474 its route stage with the ECO stage's one-corner sessions before the round, and the same sessions after the ECO round (hold at FF) (*Base revision with BUFx16f tree buffers*).
 
 The final drop was also placed on the RTL of a1abbee with the channel-mouth blockages (utilization 47.5%, setup -302.0 ps at SS). That run has no row, and its record is *Placement of the final drop and pin comparison*.
 

@@ -18,7 +18,7 @@ The base revision's current run is that of e028047 ([Base revision with BUFx16f 
 
 Global route ended at +23.0 ps of setup, and detailed routing took about 72 ps from the window's paths, as it took 76 ps with the flow of 4ab24b5. The run of bdd0d0f still has the base revision's best setup (-5.7 ps on 6 endpoints), with 37 slew misses on the pack's gated clock ([Clean-checkout run of commit bdd0d0f](runs/closure_bdd0d0f.rst)). The run of e028047 is not one `make signoff` from a clean checkout: its stages ran in three clones of 8804a18 and 3e92474 whose stage hashes held, as its record says.
 
-The final drop with the flow of 4ab24b5 went through its ECO round and sign-off ([Final drop with the flow of 4ab24b5, and clock gates cloned by location](runs/final_4ab24b5.rst)). The verdict is SIGNOFF FAIL: electrical fails on 4 data pins over the slew limit (worst 346.1 ps at SS), whose drivers that ECO round resized by one step only; the round of e028047 sizes by the slew ratio and adds repeaters, and has not run on the final drop. Slack (setup -9.4 ps at SS on 10 endpoints, hold met) and clocks (clock slew at TT on 43 pins) are open. Its tree is the best the block has routed: 425.3 ps of insertion and 96.6 ps of skew at SS. With the tree of 3e92474 and the flow of cb65f51 its global route ended at -0.8 ps of setup (+32.8 ps with the flow of 4ab24b5), and its route stage reached 0 markers by itself at pass 8, with setup at -50.5 ps on 24 endpoints and hold at -7.2 ps on 8 before its ECO round; that round and its sign-off are not recorded.
+The final drop with the flow of 4ab24b5 went through its ECO round and sign-off ([Final drop with the flow of 4ab24b5, and clock gates cloned by location](runs/final_4ab24b5.rst)). The verdict is SIGNOFF FAIL: electrical fails on 4 data pins over the slew limit (worst 346.1 ps at SS), whose drivers that ECO round resized by one step only; the round of e028047 sizes by the slew ratio and adds repeaters, and has not run on the final drop. Slack (setup -9.4 ps at SS on 10 endpoints, hold met) and clocks (clock slew at TT on 43 pins) are open. Its tree is the best the block has routed: 425.3 ps of insertion and 96.6 ps of skew at SS. With the tree of 3e92474 and the flow of cb65f51 its global route ended at -0.8 ps of setup (+32.8 ps with the flow of 4ab24b5), and its route stage reached 0 markers by itself at pass 8, with setup at -50.5 ps on 24 endpoints and hold at -7.2 ps on 8 before its ECO round, and -33.9 ps on 16 endpoints with hold met and no slew pin after it; its sign-off is not recorded.
 
 `make compare-pins PIN_STAGE=6_final` on the final drop and the routed base revision of 4ab24b5 finds the 1,221 pins and the die equal. `make views` and `make check-views` have built every view of both revisions from those two routed databases; neither has run on the base revision of e028047.
 
@@ -68,7 +68,7 @@ Open:
 - Base revision, not signed off (run of e028047, [Base revision with BUFx16f tree buffers](runs/base_3e92474.rst)): setup -29.6 ps at SS on 94 window endpoints, after global route had ended at +23.0 ps; hold -0.4 ps at FF on 3 scan inputs and -0.7 ps on 10 output ports, where the ECO round's delay cells came out a little short and the round runs once; port skew 55.7 ps on 50 port registers and clock slew at TT on 6 pins; static IR drop on VDD 3.05% at the `BUFx16f` tree root and the feed buffer that flow/clock_balance.tcl places beside it, the only two instances below 97% of the supply (2.34% there with `BUFx12` in the run of ac559bf). The run of bdd0d0f keeps the base revision's best setup (-5.7 ps).
 - Clock insertion delay and skew in both revisions (own clock report at SS: 441.0 ps and 136.8 ps on the base of e028047, 489.4 ps and 139.0 ps on that of 4ab24b5, 425.3 ps and 96.6 ps on the final drop of 4ab24b5). Five tree designs have gone through global route or further, listed with their records under "Attempts by class" in [Base revision with BUFx16f tree buffers](runs/base_3e92474.rst); none reached 350 ps or 80 ps. The routed trees come out 22 to 43 ps later than their global-route estimates, and the free tree reaches its root through a 108 ps wire from the clock port's buffer.
 - Setup lost in detailed routing: about 72 ps on the window's paths in the run of e028047 and 76 ps in that of 4ab24b5, more than the 60 ps margin of the setup repair. On the one path read at both stages the data path grew 47.5 ps on cells that drive long nets while both clocks arrived earlier, so the global router's estimate of the data wires is short of the extraction.
-- Final drop, not signed off: 4 data pins over the slew limit at SS (worst 346.1 ps), which the ECO round of 4ab24b5 resized one step; setup -9.4 ps on 10 endpoints at SS, three of them behind an SLVT AND4x2 with no faster cell; clock slew at TT on 43 pins (138.7 ps); insertion 425.3 ps and skew 96.6 ps at SS. Its views and sign-off come from a clone at commit 666481a, whose flow is that of 4ab24b5, not from one `make signoff`, and on the tree of 3e92474 it has been routed (0 markers, setup -50.5 ps before the ECO round) but its ECO round and sign-off are not recorded. Its hold-buffer share (3.94%) was counted before the cell mix counted the SRAM delay chains and the ECO round's delay cells.
+- Final drop, not signed off: 4 data pins over the slew limit at SS (worst 346.1 ps), which the ECO round of 4ab24b5 resized one step; setup -9.4 ps on 10 endpoints at SS, three of them behind an SLVT AND4x2 with no faster cell; clock slew at TT on 43 pins (138.7 ps); insertion 425.3 ps and skew 96.6 ps at SS. Its views and sign-off come from a clone at commit 666481a, whose flow is that of 4ab24b5, not from one `make signoff`, and on the tree of 3e92474 it has been routed and through its ECO round (0 markers, setup -33.9 ps on 16 endpoints, hold met, no slew pin in the round's sessions) but its sign-off is not recorded. Its hold-buffer share (3.94%) was counted before the cell mix counted the SRAM delay chains and the ECO round's delay cells.
 - No single clean-checkout `make signoff` of both revisions with the current flow: the base run of e028047 went through three clones whose stage hashes held.
 - `make bench-internal` seeds 21 to 23 still lose one window cycle (pending row bench_internal_seeds).
 - The cell count is about 1.4 times the planned 50,000 ([Window depth from the first synthesis](runs/window_depth.rst)).
