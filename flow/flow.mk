@@ -194,12 +194,14 @@ views: final
 	cp $(RESULTS)/6_final.spef $(VIEWS)/qfm_fast.spef
 	$(MAKE) --no-print-directory check-views
 
-# every view present and not empty
+# every view present and not empty, and no source latency on a generated clock
 check-views:
 	@status=0; for view in $(VIEW_FILES); do \
 	  if [ -s $(VIEWS)/$$view ]; then echo "views: $$view $$(stat -c %s $(VIEWS)/$$view) bytes"; \
 	  else echo "views: $$view missing or empty"; status=1; fi; \
-	done; exit $$status
+	done; \
+	scripts/check_view_sdc.sh $(VIEWS)/qfm_func.sdc $(VIEWS)/qfm_shift.sdc || status=1; \
+	exit $$status
 
 # routed layout picture
 .PHONY: final-image

@@ -30,7 +30,11 @@ file copy -force $views/qfm_views_$mode.sdc $::env(RESULTS_DIR)/qfm_views_$mode.
 load_design 6_final.odb qfm_views_$mode.sdc
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
-set_clock_latency -source 0 [all_clocks]
+
+# source latency on clk only
+# axi_clk is generated inside the block, so its source latency is the path from the clk port through the tree,
+# the divider and the mux. A source latency given to it would replace that path and time it early.
+set_clock_latency -source 0 [get_clocks clk]
 
 # constraints again on the built tree
 # The port delays then count from the registers' mean clock arrival by a reference pin, as in sign-off, and
@@ -38,7 +42,7 @@ set_clock_latency -source 0 [all_clocks]
 set ::clock_tree_built 1
 read_sdc $views/qfm_views_$mode.sdc
 set_propagated_clock [all_clocks]
-set_clock_latency -source 0 [all_clocks]
+set_clock_latency -source 0 [get_clocks clk]
 if {$corner eq "slow"} {
   write_sdc -no_timestamp $views/qfm_$mode.sdc
 }

@@ -1,0 +1,6 @@
+create_clock -name clk -period 1000.0000 [get_ports {clk}]
+create_generated_clock -name axi_clk -source [get_ports {clk}] -divide_by 2 [get_pins {u_clock_gen.u_axi_clk_mux.u_select/Y}]
+set_propagated_clock [get_clocks {clk}]
+set_propagated_clock [get_clocks {axi_clk}]
+set_clock_latency -source 0.0000 [get_clocks {clk}]
+set_clock_latency -source 0.0000 [get_clocks {axi_clk}]
