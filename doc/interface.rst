@@ -75,7 +75,7 @@ The counters are 32 bits, wrap, and are cleared by a core reset. Each counts its
 Transfers
 ---------
 
-The slave takes a write only when both ``axi_awvalid`` and ``axi_wvalid`` are high. It raises ``axi_awready`` and ``axi_wready`` together for one cycle, in the cycle after it has seen both valids with no B response waiting, takes the write in that cycle and answers on the B channel from the next cycle. ``axi_arready`` is high whenever no R response is waiting, and the R response follows in the next cycle. A write and a read may be taken in the same cycle. Addresses are decoded exactly, so an address that is not a multiple of four answers ``SLVERR``.
+The slave takes a write only when both ``axi_awvalid`` and ``axi_wvalid`` are high. It raises ``axi_awready`` and ``axi_wready`` together for one cycle, in the cycle after it has seen both valids with no B response waiting, takes the write in that cycle and answers on the B channel from the next cycle. A B response that transfers in that cycle no longer counts as waiting. ``axi_arready`` is high whenever no R response is waiting, and the R response follows in the next cycle. A write and a read may be taken in the same cycle. Addresses are decoded exactly, so an address that is not a multiple of four answers ``SLVERR``.
 
 Requests that meet
 ------------------
@@ -89,8 +89,8 @@ A token's record read and an issue write in one cycle           The issue write 
 A record read and a status word write in one cycle              The read goes first, the token waits with ``cmpl_ready`` low.
 A token for the oldest warp while another warp is unpacking     Its mask is held in a register and the warp retires when the unpack is free.
 Two tokens for one warp                                         The first is handled, the second is dropped and counted.
-AXI write and read of one register in the same cycle            The read returns the value from before the write.
-Counter increment and clear in the same ``axi_clk`` cycle       The clear wins. Events in the two ``clk`` cycles of that ``axi_clk`` cycle are not counted.
+AXI write and read of one register in the same cycle           The read returns the value from before the write. A counter read taken with a ``COUNTER_CLEAR`` write returns the count from before the clear.
+Counter increment and ``COUNTER_CLEAR`` write                  A ``COUNTER_CLEAR`` write taken at the ``axi_clk`` edge C clears the counter. Events at ``clk`` edges up to C+2 are not counted, and events from C+3 on are.
 Counter increment and read in the same ``axi_clk`` cycle        The order is free: the read returns the value with or without those events.
 ``MERGE_ENABLE`` written to 0 with entries open                Every open entry closes and no quad merges from the next ``clk`` cycle on.
 A request in the first cycle after a reset ends                 It waits until ready rises, at least two cycles of its domain's clock after the reset input rises.

@@ -111,7 +111,7 @@ Ingress
 
 Both rasterizer ports share one ready flag, so a quad is accepted on a port when its valid and the shared ready are high at a rising edge of ``clk``. Both ports can transfer in the same cycle. Each accepted quad takes the next 16-bit sequence number, which counts from zero after a core reset and wraps. When both ports transfer in one cycle, port 0's quad is older and takes the lower number.
 
-The quads accepted in one cycle form a row of the ingress FIFO. Port 0's quad is stored in one pair of 128x64 two-port SRAMs and port 1's in the other pair, at the same address, with one valid bit per half in flip-flops. The FIFO holds 128 rows, and rows leave in the order written. The SRAM read takes one cycle and its output is registered, and a two-row prefetch buffer in front of the window delivers one row per cycle. The shared ready is a registered credit flag. It falls early enough that no accepted quad is ever lost, and it rises again as rows drain.
+The quads accepted in one cycle form a row of the ingress FIFO. Port 0's quad is stored in one pair of 128x64 two-port SRAMs and port 1's in the other pair, at the same address, with one valid bit per half in flip-flops. The FIFO holds 128 rows, and rows leave in the order written. The SRAM read takes one cycle and its output is registered, and a two-row prefetch buffer in front of the window delivers one row per cycle. The shared ready is a registered credit flag. It falls only when 128 accepted rows wait to be read from the FIFO, so no accepted quad is lost, and it rises again as rows drain.
 
 Window
 ~~~~~~
@@ -210,7 +210,7 @@ outstanding and a younger warp in flight                 discard mask written in
 
 The twelve scatter SRAMs are single-port. In one cycle the first eleven serve the issue write ahead of a record read. The twelfth serves a record read ahead of a status word write, and issue never writes it. Issue writes at most once in 4 cycles, so a record read waits at most one cycle, and a token waits for its status word write only while records are being read.
 
-The unpack stage expands each slot into one record per primitive, in slot order and primitive order. A record's kept sample mask holds the samples that the primitive owns in lanes that the discard mask does not discard. A record with no kept sample is dropped. Records leave two per cycle, and a pair may hold the last record of one warp and the first of the next. Each of the two record buffers takes its records in that order from the set of records still to send. In the final drop a buffer holds its next two records in one-hot registers beside that set (96 flip-flops in both buffers). They are loaded at every edge at which the set changes, on a transfer from the records behind the two being sent, so no output cycle changes. Warps retire in issue order, so the records of one sample position leave in API order. When the token is for the oldest warp in flight, the output is free and no earlier warp is still unpacking, the warp's first record is presented no later than 6 cycles after the token's transfer. One of those cycles is a possible wait behind an issue write.
+The unpack stage expands each slot into one record per primitive, in slot order and primitive order. A record's kept sample mask holds the samples that the primitive owns in lanes that the discard mask does not discard. A record with no kept sample is dropped. Records leave two per cycle, and a pair may hold the last record of one warp and the first of the next. Each of the two record buffers takes its records in that order from the set of records still to send. In the final drop a buffer holds its next two records in one-hot registers beside that set (96 flip-flops in both buffers). They are loaded at every edge at which the set changes, on a transfer from the records behind the two being sent, so no output cycle changes. Warps retire in issue order, so the records of one sample position leave in API order. When the token is for the oldest warp in flight, the output is free and no earlier warp is still unpacking, ``frag_valid[0]`` is high with the warp's first record in the cycle that ends at the sixth ``clk`` edge after the edge at which the token transfers, or earlier. One of those cycles is a possible wait behind an issue write.
 
 Handshakes
 ~~~~~~~~~~
