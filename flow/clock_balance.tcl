@@ -166,7 +166,7 @@ foreach gate $gates {
   set wanted [expr {$target - ([mean $times] - $arrival)}]
   lassign [center $inst] x y
 
-  # nearby nets first; a far net gets a buffer chain of its own, one buffer every 100 um from its driver
+  # nearby nets first; a far net gets a buffer chain of its own, one buffer every 100 um along the way
   set best ""
   # on global routes a round corrects the tree stage's moves: near nets only, and only where one beats the gate's
   # present arrival
@@ -215,7 +215,8 @@ foreach move $moves {
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $name]
       [$buffer findITerm A] connect $driver_net
       [$buffer findITerm Y] connect $feed
-      set fraction [expr {double($stage) / $stages}]
+      # half a stage from each end, so that the chain's first buffer does not sit on its driver's supply rails
+      set fraction [expr {($stage + 0.5) / $stages}]
       $buffer setLocation [expr {round(($net_x + $fraction * ($x - $net_x)) * 1000)}] \
         [expr {round(($net_y + $fraction * ($y - $net_y)) * 1000)}]
       $buffer setPlacementStatus PLACED
