@@ -37,9 +37,20 @@ eco-timing:
 	done
 
 # timing before, the round, timing after, and the router's verdict last, so that a failed round is still measured
+# The second round reads the first's database and the timing that the first wrote after it, and takes what the
+# first left or made.
 ECO_MAKE = make --no-print-directory REV=$(REV) BUILD_DIR=$(BUILD_DIR) MERGE_WAYS=$(MERGE_WAYS) WINDOW_DEPTH=$(WINDOW_DEPTH) NUM_CORES=$(NUM_CORES)
-.PHONY: eco
+eco_round = QFM_ECO_FROM=$(1) QFM_ECO_TO=$(2) QFM_ECO_RECORD=$(REPORTS)/$(3)
+.PHONY: eco eco2
 eco: route eco-settings
-	$(call stage,eco,$(ECO_INPUTS),$(ECO_RESULTS),route,run RUN_SCRIPT=$(QFM_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco,\
-	  $(ECO_MAKE) eco-timing ECO_DB=5_4_eco && $(ORFS) run RUN_SCRIPT=$(QFM_ROOT)/flow/eco_record.tcl RUN_LOG_NAME_STEM=eco_record &&,\
+	$(call stage,eco,$(ECO_INPUTS),$(ECO_RESULTS),route,run RUN_SCRIPT=$(QFM_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  $(call eco_round,5_route,5_4_eco,eco_changes.txt),\
+	  $(ECO_MAKE) eco-timing ECO_DB=5_4_eco && $(ORFS) run RUN_SCRIPT=$(QFM_ROOT)/flow/eco_record.tcl RUN_LOG_NAME_STEM=eco_record \
+	  $(call eco_round,5_route,5_4_eco,eco_changes.txt) &&,\
 	  rm -f $(QFM_ECO_DIR)/*.txt && $(ECO_MAKE) eco-timing ECO_DB=5_route &&)
+eco2: eco
+	$(call stage,eco2,$(ECO_INPUTS),5_5_eco.odb 5_5_eco.sdc,eco,run RUN_SCRIPT=$(QFM_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco2 \
+	  $(call eco_round,5_4_eco,5_5_eco,eco_changes_2.txt),\
+	  $(ECO_MAKE) eco-timing ECO_DB=5_5_eco && $(ORFS) run RUN_SCRIPT=$(QFM_ROOT)/flow/eco_record.tcl RUN_LOG_NAME_STEM=eco2_record \
+	  $(call eco_round,5_4_eco,5_5_eco,eco_changes_2.txt) &&)
+export PRE_FINAL_REPORT_TCL = $(QFM_ROOT)/flow/pre_final_report.tcl

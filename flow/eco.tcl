@@ -1,5 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+set from $::env(QFM_ECO_FROM)
+set to $::env(QFM_ECO_TO)
+load_design $from.odb $from.sdc
 
 proc fail {message} {
   puts "eco: FAIL $message"
@@ -22,9 +24,9 @@ foreach kind $kinds {
 }
 if {[llength $avoid] ni {0 4} || ($avoid ne "" && ![string is list $avoid])} { fail "ECO_AVOID '$avoid' is not x1 y1 x2 y2" }
 set block [ord::get_db_block]
-set record_file $::env(QFM_REPORTS)/eco_changes.txt
-set route_report $::env(REPORTS_DIR)/5_route_drc.rpt
-if {![file readable $route_report]} { fail "$route_report, the route stage's marker report, is missing" }
+set record_file $::env(QFM_ECO_RECORD)
+set route_report $::env(REPORTS_DIR)/${from}_drc.rpt
+if {![file readable $route_report]} { fail "$route_report, the marker report of $from, is missing" }
 proc count_markers {file_name} {
   set source [open $file_name]
   set count [regexp -all -line {^violation type} [read $source]]
@@ -46,7 +48,7 @@ proc keep_lower {name key value} {
 }
 foreach mode {func shift} {
   foreach corner {fast slow} {
-    set file $eco_dir/5_route_${mode}_$corner.txt
+    set file $eco_dir/${from}_${mode}_$corner.txt
     if {![file readable $file]} { fail "$file is missing" }
     set source [open $file]
     foreach line [split [read $source] \n] {
@@ -341,15 +343,16 @@ proc write_record {lines} {
   foreach line $lines { puts $out $line }
   close $out
 }
-set record [list "ECO round on 5_route.odb, written as 5_4_eco.odb" ""]
+set record [list "ECO round on $from.odb, written as $to.odb" ""]
 lappend record [format "settings: hold margin %s ps, setup margin %s ps, at most %s cells, worst %s, kinds %s, avoided box %s" \
   $margin $setup_margin $max_cells [expr {$worst > 0 ? $worst : "all"}] $kinds [expr {$avoid eq "" ? "none" : $avoid}]]
 
 # nothing to fix
 if {$cells == 0} {
-  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco.odb
-  file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_4_eco.sdc
-  lappend record "" "changes: 0 cells added, 0 resized; 5_4_eco.odb is a copy of 5_route.odb" "" "left:"
+  file copy -force $::env(RESULTS_DIR)/$from.odb $::env(RESULTS_DIR)/$to.odb
+  file copy -force $::env(RESULTS_DIR)/$from.sdc $::env(RESULTS_DIR)/$to.sdc
+  file copy -force $route_report $::env(REPORTS_DIR)/${to}_drc.rpt
+  lappend record "" "changes: 0 cells added, 0 resized; $to.odb is a copy of $from.odb" "" "left:"
   foreach entry $left { lappend record "  $entry" }
   lappend record "" "router: not run" "markers before: $markers_before" "markers after: $markers_before" \
     "markers on nets routed again: 0"
@@ -454,7 +457,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # points beside the wires around it. The message names the pin only in the log. That net loses its wires too
 # and the router starts again, at most four times.
 set_propagated_clock [all_clocks]
-set eco_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set eco_report $::env(REPORTS_DIR)/${to}_drc.rpt
 file delete $eco_report
 set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
 set freed {}
@@ -491,8 +494,8 @@ if {![design_is_routed]} { fail "unrouted nets after the ECO's detailed route" }
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+orfs_write_db $::env(RESULTS_DIR)/$to.odb
+orfs_write_sdc $::env(RESULTS_DIR)/$to.sdc
 
 # markers, in all and on the nets that this round routed
 if {![file readable $eco_report]} { fail "the router wrote no marker report" }

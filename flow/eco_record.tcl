@@ -3,7 +3,9 @@ proc fail {message} {
   exit 1
 }
 set eco_dir $::env(QFM_ECO_DIR)
-set record_file $::env(QFM_REPORTS)/eco_changes.txt
+set record_file $::env(QFM_ECO_RECORD)
+set from $::env(QFM_ECO_FROM)
+set to $::env(QFM_ECO_TO)
 if {![file readable $record_file]} { fail "$record_file is missing" }
 
 # timing before and after, from the sessions' summaries
@@ -23,7 +25,7 @@ lappend table [format "%-6s %-6s %-20s %-22s %-14s %-20s %-22s %-14s %-14s" mode
 foreach mode {func shift} {
   foreach corner {slow fast} {
     set row [format "%-6s %-6s" $mode $corner]
-    foreach before [summary 5_route $mode $corner] after [summary 5_4_eco $mode $corner] width {20 22 14 20 22 14 14} {
+    foreach before [summary $from $mode $corner] after [summary $to $mode $corner] width {20 22 14 20 22 14 14} {
       append row [format " %-*s" $width "$before to $after"]
     }
     lappend table $row

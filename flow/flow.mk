@@ -136,10 +136,10 @@ include flow/eco.mk
 
 # The final stage starts from the ECO's database in place of 5_route.odb. The platform has no metal fill
 # (USE_FILL 0), so 6_1_fill is that database as it stands, which is what the stock fill step would copy.
-final: eco
-	$(call stage,final,$(FINAL_INPUTS),$(FINAL_RESULTS),eco,do-6_report elapsed do-gds,,\
-	  cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb && cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_1_fill.sdc && \
-	  cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_final.sdc &&)
+final: eco2
+	$(call stage,final,$(FINAL_INPUTS),$(FINAL_RESULTS),eco2,do-6_report elapsed do-gds,,\
+	  cp $(RESULTS)/5_5_eco.odb $(RESULTS)/6_1_fill.odb && cp $(RESULTS)/5_5_eco.sdc $(RESULTS)/6_1_fill.sdc && \
+	  cp $(RESULTS)/5_5_eco.sdc $(RESULTS)/6_final.sdc &&)
 
 # clock tree and cell mix checks
 CLOCK_STAGE ?= 4_cts
