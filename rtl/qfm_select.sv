@@ -149,6 +149,30 @@ module qfm_select
     end
   end
 
+  // head group entries still open with a candidate behind them
+  // every entry behind an open entry has its draw, since a draw change closes every open entry
+  logic [7:0] head_open;
+  logic [7:0] stop_before;
+  logic [7:0] oldest_draw;
+  logic [7:0] passed_open;
+
+  always_comb begin
+    stop_before[0] = 1'b0;
+    for (int j = 1; j < 8; j++) begin
+      stop_before[j] = stop_before[j - 1] | other_draw[j - 1];
+    end
+    for (int j = 0; j < 8; j++) begin
+      head_open[j] = 1'b0;
+      for (int g = 0; g < GROUPS; g++) begin
+        if (head_group == GROUP_BITS'(g)) begin
+          head_open[j] = entry_valid[g * 8 + j] & entry_open[g * 8 + j];
+        end
+      end
+      oldest_draw[j] = ~group_ready[head_group] | (draw[j] == group_draw[head_group]);
+      passed_open[j] = head_open[j] & oldest_draw[j] & ~stop_before[j] & |(ready >> (j + 1));
+    end
+  end
+
   // snapshot stage
   logic candidates_q;
   logic eight_q;
@@ -157,6 +181,7 @@ module qfm_select
   logic [SLOTS-1:0][15:0] ready_rank_q;
   logic [DRAW_WIDTH-1:0] warp_draw_q;
   logic [GROUP_BITS-1:0] snapshot_group_q;
+  logic [7:0] passed_open_q;
 
   always_ff @(posedge clk) begin
     if (!reset_q) begin
@@ -173,6 +198,7 @@ module qfm_select
     ready_rank_q <= ready_rank;
     warp_draw_q <= warp_draw;
     snapshot_group_q <= head_group;
+    passed_open_q <= passed_open;
   end
 
   // group one-hot per rotated position for the pack crossbar
@@ -199,6 +225,8 @@ module qfm_select
   logic timer_count;
   logic timer_expired_q;
   logic trigger;
+  logic [WINDOW_DEPTH-1:0] passed_entry;
+  logic passed_closed;
   logic fire;
   logic [7:0] issue_timer_q;
   logic [1:0] hold_q;
@@ -220,7 +248,20 @@ module qfm_select
   // eight ready entries count as eight candidates whenever no other draw stops them
   assign stopped = |other_draw_q;
   assign trigger = candidates_q & (eight_q | stopped | window_blocked | timer_expired_q);
-  assign fire = trigger & issue_ready & (hold_q == 2'd0);
+
+  // flagged head group entries by slot, with the group from the snapshot register
+  // a flagged entry was open in the snapshot, so no fire has freed it and only its open flag can change
+  always_comb begin
+    for (int i = 0; i < WINDOW_DEPTH; i++) begin
+      passed_entry[i] = passed_open_q[i % 8] & (snapshot_group_q == GROUP_BITS'(i / 8));
+    end
+  end
+
+  // a close that took effect at this edge is not in the snapshot, so the fire waits a cycle rather than pass a
+  // head group entry that the close made ready. the head drain flag rises only with no open head entry, so the
+  // fire that it counts on never waits.
+  assign passed_closed = |(passed_entry & ~entry_open);
+  assign fire = trigger & issue_ready & (hold_q == 2'd0) & ~passed_closed;
 
   // issue timer and spacing
   // the timer pauses just after a fire, while the snapshot may still show the entries just taken
