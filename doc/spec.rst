@@ -138,18 +138,19 @@ An entry closes when any of these holds. A closed entry never changes again.
 - The tail has entered the last free group (pressure close). Every open entry in the two oldest groups then closes.
 - The window takes a quad whose draw differs from the draw of the quad taken before it (draw change close). Every open entry then closes before that quad is judged, so the new quad cannot merge into an entry of the old draw and the old draw's entries are ready together.
 
-The tail allocates slots in order. Occupancy is the span from the head group to the tail, holes included, because slots freed out of order are only reused once the head has passed them. The head advances past every group that holds no valid entry. A row is taken only when the span leaves room for both of its quads, or when the warp issued in the same cycle frees every valid entry of the head group. The head then advances in that cycle, and the row's quads are written into the old head group's free slots at the edge that frees the rest. The window knows this a cycle ahead from registers. While it cannot take the head row, a warp is issued in the first cycle that the spacing and the issue stage allow, and that warp takes the whole head group when every valid entry in it is ready and none is of another draw than the oldest. The pressure close keeps the two oldest groups draining, so allocation never waits on an open entry with free slots behind it.
+The tail allocates slots in order. Occupancy is the span from the head group to the tail, holes included, because slots freed out of order are only reused once the head has passed them. The head advances past every group that holds no valid entry. A row is taken only when the span leaves room for both of its quads, or when the warp issued in the same cycle frees every valid entry of the head group. The head then advances in that cycle, and the row's quads are written into the old head group's free slots at the edge that frees the rest. The window knows this a cycle ahead from registers. While it cannot take the head row, a warp is issued in the first cycle that the spacing and the issue stage allow, and that warp takes the whole head group when every valid entry in it is ready and none is of another draw than the oldest. The pressure close keeps the two oldest groups draining, so allocation never waits on an open entry with free slots behind it. The close takes effect at an edge before the snapshot shows it. A warp due in the cycle that this edge begins therefore waits one cycle whenever the close has made ready a head group entry in front of its candidates, and it then takes that entry in age order (see Selection and issue).
 
 Selection and issue
 ~~~~~~~~~~~~~~~~~~~
 
 The oldest 16 entries are the two groups from the head group. An entry is *ready* when it is valid and closed. The draw of a warp is the draw of the oldest ready entry. The *candidates* are the ready entries among the oldest 16, taken in age order, up to the first ready entry of another draw. The selector ranks the candidates by prefix sum and takes the first eight. Stopping at the first ready entry of another draw keeps two entries of one position in age order across warps, because an older entry at a position is always ready before a younger one exists.
 
-The selector decides from a *snapshot*, which it registers at every edge from the window state of the cycle before: whether candidates exist, the rank of every ready entry among the oldest 16, which of them are of another draw than the oldest ready entry, that entry's draw, and the head group. The prefix sum, the draw compare and the rank decode are therefore made in the cycle before the decision. In cycle c the selector finds the first ready entry of another draw among the 16 registered flags, keeps the ranks before it, and decides whether a warp fires (``fire``). A warp fires in cycle c when all of the following hold.
+The selector decides from a *snapshot*, which it registers at every edge from the window state of the cycle before: whether candidates exist, the rank of every ready entry among the oldest 16, which of them are of another draw than the oldest ready entry, that entry's draw, the head group, and which open entries of the head group have a candidate behind them. The prefix sum, the draw compare and the rank decode are therefore made in the cycle before the decision. In cycle c the selector finds the first ready entry of another draw among the 16 registered flags, keeps the ranks before it, and decides whether a warp fires (``fire``). A warp fires in cycle c when all of the following hold.
 
 - The snapshot holds at least one candidate. Every trigger below counts only then, so a fire never has an empty warp.
 - No warp fired in cycles c-3 to c-1. A hold count is loaded with 3 at a fire and counts down to zero, and a fire needs it at zero, so fires are at least 4 cycles apart.
 - The issue stage's ready flag (``issue_ready``) is high. It is a register, high in cycle c when in cycle c-1 the next warp ID was free, no warp was issued, and the warp output register was empty or transferred its warp.
+- No head group entry that the snapshot shows open with a candidate behind it is ready in cycle c.
 - One of these triggers holds.
 
   - There are eight candidates.
@@ -157,6 +158,10 @@ The selector decides from a *snapshot*, which it registers at every edge from th
   - The window cannot take the head row.
   - The pressure close has been in force since the cycle before. This trigger is taken one cycle late, so that the snapshot already shows the entries that the close has closed.
   - The issue timer has reached ``FLUSH_TIMEOUT``. The timer counts cycles in which candidates exist, except the two cycles after a fire, and restarts at each fire.
+
+Every close rule of the Window section takes effect at an edge, and the snapshot registered at that edge was made before it. A warp fired on that snapshot would take the candidates behind a head group entry that the close has just made ready and leave the entry in the head group until the next warp. The fourth condition holds the fire back for one cycle instead, so that the next warp ranks the entry from a snapshot that shows the close. Every entry behind an open entry has the open entry's draw, because a draw change closes every open entry. An open entry therefore has a candidate behind it when a ready entry follows it, its draw is the draw of the oldest ready entry, and no ready entry of another draw comes before it. In cycle c the condition needs only the registered flags and the entries' open flags, which the window derives from registers and the merge enable.
+
+The condition never holds back a fire that the window's row take counts on, since the window takes a row on a draining warp only when the head group held no open entry in the cycle before. It never holds back a fire while the window cannot take the head row either, because the pressure close has then been in force for at least three cycles and the two oldest groups hold no open entry. Each head group entry holds back at most one fire.
 
 The pack stage builds each slot from its entry. A pixel is covered when any primitive of the slot covers one of its samples. The *owner* of a covered pixel is the first primitive (A, then B, then C) that covers a sample of it. An uncovered pixel is a *helper lane*, and its owner is the owner of its horizontal neighbor if that pixel is covered, else of its vertical neighbor, else of its diagonal neighbor. Every slot has at least one covered pixel unless all its quads had empty coverage, in which case every lane of the slot is a helper lane owned by primitive A.
 
