@@ -28,11 +28,17 @@ module qfm_counters (
   for (genvar i = 0; i < 5; i++) begin : g_counter
     logic [1:0] counted;
 
-    // events registered ahead of the adders so that no port reaches one
-    // (warp_sent is already a register). an event during a clear is dropped,
-    // since the clear holds for both clk cycles of its axi_clk cycle
+    // events registered ahead of the adders so that no port reaches one, and
+    // dropped at both clk edges of a clear. warp_sent is already a register,
+    // so it is masked in the cycle after a clear edge instead
     if (i == 2) begin : g_registered
-      assign counted = increment[i];
+      logic clear_q;
+
+      always_ff @(posedge clk) begin
+        clear_q <= counter_clear[i];
+      end
+
+      assign counted = increment[i] & {2{~clear_q}};
     end else begin : g_event
       logic [1:0] event_q;
 
