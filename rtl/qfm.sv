@@ -65,8 +65,8 @@ module qfm
   // clocks and resets
   logic axi_clk;
   logic core_rst_n;
-  logic core_rst_gate_n;
   logic ctl_rst_n;
+  logic ctl_all_rst_n;
   logic ctl_rst_gate_n;
   logic ctl_rst_core_n;
   logic all_rst_n;
@@ -124,6 +124,7 @@ module qfm
   logic [SCATTER_WIDTH-1:0] ram_write_data;
   logic                     issue_fire;
   logic [WARP_ID_WIDTH-1:0] next_id;
+  logic                     warp_waiting;
   logic                     warp_sent;
   logic [WARP_ID_WIDTH-1:0] warp_sent_id;
   logic                     id_available;
@@ -154,8 +155,8 @@ module qfm
     .axi_clk         (axi_clk),
     .ctl_phase       (ctl_phase),
     .core_rst_n      (core_rst_n),
-    .core_rst_gate_n (core_rst_gate_n),
     .ctl_rst_n       (ctl_rst_n),
+    .ctl_all_rst_n   (ctl_all_rst_n),
     .ctl_rst_gate_n  (ctl_rst_gate_n),
     .ctl_rst_core_n  (ctl_rst_core_n),
     .all_rst_n       (all_rst_n)
@@ -168,7 +169,6 @@ module qfm
   qfm_ingress u_ingress (
     .clk             (clk),
     .core_rst_n      (core_rst_n),
-    .core_rst_gate_n (core_rst_gate_n),
     .scan_en         (scan_en),
     .rast0_valid     (rast0_valid),
     .rast0_quad      (rast0_quad),
@@ -276,7 +276,6 @@ module qfm
   qfm_issue u_issue (
     .clk             (clk),
     .core_rst_n      (core_rst_n),
-    .core_rst_gate_n (core_rst_gate_n),
     .all_rst_n       (all_rst_n),
     .scan_en         (scan_en),
     .pack_valid      (pack_valid),
@@ -296,6 +295,7 @@ module qfm
     .ram_write_data  (ram_write_data),
     .issue_fire      (issue_fire),
     .next_id         (next_id),
+    .warp_waiting    (warp_waiting),
     .warp_sent       (warp_sent),
     .warp_sent_id    (warp_sent_id),
     .id_available    (id_available)
@@ -321,13 +321,12 @@ module qfm
   ) u_unpack (
     .clk                  (clk),
     .core_rst_n           (core_rst_n),
-    .core_rst_gate_n      (core_rst_gate_n),
     .all_rst_n            (all_rst_n),
     .scan_en              (scan_en),
     .cmpl_valid           (cmpl_valid),
     .cmpl_token           (cmpl_token),
     .cmpl_ready           (cmpl_ready),
-    .warp_sent            (warp_sent),
+    .warp_waiting         (warp_waiting),
     .warp_sent_id         (warp_sent_id),
     .issue_fire           (issue_fire),
     .next_id              (next_id),
@@ -365,6 +364,7 @@ module qfm
   ) u_ctrl (
     .axi_clk            (axi_clk),
     .ctl_rst_n          (ctl_rst_n),
+    .ctl_all_rst_n      (ctl_all_rst_n),
     .ctl_rst_gate_n     (ctl_rst_gate_n),
     .ctl_rst_core_n     (ctl_rst_core_n),
     .axi_awvalid        (axi_awvalid),

@@ -6,8 +6,8 @@ module qfm_clock_gen (
   output logic axi_clk,
   output logic ctl_phase,
   output logic core_rst_n,
-  output logic core_rst_gate_n,
   output logic ctl_rst_n,
+  output logic ctl_all_rst_n,
   output logic ctl_rst_gate_n,
   output logic ctl_rst_core_n,
   output logic all_rst_n
@@ -20,6 +20,8 @@ module qfm_clock_gen (
   logic ctl_rst_core_q;
   logic all_rst_q;
   logic ctl_rst_q;
+  logic ctl_started_q;
+  logic ctl_all_rst_q;
   logic divider_q;
   logic ctl_phase_q;
 
@@ -58,7 +60,6 @@ module qfm_clock_gen (
   end
 
   assign core_rst_n = core_rst_q;
-  assign core_rst_gate_n = core_sync_n;
   assign all_rst_n = all_rst_q;
   assign ctl_rst_core_n = ctl_rst_core_q;
 
@@ -96,7 +97,25 @@ module qfm_clock_gen (
     ctl_rst_q <= ctl_sync_n;
   end
 
+  // axi_clk is held under both resets, so ctl_rst_q is clocked again only at the first axi_clk edge after them.
+  // This flag holds the AXI handshake outputs low until the clk edge after that one. It changes only at clk
+  // edges at which axi_clk does not rise.
+  always_ff @(posedge clk) begin
+    if (!all_rst_q) begin
+      ctl_started_q <= 1'b0;
+    end else if (ctl_phase_q) begin
+      ctl_started_q <= 1'b1;
+    end
+  end
+
+  // low from both resets until the control domain leaves reset, so that a control reset alone keeps the
+  // responses that the bus master waits for
+  always_ff @(posedge axi_clk) begin
+    ctl_all_rst_q <= ctl_started_q & (ctl_all_rst_q | ctl_sync_n);
+  end
+
   assign ctl_rst_n = ctl_rst_q;
-  assign ctl_rst_gate_n = ctl_sync_n;
+  assign ctl_all_rst_n = ctl_all_rst_q;
+  assign ctl_rst_gate_n = ctl_rst_q & ctl_started_q;
 
 endmodule

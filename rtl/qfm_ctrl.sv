@@ -6,6 +6,7 @@ module qfm_ctrl
 ) (
   input  logic             axi_clk,
   input  logic             ctl_rst_n,
+  input  logic             ctl_all_rst_n,
   input  logic             ctl_rst_gate_n,
   input  logic             ctl_rst_core_n,
 
@@ -69,6 +70,7 @@ module qfm_ctrl
   logic rvalid_next;
 
   // handshake outputs
+  // the gate is made of registers, and the transfer terms below use the gated outputs
   assign axi_awready = write_ready_q & ctl_rst_gate_n;
   assign axi_wready = write_ready_q & ctl_rst_gate_n;
   assign axi_bvalid = bvalid_q & ctl_rst_gate_n;
@@ -105,14 +107,15 @@ module qfm_ctrl
     end
   end
 
+  // a response waits through a control reset alone and is presented after it
   always_ff @(posedge axi_clk) begin
-    if (!ctl_rst_n) begin
+    if (!ctl_all_rst_n) begin
       bvalid_q <= 1'b0;
       bresp_q <= RESP_OKAY;
     end else if (write_take) begin
       bvalid_q <= 1'b1;
       bresp_q <= write_mapped ? RESP_OKAY : RESP_SLVERR;
-    end else if (axi_bready) begin
+    end else if (axi_bvalid && axi_bready) begin
       bvalid_q <= 1'b0;
     end
   end
@@ -151,7 +154,7 @@ module qfm_ctrl
 
   // read channel
   assign read_take = axi_arvalid & axi_arready;
-  assign rvalid_next = read_take | (rvalid_q & ~axi_rready);
+  assign rvalid_next = read_take | (rvalid_q & ~(axi_rvalid & axi_rready));
 
   always_comb begin
     read_mapped = 1'b1;
@@ -175,10 +178,16 @@ module qfm_ctrl
   always_ff @(posedge axi_clk) begin
     if (!ctl_rst_n) begin
       arready_q <= 1'b0;
+    end else begin
+      arready_q <= ~rvalid_next;
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (!ctl_all_rst_n) begin
       rvalid_q <= 1'b0;
       rresp_q <= RESP_OKAY;
     end else begin
-      arready_q <= ~rvalid_next;
       rvalid_q <= rvalid_next;
       if (read_take) begin
         rresp_q <= read_mapped ? RESP_OKAY : RESP_SLVERR;

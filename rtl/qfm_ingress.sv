@@ -3,7 +3,6 @@ module qfm_ingress
 (
   input  logic                  clk,
   input  logic                  core_rst_n,
-  input  logic                  core_rst_gate_n,
   input  logic                  scan_en,
 
   input  logic                  rast0_valid,
@@ -31,6 +30,7 @@ module qfm_ingress
   localparam int UPPER_USED = QUAD_USED - 64;
 
   logic                 reset_q;
+  logic                 port_gate_q;
   logic                 rast_ready_q;
   logic                 accept0;
   logic                 accept1;
@@ -66,8 +66,13 @@ module qfm_ingress
     reset_q <= core_rst_n;
   end
 
+  // port gate, falling with the local reset copy, one edge before the control flip-flops take reset
+  (* keep *) always_ff @(posedge clk) begin
+    port_gate_q <= core_rst_n;
+  end
+
   // port registers
-  assign rast_ready = rast_ready_q & core_rst_gate_n;
+  assign rast_ready = rast_ready_q & port_gate_q;
   assign accept0 = rast0_valid & rast_ready;
   assign accept1 = rast1_valid & rast_ready;
   assign accept_row = accept0 | accept1;

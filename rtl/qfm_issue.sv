@@ -3,7 +3,6 @@ module qfm_issue
 (
   input  logic                          clk,
   input  logic                          core_rst_n,
-  input  logic                          core_rst_gate_n,
   input  logic                          all_rst_n,
   input  logic                          scan_en,
 
@@ -27,6 +26,7 @@ module qfm_issue
 
   output logic                          issue_fire,
   output logic [WARP_ID_WIDTH-1:0]      next_id,
+  output logic                          warp_waiting,
   output logic                          warp_sent,
   output logic [WARP_ID_WIDTH-1:0]      warp_sent_id,
   input  logic                          id_available
@@ -34,6 +34,7 @@ module qfm_issue
 
   logic                     reset_q;
   logic                     all_reset_q;
+  logic                     port_gate_q;
   logic                     warp_valid_q;
   logic                     warp_transfer;
   logic                     warp_sent_q;
@@ -49,6 +50,11 @@ module qfm_issue
 
   (* keep *) always_ff @(posedge clk) begin
     all_reset_q <= all_rst_n;
+  end
+
+  // port gate, falling with the local reset copy, one edge before the control flip-flops take reset
+  (* keep *) always_ff @(posedge clk) begin
+    port_gate_q <= core_rst_n;
   end
 
   // scatter write at the warp id
@@ -81,8 +87,9 @@ module qfm_issue
   end
 
   assign warp_data = warp_data_q;
-  assign warp_valid = warp_valid_q & core_rst_gate_n;
+  assign warp_valid = warp_valid_q & port_gate_q;
   assign warp_transfer = warp_valid & warp_ready;
+  assign warp_waiting = warp_valid_q;
 
   // a core reset withdraws a waiting warp
   always_ff @(posedge clk) begin
@@ -114,7 +121,7 @@ module qfm_issue
   logic issue_ready_next;
 
   assign issue_ready_idle = id_available & ~issue_fire & ~warp_valid_q;
-  assign issue_ready_on_transfer = id_available & ~issue_fire & core_rst_gate_n;
+  assign issue_ready_on_transfer = id_available & ~issue_fire & port_gate_q;
   assign issue_ready_next = issue_ready_idle | issue_ready_on_transfer & warp_ready;
 
   always_ff @(posedge clk) begin

@@ -5,7 +5,6 @@ module qfm_unpack
 ) (
   input  logic                      clk,
   input  logic                      core_rst_n,
-  input  logic                      core_rst_gate_n,
   input  logic                      all_rst_n,
   input  logic                      scan_en,
 
@@ -13,7 +12,7 @@ module qfm_unpack
   input  logic [TOKEN_WIDTH-1:0]    cmpl_token,
   output logic                      cmpl_ready,
 
-  input  logic                      warp_sent,
+  input  logic                      warp_waiting,
   input  logic [WARP_ID_WIDTH-1:0]  warp_sent_id,
   input  logic                      issue_fire,
   input  logic [WARP_ID_WIDTH-1:0]  next_id,
@@ -45,6 +44,8 @@ module qfm_unpack
 
   logic                     reset_q;
   logic                     all_reset_q;
+  logic                     cmpl_gate_q;
+  logic                     frag_gate_q;
   logic                     cmpl_ready_q;
   logic                     token_valid_q;
   logic                     status_pending_q;
@@ -75,7 +76,6 @@ module qfm_unpack
   logic [WARP_ID_WIDTH:0]   in_flight_d;
   logic [WARP_ID_WIDTH-1:0] head_step;
   logic [WARP_ID_WIDTH-1:0] available_id;
-  logic                     waiting_q;
   logic                     head_flag_q;
   logic                     head_flag_d;
   logic                     full_d;
@@ -124,8 +124,17 @@ module qfm_unpack
     all_reset_q <= all_rst_n;
   end
 
+  // port gates, falling with the local reset copies, one edge before the control flip-flops take reset
+  (* keep *) always_ff @(posedge clk) begin
+    cmpl_gate_q <= core_rst_n;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    frag_gate_q <= core_rst_n;
+  end
+
   // completion port register
-  assign cmpl_ready = cmpl_ready_q & core_rst_gate_n;
+  assign cmpl_ready = cmpl_ready_q & cmpl_gate_q;
   assign token_accept = cmpl_valid & cmpl_ready;
 
   always_ff @(posedge clk) begin
@@ -172,9 +181,10 @@ module qfm_unpack
   assign status_write_data = token_mask;
 
   // outstanding flags
-  // a core reset clears the flags of a held token and of a warp not yet sent
+  // a core reset clears the flag of a held token, one taken at the gates' last edge included, and withdraws
+  // a warp still in the output register. a warp that left at that edge keeps its flag until its token
   assign token_clear = token_valid_q & ((token_done & token_flag) | ~reset_q);
-  assign withdraw = waiting_q & ~reset_q;
+  assign withdraw = warp_waiting & ~reset_q;
 
   always_comb begin
     flag_set = '0;
@@ -238,19 +248,12 @@ module qfm_unpack
 
   assign id_available = id_available_q;
 
-  // a warp waits from its issue until the registered transfer event
   always_ff @(posedge clk) begin
     if (!reset_q) begin
-      waiting_q <= 1'b0;
       retire_fast_q <= 1'b0;
       landing_q <= 1'b0;
       buffer_free_q <= 1'b1;
     end else begin
-      if (issue_fire) begin
-        waiting_q <= 1'b1;
-      end else if (warp_sent) begin
-        waiting_q <= 1'b0;
-      end
       if (read_grant) begin
         retire_fast_q <= 1'b0;
       end else if (fast) begin
@@ -577,7 +580,7 @@ module qfm_unpack
     end
   end
 
-  assign frag_valid = frag_valid_q & {2{core_rst_gate_n}};
+  assign frag_valid = frag_valid_q & {2{frag_gate_q}};
   assign frag_data = frag_data_q;
   assign records_sent = {frag_valid[1] & frag_ready, frag_valid[0] & ~frag_valid[1] & frag_ready};
 
