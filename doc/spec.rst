@@ -215,7 +215,23 @@ The unpack stage expands each slot into one record per primitive, in slot order 
 Handshakes
 ~~~~~~~~~~
 
-Every port uses valid/ready. An output's valid, once high, stays high with its data unchanged until the transfer. An input's ready may fall without a transfer. Every handshake output (``rast0_ready``, ``rast1_ready``, ``warp_valid``, ``cmpl_ready``, ``frag_valid``, the AXI ready and valid outputs) is a flip-flop output ANDed with its domain's synchronized reset, which asserts asynchronously. No port can transfer from the moment its domain's reset input falls until the domain has left reset.
+Every port uses valid/ready. An output's valid, once high, stays high with its data unchanged until the transfer or a reset of its domain. An input's ready may fall without a transfer. Every handshake output (``rast0_ready``, ``rast1_ready``, ``warp_valid``, ``cmpl_ready``, ``frag_valid``, the AXI ready and valid outputs) is a flip-flop output ANDed with a gate made of registers, and the block decides its own side of each transfer from the gated output. The outputs therefore change only at clock edges, and a transfer happens on both sides of a port or on neither.
+
+A reset closes the gates of its domain at one clock edge (see Resets). Every transfer up to and including that edge counts, and no port transfers after it until the domain has left reset. The table gives that edge and the outcome of a transfer at it.
+
+=================================  =====================================  ========================================================================
+Port                               Last edge that transfers               Transfer at that edge
+=================================  =====================================  ========================================================================
+``rast0_ready``, ``rast1_ready``   second rising ``clk`` edge after       The quads are accepted, and the core reset then clears them with the FIFO.
+                                   ``rst_n`` falls
+``warp_valid``                     as above                               The warp is transferred and keeps its outstanding flag until its token is handled.
+``cmpl_ready``                     as above                               The token is taken, and the core reset clears its warp's outstanding flag, as for every token it holds.
+``frag_valid``                     as above                               The records are transferred.
+``axi_awready``, ``axi_wready``    first rising ``axi_clk`` edge after    The write is taken and answered on the B channel after the control reset ends. It changes no setting and clears no counter.
+                                   ``axi_rst_n`` falls
+``axi_arready``                    as above                               The read is taken with the register's value at that edge and answered on the R channel after the control reset ends.
+``axi_bvalid``, ``axi_rvalid``     as above                               The response is transferred. A response that does not transfer is presented again after the control reset ends.
+=================================  =====================================  ========================================================================
 
 Control
 -------
@@ -233,8 +249,8 @@ Both resets are active low and asserted asynchronously. Each is held for at leas
 Reset                 Effect
 ====================  ===============================================================================================
 ``rst_n`` alone       The window, the FIFO, the pipelines, the event counters and the in-flight state are cleared. Every warp in flight is retired without records, and a warp waiting in the output register is withdrawn. The warp ID counter and the outstanding flags keep their values, so a late token for a warp from before the reset is dropped, and its ID is not issued again until that token arrives. The control domain keeps running and its registers keep their values.
-``axi_rst_n`` alone   The control registers return to their defaults and the AXI ports accept nothing. While it is asserted the core uses the default settings. The core keeps running, and the counters keep their values.
-both                  Everything above, and the warp ID counter and the outstanding flags are cleared. The ``axi_clk`` divider is held only in this case, so a reset of either domain alone leaves ``axi_clk`` running.
+``axi_rst_n`` alone   The control registers return to their defaults and the AXI ports take no request. A B or R response that is waiting keeps its code and data and is presented after the reset. While it is asserted the core uses the default settings. The core keeps running, and the counters keep their values.
+both                  Everything above, and the warp ID counter, the outstanding flags and waiting B and R responses are cleared. The ``axi_clk`` divider is held only in this case, so a reset of either domain alone leaves ``axi_clk`` running. The bus master must be reset as well.
 ====================  ===============================================================================================
 
 Each reset reaches the ``clk`` domain through a two-stage synchronizer, whose output rises at the second rising ``clk`` edge after the reset input rises. Both resets count as applied when one falls while the other is low, or before the second rising ``clk`` edge after the other rose; a reset that falls after that edge acts alone. When both apply, the warp ID counter, the outstanding flags and the unpack head restart at warp ID 0, and the ``axi_clk`` divider is cleared. The two synchronized copies are registered once more, and while that register reads both low the divider is cleared to 0 at each rising ``clk`` edge, so ``axi_clk`` and ``ctl_phase`` stay low. This can last a single ``clk`` cycle.
@@ -245,7 +261,11 @@ The ready outputs stay low until at least two cycles of the domain's clock after
 
 The datapath flip-flops have no reset. Control flip-flops use a synchronous reset from their domain's synchronizer, because ASAP7's scan flip-flops have no asynchronous reset. The synchronizers themselves use flip-flops with an asynchronous clear.
 
-In the core the synchronizer's asynchronous output drives only the gates on the handshake outputs. The control flip-flops take the reset from a register behind the synchronizer and then from a local copy in each unit, so all of them see it at the same edge. The local copies read low from the second rising ``clk`` edge after ``rst_n`` falls, and the control flip-flops take their reset values at the edge after that. A warp issued at either of the first two edges is issued in full, although ``warp_valid`` is already gated low. Its scatter record is written, its warp ID is spent and its outstanding flag is set, and the reset then withdraws it, clearing the flag at the same edge as the output register's valid. No warp is issued at a later edge until the core reset ends. A warp that has fired but has not reached the issue stage by then is lost with the window's contents and takes no warp ID.
+The synchronizers' outputs drive only registers. In the core a register behind the synchronizer (``core_rst_q``) reads low from the first rising ``clk`` edge after ``rst_n`` falls. Its copies, a local reset copy in each unit and a gate register beside each port, read low from the second edge, and the control flip-flops take their reset values at the third. Every step follows ``core_rst_q``, so when ``rst_n`` falls so close to an edge that ``core_rst_q`` takes it one edge later, all of them move by that edge. The units are still out of reset at the second edge, and the transfers there count as Handshakes lists. A warp issued at the first edge is presented for one cycle and can transfer at the second. A warp issued at the second edge is issued in full, although ``warp_valid`` is already gated low. Its scatter record is written, its warp ID is spent and its outstanding flag is set. At the third edge the reset withdraws the warp still in the output register, clearing its flag with the register's valid, and clears the flag of a token that it holds. No warp is issued at a later edge until the core reset ends. A warp that has fired but has not reached the issue stage by then is lost with the window's contents and takes no warp ID.
+
+In the control domain the register behind the synchronizer (``ctl_rst_q``) reads low from the first rising ``axi_clk`` edge after ``axi_rst_n`` falls. It gates the AXI handshake outputs and resets the control flip-flops, which take their reset values at the next ``axi_clk`` edge. The B and R response flags, their codes and the read data are not reset by a control reset alone. A response that is waiting when ``axi_rst_n`` falls, or that answers a request taken at the first edge, is presented when the gate opens again, from the third rising ``axi_clk`` edge after ``axi_rst_n`` rises. That is one ``axi_clk`` cycle before the ready outputs can rise.
+
+While the divider is held, ``ctl_rst_q`` is not clocked. A ``clk`` register that is cleared under both resets, and set at the ``clk`` edge after the first ``axi_clk`` edge that follows them, therefore also gates the AXI handshake outputs, so that they are low under both resets and after them until ``ctl_rst_q`` has taken the reset. It never changes at a rising ``axi_clk`` edge. After both resets the response registers are cleared at every ``axi_clk`` edge from the second one after the divider restarts up to the edge at which ``ctl_rst_q`` rises.
 
 Clocks
 ------
