@@ -3,7 +3,6 @@ module qfm_return_harness
 (
   input  logic                        clk,
   input  logic                        core_rst_n,
-  input  logic                        core_rst_gate_n,
   input  logic                        all_rst_n,
   input  logic                        scan_en,
   input  logic                        pack_valid,
@@ -23,7 +22,7 @@ module qfm_return_harness
   logic [SCATTER_WIDTH-1:0] ram_write_data;
   logic                     issue_fire;
   logic [WARP_ID_WIDTH-1:0] next_id;
-  logic                     warp_sent;
+  logic                     warp_waiting;
   logic [WARP_ID_WIDTH-1:0] warp_sent_id;
   logic                     id_available;
   logic                     read_request;
@@ -46,7 +45,6 @@ module qfm_return_harness
   qfm_issue u_issue (
     .clk             (clk),
     .core_rst_n      (core_rst_n),
-    .core_rst_gate_n (core_rst_gate_n),
     .all_rst_n       (all_rst_n),
     .scan_en         (scan_en),
     .pack_valid      (pack_valid),
@@ -64,7 +62,8 @@ module qfm_return_harness
     .ram_write_data  (ram_write_data),
     .issue_fire      (issue_fire),
     .next_id         (next_id),
-    .warp_sent       (warp_sent),
+    .warp_waiting    (warp_waiting),
+    .warp_sent       (),
     .warp_sent_id    (warp_sent_id),
     .id_available    (id_available)
   );
@@ -87,13 +86,12 @@ module qfm_return_harness
   qfm_unpack u_unpack (
     .clk                  (clk),
     .core_rst_n           (core_rst_n),
-    .core_rst_gate_n      (core_rst_gate_n),
     .all_rst_n            (all_rst_n),
     .scan_en              (scan_en),
     .cmpl_valid           (cmpl_valid),
     .cmpl_token           (cmpl_token),
     .cmpl_ready           (),
-    .warp_sent            (warp_sent),
+    .warp_waiting         (warp_waiting),
     .warp_sent_id         (warp_sent_id),
     .issue_fire           (issue_fire),
     .next_id              (next_id),
