@@ -38,7 +38,7 @@ First review
    * - 5
      - A ready flag set when a synchronous reset arrived stayed high for one more edge and accepted a transfer that the reset then dropped. The AXI outputs were unknown at power-on.
      - high
-     - Every handshake output is a flip-flop ANDed with its domain's asynchronously asserted synchronized reset.
+     - Every handshake output is a flip-flop ANDed with a gate register of its domain, which falls one edge before the control flip-flops take reset, and the block decides its side of each transfer from the gated output. A clk register cleared under both resets also holds the AXI outputs low until the control reset register is clocked.
      - ``test=core_reset``, ``test=ctl_reset``, ``test=ctl_reset_traffic``, and the four-state reset simulation ``scripts/reset_xcheck.sh``
    * - 6
      - The divider was cleared by the core reset, so a core reset alone stopped the control clock, and at power-on the core could leave reset with unknown control settings.
@@ -101,7 +101,7 @@ Second review
    * - 3
      - ``axi_rst_n`` falling alone just before a ``clk`` edge switched the core's settings asynchronously, so some window flip-flops could take "merge" and others "no merge".
      - high
-     - The settings mux is selected by a fully synchronous copy of the control reset in the ``clk`` domain, and the control registers reset from a registered copy. Only the port gates use the asynchronous assertion.
+     - The settings mux is selected by a fully synchronous copy of the control reset in the ``clk`` domain, and the control registers and the port gates take the reset from registered copies.
      - No bench run shows the case, because in a zero-delay simulation every flip-flop samples the reset at the same edge. ``test=ctl_reset`` only checks the default settings ten cycles after ``axi_rst_n`` falls, and ``test=reset_overlap`` drops ``axi_rst_n`` a quarter cycle before a ``clk`` edge but checks the resets' outcome, not the settings. The synchronous select is a property of ``qfm_clock_gen``, read from its RTL.
    * - 4
      - All 256 warp IDs in flight, core reset alone, and the first new warp takes ID 0. The old warp 0's late token then retires the new warp before it is shaded.
@@ -206,7 +206,7 @@ The split of the pack stage into two register stages was reviewed from the requi
    * - P7
      - ``rst_n`` falls in c+2 of a fire. If the issue edge advanced the warp ID and set the outstanding flag while the output valid was cleared, the flag would never clear, and issue would stop when the counter came back to that ID.
      - medium
-     - None in the RTL. The synchronizer's asynchronous output drives only the handshake gates (``core_rst_gate_n``). The control flip-flops reset from ``core_rst_q`` in ``qfm_clock_gen`` and a local copy in each unit (``reset_q``), so the counter, the output valid and the unpack's ``waiting_q`` switch at one edge, and a warp issued before it is withdrawn with its flag cleared. The specification now states what happens at the issue edge under a core reset (Resets).
+     - None in the RTL. The control flip-flops reset from ``core_rst_q`` in ``qfm_clock_gen`` and a local copy in each unit (``reset_q``), so the counter and the output valid switch at one edge, and the unpack withdraws the warp still in the output register (``warp_valid_q``) with its flag cleared. The specification now states what happens at the issue edge under a core reset (Resets).
      - ``test=core_reset`` (resets in traffic, then 260 warps through every warp ID). A reset in each cycle of a fire is not a bench run, because the bench cannot see ``fire``, and the assertion edge is not simulated at gate level. The mutant run of ``make function`` keeps one survivor in the withdrawal term of the unpack's head flag lookup.
    * - P8
      - With 800 and 1,152 scan flip-flops added at about 0.38 um2 each, the final drop would place near 48.6% and reach about 50% after the clock tree, so the 46.9% and the reason for keeping the outline were out of date.
