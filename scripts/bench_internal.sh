@@ -66,7 +66,7 @@ while read -r name args; do
   status=0
   (cd "$repo" && timeout 300 "$out/obj/bench" $args +period_ns=1) > "$out/$name.log" 2>&1 || status=$?
   echo "== $name: $args"
-  grep -E '^(FIGURE|workload:|token_write:|BENCH)' "$out/$name.log" || true
+  grep -E '^(FIGURE|workload:|token_write:|merge_stream:|BENCH)' "$out/$name.log" || true
   if [ $status -ne 0 ]; then
     echo "$name: simulation ended with status $status"
     failed=1
@@ -77,10 +77,13 @@ while read -r name args; do
 done <<'RUNS'
 window_take +test=workload +seed=1 +window_probe
 token_write +test=token_write +seed=13
+merge_stream +test=merge_stream +seed=18
 RUNS
 
 grep -q '^FIGURE window_quads_per_kcycle ' "$out/window_take.log" || fail "no window take figure in $out/window_take.log"
 grep -q '^FIGURE fifo_growth_rows ' "$out/window_take.log" || fail "no FIFO growth figure in $out/window_take.log"
 grep -q '^FIGURE token_write_samples ' "$out/token_write.log" || fail "no token write figure in $out/token_write.log"
+grep -q '^FIGURE merge_stream_quads_per_kcycle ' "$out/merge_stream.log" || fail "no port rate figure in $out/merge_stream.log"
+grep -q '^FIGURE fifo_growth_rows ' "$out/merge_stream.log" || fail "no FIFO growth figure in $out/merge_stream.log"
 [ $failed -eq 0 ] || fail "a run failed, see $out"
 echo "BENCH_INTERNAL PASS"

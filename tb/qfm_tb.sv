@@ -26,6 +26,10 @@ module qfm_tb;
   localparam int MERGE_RATE_MIN_FINAL = 17;
   localparam int TOKEN_WRITE_SAMPLES_MIN = 100;
 
+  // merging stream, long enough to fill the ingress FIFO when the window loses a cycle now and then
+  localparam longint MERGE_STREAM_CYCLES = 300000;
+  localparam longint MERGE_STREAM_SETTLE = 1000;
+
   // ports
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -185,6 +189,7 @@ module qfm_tb;
   int span_start_rows = -1;
   int span_end_rows = -1;
   int span_peak_rows = 0;
+  longint fifo_full_cycle = -1;
 
   // rasterizer stimulus
   typedef struct {
@@ -211,6 +216,8 @@ module qfm_tb;
   int draw_patches_span = 40;
   int recent_x[$];
   int recent_y[$];
+  bit band_stream = 1'b0;
+  longint band_quads = 0;
   logic [31:0] directed_primitive = 32'h0010_0000;
 
   // dispatcher
@@ -502,9 +509,33 @@ module qfm_tb;
     next_draw_check();
   endfunction
 
+  function automatic logic [15:0] band_coverage();
+    if (chance(30)) return 16'h000f << (4 * $urandom_range(3, 0));
+    case ($urandom_range(5, 0))
+      0: return FULL_COVERAGE;
+      1: return 16'd1 << $urandom_range(15, 0);
+      2: return 16'h000f << (4 * $urandom_range(3, 0));
+      3: return 16'($urandom() & $urandom() & $urandom());
+      4: return 16'd0;
+      default: return 16'($urandom());
+    endcase
+  endfunction
+
+  // quad n lies up to 23 positions past x = n/4, so a band of positions moves on and quads meet earlier ones there
+  function automatic void generate_band_quad();
+    int x;
+    int y;
+    band_quads++;
+    x = int'((band_quads / 4 + longint'($urandom_range(23, 0))) % 8192);
+    y = int'(band_quads / 32768);
+    stream.push_back(make_quad(13'(x), 13'(y), 16'd7, stream_primitive, band_coverage(), random_bits128()[37:0]));
+    stream_primitive = stream_primitive + 32'd1;
+  endfunction
+
   function automatic logic [127:0] next_stream_quad();
     while (stream.size() == 0) begin
-      if (hot_spot_percent > 0 && chance(hot_spot_percent)) generate_hot_spot();
+      if (band_stream) generate_band_quad();
+      else if (hot_spot_percent > 0 && chance(hot_spot_percent)) generate_hot_spot();
       else generate_patch();
     end
     return stream.pop_front();
@@ -1164,6 +1195,7 @@ module qfm_tb;
     if (cycle == window_end) span_end_rows = int'(probe_fifo_rows);
     if (cycle >= window_start && cycle <= window_end && int'(probe_fifo_rows) > span_peak_rows) begin
       span_peak_rows = int'(probe_fifo_rows);
+      if (span_peak_rows >= 128 && fifo_full_cycle < 0) fifo_full_cycle = cycle;
     end
   endfunction
 
@@ -1706,28 +1738,72 @@ module qfm_tb;
   endtask
 
   // the port rate hides window stalls that the 128-row FIFO absorbs, so the rate is also taken where the window reads the FIFO
-  function automatic void check_window_take();
-    longint figure;
-    int growth;
+  function automatic bit window_take_figures(input string label, output longint figure, output int growth);
+    figure = 0;
+    growth = 0;
     if (!probe_built) begin
       fail("+window_probe needs a bench built with QFM_TB_INTERNAL");
-      return;
+      return 1'b0;
     end
     if (span_start_rows < 0 || span_end_rows < 0) begin
       fail("ingress FIFO occupancy not sampled at both ends of the span");
-      return;
+      return 1'b0;
     end
     figure = take_quads * 1000 / (window_end - window_start);
     growth = span_end_rows - span_start_rows;
     $display("FIGURE window_quads_per_kcycle %0d", figure);
     $display("FIGURE fifo_growth_rows %0d", growth);
-    $display("workload: ingress FIFO holds %0d rows at the start of the span, %0d at its end, %0d at most",
+    $display("%s: ingress FIFO holds %0d rows at the start of the span, %0d at its end, %0d at most", label,
              span_start_rows, span_end_rows, span_peak_rows);
+    return 1'b1;
+  endfunction
+
+  function automatic void check_window_take();
+    longint figure;
+    int growth;
+    if (!window_take_figures("workload", figure, growth)) return;
     if (figure < 2000 || growth > FIFO_GROWTH_ROWS) begin
       fail($sformatf("window takes %0d quads per 1000 cycles from the ingress FIFO (2000 needed), which grows by %0d rows (%0d allowed)",
                      figure, growth, FIFO_GROWTH_ROWS));
     end
   endfunction
+
+  // both ports offered every cycle from reset on a merging stream, with the settings at their defaults
+  task automatic run_merge_stream();
+    longint span;
+    longint port_tenths;
+    longint take_figure;
+    int growth;
+    if (!probe_built) fail("test=merge_stream needs a bench built with QFM_TB_INTERNAL");
+    probe_requested = 1'b1;
+    max_cycles = MERGE_STREAM_CYCLES + 20000;
+    far_ends_ready();
+    token_latency_min = 40;
+    token_latency_span = 0;
+    discard_percent = 0;
+    band_stream = 1'b1;
+    window_start = cycle + MERGE_STREAM_SETTLE;
+    window_end = cycle + MERGE_STREAM_CYCLES;
+    start_stream(0);
+    wait_cycles(int'(MERGE_STREAM_CYCLES));
+    stop_stream();
+    wait_idle(5000, "merge stream drain");
+    check_counters("merge stream");
+    span = window_end - window_start;
+    port_tenths = window_quads * 10000 / span;
+    $display("FIGURE merge_stream_quads_per_kcycle %0d", window_quads * 1000 / span);
+    if (!window_take_figures("merge_stream", take_figure, growth)) return;
+    $display("FIGURE merge_rate_pct %0d", merged_total * 100 / accepted_total);
+    $display("merge_stream: %0d quads, %0d merged, %0d warps, %0d records, %0d cycles with a port offered and not ready",
+             accepted_total, merged_total, warps_total, records_total, stall_cycles);
+    if (fifo_full_cycle >= 0) begin
+      $display("merge_stream: ingress FIFO full %0d cycles after the stream started", fifo_full_cycle - window_start + MERGE_STREAM_SETTLE);
+    end
+    if (window_quads < 2 * span || take_figure < 2000 || growth > FIFO_GROWTH_ROWS) begin
+      fail($sformatf("the ports take %0d.%0d quads per 1000 cycles after the first %0d (2000 needed), the window takes %0d, and the ingress FIFO grows by %0d rows (%0d allowed)",
+                     port_tenths / 10, port_tenths % 10, MERGE_STREAM_SETTLE, take_figure, growth, FIFO_GROWTH_ROWS));
+    end
+  endtask
 
   task automatic random_control_traffic(input int duration);
     longint stop;
@@ -3110,6 +3186,7 @@ module qfm_tb;
       "holes": run_holes();
       "merge_matrix": run_merge_matrix();
       "reset_overlap": run_reset_overlap();
+      "merge_stream": run_merge_stream();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
