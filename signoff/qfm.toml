@@ -7,7 +7,10 @@ patience = 4
 [[extra_bench]]
 top = "qfm_tb"
 files = ["model/qfm_ref.sv", "tb/qfm_tb.sv"]
-plusargs = ["+test=ctl_reset_traffic +seed=14"]
+plusargs = [
+  "+test=ctl_reset_traffic +seed=14",
+  "+test=counter_clear_edges +seed=15",
+]
 
 [[macro]]
 name = "fakeram_256x64"

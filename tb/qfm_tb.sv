@@ -258,6 +258,7 @@ module qfm_tb;
   token_t current_token;
   bit token_presented = 1'b0;
   bit cmpl_transfer = 1'b0;
+  longint last_token_edge = -1;
   bit token_auto = 1'b1;
   bit token_shuffle = 1'b0;
   int token_latency_min = 4;
@@ -279,6 +280,7 @@ module qfm_tb;
   int frag_stall_left = 0;
   bit frag_transfer = 1'b0;
   longint records_total = 0;
+  longint last_record_edge = -1;
   longint last_retire_cycle = -1000;
   bit latency_armed = 1'b0;
   logic [7:0] latency_warp = 8'd0;
@@ -371,6 +373,7 @@ module qfm_tb;
   logic [33:0] prev_r_payload = '0;
   longint last_write_edge = -1;
   longint last_read_edge = -1;
+  int axi_edge_parity = -1;
 
   function automatic bit chance(input int percent);
     return $urandom_range(99, 0) < percent;
@@ -960,6 +963,7 @@ module qfm_tb;
     bit qualifies;
     id = token_id(cmpl_token);
     edge_cycle = cycle + 1;
+    last_token_edge = edge_cycle;
     if (warp_transfer && warp_id(warp_data) == id) begin
       fail($sformatf("bench sent a token for warp %0d in the cycle of its transfer", id));
     end
@@ -1021,6 +1025,7 @@ module qfm_tb;
       end
       check_sample_order(record, want.quad);
       records_total++;
+      last_record_edge = cycle + 1;
       counter_model[4] = counter_model[4] + 32'd1;
     end
   endfunction
@@ -3113,6 +3118,237 @@ module qfm_tb;
     end
   endtask
 
+  // axi_clk rising edges fall on clk edges of one parity while the divider runs
+  task automatic find_axi_parity();
+    @(negedge clk);
+    axi_edge_parity = int'(ctl_phase ? cycle % 2 : (cycle + 1) % 2);
+  endtask
+
+  function automatic longint axi_edge_from(input longint earliest);
+    return (earliest % 2 == longint'(axi_edge_parity)) ? earliest : earliest + 1;
+  endfunction
+
+  // returns at the falling clk edge in cycle target, where the bench samples the transfers of edge target + 1
+  task automatic wait_sample_in(input longint target, input string what);
+    if (cycle > target) fail($sformatf("%s: cycle %0d has already passed", what, target));
+    do @(negedge clk); while (cycle < target);
+    if (cycle != target) fail($sformatf("%s: sample point of cycle %0d missed", what, target));
+  endtask
+
+  task automatic start_at_axi_edge(input longint axi_edge);
+    wait_sample_in(axi_edge - 1, "bus request");
+    if (ctl_phase != 1'b0) fail($sformatf("clk edge %0d is not an axi_clk rising edge", axi_edge));
+    @(posedge clk);
+    #(drive_delay);
+  endtask
+
+  function automatic string counter_name(input int c);
+    case (c)
+      0: return "QUADS_IN";
+      1: return "QUADS_MERGED";
+      2: return "WARPS_ISSUED";
+      3: return "TOKENS_DROPPED";
+      default: return "RECORDS_OUT";
+    endcase
+  endfunction
+
+  // a lone quad, an open entry, a waiting warp, a waiting record or nothing, so that one event of the counter's kind follows
+  task automatic counter_event_setup(input int kind, input int trial, output logic [127:0] quad);
+    longint start;
+    wait_idle(2000, "counter event setup");
+    quad = directed_quad(100 + trial, 50, 5, FULL_COVERAGE);
+    start = cycle;
+    case (kind)
+      1: begin
+        push_row(1'b1, directed_quad(100 + trial, 50, 5, 16'h000f), 1'b0, '0, 0);
+        quad = directed_quad(100 + trial, 50, 5, 16'h00f0);
+        wait_rows_sent(100);
+      end
+      2: begin
+        warp_ready_percent = 0;
+        push_row(1'b1, quad, 1'b0, '0, 0);
+        while (!warp_valid) begin
+          @(negedge clk);
+          if (cycle - start > 400) fail("counter event setup: no warp presented");
+        end
+      end
+      4: begin
+        frag_ready_percent = 0;
+        push_row(1'b1, directed_quad(100 + trial, 50, 5, 16'h0001), 1'b0, '0, 0);
+        while (!frag_valid[0]) begin
+          @(negedge clk);
+          if (cycle - start > 400) fail("counter event setup: no record presented");
+        end
+        if (frag_valid != 2'b01) fail($sformatf("counter event setup: frag_valid %02b for a warp of one record", frag_valid));
+      end
+      default: ;
+    endcase
+  endtask
+
+  // the event's transfer at the ports lands at clk edge port_edge
+  task automatic counter_event(input int kind, input longint port_edge, input logic [127:0] quad, input int stray);
+    token_t token;
+    wait_sample_in(port_edge - 2, "counter event");
+    case (kind)
+      0, 1: push_row(1'b1, quad, 1'b0, '0, 0);
+      2: begin
+        warp_stall_left = 0;
+        warp_ready_percent = 100;
+      end
+      3: begin
+        token.id = 8'(stray);
+        token.discard = '0;
+        token.release_cycle = port_edge - 1;
+        token_pool.push_back(token);
+      end
+      default: begin
+        frag_stall_left = 0;
+        frag_ready_percent = 100;
+      end
+    endcase
+    wait_sample_in(port_edge, "counter event");
+  endtask
+
+  function automatic longint counter_event_edge(input int kind, input int quad_index);
+    case (kind)
+      0, 1: return quad_index < quads.size() ? quads[quad_index].accept_cycle : -1;
+      2: return last_warp_cycle;
+      3: return last_token_edge;
+      default: return last_record_edge;
+    endcase
+  endfunction
+
+  // 1 when a read taken at axi_clk edge R returns the event whose transfer is at clk edge R + offset
+  task automatic counter_read_trial(input int kind, input int offset, input int trial, output bit counted);
+    logic [127:0] quad;
+    logic [31:0] earlier;
+    logic [31:0] value;
+    longint axi_start;
+    longint read_edge;
+    int quad_index;
+    int stray;
+    bit completed;
+    counter_event_setup(kind, trial, quad);
+    stray = stray_id();
+    if (kind == 3 && stray < 0) fail("no stray warp ID free");
+    read_register(counter_address(kind), earlier);
+    axi_start = axi_edge_from(cycle + 20);
+    read_edge = axi_start + 2;
+    quad_index = quads.size();
+    fork
+      begin
+        start_at_axi_edge(axi_start);
+        axi_read(counter_address(kind), value, completed, 1'b1);
+        if (!completed) fail($sformatf("read of %s did not complete", counter_name(kind)));
+      end
+      counter_event(kind, read_edge + offset, quad, stray);
+    join
+    if (last_read_edge != read_edge) fail($sformatf("read taken at clk edge %0d, the transfer rules give %0d", last_read_edge, read_edge));
+    if (counter_event_edge(kind, quad_index) != read_edge + offset) begin
+      fail($sformatf("%s event transferred at clk edge %0d, placed at %0d", counter_name(kind), counter_event_edge(kind, quad_index),
+                     read_edge + offset));
+    end
+    if (value != earlier && value != earlier + 32'd1) begin
+      fail($sformatf("%s reads %0d after one event, %0d before", counter_name(kind), value, earlier));
+    end
+    counted = value != earlier;
+  endtask
+
+  // the counter's value, read well after a clear taken at axi_clk edge C and one event at clk edge C + d
+  task automatic counter_clear_trial(input int kind, input int d, input int lag, input int trial, output logic [31:0] value);
+    logic [127:0] quad;
+    longint axi_start;
+    longint clear_edge;
+    int quad_index;
+    int stray;
+    bit completed;
+    counter_event_setup(kind, trial, quad);
+    stray = stray_id();
+    if (kind == 3 && stray < 0) fail("no stray warp ID free");
+    axi_start = axi_edge_from(cycle + 20);
+    clear_edge = axi_start + 4;
+    quad_index = quads.size();
+    fork
+      begin
+        start_at_axi_edge(axi_start);
+        axi_write(ADDR_COUNTER_CLEAR, 32'd1 << kind, 4'hf, completed, 1'b1);
+        if (!completed) fail($sformatf("clear of %s did not complete", counter_name(kind)));
+      end
+      counter_event(kind, clear_edge + d - lag, quad, stray);
+    join
+    if (last_write_edge != clear_edge) begin
+      fail($sformatf("COUNTER_CLEAR taken at clk edge %0d, the transfer rules give %0d", last_write_edge, clear_edge));
+    end
+    if (counter_event_edge(kind, quad_index) != clear_edge + d - lag) begin
+      fail($sformatf("%s event transferred at clk edge %0d, placed at %0d", counter_name(kind), counter_event_edge(kind, quad_index),
+                     clear_edge + d - lag));
+    end
+
+    // the bench counts a merge when its warp leaves, so the model takes the value once the core is idle
+    wait_idle(2000, "counter clear trial");
+    read_register(counter_address(kind), value);
+    counter_model[kind] = value;
+  endtask
+
+  // one event at each clk edge from C-4 to C+4 around the edge C that takes the clear, cleared up to C+2 and counted from C+3
+  task automatic run_counter_clear_edges();
+    int threshold[COUNTERS];
+    int lag[COUNTERS];
+    string patterns[COUNTERS];
+    string wrong;
+    int trial;
+    far_ends_ready();
+    warp_long_stalls = 1'b0;
+    find_axi_parity();
+    trial = 0;
+
+    // a merge or a token's drop happens inside the block some cycles after its port transfer, so the lag is found from
+    // reads against QUADS_IN, since every counter counts its events one cycle after they happen
+    for (int kind = 0; kind < COUNTERS; kind++) begin
+      bit counted[11];
+      int first_missing;
+      first_missing = 11;
+      for (int i = 0; i < 11; i++) begin
+        counter_read_trial(kind, i - 10, trial, counted[i]);
+        trial++;
+        if (!counted[i] && first_missing == 11) first_missing = i;
+        if (counted[i] && first_missing < 11) begin
+          fail($sformatf("%s: a read taken at R counts the event at R%0d but not at R%0d", counter_name(kind), i - 10,
+                         first_missing - 10));
+        end
+      end
+      if (first_missing == 0 || first_missing == 11) begin
+        fail($sformatf("%s: a read taken at R counts the event at %s edge from R-10 to R", counter_name(kind), first_missing == 0 ? "no" : "every"));
+      end
+      threshold[kind] = first_missing - 11;
+    end
+    for (int kind = 0; kind < COUNTERS; kind++) lag[kind] = threshold[0] - threshold[kind];
+    $display("counter_clear_edges: counted events follow their port transfer by %0d cycles (QUADS_MERGED) and %0d (TOKENS_DROPPED)",
+             lag[1], lag[3]);
+    if (lag[2] != 0 || lag[4] != 0) begin
+      fail($sformatf("WARPS_ISSUED and RECORDS_OUT count a transfer %0d and %0d cycles later than QUADS_IN", lag[2], lag[4]));
+    end
+    if (lag[1] < 0 || lag[3] < 0) fail("an event inside the block is counted ahead of its port transfer");
+
+    wrong = "";
+    for (int kind = 0; kind < COUNTERS; kind++) begin
+      patterns[kind] = "";
+      for (int d = -4; d <= 4; d++) begin
+        logic [31:0] value;
+        counter_clear_trial(kind, d, lag[kind], trial, value);
+        trial++;
+        if (value > 32'd1) fail($sformatf("%s reads %0d after a clear and one event", counter_name(kind), value));
+        patterns[kind] = {patterns[kind], value == 32'd1 ? "1" : "0"};
+      end
+      $display("counter_clear_edges: %s counts events at C-4 to C+4 as %s", counter_name(kind), patterns[kind]);
+      if (patterns[kind] != "000000011") wrong = {wrong, wrong == "" ? "" : ", ", counter_name(kind), " ", patterns[kind]};
+    end
+    if (wrong != "") begin
+      fail($sformatf("events at clk edges C-4 to C+4 of a COUNTER_CLEAR taken at C, 1 where counted: %s (000000011 expected)", wrong));
+    end
+    check_counters("counter clear edges");
+  endtask
+
   // watchdog
   initial begin
     forever begin
@@ -3187,6 +3423,7 @@ module qfm_tb;
       "merge_matrix": run_merge_matrix();
       "reset_overlap": run_reset_overlap();
       "merge_stream": run_merge_stream();
+      "counter_clear_edges": run_counter_clear_edges();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
