@@ -10,6 +10,8 @@ files = ["model/qfm_ref.sv", "tb/qfm_tb.sv"]
 plusargs = [
   "+test=ctl_reset_traffic +seed=14",
   "+test=counter_clear_edges +seed=15",
+  "+test=core_reset_edge +seed=16",
+  "+test=ctl_reset_edge +seed=17",
 ]
 
 [[macro]]

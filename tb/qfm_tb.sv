@@ -30,6 +30,9 @@ module qfm_tb;
   localparam longint MERGE_STREAM_CYCLES = 300000;
   localparam longint MERGE_STREAM_SETTLE = 1000;
 
+  // a reset that falls after the neighbours have sampled the block's outputs, 100 ps ahead of the clk edge
+  localparam real RESET_LEAD_NS = 0.1;
+
   // ports
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -373,6 +376,7 @@ module qfm_tb;
   logic [33:0] prev_r_payload = '0;
   longint last_write_edge = -1;
   longint last_read_edge = -1;
+  bit responses_kept = 1'b0;
   int axi_edge_parity = -1;
 
   function automatic bit chance(input int percent);
@@ -1089,8 +1093,10 @@ module qfm_tb;
     last_setting_change = cycle;
     shadow_control = CONTROL_DEFAULT;
     shadow_timeout = FLUSH_TIMEOUT_DEFAULT;
-    writes_outstanding = 0;
-    reads_outstanding = 0;
+    if (!responses_kept) begin
+      writes_outstanding = 0;
+      reads_outstanding = 0;
+    end
   endfunction
 
   function automatic void check_resets();
@@ -3349,6 +3355,204 @@ module qfm_tb;
     check_counters("counter clear edges");
   endtask
 
+  // the bench decides every transfer at the falling clk edge, 500 ps ahead of the rising edge at 1 ns, as a neighbour behind
+  // the completion port's outside delay would, and the reset falls after that sample and just ahead of the edge
+  task automatic reset_after_sample(input bit core);
+    #(period_ns / 2.0 - RESET_LEAD_NS);
+    if (core) rst_n = 1'b0;
+    else axi_rst_n = 1'b0;
+  endtask
+
+  task automatic run_core_reset_edge();
+    token_t edge_token;
+    token_t warp_token;
+    bit warp_token_held;
+    bit warp_at_edge;
+    logic [7:0] edge_warp;
+    longint reset_edge;
+    longint reset_warps;
+    longint quiet_from;
+    longint start;
+    int rows_at_edge;
+    int records_at_edge;
+
+    // in a full-rate stream, tokens held, the oldest warp's records waiting at the output merger and one warp at the dispatcher
+    far_ends_ready();
+    warp_long_stalls = 1'b0;
+    token_latency_min = 4;
+    token_latency_span = 12;
+    discard_percent = 20;
+    start_stream(0);
+    wait_cycles(1500);
+    token_auto = 1'b0;
+    wait_cycles(200);
+    frag_ready_percent = 0;
+    release_token(held_tokens[0].id);
+    warp_ready_percent = 0;
+    start = cycle;
+    while (!(warp_valid && frag_valid[0] && held_tokens.size() > 0 && token_pool.size() == 0 && !token_presented)) begin
+      @(negedge clk);
+      if (cycle - start > 400) fail("no warp waiting at the dispatcher and no record at the output merger with tokens held");
+    end
+
+    // the next held token, the waiting warp and the records are offered in the next cycle
+    edge_token = held_tokens[0];
+    held_tokens.delete(0);
+    edge_token.release_cycle = cycle + 1;
+    token_pool.push_back(edge_token);
+    warp_ready_percent = 100;
+    frag_stall_left = 0;
+    frag_ready_percent = 100;
+    start = cycle;
+    do begin
+      @(negedge clk);
+      if (cycle - start > 20) fail($sformatf("token of warp %0d not taken", edge_token.id));
+    end while (!(cmpl_valid && cmpl_ready));
+    warp_at_edge = warp_valid && warp_ready;
+    edge_warp = warp_id(warp_data);
+    rows_at_edge = (rast0_ready && rast0_valid ? 1 : 0) + (rast1_ready && rast1_valid ? 1 : 0);
+    records_at_edge = frag_ready ? $countones(frag_valid) : 0;
+    reset_after_sample(1'b1);
+    reset_edge = cycle + 1;
+    $display("core_reset_edge: rst_n falls %.0f ps ahead of clk edge %0d, at which the bench took the token of warp %0d, %s, %0d quads and %0d records",
+             1000.0 * RESET_LEAD_NS, reset_edge, edge_token.id, warp_at_edge ? $sformatf("warp %0d", edge_warp) : "no warp",
+             rows_at_edge, records_at_edge);
+    wait_cycles(12);
+    rst_n = 1'b1;
+
+    // the tokens come back, except that of the warp taken at the reset edge, which waits until issue reaches its ID
+    warp_token_held = 1'b0;
+    if (warp_at_edge && held_index(edge_warp) >= 0) begin
+      warp_token = held_tokens[held_index(edge_warp)];
+      held_tokens.delete(held_index(edge_warp));
+      warp_token_held = 1'b1;
+    end
+    token_auto = 1'b1;
+    release_held_tokens(1'b1, 20);
+    reset_warps = warps_total;
+    start = cycle;
+    quiet_from = cycle;
+    while (warps_total - reset_warps < 300) begin
+      @(posedge clk);
+      if (last_warp_total_cycle > quiet_from) quiet_from = last_warp_total_cycle;
+      if (cycle - quiet_from > 400) begin
+        if (warp_token_held && next_warp_id == edge_warp) begin
+          $display("core_reset_edge: issue waits at ID %0d for the token of the warp taken at the reset edge", edge_warp);
+          warp_token.release_cycle = cycle;
+          token_pool.push_back(warp_token);
+          warp_token_held = 1'b0;
+          quiet_from = cycle;
+        end else begin
+          fail($sformatf("issue stopped at warp ID %0d, %0d warps after the core reset (300 needed); the bench delivered the token of warp %0d at the reset edge",
+                         next_warp_id, warps_total - reset_warps, edge_token.id));
+        end
+      end
+      if (cycle - start > 12000) fail($sformatf("only %0d warps in 12000 cycles after the core reset", warps_total - reset_warps));
+    end
+    #(drive_delay);
+    if (warp_token_held) begin
+      warp_token.release_cycle = cycle;
+      token_pool.push_back(warp_token);
+    end
+    stop_stream();
+    wait_idle(6000, "core reset at the edge");
+    check_counters("core reset at the edge");
+  endtask
+
+  task automatic run_ctl_reset_edge();
+    logic [31:0] value;
+    longint axi_start;
+    longint reset_edge;
+    longint release_cycle;
+    bit write_done;
+    bit read_done;
+    bit b_seen;
+    bit r_seen;
+    string missing;
+
+    // core traffic throughout
+    warp_ready_percent = 90;
+    frag_ready_percent = 90;
+    discard_percent = 20;
+    start_stream(1);
+    wait_cycles(400);
+    find_axi_parity();
+    responses_kept = 1'b1;
+
+    // a write and a read taken at one axi_clk edge, after which the master waits for both responses through the reset
+    axi_start = axi_edge_from(cycle + 4);
+    reset_edge = axi_start + 4;
+    fork
+      begin
+        start_at_axi_edge(axi_start);
+        axi_write(ADDR_FLUSH_TIMEOUT, FLUSH_TIMEOUT_DEFAULT, 4'hf, write_done, 1'b1);
+      end
+      begin
+        start_at_axi_edge(axi_start + 2);
+        axi_read(ADDR_ID, value, read_done, 1'b1);
+      end
+      begin
+        wait_sample_in(reset_edge - 1, "control reset at the edge");
+        if (!(axi_awvalid && axi_awready && axi_wvalid && axi_wready && axi_arvalid && axi_arready)) begin
+          fail("write and read not both ready at the sample ahead of the reset edge");
+        end
+        reset_after_sample(1'b0);
+      end
+    join
+    if (last_write_edge != reset_edge || last_read_edge != reset_edge) begin
+      fail($sformatf("write taken at clk edge %0d and read at %0d, %0d planned", last_write_edge, last_read_edge, reset_edge));
+    end
+    $display("ctl_reset_edge: axi_rst_n falls %.0f ps ahead of clk edge %0d, at which the master saw a write and a read taken",
+             1000.0 * RESET_LEAD_NS, reset_edge);
+
+    release_cycle = -1;
+    b_seen = 1'b0;
+    r_seen = 1'b0;
+    fork
+      begin
+        wait_cycles(10);
+        axi_rst_n = 1'b1;
+        release_cycle = cycle;
+      end
+      begin
+        bit in_reset;
+        axi_bready = 1'b1;
+        axi_rready = 1'b1;
+        forever begin
+          axi_sample_point(in_reset);
+          if (!in_reset && axi_bvalid && !b_seen) begin
+            b_seen = 1'b1;
+            if (axi_bresp != RESP_OKAY) fail($sformatf("write at the reset edge answered %02b", axi_bresp));
+          end
+          if (!in_reset && axi_rvalid && !r_seen) begin
+            r_seen = 1'b1;
+            if (axi_rresp != RESP_OKAY) fail($sformatf("read at the reset edge answered %02b", axi_rresp));
+            if (axi_rdata != id_value(merge_ways, window_depth)) fail($sformatf("read of ID at the reset edge returned %08x", axi_rdata));
+          end
+          if ((b_seen && r_seen) || (release_cycle >= 0 && cycle - release_cycle > 200)) break;
+          @(posedge clk);
+        end
+        @(posedge clk);
+        #(drive_delay);
+        axi_bready = 1'b0;
+        axi_rready = 1'b0;
+      end
+    join
+    missing = "";
+    if (!b_seen) missing = "no B response";
+    if (!r_seen) missing = {missing, missing == "" ? "no R response" : " and no R response"};
+    if (missing != "") begin
+      fail($sformatf("%s 200 cycles after the control reset ended, for the write and the read that the master saw taken at clk edge %0d, %.0f ps after axi_rst_n fell",
+                     missing, reset_edge, 1000.0 * RESET_LEAD_NS));
+    end
+    responses_kept = 1'b0;
+    read_register(ADDR_FLUSH_TIMEOUT, value);
+    if (value != FLUSH_TIMEOUT_DEFAULT) fail($sformatf("FLUSH_TIMEOUT reads %08x after the control reset", value));
+    stop_stream();
+    wait_idle(4000, "control reset at the edge");
+    check_counters("control reset at the edge");
+  endtask
+
   // watchdog
   initial begin
     forever begin
@@ -3424,6 +3628,8 @@ module qfm_tb;
       "reset_overlap": run_reset_overlap();
       "merge_stream": run_merge_stream();
       "counter_clear_edges": run_counter_clear_edges();
+      "core_reset_edge": run_core_reset_edge();
+      "ctl_reset_edge": run_ctl_reset_edge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
