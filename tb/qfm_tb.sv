@@ -26,6 +26,13 @@ module qfm_tb;
   localparam int MERGE_RATE_MIN_FINAL = 17;
   localparam int TOKEN_WRITE_SAMPLES_MIN = 100;
 
+  // merging stream, long enough to fill the ingress FIFO when the window loses a cycle now and then
+  localparam longint MERGE_STREAM_CYCLES = 300000;
+  localparam longint MERGE_STREAM_SETTLE = 1000;
+
+  // a reset that falls after the neighbours have sampled the block's outputs, 100 ps ahead of the clk edge
+  localparam real RESET_LEAD_NS = 0.1;
+
   // ports
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -185,6 +192,7 @@ module qfm_tb;
   int span_start_rows = -1;
   int span_end_rows = -1;
   int span_peak_rows = 0;
+  longint fifo_full_cycle = -1;
 
   // rasterizer stimulus
   typedef struct {
@@ -211,6 +219,8 @@ module qfm_tb;
   int draw_patches_span = 40;
   int recent_x[$];
   int recent_y[$];
+  bit band_stream = 1'b0;
+  longint band_quads = 0;
   logic [31:0] directed_primitive = 32'h0010_0000;
 
   // dispatcher
@@ -251,6 +261,7 @@ module qfm_tb;
   token_t current_token;
   bit token_presented = 1'b0;
   bit cmpl_transfer = 1'b0;
+  longint last_token_edge = -1;
   bit token_auto = 1'b1;
   bit token_shuffle = 1'b0;
   int token_latency_min = 4;
@@ -272,6 +283,7 @@ module qfm_tb;
   int frag_stall_left = 0;
   bit frag_transfer = 1'b0;
   longint records_total = 0;
+  longint last_record_edge = -1;
   longint last_retire_cycle = -1000;
   bit latency_armed = 1'b0;
   logic [7:0] latency_warp = 8'd0;
@@ -364,6 +376,8 @@ module qfm_tb;
   logic [33:0] prev_r_payload = '0;
   longint last_write_edge = -1;
   longint last_read_edge = -1;
+  bit responses_kept = 1'b0;
+  int axi_edge_parity = -1;
 
   function automatic bit chance(input int percent);
     return $urandom_range(99, 0) < percent;
@@ -502,9 +516,33 @@ module qfm_tb;
     next_draw_check();
   endfunction
 
+  function automatic logic [15:0] band_coverage();
+    if (chance(30)) return 16'h000f << (4 * $urandom_range(3, 0));
+    case ($urandom_range(5, 0))
+      0: return FULL_COVERAGE;
+      1: return 16'd1 << $urandom_range(15, 0);
+      2: return 16'h000f << (4 * $urandom_range(3, 0));
+      3: return 16'($urandom() & $urandom() & $urandom());
+      4: return 16'd0;
+      default: return 16'($urandom());
+    endcase
+  endfunction
+
+  // quad n lies up to 23 positions past x = n/4, so a band of positions moves on and quads meet earlier ones there
+  function automatic void generate_band_quad();
+    int x;
+    int y;
+    band_quads++;
+    x = int'((band_quads / 4 + longint'($urandom_range(23, 0))) % 8192);
+    y = int'(band_quads / 32768);
+    stream.push_back(make_quad(13'(x), 13'(y), 16'd7, stream_primitive, band_coverage(), random_bits128()[37:0]));
+    stream_primitive = stream_primitive + 32'd1;
+  endfunction
+
   function automatic logic [127:0] next_stream_quad();
     while (stream.size() == 0) begin
-      if (hot_spot_percent > 0 && chance(hot_spot_percent)) generate_hot_spot();
+      if (band_stream) generate_band_quad();
+      else if (hot_spot_percent > 0 && chance(hot_spot_percent)) generate_hot_spot();
       else generate_patch();
     end
     return stream.pop_front();
@@ -929,6 +967,7 @@ module qfm_tb;
     bit qualifies;
     id = token_id(cmpl_token);
     edge_cycle = cycle + 1;
+    last_token_edge = edge_cycle;
     if (warp_transfer && warp_id(warp_data) == id) begin
       fail($sformatf("bench sent a token for warp %0d in the cycle of its transfer", id));
     end
@@ -990,6 +1029,7 @@ module qfm_tb;
       end
       check_sample_order(record, want.quad);
       records_total++;
+      last_record_edge = cycle + 1;
       counter_model[4] = counter_model[4] + 32'd1;
     end
   endfunction
@@ -1053,8 +1093,10 @@ module qfm_tb;
     last_setting_change = cycle;
     shadow_control = CONTROL_DEFAULT;
     shadow_timeout = FLUSH_TIMEOUT_DEFAULT;
-    writes_outstanding = 0;
-    reads_outstanding = 0;
+    if (!responses_kept) begin
+      writes_outstanding = 0;
+      reads_outstanding = 0;
+    end
   endfunction
 
   function automatic void check_resets();
@@ -1164,6 +1206,7 @@ module qfm_tb;
     if (cycle == window_end) span_end_rows = int'(probe_fifo_rows);
     if (cycle >= window_start && cycle <= window_end && int'(probe_fifo_rows) > span_peak_rows) begin
       span_peak_rows = int'(probe_fifo_rows);
+      if (span_peak_rows >= 128 && fifo_full_cycle < 0) fifo_full_cycle = cycle;
     end
   endfunction
 
@@ -1706,28 +1749,72 @@ module qfm_tb;
   endtask
 
   // the port rate hides window stalls that the 128-row FIFO absorbs, so the rate is also taken where the window reads the FIFO
-  function automatic void check_window_take();
-    longint figure;
-    int growth;
+  function automatic bit window_take_figures(input string label, output longint figure, output int growth);
+    figure = 0;
+    growth = 0;
     if (!probe_built) begin
       fail("+window_probe needs a bench built with QFM_TB_INTERNAL");
-      return;
+      return 1'b0;
     end
     if (span_start_rows < 0 || span_end_rows < 0) begin
       fail("ingress FIFO occupancy not sampled at both ends of the span");
-      return;
+      return 1'b0;
     end
     figure = take_quads * 1000 / (window_end - window_start);
     growth = span_end_rows - span_start_rows;
     $display("FIGURE window_quads_per_kcycle %0d", figure);
     $display("FIGURE fifo_growth_rows %0d", growth);
-    $display("workload: ingress FIFO holds %0d rows at the start of the span, %0d at its end, %0d at most",
+    $display("%s: ingress FIFO holds %0d rows at the start of the span, %0d at its end, %0d at most", label,
              span_start_rows, span_end_rows, span_peak_rows);
+    return 1'b1;
+  endfunction
+
+  function automatic void check_window_take();
+    longint figure;
+    int growth;
+    if (!window_take_figures("workload", figure, growth)) return;
     if (figure < 2000 || growth > FIFO_GROWTH_ROWS) begin
       fail($sformatf("window takes %0d quads per 1000 cycles from the ingress FIFO (2000 needed), which grows by %0d rows (%0d allowed)",
                      figure, growth, FIFO_GROWTH_ROWS));
     end
   endfunction
+
+  // both ports offered every cycle from reset on a merging stream, with the settings at their defaults
+  task automatic run_merge_stream();
+    longint span;
+    longint port_tenths;
+    longint take_figure;
+    int growth;
+    if (!probe_built) fail("test=merge_stream needs a bench built with QFM_TB_INTERNAL");
+    probe_requested = 1'b1;
+    max_cycles = MERGE_STREAM_CYCLES + 20000;
+    far_ends_ready();
+    token_latency_min = 40;
+    token_latency_span = 0;
+    discard_percent = 0;
+    band_stream = 1'b1;
+    window_start = cycle + MERGE_STREAM_SETTLE;
+    window_end = cycle + MERGE_STREAM_CYCLES;
+    start_stream(0);
+    wait_cycles(int'(MERGE_STREAM_CYCLES));
+    stop_stream();
+    wait_idle(5000, "merge stream drain");
+    check_counters("merge stream");
+    span = window_end - window_start;
+    port_tenths = window_quads * 10000 / span;
+    $display("FIGURE merge_stream_quads_per_kcycle %0d", window_quads * 1000 / span);
+    if (!window_take_figures("merge_stream", take_figure, growth)) return;
+    $display("FIGURE merge_rate_pct %0d", merged_total * 100 / accepted_total);
+    $display("merge_stream: %0d quads, %0d merged, %0d warps, %0d records, %0d cycles with a port offered and not ready",
+             accepted_total, merged_total, warps_total, records_total, stall_cycles);
+    if (fifo_full_cycle >= 0) begin
+      $display("merge_stream: ingress FIFO full %0d cycles after the stream started", fifo_full_cycle - window_start + MERGE_STREAM_SETTLE);
+    end
+    if (window_quads < 2 * span || take_figure < 2000 || growth > FIFO_GROWTH_ROWS) begin
+      fail($sformatf("the ports take %0d.%0d quads per 1000 cycles after the first %0d (2000 needed), the window takes %0d, and the ingress FIFO grows by %0d rows (%0d allowed)",
+                     port_tenths / 10, port_tenths % 10, MERGE_STREAM_SETTLE, take_figure, growth, FIFO_GROWTH_ROWS));
+    end
+  endtask
 
   task automatic random_control_traffic(input int duration);
     longint stop;
@@ -3037,6 +3124,435 @@ module qfm_tb;
     end
   endtask
 
+  // axi_clk rising edges fall on clk edges of one parity while the divider runs
+  task automatic find_axi_parity();
+    @(negedge clk);
+    axi_edge_parity = int'(ctl_phase ? cycle % 2 : (cycle + 1) % 2);
+  endtask
+
+  function automatic longint axi_edge_from(input longint earliest);
+    return (earliest % 2 == longint'(axi_edge_parity)) ? earliest : earliest + 1;
+  endfunction
+
+  // returns at the falling clk edge in cycle target, where the bench samples the transfers of edge target + 1
+  task automatic wait_sample_in(input longint target, input string what);
+    if (cycle > target) fail($sformatf("%s: cycle %0d has already passed", what, target));
+    do @(negedge clk); while (cycle < target);
+    if (cycle != target) fail($sformatf("%s: sample point of cycle %0d missed", what, target));
+  endtask
+
+  task automatic start_at_axi_edge(input longint axi_edge);
+    wait_sample_in(axi_edge - 1, "bus request");
+    if (ctl_phase != 1'b0) fail($sformatf("clk edge %0d is not an axi_clk rising edge", axi_edge));
+    @(posedge clk);
+    #(drive_delay);
+  endtask
+
+  function automatic string counter_name(input int c);
+    case (c)
+      0: return "QUADS_IN";
+      1: return "QUADS_MERGED";
+      2: return "WARPS_ISSUED";
+      3: return "TOKENS_DROPPED";
+      default: return "RECORDS_OUT";
+    endcase
+  endfunction
+
+  // a lone quad, an open entry, a waiting warp, a waiting record or nothing, so that one event of the counter's kind follows
+  task automatic counter_event_setup(input int kind, input int trial, output logic [127:0] quad);
+    longint start;
+    wait_idle(2000, "counter event setup");
+    quad = directed_quad(100 + trial, 50, 5, FULL_COVERAGE);
+    start = cycle;
+    case (kind)
+      1: begin
+        push_row(1'b1, directed_quad(100 + trial, 50, 5, 16'h000f), 1'b0, '0, 0);
+        quad = directed_quad(100 + trial, 50, 5, 16'h00f0);
+        wait_rows_sent(100);
+      end
+      2: begin
+        warp_ready_percent = 0;
+        push_row(1'b1, quad, 1'b0, '0, 0);
+        while (!warp_valid) begin
+          @(negedge clk);
+          if (cycle - start > 400) fail("counter event setup: no warp presented");
+        end
+      end
+      4: begin
+        frag_ready_percent = 0;
+        push_row(1'b1, directed_quad(100 + trial, 50, 5, 16'h0001), 1'b0, '0, 0);
+        while (!frag_valid[0]) begin
+          @(negedge clk);
+          if (cycle - start > 400) fail("counter event setup: no record presented");
+        end
+        if (frag_valid != 2'b01) fail($sformatf("counter event setup: frag_valid %02b for a warp of one record", frag_valid));
+      end
+      default: ;
+    endcase
+  endtask
+
+  // the event's transfer at the ports lands at clk edge port_edge
+  task automatic counter_event(input int kind, input longint port_edge, input logic [127:0] quad, input int stray);
+    token_t token;
+    wait_sample_in(port_edge - 2, "counter event");
+    case (kind)
+      0, 1: push_row(1'b1, quad, 1'b0, '0, 0);
+      2: begin
+        warp_stall_left = 0;
+        warp_ready_percent = 100;
+      end
+      3: begin
+        token.id = 8'(stray);
+        token.discard = '0;
+        token.release_cycle = port_edge - 1;
+        token_pool.push_back(token);
+      end
+      default: begin
+        frag_stall_left = 0;
+        frag_ready_percent = 100;
+      end
+    endcase
+    wait_sample_in(port_edge, "counter event");
+  endtask
+
+  function automatic longint counter_event_edge(input int kind, input int quad_index);
+    case (kind)
+      0, 1: return quad_index < quads.size() ? quads[quad_index].accept_cycle : -1;
+      2: return last_warp_cycle;
+      3: return last_token_edge;
+      default: return last_record_edge;
+    endcase
+  endfunction
+
+  // 1 when a read taken at axi_clk edge R returns the event whose transfer is at clk edge R + offset
+  task automatic counter_read_trial(input int kind, input int offset, input int trial, output bit counted);
+    logic [127:0] quad;
+    logic [31:0] earlier;
+    logic [31:0] value;
+    longint axi_start;
+    longint read_edge;
+    int quad_index;
+    int stray;
+    bit completed;
+    counter_event_setup(kind, trial, quad);
+    stray = stray_id();
+    if (kind == 3 && stray < 0) fail("no stray warp ID free");
+    read_register(counter_address(kind), earlier);
+    axi_start = axi_edge_from(cycle + 20);
+    read_edge = axi_start + 2;
+    quad_index = quads.size();
+    fork
+      begin
+        start_at_axi_edge(axi_start);
+        axi_read(counter_address(kind), value, completed, 1'b1);
+        if (!completed) fail($sformatf("read of %s did not complete", counter_name(kind)));
+      end
+      counter_event(kind, read_edge + offset, quad, stray);
+    join
+    if (last_read_edge != read_edge) fail($sformatf("read taken at clk edge %0d, the transfer rules give %0d", last_read_edge, read_edge));
+    if (counter_event_edge(kind, quad_index) != read_edge + offset) begin
+      fail($sformatf("%s event transferred at clk edge %0d, placed at %0d", counter_name(kind), counter_event_edge(kind, quad_index),
+                     read_edge + offset));
+    end
+    if (value != earlier && value != earlier + 32'd1) begin
+      fail($sformatf("%s reads %0d after one event, %0d before", counter_name(kind), value, earlier));
+    end
+    counted = value != earlier;
+  endtask
+
+  // the counter's value, read well after a clear taken at axi_clk edge C and one event at clk edge C + d
+  task automatic counter_clear_trial(input int kind, input int d, input int lag, input int trial, output logic [31:0] value);
+    logic [127:0] quad;
+    longint axi_start;
+    longint clear_edge;
+    int quad_index;
+    int stray;
+    bit completed;
+    counter_event_setup(kind, trial, quad);
+    stray = stray_id();
+    if (kind == 3 && stray < 0) fail("no stray warp ID free");
+    axi_start = axi_edge_from(cycle + 20);
+    clear_edge = axi_start + 4;
+    quad_index = quads.size();
+    fork
+      begin
+        start_at_axi_edge(axi_start);
+        axi_write(ADDR_COUNTER_CLEAR, 32'd1 << kind, 4'hf, completed, 1'b1);
+        if (!completed) fail($sformatf("clear of %s did not complete", counter_name(kind)));
+      end
+      counter_event(kind, clear_edge + d - lag, quad, stray);
+    join
+    if (last_write_edge != clear_edge) begin
+      fail($sformatf("COUNTER_CLEAR taken at clk edge %0d, the transfer rules give %0d", last_write_edge, clear_edge));
+    end
+    if (counter_event_edge(kind, quad_index) != clear_edge + d - lag) begin
+      fail($sformatf("%s event transferred at clk edge %0d, placed at %0d", counter_name(kind), counter_event_edge(kind, quad_index),
+                     clear_edge + d - lag));
+    end
+
+    // the bench counts a merge when its warp leaves, so the model takes the value once the core is idle
+    wait_idle(2000, "counter clear trial");
+    read_register(counter_address(kind), value);
+    counter_model[kind] = value;
+  endtask
+
+  // one event at each clk edge from C-4 to C+4 around the edge C that takes the clear, cleared up to C+2 and counted from C+3
+  task automatic run_counter_clear_edges();
+    int threshold[COUNTERS];
+    int lag[COUNTERS];
+    string patterns[COUNTERS];
+    string wrong;
+    int trial;
+    far_ends_ready();
+    warp_long_stalls = 1'b0;
+    find_axi_parity();
+    trial = 0;
+
+    // a merge or a token's drop happens inside the block some cycles after its port transfer, so the lag is found from
+    // reads against QUADS_IN, since every counter counts its events one cycle after they happen
+    for (int kind = 0; kind < COUNTERS; kind++) begin
+      bit counted[11];
+      int first_missing;
+      first_missing = 11;
+      for (int i = 0; i < 11; i++) begin
+        counter_read_trial(kind, i - 10, trial, counted[i]);
+        trial++;
+        if (!counted[i] && first_missing == 11) first_missing = i;
+        if (counted[i] && first_missing < 11) begin
+          fail($sformatf("%s: a read taken at R counts the event at R%0d but not at R%0d", counter_name(kind), i - 10,
+                         first_missing - 10));
+        end
+      end
+      if (first_missing == 0 || first_missing == 11) begin
+        fail($sformatf("%s: a read taken at R counts the event at %s edge from R-10 to R", counter_name(kind), first_missing == 0 ? "no" : "every"));
+      end
+      threshold[kind] = first_missing - 11;
+    end
+    for (int kind = 0; kind < COUNTERS; kind++) lag[kind] = threshold[0] - threshold[kind];
+    $display("counter_clear_edges: counted events follow their port transfer by %0d cycles (QUADS_MERGED) and %0d (TOKENS_DROPPED)",
+             lag[1], lag[3]);
+    if (lag[2] != 0 || lag[4] != 0) begin
+      fail($sformatf("WARPS_ISSUED and RECORDS_OUT count a transfer %0d and %0d cycles later than QUADS_IN", lag[2], lag[4]));
+    end
+    if (lag[1] < 0 || lag[3] < 0) fail("an event inside the block is counted ahead of its port transfer");
+
+    wrong = "";
+    for (int kind = 0; kind < COUNTERS; kind++) begin
+      patterns[kind] = "";
+      for (int d = -4; d <= 4; d++) begin
+        logic [31:0] value;
+        counter_clear_trial(kind, d, lag[kind], trial, value);
+        trial++;
+        if (value > 32'd1) fail($sformatf("%s reads %0d after a clear and one event", counter_name(kind), value));
+        patterns[kind] = {patterns[kind], value == 32'd1 ? "1" : "0"};
+      end
+      $display("counter_clear_edges: %s counts events at C-4 to C+4 as %s", counter_name(kind), patterns[kind]);
+      if (patterns[kind] != "000000011") wrong = {wrong, wrong == "" ? "" : ", ", counter_name(kind), " ", patterns[kind]};
+    end
+    if (wrong != "") begin
+      fail($sformatf("events at clk edges C-4 to C+4 of a COUNTER_CLEAR taken at C, 1 where counted: %s (000000011 expected)", wrong));
+    end
+    check_counters("counter clear edges");
+  endtask
+
+  // the bench decides every transfer at the falling clk edge, 500 ps ahead of the rising edge at 1 ns, as a neighbour behind
+  // the completion port's outside delay would, and the reset falls after that sample and just ahead of the edge
+  task automatic reset_after_sample(input bit core);
+    #(period_ns / 2.0 - RESET_LEAD_NS);
+    if (core) rst_n = 1'b0;
+    else axi_rst_n = 1'b0;
+  endtask
+
+  task automatic run_core_reset_edge();
+    token_t edge_token;
+    token_t warp_token;
+    bit warp_token_held;
+    bit warp_at_edge;
+    logic [7:0] edge_warp;
+    longint reset_edge;
+    longint reset_warps;
+    longint quiet_from;
+    longint start;
+    int rows_at_edge;
+    int records_at_edge;
+
+    // in a full-rate stream, tokens held, the oldest warp's records waiting at the output merger and one warp at the dispatcher
+    far_ends_ready();
+    warp_long_stalls = 1'b0;
+    token_latency_min = 4;
+    token_latency_span = 12;
+    discard_percent = 20;
+    start_stream(0);
+    wait_cycles(1500);
+    token_auto = 1'b0;
+    wait_cycles(200);
+    frag_ready_percent = 0;
+    release_token(held_tokens[0].id);
+    warp_ready_percent = 0;
+    start = cycle;
+    while (!(warp_valid && frag_valid[0] && held_tokens.size() > 0 && token_pool.size() == 0 && !token_presented)) begin
+      @(negedge clk);
+      if (cycle - start > 400) fail("no warp waiting at the dispatcher and no record at the output merger with tokens held");
+    end
+
+    // the next held token, the waiting warp and the records are offered in the next cycle
+    edge_token = held_tokens[0];
+    held_tokens.delete(0);
+    edge_token.release_cycle = cycle + 1;
+    token_pool.push_back(edge_token);
+    warp_ready_percent = 100;
+    frag_stall_left = 0;
+    frag_ready_percent = 100;
+    start = cycle;
+    do begin
+      @(negedge clk);
+      if (cycle - start > 20) fail($sformatf("token of warp %0d not taken", edge_token.id));
+    end while (!(cmpl_valid && cmpl_ready));
+    warp_at_edge = warp_valid && warp_ready;
+    edge_warp = warp_id(warp_data);
+    rows_at_edge = (rast0_ready && rast0_valid ? 1 : 0) + (rast1_ready && rast1_valid ? 1 : 0);
+    records_at_edge = frag_ready ? $countones(frag_valid) : 0;
+    reset_after_sample(1'b1);
+    reset_edge = cycle + 1;
+    $display("core_reset_edge: rst_n falls %.0f ps ahead of clk edge %0d, at which the bench took the token of warp %0d, %s, %0d quads and %0d records",
+             1000.0 * RESET_LEAD_NS, reset_edge, edge_token.id, warp_at_edge ? $sformatf("warp %0d", edge_warp) : "no warp",
+             rows_at_edge, records_at_edge);
+    wait_cycles(12);
+    rst_n = 1'b1;
+
+    // the tokens come back, except that of the warp taken at the reset edge, which waits until issue reaches its ID
+    warp_token_held = 1'b0;
+    if (warp_at_edge && held_index(edge_warp) >= 0) begin
+      warp_token = held_tokens[held_index(edge_warp)];
+      held_tokens.delete(held_index(edge_warp));
+      warp_token_held = 1'b1;
+    end
+    token_auto = 1'b1;
+    release_held_tokens(1'b1, 20);
+    reset_warps = warps_total;
+    start = cycle;
+    quiet_from = cycle;
+    while (warps_total - reset_warps < 300) begin
+      @(posedge clk);
+      if (last_warp_total_cycle > quiet_from) quiet_from = last_warp_total_cycle;
+      if (cycle - quiet_from > 400) begin
+        if (warp_token_held && next_warp_id == edge_warp) begin
+          $display("core_reset_edge: issue waits at ID %0d for the token of the warp taken at the reset edge", edge_warp);
+          warp_token.release_cycle = cycle;
+          token_pool.push_back(warp_token);
+          warp_token_held = 1'b0;
+          quiet_from = cycle;
+        end else begin
+          fail($sformatf("issue stopped at warp ID %0d, %0d warps after the core reset (300 needed); the bench delivered the token of warp %0d at the reset edge",
+                         next_warp_id, warps_total - reset_warps, edge_token.id));
+        end
+      end
+      if (cycle - start > 12000) fail($sformatf("only %0d warps in 12000 cycles after the core reset", warps_total - reset_warps));
+    end
+    #(drive_delay);
+    if (warp_token_held) begin
+      warp_token.release_cycle = cycle;
+      token_pool.push_back(warp_token);
+    end
+    stop_stream();
+    wait_idle(6000, "core reset at the edge");
+    check_counters("core reset at the edge");
+  endtask
+
+  task automatic run_ctl_reset_edge();
+    logic [31:0] value;
+    longint axi_start;
+    longint reset_edge;
+    longint release_cycle;
+    bit write_done;
+    bit read_done;
+    bit b_seen;
+    bit r_seen;
+    string missing;
+
+    // core traffic throughout
+    warp_ready_percent = 90;
+    frag_ready_percent = 90;
+    discard_percent = 20;
+    start_stream(1);
+    wait_cycles(400);
+    find_axi_parity();
+    responses_kept = 1'b1;
+
+    // a write and a read taken at one axi_clk edge, after which the master waits for both responses through the reset
+    axi_start = axi_edge_from(cycle + 4);
+    reset_edge = axi_start + 4;
+    fork
+      begin
+        start_at_axi_edge(axi_start);
+        axi_write(ADDR_FLUSH_TIMEOUT, FLUSH_TIMEOUT_DEFAULT, 4'hf, write_done, 1'b1);
+      end
+      begin
+        start_at_axi_edge(axi_start + 2);
+        axi_read(ADDR_ID, value, read_done, 1'b1);
+      end
+      begin
+        wait_sample_in(reset_edge - 1, "control reset at the edge");
+        if (!(axi_awvalid && axi_awready && axi_wvalid && axi_wready && axi_arvalid && axi_arready)) begin
+          fail("write and read not both ready at the sample ahead of the reset edge");
+        end
+        reset_after_sample(1'b0);
+      end
+    join
+    if (last_write_edge != reset_edge || last_read_edge != reset_edge) begin
+      fail($sformatf("write taken at clk edge %0d and read at %0d, %0d planned", last_write_edge, last_read_edge, reset_edge));
+    end
+    $display("ctl_reset_edge: axi_rst_n falls %.0f ps ahead of clk edge %0d, at which the master saw a write and a read taken",
+             1000.0 * RESET_LEAD_NS, reset_edge);
+
+    release_cycle = -1;
+    b_seen = 1'b0;
+    r_seen = 1'b0;
+    fork
+      begin
+        wait_cycles(10);
+        axi_rst_n = 1'b1;
+        release_cycle = cycle;
+      end
+      begin
+        bit in_reset;
+        axi_bready = 1'b1;
+        axi_rready = 1'b1;
+        forever begin
+          axi_sample_point(in_reset);
+          if (!in_reset && axi_bvalid && !b_seen) begin
+            b_seen = 1'b1;
+            if (axi_bresp != RESP_OKAY) fail($sformatf("write at the reset edge answered %02b", axi_bresp));
+          end
+          if (!in_reset && axi_rvalid && !r_seen) begin
+            r_seen = 1'b1;
+            if (axi_rresp != RESP_OKAY) fail($sformatf("read at the reset edge answered %02b", axi_rresp));
+            if (axi_rdata != id_value(merge_ways, window_depth)) fail($sformatf("read of ID at the reset edge returned %08x", axi_rdata));
+          end
+          if ((b_seen && r_seen) || (release_cycle >= 0 && cycle - release_cycle > 200)) break;
+          @(posedge clk);
+        end
+        @(posedge clk);
+        #(drive_delay);
+        axi_bready = 1'b0;
+        axi_rready = 1'b0;
+      end
+    join
+    missing = "";
+    if (!b_seen) missing = "no B response";
+    if (!r_seen) missing = {missing, missing == "" ? "no R response" : " and no R response"};
+    if (missing != "") begin
+      fail($sformatf("%s 200 cycles after the control reset ended, for the write and the read that the master saw taken at clk edge %0d, %.0f ps after axi_rst_n fell",
+                     missing, reset_edge, 1000.0 * RESET_LEAD_NS));
+    end
+    responses_kept = 1'b0;
+    read_register(ADDR_FLUSH_TIMEOUT, value);
+    if (value != FLUSH_TIMEOUT_DEFAULT) fail($sformatf("FLUSH_TIMEOUT reads %08x after the control reset", value));
+    stop_stream();
+    wait_idle(4000, "control reset at the edge");
+    check_counters("control reset at the edge");
+  endtask
+
   // watchdog
   initial begin
     forever begin
@@ -3110,6 +3626,10 @@ module qfm_tb;
       "holes": run_holes();
       "merge_matrix": run_merge_matrix();
       "reset_overlap": run_reset_overlap();
+      "merge_stream": run_merge_stream();
+      "counter_clear_edges": run_counter_clear_edges();
+      "core_reset_edge": run_core_reset_edge();
+      "ctl_reset_edge": run_ctl_reset_edge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
