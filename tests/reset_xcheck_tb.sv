@@ -95,6 +95,18 @@ module reset_xcheck_tb;
     $display("  ctl_phase=%b scan_out=%b", ctl_phase, scan_out);
   endtask
 
+  // the false path from ctl_started_q to the AXI outputs holds only if it rises while ctl_rst_q is low
+  int started_rises = 0;
+
+  always @(posedge u_dut.\u_clock_gen.ctl_started_q ) begin
+    #0.1;
+    started_rises++;
+    if (u_dut.\u_clock_gen.ctl_rst_q  !== 1'b0) begin
+      failures++;
+      $display("ctl_started_q rose at %0t with ctl_rst_q %b", $time, u_dut.\u_clock_gen.ctl_rst_q );
+    end
+  end
+
   initial begin
     repeat (RESET_CYCLES) @(posedge clk);
     @(negedge clk);
@@ -117,10 +129,15 @@ module reset_xcheck_tb;
       end
     end
 
+    if (started_rises == 0) begin
+      failures++;
+      $display("ctl_started_q never rose after release");
+    end
+
     if (failures == 0) begin
       $display("RESET_XCHECK PASS: control outputs known in the %0d cycles after release", CHECK_CYCLES);
     end else begin
-      $display("RESET_XCHECK FAIL: %0d samples with unknown control outputs", failures);
+      $display("RESET_XCHECK FAIL: %0d samples with unknown control outputs or ctl_started_q misses", failures);
     end
     $finish;
   end
