@@ -135,7 +135,7 @@ An entry closes when any of these holds. A closed entry never changes again.
 - It loses the youngest flag.
 - Its age has reached ``FLUSH_TIMEOUT``. The age is zero in the cycle after the allocation and counts up by one each cycle, saturating at 255, so an entry can take merges from the rows of at most ``FLUSH_TIMEOUT`` cycles after the one that allocated it. With ``FLUSH_TIMEOUT`` = 0 only quad 1 of the allocating row can merge into it.
 - Merging is disabled. Every open entry then closes, and while merging stays disabled every new entry closes in the cycle after its allocation, with no merge.
-- The tail has entered the last free group (pressure close). Every open entry in the two oldest groups then closes.
+- The tail has entered the last free group (pressure close). Every open entry in the two oldest groups then closes. The close acts from the cycle after the allocation that brings the tail into the last free group, so quad 1 of that row can still merge into an entry of the two oldest groups.
 - The window takes a quad whose draw differs from the draw of the quad taken before it (draw change close). Every open entry then closes before that quad is judged, so the new quad cannot merge into an entry of the old draw and the old draw's entries are ready together.
 
 The tail allocates slots in order. Occupancy is the span from the head group to the tail, holes included, because slots freed out of order are only reused once the head has passed them. The head advances past every group that holds no valid entry. A row is taken only when the span leaves room for both of its quads, or when the warp issued in the same cycle frees every valid entry of the head group. The head then advances in that cycle, and the row's quads are written into the old head group's free slots at the edge that frees the rest. The window knows this a cycle ahead from registers. While it cannot take the head row, a warp is issued in the first cycle that the spacing and the issue stage allow, and that warp takes the whole head group when every valid entry in it is ready and none is of another draw than the oldest. The pressure close keeps the two oldest groups draining, so allocation never waits on an open entry with free slots behind it. The close takes effect at an edge before the snapshot shows it. A warp due in the cycle that this edge begins therefore waits one cycle whenever the close has made ready a head group entry in front of its candidates, and it then takes that entry in age order (see Selection and issue).
@@ -220,7 +220,7 @@ The unpack stage expands each slot into one record per primitive, in slot order 
 Handshakes
 ~~~~~~~~~~
 
-Every port uses valid/ready. An output's valid, once high, stays high with its data unchanged until the transfer or a reset of its domain. An input's ready may fall without a transfer. Every handshake output (``rast0_ready``, ``rast1_ready``, ``warp_valid``, ``cmpl_ready``, ``frag_valid``, the AXI ready and valid outputs) is a flip-flop output ANDed with a gate made of registers, and the block decides its own side of each transfer from the gated output. The outputs therefore change only at clock edges, and a transfer happens on both sides of a port or on neither.
+Every port uses valid/ready. An output's valid, once high, stays high with its data unchanged until the transfer or a reset of its domain. ``frag_valid`` and both records on ``frag_data`` hold until the transfer, so a single record is never joined by a second before it transfers. An input's ready may fall without a transfer. Every handshake output (``rast0_ready``, ``rast1_ready``, ``warp_valid``, ``cmpl_ready``, ``frag_valid``, the AXI ready and valid outputs) is a flip-flop output ANDed with a gate made of registers, and the block decides its own side of each transfer from the gated output. The outputs therefore change only at clock edges, and a transfer happens on both sides of a port or on neither.
 
 A reset closes the gates of its domain at one clock edge (see Resets). Every transfer up to and including that edge counts, and no port transfers after it until the domain has left reset. The table gives that edge and the outcome of a transfer at it.
 
