@@ -84,7 +84,7 @@ Requests that meet
 Case                                                           Outcome
 =============================================================  ==============================================================
 Two quads of one row at one position                           Quad 0 is judged first. Quad 1 sees its merge or allocation and can merge into the same entry.
-A quad and a close of its youngest entry in one cycle           The close wins: the quad does not merge and allocates a new entry.
+A quad and a close of its youngest entry in one cycle           The close wins: the quad does not merge and allocates a new entry. A pressure close that quad 0 of a row brings acts from the next cycle, so quad 1 of that row can still merge.
 A token's record read and an issue write in one cycle           The issue write goes first, the read follows in the next cycle.
 A record read and a status word write in one cycle              The read goes first, the token waits with ``cmpl_ready`` low.
 A token for the oldest warp while another warp is unpacking     Its mask is held in a register and the warp retires when the unpack is free.
@@ -93,5 +93,6 @@ AXI write and read of one register in the same cycle           The read returns 
 Counter increment and ``COUNTER_CLEAR`` write                  A ``COUNTER_CLEAR`` write taken at the ``axi_clk`` edge C clears the counter. Events at ``clk`` edges up to C+2 are not counted, and events from C+3 on are.
 Counter increment and read in the same ``axi_clk`` cycle        The order is free: the read returns the value with or without those events.
 ``MERGE_ENABLE`` written to 0 with entries open                Every open entry closes and no quad merges from the next ``clk`` cycle on.
+A transfer at the edge at which a reset closes the gates       It counts on both sides. The specification's Handshakes table gives that edge and the outcome for each port.
 A request in the first cycle after a reset ends                 It waits until ready rises, at least two cycles of its domain's clock after the reset input rises.
 =============================================================  ==============================================================

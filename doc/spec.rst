@@ -3,13 +3,16 @@ Otsego-QFM specification
 
 Otsego-QFM is the quad fragment merging unit of a GPU pixel front end. It sits between the rasterizer and the shader warp dispatcher of one graphics processing cluster. It accepts up to two 2x2 pixel quads per cycle, merges quads of one draw that land on the same screen position with disjoint sample coverage, packs up to eight merged quads into a 32-lane warp, and on each warp's completion sends one fragment record per original quad to the output merger, in API order for every sample position.
 
-The block is one flat ASAP7 layout with 16 SRAM macros, signed off at 1.0 GHz in the slow corner (SS, 0.63 V, 100 C). It is built in two revisions from one RTL: the base revision merges up to two primitives per quad (``MERGE_WAYS`` = 2) and the final drop up to three (``MERGE_WAYS`` = 3). Both revisions have the same ports, the same formats and the same outline. Ports and registers are listed in :doc:`interface`. The RTL of both revisions was frozen at commit 75a4c17. A later change to it needs a reason from a report, a review or a failing test, given in its commit message. Five such changes have been made.
+The block is one flat ASAP7 layout with 16 SRAM macros, signed off at 1.0 GHz in the slow corner (SS, 0.63 V, 100 C). It is built in two revisions from one RTL: the base revision merges up to two primitives per quad (``MERGE_WAYS`` = 2) and the final drop up to three (``MERGE_WAYS`` = 3). Both revisions have the same ports, the same formats and the same outline. Ports and registers are listed in :doc:`interface`. The RTL of both revisions was frozen at commit 75a4c17. A later change to it needs a reason from a report, a review or a failing test, given in its commit message. Eight such changes have been made.
 
 - Commit a1abbee restarts the unpack head at 0 when both resets apply, because the bench run ``reset_overlap`` failed on the frozen RTL.
 - Commit 5f06259 splits the pack stage into two register stages, because its data path took longer than the period in the routed run of commit ac559bf (see Selection and issue).
 - Commit 70de923 lets the window take a row in the cycle whose warp drains the head group, because the window took quads from the ingress FIFO below the input rate.
 - Commit 041f485 takes ``warp_ready`` in the last gate of the window's room flag, because its input path was 14 cells deep and failed setup at placement. The logic is unchanged.
 - Commits fdea052 and 26abbdb register the final drop's record choice and primitive C's write data, because those paths failed setup in the placed final drop. The base revision's logic is unchanged.
+- Commit ec5899a holds a fire back for one cycle when a close at its edge has made ready a head group entry in front of its candidates, because the bench run ``merge_stream`` lost input rate and filled the ingress FIFO (see Selection and issue).
+- Commit 53634b4 makes ``WARPS_ISSUED`` drop an event at the second ``clk`` edge of a ``COUNTER_CLEAR`` like the other counters, because the bench run ``counter_clear_edges`` failed.
+- Commit 14a499a gates every handshake output with registers and decides each transfer from the gated output, because the bench runs ``core_reset_edge`` and ``ctl_reset_edge`` showed a reset just before a ``clk`` edge taking a transfer on one side of a port only (see Handshakes and Resets).
 
 Terms
 -----
