@@ -213,3 +213,38 @@ The split of the pack stage into two register stages was reviewed from the requi
      - low
      - The specification gives the synthesis of the split (final drop 12,265.7 um2 with scan flip-flops, 1.4% more, since the slot build now covers 8 entries instead of 16) and estimates about 47.5% at placement and 49% after the clock tree. The outline is kept.
      - not covered, because neither revision has been placed with the split. The utilization figure of ``scripts/check_floorplan.tcl`` on those placements will cover it.
+
+Faults found after layout
+-------------------------
+
+These faults were found after both revisions had been laid out, by runs longer or finer than the bench's. Each fix changed the specification as well as the RTL or the flow, and each test was seen failing on the RTL or flow before the fix. The changed mechanisms have not been reviewed afresh from the requirements and the specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Both ports offered every cycle with about one quad in seven merging. A fire in the first cycle of a pressure close decided on a snapshot that still showed the head group's last entries open, took eight younger entries and left those entries in the head group, so the span reached 31 and the window refused the head row. The ports took 1,999.4 quads per 1,000 cycles and the ingress FIFO filled. The draw change close, the disable close and the closes of single entries leave the same gap.
+     - high
+     - A fire waits one cycle when a close at its edge has made ready a head group entry that the snapshot shows open with a candidate behind it (specification, Selection and issue).
+     - ``test=merge_stream`` in ``make bench-internal``, 300,000 cycles, which fails on a port rate below 2,000 per 1,000 cycles or on FIFO growth
+   * - L2
+     - An event at the second ``clk`` edge of a ``COUNTER_CLEAR`` was dropped by four counters and counted by ``WARPS_ISSUED``, which took its registered event straight into the adder.
+     - low
+     - ``WARPS_ISSUED`` masks its event in the cycle after a clear edge. The interface gives the edges.
+     - ``test=counter_clear_edges``
+   * - L3
+     - ``rst_n`` falls a few hundred ps before a ``clk`` edge while a token is presented with ``cmpl_ready`` high. The dispatcher, behind its outside delay, still samples ready high and delivers the token, while the block decided the transfer from the asynchronously gated ready and did not take it. The warp's outstanding flag never cleared and issue stopped at that warp ID. The warp port and the AXI port (a B response that never came) had the same window.
+     - high
+     - Every handshake output is gated by registers and the block decides its side of each transfer from the gated output, so a reset is taken at a clock edge on both sides. A transfer at that edge completes or is accounted for, and AXI responses outlast a control reset alone (specification, Handshakes and Resets).
+     - ``test=core_reset_edge`` and ``test=ctl_reset_edge``, whose neighbours sample the outputs half a cycle before the edge with the reset falling in between
+   * - L4
+     - The written constraints and timing models of the views gave ``axi_clk`` a source latency of zero, which replaced its path from ``clk`` through the tree, the divider and the mux, so chip-level timing saw the control clock about 200 ps early.
+     - medium
+     - Only ``clk`` gets a source latency in the views (integration notes, Views).
+     - ``make check-views``, which fails on a source latency given to another clock
