@@ -66,8 +66,10 @@ set_output_delay {*}$control_outside -max 900 $axi_outputs
 set_output_delay {*}$control_outside -min 0 $axi_outputs
 # ctl_started_q gates the AXI handshake outputs beside ctl_rst_q and changes at clk edges between axi_clk rising
 # edges. It rises only while ctl_rst_q holds those outputs low, and falls only when both resets apply, when the bus
-# master is reset as well, so no transfer depends on when its change reaches a port.
-set_false_path -from [get_cells u_clock_gen.ctl_started_q*] -to $axi_outputs
+# master is reset as well, so no transfer depends on when its change reaches a port. It is the only clk register
+# that reaches these ports. The exception names the clock, because the flow replaces the register by its scan
+# flop after reading the constraints, which would leave an exception on the cell with no startpoint.
+set_false_path -from [get_clocks clk] -to $axi_outputs
 
 # clock phase
 set_output_delay {*}$core_outside -max 500 [get_ports ctl_phase]
