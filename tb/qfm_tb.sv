@@ -336,9 +336,26 @@ module qfm_tb;
   bit prev_rst_n = 1'b0;
   bit prev_axi_rst_n = 1'b0;
   longint core_release_cycle = 0;
-  int core_release_samples = 100;
-  int axi_release_samples = 100;
+  int core_release_samples = 0;
   int divider_quiet_samples = 0;
+  longint sampled_cycle = -1;
+
+  // core port gates, which pass the transfers up to the second rising clk edge after rst_n falls
+  bit core_resetting = 1'b0;
+  bit core_cleared = 1'b1;
+  longint core_last_sample = -1;
+  bit core_last_warp_valid = 1'b0;
+  logic [7:0] core_last_warp_id = '0;
+
+  // control port gates, which pass the transfers up to the first rising axi_clk edge after axi_rst_n falls
+  bit ctl_resetting = 1'b0;
+  bit ctl_cleared = 1'b1;
+  bit ctl_both = 1'b0;
+  bit ctl_presented_checked = 1'b0;
+  longint ctl_last_sample = -1;
+  longint ctl_release_cycle = -1;
+  int ctl_release_edges = 0;
+  int master_resets = 0;
   bit prev_ctl_phase = 1'b0;
   bit prev_warp_pending = 1'b0;
   logic [607:0] prev_warp_data = '0;
@@ -356,7 +373,6 @@ module qfm_tb;
   longint divider_stops = 0;
   longint last_stop_cycle = -1;
   int divider_lag = 0;
-  bit quiet_ports = 1'b0;
 
   // control bus
   logic [31:0] shadow_control = CONTROL_DEFAULT;
@@ -376,7 +392,9 @@ module qfm_tb;
   logic [33:0] prev_r_payload = '0;
   longint last_write_edge = -1;
   longint last_read_edge = -1;
-  bit responses_kept = 1'b0;
+  bit last_write_applied = 1'b0;
+  bit edge_write_done = 1'b0;
+  bit edge_read_done = 1'b0;
   int axi_edge_parity = -1;
 
   function automatic bit chance(input int percent);
@@ -1059,6 +1077,31 @@ module qfm_tb;
   endfunction
 
   // resets as the bench models them
+  function automatic bit core_gate_open();
+    return !core_resetting || cycle <= core_last_sample;
+  endfunction
+
+  // the first sample ahead of an axi_clk rising edge after axi_rst_n falls decides the last edge that transfers
+  function automatic bit control_gate_open();
+    if (!ctl_resetting) return 1'b1;
+    if (ctl_last_sample < 0 && !ctl_phase) ctl_last_sample = cycle;
+    if (ctl_last_sample < 0 || cycle <= ctl_last_sample) return 1'b1;
+    return axi_rst_n && ctl_release_edges >= 3;
+  endfunction
+
+  function automatic bit control_last_edge(input longint edge_cycle);
+    return ctl_resetting && ctl_last_sample >= 0 && edge_cycle == ctl_last_sample + 1;
+  endfunction
+
+  function automatic bit core_outputs_high();
+    return rast0_ready || rast1_ready || cmpl_ready || warp_valid || frag_valid != 2'b00;
+  endfunction
+
+  function automatic bit control_outputs_high();
+    return axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid;
+  endfunction
+
+  // applied once the transfers at the last edge are counted
   function automatic void core_reset_event();
     expected.delete();
     latency_armed = 1'b0;
@@ -1075,8 +1118,24 @@ module qfm_tb;
     sample_last.delete();
     next_sequence = 16'd0;
     entries_issued = 0;
-    warp_id_skip_allowed = 1'b1;
     for (int c = 0; c < COUNTERS; c++) counter_model[c] = '0;
+
+    // a warp presented at the last edge is transferred or withdrawn, and either way spends its ID; with none presented,
+    // a warp issued at that edge spends the next ID unseen
+    if (core_last_warp_valid) begin
+      next_warp_id = core_last_warp_id + 8'd1;
+      warp_id_skip_allowed = 1'b0;
+    end else begin
+      warp_id_skip_allowed = 1'b1;
+    end
+  endfunction
+
+  function automatic void clear_responses();
+    writes_outstanding = 0;
+    reads_outstanding = 0;
+    axi_prev_valid = 1'b0;
+    prev_b_pending = 1'b0;
+    prev_r_pending = 1'b0;
   endfunction
 
   function automatic void both_reset_event();
@@ -1087,46 +1146,78 @@ module qfm_tb;
     token_pool.delete();
     held_tokens.delete();
     token_presented = 1'b0;
+    if (ctl_resetting) ctl_both = 1'b1;
+    if (ctl_cleared) clear_responses();
   endfunction
 
+  // a waiting response, and one that answers a request taken at the last edge, outlast a control reset alone
   function automatic void control_reset_event();
-    last_setting_change = cycle;
     shadow_control = CONTROL_DEFAULT;
     shadow_timeout = FLUSH_TIMEOUT_DEFAULT;
-    if (!responses_kept) begin
-      writes_outstanding = 0;
-      reads_outstanding = 0;
-    end
+    if (ctl_both) clear_responses();
   endfunction
 
+  always @(negedge rst_n) begin
+    core_resetting = 1'b1;
+    core_cleared = 1'b0;
+    core_last_sample = cycle + 1;
+    core_release_samples = 0;
+    if (!axi_synchronized()) begin
+      both_pending = 1'b1;
+      master_resets++;
+    end
+  end
+
+  always @(negedge axi_rst_n) begin
+    ctl_resetting = 1'b1;
+    ctl_cleared = 1'b0;
+    ctl_both = 1'b0;
+    ctl_presented_checked = 1'b0;
+    ctl_release_cycle = -1;
+    ctl_release_edges = 0;
+    last_setting_change = cycle;
+
+    // when the sample ahead of the next axi_clk edge has passed, that edge is the last one that transfers
+    ctl_last_sample = (!started || (sampled_cycle == cycle && !ctl_phase)) ? cycle : -1;
+    if (!core_synchronized()) begin
+      both_pending = 1'b1;
+      master_resets++;
+    end
+  end
+
+  always @(posedge axi_rst_n) begin
+    ctl_release_cycle = cycle;
+    ctl_release_edges = 0;
+  end
+
   function automatic void check_resets();
-    if (!rst_n && prev_rst_n) core_reset_event();
-    if (both_pending) begin
+    if (core_resetting && !core_cleared && cycle > core_last_sample) begin
+      core_cleared = 1'b1;
+      core_reset_event();
+    end
+    if (both_pending && core_cleared) begin
       both_pending = 1'b0;
       both_resets++;
       both_reset_event();
     end
-    if (!axi_rst_n && prev_axi_rst_n) control_reset_event();
     if (axi_rst_n && !prev_axi_rst_n) last_setting_change = cycle;
-    if (rst_n && !prev_rst_n) begin
-      core_release_cycle = cycle;
-      core_release_samples = 0;
+    if (rst_n && !prev_rst_n) core_release_cycle = cycle;
+
+    if (core_resetting && cycle == core_last_sample) begin
+      core_last_warp_valid = warp_valid;
+      core_last_warp_id = warp_id(warp_data);
     end
-    if (!rst_n) begin
-      if (rast0_ready || rast1_ready || cmpl_ready || warp_valid || frag_valid != 2'b00) begin
-        fail("core port handshake output high while rst_n is low");
+
+    // from the last edge until two clk cycles after the release no core port may transfer
+    if (core_resetting && cycle > core_last_sample) begin
+      if (core_outputs_high()) begin
+        fail(rst_n ? "core port handshake output high within two cycles of the rst_n release"
+                   : "core port handshake output high after the second rising clk edge after rst_n fell");
       end
-    end else if (core_release_samples < 2) begin
-      if (rast0_ready || rast1_ready || cmpl_ready) fail("core ready high within two cycles of the rst_n release");
-      core_release_samples++;
-    end
-    if (!axi_rst_n) begin
-      if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid) begin
-        fail("control port handshake output high while axi_rst_n is low");
+      if (rst_n) begin
+        core_release_samples++;
+        if (core_release_samples >= 2) core_resetting = 1'b0;
       end
-      axi_release_samples = 0;
-      axi_mid_valid = 1'b0;
-      axi_prev_valid = 1'b0;
     end
   endfunction
 
@@ -1136,10 +1227,46 @@ module qfm_tb;
             axi_rvalid ? {axi_rdata, axi_rresp} : 34'd0};
   endfunction
 
+  // the gates close after the last edge and open again at the third rising axi_clk edge after the release, where a
+  // kept response is presented; the readies follow one axi_clk cycle later
+  function automatic bit check_control_gate();
+    if (ctl_resetting && axi_rst_n && ctl_phase && cycle > ctl_release_cycle) ctl_release_edges++;
+    if (!control_gate_open()) begin
+      if (!ctl_cleared) begin
+        ctl_cleared = 1'b1;
+        control_reset_event();
+      end
+      axi_mid_valid = 1'b0;
+      if (control_outputs_high()) begin
+        fail(axi_rst_n ? "control port handshake output high before the third rising axi_clk edge after axi_rst_n rose"
+                       : "control port handshake output high after the first rising axi_clk edge after axi_rst_n fell");
+      end
+      return 1'b0;
+    end
+    if (ctl_resetting && ctl_last_sample >= 0 && cycle > ctl_last_sample) begin
+      if (!ctl_presented_checked) begin
+        ctl_presented_checked = 1'b1;
+        if (axi_bvalid != (writes_outstanding > 0)) begin
+          fail($sformatf("B response valid %0d at the third rising axi_clk edge after axi_rst_n rose, with %0d writes waiting for it",
+                         axi_bvalid, writes_outstanding));
+        end
+        if (axi_rvalid != (reads_outstanding > 0)) begin
+          fail($sformatf("R response valid %0d at the third rising axi_clk edge after axi_rst_n rose, with %0d reads waiting for it",
+                         axi_rvalid, reads_outstanding));
+        end
+      end
+      if (ctl_release_edges < 4 && (axi_awready || axi_wready || axi_arready)) begin
+        fail("control ready high before the fourth rising axi_clk edge after axi_rst_n rose");
+      end
+      if (ctl_release_edges >= 4) ctl_resetting = 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   function automatic void check_control_port();
     bit write_taken;
     bit read_taken;
-    if (!axi_rst_n) return;
+    if (!check_control_gate()) return;
     if (ctl_phase == 1'b1) begin
       axi_mid_outputs = axi_outputs();
       axi_mid_valid = 1'b1;
@@ -1152,10 +1279,6 @@ module qfm_tb;
                      axi_outputs()));
     end
     axi_mid_valid = 1'b0;
-    if (axi_release_samples < 2) begin
-      if (axi_awready || axi_wready || axi_arready) fail("control ready high within two axi_clk cycles of the reset release");
-      axi_release_samples++;
-    end
     write_taken = axi_awvalid && axi_awready;
     if (write_taken != (axi_wvalid && axi_wready)) fail("write address and write data not taken together");
     if (write_taken && axi_bvalid && !axi_bready) fail("write taken while a B response is waiting");
@@ -1178,9 +1301,10 @@ module qfm_tb;
     axi_prev_valid = 1'b1;
   endfunction
 
+  // a valid holds until its transfer or until the gate of its domain closes
   function automatic void check_held_outputs();
     bit core_quiet;
-    core_quiet = rst_n && prev_rst_n;
+    core_quiet = core_gate_open();
     if (core_quiet && prev_warp_pending) begin
       if (!warp_valid || warp_data != prev_warp_data) fail("warp_valid or warp_data changed before warp_ready");
     end
@@ -1211,6 +1335,8 @@ module qfm_tb;
   endfunction
 
   function automatic void sample_cycle();
+    bit core_open;
+    sampled_cycle = cycle;
     if (!started) begin
       prev_rst_n = rst_n;
       prev_axi_rst_n = axi_rst_n;
@@ -1232,10 +1358,11 @@ module qfm_tb;
     if (rast0_ready !== rast1_ready) fail("rast0_ready and rast1_ready differ");
     if (frag_valid == 2'b10) fail("frag_valid[1] without frag_valid[0]");
     check_held_outputs();
-    rast_transfer = rst_n && rast0_ready && (rast0_valid || rast1_valid);
-    warp_transfer = rst_n && warp_valid && warp_ready;
-    cmpl_transfer = rst_n && cmpl_valid && cmpl_ready;
-    frag_transfer = rst_n && frag_valid[0] && frag_ready;
+    core_open = core_gate_open();
+    rast_transfer = core_open && rast0_ready && (rast0_valid || rast1_valid);
+    warp_transfer = core_open && warp_valid && warp_ready;
+    cmpl_transfer = core_open && cmpl_valid && cmpl_ready;
+    frag_transfer = core_open && frag_valid[0] && frag_ready;
     if (rast_transfer) accept_row();
     if (probe_built && rst_n && probe_row_take) begin
       rows_taken++;
@@ -1325,15 +1452,6 @@ module qfm_tb;
       if (frag_ready_percent < 100 && chance(1)) frag_stall_left = $urandom_range(40, 10);
     end
     drive_tokens();
-
-    // a reset that falls after the sample point would stop transfers that the sample has already counted
-    if (quiet_ports) begin
-      rast0_valid = 1'b0;
-      rast1_valid = 1'b0;
-      warp_ready = 1'b0;
-      frag_ready = 1'b0;
-      cmpl_valid = 1'b0;
-    end
   endfunction
 
   // reset synchronizer model
@@ -1352,11 +1470,6 @@ module qfm_tb;
     if (!axi_rst_n) axi_release_edges = 0;
     else if (axi_release_edges < 2) axi_release_edges++;
   end
-
-  // pairs that count as both
-  always @(negedge rst_n) if (!axi_synchronized()) both_pending = 1'b1;
-
-  always @(negedge axi_rst_n) if (!core_synchronized()) both_pending = 1'b1;
 
   always @(negedge clk) sample_cycle();
 
@@ -1411,15 +1524,16 @@ module qfm_tb;
   endtask
 
   // control bus master, driving just after axi_clk rising edges
-  task automatic axi_sample_point(output bit in_reset);
+  // a control reset alone leaves the master waiting until the gates open again, while both resets reset it as well
+  task automatic axi_sample_point(input int generation, output bit aborted);
     forever begin
       @(negedge clk);
-      if (!axi_rst_n) begin
-        in_reset = 1'b1;
+      if (master_resets != generation) begin
+        aborted = 1'b1;
         return;
       end
-      if (ctl_phase == 1'b0) begin
-        in_reset = 1'b0;
+      if (ctl_phase == 1'b0 && control_gate_open()) begin
+        aborted = 1'b0;
         return;
       end
     end
@@ -1437,8 +1551,8 @@ module qfm_tb;
   endtask
 
   task automatic axi_align();
-    bit in_reset;
-    axi_sample_point(in_reset);
+    bit aborted;
+    axi_sample_point(master_resets, aborted);
     @(posedge clk);
     #(drive_delay);
   endtask
@@ -1472,10 +1586,13 @@ module qfm_tb;
 
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                            output bit completed, input bit immediate = 1'b0);
-    bit in_reset;
+    bit aborted;
     bit taken;
+    int generation;
     logic [1:0] response;
     completed = 1'b0;
+    aborted = 1'b0;
+    generation = master_resets;
     if (write_busy) fail("bench started two writes at once");
     write_busy = 1'b1;
     if (!immediate) axi_align();
@@ -1486,8 +1603,8 @@ module qfm_tb;
     axi_wstrb = strobe;
     taken = 1'b0;
     while (!taken) begin
-      axi_sample_point(in_reset);
-      if (in_reset) break;
+      axi_sample_point(generation, aborted);
+      if (aborted) break;
       taken = axi_awready && axi_wready;
       @(posedge clk);
       if (taken) last_write_edge = cycle;
@@ -1498,15 +1615,18 @@ module qfm_tb;
     axi_awaddr = 12'($urandom());
     axi_wdata = $urandom();
     axi_wstrb = 4'($urandom());
-    if (in_reset) begin
+    if (aborted) begin
       write_busy = 1'b0;
       return;
     end
-    apply_write(address, data, strobe);
+
+    // a write taken at the last edge of a control reset is answered after it and changes nothing
+    last_write_applied = !control_last_edge(last_write_edge);
+    if (last_write_applied) apply_write(address, data, strobe);
     forever begin
       axi_bready = chance(bready_percent);
-      axi_sample_point(in_reset);
-      if (in_reset) break;
+      axi_sample_point(generation, aborted);
+      if (aborted) break;
       if (axi_bvalid && axi_bready) begin
         response = axi_bresp;
         completed = 1'b1;
@@ -1524,12 +1644,15 @@ module qfm_tb;
 
   task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output bit completed,
                           input bit immediate = 1'b0);
-    bit in_reset;
+    bit aborted;
     bit taken;
     bit checkable;
+    int generation;
     logic [31:0] want;
     logic [1:0] response;
     completed = 1'b0;
+    aborted = 1'b0;
+    generation = master_resets;
     data = '0;
     want = '0;
     checkable = 1'b0;
@@ -1540,8 +1663,8 @@ module qfm_tb;
     axi_araddr = address;
     taken = 1'b0;
     while (!taken) begin
-      axi_sample_point(in_reset);
-      if (in_reset) break;
+      axi_sample_point(generation, aborted);
+      if (aborted) break;
       taken = axi_arready;
       if (taken) checkable = expected_read(address, want);
       @(posedge clk);
@@ -1550,14 +1673,14 @@ module qfm_tb;
     end
     axi_arvalid = 1'b0;
     axi_araddr = 12'($urandom());
-    if (in_reset) begin
+    if (aborted) begin
       read_busy = 1'b0;
       return;
     end
     forever begin
       axi_rready = chance(rready_percent);
-      axi_sample_point(in_reset);
-      if (in_reset) break;
+      axi_sample_point(generation, aborted);
+      if (aborted) break;
       if (axi_rvalid && axi_rready) begin
         data = axi_rdata;
         response = axi_rresp;
@@ -1995,7 +2118,8 @@ module qfm_tb;
     merge_off_mode = 1'b0;
     set_exact(1'b0, 0, 1'b0);
 
-    // control reset in mid-traffic with a read waiting for rready
+    // control reset in mid-traffic with a read and a write response waiting for rready and bready, which the master
+    // takes after the reset
     warp_ready_percent = 80;
     frag_ready_percent = 80;
     discard_percent = 20;
@@ -2007,20 +2131,22 @@ module qfm_tb;
       begin
         bit read_done;
         axi_read(ADDR_CONTROL, value, read_done);
-        if (read_done) fail("read completed across a control reset with rready low");
+        if (!read_done) fail("R response waiting through a control reset did not complete after it");
       end
       begin
         bit write_done;
         axi_write(ADDR_FLUSH_TIMEOUT, 32'h77, 4'hf, write_done);
-        if (write_done) fail("write completed across a control reset with bready low");
+        if (!write_done) fail("B response waiting through a control reset did not complete after it");
       end
       begin
         wait_cycles(20);
+        if (!(axi_bvalid && axi_rvalid)) fail("B and R responses not both waiting ahead of the control reset");
         pulse_reset(1'b0, 1'b1, 10);
+        wait_cycles(12);
+        rready_percent = 100;
+        bready_percent = 100;
       end
     join
-    rready_percent = 100;
-    bready_percent = 100;
     stop_stream();
     wait_idle(4000, "traffic through the control reset");
 
@@ -2061,16 +2187,35 @@ module qfm_tb;
     if (value != 32'h20) fail($sformatf("FLUSH_TIMEOUT after the first write reads %08x", value));
     check_counters("after the control reset");
 
-    // both resets in mid-traffic, requests in the first cycle after
+    // both resets in mid-traffic with a B and an R response waiting, which both resets clear along with the master's
+    // requests, then requests in the first cycle after
     warp_ready_percent = 90;
     start_stream(1);
     wait_cycles(800);
     token_auto = 1'b0;
-    wait_cycles(40);
-    @(posedge clk);
-    #(drive_delay);
-    rst_n = 1'b0;
-    axi_rst_n = 1'b0;
+    rready_percent = 0;
+    bready_percent = 0;
+    fork
+      begin
+        bit read_done;
+        logic [31:0] cleared;
+        axi_read(ADDR_CONTROL, cleared, read_done);
+        if (read_done) fail("read completed across both resets");
+      end
+      begin
+        bit write_done;
+        axi_write(ADDR_FLUSH_TIMEOUT, 32'h55, 4'hf, write_done);
+        if (write_done) fail("write completed across both resets");
+      end
+      begin
+        wait_cycles(40);
+        if (!(axi_bvalid && axi_rvalid)) fail("B and R responses not both waiting ahead of both resets");
+        rst_n = 1'b0;
+        axi_rst_n = 1'b0;
+      end
+    join
+    rready_percent = 100;
+    bready_percent = 100;
     wait_cycles(12);
     token_auto = 1'b1;
     align_phase();
@@ -2088,6 +2233,12 @@ module qfm_tb;
     stop_stream();
     wait_idle(4000, "after both resets");
     check_counters("after both resets");
+  endtask
+
+  task automatic wait_control_closed();
+    do @(negedge clk); while (!(ctl_last_sample >= 0 && cycle > ctl_last_sample));
+    @(posedge clk);
+    #(drive_delay);
   endtask
 
   // control resets while the core streams, with a write and a read waiting through each
@@ -2110,6 +2261,9 @@ module qfm_tb;
       @(posedge clk);
       #(drive_delay);
       axi_rst_n = 1'b0;
+
+      // the requests rise once the last axi_clk edge that transfers has passed
+      wait_control_closed();
       axi_awvalid = 1'b1;
       axi_awaddr = ADDR_FLUSH_TIMEOUT;
       axi_wvalid = 1'b1;
@@ -2196,8 +2350,8 @@ module qfm_tb;
     axi_awvalid = 1'b1;
     axi_awaddr = ADDR_CONTROL;
     for (int i = 0; i < 4; i++) begin
-      bit in_reset;
-      axi_sample_point(in_reset);
+      bit aborted;
+      axi_sample_point(master_resets, aborted);
       if (axi_awready) fail("write address taken without write data");
       @(posedge clk);
       #(drive_delay);
@@ -3032,7 +3186,6 @@ module qfm_tb;
     @(posedge clk);
     #(drive_delay);
     set_reset(core_first, 1'b1);
-    quiet_ports = offset - offset_cycles >= 0.5;
     both_before = both_resets;
     held_before = held_edges;
     stops_before = divider_stops;
@@ -3045,7 +3198,6 @@ module qfm_tb;
     late = held_tokens;
     id_at_reset = next_warp_id;
     reset_warps = warps_total;
-    quiet_ports = 1'b0;
     wait_cycles(12);
     set_reset(!core_first, 1'b1);
     wait_cycles(4);
@@ -3363,7 +3515,9 @@ module qfm_tb;
     else axi_rst_n = 1'b0;
   endtask
 
-  task automatic run_core_reset_edge();
+  // the token, the waiting warp and the records transfer at the first (late = 0) or the second (late = 1) rising clk edge
+  // after rst_n falls
+  task automatic core_edge_trial(input bit late);
     token_t edge_token;
     token_t warp_token;
     bit warp_token_held;
@@ -3404,19 +3558,20 @@ module qfm_tb;
     frag_stall_left = 0;
     frag_ready_percent = 100;
     start = cycle;
+    if (late) reset_after_sample(1'b1);
     do begin
       @(negedge clk);
-      if (cycle - start > 20) fail($sformatf("token of warp %0d not taken", edge_token.id));
+      if (cycle - start > (late ? 1 : 20)) fail($sformatf("token of warp %0d not taken", edge_token.id));
     end while (!(cmpl_valid && cmpl_ready));
     warp_at_edge = warp_valid && warp_ready;
     edge_warp = warp_id(warp_data);
     rows_at_edge = (rast0_ready && rast0_valid ? 1 : 0) + (rast1_ready && rast1_valid ? 1 : 0);
     records_at_edge = frag_ready ? $countones(frag_valid) : 0;
-    reset_after_sample(1'b1);
+    if (!late) reset_after_sample(1'b1);
     reset_edge = cycle + 1;
-    $display("core_reset_edge: rst_n falls %.0f ps ahead of clk edge %0d, at which the bench took the token of warp %0d, %s, %0d quads and %0d records",
-             1000.0 * RESET_LEAD_NS, reset_edge, edge_token.id, warp_at_edge ? $sformatf("warp %0d", edge_warp) : "no warp",
-             rows_at_edge, records_at_edge);
+    $display("core_reset_edge: rst_n falls %.0f ps ahead of clk edge %0d, and at clk edge %0d the bench took the token of warp %0d, %s, %0d quads and %0d records",
+             1000.0 * RESET_LEAD_NS, reset_edge - late, reset_edge, edge_token.id,
+             warp_at_edge ? $sformatf("warp %0d", edge_warp) : "no warp", rows_at_edge, records_at_edge);
     wait_cycles(12);
     rst_n = 1'b1;
 
@@ -3459,16 +3614,123 @@ module qfm_tb;
     check_counters("core reset at the edge");
   endtask
 
-  task automatic run_ctl_reset_edge();
+  // in a steady stream the output register loads a warp at the edge before its transfer, so with rst_n falling in the
+  // cycle after a transfer the next warp can be issued at the last edge unseen, spending its ID
+  task automatic core_unseen_warp_trial();
+    longint start;
+    longint reset_warps;
+    longint quiet_from;
+    logic [7:0] id_before;
+    logic [7:0] first_id;
+    bit first_seen;
+    far_ends_ready();
+    warp_long_stalls = 1'b0;
+    start_stream(0);
+    wait_cycles(1500);
+    start = cycle;
+    do begin
+      @(negedge clk);
+      if (cycle - start > 400) fail("no warp transfer in a steady stream");
+    end while (!(warp_valid && warp_ready));
+    wait_sample_in(cycle + 2, "core reset after a warp transfer");
+    if (warp_valid) fail("warp presented one cycle after the previous transfer");
+    reset_after_sample(1'b1);
+    id_before = next_warp_id;
+    wait_cycles(12);
+    rst_n = 1'b1;
+    reset_warps = warps_total;
+    first_seen = 1'b0;
+    first_id = '0;
+    start = cycle;
+    quiet_from = cycle;
+    while (warps_total - reset_warps < 300) begin
+      @(posedge clk);
+      if (!first_seen && warps_total != reset_warps) begin
+        first_seen = 1'b1;
+        first_id = next_warp_id - 8'd1;
+      end
+      if (last_warp_total_cycle > quiet_from) quiet_from = last_warp_total_cycle;
+      if (cycle - quiet_from > 400) begin
+        fail($sformatf("issue stopped at warp ID %0d, %0d warps after a core reset in the cycle after a warp transfer (300 needed)",
+                       next_warp_id, warps_total - reset_warps));
+      end
+      if (cycle - start > 12000) fail($sformatf("only %0d warps in 12000 cycles after the core reset", warps_total - reset_warps));
+    end
+    #(drive_delay);
+    $display("core_reset_edge: rst_n falls in the cycle after a warp transfer, the first warp after the reset has ID %0d, %s",
+             first_id, first_id == id_before ? "no warp issued at the last edge" : "one warp issued at the last edge unseen");
+    stop_stream();
+    wait_idle(6000, "core reset after a warp transfer");
+    check_counters("core reset after a warp transfer");
+  endtask
+
+  task automatic run_core_reset_edge();
+    core_edge_trial(1'b0);
+    core_edge_trial(1'b1);
+    core_unseen_warp_trial();
+  endtask
+
+  // a write and a read taken at the last axi_clk edge of a control reset, whose responses the master takes after the
+  // reset; axi_rst_n falls lead_ns ahead of that edge, after the master's sample below 0.5 ns and before it above
+  task automatic control_edge_trial(input logic [11:0] write_address, input logic [31:0] write_data,
+                                    input logic [11:0] read_address, input real lead_ns);
     logic [31:0] value;
     longint axi_start;
     longint reset_edge;
     longint release_cycle;
-    bit write_done;
-    bit read_done;
-    bit b_seen;
-    bit r_seen;
-    string missing;
+    int fall_cycles;
+    fall_cycles = int'($ceil(lead_ns / period_ns + 0.5));
+    axi_start = axi_edge_from(cycle + 4);
+    reset_edge = axi_start + 4;
+    edge_write_done = 1'b0;
+    edge_read_done = 1'b0;
+    fork
+      begin
+        start_at_axi_edge(axi_start);
+        axi_write(write_address, write_data, 4'hf, edge_write_done, 1'b1);
+      end
+      begin
+        start_at_axi_edge(axi_start + 2);
+        axi_read(read_address, value, edge_read_done, 1'b1);
+      end
+      begin
+        wait_sample_in(reset_edge - fall_cycles, "control reset at the edge");
+        if (fall_cycles > 1) begin
+          #(fall_cycles * period_ns - period_ns / 2.0 - lead_ns);
+          axi_rst_n = 1'b0;
+          wait_sample_in(reset_edge - 1, "control reset at the edge");
+        end
+        if (!(axi_awvalid && axi_awready && axi_wvalid && axi_wready && axi_arvalid && axi_arready)) begin
+          fail("write and read not both ready at the sample ahead of the reset edge");
+        end
+        if (fall_cycles == 1) begin
+          #(period_ns / 2.0 - lead_ns);
+          axi_rst_n = 1'b0;
+        end
+        wait_cycles(10);
+        axi_rst_n = 1'b1;
+        release_cycle = cycle;
+        while (!(edge_write_done && edge_read_done)) begin
+          @(posedge clk);
+          if (cycle - release_cycle > 200) begin
+            fail($sformatf("%s%s%s 200 cycles after the control reset ended, for the write to %03x and the read of %03x that the master saw taken at clk edge %0d, %.0f ps after axi_rst_n fell",
+                           edge_write_done ? "" : "no B response", edge_write_done || edge_read_done ? "" : " and ",
+                           edge_read_done ? "" : "no R response", write_address, read_address, reset_edge, 1000.0 * lead_ns));
+          end
+        end
+      end
+    join
+    if (last_write_edge != reset_edge || last_read_edge != reset_edge) begin
+      fail($sformatf("write taken at clk edge %0d and read at %0d, %0d planned", last_write_edge, last_read_edge, reset_edge));
+    end
+    if (last_write_applied) fail("the bench applied a write taken at the last edge of a control reset");
+    $display("ctl_reset_edge: axi_rst_n falls %.0f ps ahead of clk edge %0d, at which the master saw a write to %03x and a read of %03x taken, read returns %08x",
+             1000.0 * lead_ns, reset_edge, write_address, read_address, value);
+    wait_cycles(20);
+  endtask
+
+  task automatic run_ctl_reset_edge();
+    logic [31:0] value;
 
     // core traffic throughout
     warp_ready_percent = 90;
@@ -3477,77 +3739,22 @@ module qfm_tb;
     start_stream(1);
     wait_cycles(400);
     find_axi_parity();
-    responses_kept = 1'b1;
 
-    // a write and a read taken at one axi_clk edge, after which the master waits for both responses through the reset
-    axi_start = axi_edge_from(cycle + 4);
-    reset_edge = axi_start + 4;
-    fork
-      begin
-        start_at_axi_edge(axi_start);
-        axi_write(ADDR_FLUSH_TIMEOUT, FLUSH_TIMEOUT_DEFAULT, 4'hf, write_done, 1'b1);
-      end
-      begin
-        start_at_axi_edge(axi_start + 2);
-        axi_read(ADDR_ID, value, read_done, 1'b1);
-      end
-      begin
-        wait_sample_in(reset_edge - 1, "control reset at the edge");
-        if (!(axi_awvalid && axi_awready && axi_wvalid && axi_wready && axi_arvalid && axi_arready)) begin
-          fail("write and read not both ready at the sample ahead of the reset edge");
-        end
-        reset_after_sample(1'b0);
-      end
-    join
-    if (last_write_edge != reset_edge || last_read_edge != reset_edge) begin
-      fail($sformatf("write taken at clk edge %0d and read at %0d, %0d planned", last_write_edge, last_read_edge, reset_edge));
-    end
-    $display("ctl_reset_edge: axi_rst_n falls %.0f ps ahead of clk edge %0d, at which the master saw a write and a read taken",
-             1000.0 * RESET_LEAD_NS, reset_edge);
-
-    release_cycle = -1;
-    b_seen = 1'b0;
-    r_seen = 1'b0;
-    fork
-      begin
-        wait_cycles(10);
-        axi_rst_n = 1'b1;
-        release_cycle = cycle;
-      end
-      begin
-        bit in_reset;
-        axi_bready = 1'b1;
-        axi_rready = 1'b1;
-        forever begin
-          axi_sample_point(in_reset);
-          if (!in_reset && axi_bvalid && !b_seen) begin
-            b_seen = 1'b1;
-            if (axi_bresp != RESP_OKAY) fail($sformatf("write at the reset edge answered %02b", axi_bresp));
-          end
-          if (!in_reset && axi_rvalid && !r_seen) begin
-            r_seen = 1'b1;
-            if (axi_rresp != RESP_OKAY) fail($sformatf("read at the reset edge answered %02b", axi_rresp));
-            if (axi_rdata != id_value(merge_ways, window_depth)) fail($sformatf("read of ID at the reset edge returned %08x", axi_rdata));
-          end
-          if ((b_seen && r_seen) || (release_cycle >= 0 && cycle - release_cycle > 200)) break;
-          @(posedge clk);
-        end
-        @(posedge clk);
-        #(drive_delay);
-        axi_bready = 1'b0;
-        axi_rready = 1'b0;
-      end
-    join
-    missing = "";
-    if (!b_seen) missing = "no B response";
-    if (!r_seen) missing = {missing, missing == "" ? "no R response" : " and no R response"};
-    if (missing != "") begin
-      fail($sformatf("%s 200 cycles after the control reset ended, for the write and the read that the master saw taken at clk edge %0d, %.0f ps after axi_rst_n fell",
-                     missing, reset_edge, 1000.0 * RESET_LEAD_NS));
-    end
-    responses_kept = 1'b0;
+    // the read returns the value at the reset edge, and after the reset every setting is at its default and no counter
+    // was cleared
+    set_timeout(35);
+    control_edge_trial(ADDR_FLUSH_TIMEOUT, 32'h11, ADDR_FLUSH_TIMEOUT, RESET_LEAD_NS);
     read_register(ADDR_FLUSH_TIMEOUT, value);
     if (value != FLUSH_TIMEOUT_DEFAULT) fail($sformatf("FLUSH_TIMEOUT reads %08x after the control reset", value));
+    set_timeout(36);
+    control_edge_trial(ADDR_FLUSH_TIMEOUT, 32'h12, ADDR_FLUSH_TIMEOUT, 0.75);
+    read_register(ADDR_FLUSH_TIMEOUT, value);
+    if (value != FLUSH_TIMEOUT_DEFAULT) fail($sformatf("FLUSH_TIMEOUT reads %08x after the control reset", value));
+    control_edge_trial(ADDR_CONTROL, 32'h0, ADDR_CONTROL, 1.75);
+    read_register(ADDR_CONTROL, value);
+    if (value != CONTROL_DEFAULT) fail($sformatf("CONTROL reads %08x after the control reset", value));
+    control_edge_trial(ADDR_COUNTER_CLEAR, 32'h1f, ADDR_ID, RESET_LEAD_NS);
+    control_edge_trial(ADDR_COUNTER_CLEAR, 32'h1f, ADDR_ID, 0.75);
     stop_stream();
     wait_idle(4000, "control reset at the edge");
     check_counters("control reset at the edge");
