@@ -313,12 +313,14 @@ Every entry that leaves in a warp is checked against the merge rules of the Wind
 
 The selector is checked from an idle window, whose tail the bench knows from the entries that have left in warps. ``test=timeout`` fills the oldest 16 entries with ready entries among open ones, for every number of ready entries in each of the two groups, some of them closed by the merge that brings them to ``MERGE_WAYS`` primitives. With eight or more ready, the first warp must take exactly eight entries and leave within 20 cycles of the quad that completed the eighth. With fewer, no warp may leave within ``FLUSH_TIMEOUT`` cycles of the first quad. Every window slot must once hold an entry closed by its last merge among exactly eight ready ones.
 
-The same bench built with ``QFM_TB_INTERNAL`` also reads signals inside the design: the row take between the ingress and the window (``row_take`` with ``head_quad_valid``), the ingress FIFO count (``u_ingress.fifo_count_q``), the issue write and record read request at the scatter store (``ram_write``, ``read_request``), and the selector's fire (``u_select.fire``). With them it decides the age of every entry exactly, measures the rate at which the window takes quads, and finds the tokens whose record read meets an issue write. The gate-level and mutant runs of the sign-off see a flat netlist, so this build stays out of the sign-off configuration and runs as ``make bench-internal`` (``REV=final`` for the final drop), with the workload and ``test=token_write``. Its figures are printed in its logs and are not sign-off figures. The design's bench holds twelve runs, the most that the sign-off takes, so ``test=ctl_reset_traffic``, which needs no internal signal, runs as an extra bench of each configuration and counts for coverage and mutants.
+The same bench built with ``QFM_TB_INTERNAL`` also reads signals inside the design: the row take between the ingress and the window (``row_take`` with ``head_quad_valid``), the ingress FIFO count (``u_ingress.fifo_count_q``), the issue write and record read request at the scatter store (``ram_write``, ``read_request``), and the selector's fire (``u_select.fire``). With them it decides the age of every entry exactly, measures the rate at which the window takes quads, and finds the tokens whose record read meets an issue write. The gate-level and mutant runs of the sign-off see a flat netlist, so this build stays out of the sign-off configuration and runs as ``make bench-internal`` (``REV=final`` for the final drop), with the workload and ``test=token_write``. Its figures are printed in its logs and are not sign-off figures. The design's bench holds twelve runs, the most that the sign-off takes, so ``test=ctl_reset_traffic``, ``test=counter_clear_edges``, ``test=core_reset_edge`` and ``test=ctl_reset_edge``, which need no internal signal, run as an extra bench of each configuration and count for coverage and mutants.
 
 ==============================================  =========================================  ========================
 Check                                           Limit                                      Run
 ==============================================  =========================================  ========================
 quads taken by the window per 1,000 cycles      the input rate above                       ``make bench-internal``
+quads accepted on a merging stream per 1,000   the input rate above                       ``test=merge_stream``
+ingress FIFO growth on that stream              at most 2 rows                             ``test=merge_stream``
 ingress FIFO growth over the same span          at most 2 rows                             ``make bench-internal``
 quads merged in the workload                    at least 15% (base), 17% (final drop)      ``test=workload``
 oldest-warp tokens that meet an issue write     at least 100                               ``test=token_write``
@@ -331,7 +333,11 @@ The merge rate floor lies one point under the rates of the current RTL (16% for 
 
 ``test=token_write`` holds every token, and sends the oldest warp's token while the unpack is idle, in the cycle after a fire, so that its record read falls in the cycle of that warp's issue write. The spacing of issue writes varies from 4 to 11 cycles under full input, so a token timed from the last write would often miss. A token counts when its record read and an issue write fall in the cycle after its transfer, so that the read waits behind the write.
 
-``test=ctl_reset_traffic`` resets the control domain alone four times while the core streams, with a write and a read of ``FLUSH_TIMEOUT`` standing through each reset. The control port must accept neither while ``axi_rst_n`` is low, the read in the first ``axi_clk`` cycle after the release must return the default, the write must land, and every record and counter must match the bench's model.
+``test=merge_stream`` runs in ``make bench-internal``. Both ports are offered a quad in every cycle for 300,000 cycles, all of draw 7 with the default settings. Quad n lies at quad x = (n/4 + r) mod 8192, with r drawn from 0 to 23, and quad y = n/32768, so the positions form a band that moves on and about one quad in five merges. The dispatcher and the output merger are always ready, and each warp's token returns 40 cycles after its transfer. The run fails when the ports take fewer than 2,000 quads per 1,000 cycles after the first 1,000 cycles, or when the ingress FIFO grows by more than 2 rows over that span. A stream this long fills the FIFO when the window loses one row in a thousand.
+
+``test=ctl_reset_traffic`` resets the control domain alone four times while the core streams, with a write and a read of ``FLUSH_TIMEOUT`` raised just after the edge at which each reset closes the AXI gates. The control port must take neither until the release, the read in the first ``axi_clk`` cycle after the release must return the default, the write must land, and every record and counter must match the bench's model.
+
+``test=counter_clear_edges`` places one event of each counter at every ``clk`` edge from C-4 to C+4 around a ``COUNTER_CLEAR`` write taken at the ``axi_clk`` edge C, and checks the edges given in :doc:`interface`. ``test=core_reset_edge`` and ``test=ctl_reset_edge`` let the dispatcher, the output merger and the bus master sample the block's outputs half a ``clk`` cycle before each edge, as a neighbour behind its outside delay does, and drop a reset between that sample and the edge. A token, a warp, quads and records, or an AXI write and read, are presented across the edge at which the reset closes the gates. After a core reset 300 more warps must pass, past a wrap of the warp IDs, and after a control reset every request that the master saw taken must be answered.
 
 Floorplan
 ---------
