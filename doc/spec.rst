@@ -319,7 +319,7 @@ The same bench built with ``QFM_TB_INTERNAL`` also reads signals inside the desi
 Check                                           Limit                                      Run
 ==============================================  =========================================  ========================
 quads taken by the window per 1,000 cycles      the input rate above                       ``make bench-internal``
-quads accepted on a merging stream per 1,000   the input rate above                       ``test=merge_stream``
+quads accepted on a merging stream per 1,000    the input rate above                       ``test=merge_stream``
 ingress FIFO growth on that stream              at most 2 rows                             ``test=merge_stream``
 ingress FIFO growth over the same span          at most 2 rows                             ``make bench-internal``
 quads merged in the workload                    at least 15% (base), 17% (final drop)      ``test=workload``
