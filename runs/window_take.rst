@@ -48,6 +48,8 @@ Open
 
 The residual stall of the Cause section remains. Seed 1 of the workload, which the bench and this check run, no longer meets it, but the scratch build met it once in seed 21 of the base revision and once in seeds 21, 22 and 23 of the final drop (growth 1 row, window take 1,999). Before the change those seeds grew by 3 to 7 rows in the base revision. Its cause is the selector firing on eight candidates from a snapshot that does not yet show the pressure close, and it is not changed here.
 
+Commit ec5899a removed that cause: a fire waits one cycle when a close at its edge has made ready a head group entry in front of its candidates (specification, Selection and issue). With it, ``make bench-internal`` on commit 4ab4fb2 passes both revisions, seeds 21, 22 and 23 of the workload pass in both (window take 2,000, growth 0), and ``test=merge_stream`` takes 2,000 quads per 1,000 cycles with no growth. Seed 25 of the base workload and seed 3 of the final drop's now lose one window cycle (growth 1 and 2 rows, window take 1,999). There the head group holds entries of two draws, so the warp stops at the second draw and the group cannot drain in one warp. This is another cause, which the held fires moved into these seeds, and it is open.
+
 In the same scratch build, seed 23 of the base workload fails the per-sample order check (``sample 0 at (3955,2449): quad 5056 leaves after quad 37814``). The later quad is number 70,592, whose 16-bit sequence number wrapped, and the earlier one is 37,814, so the records leave in order. The check resets a position's history only when the position's last record is at least 32,768 quads old, so a quad that covers only other samples of the position in between keeps sample 0's old sequence number, which is then compared across the wrap. Which quad did that here was not traced. The records leave in order, so this is a weakness of the order check, and the bench was not changed.
 
 ``make function NUM_CORES=3`` draws its mutants from the text of each expression, so the new and split expressions moved the draw. On e17e969 it left survivors 26 (bit 4 of the entry age, proved), 31 (``empty1_q`` stuck at 1 in ``near_merge1``, not proved) and 106 (the withdraw term of the unpack's head flag, proved), for 28 of 30 and 19 of 20. On 70de923 it leaves 1, 28, 105 and 110, for 28 of 30 and 18 of 20. Survivors 28 and 105 are the proved age and withdraw mutants. Two are new. Survivor 1 holds bit 0 of ``count_q`` at 0 in ``count_full_next`` of the window, so an entry stays open after its last merge until another close rule reaches it. That delays its warp but changes no record, and no bench run measures the delay. Survivor 110 inverts a term of the selector's ``count_sum``. Neither is answered here.
