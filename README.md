@@ -14,6 +14,8 @@ The second picture shows the routed final drop in the same outline after its ECO
 
 The block is not signed off, and release 1.0 is not declared. Neither revision has SIGNOFF PASS.
 
+Commit 4ab4fb2 changes the RTL of both revisions in three places: a fire waits one cycle for a close that its snapshot does not show, `WARPS_ISSUED` drops an event at the second `clk` edge of a `COUNTER_CLEAR` like the other counters, and every handshake output is gated by registers, with each transfer decided from the gated output. The views now give only `clk` a source latency. The bench runs `merge_stream`, `counter_clear_edges`, `core_reset_edge` and `ctl_reset_edge` fail on the RTL before and pass after (specification, Verification). The layout figures below come from runs of the RTL before these changes; new runs of both revisions are not recorded yet.
+
 The base revision's current run is that of e028047 ([Base revision with BUFx16f tree buffers](runs/base_3e92474.rst)): the tree of 3e92474 (`BUFx16f` tree buffers, global-route balance rounds that only correct), its route and the ECO round of e028047, signed off with `signoff run signoff/qfm.toml --record`. The verdict is SIGNOFF OPEN, 24 checks pass. Open under pending rows: slack (setup -29.6 ps at SS on 94 endpoints; hold -0.4 ps at FF on 3 scan inputs and -0.7 ps on 10 output ports), clocks (port skew 55.7 ps on 50 port registers, clock slew at TT on 6 pins) and ir (VDD 3.05% at the tree root, an estimate). Routing, DRC, LVS and electrical pass: the route stage reached 0 markers by itself, and the ECO round left no pin over the slew limit. The routed tree, 441.0 ps of insertion and 136.8 ps of skew at SS, is the base revision's lowest yet and still a miss.
 
 Global route ended at +23.0 ps of setup, and detailed routing took about 72 ps from the window's paths, as it took 76 ps with the flow of 4ab24b5. The run of bdd0d0f still has the base revision's best setup (-5.7 ps on 6 endpoints), with 37 slew misses on the pack's gated clock ([Clean-checkout run of commit bdd0d0f](runs/closure_bdd0d0f.rst)). The run of e028047 is not one `make signoff` from a clean checkout: its stages ran in three clones of 8804a18 and 3e92474 whose stage hashes held, as its record says.
@@ -70,9 +72,8 @@ Open:
 - Setup lost in detailed routing: about 72 ps on the window's paths in the run of e028047 and 76 ps in that of 4ab24b5, more than the 60 ps margin of the setup repair. On the one path read at both stages the data path grew 47.5 ps on cells that drive long nets while both clocks arrived earlier, so the global router's estimate of the data wires is short of the extraction.
 - Final drop, not signed off: 4 data pins over the slew limit at SS (worst 346.1 ps), which the ECO round of 4ab24b5 resized one step; setup -9.4 ps on 10 endpoints at SS, three of them behind an SLVT AND4x2 with no faster cell; clock slew at TT on 43 pins (138.7 ps); insertion 425.3 ps and skew 96.6 ps at SS. Its views and sign-off come from a clone at commit 666481a, whose flow is that of 4ab24b5, not from one `make signoff`, and on the tree of 3e92474 it has been routed and through its ECO round (0 markers, setup -33.9 ps on 16 endpoints, hold met, no slew pin in the round's sessions) but its sign-off is not recorded. Its hold-buffer share (3.94%) was counted before the cell mix counted the SRAM delay chains and the ECO round's delay cells.
 - No single clean-checkout `make signoff` of both revisions with the current flow: the base run of e028047 went through three clones whose stage hashes held.
-- `make bench-internal` seeds 21 to 23 still lose one window cycle (pending row bench_internal_seeds).
+- Workload seed 25 of the base revision and seed 3 of the final drop lose one window cycle, where the head group holds entries of two draws (pending row bench_internal_seeds); seeds 21 to 23 and `merge_stream` pass since 4ab4fb2.
 - The cell count is about 1.4 times the planned 50,000 ([Window depth from the first synthesis](runs/window_depth.rst)).
-- No bench run shows the second review's case 3 (a control reset just before a `clk` edge), since zero-delay simulation cannot.
 
 ## Using it
 
