@@ -38,7 +38,7 @@ First review
    * - 5
      - A ready flag set when a synchronous reset arrived stayed high for one more edge and accepted a transfer that the reset then dropped. The AXI outputs were unknown at power-on.
      - high
-     - Every handshake output is a flip-flop ANDed with its domain's asynchronously asserted synchronized reset.
+     - Every handshake output is a flip-flop ANDed with a gate register of its domain, which falls one edge before the control flip-flops take reset, and the block decides its side of each transfer from the gated output. A clk register cleared under both resets also holds the AXI outputs low until the control reset register is clocked.
      - ``test=core_reset``, ``test=ctl_reset``, ``test=ctl_reset_traffic``, and the four-state reset simulation ``scripts/reset_xcheck.sh``
    * - 6
      - The divider was cleared by the core reset, so a core reset alone stopped the control clock, and at power-on the core could leave reset with unknown control settings.
@@ -101,7 +101,7 @@ Second review
    * - 3
      - ``axi_rst_n`` falling alone just before a ``clk`` edge switched the core's settings asynchronously, so some window flip-flops could take "merge" and others "no merge".
      - high
-     - The settings mux is selected by a fully synchronous copy of the control reset in the ``clk`` domain, and the control registers reset from a registered copy. Only the port gates use the asynchronous assertion.
+     - The settings mux is selected by a fully synchronous copy of the control reset in the ``clk`` domain, and the control registers and the port gates take the reset from registered copies.
      - No bench run shows the case, because in a zero-delay simulation every flip-flop samples the reset at the same edge. ``test=ctl_reset`` only checks the default settings ten cycles after ``axi_rst_n`` falls, and ``test=reset_overlap`` drops ``axi_rst_n`` a quarter cycle before a ``clk`` edge but checks the resets' outcome, not the settings. The synchronous select is a property of ``qfm_clock_gen``, read from its RTL.
    * - 4
      - All 256 warp IDs in flight, core reset alone, and the first new warp takes ID 0. The old warp 0's late token then retires the new warp before it is shaded.
@@ -206,10 +206,45 @@ The split of the pack stage into two register stages was reviewed from the requi
    * - P7
      - ``rst_n`` falls in c+2 of a fire. If the issue edge advanced the warp ID and set the outstanding flag while the output valid was cleared, the flag would never clear, and issue would stop when the counter came back to that ID.
      - medium
-     - None in the RTL. The synchronizer's asynchronous output drives only the handshake gates (``core_rst_gate_n``). The control flip-flops reset from ``core_rst_q`` in ``qfm_clock_gen`` and a local copy in each unit (``reset_q``), so the counter, the output valid and the unpack's ``waiting_q`` switch at one edge, and a warp issued before it is withdrawn with its flag cleared. The specification now states what happens at the issue edge under a core reset (Resets).
+     - None in the RTL. The control flip-flops reset from ``core_rst_q`` in ``qfm_clock_gen`` and a local copy in each unit (``reset_q``), so the counter and the output valid switch at one edge, and the unpack withdraws the warp still in the output register (``warp_valid_q``) with its flag cleared. The specification now states what happens at the issue edge under a core reset (Resets).
      - ``test=core_reset`` (resets in traffic, then 260 warps through every warp ID). A reset in each cycle of a fire is not a bench run, because the bench cannot see ``fire``, and the assertion edge is not simulated at gate level. The mutant run of ``make function`` keeps one survivor in the withdrawal term of the unpack's head flag lookup.
    * - P8
      - With 800 and 1,152 scan flip-flops added at about 0.38 um2 each, the final drop would place near 48.6% and reach about 50% after the clock tree, so the 46.9% and the reason for keeping the outline were out of date.
      - low
      - The specification gives the synthesis of the split (final drop 12,265.7 um2 with scan flip-flops, 1.4% more, since the slot build now covers 8 entries instead of 16) and estimates about 47.5% at placement and 49% after the clock tree. The outline is kept.
      - not covered, because neither revision has been placed with the split. The utilization figure of ``scripts/check_floorplan.tcl`` on those placements will cover it.
+
+Faults found after layout
+-------------------------
+
+These faults were found after both revisions had been laid out, by runs longer or finer than the bench's. Each fix changed the specification as well as the RTL or the flow, and each test was seen failing on the RTL or flow before the fix. The changed mechanisms have not been reviewed afresh from the requirements and the specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Both ports offered every cycle with about one quad in seven merging. A fire in the first cycle of a pressure close decided on a snapshot that still showed the head group's last entries open, took eight younger entries and left those entries in the head group, so the span reached 31 and the window refused the head row. The ports took 1,999.4 quads per 1,000 cycles and the ingress FIFO filled. The draw change close, the disable close and the closes of single entries leave the same gap.
+     - high
+     - A fire waits one cycle when a close at its edge has made ready a head group entry that the snapshot shows open with a candidate behind it (specification, Selection and issue).
+     - ``test=merge_stream`` in ``make bench-internal``, 300,000 cycles, which fails on a port rate below 2,000 per 1,000 cycles or on FIFO growth
+   * - L2
+     - An event at the second ``clk`` edge of a ``COUNTER_CLEAR`` was dropped by four counters and counted by ``WARPS_ISSUED``, which took its registered event straight into the adder.
+     - low
+     - ``WARPS_ISSUED`` masks its event in the cycle after a clear edge. The interface gives the edges.
+     - ``test=counter_clear_edges``
+   * - L3
+     - ``rst_n`` falls a few hundred ps before a ``clk`` edge while a token is presented with ``cmpl_ready`` high. The dispatcher, behind its outside delay, still samples ready high and delivers the token, while the block decided the transfer from the asynchronously gated ready and did not take it. The warp's outstanding flag never cleared and issue stopped at that warp ID. The warp port and the AXI port (a B response that never came) had the same window.
+     - high
+     - Every handshake output is gated by registers and the block decides its side of each transfer from the gated output, so a reset is taken at a clock edge on both sides. A transfer at that edge completes or is accounted for, and AXI responses outlast a control reset alone (specification, Handshakes and Resets).
+     - ``test=core_reset_edge`` and ``test=ctl_reset_edge``, whose neighbours sample the outputs half a cycle before the edge with the reset falling in between
+   * - L4
+     - The written constraints and timing models of the views gave ``axi_clk`` a source latency of zero, which replaced its path from ``clk`` through the tree, the divider and the mux, so chip-level timing saw the control clock about 200 ps early.
+     - medium
+     - Only ``clk`` gets a source latency in the views (integration notes, Views).
+     - ``make check-views``, which fails on a source latency given to another clock

@@ -3,13 +3,16 @@ Otsego-QFM specification
 
 Otsego-QFM is the quad fragment merging unit of a GPU pixel front end. It sits between the rasterizer and the shader warp dispatcher of one graphics processing cluster. It accepts up to two 2x2 pixel quads per cycle, merges quads of one draw that land on the same screen position with disjoint sample coverage, packs up to eight merged quads into a 32-lane warp, and on each warp's completion sends one fragment record per original quad to the output merger, in API order for every sample position.
 
-The block is one flat ASAP7 layout with 16 SRAM macros, signed off at 1.0 GHz in the slow corner (SS, 0.63 V, 100 C). It is built in two revisions from one RTL: the base revision merges up to two primitives per quad (``MERGE_WAYS`` = 2) and the final drop up to three (``MERGE_WAYS`` = 3). Both revisions have the same ports, the same formats and the same outline. Ports and registers are listed in :doc:`interface`. The RTL of both revisions was frozen at commit 75a4c17. A later change to it needs a reason from a report, a review or a failing test, given in its commit message. Five such changes have been made.
+The block is one flat ASAP7 layout with 16 SRAM macros, signed off at 1.0 GHz in the slow corner (SS, 0.63 V, 100 C). It is built in two revisions from one RTL: the base revision merges up to two primitives per quad (``MERGE_WAYS`` = 2) and the final drop up to three (``MERGE_WAYS`` = 3). Both revisions have the same ports, the same formats and the same outline. Ports and registers are listed in :doc:`interface`. The RTL of both revisions was frozen at commit 75a4c17. A later change to it needs a reason from a report, a review or a failing test, given in its commit message. Eight such changes have been made.
 
 - Commit a1abbee restarts the unpack head at 0 when both resets apply, because the bench run ``reset_overlap`` failed on the frozen RTL.
 - Commit 5f06259 splits the pack stage into two register stages, because its data path took longer than the period in the routed run of commit ac559bf (see Selection and issue).
 - Commit 70de923 lets the window take a row in the cycle whose warp drains the head group, because the window took quads from the ingress FIFO below the input rate.
 - Commit 041f485 takes ``warp_ready`` in the last gate of the window's room flag, because its input path was 14 cells deep and failed setup at placement. The logic is unchanged.
 - Commits fdea052 and 26abbdb register the final drop's record choice and primitive C's write data, because those paths failed setup in the placed final drop. The base revision's logic is unchanged.
+- Commit ec5899a holds a fire back for one cycle when a close at its edge has made ready a head group entry in front of its candidates, because the bench run ``merge_stream`` lost input rate and filled the ingress FIFO (see Selection and issue).
+- Commit 53634b4 makes ``WARPS_ISSUED`` drop an event at the second ``clk`` edge of a ``COUNTER_CLEAR`` like the other counters, because the bench run ``counter_clear_edges`` failed.
+- Commit 14a499a gates every handshake output with registers and decides each transfer from the gated output, because the bench runs ``core_reset_edge`` and ``ctl_reset_edge`` showed a reset just before a ``clk`` edge taking a transfer on one side of a port only (see Handshakes and Resets).
 
 Terms
 -----
@@ -111,7 +114,7 @@ Ingress
 
 Both rasterizer ports share one ready flag, so a quad is accepted on a port when its valid and the shared ready are high at a rising edge of ``clk``. Both ports can transfer in the same cycle. Each accepted quad takes the next 16-bit sequence number, which counts from zero after a core reset and wraps. When both ports transfer in one cycle, port 0's quad is older and takes the lower number.
 
-The quads accepted in one cycle form a row of the ingress FIFO. Port 0's quad is stored in one pair of 128x64 two-port SRAMs and port 1's in the other pair, at the same address, with one valid bit per half in flip-flops. The FIFO holds 128 rows, and rows leave in the order written. The SRAM read takes one cycle and its output is registered, and a two-row prefetch buffer in front of the window delivers one row per cycle. The shared ready is a registered credit flag. It falls early enough that no accepted quad is ever lost, and it rises again as rows drain.
+The quads accepted in one cycle form a row of the ingress FIFO. Port 0's quad is stored in one pair of 128x64 two-port SRAMs and port 1's in the other pair, at the same address, with one valid bit per half in flip-flops. The FIFO holds 128 rows, and rows leave in the order written. The SRAM read takes one cycle and its output is registered, and a two-row prefetch buffer in front of the window delivers one row per cycle. The shared ready is a registered credit flag. It falls only when 128 accepted rows wait to be read from the FIFO, so no accepted quad is lost, and it rises again as rows drain.
 
 Window
 ~~~~~~
@@ -135,21 +138,22 @@ An entry closes when any of these holds. A closed entry never changes again.
 - It loses the youngest flag.
 - Its age has reached ``FLUSH_TIMEOUT``. The age is zero in the cycle after the allocation and counts up by one each cycle, saturating at 255, so an entry can take merges from the rows of at most ``FLUSH_TIMEOUT`` cycles after the one that allocated it. With ``FLUSH_TIMEOUT`` = 0 only quad 1 of the allocating row can merge into it.
 - Merging is disabled. Every open entry then closes, and while merging stays disabled every new entry closes in the cycle after its allocation, with no merge.
-- The tail has entered the last free group (pressure close). Every open entry in the two oldest groups then closes.
+- The tail has entered the last free group (pressure close). Every open entry in the two oldest groups then closes. The close acts from the cycle after the allocation that brings the tail into the last free group, so quad 1 of that row can still merge into an entry of the two oldest groups.
 - The window takes a quad whose draw differs from the draw of the quad taken before it (draw change close). Every open entry then closes before that quad is judged, so the new quad cannot merge into an entry of the old draw and the old draw's entries are ready together.
 
-The tail allocates slots in order. Occupancy is the span from the head group to the tail, holes included, because slots freed out of order are only reused once the head has passed them. The head advances past every group that holds no valid entry. A row is taken only when the span leaves room for both of its quads, or when the warp issued in the same cycle frees every valid entry of the head group. The head then advances in that cycle, and the row's quads are written into the old head group's free slots at the edge that frees the rest. The window knows this a cycle ahead from registers. While it cannot take the head row, a warp is issued in the first cycle that the spacing and the issue stage allow, and that warp takes the whole head group when every valid entry in it is ready and none is of another draw than the oldest. The pressure close keeps the two oldest groups draining, so allocation never waits on an open entry with free slots behind it.
+The tail allocates slots in order. Occupancy is the span from the head group to the tail, holes included, because slots freed out of order are only reused once the head has passed them. The head advances past every group that holds no valid entry. A row is taken only when the span leaves room for both of its quads, or when the warp issued in the same cycle frees every valid entry of the head group. The head then advances in that cycle, and the row's quads are written into the old head group's free slots at the edge that frees the rest. The window knows this a cycle ahead from registers. While it cannot take the head row, a warp is issued in the first cycle that the spacing and the issue stage allow, and that warp takes the whole head group when every valid entry in it is ready and none is of another draw than the oldest. The pressure close keeps the two oldest groups draining, so allocation never waits on an open entry with free slots behind it. The close takes effect at an edge before the snapshot shows it. A warp due in the cycle that this edge begins therefore waits one cycle whenever the close has made ready a head group entry in front of its candidates, and it then takes that entry in age order (see Selection and issue).
 
 Selection and issue
 ~~~~~~~~~~~~~~~~~~~
 
 The oldest 16 entries are the two groups from the head group. An entry is *ready* when it is valid and closed. The draw of a warp is the draw of the oldest ready entry. The *candidates* are the ready entries among the oldest 16, taken in age order, up to the first ready entry of another draw. The selector ranks the candidates by prefix sum and takes the first eight. Stopping at the first ready entry of another draw keeps two entries of one position in age order across warps, because an older entry at a position is always ready before a younger one exists.
 
-The selector decides from a *snapshot*, which it registers at every edge from the window state of the cycle before: whether candidates exist, the rank of every ready entry among the oldest 16, which of them are of another draw than the oldest ready entry, that entry's draw, and the head group. The prefix sum, the draw compare and the rank decode are therefore made in the cycle before the decision. In cycle c the selector finds the first ready entry of another draw among the 16 registered flags, keeps the ranks before it, and decides whether a warp fires (``fire``). A warp fires in cycle c when all of the following hold.
+The selector decides from a *snapshot*, which it registers at every edge from the window state of the cycle before: whether candidates exist, the rank of every ready entry among the oldest 16, which of them are of another draw than the oldest ready entry, that entry's draw, the head group, and which open entries of the head group have a candidate behind them. The prefix sum, the draw compare and the rank decode are therefore made in the cycle before the decision. In cycle c the selector finds the first ready entry of another draw among the 16 registered flags, keeps the ranks before it, and decides whether a warp fires (``fire``). A warp fires in cycle c when all of the following hold.
 
 - The snapshot holds at least one candidate. Every trigger below counts only then, so a fire never has an empty warp.
 - No warp fired in cycles c-3 to c-1. A hold count is loaded with 3 at a fire and counts down to zero, and a fire needs it at zero, so fires are at least 4 cycles apart.
 - The issue stage's ready flag (``issue_ready``) is high. It is a register, high in cycle c when in cycle c-1 the next warp ID was free, no warp was issued, and the warp output register was empty or transferred its warp.
+- No head group entry that the snapshot shows open with a candidate behind it is ready in cycle c.
 - One of these triggers holds.
 
   - There are eight candidates.
@@ -157,6 +161,10 @@ The selector decides from a *snapshot*, which it registers at every edge from th
   - The window cannot take the head row.
   - The pressure close has been in force since the cycle before. This trigger is taken one cycle late, so that the snapshot already shows the entries that the close has closed.
   - The issue timer has reached ``FLUSH_TIMEOUT``. The timer counts cycles in which candidates exist, except the two cycles after a fire, and restarts at each fire.
+
+Every close rule of the Window section takes effect at an edge, and the snapshot registered at that edge was made before it. A warp fired on that snapshot would take the candidates behind a head group entry that the close has just made ready and leave the entry in the head group until the next warp. The fourth condition holds the fire back for one cycle instead, so that the next warp ranks the entry from a snapshot that shows the close. Every entry behind an open entry has the open entry's draw, because a draw change closes every open entry. An open entry therefore has a candidate behind it when a ready entry follows it, its draw is the draw of the oldest ready entry, and no ready entry of another draw comes before it. In cycle c the condition needs only the registered flags and the entries' open flags, which the window derives from registers and the merge enable.
+
+The condition never holds back a fire that the window's row take counts on, since the window takes a row on a draining warp only when the head group held no open entry in the cycle before. It never holds back a fire while the window cannot take the head row either, because the pressure close has then been in force for at least three cycles and the two oldest groups hold no open entry. Each head group entry holds back at most one fire.
 
 The pack stage builds each slot from its entry. A pixel is covered when any primitive of the slot covers one of its samples. The *owner* of a covered pixel is the first primitive (A, then B, then C) that covers a sample of it. An uncovered pixel is a *helper lane*, and its owner is the owner of its horizontal neighbor if that pixel is covered, else of its vertical neighbor, else of its diagonal neighbor. Every slot has at least one covered pixel unless all its quads had empty coverage, in which case every lane of the slot is a helper lane owned by primitive A.
 
@@ -210,12 +218,28 @@ outstanding and a younger warp in flight                 discard mask written in
 
 The twelve scatter SRAMs are single-port. In one cycle the first eleven serve the issue write ahead of a record read. The twelfth serves a record read ahead of a status word write, and issue never writes it. Issue writes at most once in 4 cycles, so a record read waits at most one cycle, and a token waits for its status word write only while records are being read.
 
-The unpack stage expands each slot into one record per primitive, in slot order and primitive order. A record's kept sample mask holds the samples that the primitive owns in lanes that the discard mask does not discard. A record with no kept sample is dropped. Records leave two per cycle, and a pair may hold the last record of one warp and the first of the next. Each of the two record buffers takes its records in that order from the set of records still to send. In the final drop a buffer holds its next two records in one-hot registers beside that set (96 flip-flops in both buffers). They are loaded at every edge at which the set changes, on a transfer from the records behind the two being sent, so no output cycle changes. Warps retire in issue order, so the records of one sample position leave in API order. When the token is for the oldest warp in flight, the output is free and no earlier warp is still unpacking, the warp's first record is presented no later than 6 cycles after the token's transfer. One of those cycles is a possible wait behind an issue write.
+The unpack stage expands each slot into one record per primitive, in slot order and primitive order. A record's kept sample mask holds the samples that the primitive owns in lanes that the discard mask does not discard. A record with no kept sample is dropped. Records leave two per cycle, and a pair may hold the last record of one warp and the first of the next. Each of the two record buffers takes its records in that order from the set of records still to send. In the final drop a buffer holds its next two records in one-hot registers beside that set (96 flip-flops in both buffers). They are loaded at every edge at which the set changes, on a transfer from the records behind the two being sent, so no output cycle changes. Warps retire in issue order, so the records of one sample position leave in API order. When the token is for the oldest warp in flight, the output is free and no earlier warp is still unpacking, ``frag_valid[0]`` is high with the warp's first record in the cycle that ends at the sixth ``clk`` edge after the edge at which the token transfers, or earlier. One of those cycles is a possible wait behind an issue write.
 
 Handshakes
 ~~~~~~~~~~
 
-Every port uses valid/ready. An output's valid, once high, stays high with its data unchanged until the transfer. An input's ready may fall without a transfer. Every handshake output (``rast0_ready``, ``rast1_ready``, ``warp_valid``, ``cmpl_ready``, ``frag_valid``, the AXI ready and valid outputs) is a flip-flop output ANDed with its domain's synchronized reset, which asserts asynchronously. No port can transfer from the moment its domain's reset input falls until the domain has left reset.
+Every port uses valid/ready. An output's valid, once high, stays high with its data unchanged until the transfer or a reset of its domain. ``frag_valid`` and both records on ``frag_data`` hold until the transfer, so a single record is never joined by a second before it transfers. An input's ready may fall without a transfer. Every handshake output (``rast0_ready``, ``rast1_ready``, ``warp_valid``, ``cmpl_ready``, ``frag_valid``, the AXI ready and valid outputs) is a flip-flop output ANDed with a gate made of registers, and the block decides its own side of each transfer from the gated output. The outputs therefore change only at clock edges, and a transfer happens on both sides of a port or on neither.
+
+A reset closes the gates of its domain at one clock edge (see Resets). Every transfer up to and including that edge counts, and no port transfers after it until the domain has left reset. The table gives that edge and the outcome of a transfer at it.
+
+=================================  =====================================  ========================================================================
+Port                               Last edge that transfers               Transfer at that edge
+=================================  =====================================  ========================================================================
+``rast0_ready``, ``rast1_ready``   second rising ``clk`` edge after       The quads are accepted, and the core reset then clears them with the FIFO.
+                                   ``rst_n`` falls
+``warp_valid``                     as above                               The warp is transferred and keeps its outstanding flag until its token is handled.
+``cmpl_ready``                     as above                               The token is taken, and the core reset clears its warp's outstanding flag, as for every token it holds.
+``frag_valid``                     as above                               The records are transferred.
+``axi_awready``, ``axi_wready``    first rising ``axi_clk`` edge after    The write is taken and answered on the B channel after the control reset ends. It changes no setting and clears no counter.
+                                   ``axi_rst_n`` falls
+``axi_arready``                    as above                               The read is taken with the register's value at that edge and answered on the R channel after the control reset ends.
+``axi_bvalid``, ``axi_rvalid``     as above                               The response is transferred. A response that does not transfer is presented again after the control reset ends.
+=================================  =====================================  ========================================================================
 
 Control
 -------
@@ -233,8 +257,8 @@ Both resets are active low and asserted asynchronously. Each is held for at leas
 Reset                 Effect
 ====================  ===============================================================================================
 ``rst_n`` alone       The window, the FIFO, the pipelines, the event counters and the in-flight state are cleared. Every warp in flight is retired without records, and a warp waiting in the output register is withdrawn. The warp ID counter and the outstanding flags keep their values, so a late token for a warp from before the reset is dropped, and its ID is not issued again until that token arrives. The control domain keeps running and its registers keep their values.
-``axi_rst_n`` alone   The control registers return to their defaults and the AXI ports accept nothing. While it is asserted the core uses the default settings. The core keeps running, and the counters keep their values.
-both                  Everything above, and the warp ID counter and the outstanding flags are cleared. The ``axi_clk`` divider is held only in this case, so a reset of either domain alone leaves ``axi_clk`` running.
+``axi_rst_n`` alone   The control registers return to their defaults and the AXI ports take no request. A B or R response that is waiting keeps its code and data and is presented after the reset. While it is asserted the core uses the default settings. The core keeps running, and the counters keep their values.
+both                  Everything above, and the warp ID counter, the outstanding flags and waiting B and R responses are cleared. The ``axi_clk`` divider is held only in this case, so a reset of either domain alone leaves ``axi_clk`` running. The bus master must be reset as well.
 ====================  ===============================================================================================
 
 Each reset reaches the ``clk`` domain through a two-stage synchronizer, whose output rises at the second rising ``clk`` edge after the reset input rises. Both resets count as applied when one falls while the other is low, or before the second rising ``clk`` edge after the other rose; a reset that falls after that edge acts alone. When both apply, the warp ID counter, the outstanding flags and the unpack head restart at warp ID 0, and the ``axi_clk`` divider is cleared. The two synchronized copies are registered once more, and while that register reads both low the divider is cleared to 0 at each rising ``clk`` edge, so ``axi_clk`` and ``ctl_phase`` stay low. This can last a single ``clk`` cycle.
@@ -245,7 +269,11 @@ The ready outputs stay low until at least two cycles of the domain's clock after
 
 The datapath flip-flops have no reset. Control flip-flops use a synchronous reset from their domain's synchronizer, because ASAP7's scan flip-flops have no asynchronous reset. The synchronizers themselves use flip-flops with an asynchronous clear.
 
-In the core the synchronizer's asynchronous output drives only the gates on the handshake outputs. The control flip-flops take the reset from a register behind the synchronizer and then from a local copy in each unit, so all of them see it at the same edge. The local copies read low from the second rising ``clk`` edge after ``rst_n`` falls, and the control flip-flops take their reset values at the edge after that. A warp issued at either of the first two edges is issued in full, although ``warp_valid`` is already gated low. Its scatter record is written, its warp ID is spent and its outstanding flag is set, and the reset then withdraws it, clearing the flag at the same edge as the output register's valid. No warp is issued at a later edge until the core reset ends. A warp that has fired but has not reached the issue stage by then is lost with the window's contents and takes no warp ID.
+The synchronizers' outputs drive only registers. In the core a register behind the synchronizer (``core_rst_q``) reads low from the first rising ``clk`` edge after ``rst_n`` falls. Its copies, a local reset copy in each unit and a gate register beside each port, read low from the second edge, and the control flip-flops take their reset values at the third. Every step follows ``core_rst_q``, so when ``rst_n`` falls so close to an edge that ``core_rst_q`` takes it one edge later, all of them move by that edge. The units are still out of reset at the second edge, and the transfers there count as Handshakes lists. A warp issued at the first edge is presented for one cycle and can transfer at the second. A warp issued at the second edge is issued in full, although ``warp_valid`` is already gated low. Its scatter record is written, its warp ID is spent and its outstanding flag is set. At the third edge the reset withdraws the warp still in the output register, clearing its flag with the register's valid, and clears the flag of a token that it holds. No warp is issued at a later edge until the core reset ends. A warp that has fired but has not reached the issue stage by then is lost with the window's contents and takes no warp ID.
+
+In the control domain the register behind the synchronizer (``ctl_rst_q``) reads low from the first rising ``axi_clk`` edge after ``axi_rst_n`` falls. It gates the AXI handshake outputs and resets the control flip-flops, which take their reset values at the next ``axi_clk`` edge. The B and R response flags, their codes and the read data are not reset by a control reset alone. A response that is waiting when ``axi_rst_n`` falls, or that answers a request taken at the first edge, is presented when the gate opens again, from the third rising ``axi_clk`` edge after ``axi_rst_n`` rises. That is one ``axi_clk`` cycle before the ready outputs can rise.
+
+While the divider is held, ``ctl_rst_q`` is not clocked. A ``clk`` register that is cleared under both resets, and set at the ``clk`` edge after the first ``axi_clk`` edge that follows them, therefore also gates the AXI handshake outputs, so that they are low under both resets and after them until ``ctl_rst_q`` has taken the reset. It never changes at a rising ``axi_clk`` edge. After both resets the response registers are cleared at every ``axi_clk`` edge from the second one after the divider restarts up to the edge at which ``ctl_rst_q`` rises.
 
 Clocks
 ------
@@ -285,12 +313,14 @@ Every entry that leaves in a warp is checked against the merge rules of the Wind
 
 The selector is checked from an idle window, whose tail the bench knows from the entries that have left in warps. ``test=timeout`` fills the oldest 16 entries with ready entries among open ones, for every number of ready entries in each of the two groups, some of them closed by the merge that brings them to ``MERGE_WAYS`` primitives. With eight or more ready, the first warp must take exactly eight entries and leave within 20 cycles of the quad that completed the eighth. With fewer, no warp may leave within ``FLUSH_TIMEOUT`` cycles of the first quad. Every window slot must once hold an entry closed by its last merge among exactly eight ready ones.
 
-The same bench built with ``QFM_TB_INTERNAL`` also reads signals inside the design: the row take between the ingress and the window (``row_take`` with ``head_quad_valid``), the ingress FIFO count (``u_ingress.fifo_count_q``), the issue write and record read request at the scatter store (``ram_write``, ``read_request``), and the selector's fire (``u_select.fire``). With them it decides the age of every entry exactly, measures the rate at which the window takes quads, and finds the tokens whose record read meets an issue write. The gate-level and mutant runs of the sign-off see a flat netlist, so this build stays out of the sign-off configuration and runs as ``make bench-internal`` (``REV=final`` for the final drop), with the workload and ``test=token_write``. Its figures are printed in its logs and are not sign-off figures. The design's bench holds twelve runs, the most that the sign-off takes, so ``test=ctl_reset_traffic``, which needs no internal signal, runs as an extra bench of each configuration and counts for coverage and mutants.
+The same bench built with ``QFM_TB_INTERNAL`` also reads signals inside the design: the row take between the ingress and the window (``row_take`` with ``head_quad_valid``), the ingress FIFO count (``u_ingress.fifo_count_q``), the issue write and record read request at the scatter store (``ram_write``, ``read_request``), and the selector's fire (``u_select.fire``). With them it decides the age of every entry exactly, measures the rate at which the window takes quads, and finds the tokens whose record read meets an issue write. The gate-level and mutant runs of the sign-off see a flat netlist, so this build stays out of the sign-off configuration and runs as ``make bench-internal`` (``REV=final`` for the final drop), with the workload and ``test=token_write``. Its figures are printed in its logs and are not sign-off figures. The design's bench holds twelve runs, the most that the sign-off takes, so ``test=ctl_reset_traffic``, ``test=counter_clear_edges``, ``test=core_reset_edge`` and ``test=ctl_reset_edge``, which need no internal signal, run as an extra bench of each configuration and count for coverage and mutants.
 
 ==============================================  =========================================  ========================
 Check                                           Limit                                      Run
 ==============================================  =========================================  ========================
 quads taken by the window per 1,000 cycles      the input rate above                       ``make bench-internal``
+quads accepted on a merging stream per 1,000    the input rate above                       ``test=merge_stream``
+ingress FIFO growth on that stream              at most 2 rows                             ``test=merge_stream``
 ingress FIFO growth over the same span          at most 2 rows                             ``make bench-internal``
 quads merged in the workload                    at least 15% (base), 17% (final drop)      ``test=workload``
 oldest-warp tokens that meet an issue write     at least 100                               ``test=token_write``
@@ -303,7 +333,11 @@ The merge rate floor lies one point under the rates of the current RTL (16% for 
 
 ``test=token_write`` holds every token, and sends the oldest warp's token while the unpack is idle, in the cycle after a fire, so that its record read falls in the cycle of that warp's issue write. The spacing of issue writes varies from 4 to 11 cycles under full input, so a token timed from the last write would often miss. A token counts when its record read and an issue write fall in the cycle after its transfer, so that the read waits behind the write.
 
-``test=ctl_reset_traffic`` resets the control domain alone four times while the core streams, with a write and a read of ``FLUSH_TIMEOUT`` standing through each reset. The control port must accept neither while ``axi_rst_n`` is low, the read in the first ``axi_clk`` cycle after the release must return the default, the write must land, and every record and counter must match the bench's model.
+``test=merge_stream`` runs in ``make bench-internal``. Both ports are offered a quad in every cycle for 300,000 cycles, all of draw 7 with the default settings. Quad n lies at quad x = (n/4 + r) mod 8192, with r drawn from 0 to 23, and quad y = n/32768, so the positions form a band that moves on and about one quad in five merges. The dispatcher and the output merger are always ready, and each warp's token returns 40 cycles after its transfer. The run fails when the ports take fewer than 2,000 quads per 1,000 cycles after the first 1,000 cycles, or when the ingress FIFO grows by more than 2 rows over that span. A stream this long fills the FIFO when the window loses one row in a thousand.
+
+``test=ctl_reset_traffic`` resets the control domain alone four times while the core streams, with a write and a read of ``FLUSH_TIMEOUT`` raised just after the edge at which each reset closes the AXI gates. The control port must take neither until the release, the read in the first ``axi_clk`` cycle after the release must return the default, the write must land, and every record and counter must match the bench's model.
+
+``test=counter_clear_edges`` places one event of each counter at every ``clk`` edge from C-4 to C+4 around a ``COUNTER_CLEAR`` write taken at the ``axi_clk`` edge C, and checks the edges given in :doc:`interface`. ``test=core_reset_edge`` and ``test=ctl_reset_edge`` let the dispatcher, the output merger and the bus master sample the block's outputs half a ``clk`` cycle before each edge, as a neighbour behind its outside delay does, and drop a reset between that sample and the edge. A token, a warp, quads and records, or an AXI write and read, are presented across the edge at which the reset closes the gates. After a core reset 300 more warps must pass, past a wrap of the warp IDs, and after a control reset every request that the master saw taken must be answered.
 
 Floorplan
 ---------

@@ -136,10 +136,10 @@ include flow/eco.mk
 
 # The final stage starts from the ECO's database in place of 5_route.odb. The platform has no metal fill
 # (USE_FILL 0), so 6_1_fill is that database as it stands, which is what the stock fill step would copy.
-final: eco
-	$(call stage,final,$(FINAL_INPUTS),$(FINAL_RESULTS),eco,do-6_report elapsed do-gds,,\
-	  cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb && cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_1_fill.sdc && \
-	  cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_final.sdc &&)
+final: eco2
+	$(call stage,final,$(FINAL_INPUTS),$(FINAL_RESULTS),eco2,do-6_report elapsed do-gds,,\
+	  cp $(RESULTS)/5_5_eco.odb $(RESULTS)/6_1_fill.odb && cp $(RESULTS)/5_5_eco.sdc $(RESULTS)/6_1_fill.sdc && \
+	  cp $(RESULTS)/5_5_eco.sdc $(RESULTS)/6_final.sdc &&)
 
 # clock tree and cell mix checks
 CLOCK_STAGE ?= 4_cts
@@ -194,12 +194,14 @@ views: final
 	cp $(RESULTS)/6_final.spef $(VIEWS)/qfm_fast.spef
 	$(MAKE) --no-print-directory check-views
 
-# every view present and not empty
+# every view present and not empty, and no source latency on a generated clock
 check-views:
 	@status=0; for view in $(VIEW_FILES); do \
 	  if [ -s $(VIEWS)/$$view ]; then echo "views: $$view $$(stat -c %s $(VIEWS)/$$view) bytes"; \
 	  else echo "views: $$view missing or empty"; status=1; fi; \
-	done; exit $$status
+	done; \
+	scripts/check_view_sdc.sh $(VIEWS)/qfm_func.sdc $(VIEWS)/qfm_shift.sdc || status=1; \
+	exit $$status
 
 # routed layout picture
 .PHONY: final-image

@@ -26,6 +26,13 @@ module qfm_tb;
   localparam int MERGE_RATE_MIN_FINAL = 17;
   localparam int TOKEN_WRITE_SAMPLES_MIN = 100;
 
+  // merging stream, long enough to fill the ingress FIFO when the window loses a cycle now and then
+  localparam longint MERGE_STREAM_CYCLES = 300000;
+  localparam longint MERGE_STREAM_SETTLE = 1000;
+
+  // a reset that falls after the neighbours have sampled the block's outputs, 100 ps ahead of the clk edge
+  localparam real RESET_LEAD_NS = 0.1;
+
   // ports
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -185,6 +192,7 @@ module qfm_tb;
   int span_start_rows = -1;
   int span_end_rows = -1;
   int span_peak_rows = 0;
+  longint fifo_full_cycle = -1;
 
   // rasterizer stimulus
   typedef struct {
@@ -211,6 +219,8 @@ module qfm_tb;
   int draw_patches_span = 40;
   int recent_x[$];
   int recent_y[$];
+  bit band_stream = 1'b0;
+  longint band_quads = 0;
   logic [31:0] directed_primitive = 32'h0010_0000;
 
   // dispatcher
@@ -251,6 +261,7 @@ module qfm_tb;
   token_t current_token;
   bit token_presented = 1'b0;
   bit cmpl_transfer = 1'b0;
+  longint last_token_edge = -1;
   bit token_auto = 1'b1;
   bit token_shuffle = 1'b0;
   int token_latency_min = 4;
@@ -272,6 +283,7 @@ module qfm_tb;
   int frag_stall_left = 0;
   bit frag_transfer = 1'b0;
   longint records_total = 0;
+  longint last_record_edge = -1;
   longint last_retire_cycle = -1000;
   bit latency_armed = 1'b0;
   logic [7:0] latency_warp = 8'd0;
@@ -324,9 +336,26 @@ module qfm_tb;
   bit prev_rst_n = 1'b0;
   bit prev_axi_rst_n = 1'b0;
   longint core_release_cycle = 0;
-  int core_release_samples = 100;
-  int axi_release_samples = 100;
+  int core_release_samples = 0;
   int divider_quiet_samples = 0;
+  longint sampled_cycle = -1;
+
+  // core port gates, which pass the transfers up to the second rising clk edge after rst_n falls
+  bit core_resetting = 1'b0;
+  bit core_cleared = 1'b1;
+  longint core_last_sample = -1;
+  bit core_last_warp_valid = 1'b0;
+  logic [7:0] core_last_warp_id = '0;
+
+  // control port gates, which pass the transfers up to the first rising axi_clk edge after axi_rst_n falls
+  bit ctl_resetting = 1'b0;
+  bit ctl_cleared = 1'b1;
+  bit ctl_both = 1'b0;
+  bit ctl_presented_checked = 1'b0;
+  longint ctl_last_sample = -1;
+  longint ctl_release_cycle = -1;
+  int ctl_release_edges = 0;
+  int master_resets = 0;
   bit prev_ctl_phase = 1'b0;
   bit prev_warp_pending = 1'b0;
   logic [607:0] prev_warp_data = '0;
@@ -344,7 +373,6 @@ module qfm_tb;
   longint divider_stops = 0;
   longint last_stop_cycle = -1;
   int divider_lag = 0;
-  bit quiet_ports = 1'b0;
 
   // control bus
   logic [31:0] shadow_control = CONTROL_DEFAULT;
@@ -364,6 +392,10 @@ module qfm_tb;
   logic [33:0] prev_r_payload = '0;
   longint last_write_edge = -1;
   longint last_read_edge = -1;
+  bit last_write_applied = 1'b0;
+  bit edge_write_done = 1'b0;
+  bit edge_read_done = 1'b0;
+  int axi_edge_parity = -1;
 
   function automatic bit chance(input int percent);
     return $urandom_range(99, 0) < percent;
@@ -502,9 +534,33 @@ module qfm_tb;
     next_draw_check();
   endfunction
 
+  function automatic logic [15:0] band_coverage();
+    if (chance(30)) return 16'h000f << (4 * $urandom_range(3, 0));
+    case ($urandom_range(5, 0))
+      0: return FULL_COVERAGE;
+      1: return 16'd1 << $urandom_range(15, 0);
+      2: return 16'h000f << (4 * $urandom_range(3, 0));
+      3: return 16'($urandom() & $urandom() & $urandom());
+      4: return 16'd0;
+      default: return 16'($urandom());
+    endcase
+  endfunction
+
+  // quad n lies up to 23 positions past x = n/4, so a band of positions moves on and quads meet earlier ones there
+  function automatic void generate_band_quad();
+    int x;
+    int y;
+    band_quads++;
+    x = int'((band_quads / 4 + longint'($urandom_range(23, 0))) % 8192);
+    y = int'(band_quads / 32768);
+    stream.push_back(make_quad(13'(x), 13'(y), 16'd7, stream_primitive, band_coverage(), random_bits128()[37:0]));
+    stream_primitive = stream_primitive + 32'd1;
+  endfunction
+
   function automatic logic [127:0] next_stream_quad();
     while (stream.size() == 0) begin
-      if (hot_spot_percent > 0 && chance(hot_spot_percent)) generate_hot_spot();
+      if (band_stream) generate_band_quad();
+      else if (hot_spot_percent > 0 && chance(hot_spot_percent)) generate_hot_spot();
       else generate_patch();
     end
     return stream.pop_front();
@@ -929,6 +985,7 @@ module qfm_tb;
     bit qualifies;
     id = token_id(cmpl_token);
     edge_cycle = cycle + 1;
+    last_token_edge = edge_cycle;
     if (warp_transfer && warp_id(warp_data) == id) begin
       fail($sformatf("bench sent a token for warp %0d in the cycle of its transfer", id));
     end
@@ -990,6 +1047,7 @@ module qfm_tb;
       end
       check_sample_order(record, want.quad);
       records_total++;
+      last_record_edge = cycle + 1;
       counter_model[4] = counter_model[4] + 32'd1;
     end
   endfunction
@@ -1019,6 +1077,31 @@ module qfm_tb;
   endfunction
 
   // resets as the bench models them
+  function automatic bit core_gate_open();
+    return !core_resetting || cycle <= core_last_sample;
+  endfunction
+
+  // the first sample ahead of an axi_clk rising edge after axi_rst_n falls decides the last edge that transfers
+  function automatic bit control_gate_open();
+    if (!ctl_resetting) return 1'b1;
+    if (ctl_last_sample < 0 && !ctl_phase) ctl_last_sample = cycle;
+    if (ctl_last_sample < 0 || cycle <= ctl_last_sample) return 1'b1;
+    return axi_rst_n && ctl_release_edges >= 3;
+  endfunction
+
+  function automatic bit control_last_edge(input longint edge_cycle);
+    return ctl_resetting && ctl_last_sample >= 0 && edge_cycle == ctl_last_sample + 1;
+  endfunction
+
+  function automatic bit core_outputs_high();
+    return rast0_ready || rast1_ready || cmpl_ready || warp_valid || frag_valid != 2'b00;
+  endfunction
+
+  function automatic bit control_outputs_high();
+    return axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid;
+  endfunction
+
+  // applied once the transfers at the last edge are counted
   function automatic void core_reset_event();
     expected.delete();
     latency_armed = 1'b0;
@@ -1035,8 +1118,24 @@ module qfm_tb;
     sample_last.delete();
     next_sequence = 16'd0;
     entries_issued = 0;
-    warp_id_skip_allowed = 1'b1;
     for (int c = 0; c < COUNTERS; c++) counter_model[c] = '0;
+
+    // a warp presented at the last edge is transferred or withdrawn, and either way spends its ID; with none presented,
+    // a warp issued at that edge spends the next ID unseen
+    if (core_last_warp_valid) begin
+      next_warp_id = core_last_warp_id + 8'd1;
+      warp_id_skip_allowed = 1'b0;
+    end else begin
+      warp_id_skip_allowed = 1'b1;
+    end
+  endfunction
+
+  function automatic void clear_responses();
+    writes_outstanding = 0;
+    reads_outstanding = 0;
+    axi_prev_valid = 1'b0;
+    prev_b_pending = 1'b0;
+    prev_r_pending = 1'b0;
   endfunction
 
   function automatic void both_reset_event();
@@ -1047,44 +1146,78 @@ module qfm_tb;
     token_pool.delete();
     held_tokens.delete();
     token_presented = 1'b0;
+    if (ctl_resetting) ctl_both = 1'b1;
+    if (ctl_cleared) clear_responses();
   endfunction
 
+  // a waiting response, and one that answers a request taken at the last edge, outlast a control reset alone
   function automatic void control_reset_event();
-    last_setting_change = cycle;
     shadow_control = CONTROL_DEFAULT;
     shadow_timeout = FLUSH_TIMEOUT_DEFAULT;
-    writes_outstanding = 0;
-    reads_outstanding = 0;
+    if (ctl_both) clear_responses();
   endfunction
 
+  always @(negedge rst_n) begin
+    core_resetting = 1'b1;
+    core_cleared = 1'b0;
+    core_last_sample = cycle + 1;
+    core_release_samples = 0;
+    if (!axi_synchronized()) begin
+      both_pending = 1'b1;
+      master_resets++;
+    end
+  end
+
+  always @(negedge axi_rst_n) begin
+    ctl_resetting = 1'b1;
+    ctl_cleared = 1'b0;
+    ctl_both = 1'b0;
+    ctl_presented_checked = 1'b0;
+    ctl_release_cycle = -1;
+    ctl_release_edges = 0;
+    last_setting_change = cycle;
+
+    // when the sample ahead of the next axi_clk edge has passed, that edge is the last one that transfers
+    ctl_last_sample = (!started || (sampled_cycle == cycle && !ctl_phase)) ? cycle : -1;
+    if (!core_synchronized()) begin
+      both_pending = 1'b1;
+      master_resets++;
+    end
+  end
+
+  always @(posedge axi_rst_n) begin
+    ctl_release_cycle = cycle;
+    ctl_release_edges = 0;
+  end
+
   function automatic void check_resets();
-    if (!rst_n && prev_rst_n) core_reset_event();
-    if (both_pending) begin
+    if (core_resetting && !core_cleared && cycle > core_last_sample) begin
+      core_cleared = 1'b1;
+      core_reset_event();
+    end
+    if (both_pending && core_cleared) begin
       both_pending = 1'b0;
       both_resets++;
       both_reset_event();
     end
-    if (!axi_rst_n && prev_axi_rst_n) control_reset_event();
     if (axi_rst_n && !prev_axi_rst_n) last_setting_change = cycle;
-    if (rst_n && !prev_rst_n) begin
-      core_release_cycle = cycle;
-      core_release_samples = 0;
+    if (rst_n && !prev_rst_n) core_release_cycle = cycle;
+
+    if (core_resetting && cycle == core_last_sample) begin
+      core_last_warp_valid = warp_valid;
+      core_last_warp_id = warp_id(warp_data);
     end
-    if (!rst_n) begin
-      if (rast0_ready || rast1_ready || cmpl_ready || warp_valid || frag_valid != 2'b00) begin
-        fail("core port handshake output high while rst_n is low");
+
+    // from the last edge until two clk cycles after the release no core port may transfer
+    if (core_resetting && cycle > core_last_sample) begin
+      if (core_outputs_high()) begin
+        fail(rst_n ? "core port handshake output high within two cycles of the rst_n release"
+                   : "core port handshake output high after the second rising clk edge after rst_n fell");
       end
-    end else if (core_release_samples < 2) begin
-      if (rast0_ready || rast1_ready || cmpl_ready) fail("core ready high within two cycles of the rst_n release");
-      core_release_samples++;
-    end
-    if (!axi_rst_n) begin
-      if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid) begin
-        fail("control port handshake output high while axi_rst_n is low");
+      if (rst_n) begin
+        core_release_samples++;
+        if (core_release_samples >= 2) core_resetting = 1'b0;
       end
-      axi_release_samples = 0;
-      axi_mid_valid = 1'b0;
-      axi_prev_valid = 1'b0;
     end
   endfunction
 
@@ -1094,10 +1227,46 @@ module qfm_tb;
             axi_rvalid ? {axi_rdata, axi_rresp} : 34'd0};
   endfunction
 
+  // the gates close after the last edge and open again at the third rising axi_clk edge after the release, where a
+  // kept response is presented; the readies follow one axi_clk cycle later
+  function automatic bit check_control_gate();
+    if (ctl_resetting && axi_rst_n && ctl_phase && cycle > ctl_release_cycle) ctl_release_edges++;
+    if (!control_gate_open()) begin
+      if (!ctl_cleared) begin
+        ctl_cleared = 1'b1;
+        control_reset_event();
+      end
+      axi_mid_valid = 1'b0;
+      if (control_outputs_high()) begin
+        fail(axi_rst_n ? "control port handshake output high before the third rising axi_clk edge after axi_rst_n rose"
+                       : "control port handshake output high after the first rising axi_clk edge after axi_rst_n fell");
+      end
+      return 1'b0;
+    end
+    if (ctl_resetting && ctl_last_sample >= 0 && cycle > ctl_last_sample) begin
+      if (!ctl_presented_checked) begin
+        ctl_presented_checked = 1'b1;
+        if (axi_bvalid != (writes_outstanding > 0)) begin
+          fail($sformatf("B response valid %0d at the third rising axi_clk edge after axi_rst_n rose, with %0d writes waiting for it",
+                         axi_bvalid, writes_outstanding));
+        end
+        if (axi_rvalid != (reads_outstanding > 0)) begin
+          fail($sformatf("R response valid %0d at the third rising axi_clk edge after axi_rst_n rose, with %0d reads waiting for it",
+                         axi_rvalid, reads_outstanding));
+        end
+      end
+      if (ctl_release_edges < 4 && (axi_awready || axi_wready || axi_arready)) begin
+        fail("control ready high before the fourth rising axi_clk edge after axi_rst_n rose");
+      end
+      if (ctl_release_edges >= 4) ctl_resetting = 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   function automatic void check_control_port();
     bit write_taken;
     bit read_taken;
-    if (!axi_rst_n) return;
+    if (!check_control_gate()) return;
     if (ctl_phase == 1'b1) begin
       axi_mid_outputs = axi_outputs();
       axi_mid_valid = 1'b1;
@@ -1110,10 +1279,6 @@ module qfm_tb;
                      axi_outputs()));
     end
     axi_mid_valid = 1'b0;
-    if (axi_release_samples < 2) begin
-      if (axi_awready || axi_wready || axi_arready) fail("control ready high within two axi_clk cycles of the reset release");
-      axi_release_samples++;
-    end
     write_taken = axi_awvalid && axi_awready;
     if (write_taken != (axi_wvalid && axi_wready)) fail("write address and write data not taken together");
     if (write_taken && axi_bvalid && !axi_bready) fail("write taken while a B response is waiting");
@@ -1136,9 +1301,10 @@ module qfm_tb;
     axi_prev_valid = 1'b1;
   endfunction
 
+  // a valid holds until its transfer or until the gate of its domain closes
   function automatic void check_held_outputs();
     bit core_quiet;
-    core_quiet = rst_n && prev_rst_n;
+    core_quiet = core_gate_open();
     if (core_quiet && prev_warp_pending) begin
       if (!warp_valid || warp_data != prev_warp_data) fail("warp_valid or warp_data changed before warp_ready");
     end
@@ -1164,10 +1330,13 @@ module qfm_tb;
     if (cycle == window_end) span_end_rows = int'(probe_fifo_rows);
     if (cycle >= window_start && cycle <= window_end && int'(probe_fifo_rows) > span_peak_rows) begin
       span_peak_rows = int'(probe_fifo_rows);
+      if (span_peak_rows >= 128 && fifo_full_cycle < 0) fifo_full_cycle = cycle;
     end
   endfunction
 
   function automatic void sample_cycle();
+    bit core_open;
+    sampled_cycle = cycle;
     if (!started) begin
       prev_rst_n = rst_n;
       prev_axi_rst_n = axi_rst_n;
@@ -1189,10 +1358,11 @@ module qfm_tb;
     if (rast0_ready !== rast1_ready) fail("rast0_ready and rast1_ready differ");
     if (frag_valid == 2'b10) fail("frag_valid[1] without frag_valid[0]");
     check_held_outputs();
-    rast_transfer = rst_n && rast0_ready && (rast0_valid || rast1_valid);
-    warp_transfer = rst_n && warp_valid && warp_ready;
-    cmpl_transfer = rst_n && cmpl_valid && cmpl_ready;
-    frag_transfer = rst_n && frag_valid[0] && frag_ready;
+    core_open = core_gate_open();
+    rast_transfer = core_open && rast0_ready && (rast0_valid || rast1_valid);
+    warp_transfer = core_open && warp_valid && warp_ready;
+    cmpl_transfer = core_open && cmpl_valid && cmpl_ready;
+    frag_transfer = core_open && frag_valid[0] && frag_ready;
     if (rast_transfer) accept_row();
     if (probe_built && rst_n && probe_row_take) begin
       rows_taken++;
@@ -1282,15 +1452,6 @@ module qfm_tb;
       if (frag_ready_percent < 100 && chance(1)) frag_stall_left = $urandom_range(40, 10);
     end
     drive_tokens();
-
-    // a reset that falls after the sample point would stop transfers that the sample has already counted
-    if (quiet_ports) begin
-      rast0_valid = 1'b0;
-      rast1_valid = 1'b0;
-      warp_ready = 1'b0;
-      frag_ready = 1'b0;
-      cmpl_valid = 1'b0;
-    end
   endfunction
 
   // reset synchronizer model
@@ -1309,11 +1470,6 @@ module qfm_tb;
     if (!axi_rst_n) axi_release_edges = 0;
     else if (axi_release_edges < 2) axi_release_edges++;
   end
-
-  // pairs that count as both
-  always @(negedge rst_n) if (!axi_synchronized()) both_pending = 1'b1;
-
-  always @(negedge axi_rst_n) if (!core_synchronized()) both_pending = 1'b1;
 
   always @(negedge clk) sample_cycle();
 
@@ -1368,15 +1524,16 @@ module qfm_tb;
   endtask
 
   // control bus master, driving just after axi_clk rising edges
-  task automatic axi_sample_point(output bit in_reset);
+  // a control reset alone leaves the master waiting until the gates open again, while both resets reset it as well
+  task automatic axi_sample_point(input int generation, output bit aborted);
     forever begin
       @(negedge clk);
-      if (!axi_rst_n) begin
-        in_reset = 1'b1;
+      if (master_resets != generation) begin
+        aborted = 1'b1;
         return;
       end
-      if (ctl_phase == 1'b0) begin
-        in_reset = 1'b0;
+      if (ctl_phase == 1'b0 && control_gate_open()) begin
+        aborted = 1'b0;
         return;
       end
     end
@@ -1394,8 +1551,8 @@ module qfm_tb;
   endtask
 
   task automatic axi_align();
-    bit in_reset;
-    axi_sample_point(in_reset);
+    bit aborted;
+    axi_sample_point(master_resets, aborted);
     @(posedge clk);
     #(drive_delay);
   endtask
@@ -1429,10 +1586,13 @@ module qfm_tb;
 
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                            output bit completed, input bit immediate = 1'b0);
-    bit in_reset;
+    bit aborted;
     bit taken;
+    int generation;
     logic [1:0] response;
     completed = 1'b0;
+    aborted = 1'b0;
+    generation = master_resets;
     if (write_busy) fail("bench started two writes at once");
     write_busy = 1'b1;
     if (!immediate) axi_align();
@@ -1443,8 +1603,8 @@ module qfm_tb;
     axi_wstrb = strobe;
     taken = 1'b0;
     while (!taken) begin
-      axi_sample_point(in_reset);
-      if (in_reset) break;
+      axi_sample_point(generation, aborted);
+      if (aborted) break;
       taken = axi_awready && axi_wready;
       @(posedge clk);
       if (taken) last_write_edge = cycle;
@@ -1455,15 +1615,18 @@ module qfm_tb;
     axi_awaddr = 12'($urandom());
     axi_wdata = $urandom();
     axi_wstrb = 4'($urandom());
-    if (in_reset) begin
+    if (aborted) begin
       write_busy = 1'b0;
       return;
     end
-    apply_write(address, data, strobe);
+
+    // a write taken at the last edge of a control reset is answered after it and changes nothing
+    last_write_applied = !control_last_edge(last_write_edge);
+    if (last_write_applied) apply_write(address, data, strobe);
     forever begin
       axi_bready = chance(bready_percent);
-      axi_sample_point(in_reset);
-      if (in_reset) break;
+      axi_sample_point(generation, aborted);
+      if (aborted) break;
       if (axi_bvalid && axi_bready) begin
         response = axi_bresp;
         completed = 1'b1;
@@ -1481,12 +1644,15 @@ module qfm_tb;
 
   task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output bit completed,
                           input bit immediate = 1'b0);
-    bit in_reset;
+    bit aborted;
     bit taken;
     bit checkable;
+    int generation;
     logic [31:0] want;
     logic [1:0] response;
     completed = 1'b0;
+    aborted = 1'b0;
+    generation = master_resets;
     data = '0;
     want = '0;
     checkable = 1'b0;
@@ -1497,8 +1663,8 @@ module qfm_tb;
     axi_araddr = address;
     taken = 1'b0;
     while (!taken) begin
-      axi_sample_point(in_reset);
-      if (in_reset) break;
+      axi_sample_point(generation, aborted);
+      if (aborted) break;
       taken = axi_arready;
       if (taken) checkable = expected_read(address, want);
       @(posedge clk);
@@ -1507,14 +1673,14 @@ module qfm_tb;
     end
     axi_arvalid = 1'b0;
     axi_araddr = 12'($urandom());
-    if (in_reset) begin
+    if (aborted) begin
       read_busy = 1'b0;
       return;
     end
     forever begin
       axi_rready = chance(rready_percent);
-      axi_sample_point(in_reset);
-      if (in_reset) break;
+      axi_sample_point(generation, aborted);
+      if (aborted) break;
       if (axi_rvalid && axi_rready) begin
         data = axi_rdata;
         response = axi_rresp;
@@ -1706,28 +1872,72 @@ module qfm_tb;
   endtask
 
   // the port rate hides window stalls that the 128-row FIFO absorbs, so the rate is also taken where the window reads the FIFO
-  function automatic void check_window_take();
-    longint figure;
-    int growth;
+  function automatic bit window_take_figures(input string label, output longint figure, output int growth);
+    figure = 0;
+    growth = 0;
     if (!probe_built) begin
       fail("+window_probe needs a bench built with QFM_TB_INTERNAL");
-      return;
+      return 1'b0;
     end
     if (span_start_rows < 0 || span_end_rows < 0) begin
       fail("ingress FIFO occupancy not sampled at both ends of the span");
-      return;
+      return 1'b0;
     end
     figure = take_quads * 1000 / (window_end - window_start);
     growth = span_end_rows - span_start_rows;
     $display("FIGURE window_quads_per_kcycle %0d", figure);
     $display("FIGURE fifo_growth_rows %0d", growth);
-    $display("workload: ingress FIFO holds %0d rows at the start of the span, %0d at its end, %0d at most",
+    $display("%s: ingress FIFO holds %0d rows at the start of the span, %0d at its end, %0d at most", label,
              span_start_rows, span_end_rows, span_peak_rows);
+    return 1'b1;
+  endfunction
+
+  function automatic void check_window_take();
+    longint figure;
+    int growth;
+    if (!window_take_figures("workload", figure, growth)) return;
     if (figure < 2000 || growth > FIFO_GROWTH_ROWS) begin
       fail($sformatf("window takes %0d quads per 1000 cycles from the ingress FIFO (2000 needed), which grows by %0d rows (%0d allowed)",
                      figure, growth, FIFO_GROWTH_ROWS));
     end
   endfunction
+
+  // both ports offered every cycle from reset on a merging stream, with the settings at their defaults
+  task automatic run_merge_stream();
+    longint span;
+    longint port_tenths;
+    longint take_figure;
+    int growth;
+    if (!probe_built) fail("test=merge_stream needs a bench built with QFM_TB_INTERNAL");
+    probe_requested = 1'b1;
+    max_cycles = MERGE_STREAM_CYCLES + 20000;
+    far_ends_ready();
+    token_latency_min = 40;
+    token_latency_span = 0;
+    discard_percent = 0;
+    band_stream = 1'b1;
+    window_start = cycle + MERGE_STREAM_SETTLE;
+    window_end = cycle + MERGE_STREAM_CYCLES;
+    start_stream(0);
+    wait_cycles(int'(MERGE_STREAM_CYCLES));
+    stop_stream();
+    wait_idle(5000, "merge stream drain");
+    check_counters("merge stream");
+    span = window_end - window_start;
+    port_tenths = window_quads * 10000 / span;
+    $display("FIGURE merge_stream_quads_per_kcycle %0d", window_quads * 1000 / span);
+    if (!window_take_figures("merge_stream", take_figure, growth)) return;
+    $display("FIGURE merge_rate_pct %0d", merged_total * 100 / accepted_total);
+    $display("merge_stream: %0d quads, %0d merged, %0d warps, %0d records, %0d cycles with a port offered and not ready",
+             accepted_total, merged_total, warps_total, records_total, stall_cycles);
+    if (fifo_full_cycle >= 0) begin
+      $display("merge_stream: ingress FIFO full %0d cycles after the stream started", fifo_full_cycle - window_start + MERGE_STREAM_SETTLE);
+    end
+    if (window_quads < 2 * span || take_figure < 2000 || growth > FIFO_GROWTH_ROWS) begin
+      fail($sformatf("the ports take %0d.%0d quads per 1000 cycles after the first %0d (2000 needed), the window takes %0d, and the ingress FIFO grows by %0d rows (%0d allowed)",
+                     port_tenths / 10, port_tenths % 10, MERGE_STREAM_SETTLE, take_figure, growth, FIFO_GROWTH_ROWS));
+    end
+  endtask
 
   task automatic random_control_traffic(input int duration);
     longint stop;
@@ -1908,7 +2118,8 @@ module qfm_tb;
     merge_off_mode = 1'b0;
     set_exact(1'b0, 0, 1'b0);
 
-    // control reset in mid-traffic with a read waiting for rready
+    // control reset in mid-traffic with a read and a write response waiting for rready and bready, which the master
+    // takes after the reset
     warp_ready_percent = 80;
     frag_ready_percent = 80;
     discard_percent = 20;
@@ -1920,20 +2131,22 @@ module qfm_tb;
       begin
         bit read_done;
         axi_read(ADDR_CONTROL, value, read_done);
-        if (read_done) fail("read completed across a control reset with rready low");
+        if (!read_done) fail("R response waiting through a control reset did not complete after it");
       end
       begin
         bit write_done;
         axi_write(ADDR_FLUSH_TIMEOUT, 32'h77, 4'hf, write_done);
-        if (write_done) fail("write completed across a control reset with bready low");
+        if (!write_done) fail("B response waiting through a control reset did not complete after it");
       end
       begin
         wait_cycles(20);
+        if (!(axi_bvalid && axi_rvalid)) fail("B and R responses not both waiting ahead of the control reset");
         pulse_reset(1'b0, 1'b1, 10);
+        wait_cycles(12);
+        rready_percent = 100;
+        bready_percent = 100;
       end
     join
-    rready_percent = 100;
-    bready_percent = 100;
     stop_stream();
     wait_idle(4000, "traffic through the control reset");
 
@@ -1974,16 +2187,35 @@ module qfm_tb;
     if (value != 32'h20) fail($sformatf("FLUSH_TIMEOUT after the first write reads %08x", value));
     check_counters("after the control reset");
 
-    // both resets in mid-traffic, requests in the first cycle after
+    // both resets in mid-traffic with a B and an R response waiting, which both resets clear along with the master's
+    // requests, then requests in the first cycle after
     warp_ready_percent = 90;
     start_stream(1);
     wait_cycles(800);
     token_auto = 1'b0;
-    wait_cycles(40);
-    @(posedge clk);
-    #(drive_delay);
-    rst_n = 1'b0;
-    axi_rst_n = 1'b0;
+    rready_percent = 0;
+    bready_percent = 0;
+    fork
+      begin
+        bit read_done;
+        logic [31:0] cleared;
+        axi_read(ADDR_CONTROL, cleared, read_done);
+        if (read_done) fail("read completed across both resets");
+      end
+      begin
+        bit write_done;
+        axi_write(ADDR_FLUSH_TIMEOUT, 32'h55, 4'hf, write_done);
+        if (write_done) fail("write completed across both resets");
+      end
+      begin
+        wait_cycles(40);
+        if (!(axi_bvalid && axi_rvalid)) fail("B and R responses not both waiting ahead of both resets");
+        rst_n = 1'b0;
+        axi_rst_n = 1'b0;
+      end
+    join
+    rready_percent = 100;
+    bready_percent = 100;
     wait_cycles(12);
     token_auto = 1'b1;
     align_phase();
@@ -2001,6 +2233,12 @@ module qfm_tb;
     stop_stream();
     wait_idle(4000, "after both resets");
     check_counters("after both resets");
+  endtask
+
+  task automatic wait_control_closed();
+    do @(negedge clk); while (!(ctl_last_sample >= 0 && cycle > ctl_last_sample));
+    @(posedge clk);
+    #(drive_delay);
   endtask
 
   // control resets while the core streams, with a write and a read waiting through each
@@ -2023,6 +2261,9 @@ module qfm_tb;
       @(posedge clk);
       #(drive_delay);
       axi_rst_n = 1'b0;
+
+      // the requests rise once the last axi_clk edge that transfers has passed
+      wait_control_closed();
       axi_awvalid = 1'b1;
       axi_awaddr = ADDR_FLUSH_TIMEOUT;
       axi_wvalid = 1'b1;
@@ -2109,8 +2350,8 @@ module qfm_tb;
     axi_awvalid = 1'b1;
     axi_awaddr = ADDR_CONTROL;
     for (int i = 0; i < 4; i++) begin
-      bit in_reset;
-      axi_sample_point(in_reset);
+      bit aborted;
+      axi_sample_point(master_resets, aborted);
       if (axi_awready) fail("write address taken without write data");
       @(posedge clk);
       #(drive_delay);
@@ -2945,7 +3186,6 @@ module qfm_tb;
     @(posedge clk);
     #(drive_delay);
     set_reset(core_first, 1'b1);
-    quiet_ports = offset - offset_cycles >= 0.5;
     both_before = both_resets;
     held_before = held_edges;
     stops_before = divider_stops;
@@ -2958,7 +3198,6 @@ module qfm_tb;
     late = held_tokens;
     id_at_reset = next_warp_id;
     reset_warps = warps_total;
-    quiet_ports = 1'b0;
     wait_cycles(12);
     set_reset(!core_first, 1'b1);
     wait_cycles(4);
@@ -3037,6 +3276,490 @@ module qfm_tb;
     end
   endtask
 
+  // axi_clk rising edges fall on clk edges of one parity while the divider runs
+  task automatic find_axi_parity();
+    @(negedge clk);
+    axi_edge_parity = int'(ctl_phase ? cycle % 2 : (cycle + 1) % 2);
+  endtask
+
+  function automatic longint axi_edge_from(input longint earliest);
+    return (earliest % 2 == longint'(axi_edge_parity)) ? earliest : earliest + 1;
+  endfunction
+
+  // returns at the falling clk edge in cycle target, where the bench samples the transfers of edge target + 1
+  task automatic wait_sample_in(input longint target, input string what);
+    if (cycle > target) fail($sformatf("%s: cycle %0d has already passed", what, target));
+    do @(negedge clk); while (cycle < target);
+    if (cycle != target) fail($sformatf("%s: sample point of cycle %0d missed", what, target));
+  endtask
+
+  task automatic start_at_axi_edge(input longint axi_edge);
+    wait_sample_in(axi_edge - 1, "bus request");
+    if (ctl_phase != 1'b0) fail($sformatf("clk edge %0d is not an axi_clk rising edge", axi_edge));
+    @(posedge clk);
+    #(drive_delay);
+  endtask
+
+  function automatic string counter_name(input int c);
+    case (c)
+      0: return "QUADS_IN";
+      1: return "QUADS_MERGED";
+      2: return "WARPS_ISSUED";
+      3: return "TOKENS_DROPPED";
+      default: return "RECORDS_OUT";
+    endcase
+  endfunction
+
+  // a lone quad, an open entry, a waiting warp, a waiting record or nothing, so that one event of the counter's kind follows
+  task automatic counter_event_setup(input int kind, input int trial, output logic [127:0] quad);
+    longint start;
+    wait_idle(2000, "counter event setup");
+    quad = directed_quad(100 + trial, 50, 5, FULL_COVERAGE);
+    start = cycle;
+    case (kind)
+      1: begin
+        push_row(1'b1, directed_quad(100 + trial, 50, 5, 16'h000f), 1'b0, '0, 0);
+        quad = directed_quad(100 + trial, 50, 5, 16'h00f0);
+        wait_rows_sent(100);
+      end
+      2: begin
+        warp_ready_percent = 0;
+        push_row(1'b1, quad, 1'b0, '0, 0);
+        while (!warp_valid) begin
+          @(negedge clk);
+          if (cycle - start > 400) fail("counter event setup: no warp presented");
+        end
+      end
+      4: begin
+        frag_ready_percent = 0;
+        push_row(1'b1, directed_quad(100 + trial, 50, 5, 16'h0001), 1'b0, '0, 0);
+        while (!frag_valid[0]) begin
+          @(negedge clk);
+          if (cycle - start > 400) fail("counter event setup: no record presented");
+        end
+        if (frag_valid != 2'b01) fail($sformatf("counter event setup: frag_valid %02b for a warp of one record", frag_valid));
+      end
+      default: ;
+    endcase
+  endtask
+
+  // the event's transfer at the ports lands at clk edge port_edge
+  task automatic counter_event(input int kind, input longint port_edge, input logic [127:0] quad, input int stray);
+    token_t token;
+    wait_sample_in(port_edge - 2, "counter event");
+    case (kind)
+      0, 1: push_row(1'b1, quad, 1'b0, '0, 0);
+      2: begin
+        warp_stall_left = 0;
+        warp_ready_percent = 100;
+      end
+      3: begin
+        token.id = 8'(stray);
+        token.discard = '0;
+        token.release_cycle = port_edge - 1;
+        token_pool.push_back(token);
+      end
+      default: begin
+        frag_stall_left = 0;
+        frag_ready_percent = 100;
+      end
+    endcase
+    wait_sample_in(port_edge, "counter event");
+  endtask
+
+  function automatic longint counter_event_edge(input int kind, input int quad_index);
+    case (kind)
+      0, 1: return quad_index < quads.size() ? quads[quad_index].accept_cycle : -1;
+      2: return last_warp_cycle;
+      3: return last_token_edge;
+      default: return last_record_edge;
+    endcase
+  endfunction
+
+  // 1 when a read taken at axi_clk edge R returns the event whose transfer is at clk edge R + offset
+  task automatic counter_read_trial(input int kind, input int offset, input int trial, output bit counted);
+    logic [127:0] quad;
+    logic [31:0] earlier;
+    logic [31:0] value;
+    longint axi_start;
+    longint read_edge;
+    int quad_index;
+    int stray;
+    bit completed;
+    counter_event_setup(kind, trial, quad);
+    stray = stray_id();
+    if (kind == 3 && stray < 0) fail("no stray warp ID free");
+    read_register(counter_address(kind), earlier);
+    axi_start = axi_edge_from(cycle + 20);
+    read_edge = axi_start + 2;
+    quad_index = quads.size();
+    fork
+      begin
+        start_at_axi_edge(axi_start);
+        axi_read(counter_address(kind), value, completed, 1'b1);
+        if (!completed) fail($sformatf("read of %s did not complete", counter_name(kind)));
+      end
+      counter_event(kind, read_edge + offset, quad, stray);
+    join
+    if (last_read_edge != read_edge) fail($sformatf("read taken at clk edge %0d, the transfer rules give %0d", last_read_edge, read_edge));
+    if (counter_event_edge(kind, quad_index) != read_edge + offset) begin
+      fail($sformatf("%s event transferred at clk edge %0d, placed at %0d", counter_name(kind), counter_event_edge(kind, quad_index),
+                     read_edge + offset));
+    end
+    if (value != earlier && value != earlier + 32'd1) begin
+      fail($sformatf("%s reads %0d after one event, %0d before", counter_name(kind), value, earlier));
+    end
+    counted = value != earlier;
+  endtask
+
+  // the counter's value, read well after a clear taken at axi_clk edge C and one event at clk edge C + d
+  task automatic counter_clear_trial(input int kind, input int d, input int lag, input int trial, output logic [31:0] value);
+    logic [127:0] quad;
+    longint axi_start;
+    longint clear_edge;
+    int quad_index;
+    int stray;
+    bit completed;
+    counter_event_setup(kind, trial, quad);
+    stray = stray_id();
+    if (kind == 3 && stray < 0) fail("no stray warp ID free");
+    axi_start = axi_edge_from(cycle + 20);
+    clear_edge = axi_start + 4;
+    quad_index = quads.size();
+    fork
+      begin
+        start_at_axi_edge(axi_start);
+        axi_write(ADDR_COUNTER_CLEAR, 32'd1 << kind, 4'hf, completed, 1'b1);
+        if (!completed) fail($sformatf("clear of %s did not complete", counter_name(kind)));
+      end
+      counter_event(kind, clear_edge + d - lag, quad, stray);
+    join
+    if (last_write_edge != clear_edge) begin
+      fail($sformatf("COUNTER_CLEAR taken at clk edge %0d, the transfer rules give %0d", last_write_edge, clear_edge));
+    end
+    if (counter_event_edge(kind, quad_index) != clear_edge + d - lag) begin
+      fail($sformatf("%s event transferred at clk edge %0d, placed at %0d", counter_name(kind), counter_event_edge(kind, quad_index),
+                     clear_edge + d - lag));
+    end
+
+    // the bench counts a merge when its warp leaves, so the model takes the value once the core is idle
+    wait_idle(2000, "counter clear trial");
+    read_register(counter_address(kind), value);
+    counter_model[kind] = value;
+  endtask
+
+  // one event at each clk edge from C-4 to C+4 around the edge C that takes the clear, cleared up to C+2 and counted from C+3
+  task automatic run_counter_clear_edges();
+    int threshold[COUNTERS];
+    int lag[COUNTERS];
+    string patterns[COUNTERS];
+    string wrong;
+    int trial;
+    far_ends_ready();
+    warp_long_stalls = 1'b0;
+    find_axi_parity();
+    trial = 0;
+
+    // a merge or a token's drop happens inside the block some cycles after its port transfer, so the lag is found from
+    // reads against QUADS_IN, since every counter counts its events one cycle after they happen
+    for (int kind = 0; kind < COUNTERS; kind++) begin
+      bit counted[11];
+      int first_missing;
+      first_missing = 11;
+      for (int i = 0; i < 11; i++) begin
+        counter_read_trial(kind, i - 10, trial, counted[i]);
+        trial++;
+        if (!counted[i] && first_missing == 11) first_missing = i;
+        if (counted[i] && first_missing < 11) begin
+          fail($sformatf("%s: a read taken at R counts the event at R%0d but not at R%0d", counter_name(kind), i - 10,
+                         first_missing - 10));
+        end
+      end
+      if (first_missing == 0 || first_missing == 11) begin
+        fail($sformatf("%s: a read taken at R counts the event at %s edge from R-10 to R", counter_name(kind), first_missing == 0 ? "no" : "every"));
+      end
+      threshold[kind] = first_missing - 11;
+    end
+    for (int kind = 0; kind < COUNTERS; kind++) lag[kind] = threshold[0] - threshold[kind];
+    $display("counter_clear_edges: counted events follow their port transfer by %0d cycles (QUADS_MERGED) and %0d (TOKENS_DROPPED)",
+             lag[1], lag[3]);
+    if (lag[2] != 0 || lag[4] != 0) begin
+      fail($sformatf("WARPS_ISSUED and RECORDS_OUT count a transfer %0d and %0d cycles later than QUADS_IN", lag[2], lag[4]));
+    end
+    if (lag[1] < 0 || lag[3] < 0) fail("an event inside the block is counted ahead of its port transfer");
+
+    wrong = "";
+    for (int kind = 0; kind < COUNTERS; kind++) begin
+      patterns[kind] = "";
+      for (int d = -4; d <= 4; d++) begin
+        logic [31:0] value;
+        counter_clear_trial(kind, d, lag[kind], trial, value);
+        trial++;
+        if (value > 32'd1) fail($sformatf("%s reads %0d after a clear and one event", counter_name(kind), value));
+        patterns[kind] = {patterns[kind], value == 32'd1 ? "1" : "0"};
+      end
+      $display("counter_clear_edges: %s counts events at C-4 to C+4 as %s", counter_name(kind), patterns[kind]);
+      if (patterns[kind] != "000000011") wrong = {wrong, wrong == "" ? "" : ", ", counter_name(kind), " ", patterns[kind]};
+    end
+    if (wrong != "") begin
+      fail($sformatf("events at clk edges C-4 to C+4 of a COUNTER_CLEAR taken at C, 1 where counted: %s (000000011 expected)", wrong));
+    end
+    check_counters("counter clear edges");
+  endtask
+
+  // the bench decides every transfer at the falling clk edge, 500 ps ahead of the rising edge at 1 ns, as a neighbour behind
+  // the completion port's outside delay would, and the reset falls after that sample and just ahead of the edge
+  task automatic reset_after_sample(input bit core);
+    #(period_ns / 2.0 - RESET_LEAD_NS);
+    if (core) rst_n = 1'b0;
+    else axi_rst_n = 1'b0;
+  endtask
+
+  // the token, the waiting warp and the records transfer at the first (late = 0) or the second (late = 1) rising clk edge
+  // after rst_n falls
+  task automatic core_edge_trial(input bit late);
+    token_t edge_token;
+    token_t warp_token;
+    bit warp_token_held;
+    bit warp_at_edge;
+    logic [7:0] edge_warp;
+    longint reset_edge;
+    longint reset_warps;
+    longint quiet_from;
+    longint start;
+    int rows_at_edge;
+    int records_at_edge;
+
+    // in a full-rate stream, tokens held, the oldest warp's records waiting at the output merger and one warp at the dispatcher
+    far_ends_ready();
+    warp_long_stalls = 1'b0;
+    token_latency_min = 4;
+    token_latency_span = 12;
+    discard_percent = 20;
+    start_stream(0);
+    wait_cycles(1500);
+    token_auto = 1'b0;
+    wait_cycles(200);
+    frag_ready_percent = 0;
+    release_token(held_tokens[0].id);
+    warp_ready_percent = 0;
+    start = cycle;
+    while (!(warp_valid && frag_valid[0] && held_tokens.size() > 0 && token_pool.size() == 0 && !token_presented)) begin
+      @(negedge clk);
+      if (cycle - start > 400) fail("no warp waiting at the dispatcher and no record at the output merger with tokens held");
+    end
+
+    // the next held token, the waiting warp and the records are offered in the next cycle
+    edge_token = held_tokens[0];
+    held_tokens.delete(0);
+    edge_token.release_cycle = cycle + 1;
+    token_pool.push_back(edge_token);
+    warp_ready_percent = 100;
+    frag_stall_left = 0;
+    frag_ready_percent = 100;
+    start = cycle;
+    if (late) reset_after_sample(1'b1);
+    do begin
+      @(negedge clk);
+      if (cycle - start > (late ? 1 : 20)) fail($sformatf("token of warp %0d not taken", edge_token.id));
+    end while (!(cmpl_valid && cmpl_ready));
+    warp_at_edge = warp_valid && warp_ready;
+    edge_warp = warp_id(warp_data);
+    rows_at_edge = (rast0_ready && rast0_valid ? 1 : 0) + (rast1_ready && rast1_valid ? 1 : 0);
+    records_at_edge = frag_ready ? $countones(frag_valid) : 0;
+    if (!late) reset_after_sample(1'b1);
+    reset_edge = cycle + 1;
+    $display("core_reset_edge: rst_n falls %.0f ps ahead of clk edge %0d, and at clk edge %0d the bench took the token of warp %0d, %s, %0d quads and %0d records",
+             1000.0 * RESET_LEAD_NS, reset_edge - late, reset_edge, edge_token.id,
+             warp_at_edge ? $sformatf("warp %0d", edge_warp) : "no warp", rows_at_edge, records_at_edge);
+    wait_cycles(12);
+    rst_n = 1'b1;
+
+    // the tokens come back, except that of the warp taken at the reset edge, which waits until issue reaches its ID
+    warp_token_held = 1'b0;
+    if (warp_at_edge && held_index(edge_warp) >= 0) begin
+      warp_token = held_tokens[held_index(edge_warp)];
+      held_tokens.delete(held_index(edge_warp));
+      warp_token_held = 1'b1;
+    end
+    token_auto = 1'b1;
+    release_held_tokens(1'b1, 20);
+    reset_warps = warps_total;
+    start = cycle;
+    quiet_from = cycle;
+    while (warps_total - reset_warps < 300) begin
+      @(posedge clk);
+      if (last_warp_total_cycle > quiet_from) quiet_from = last_warp_total_cycle;
+      if (cycle - quiet_from > 400) begin
+        if (warp_token_held && next_warp_id == edge_warp) begin
+          $display("core_reset_edge: issue waits at ID %0d for the token of the warp taken at the reset edge", edge_warp);
+          warp_token.release_cycle = cycle;
+          token_pool.push_back(warp_token);
+          warp_token_held = 1'b0;
+          quiet_from = cycle;
+        end else begin
+          fail($sformatf("issue stopped at warp ID %0d, %0d warps after the core reset (300 needed); the bench delivered the token of warp %0d at the reset edge",
+                         next_warp_id, warps_total - reset_warps, edge_token.id));
+        end
+      end
+      if (cycle - start > 12000) fail($sformatf("only %0d warps in 12000 cycles after the core reset", warps_total - reset_warps));
+    end
+    #(drive_delay);
+    if (warp_token_held) begin
+      warp_token.release_cycle = cycle;
+      token_pool.push_back(warp_token);
+    end
+    stop_stream();
+    wait_idle(6000, "core reset at the edge");
+    check_counters("core reset at the edge");
+  endtask
+
+  // in a steady stream the output register loads a warp at the edge before its transfer, so with rst_n falling in the
+  // cycle after a transfer the next warp can be issued at the last edge unseen, spending its ID
+  task automatic core_unseen_warp_trial();
+    longint start;
+    longint reset_warps;
+    longint quiet_from;
+    logic [7:0] id_before;
+    logic [7:0] first_id;
+    bit first_seen;
+    far_ends_ready();
+    warp_long_stalls = 1'b0;
+    start_stream(0);
+    wait_cycles(1500);
+    start = cycle;
+    do begin
+      @(negedge clk);
+      if (cycle - start > 400) fail("no warp transfer in a steady stream");
+    end while (!(warp_valid && warp_ready));
+    wait_sample_in(cycle + 2, "core reset after a warp transfer");
+    if (warp_valid) fail("warp presented one cycle after the previous transfer");
+    reset_after_sample(1'b1);
+    id_before = next_warp_id;
+    wait_cycles(12);
+    rst_n = 1'b1;
+    reset_warps = warps_total;
+    first_seen = 1'b0;
+    first_id = '0;
+    start = cycle;
+    quiet_from = cycle;
+    while (warps_total - reset_warps < 300) begin
+      @(posedge clk);
+      if (!first_seen && warps_total != reset_warps) begin
+        first_seen = 1'b1;
+        first_id = next_warp_id - 8'd1;
+      end
+      if (last_warp_total_cycle > quiet_from) quiet_from = last_warp_total_cycle;
+      if (cycle - quiet_from > 400) begin
+        fail($sformatf("issue stopped at warp ID %0d, %0d warps after a core reset in the cycle after a warp transfer (300 needed)",
+                       next_warp_id, warps_total - reset_warps));
+      end
+      if (cycle - start > 12000) fail($sformatf("only %0d warps in 12000 cycles after the core reset", warps_total - reset_warps));
+    end
+    #(drive_delay);
+    $display("core_reset_edge: rst_n falls in the cycle after a warp transfer, the first warp after the reset has ID %0d, %s",
+             first_id, first_id == id_before ? "no warp issued at the last edge" : "one warp issued at the last edge unseen");
+    stop_stream();
+    wait_idle(6000, "core reset after a warp transfer");
+    check_counters("core reset after a warp transfer");
+  endtask
+
+  task automatic run_core_reset_edge();
+    core_edge_trial(1'b0);
+    core_edge_trial(1'b1);
+    core_unseen_warp_trial();
+  endtask
+
+  // a write and a read taken at the last axi_clk edge of a control reset, whose responses the master takes after the
+  // reset; axi_rst_n falls lead_ns ahead of that edge, after the master's sample below 0.5 ns and before it above
+  task automatic control_edge_trial(input logic [11:0] write_address, input logic [31:0] write_data,
+                                    input logic [11:0] read_address, input real lead_ns);
+    logic [31:0] value;
+    longint axi_start;
+    longint reset_edge;
+    longint release_cycle;
+    int fall_cycles;
+    fall_cycles = int'($ceil(lead_ns / period_ns + 0.5));
+    axi_start = axi_edge_from(cycle + 4);
+    reset_edge = axi_start + 4;
+    edge_write_done = 1'b0;
+    edge_read_done = 1'b0;
+    fork
+      begin
+        start_at_axi_edge(axi_start);
+        axi_write(write_address, write_data, 4'hf, edge_write_done, 1'b1);
+      end
+      begin
+        start_at_axi_edge(axi_start + 2);
+        axi_read(read_address, value, edge_read_done, 1'b1);
+      end
+      begin
+        wait_sample_in(reset_edge - fall_cycles, "control reset at the edge");
+        if (fall_cycles > 1) begin
+          #(fall_cycles * period_ns - period_ns / 2.0 - lead_ns);
+          axi_rst_n = 1'b0;
+          wait_sample_in(reset_edge - 1, "control reset at the edge");
+        end
+        if (!(axi_awvalid && axi_awready && axi_wvalid && axi_wready && axi_arvalid && axi_arready)) begin
+          fail("write and read not both ready at the sample ahead of the reset edge");
+        end
+        if (fall_cycles == 1) begin
+          #(period_ns / 2.0 - lead_ns);
+          axi_rst_n = 1'b0;
+        end
+        wait_cycles(10);
+        axi_rst_n = 1'b1;
+        release_cycle = cycle;
+        while (!(edge_write_done && edge_read_done)) begin
+          @(posedge clk);
+          if (cycle - release_cycle > 200) begin
+            fail($sformatf("%s%s%s 200 cycles after the control reset ended, for the write to %03x and the read of %03x that the master saw taken at clk edge %0d, %.0f ps after axi_rst_n fell",
+                           edge_write_done ? "" : "no B response", edge_write_done || edge_read_done ? "" : " and ",
+                           edge_read_done ? "" : "no R response", write_address, read_address, reset_edge, 1000.0 * lead_ns));
+          end
+        end
+      end
+    join
+    if (last_write_edge != reset_edge || last_read_edge != reset_edge) begin
+      fail($sformatf("write taken at clk edge %0d and read at %0d, %0d planned", last_write_edge, last_read_edge, reset_edge));
+    end
+    if (last_write_applied) fail("the bench applied a write taken at the last edge of a control reset");
+    $display("ctl_reset_edge: axi_rst_n falls %.0f ps ahead of clk edge %0d, at which the master saw a write to %03x and a read of %03x taken, read returns %08x",
+             1000.0 * lead_ns, reset_edge, write_address, read_address, value);
+    wait_cycles(20);
+  endtask
+
+  task automatic run_ctl_reset_edge();
+    logic [31:0] value;
+
+    // core traffic throughout
+    warp_ready_percent = 90;
+    frag_ready_percent = 90;
+    discard_percent = 20;
+    start_stream(1);
+    wait_cycles(400);
+    find_axi_parity();
+
+    // the read returns the value at the reset edge, and after the reset every setting is at its default and no counter
+    // was cleared
+    set_timeout(35);
+    control_edge_trial(ADDR_FLUSH_TIMEOUT, 32'h11, ADDR_FLUSH_TIMEOUT, RESET_LEAD_NS);
+    read_register(ADDR_FLUSH_TIMEOUT, value);
+    if (value != FLUSH_TIMEOUT_DEFAULT) fail($sformatf("FLUSH_TIMEOUT reads %08x after the control reset", value));
+    set_timeout(36);
+    control_edge_trial(ADDR_FLUSH_TIMEOUT, 32'h12, ADDR_FLUSH_TIMEOUT, 0.75);
+    read_register(ADDR_FLUSH_TIMEOUT, value);
+    if (value != FLUSH_TIMEOUT_DEFAULT) fail($sformatf("FLUSH_TIMEOUT reads %08x after the control reset", value));
+    control_edge_trial(ADDR_CONTROL, 32'h0, ADDR_CONTROL, 1.75);
+    read_register(ADDR_CONTROL, value);
+    if (value != CONTROL_DEFAULT) fail($sformatf("CONTROL reads %08x after the control reset", value));
+    control_edge_trial(ADDR_COUNTER_CLEAR, 32'h1f, ADDR_ID, RESET_LEAD_NS);
+    control_edge_trial(ADDR_COUNTER_CLEAR, 32'h1f, ADDR_ID, 0.75);
+    stop_stream();
+    wait_idle(4000, "control reset at the edge");
+    check_counters("control reset at the edge");
+  endtask
+
   // watchdog
   initial begin
     forever begin
@@ -3110,6 +3833,10 @@ module qfm_tb;
       "holes": run_holes();
       "merge_matrix": run_merge_matrix();
       "reset_overlap": run_reset_overlap();
+      "merge_stream": run_merge_stream();
+      "counter_clear_edges": run_counter_clear_edges();
+      "core_reset_edge": run_core_reset_edge();
+      "ctl_reset_edge": run_ctl_reset_edge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
