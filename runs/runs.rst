@@ -68,7 +68,14 @@ bufx16f 2, eco 2   e028047     final     -29.6      -0.87       -0.7      0     
 final 10, grt      3e92474     grt       -0.8       -0.001      -81.2     0          none yet    not read
 final 10, route    cb65f51     route     -50.5      -0.51       -7.2      0          0           not read
 final 10, eco      cb65f51     eco       -33.9      -0.23       +0.3      0          0           not read
+repairs, place     0d96f0b     place     7.0        0.0         none yet  none yet   none yet    not read (69,673 cells)
+repairs, grt       0d96f0b     grt       13.2       0.0         -146.8    0          none yet    not read
+repairs, route     0d96f0b     route     -75.6      -2.43       -34.1     0          0           not read
+final 11, place    0d96f0b     place     6.0        0.0         none yet  none yet   none yet    not read (87,426 cells)
+final 11, grt      0d96f0b     grt       -82.6      -2.41       -130.6    0          none yet    not read
 =================  ==========  ========  =========  ==========  ========  =========  ==========  =========================
+
+The repairs and final 11 rows are the runs of the RTL of f522282 from fresh clones of 0d96f0b. Their hold is the worse of SS and FF, in the flow's two-corner session at global route and in the ECO stage's one-corner sessions after routing (*Both revisions after the window, counter and reset repairs*).
 
 The clock tree and global route row is the first run of those stages, on the third placement, before repair after global routing (hold at SS).
 
@@ -109,3 +116,4 @@ Records, by title:
 - *Routed base revision of 4ab24b5 and its clock tree*: the ECO round and sign-off of the base route of 4ab24b5, the routed tree against its estimates, and the tree trials judged on global-route parasitics
 - *Final drop with the flow of 4ab24b5, and clock gates cloned by location*: the final drop's ECO round, sign-off, pin comparison and views with the flow of 4ab24b5, and the clock gates cloned by location, judged on global routes, and tree buffers of other strengths (final 9 eco, clone, bufx16f)
 - *Lowest tree buffers by their loads, and the final drop routed*: the tree buffers moved to their loads, a clock buffer for each SRAM, the final drop's route, ECO round, sign-off and views, and the pin comparison of the routed databases (final 8, tree 1 and 2)
+- *Both revisions after the window, counter and reset repairs*: the base revision placed, routed and through its ECO stage, and the final drop placed and globally routed, with the RTL of f522282 (repairs, final 11)

@@ -14,7 +14,7 @@ The second picture shows the routed final drop in the same outline after its ECO
 
 The block is not signed off, and release 1.0 is not declared. Neither revision has SIGNOFF PASS.
 
-Commit 4ab4fb2 changes the RTL of both revisions in three places: a fire waits one cycle for a close that its snapshot does not show, `WARPS_ISSUED` drops an event at the second `clk` edge of a `COUNTER_CLEAR` like the other counters, and every handshake output is gated by registers, with each transfer decided from the gated output. The views now give only `clk` a source latency. The bench runs `merge_stream`, `counter_clear_edges`, `core_reset_edge` and `ctl_reset_edge` fail on the RTL before and pass after (specification, Verification). The layout figures below come from runs of the RTL before these changes; new runs of both revisions are not recorded yet.
+Commit f522282 changes the RTL of both revisions in three places: a fire waits one cycle for a close that its snapshot does not show, `WARPS_ISSUED` drops an event at the second `clk` edge of a `COUNTER_CLEAR` like the other counters, and every handshake output is gated by registers, with each transfer decided from the gated output. The views now give only `clk` a source latency. The bench runs `merge_stream`, `counter_clear_edges`, `core_reset_edge` and `ctl_reset_edge` fail on the RTL before and pass after (specification, Verification), and `make function`, `make bench-internal`, `make xcheck` and `make mutant-proofs` pass on it. Its layout run ([Both revisions after the window, counter and reset repairs](runs/repairs_f522282.rst)) placed the base revision at +7.0 ps, ended global route at +13.2 ps with no overflow and routed it to 0 markers, at -75.6 ps of setup on 339 endpoints before the ECO rounds; its ECO rounds and sign-off are not recorded. The final drop placed at +6.0 ps, its first placement without a miss, and ended global route at -82.6 ps on a port path into a clock gate; it was not routed. The layout figures in the table below come from runs of the RTL before f522282, except where a row names that run.
 
 The base revision's current run is that of e028047 ([Base revision with BUFx16f tree buffers](runs/base_3e92474.rst)): the tree of 3e92474 (`BUFx16f` tree buffers, global-route balance rounds that only correct), its route and the ECO round of e028047, signed off with `signoff run signoff/qfm.toml --record`. The verdict is SIGNOFF OPEN, 24 checks pass. Open under pending rows: slack (setup -29.6 ps at SS on 94 endpoints; hold -0.4 ps at FF on 3 scan inputs and -0.7 ps on 10 output ports), clocks (port skew 55.7 ps on 50 port registers, clock slew at TT on 6 pins) and ir (VDD 3.05% at the tree root, an estimate). Routing, DRC, LVS and electrical pass: the route stage reached 0 markers by itself, and the ECO round left no pin over the slew limit. The routed tree, 441.0 ps of insertion and 136.8 ps of skew at SS, is the base revision's lowest yet and still a miss.
 
@@ -26,9 +26,9 @@ The final drop with the flow of 4ab24b5 went through its ECO round and sign-off 
 
 | Target | Limit | Base | Final drop | Run |
 |---|---|---|---|---|
-| input rate, workload | at least 2,000 quads per 1,000 cycles | 2,000 | 2,000 | `make function NUM_CORES=2` on ceaa125 |
-| rate taken by the window, FIFO growth | 2,000, no growth | 2,000, none | 2,000, none (seed 1) | `make bench-internal` in the run of 33c16b0; final drop on f706987 ([Bench, coverage and mutants](runs/function.rst)) |
-| token to first record | at most 6 cycles | 4 | 4 | `make function` on ceaa125 |
+| input rate, workload | at least 2,000 quads per 1,000 cycles | 2,000 | 2,000 | `make function NUM_CORES=2` on 1a31c2e |
+| rate taken by the window, FIFO growth | 2,000, no growth | 2,000, none (workload seed 1 and `merge_stream`, 300,000 cycles) | 2,000, none (same runs) | `make bench-internal` on 4ab4fb2 ([Window take at the ingress FIFO](runs/window_take.rst)) |
+| token to first record | at most 6 cycles | 5 | 5 | `make function` on 1a31c2e |
 | warp spacing | at least 4 cycles | 4 | 4 | same run |
 | coverage, lines and branches | 90% each | 99.2% and 99.0% | 100% and 100% | same run |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 | same run; the base revision's survivors 3 and 105 are proved to change no output by `make mutant-proofs`, the final drop's (3, 28 and 106) only at `MERGE_WAYS` = 2 |
@@ -67,6 +67,9 @@ Closed:
 - Settings given on make's command line (placement density, tree buffers and their distance, setup margin) and the trial switches `QFM_GATE_TREE` and `QFM_GATE_CLONE` enter the stage hashes (c455a07).
 
 Open:
+- The RTL of f522282 is not signed off in either revision. Its base run routed with -75.6 ps of setup at SS before the ECO rounds: routing took 88.8 ps from global route, and placement has 14.6 ps less slack than before the repairs. Its ECO rounds, final stage and sign-off are not recorded. The final drop ends global route at -82.6 ps, worst on `frag_ready` into the clock gate of the unpack's skid buffer, and has not been routed with this RTL ([Both revisions after the window, counter and reset repairs](runs/repairs_f522282.rst)).
+- The flow's hold repair after global route inserts buffers for scan inputs of `axi_clk` registers that its two-corner session times up to 147 ps worse than a one-corner session does (2,186 hold buffers in the base run of f522282 for one input at -146.8 ps, which the ECO's sessions time at -18.5 ps at FF and -34.1 ps at SS).
+- The hand-off views have not been rebuilt on the RTL of f522282, so the views' `axi_clk` latency is checked only on the tree-stage database of f6064ea, where the written constraints of the old views gave `axi_clk` a zero source latency and the new ones keep its 199.9 ps path to the mux output; the timing models have no arcs on the AXI ports in either form.
 - Base revision, not signed off (run of e028047, [Base revision with BUFx16f tree buffers](runs/base_3e92474.rst)): setup -29.6 ps at SS on 94 window endpoints, after global route had ended at +23.0 ps; hold -0.4 ps at FF on 3 scan inputs and -0.7 ps on 10 output ports, where the ECO round's delay cells came out a little short and the round runs once; port skew 55.7 ps on 50 port registers and clock slew at TT on 6 pins; static IR drop on VDD 3.05% at the `BUFx16f` tree root and the feed buffer that flow/clock_balance.tcl places beside it, the only two instances below 97% of the supply (2.34% there with `BUFx12` in the run of ac559bf). The run of bdd0d0f keeps the base revision's best setup (-5.7 ps).
 - Clock insertion delay and skew in both revisions (own clock report at SS: 441.0 ps and 136.8 ps on the base of e028047, 489.4 ps and 139.0 ps on that of 4ab24b5, 425.3 ps and 96.6 ps on the final drop of 4ab24b5). Five tree designs have gone through global route or further, listed with their records under "Attempts by class" in [Base revision with BUFx16f tree buffers](runs/base_3e92474.rst); none reached 350 ps or 80 ps. The routed trees come out 22 to 43 ps later than their global-route estimates, and the free tree reaches its root through a 108 ps wire from the clock port's buffer.
 - Setup lost in detailed routing: about 72 ps on the window's paths in the run of e028047 and 76 ps in that of 4ab24b5, more than the 60 ps margin of the setup repair. On the one path read at both stages the data path grew 47.5 ps on cells that drive long nets while both clocks arrived earlier, so the global router's estimate of the data wires is short of the extraction.
