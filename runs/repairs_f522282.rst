@@ -18,11 +18,19 @@ route stage                 0 markers at pass 16            0 markers, 5,286 s a
 routed setup at SS          -49.3 ps, 253 endpoints         -75.6 ps, 339 endpoints, TNS -2.43 ns
 routed hold                 -25.2 ps (FF)                   -34.1 ps (SS, 1 endpoint), -18.5 ps (FF, 8)
 routed slew pins            17 (SS)                         33 (SS), 19 (FF)
+after the first ECO round    -29.6 ps (94), hold -0.7 ps     setup -39.5 ps (223 endpoints, TNS -1.61 ns), hold +0.3 ps (FF), +16.8 ps (SS), no slew pin, 804 markers
 ==========================  ==============================  ==============================
 
 The worst placed path is still the merge loop from the ingress head row into an entry's sequence number (``u_ingress.head_valid`` to ``u_window.g_key[10].sequence_q[10]``, +7.0 ps). The new fire condition does not show among the worst paths: the selector's paths into the crossed entries keep +181.6 ps and the window loop's worst path +145.9 ps. Placement has 14.6 ps less slack than in the run of e028047, and routing then took 88.8 ps from global route's +13.2 ps, against 72 ps in that run, so setup misses on more endpoints than before.
 
 Global route's hold repair inserted 2,186 hold buffers and stopped at one scan input, ``u_ctrl.write_ready_q/SI``, at -146.8 ps at FF. That figure comes from the flow's session with both corners loaded, which gives ``axi_clk`` the slow corner's latency up to its divider at the fast corner as well. The ECO stage's sessions, one corner each, time the same input at -18.5 ps at FF and -34.1 ps at SS on the routed database. It is a shift path from a ``clk`` register into an ``axi_clk`` register, whose clock arrives later through the divider.
+
+The first ECO round (``make signoff-rev`` went on to it by itself) gave 8 endpoints a delay cell each, the scan input above among them (an ``HB4xp67`` for 44 ps at SS), put a repeater on 8 nets over the slew limit and resized 22 cells, 38 cells in all, and routed 104 nets again. Its timing sessions after the round read setup -39.5 ps at SS on 223 endpoints, hold met in both modes and corners, and no pin over the slew limit. The router, however, ended its 8 passes at 804 markers, all on nets that the round routed again (383 shorts, 277 end-of-line keep-outs, then spacing), after its first attempt had stopped with DRT-1231 on ``u_select.g_cross_group[5].group_select_q[1]/SE`` and that pin's net had lost its wires too. The count stood at 804 from the fourth pass on, and the markers are spread over many nets, with no cluster. ``eco_record.tcl`` failed the stage on them, as it must, so ``make signoff-rev`` stopped before the second round, the final stage and the sign-off.
+
+::
+
+  eco: 38 cells, 104 nets routed again, markers 0 before and 804 after, 804 of them on nets routed again
+  eco_record: FAIL the router left 804 markers on nets that the ECO routed again
 
 Final drop
 ----------
@@ -47,6 +55,6 @@ The views' change was tried before these runs, in sessions of flow/views.tcl at 
 Open
 ----
 
-- The ECO rounds, the final stage and the sign-off of this run are not recorded here.
+- The base revision's first ECO round left 804 router markers, so its second round, final stage and sign-off did not run. Why the ECO's route did not converge here, when the round of e028047 reached 0 markers, was not traced.
 - The final drop's global route spent most of its 8,903 s in setup repair and in hold repair on scan inputs of ``axi_clk`` registers (worst ``u_ctrl.flush_timeout_q[5]/SI``), the same two-corner effect as in the base revision. Its route, ECO rounds and sign-off were not run.
 - Views of neither revision were rebuilt on this RTL.

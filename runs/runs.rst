@@ -71,6 +71,7 @@ final 10, eco      cb65f51     eco       -33.9      -0.23       +0.3      0     
 repairs, place     0d96f0b     place     7.0        0.0         none yet  none yet   none yet    not read (69,673 cells)
 repairs, grt       0d96f0b     grt       13.2       0.0         -146.8    0          none yet    not read
 repairs, route     0d96f0b     route     -75.6      -2.43       -34.1     0          0           not read
+repairs, eco       0d96f0b     eco       -39.5      -1.61       +0.3      0          804         not read
 final 11, place    0d96f0b     place     6.0        0.0         none yet  none yet   none yet    not read (87,426 cells)
 final 11, grt      0d96f0b     grt       -82.6      -2.41       -130.6    0          none yet    not read
 =================  ==========  ========  =========  ==========  ========  =========  ==========  =========================

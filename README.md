@@ -14,7 +14,7 @@ The second picture shows the routed final drop in the same outline after its ECO
 
 The block is not signed off, and release 1.0 is not declared. Neither revision has SIGNOFF PASS.
 
-Commit f522282 changes the RTL of both revisions in three places: a fire waits one cycle for a close that its snapshot does not show, `WARPS_ISSUED` drops an event at the second `clk` edge of a `COUNTER_CLEAR` like the other counters, and every handshake output is gated by registers, with each transfer decided from the gated output. The views now give only `clk` a source latency. The bench runs `merge_stream`, `counter_clear_edges`, `core_reset_edge` and `ctl_reset_edge` fail on the RTL before and pass after (specification, Verification), and `make function`, `make bench-internal`, `make xcheck` and `make mutant-proofs` pass on it. Its layout run ([Both revisions after the window, counter and reset repairs](runs/repairs_f522282.rst)) placed the base revision at +7.0 ps, ended global route at +13.2 ps with no overflow and routed it to 0 markers, at -75.6 ps of setup on 339 endpoints before the ECO rounds; its ECO rounds and sign-off are not recorded. The final drop placed at +6.0 ps, its first placement without a miss, and ended global route at -82.6 ps on a port path into a clock gate; it was not routed. The layout figures in the table below come from runs of the RTL before f522282, except where a row names that run.
+Commit f522282 changes the RTL of both revisions in three places: a fire waits one cycle for a close that its snapshot does not show, `WARPS_ISSUED` drops an event at the second `clk` edge of a `COUNTER_CLEAR` like the other counters, and every handshake output is gated by registers, with each transfer decided from the gated output. The views now give only `clk` a source latency. The bench runs `merge_stream`, `counter_clear_edges`, `core_reset_edge` and `ctl_reset_edge` fail on the RTL before and pass after (specification, Verification), and `make function`, `make bench-internal`, `make xcheck` and `make mutant-proofs` pass on it. Its layout run ([Both revisions after the window, counter and reset repairs](runs/repairs_f522282.rst)) placed the base revision at +7.0 ps, ended global route at +13.2 ps with no overflow and routed it to 0 markers, at -75.6 ps of setup on 339 endpoints. Its first ECO round took setup to -39.5 ps on 223 endpoints with hold met and no slew pin, but the router left 804 markers on the nets that the round routed again, so the stage failed and the second round, the final stage and the sign-off did not run. The final drop placed at +6.0 ps, its first placement without a miss, and ended global route at -82.6 ps on a port path into a clock gate; it was not routed. The layout figures in the table below come from runs of the RTL before f522282, except where a row names that run.
 
 The base revision's current run is that of e028047 ([Base revision with BUFx16f tree buffers](runs/base_3e92474.rst)): the tree of 3e92474 (`BUFx16f` tree buffers, global-route balance rounds that only correct), its route and the ECO round of e028047, signed off with `signoff run signoff/qfm.toml --record`. The verdict is SIGNOFF OPEN, 24 checks pass. Open under pending rows: slack (setup -29.6 ps at SS on 94 endpoints; hold -0.4 ps at FF on 3 scan inputs and -0.7 ps on 10 output ports), clocks (port skew 55.7 ps on 50 port registers, clock slew at TT on 6 pins) and ir (VDD 3.05% at the tree root, an estimate). Routing, DRC, LVS and electrical pass: the route stage reached 0 markers by itself, and the ECO round left no pin over the slew limit. The routed tree, 441.0 ps of insertion and 136.8 ps of skew at SS, is the base revision's lowest yet and still a miss.
 
@@ -67,7 +67,7 @@ Closed:
 - Settings given on make's command line (placement density, tree buffers and their distance, setup margin) and the trial switches `QFM_GATE_TREE` and `QFM_GATE_CLONE` enter the stage hashes (c455a07).
 
 Open:
-- The RTL of f522282 is not signed off in either revision. Its base run routed with -75.6 ps of setup at SS before the ECO rounds: routing took 88.8 ps from global route, and placement has 14.6 ps less slack than before the repairs. Its ECO rounds, final stage and sign-off are not recorded. The final drop ends global route at -82.6 ps, worst on `frag_ready` into the clock gate of the unpack's skid buffer, and has not been routed with this RTL ([Both revisions after the window, counter and reset repairs](runs/repairs_f522282.rst)).
+- The RTL of f522282 is not signed off in either revision. Its base run routed with -75.6 ps of setup at SS: routing took 88.8 ps from global route, and placement has 14.6 ps less slack than before the repairs. The first ECO round left -39.5 ps and 804 router markers on the nets it routed again, and the run stopped there. The final drop ends global route at -82.6 ps, worst on `frag_ready` into the clock gate of the unpack's skid buffer, and has not been routed with this RTL ([Both revisions after the window, counter and reset repairs](runs/repairs_f522282.rst)).
 - The flow's hold repair after global route inserts buffers for scan inputs of `axi_clk` registers that its two-corner session times up to 147 ps worse than a one-corner session does (2,186 hold buffers in the base run of f522282 for one input at -146.8 ps, which the ECO's sessions time at -18.5 ps at FF and -34.1 ps at SS).
 - The hand-off views have not been rebuilt on the RTL of f522282, so the views' `axi_clk` latency is checked only on the tree-stage database of f6064ea, where the written constraints of the old views gave `axi_clk` a zero source latency and the new ones keep its 199.9 ps path to the mux output; the timing models have no arcs on the AXI ports in either form.
 - Base revision, not signed off (run of e028047, [Base revision with BUFx16f tree buffers](runs/base_3e92474.rst)): setup -29.6 ps at SS on 94 window endpoints, after global route had ended at +23.0 ps; hold -0.4 ps at FF on 3 scan inputs and -0.7 ps on 10 output ports, where the ECO round's delay cells came out a little short and the round runs once; port skew 55.7 ps on 50 port registers and clock slew at TT on 6 pins; static IR drop on VDD 3.05% at the `BUFx16f` tree root and the feed buffer that flow/clock_balance.tcl places beside it, the only two instances below 97% of the supply (2.34% there with `BUFx12` in the run of ac559bf). The run of bdd0d0f keeps the base revision's best setup (-5.7 ps).
