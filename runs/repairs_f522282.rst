@@ -27,6 +27,8 @@ Global route's hold repair inserted 2,186 hold buffers and stopped at one scan i
 
 The first ECO round (``make signoff-rev`` went on to it by itself) gave 8 endpoints a delay cell each, the scan input above among them (an ``HB4xp67`` for 44 ps at SS), put a repeater on 8 nets over the slew limit and resized 22 cells, 38 cells in all, and routed 104 nets again. Its timing sessions after the round read setup -39.5 ps at SS on 223 endpoints, hold met in both modes and corners, and no pin over the slew limit. The router, however, ended its 8 passes at 804 markers, all on nets that the round routed again (383 shorts, 277 end-of-line keep-outs, then spacing), after its first attempt had stopped with DRT-1231 on ``u_select.g_cross_group[5].group_select_q[1]/SE`` and that pin's net had lost its wires too. The count stood at 804 from the fourth pass on, and the markers are spread over many nets, with no cluster. ``eco_record.tcl`` failed the stage on them, as it must, so ``make signoff-rev`` stopped before the second round, the final stage and the sign-off.
 
+The stage was run again on the same route with ``make eco NUM_CORES=14 ECO_ROUTE_ITERATIONS=20``. It chose the same 38 cells, stopped at the same DRT-1231, and its router stood at 804 markers from the fourth pass to the twentieth, so more passes do not clear them.
+
 ::
 
   eco: 38 cells, 104 nets routed again, markers 0 before and 804 after, 804 of them on nets routed again

@@ -67,7 +67,7 @@ Closed:
 - Settings given on make's command line (placement density, tree buffers and their distance, setup margin) and the trial switches `QFM_GATE_TREE` and `QFM_GATE_CLONE` enter the stage hashes (c455a07).
 
 Open:
-- The RTL of f522282 is not signed off in either revision. Its base run routed with -75.6 ps of setup at SS: routing took 88.8 ps from global route, and placement has 14.6 ps less slack than before the repairs. The first ECO round left -39.5 ps and 804 router markers on the nets it routed again, and the run stopped there. The final drop ends global route at -82.6 ps, worst on `frag_ready` into the clock gate of the unpack's skid buffer, and has not been routed with this RTL ([Both revisions after the window, counter and reset repairs](runs/repairs_f522282.rst)).
+- The RTL of f522282 is not signed off in either revision. Its base run routed with -75.6 ps of setup at SS: routing took 88.8 ps from global route, and placement has 14.6 ps less slack than before the repairs. The first ECO round left -39.5 ps and 804 router markers on the nets it routed again (the same 804 with 20 router passes), and the run stopped there. The final drop ends global route at -82.6 ps, worst on `frag_ready` into the clock gate of the unpack's skid buffer, and has not been routed with this RTL ([Both revisions after the window, counter and reset repairs](runs/repairs_f522282.rst)).
 - The flow's hold repair after global route inserts buffers for scan inputs of `axi_clk` registers that its two-corner session times up to 147 ps worse than a one-corner session does (2,186 hold buffers in the base run of f522282 for one input at -146.8 ps, which the ECO's sessions time at -18.5 ps at FF and -34.1 ps at SS).
 - The hand-off views have not been rebuilt on the RTL of f522282, so the views' `axi_clk` latency is checked only on the tree-stage database of f6064ea, where the written constraints of the old views gave `axi_clk` a zero source latency and the new ones keep its 199.9 ps path to the mux output; the timing models have no arcs on the AXI ports in either form.
 - Base revision, not signed off (run of e028047, [Base revision with BUFx16f tree buffers](runs/base_3e92474.rst)): setup -29.6 ps at SS on 94 window endpoints, after global route had ended at +23.0 ps; hold -0.4 ps at FF on 3 scan inputs and -0.7 ps on 10 output ports, where the ECO round's delay cells came out a little short and the round runs once; port skew 55.7 ps on 50 port registers and clock slew at TT on 6 pins; static IR drop on VDD 3.05% at the `BUFx16f` tree root and the feed buffer that flow/clock_balance.tcl places beside it, the only two instances below 97% of the supply (2.34% there with `BUFx12` in the run of ac559bf). The run of bdd0d0f keeps the base revision's best setup (-5.7 ps).
@@ -86,7 +86,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs the bench and coverage on the RTL of both revisions and the mutants on the base, the four-state reset simulation, the proofs for the two surviving mutants, the flow of the base revision through placement, the floorplan and scan check, `signoff run --early` on the placed database, and the scan flush simulation through every chain. `.ci/run` on a clean clone of dea8da3, with an empty home folder and its default of 8 threads, passed in 20 min 19 s.
+It runs the bench and coverage on the RTL of both revisions and the mutants on the base, the four-state reset simulation, the proofs for the two surviving mutants, the flow of the base revision through placement, the floorplan and scan check, `signoff run --early` on the placed database, and the scan flush simulation through every chain. `.ci/run` on a clean clone of adc8e53, with an empty home folder and 3 threads (`QFM_CI_CORES=3`) beside a 14-thread layout job, passed in 48 min.
 
 | Target | What it does |
 |---|---|
