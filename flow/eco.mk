@@ -41,16 +41,28 @@ eco-timing:
 # first left or made.
 ECO_MAKE = make --no-print-directory REV=$(REV) BUILD_DIR=$(BUILD_DIR) MERGE_WAYS=$(MERGE_WAYS) WINDOW_DEPTH=$(WINDOW_DEPTH) NUM_CORES=$(NUM_CORES)
 eco_round = QFM_ECO_FROM=$(1) QFM_ECO_TO=$(2) QFM_ECO_RECORD=$(REPORTS)/$(3)
+# A round whose route stopped with DRT-1231 leaves the flag $(QFM_ECO_TO)_retry and starts again here in a new
+# session, attempts 2 to 4, each with the pins that the earlier attempts named (flow/eco.tcl).
+.PHONY: eco-retry
+eco-retry:
+	@for attempt in 2 3 4; do \
+	  test -f $(RESULTS)/$(QFM_ECO_TO)_retry || exit 1; \
+	  echo "eco-retry: $(QFM_ECO_TO), attempt $$attempt"; \
+	  $(ORFS) run RUN_SCRIPT=$(QFM_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_$$attempt QFM_ECO_ATTEMPT=$$attempt \
+	    $(call eco_round,$(QFM_ECO_FROM),$(QFM_ECO_TO),$(notdir $(QFM_ECO_RECORD))) && exit 0; \
+	done; exit 1
+eco_run = run RUN_SCRIPT=$(QFM_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$(4) QFM_ECO_ATTEMPT=1 $(call eco_round,$(1),$(2),$(3)) || \
+	$(ECO_MAKE) eco-retry ECO_STEM=$(4) $(call eco_round,$(1),$(2),$(3))
+
 .PHONY: eco eco2
 eco: route eco-settings
-	$(call stage,eco,$(ECO_INPUTS),$(ECO_RESULTS),route,run RUN_SCRIPT=$(QFM_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  $(call eco_round,5_route,5_4_eco,eco_changes.txt),\
+	$(call stage,eco,$(ECO_INPUTS),$(ECO_RESULTS),route,$(call eco_run,5_route,5_4_eco,eco_changes.txt,eco),\
 	  $(ECO_MAKE) eco-timing ECO_DB=5_4_eco && $(ORFS) run RUN_SCRIPT=$(QFM_ROOT)/flow/eco_record.tcl RUN_LOG_NAME_STEM=eco_record \
 	  $(call eco_round,5_route,5_4_eco,eco_changes.txt) &&,\
-	  rm -f $(QFM_ECO_DIR)/*.txt && $(ECO_MAKE) eco-timing ECO_DB=5_route &&)
+	  rm -f $(QFM_ECO_DIR)/*.txt $(RESULTS)/5_4_eco_retry && $(ECO_MAKE) eco-timing ECO_DB=5_route &&)
 eco2: eco
-	$(call stage,eco2,$(ECO_INPUTS),5_5_eco.odb 5_5_eco.sdc,eco,run RUN_SCRIPT=$(QFM_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco2 \
-	  $(call eco_round,5_4_eco,5_5_eco,eco_changes_2.txt),\
+	$(call stage,eco2,$(ECO_INPUTS),5_5_eco.odb 5_5_eco.sdc,eco,$(call eco_run,5_4_eco,5_5_eco,eco_changes_2.txt,eco2),\
 	  $(ECO_MAKE) eco-timing ECO_DB=5_5_eco && $(ORFS) run RUN_SCRIPT=$(QFM_ROOT)/flow/eco_record.tcl RUN_LOG_NAME_STEM=eco2_record \
-	  $(call eco_round,5_4_eco,5_5_eco,eco_changes_2.txt) &&)
+	  $(call eco_round,5_4_eco,5_5_eco,eco_changes_2.txt) &&,\
+	  rm -f $(RESULTS)/5_5_eco_retry &&)
 export PRE_FINAL_REPORT_TCL = $(QFM_ROOT)/flow/pre_final_report.tcl

@@ -8,6 +8,27 @@ proc fail {message} {
   exit 1
 }
 
+# attempts
+# A route that stops with DRT-1231 is not run again in the same session: there the second route started from the
+# first one's 804 markers and ended with them. The session records the pins that the message names and stops;
+# eco-retry in flow/eco.mk starts the round again, at most four times, and each later attempt also takes the
+# wires off those pins' nets before routing.
+set attempt [expr {[info exists ::env(QFM_ECO_ATTEMPT)] ? $::env(QFM_ECO_ATTEMPT) : 1}]
+if {$attempt ni {1 2 3 4}} { fail "attempt '$attempt' is not 1 to 4" }
+set retry_flag $::env(RESULTS_DIR)/${to}_retry
+set free_pins_file $::env(RESULTS_DIR)/${to}_free_pins.txt
+file delete $retry_flag
+set free_pins {}
+if {$attempt == 1} {
+  file delete $free_pins_file
+} else {
+  if {![file readable $free_pins_file]} { fail "attempt $attempt, and $free_pins_file, the pins of the last DRT-1231, is missing" }
+  set source [open $free_pins_file]
+  set free_pins [lsearch -all -inline -not [split [read $source] \n] {}]
+  close $source
+  if {![llength $free_pins]} { fail "attempt $attempt, and $free_pins_file names no pin" }
+}
+
 # settings
 set eco_dir $::env(QFM_ECO_DIR)
 set margin $::env(HOLD_SLACK_MARGIN)
@@ -449,44 +470,49 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   lappend rerouted $name
 }
-puts "eco: [llength $rerouted] nets to route again"
+# the nets of the pins that an earlier attempt's DRT-1231 named
+set freed {}
+foreach pin_name $free_pins {
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { fail "pin $pin_name of an earlier DRT-1231 not found" }
+  set net [$iterm getNet]
+  lappend freed "[$net getName] ($pin_name)"
+  if {[$net getName] in $rerouted} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  lappend rerouted [$net getName]
+}
+puts "eco: attempt $attempt, [llength $rerouted] nets to route again, [llength $freed] of them for DRT-1231"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # detailed route
-# An ECO's route can stop with DRT-1231 on a pin of a net that was not touched, which has lost its access
-# points beside the wires around it. The message names the pin only in the log. That net loses its wires too
-# and the router starts again, at most four times.
 set_propagated_clock [all_clocks]
 set eco_report $::env(REPORTS_DIR)/${to}_drc.rpt
 file delete $eco_report
 set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-set freed {}
-for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {
-    detailed_route -output_drc $eco_report -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-      -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
-  } message]
-  if {!$failed} break
+if {[catch {
+  detailed_route -output_drc $eco_report -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+} message]} {
   if {![string match *DRT-1231* $message] || $attempt == 4} { fail "detailed route, attempt $attempt: $message" }
+  # the message names its pin only in the log
   if {![file readable $log_file]} { fail "DRT-1231, and the log $log_file that names its pin is missing" }
   set source [open $log_file]
-  set pin_names [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $source]]
+  set named [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $source]]
   close $source
-  set freed_now 0
-  foreach {- pin_name} $pin_names {
-    set iterm [$block findITerm [string map {\\ {}} $pin_name]]
-    if {$iterm eq "NULL"} { set iterm [$block findITerm $pin_name] }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { fail "pin $pin_name of DRT-1231 not found" }
-    set net [$iterm getNet]
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    odb::dbWire_destroy $wire
-    lappend rerouted [$net getName]
-    lappend freed "[$net getName] ($pin_name)"
-    incr freed_now
-    puts "eco: attempt $attempt stopped with DRT-1231 on $pin_name; net [$net getName] loses its wires too"
+  set new_pins {}
+  foreach {- pin_name} $named {
+    # the database's names may keep the log's backslashes or not
+    if {[$block findITerm $pin_name] eq "NULL"} { set pin_name [string map {\\ {}} $pin_name] }
+    if {[$block findITerm $pin_name] eq "NULL"} { fail "pin $pin_name of DRT-1231 not found" }
+    if {$pin_name ni $free_pins && $pin_name ni $new_pins} { lappend new_pins $pin_name }
   }
-  if {$freed_now == 0} { fail "DRT-1231 in attempt $attempt, and no net named in $log_file has wires left to free" }
+  if {![llength $new_pins]} { fail "DRT-1231 in attempt $attempt on no pin that is not already free" }
+  set out [open $free_pins_file w]
+  foreach pin_name [concat $free_pins $new_pins] { puts $out $pin_name }
+  close $out
+  close [open $retry_flag w]
+  fail "attempt $attempt stopped with DRT-1231 on [join $new_pins {, }]; the round starts again in a new session"
 }
 if {![design_is_routed]} { fail "unrouted nets after the ECO's detailed route" }
 
@@ -536,6 +562,7 @@ foreach entry $left {
   lappend record "  $pin: $figure, $reason"
 }
 lappend record "" "router:" "nets routed again: [llength $rerouted]"
+lappend record "attempt: $attempt"
 foreach entry $freed { lappend record "net freed after DRT-1231: $entry" }
 lappend record "markers before: $markers_before" "markers after: $markers_after" "markers on nets routed again: $eco_markers"
 write_record $record
