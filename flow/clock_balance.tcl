@@ -9,6 +9,8 @@ if {![info exists ::clock_balance_prefix]} { set ::clock_balance_prefix clock_fe
 set block [ord::get_db_block]
 set clock_buffer BUFx12_ASAP7_75t_SL
 set near_distance 40.0
+# the setup margin that a gate's enable and its registers' launch paths keep when the gate is clocked later
+set skew_margin $::env(SETUP_SLACK_MARGIN)
 set feed_length 100.0
 
 proc late_arrival {pin} {
@@ -57,6 +59,25 @@ proc loads_below {net} {
     }
   }
   return $found
+}
+
+# setup slack at a pin, in ps, on the worst path through it
+proc pin_setup_slack {pin} {
+  set path_end [lindex [find_timing_paths -through $pin -path_delay max] 0]
+  if {$path_end eq ""} { return "" }
+  return [expr {[$path_end slack] * 1e12}]
+}
+
+# the least setup slack, in ps, of the paths that start at the given register clock pins
+proc launch_slack {iterms} {
+  set least ""
+  foreach iterm $iterms {
+    set path_end [lindex [find_timing_paths -from [iterm_pin $iterm] -path_delay max] 0]
+    if {$path_end eq ""} continue
+    set slack [expr {[$path_end slack] * 1e12}]
+    if {$least eq "" || $slack < $least} { set least $slack }
+  }
+  return $least
 }
 
 proc mean {values} {
@@ -164,6 +185,26 @@ foreach gate $gates {
   if {![llength $times]} continue
   set arrival [late_arrival [iterm_pin $iterm]]
   set wanted [expr {$target - ([mean $times] - $arrival)}]
+  # A gate clocks its registers at the median, and so stands ahead of them by its own delay and the tree below it,
+  # which its enable check loses. In the final drop of f522282 that cost frag_ready's path into
+  # u_unpack.u_skid_gate 82.6 ps at global route. A gate whose enable has less than the setup margin is clocked
+  # later, by what it lacks, as far as the paths that its registers launch keep the margin.
+  set later 0.0
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set enable_slack [pin_setup_slack [iterm_pin [$inst findITerm ENA]]]
+    if {$enable_slack ne "" && $enable_slack < $skew_margin} {
+      set registers {}
+      foreach sink $sinks {
+        if {[is_register [[[$sink getInst] getMaster] getName]]} { lappend registers $sink }
+      }
+      set room [launch_slack $registers]
+      set later [expr {$room eq "" ? $skew_margin - $enable_slack : min($skew_margin - $enable_slack, $room - $skew_margin)}]
+      set later [expr {max(0.0, $later)}]
+      puts [format "clock_balance: %s enable slack %.1f ps, launch slack of its registers %s, clocked %.1f ps later" \
+        [$inst getName] $enable_slack [expr {$room eq "" ? "none" : [format "%.1f ps" $room]}] $later]
+    }
+  }
+  set wanted [expr {$wanted + $later}]
   lassign [center $inst] x y
 
   # nearby nets first; a far net gets a buffer chain of its own, one buffer every 100 um along the way

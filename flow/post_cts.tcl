@@ -3,6 +3,13 @@ if {[info exists ::env(QFM_GATE_TREE)]} { source $::env(QFM_ROOT)/scripts/clock_
 source $::env(QFM_ROOT)/flow/clock_place.tcl
 detailed_placement
 
+# The gate moves read the enables' slack against the port budgets of the built tree, which the constraints
+# give once ::clock_tree_built is set.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+source $::env(QFM_ROOT)/flow/constraints/qfm_flow.sdc
+set_propagated_clock [all_clocks]
 source $::env(QFM_ROOT)/flow/clock_balance.tcl
 
 source $::env(QFM_ROOT)/flow/sram_clock.tcl
