@@ -187,21 +187,25 @@ foreach gate $gates {
   set wanted [expr {$target - ([mean $times] - $arrival)}]
   # A gate clocks its registers at the median, and so stands ahead of them by its own delay and the tree below it,
   # which its enable check loses. In the final drop of f522282 that cost frag_ready's path into
-  # u_unpack.u_skid_gate 82.6 ps at global route. A gate whose enable has less than the setup margin is clocked
-  # later, by what it lacks, as far as the paths that its registers launch keep the margin.
+  # u_unpack.u_skid_gate 82.6 ps at global route. A gate's registers are clocked later than the median by what
+  # its enable lacks of the setup margin, as far as the paths that they launch keep the margin. The offset is
+  # taken from where the gate stands now, so that the rounds on global routes keep or correct it.
   set later 0.0
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set enable_slack [pin_setup_slack [iterm_pin [$inst findITerm ENA]]]
-    if {$enable_slack ne "" && $enable_slack < $skew_margin} {
+    set offset [expr {[mean $times] - $target}]
+    if {$enable_slack ne ""} {
+      set later [expr {max(0.0, $offset + $skew_margin - $enable_slack)}]
+    }
+    if {$later > 0.0} {
       set registers {}
       foreach sink $sinks {
         if {[is_register [[[$sink getInst] getMaster] getName]]} { lappend registers $sink }
       }
       set room [launch_slack $registers]
-      set later [expr {$room eq "" ? $skew_margin - $enable_slack : min($skew_margin - $enable_slack, $room - $skew_margin)}]
-      set later [expr {max(0.0, $later)}]
-      puts [format "clock_balance: %s enable slack %.1f ps, launch slack of its registers %s, clocked %.1f ps later" \
-        [$inst getName] $enable_slack [expr {$room eq "" ? "none" : [format "%.1f ps" $room]}] $later]
+      if {$room ne ""} { set later [expr {max(0.0, min($later, $offset + $room - $skew_margin))}] }
+      puts [format "clock_balance: %s enable slack %.1f ps, registers %.1f ps from the median, launch slack %s, to %.1f ps after it" \
+        [$inst getName] $enable_slack $offset [expr {$room eq "" ? "none" : [format "%.1f ps" $room]}] $later]
     }
   }
   set wanted [expr {$wanted + $later}]
