@@ -42,8 +42,21 @@ source $::env(QFM_ROOT)/flow/sram_hold.tcl
 detailed_placement
 global_route -end_incremental
 
+# Hold between clk and axi_clk is left to the ECO rounds, whose sessions load one corner each. With both corners
+# loaded, axi_clk takes the slow corner's latency up to its divider at the fast corner too: in the base run of
+# f522282 this repair inserted 2,186 hold buffers and left one scan input from clk into axi_clk at -146.8 ps at FF,
+# which a one-corner session timed at -18.5 ps; in the final drop's run it ran 5,551 s, inserted 296 buffers
+# and stopped at the same kind of endpoint (scan_in[15] into u_ctrl.flush_timeout_q[5]).
+# The tree stage's repair has given these paths their delay cells already.
 estimate_parasitics -global_routing
+set crossings {{clk axi_clk} {axi_clk clk}}
+foreach pair $crossings {
+  set_false_path -hold -from [get_clocks [lindex $pair 0]] -to [get_clocks [lindex $pair 1]]
+}
 repair_timing_helper -hold -max_buffer_percent 10
+foreach pair $crossings {
+  unset_path_exceptions -hold -from [get_clocks [lindex $pair 0]] -to [get_clocks [lindex $pair 1]]
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
