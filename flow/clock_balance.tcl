@@ -80,6 +80,17 @@ proc launch_slack {iterms} {
   return $least
 }
 
+# whether a register launches a path to an output port or captures one from an input port at its data pin;
+# sign-off holds such registers within 50 ps of their mean clock arrival, so no gate of theirs is clocked later
+proc is_port_register {clock_iterm} {
+  if {[llength [find_timing_paths -from [iterm_pin $clock_iterm] -to [all_outputs] -path_delay max]]} { return 1 }
+  set data [[$clock_iterm getInst] findITerm D]
+  if {$data ne "NULL" && [llength [find_timing_paths -from [all_inputs -no_clocks] -to [iterm_pin $data] -path_delay max]]} {
+    return 1
+  }
+  return 0
+}
+
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -199,13 +210,18 @@ foreach gate $gates {
     }
     if {$later > 0.0} {
       set registers {}
+      set port_registers 0
       foreach sink $sinks {
-        if {[is_register [[[$sink getInst] getMaster] getName]]} { lappend registers $sink }
+        if {![is_register [[[$sink getInst] getMaster] getName]]} continue
+        lappend registers $sink
+        if {[is_port_register $sink]} { incr port_registers }
       }
       set room [launch_slack $registers]
       if {$room ne ""} { set later [expr {max(0.0, min($later, $offset + $room - $skew_margin))}] }
-      puts [format "clock_balance: %s enable slack %.1f ps, registers %.1f ps from the median, launch slack %s, to %.1f ps after it" \
-        [$inst getName] $enable_slack $offset [expr {$room eq "" ? "none" : [format "%.1f ps" $room]}] $later]
+      if {$port_registers} { set later 0.0 }
+      puts [format "clock_balance: %s enable slack %.1f ps, registers %.1f ps from the median, %d of them on port paths,\
+        launch slack %s, to %.1f ps after it" [$inst getName] $enable_slack $offset $port_registers \
+        [expr {$room eq "" ? "none" : [format "%.1f ps" $room]}] $later]
     }
   }
   set wanted [expr {$wanted + $later}]
