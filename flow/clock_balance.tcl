@@ -80,15 +80,35 @@ proc launch_slack {iterms} {
   return $least
 }
 
-# whether a register launches a path to an output port or captures one from an input port at its data pin;
-# sign-off holds such registers within 50 ps of their mean clock arrival, so no gate of theirs is clocked later
-proc is_port_register {clock_iterm} {
-  if {[llength [find_timing_paths -from [iterm_pin $clock_iterm] -to [all_outputs] -path_delay max]]} { return 1 }
-  set data [[$clock_iterm getInst] findITerm D]
-  if {$data ne "NULL" && [llength [find_timing_paths -from [all_inputs -no_clocks] -to [iterm_pin $data] -path_delay max]]} {
-    return 1
+# registers that launch a path to an output port or capture one from an input port at their data pin (scan and
+# test inputs aside), by instance name, found once a session; sign-off holds such registers within 50 ps of their
+# mean clock arrival, so no gate of theirs is clocked later
+proc port_registers {} {
+  if {[info exists ::clock_balance_port_registers]} { return $::clock_balance_port_registers }
+  set found [dict create]
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+    dict set found [[sta::sta_to_db_inst $cell] getName] 1
   }
-  return 0
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![regexp {^(scan_|test_mode)} [get_full_name $port]]} { lappend inputs $port }
+  }
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+    if {[get_property $pin lib_pin_name] ne "D"} continue
+    dict set found [[sta::sta_to_db_inst $cell] getName] 1
+  }
+  if {![dict size $found]} {
+    puts "clock_balance: no register on a port path found"
+    exit 1
+  }
+  set ::clock_balance_port_registers $found
+  return $found
+}
+
+proc is_port_register {clock_iterm} {
+  return [dict exists [port_registers] [[$clock_iterm getInst] getName]]
 }
 
 proc mean {values} {
