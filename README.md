@@ -98,7 +98,7 @@ It runs the bench and coverage on the RTL of both revisions and the mutants on t
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains and layers of the placed design |
 | `make early` | constraints and taps on the placed database |
 | `make cts grt route final` | clock tree, global route, detailed route, fill, final database, netlist and GDS |
-| `make eco eco2` | two ECO rounds on the routed database, the second on the first's database and timing; `make final` reads the second's. Hold, slew and setup misses, timed on extracted parasitics in each mode and corner, are fixed with at most `ECO_MAX_CELLS` (200) cells: delay cells ahead of register pins and output ports, drivers sized by their slew ratio or a repeater halfway to far pins, and for setup the SLVT twin or a stronger cell of the slowest of a path's three slowest cells that has one. Only the nets whose pins changed are routed again. The stage stops when more miss, or when the router leaves markers on those nets or more than the route stage left. Changes and slack before and after are listed in build/REV/reports/eco_changes.txt and eco_changes_2.txt |
+| `make eco eco2` | two ECO rounds on the routed database, the second on the first's database and timing; `make final` reads the second's. Hold, slew and setup misses, timed on extracted parasitics in each mode and corner, are fixed with at most `ECO_MAX_CELLS` (200) cells: delay cells ahead of register pins and output ports, drivers sized by their slew ratio or a repeater halfway to far pins, and for setup the SLVT twin or a stronger cell of the slowest of a path's three slowest cells that has one. Only the nets whose pins changed are routed again. A route that stops with DRT-1231 (a pin without access point) ends its session; `eco-retry` starts the round again in a new one, at most four attempts, with the wires of the named pins' nets taken off as well. The stage stops when more miss, or when the router leaves markers on those nets or more than the route stage left. Changes and slack before and after are listed in build/REV/reports/eco_changes.txt and eco_changes_2.txt |
 | `make clock-report cell-mix CLOCK_STAGE=...` | insertion delay and skew at each corner (with `CLOCK_DETAIL=1`, arrivals by branch), SLVT share and hold-buffer area (resizer hold buffers, SRAM delay chains and ECO delay cells) of a stage's database |
 | `make clock-estimate` | the tree stage's database routed globally, and the clock report on those parasitics, which the routed tree followed within 22 ps |
 | `make final-image` | the routed layout picture |
