@@ -9,8 +9,6 @@ if {![info exists ::clock_balance_prefix]} { set ::clock_balance_prefix clock_fe
 set block [ord::get_db_block]
 set clock_buffer BUFx12_ASAP7_75t_SL
 set near_distance 40.0
-# the setup margin that a gate's enable and its registers' launch paths keep when the gate is clocked later
-set skew_margin $::env(SETUP_SLACK_MARGIN)
 set feed_length 100.0
 
 proc late_arrival {pin} {
@@ -59,56 +57,6 @@ proc loads_below {net} {
     }
   }
   return $found
-}
-
-# setup slack at a pin, in ps, on the worst path through it
-proc pin_setup_slack {pin} {
-  set path_end [lindex [find_timing_paths -through $pin -path_delay max] 0]
-  if {$path_end eq ""} { return "" }
-  return [expr {[$path_end slack] * 1e12}]
-}
-
-# the least setup slack, in ps, of the paths that start at the given register clock pins
-proc launch_slack {iterms} {
-  set least ""
-  foreach iterm $iterms {
-    set path_end [lindex [find_timing_paths -from [iterm_pin $iterm] -path_delay max] 0]
-    if {$path_end eq ""} continue
-    set slack [expr {[$path_end slack] * 1e12}]
-    if {$least eq "" || $slack < $least} { set least $slack }
-  }
-  return $least
-}
-
-# registers that launch a path to an output port or capture one from an input port at their data pin (scan and
-# test inputs aside), by instance name, found once a session; sign-off holds such registers within 50 ps of their
-# mean clock arrival, so no gate of theirs is clocked later
-proc port_registers {} {
-  if {[info exists ::clock_balance_port_registers]} { return $::clock_balance_port_registers }
-  set found [dict create]
-  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
-    if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
-    dict set found [[sta::sta_to_db_inst $cell] getName] 1
-  }
-  set inputs {}
-  foreach port [all_inputs -no_clocks] {
-    if {![regexp {^(scan_|test_mode)} [get_full_name $port]]} { lappend inputs $port }
-  }
-  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
-    if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
-    if {[get_property $pin lib_pin_name] ne "D"} continue
-    dict set found [[sta::sta_to_db_inst $cell] getName] 1
-  }
-  if {![dict size $found]} {
-    puts "clock_balance: no register on a port path found"
-    exit 1
-  }
-  set ::clock_balance_port_registers $found
-  return $found
-}
-
-proc is_port_register {clock_iterm} {
-  return [dict exists [port_registers] [[$clock_iterm getInst] getName]]
 }
 
 proc mean {values} {
@@ -216,35 +164,6 @@ foreach gate $gates {
   if {![llength $times]} continue
   set arrival [late_arrival [iterm_pin $iterm]]
   set wanted [expr {$target - ([mean $times] - $arrival)}]
-  # A gate clocks its registers at the median, and so stands ahead of them by its own delay and the tree below it,
-  # which its enable check loses. In the final drop of f522282 that cost frag_ready's path into
-  # u_unpack.u_skid_gate 82.6 ps at global route. A gate's registers are clocked later than the median by what
-  # its enable lacks of the setup margin, as far as the paths that they launch keep the margin. The offset is
-  # taken from where the gate stands now, so that the rounds on global routes keep or correct it.
-  set later 0.0
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set enable_slack [pin_setup_slack [iterm_pin [$inst findITerm ENA]]]
-    set offset [expr {[mean $times] - $target}]
-    if {$enable_slack ne ""} {
-      set later [expr {max(0.0, $offset + $skew_margin - $enable_slack)}]
-    }
-    if {$later > 0.0} {
-      set registers {}
-      set port_registers 0
-      foreach sink $sinks {
-        if {![is_register [[[$sink getInst] getMaster] getName]]} continue
-        lappend registers $sink
-        if {[is_port_register $sink]} { incr port_registers }
-      }
-      set room [launch_slack $registers]
-      if {$room ne ""} { set later [expr {max(0.0, min($later, $offset + $room - $skew_margin))}] }
-      if {$port_registers} { set later 0.0 }
-      puts [format "clock_balance: %s enable slack %.1f ps, registers %.1f ps from the median, %d of them on port paths,\
-        launch slack %s, to %.1f ps after it" [$inst getName] $enable_slack $offset $port_registers \
-        [expr {$room eq "" ? "none" : [format "%.1f ps" $room]}] $later]
-    }
-  }
-  set wanted [expr {$wanted + $later}]
   lassign [center $inst] x y
 
   # nearby nets first; a far net gets a buffer chain of its own, one buffer every 100 um along the way

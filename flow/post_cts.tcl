@@ -3,8 +3,9 @@ if {[info exists ::env(QFM_GATE_TREE)]} { source $::env(QFM_ROOT)/scripts/clock_
 source $::env(QFM_ROOT)/flow/clock_place.tcl
 detailed_placement
 
-# The gate moves read the enables' slack against the port budgets of the built tree, which the constraints
-# give once ::clock_tree_built is set.
+# The constraints of the built tree come first: before it, each clock gate's pins carry an ideal latency
+# (flow/constraints/qfm_flow.sdc), and flow/clock_balance.tcl, run under those, stopped on an empty arrival
+# (tree stage of the final drop at e5725f6).
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
