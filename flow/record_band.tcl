@@ -75,3 +75,47 @@ foreach item $members {
   incr index
 }
 puts "record band: [llength $members] registers in $row_count rows and $columns columns, [format %.2f $pitch] um apart"
+
+# output registers beside the fragment pins
+# With the buffers in the band the placer drew the unpack's output registers after them, about 200 um from the
+# fragment pins: in the final drop of f522282 frag_ready's path into the skid buffer's clock gate ran from the pin
+# to those registers' logic north-east of the field and back, and missed setup by 82.6 ps at global route. In the
+# base revision they stand beside the pins, and the same path keeps 165.1 ps, routed. frag_ready steers only these
+# registers and the skid and output gates (qfm_unpack), so the registers stand FIRM in the lowest rows from
+# frag_ready's pin eastwards, and the gates and their enable logic follow them.
+set outputs {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_unpack\.(skid_valid_q|skid_second_q|frag_valid_q|frag_gate_q)} [$inst getName]]} { continue }
+  if {[[$inst getMaster] isSequential]} { lappend outputs $inst }
+}
+if {[llength $outputs] != 5} { error "record band: [llength $outputs] output registers of u_unpack found, not 5" }
+set pin_box [[lindex [[$block findBTerm frag_ready] getBPins] 0] getBBox]
+set x [$pin_box xMin]
+set low_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] <= $x && [$box xMax] > $x + [ord::microns_to_dbu 20.0]} { lappend low_rows [list [$box yMin] $row] }
+}
+set low_rows [lrange [lsort -integer -index 0 $low_rows] 0 1]
+if {[llength $low_rows] != 2} { error "record band: no two rows start west of frag_ready's pin" }
+set cursors [dict create]
+set index 0
+foreach inst $outputs {
+  set row [lindex $low_rows [expr {$index % 2}] 1]
+  set site [[$row getSite] getWidth]
+  set origin [[$row getBBox] xMin]
+  set y [[$row getBBox] yMin]
+  set width [[$inst getMaster] getWidth]
+  set place_x [expr {[dict exists $cursors $y] ? [dict get $cursors $y] : $origin + (($x - $origin) / $site) * $site}]
+  foreach tap $taps {
+    lassign [$tap getLocation] tap_x tap_y
+    set tap_width [[$tap getMaster] getWidth]
+    if {$tap_y == $y && $tap_x < $place_x + $width && $tap_x + $tap_width > $place_x} { set place_x [expr {$tap_x + $tap_width}] }
+  }
+  $inst setOrient [$row getOrient]
+  $inst setLocation $place_x $y
+  $inst setPlacementStatus FIRM
+  dict set cursors $y [expr {$place_x + $width + 2 * $site}]
+  incr index
+}
+puts "record band: [llength $outputs] output registers of u_unpack beside frag_ready's pin"
