@@ -76,28 +76,35 @@ foreach item $members {
 }
 puts "record band: [llength $members] registers in $row_count rows and $columns columns, [format %.2f $pitch] um apart"
 
-# output registers beside the fragment pins
+# output registers among the fragment pins
 # With the buffers in the band the placer drew the unpack's output registers after them, about 200 um from the
 # fragment pins: in the final drop of f522282 frag_ready's path into the skid buffer's clock gate ran from the pin
 # to those registers' logic north-east of the field and back, and missed setup by 82.6 ps at global route. In the
-# base revision they stand beside the pins, and the same path keeps 165.1 ps, routed. frag_ready steers only these
-# registers and the skid and output gates (qfm_unpack), so the registers stand FIRM in the lowest rows from
-# frag_ready's pin eastwards, and the gates and their enable logic follow them.
+# base revision they stand by the pins, and the same path keeps 165.1 ps, routed. frag_ready steers only these
+# registers and the skid and output gates (qfm_unpack), so the registers stand FIRM in the lowest rows at the
+# middle of the fragment pins, and the gates and their enable logic follow them. Beside frag_ready's pin, at the
+# west end, they drew the output data registers away from the record data, and placement missed by 244.5 ps on
+# the record path into them (5468850).
 set outputs {}
 foreach inst [$block getInsts] {
   if {![regexp {^u_unpack\.(skid_valid_q|skid_second_q|frag_valid_q|frag_gate_q)} [$inst getName]]} { continue }
   if {[[$inst getMaster] isSequential]} { lappend outputs $inst }
 }
 if {[llength $outputs] != 5} { error "record band: [llength $outputs] output registers of u_unpack found, not 5" }
-set pin_box [[lindex [[$block findBTerm frag_ready] getBPins] 0] getBBox]
-set x [$pin_box xMin]
+set pin_xs {}
+foreach bterm [$block getBTerms] {
+  if {![string match frag_* [$bterm getName]]} { continue }
+  foreach bpin [$bterm getBPins] { lappend pin_xs [[$bpin getBBox] xMin] }
+}
+if {![llength $pin_xs]} { error "record band: no fragment pin found" }
+set x [expr {([tcl::mathfunc::min {*}$pin_xs] + [tcl::mathfunc::max {*}$pin_xs]) / 2}]
 set low_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box xMin] <= $x && [$box xMax] > $x + [ord::microns_to_dbu 20.0]} { lappend low_rows [list [$box yMin] $row] }
 }
 set low_rows [lrange [lsort -integer -index 0 $low_rows] 0 1]
-if {[llength $low_rows] != 2} { error "record band: no two rows start west of frag_ready's pin" }
+if {[llength $low_rows] != 2} { error "record band: no two rows reach past the fragment pins' middle" }
 set cursors [dict create]
 set index 0
 foreach inst $outputs {
@@ -118,4 +125,4 @@ foreach inst $outputs {
   dict set cursors $y [expr {$place_x + $width + 2 * $site}]
   incr index
 }
-puts "record band: [llength $outputs] output registers of u_unpack beside frag_ready's pin"
+puts "record band: [llength $outputs] output registers of u_unpack at x [format %.2f [ord::dbu_to_microns $x]] um, the middle of the fragment pins"
