@@ -4,7 +4,7 @@ Otsego-QFM is the quad fragment merging unit of a GPU pixel front end, one per g
 
 ![routed base revision](runs/final_base.png)
 
-The picture shows the routed base revision on M4 to M7 after the ECO round, from its run of e028047 ([Base revision with BUFx16f tree buffers](runs/base_3e92474.rst)), written by `make final-image`. The four FIFO SRAMs sit on the west edge, the twelve scatter SRAMs in mirrored pairs on the south-east, in two rows 1.08 um apart, and the logic above and between them.
+The picture shows the routed base revision on M4 to M7 after its two ECO rounds, from its run of the RTL of f522282 ([ECO rounds in sessions of their own, and the final drop's output registers](runs/eco_sessions_f522282.rst)), written by `make final-image`. The four FIFO SRAMs sit on the west edge, the twelve scatter SRAMs in mirrored pairs on the south-east, in two rows 1.08 um apart, and the logic above and between them.
 
 ![routed final drop](runs/final_drop.png)
 
@@ -14,11 +14,13 @@ The second picture shows the routed final drop in the same outline after its ECO
 
 The block is not signed off, and release 1.0 is not declared. Neither revision has SIGNOFF PASS.
 
-Commit f522282 changes the RTL of both revisions in three places: a fire waits one cycle for a close that its snapshot does not show, `WARPS_ISSUED` drops an event at the second `clk` edge of a `COUNTER_CLEAR` like the other counters, and every handshake output is gated by registers, with each transfer decided from the gated output. The views now give only `clk` a source latency. The bench runs `merge_stream`, `counter_clear_edges`, `core_reset_edge` and `ctl_reset_edge` fail on the RTL before and pass after (specification, Verification), and `make function`, `make bench-internal`, `make xcheck` and `make mutant-proofs` pass on it. Its layout run ([Both revisions after the window, counter and reset repairs](runs/repairs_f522282.rst)) placed the base revision at +7.0 ps, ended global route at +13.2 ps with no overflow and routed it to 0 markers, at -75.6 ps of setup on 339 endpoints. Its first ECO round took setup to -39.5 ps on 223 endpoints with hold met and no slew pin, but the router left 804 markers on the nets that the round routed again, so the stage failed and the second round, the final stage and the sign-off did not run. The final drop placed at +6.0 ps, its first placement without a miss, and ended global route at -82.6 ps on a port path into a clock gate; it was not routed. The layout figures in the table below come from runs of the RTL before f522282, except where a row names that run.
+Commit f522282 changes the RTL of both revisions in three places: a fire waits one cycle for a close that its snapshot does not show, `WARPS_ISSUED` drops an event at the second `clk` edge of a `COUNTER_CLEAR` like the other counters, and every handshake output is gated by registers, with each transfer decided from the gated output. The views now give only `clk` a source latency. The bench runs `merge_stream`, `counter_clear_edges`, `core_reset_edge` and `ctl_reset_edge` fail on the RTL before and pass after (specification, Verification), and `make function`, `make bench-internal`, `make xcheck` and `make mutant-proofs` pass on it.
 
-The base revision's current run is that of e028047 ([Base revision with BUFx16f tree buffers](runs/base_3e92474.rst)): the tree of 3e92474 (`BUFx16f` tree buffers, global-route balance rounds that only correct), its route and the ECO round of e028047, signed off with `signoff run signoff/qfm.toml --record`. The verdict is SIGNOFF OPEN, 24 checks pass. Open under pending rows: slack (setup -29.6 ps at SS on 94 endpoints; hold -0.4 ps at FF on 3 scan inputs and -0.7 ps on 10 output ports), clocks (port skew 55.7 ps on 50 port registers, clock slew at TT on 6 pins) and ir (VDD 3.05% at the tree root, an estimate). Routing, DRC, LVS and electrical pass: the route stage reached 0 markers by itself, and the ECO round left no pin over the slew limit. The routed tree, 441.0 ps of insertion and 136.8 ps of skew at SS, is the base revision's lowest yet and still a miss.
+The base revision's current run is that of the RTL of f522282 ([Both revisions after the window, counter and reset repairs](runs/repairs_f522282.rst), then [ECO rounds in sessions of their own, and the final drop's output registers](runs/eco_sessions_f522282.rst)). It placed at +7.0 ps, ended global route at +13.2 ps with no overflow, and its route stage reached 0 markers by itself, at -75.6 ps of setup on 339 endpoints. Its ECO rounds ran with the ECO stage of 5f5bc16, which starts a round again in a new session when the route stops with DRT-1231: in the first round's second attempt, and in the second round, the router ended at 0 markers. After the rounds setup is -29.2 ps at SS on 203 endpoints, hold is met in every mode and corner, and no pin is over the slew limit. The sign-off verdict is SIGNOFF FAIL, 24 checks pass. Failed: ir, because static IR drop now passes (VDD 2.69%, VSS 1.64%, estimates) and its pending row, written for the 3.05% of e028047, has nothing to cover; the row is now taken out. Open under pending rows: slack (setup -29.2 ps at SS on 203 endpoints, every one behind an `OR5x2` and an `OR3x4` in SLVT that have no faster cell) and clocks (clock slew 76.8 ps at TT on 6 pins). Port skew, electrical, routing, DRC and LVS pass. The routed tree has 408.0 ps of insertion and 128.5 ps of skew at SS.
 
-Global route ended at +23.0 ps of setup, and detailed routing took about 72 ps from the window's paths, as it took 76 ps with the flow of 4ab24b5. The run of bdd0d0f still has the base revision's best setup (-5.7 ps on 6 endpoints), with 37 slew misses on the pack's gated clock ([Clean-checkout run of commit bdd0d0f](runs/closure_bdd0d0f.rst)). The run of e028047 is not one `make signoff` from a clean checkout: its stages ran in three clones of 8804a18 and 3e92474 whose stage hashes held, as its record says.
+Routing took 88.8 ps of setup from global route here, against 72 ps in the run of e028047 and 76 ps with the flow of 4ab24b5; on the one path read at both stages the data path grew 85.1 ps, most of it on two long nets, while the extracted wire capacitance of long nets is only 6 to 12% above the global route's estimate. The run of bdd0d0f still has the base revision's best setup (-5.7 ps on 6 endpoints, [Clean-checkout run of commit bdd0d0f](runs/closure_bdd0d0f.rst)). The run of f522282 is not one `make signoff` from a clean checkout: its stages ran in one clone of 0d96f0b whose sources were brought to 5f5bc16 for the ECO rounds, which changes only that stage.
+
+The final drop of f522282 placed at +6.0 ps and ended global route at -82.6 ps on `frag_ready` into the clock gate of the unpack's skid buffer: with the record buffers in the band north of the field, the placer drew the unpack's output registers about 200 um from the fragment pins. Three changes of the flow were tried on it (run record above). A 200 ps lead of each clock gate's clock pin in the flow's constraints before the tree stays. Clocking a gate later where its enable lacks margin put the skid buffer's scan inputs at -308.5 ps of hold and was taken out. The unpack's five output registers fixed beside `frag_ready`'s pin made placement miss by 244.5 ps on the record path into the output data registers; fixed at the middle of the fragment pins (391f1c5) they are being tried. The final drop of the current RTL has no routed database.
 
 The final drop with the flow of 4ab24b5 went through its ECO round and sign-off ([Final drop with the flow of 4ab24b5, and clock gates cloned by location](runs/final_4ab24b5.rst)). The verdict is SIGNOFF FAIL: electrical fails on 4 data pins over the slew limit (worst 346.1 ps at SS), whose drivers that ECO round resized by one step only; the round of e028047 sizes by the slew ratio and adds repeaters, and has not run on the final drop. Slack (setup -9.4 ps at SS on 10 endpoints, hold met) and clocks (clock slew at TT on 43 pins) are open. Its tree is the best the block has routed: 425.3 ps of insertion and 96.6 ps of skew at SS. With the tree of 3e92474 and the flow of cb65f51 its global route ended at -0.8 ps of setup (+32.8 ps with the flow of 4ab24b5), and its route stage reached 0 markers by itself at pass 8, with setup at -50.5 ps on 24 endpoints and hold at -7.2 ps on 8 before its ECO round, and -33.9 ps on 16 endpoints with hold met and no slew pin after it; its sign-off is not recorded.
 
@@ -32,23 +34,23 @@ The final drop with the flow of 4ab24b5 went through its ECO round and sign-off 
 | warp spacing | at least 4 cycles | 4 | 4 | same run |
 | coverage, lines and branches | 90% each | 99.2% and 99.0% | 100% and 100% | same run |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 | same run; the base revision's survivors 3 and 105 are proved to change no output by `make mutant-proofs`, the final drop's (3, 28 and 106) only at `MERGE_WAYS` = 2 |
-| cells after synthesis | about 50,000 (sign-off size 100,000) | 69,959 | 88,247 | base: run of e028047 ([Base revision with BUFx16f tree buffers](runs/base_3e92474.rst)); final drop: run of a9d2ab4 |
-| standard-cell area and utilization at placement | final drop 48%, base near 44% | 10,078.9 um2, 38.6% | 12,886.1 um2, 49.3% | `make check-floorplan` in the same runs |
-| setup WNS at SS, placed | at least 0 | +21.6 ps | -40.6 ps (port path to `warp_valid`; registers -13.6 ps) | same runs |
-| setup and hold at global route | at least 0 | setup +23.0 ps (SS), hold +19.0 ps (SS), -51.2 ps (FF, in the flow's two-corner session, which times `axi_clk` with the slow corner's divider latency) | setup +56.9 ps (SS), hold +11.2 ps (SS), -71.0 ps (FF, the same kind of path), no overflow | same runs |
-| router markers | 0 | 0 by itself at pass 16 of the route stage, 0 after the ECO round | 0 after the ECO round (0 by itself at pass 13 of the route stage) | base: run of e028047; final drop: its run with the flow of 4ab24b5 ([Final drop with the flow of 4ab24b5, and clock gates cloned by location](runs/final_4ab24b5.rst)) |
-| setup and hold at sign-off | at least 0 in every mode and corner | setup -29.6 ps (SS, 94 endpoints); hold -0.4 ps (FF, 3 scan inputs), output hold -0.7 ps (FF, 10 ports) | setup -9.4 ps (SS, 10 endpoints), hold met | base: sign-off in the run of e028047 (the run of bdd0d0f had -5.7 ps on 6 endpoints and hold met); final drop: its run with the flow of 4ab24b5 ([Final drop with the flow of 4ab24b5, and clock gates cloned by location](runs/final_4ab24b5.rst)) |
-| insertion delay, skew at SS | 350 ps (420 ps on axi_clk), 80 ps | clk 441.0 ps, 136.8 ps; axi_clk 333.3 ps, 3.8 ps | clk 425.3 ps, 96.6 ps; axi_clk 376.4 ps, 5.9 ps | `make clock-report CLOCK_STAGE=6_final` in the run of e028047 and the final drop's run with the flow of 4ab24b5 |
-| insertion delay, skew at FF | as at SS | clk 334.5 ps, 127.3 ps; axi_clk 197.1 ps, 3.8 ps | clk 300.1 ps, 85.2 ps; axi_clk 221.2 ps, 5.4 ps | same runs |
-| clock slew at TT | 60 ps | 93.6 ps on 6 register clock pins; port skew 55.7 ps (limit 50) on 50 port registers | 138.7 ps on 43 register clock pins | sign-off in the same runs |
-| data slew | 320 ps | no pin over (17 at SS before the ECO round) | 4 pins over at SS (1 at TT), worst 346.1 ps, drivers that the ECO round resized by one step | same runs |
-| SLVT share, hold-buffer area | 32%, 10% | 9.05%, 7.18% (resizer hold buffers, SRAM delay chains and ECO delay cells) | 8.38%, 3.94% (resizer hold buffers only, as the script then counted) | `make cell-mix CLOCK_STAGE=6_final` in the same runs |
-| IR drop | 3% per rail | VDD 3.05% at the tree root, VSS 1.66% (static, estimate) | VDD 1.86%, VSS 1.70% (static, estimate) | sign-off in the same runs |
-| power |  | 102.4 mW (estimate) | 110.1 mW (estimate) | same runs |
+| cells after synthesis | about 50,000 (sign-off size 100,000) | 69,673 | 87,426 | the runs of f522282 ([Both revisions after the window, counter and reset repairs](runs/repairs_f522282.rst)) |
+| standard-cell area and utilization at placement | final drop 48%, base near 44% | 10,095.1 um2, 38.6% | 12,886.1 um2, 49.3% | `make check-floorplan`: base in its run of f522282, final drop in its run of a9d2ab4 |
+| setup WNS at SS, placed | at least 0 | +7.0 ps | +6.0 ps | the runs of f522282 |
+| setup and hold at global route | at least 0 | setup +13.2 ps (SS), hold -36.0 ps (SS), -146.8 ps (FF, in the flow's two-corner session, which times `axi_clk` with the slow corner's divider latency), no overflow | setup -82.6 ps (SS, `frag_ready` into the skid buffer's clock gate), hold -35.1 ps (SS), -130.6 ps (FF, the same kind of path), no overflow | same runs |
+| router markers | 0 | 0 by itself at pass 12 of the route stage, 0 after each ECO round | 0 after the ECO round (0 by itself at pass 13 of the route stage) | base: run of f522282 ([ECO rounds in sessions of their own, and the final drop's output registers](runs/eco_sessions_f522282.rst)); final drop: its run with the flow of 4ab24b5 ([Final drop with the flow of 4ab24b5, and clock gates cloned by location](runs/final_4ab24b5.rst)) |
+| setup and hold at sign-off | at least 0 in every mode and corner | setup -29.2 ps (SS, 203 endpoints); hold met | setup -9.4 ps (SS, 10 endpoints), hold met | same runs (the base run of bdd0d0f had -5.7 ps on 6 endpoints) |
+| insertion delay, skew at SS | 350 ps (420 ps on axi_clk), 80 ps | clk 408.0 ps, 128.5 ps; axi_clk 390.0 ps, 4.9 ps | clk 425.3 ps, 96.6 ps; axi_clk 376.4 ps, 5.9 ps | `make clock-report CLOCK_STAGE=6_final` in the same runs |
+| insertion delay, skew at FF | as at SS | clk 302.1 ps, 110.4 ps; axi_clk 251.0 ps, 4.8 ps | clk 300.1 ps, 85.2 ps; axi_clk 221.2 ps, 5.4 ps | same runs |
+| clock slew at TT | 60 ps | 76.8 ps on 6 register clock pins; port skew passes | 138.7 ps on 43 register clock pins | sign-off in the same runs |
+| data slew | 320 ps | no pin over (33 at SS before the ECO rounds) | 4 pins over at SS (1 at TT), worst 346.1 ps, drivers that the ECO round resized by one step | same runs |
+| SLVT share, hold-buffer area | 32%, 10% | 8.34%, 6.49% (resizer hold buffers, SRAM delay chains and ECO delay cells) | 8.38%, 3.94% (resizer hold buffers only, as the script then counted) | `make cell-mix CLOCK_STAGE=6_final` in the same runs |
+| IR drop | 3% per rail | VDD 2.69%, VSS 1.64% (static, estimate) | VDD 1.86%, VSS 1.70% (static, estimate) | sign-off in the same runs |
+| power |  | 102.1 mW (estimate) | 110.1 mW (estimate) | same runs |
 | scan flush | every chain shifts | 16 of 16 on the final netlist | 16 of 16 on the final netlist | `scripts/scan_flush.sh` in the same runs (the final drop's with the chain report of its placement copied in, see its record) |
 | no unknown control output after reset | 0 | 0 | 0 | `make xcheck` in the same runs |
 | pins of the two revisions | equal | 1,221 pins and the die equal on the routed databases of 4ab24b5; sign-off's frozen check finds 0 changes |  | `make compare-pins PIN_STAGE=6_final` on the routed base revision and final drop of 4ab24b5, and the final drop's sign-off run ([Final drop with the flow of 4ab24b5, and clock gates cloned by location](runs/final_4ab24b5.rst)) |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN; open: ir, slack, clocks; 24 checks pass (run of e028047). The run of bdd0d0f: SIGNOFF FAIL; failed: electrical; open: slack, clocks | SIGNOFF FAIL; failed: electrical (4 data slew pins, now a pending row); open: slack, clocks; 25 checks pass | sign-off in the same runs, runs/signoff.csv |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL; failed: ir, whose pending row (3.05% in the run of e028047) no longer fails and is now taken out; open: slack, clocks; 24 checks pass | SIGNOFF FAIL; failed: electrical (4 data slew pins, now a pending row); open: slack, clocks; 25 checks pass | sign-off in the same runs, runs/signoff.csv |
 
 Power and IR drop rest on the typical-only SRAM views and are estimates, as is every path through an SRAM.
 
