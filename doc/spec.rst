@@ -411,7 +411,7 @@ The read data do not leave the channels at their north ends. In the routed run o
 
 The two SRAM rows stand 1.08 um apart: abutted, the first read-data pin of each second-row SRAM touched the first row's M4 obstruction, which left five spacing markers after the ECO round of that run.
 
-The final drop reads all 64 bits of each scatter SRAM, and with the unpack's record buffers south-west of the field its global route overflowed along the field's first SRAM column, where only M6 runs horizontally (run record *Final drop's global route at the field's west column*). In the final drop, the flow therefore places the buffers' 1,634 registers in a band 16 um deep from 11 um above the field's top, each over the SRAM that feeds it (``flow/record_band.tcl``), so that the read data rise in the channels and only the fragment pair runs south-west. The base revision keeps its buffers south-west of the field, as routed.
+The final drop reads all 64 bits of each scatter SRAM, and with the unpack's record buffers south-west of the field its global route overflowed along the field's first SRAM column, where only M6 runs horizontally (run record *Final drop's global route at the field's west column*). In the final drop, the flow therefore places the buffers' 1,634 registers in a band 16 um deep from 11 um above the field's top, each over the SRAM that feeds it (``flow/record_band.tcl``), so that the read data rise in the channels and only the fragment pair runs south-west. The unpack's five output registers (``skid_valid_q``, ``skid_second_q``, ``frag_valid_q`` and ``frag_gate_q``) then stand fixed in the two lowest rows at the middle of the fragment pins, since ``frag_ready`` reaches the skid and output clock gates through their logic within its port budget: left to the placer they followed the buffers north of the field, and that path missed setup by 82.6 ps at global route (run record *ECO rounds in sessions of their own, and the final drop's output registers*). The base revision keeps its buffers south-west of the field, as routed.
 
 Area by unit
 ~~~~~~~~~~~~

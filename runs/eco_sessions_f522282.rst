@@ -1,5 +1,5 @@
 ECO rounds in sessions of their own, and the final drop's output registers
-=========================================================================
+==========================================================================
 
 This record continues *Both revisions after the window, counter and reset repairs*. The base revision's route of the RTL of f522282 (clone of 0d96f0b) went through both ECO rounds and the sign-off with the ECO stage of 5f5bc16, and the final drop's tree stage was tried with three changes of the flow, of which two stay. The machine ran the base revision's rounds and sign-off (8 threads), the final drop's trials (6 threads) and the base revision again with the current flow (8 threads) side by side. That base run started at 15c7d76 and was stopped in its tree stage when 7e2f179 took the later clocking of gates out; it started again at 391f1c5.
 
@@ -49,14 +49,19 @@ Trials on the final drop's tree stage
 Each trial ran ``make grt REV=final NUM_CORES=6`` in the final drop's clone of f522282, with the sources of the commit named.
 
 - e5725f6, before the tree each clock gate's clock pin arrives 200 ps early in the flow's constraints and its output at the ideal time (the lead that the built tree gives a gate over its registers). On the old placement this turns ``frag_ready`` into ``u_unpack.u_skid_gate`` from +150.7 ps into the worst path, -49.3 ps. The new placement took it to -19.4 ps but moved the gate next to the unpack's output registers north-east of the field, 300 um from the pin, and put the register paths at -17.6 ps (+6.0 ps before). The tree stage then stopped in flow/clock_balance.tcl on an empty arrival, since the gates' ideal latencies were still set; since 975947b the tree stage reads the built-tree constraints, which take them off, before the gates are moved. The lead stays.
-- 975947b to 15c7d76, a gate whose enable has less than the setup margin is clocked later, as far as its registers' launch paths keep the margin, except where its registers are on port paths. The tree stage put the skid buffer's registers 265.8 ps after the median (enable -91.1 ps, launch paths +533.9 ps), which set their scan inputs at -308.5 ps of hold against their chain neighbours. Its hold repair had inserted 917 buffers after 25 minutes and still ran, so the run was stopped and 7e2f179 took the change out.
+- 975947b to 15c7d76, a gate whose enable has less than the setup margin is clocked later, as far as its registers' launch paths keep the margin, except where its registers are on port paths. The tree stage put the skid buffer's registers 265.8 ps after the median (enable -91.1 ps, launch paths +533.9 ps), and its hold repair then reported their scan inputs at -308.5 ps against their chain neighbours, with 917 buffers inserted and still running. The tree stages of four commits in this range ran side by side in one build folder, since stopping make had left its OpenROAD processes running, so no figure of these runs is kept in the run table; all were stopped, and 7e2f179 took the change out.
 - 5468850, the unpack's five output registers (``skid_valid_q``, ``skid_second_q``, ``frag_valid_q``, ``frag_gate_q``) FIRM in the two lowest rows beside ``frag_ready``'s pin, where they stand in the base revision. Placement missed by 244.5 ps (TNS -7.98 ns) on the record path from the band into the output data registers (``u_unpack.g_buffer[1].first[10]`` into ``u_unpack.frag_data[83]``), which the registers at the west end had drawn away from the record data.
-- 391f1c5, the same registers at the middle of the fragment pins (x 46.46 um).
+- 391f1c5, the same registers at the middle of the fragment pins (x 46.46 um). Placement passes with +6.9 ps (TNS 0, 1,119 s), worst from the ingress head row into a window key. The skid buffer's gate stands at (50.2, 2.7) um beside the registers, and ``frag_ready`` reaches it through its input buffer at (25.8, 1.1) um and one NOR and one AND; the gate's other enable term comes from the buffers' state north-east of the field, through four buffers. The tree stage ended at +60.3 ps of setup at SS with no failing endpoint (-53.7 ps in the run of f522282), hold -38.1 ps at SS and -122.7 ps at FF before global route's repair, in 1,238 s.
 
 Global route: hold between the clocks
 -------------------------------------
 
 Commit 5595db5 leaves hold between ``clk`` and ``axi_clk`` to the ECO rounds, whose sessions load one corner each: during global route's hold repair the crossing paths are false for hold, and the exceptions are taken off after it. On the final drop's tree-stage database of f522282, ``u_ctrl.flush_timeout_q[5]/SI`` read -116.5 ps of hold before, no path while the exceptions stood, and -116.5 ps after. The tree stage's own hold repair still times these paths with both corners.
+
+Base revision with the flow of 391f1c5
+--------------------------------------
+
+``make signoff-rev REV=base NUM_CORES=8`` in a fresh clone at 391f1c5: placement +53.3 ps (649 s; +7.0 ps with the flow of f522282), worst from ``u_ingress.head_valid`` into a merge way's sequence number; tree stage +52.7 ps, hold +14.5 ps at SS and -103.8 ps at FF on one endpoint (1,077 s).
 
 Open
 ----

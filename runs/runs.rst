@@ -74,9 +74,17 @@ repairs, route     0d96f0b     route     -75.6      -2.43       -34.1     0     
 repairs, eco       0d96f0b     eco       -39.5      -1.61       +0.3      0          804         not read
 final 11, place    0d96f0b     place     6.0        0.0         none yet  none yet   none yet    not read (87,426 cells)
 final 11, grt      0d96f0b     grt       -82.6      -2.41       -130.6    0          none yet    not read
+repairs, eco 2     5f5bc16     eco       -39.3      -1.60       +0.3      0          0           not read
+repairs, eco2      5f5bc16     final     -29.2      -1.47       +0.3      0          0           11,148 (82,079 cells)
+final 12, place    e5725f6     place     -19.4      -0.28       none yet  none yet   none yet    not read
+final 14, place    5468850     place     -244.5     -7.98       none yet  none yet   none yet    not read
+final 15, place    391f1c5     place     6.9        0.0         none yet  none yet   none yet    not read
+final 15, cts      391f1c5     cts       60.3       0.0         -122.7    none yet   none yet    not read
+base 7, place      391f1c5     place     53.3       0.0         none yet  none yet   none yet    not read
+base 7, cts        391f1c5     cts       52.7       0.0         -103.8    none yet   none yet    not read
 =================  ==========  ========  =========  ==========  ========  =========  ==========  =========================
 
-The repairs and final 11 rows are the runs of the RTL of f522282 from fresh clones of 0d96f0b. Their hold is the worse of SS and FF, in the flow's two-corner session at global route and in the ECO stage's one-corner sessions after routing (*Both revisions after the window, counter and reset repairs*).
+The repairs and final 11 rows are the runs of the RTL of f522282 from fresh clones of 0d96f0b; repairs, eco 2 and eco2 are its base route's ECO rounds again with the ECO stage of 5f5bc16, and final 12 to 15 and base 7 are runs of the same RTL with later flows (*ECO rounds in sessions of their own, and the final drop's output registers*; final 13, the later clocking of gates, kept no figure). Their hold is the worse of SS and FF, in the flow's two-corner session at global route and in the ECO stage's one-corner sessions after routing (*Both revisions after the window, counter and reset repairs*).
 
 The clock tree and global route row is the first run of those stages, on the third placement, before repair after global routing (hold at SS).
 
@@ -118,3 +126,4 @@ Records, by title:
 - *Final drop with the flow of 4ab24b5, and clock gates cloned by location*: the final drop's ECO round, sign-off, pin comparison and views with the flow of 4ab24b5, and the clock gates cloned by location, judged on global routes, and tree buffers of other strengths (final 9 eco, clone, bufx16f)
 - *Lowest tree buffers by their loads, and the final drop routed*: the tree buffers moved to their loads, a clock buffer for each SRAM, the final drop's route, ECO round, sign-off and views, and the pin comparison of the routed databases (final 8, tree 1 and 2)
 - *Both revisions after the window, counter and reset repairs*: the base revision placed, routed and through its ECO stage, and the final drop placed and globally routed, with the RTL of f522282 (repairs, final 11)
+- *ECO rounds in sessions of their own, and the final drop's output registers*: the base route of f522282 through both ECO rounds and sign-off with the ECO retry of 5f5bc16, the route's setup loss, the trials on the final drop's tree stage and output registers, and the base revision with the flow of 391f1c5 (repairs, eco 2 and eco2, final 12 to 15, base 7)

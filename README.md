@@ -57,8 +57,11 @@ Power and IR drop rest on the typical-only SRAM views and are estimates, as is e
 Closed:
 - The specification, interface and integration notes (doc/), the full-size RTL of both revisions, the testbench, coverage, mutants and the mutant proofs, and the four-state reset simulation.
 - The base revision's flow from RTL to GDS with 16 scan chains, run from a clean checkout to a whole sign-off verdict in both modes at every corner, with the current RTL (run of bdd0d0f).
-- Routing of both revisions: no router marker after the ECO round, and sign-off's routing, DRC and LVS checks find nothing (base: runs of bdd0d0f and e028047, where the route stage reached 0 markers by itself at pass 16; final drop: its run).
-- Data slew of the base revision: no pin over 320 ps after the ECO round of e028047, which sizes a driver by its slew ratio and gives far pins a repeater of their own ([Base revision with BUFx16f tree buffers](runs/base_3e92474.rst)).
+- Routing of both revisions: no router marker after the ECO rounds, and sign-off's routing, DRC and LVS checks find nothing (base: runs of bdd0d0f, e028047 and f522282, where the route stage reached 0 markers by itself at pass 16 and 12; final drop: its run with the flow of 4ab24b5).
+- ECO rounds whose route stops with DRT-1231 (a pin without access point) start again in a new session with that pin's net unrouted as well; in the same session the second route kept the first one's 804 markers, in a new one it ended at 0 (5f5bc16, [ECO rounds in sessions of their own, and the final drop's output registers](runs/eco_sessions_f522282.rst)).
+- Static IR drop of the base revision: VDD 2.69% and VSS 1.64% in the run of f522282 (estimates on the typical-only SRAM views).
+- Port skew and hold of the base revision at sign-off (run of f522282).
+- Data slew of the base revision: no pin over 320 ps after the ECO rounds of e028047 and f522282, which sizes a driver by its slew ratio and gives far pins a repeater of their own ([Base revision with BUFx16f tree buffers](runs/base_3e92474.rst)).
 - The final drop through every stage to GDS in the base revision's outline, with the flow of 4ab24b5: the route stage reached 0 markers by itself, the ECO round left none, hold passes in every mode and corner, and in its sign-off every check but electrical, slack and clocks passes (25, the frozen pins, pin order and outline among them), and so do the own scripts' cell mix, floorplan check, bench-internal, scan flush and four-state simulation.
 - The pin comparison of the two routed databases of 4ab24b5: 1,221 pins and the die equal.
 - `make views` and `make check-views` for both revisions on the routed databases of 4ab24b5 (built, not committed); the Liberty models come from one corner a session.
@@ -69,14 +72,14 @@ Closed:
 - Settings given on make's command line (placement density, tree buffers and their distance, setup margin) and the trial switches `QFM_GATE_TREE` and `QFM_GATE_CLONE` enter the stage hashes (c455a07).
 
 Open:
-- The RTL of f522282 is not signed off in either revision. Its base run routed with -75.6 ps of setup at SS: routing took 88.8 ps from global route, and placement has 14.6 ps less slack than before the repairs. The first ECO round left -39.5 ps and 804 router markers on the nets it routed again (the same 804 with 20 router passes), and the run stopped there. The final drop ends global route at -82.6 ps, worst on `frag_ready` into the clock gate of the unpack's skid buffer, and has not been routed with this RTL ([Both revisions after the window, counter and reset repairs](runs/repairs_f522282.rst)).
-- The flow's hold repair after global route inserts buffers for scan inputs of `axi_clk` registers that its two-corner session times up to 147 ps worse than a one-corner session does (2,186 hold buffers in the base run of f522282 for one input at -146.8 ps, which the ECO's sessions time at -18.5 ps at FF and -34.1 ps at SS).
+- The RTL of f522282 is not signed off in either revision. Base revision (run of f522282, [ECO rounds in sessions of their own, and the final drop's output registers](runs/eco_sessions_f522282.rst)): setup -29.2 ps at SS on 203 window endpoints after two ECO rounds, every one behind an `OR5x2` and an `OR3x4` in SLVT that have no faster cell, on paths from the ingress head row whose capturing key registers are clocked about 48 ps before the launching registers; clock slew 76.8 ps at TT on 6 pins. The run of bdd0d0f keeps the base revision's best setup (-5.7 ps).
+- The final drop of f522282 ends global route at -82.6 ps, worst on `frag_ready` into the clock gate of the unpack's skid buffer, whose output registers the placer draws about 200 um from the fragment pins, and has no routed database. Fixing those registers at the middle of the fragment pins (391f1c5) is being tried; fixed beside `frag_ready`'s pin they made placement miss by 244.5 ps.
+- The tree stage's hold repair still times the paths between `clk` and `axi_clk` with both corners loaded, which gives `axi_clk` the slow corner's divider latency at the fast corner too. Global route's hold repair leaves these paths to the ECO rounds since 5595db5, which no run has yet carried through its ECO rounds (2,186 hold buffers in the base run of f522282 for one scan input at -146.8 ps in the two-corner session, -18.5 ps at FF in a one-corner session).
 - The hand-off views have not been rebuilt on the RTL of f522282, so the views' `axi_clk` latency is checked only on the tree-stage database of f6064ea, where the written constraints of the old views gave `axi_clk` a zero source latency and the new ones keep its 199.9 ps path to the mux output; the timing models have no arcs on the AXI ports in either form.
-- Base revision, not signed off (run of e028047, [Base revision with BUFx16f tree buffers](runs/base_3e92474.rst)): setup -29.6 ps at SS on 94 window endpoints, after global route had ended at +23.0 ps; hold -0.4 ps at FF on 3 scan inputs and -0.7 ps on 10 output ports, where the ECO round's delay cells came out a little short and the round runs once; port skew 55.7 ps on 50 port registers and clock slew at TT on 6 pins; static IR drop on VDD 3.05% at the `BUFx16f` tree root and the feed buffer that flow/clock_balance.tcl places beside it, the only two instances below 97% of the supply (2.34% there with `BUFx12` in the run of ac559bf). The run of bdd0d0f keeps the base revision's best setup (-5.7 ps).
-- Clock insertion delay and skew in both revisions (own clock report at SS: 441.0 ps and 136.8 ps on the base of e028047, 489.4 ps and 139.0 ps on that of 4ab24b5, 425.3 ps and 96.6 ps on the final drop of 4ab24b5). Five tree designs have gone through global route or further, listed with their records under "Attempts by class" in [Base revision with BUFx16f tree buffers](runs/base_3e92474.rst); none reached 350 ps or 80 ps. The routed trees come out 22 to 43 ps later than their global-route estimates, and the free tree reaches its root through a 108 ps wire from the clock port's buffer.
-- Setup lost in detailed routing: about 72 ps on the window's paths in the run of e028047 and 76 ps in that of 4ab24b5, more than the 60 ps margin of the setup repair. On the one path read at both stages the data path grew 47.5 ps on cells that drive long nets while both clocks arrived earlier, so the global router's estimate of the data wires is short of the extraction.
+- Clock insertion delay and skew in both revisions (own clock report at SS: 408.0 ps and 128.5 ps on the base of f522282, 441.0 ps and 136.8 ps on that of e028047, 489.4 ps and 139.0 ps on that of 4ab24b5, 425.3 ps and 96.6 ps on the final drop of 4ab24b5). Five tree designs have gone through global route or further, listed with their records under "Attempts by class" in [Base revision with BUFx16f tree buffers](runs/base_3e92474.rst); none reached 350 ps or 80 ps. The routed trees come out 22 to 43 ps later than their global-route estimates, and the free tree reaches its root through a 108 ps wire from the clock port's buffer.
+- Setup lost in detailed routing: 88.8 ps in the base run of f522282, about 72 ps in that of e028047 and 76 ps in that of 4ab24b5, more than the 60 ps margin of the setup repair. On the one path read at both stages of the run of f522282 the data path grew 85.1 ps, 65 ps of it on two long nets, while both clocks arrived earlier; the extracted wire capacitance of nets above 2 fF is 6 to 12% above the global route's estimate, so resistance is the likelier cause, which was not measured.
 - Final drop, not signed off: 4 data pins over the slew limit at SS (worst 346.1 ps), which the ECO round of 4ab24b5 resized one step; setup -9.4 ps on 10 endpoints at SS, three of them behind an SLVT AND4x2 with no faster cell; clock slew at TT on 43 pins (138.7 ps); insertion 425.3 ps and skew 96.6 ps at SS. Its views and sign-off come from a clone at commit 666481a, whose flow is that of 4ab24b5, not from one `make signoff`, and on the tree of 3e92474 it has been routed and through its ECO round (0 markers, setup -33.9 ps on 16 endpoints, hold met, no slew pin in the round's sessions) but its sign-off is not recorded. Its hold-buffer share (3.94%) was counted before the cell mix counted the SRAM delay chains and the ECO round's delay cells.
-- No single clean-checkout `make signoff` of both revisions with the current flow: the base run of e028047 went through three clones whose stage hashes held.
+- No single clean-checkout `make signoff` of both revisions with the current flow: the base run of f522282 went through one clone whose sources were brought to 5f5bc16 for its ECO rounds, and the flow has changed since (the gates' lead before the tree, global route's hold repair, the final drop's output registers); the base revision runs again with the flow of 391f1c5.
 - Workload seed 25 of the base revision and seed 3 of the final drop lose one window cycle, where the head group holds entries of two draws (pending row bench_internal_seeds); seeds 21 to 23 and `merge_stream` pass since 4ab4fb2.
 - The cell count is about 1.4 times the planned 50,000 ([Window depth from the first synthesis](runs/window_depth.rst)).
 
