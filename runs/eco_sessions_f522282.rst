@@ -63,8 +63,15 @@ Base revision with the flow of 391f1c5
 
 ``make signoff-rev REV=base NUM_CORES=8`` in a fresh clone at 391f1c5: placement +53.3 ps (649 s; +7.0 ps with the flow of f522282), worst from ``u_ingress.head_valid`` into a merge way's sequence number; tree stage +52.7 ps, hold +14.5 ps at SS and -103.8 ps at FF on one endpoint (1,077 s).
 
+Views and pins
+--------------
+
+``make views REV=base NUM_CORES=2`` on the signed-off database above built every view, and ``make check-views`` passed: the written constraints give ``set_clock_latency -source 0`` to ``clk`` alone and define ``axi_clk`` as a generated clock on ``u_clock_gen.u_axi_clk_mux.u_select/Y``, propagated. OpenSTA with the view netlist, the view SPEF and ``qfm_func.sdc`` (slow Liberty) times ``axi_clk`` from the ``clk`` port through two feed buffers, the divider and the mux, which it reaches at 275.2 ps, and the control register ``u_ctrl.axi_rdata[11]`` at 317.1 ps. The slow timing model has 1,135 arcs, all related to ``clk``; no AXI port has an arc, as the integration notes say. The final drop's views were not built, since it has no routed database of this RTL.
+
+``scripts/compare_pins.sh`` on the placed databases of 391f1c5 (base revision and final drop): 1,221 pins and the die outline equal.
+
 Open
 ----
 
 - The base revision of f522282 is not signed off: setup -29.2 ps at SS on 203 endpoints, all behind one ``OR5x2`` and one ``OR3x4`` that have no faster cell, with the capturing key registers clocked about 48 ps before the launching head-row registers; clock slew 76.8 ps at TT on 6 pins.
-- The final drop of the current RTL has no routed database.
+- The final drop of the current RTL has no routed database, so its views of this RTL were not built.
