@@ -91,7 +91,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs the bench and coverage on the RTL of both revisions and the mutants on the base, the four-state reset simulation, the proofs for the two surviving mutants, the flow of the base revision through placement, the floorplan and scan check, `signoff run --early` on the placed database, and the scan flush simulation through every chain. `.ci/run` on a clean clone of adc8e53, with an empty home folder and 3 threads (`QFM_CI_CORES=3`) beside a 14-thread layout job, passed in 48 min.
+It runs the bench and coverage on the RTL of both revisions and the mutants on the base, the four-state reset simulation, the proofs for the two surviving mutants, the flow of the base revision through placement, the floorplan and scan check, `signoff run --early` on the placed database, and the scan flush simulation through every chain. `.ci/run` on a clean clone of caaeb21 (whose flow, RTL and checks are those of this commit), with an empty home folder and 3 threads (`QFM_CI_CORES=3`) beside two layout jobs of 6 and 8 threads, ran every step of `make ci` to the last, the scan flush, with no error in 44 min.
 
 | Target | What it does |
 |---|---|
