@@ -4,7 +4,7 @@ Otsego-QFM is the quad fragment merging unit of a GPU pixel front end, one per g
 
 ![routed base revision](runs/final_base.png)
 
-The picture shows the routed base revision on M4 to M7 after the ECO round, from its run of e028047 ([Base revision with BUFx16f tree buffers](runs/base_3e92474.rst)), written by `make final-image`. The four FIFO SRAMs sit on the west edge, the twelve scatter SRAMs in mirrored pairs on the south-east, in two rows 1.08 um apart, and the logic above and between them.
+The picture shows the routed base revision on M4 to M7 after its two ECO rounds, from its run of the RTL of f522282 ([ECO rounds in sessions of their own, and the final drop's output registers](runs/eco_sessions_f522282.rst)), written by `make final-image`. The four FIFO SRAMs sit on the west edge, the twelve scatter SRAMs in mirrored pairs on the south-east, in two rows 1.08 um apart, and the logic above and between them.
 
 ![routed final drop](runs/final_drop.png)
 
@@ -14,15 +14,17 @@ The second picture shows the routed final drop in the same outline after its ECO
 
 The block is not signed off, and release 1.0 is not declared. Neither revision has SIGNOFF PASS.
 
-Commit f522282 changes the RTL of both revisions in three places: a fire waits one cycle for a close that its snapshot does not show, `WARPS_ISSUED` drops an event at the second `clk` edge of a `COUNTER_CLEAR` like the other counters, and every handshake output is gated by registers, with each transfer decided from the gated output. The views now give only `clk` a source latency. The bench runs `merge_stream`, `counter_clear_edges`, `core_reset_edge` and `ctl_reset_edge` fail on the RTL before and pass after (specification, Verification), and `make function`, `make bench-internal`, `make xcheck` and `make mutant-proofs` pass on it. Its layout run ([Both revisions after the window, counter and reset repairs](runs/repairs_f522282.rst)) placed the base revision at +7.0 ps, ended global route at +13.2 ps with no overflow and routed it to 0 markers, at -75.6 ps of setup on 339 endpoints. Its first ECO round took setup to -39.5 ps on 223 endpoints with hold met and no slew pin, but the router left 804 markers on the nets that the round routed again, so the stage failed and the second round, the final stage and the sign-off did not run. The final drop placed at +6.0 ps, its first placement without a miss, and ended global route at -82.6 ps on a port path into a clock gate; it was not routed. The layout figures in the table below come from runs of the RTL before f522282, except where a row names that run.
+Commit f522282 changes the RTL of both revisions in three places: a fire waits one cycle for a close that its snapshot does not show, `WARPS_ISSUED` drops an event at the second `clk` edge of a `COUNTER_CLEAR` like the other counters, and every handshake output is gated by registers, with each transfer decided from the gated output. The views now give only `clk` a source latency. The bench runs `merge_stream`, `counter_clear_edges`, `core_reset_edge` and `ctl_reset_edge` fail on the RTL before and pass after (specification, Verification), and `make function`, `make bench-internal`, `make xcheck` and `make mutant-proofs` pass on it.
 
-The base revision's current run is that of e028047 ([Base revision with BUFx16f tree buffers](runs/base_3e92474.rst)): the tree of 3e92474 (`BUFx16f` tree buffers, global-route balance rounds that only correct), its route and the ECO round of e028047, signed off with `signoff run signoff/qfm.toml --record`. The verdict is SIGNOFF OPEN, 24 checks pass. Open under pending rows: slack (setup -29.6 ps at SS on 94 endpoints; hold -0.4 ps at FF on 3 scan inputs and -0.7 ps on 10 output ports), clocks (port skew 55.7 ps on 50 port registers, clock slew at TT on 6 pins) and ir (VDD 3.05% at the tree root, an estimate). Routing, DRC, LVS and electrical pass: the route stage reached 0 markers by itself, and the ECO round left no pin over the slew limit. The routed tree, 441.0 ps of insertion and 136.8 ps of skew at SS, is the base revision's lowest yet and still a miss.
+The base revision's current run is that of the RTL of f522282 ([Both revisions after the window, counter and reset repairs](runs/repairs_f522282.rst), then [ECO rounds in sessions of their own, and the final drop's output registers](runs/eco_sessions_f522282.rst)). It placed at +7.0 ps, ended global route at +13.2 ps with no overflow, and its route stage reached 0 markers by itself, at -75.6 ps of setup on 339 endpoints. Its ECO rounds ran with the ECO stage of 5f5bc16, which starts a round again in a new session when the route stops with DRT-1231: in the first round's second attempt, and in the second round, the router ended at 0 markers. After the rounds setup is -29.2 ps at SS on 203 endpoints, hold is met in every mode and corner, and no pin is over the slew limit. The sign-off verdict is SIGNOFF FAIL, 24 checks pass. Failed: ir, because static IR drop now passes (VDD 2.69%, VSS 1.64%, estimates) and its pending row, written for the 3.05% of e028047, has nothing to cover; the row is now taken out. Open under pending rows: slack (setup -29.2 ps at SS on 203 endpoints, every one behind an `OR5x2` and an `OR3x4` in SLVT that have no faster cell) and clocks (clock slew 76.8 ps at TT on 6 pins). Port skew, electrical, routing, DRC and LVS pass. The routed tree has 408.0 ps of insertion and 128.5 ps of skew at SS.
 
-Global route ended at +23.0 ps of setup, and detailed routing took about 72 ps from the window's paths, as it took 76 ps with the flow of 4ab24b5. The run of bdd0d0f still has the base revision's best setup (-5.7 ps on 6 endpoints), with 37 slew misses on the pack's gated clock ([Clean-checkout run of commit bdd0d0f](runs/closure_bdd0d0f.rst)). The run of e028047 is not one `make signoff` from a clean checkout: its stages ran in three clones of 8804a18 and 3e92474 whose stage hashes held, as its record says.
+Routing took 88.8 ps of setup from global route here, against 72 ps in the run of e028047 and 76 ps with the flow of 4ab24b5; on the one path read at both stages the data path grew 85.1 ps, most of it on two long nets, while the extracted wire capacitance of long nets is only 6 to 12% above the global route's estimate. The run of bdd0d0f still has the base revision's best setup (-5.7 ps on 6 endpoints, [Clean-checkout run of commit bdd0d0f](runs/closure_bdd0d0f.rst)). The run of f522282 is not one `make signoff` from a clean checkout: its stages ran in one clone of 0d96f0b whose sources were brought to 5f5bc16 for the ECO rounds, which changes only that stage.
+
+The final drop of f522282 placed at +6.0 ps and ended global route at -82.6 ps on `frag_ready` into the clock gate of the unpack's skid buffer: with the record buffers in the band north of the field, the placer drew the unpack's output registers about 200 um from the fragment pins. Three changes of the flow were tried on it (run record above). A 200 ps lead of each clock gate's clock pin in the flow's constraints before the tree stays. Clocking a gate later where its enable lacks margin put the skid buffer's scan inputs at -308.5 ps of hold and was taken out. The unpack's five output registers fixed beside `frag_ready`'s pin made placement miss by 244.5 ps on the record path into the output data registers; fixed at the middle of the fragment pins (391f1c5) they are being tried. The final drop of the current RTL has no routed database.
 
 The final drop with the flow of 4ab24b5 went through its ECO round and sign-off ([Final drop with the flow of 4ab24b5, and clock gates cloned by location](runs/final_4ab24b5.rst)). The verdict is SIGNOFF FAIL: electrical fails on 4 data pins over the slew limit (worst 346.1 ps at SS), whose drivers that ECO round resized by one step only; the round of e028047 sizes by the slew ratio and adds repeaters, and has not run on the final drop. Slack (setup -9.4 ps at SS on 10 endpoints, hold met) and clocks (clock slew at TT on 43 pins) are open. Its tree is the best the block has routed: 425.3 ps of insertion and 96.6 ps of skew at SS. With the tree of 3e92474 and the flow of cb65f51 its global route ended at -0.8 ps of setup (+32.8 ps with the flow of 4ab24b5), and its route stage reached 0 markers by itself at pass 8, with setup at -50.5 ps on 24 endpoints and hold at -7.2 ps on 8 before its ECO round, and -33.9 ps on 16 endpoints with hold met and no slew pin after it; its sign-off is not recorded.
 
-`make compare-pins PIN_STAGE=6_final` on the final drop and the routed base revision of 4ab24b5 finds the 1,221 pins and the die equal. `make views` and `make check-views` have built every view of both revisions from those two routed databases; neither has run on the base revision of e028047.
+`make compare-pins PIN_STAGE=6_final` on the final drop and the routed base revision of 4ab24b5 finds the 1,221 pins and the die equal, and `scripts/compare_pins.sh` finds them equal on the two placed databases of 391f1c5. `make views` and `make check-views` have built every view of both revisions from those two routed databases of 4ab24b5, and of the base revision from its routed database of f522282.
 
 | Target | Limit | Base | Final drop | Run |
 |---|---|---|---|---|
@@ -32,31 +34,34 @@ The final drop with the flow of 4ab24b5 went through its ECO round and sign-off 
 | warp spacing | at least 4 cycles | 4 | 4 | same run |
 | coverage, lines and branches | 90% each | 99.2% and 99.0% | 100% and 100% | same run |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 | same run; the base revision's survivors 3 and 105 are proved to change no output by `make mutant-proofs`, the final drop's (3, 28 and 106) only at `MERGE_WAYS` = 2 |
-| cells after synthesis | about 50,000 (sign-off size 100,000) | 69,959 | 88,247 | base: run of e028047 ([Base revision with BUFx16f tree buffers](runs/base_3e92474.rst)); final drop: run of a9d2ab4 |
-| standard-cell area and utilization at placement | final drop 48%, base near 44% | 10,078.9 um2, 38.6% | 12,886.1 um2, 49.3% | `make check-floorplan` in the same runs |
-| setup WNS at SS, placed | at least 0 | +21.6 ps | -40.6 ps (port path to `warp_valid`; registers -13.6 ps) | same runs |
-| setup and hold at global route | at least 0 | setup +23.0 ps (SS), hold +19.0 ps (SS), -51.2 ps (FF, in the flow's two-corner session, which times `axi_clk` with the slow corner's divider latency) | setup +56.9 ps (SS), hold +11.2 ps (SS), -71.0 ps (FF, the same kind of path), no overflow | same runs |
-| router markers | 0 | 0 by itself at pass 16 of the route stage, 0 after the ECO round | 0 after the ECO round (0 by itself at pass 13 of the route stage) | base: run of e028047; final drop: its run with the flow of 4ab24b5 ([Final drop with the flow of 4ab24b5, and clock gates cloned by location](runs/final_4ab24b5.rst)) |
-| setup and hold at sign-off | at least 0 in every mode and corner | setup -29.6 ps (SS, 94 endpoints); hold -0.4 ps (FF, 3 scan inputs), output hold -0.7 ps (FF, 10 ports) | setup -9.4 ps (SS, 10 endpoints), hold met | base: sign-off in the run of e028047 (the run of bdd0d0f had -5.7 ps on 6 endpoints and hold met); final drop: its run with the flow of 4ab24b5 ([Final drop with the flow of 4ab24b5, and clock gates cloned by location](runs/final_4ab24b5.rst)) |
-| insertion delay, skew at SS | 350 ps (420 ps on axi_clk), 80 ps | clk 441.0 ps, 136.8 ps; axi_clk 333.3 ps, 3.8 ps | clk 425.3 ps, 96.6 ps; axi_clk 376.4 ps, 5.9 ps | `make clock-report CLOCK_STAGE=6_final` in the run of e028047 and the final drop's run with the flow of 4ab24b5 |
-| insertion delay, skew at FF | as at SS | clk 334.5 ps, 127.3 ps; axi_clk 197.1 ps, 3.8 ps | clk 300.1 ps, 85.2 ps; axi_clk 221.2 ps, 5.4 ps | same runs |
-| clock slew at TT | 60 ps | 93.6 ps on 6 register clock pins; port skew 55.7 ps (limit 50) on 50 port registers | 138.7 ps on 43 register clock pins | sign-off in the same runs |
-| data slew | 320 ps | no pin over (17 at SS before the ECO round) | 4 pins over at SS (1 at TT), worst 346.1 ps, drivers that the ECO round resized by one step | same runs |
-| SLVT share, hold-buffer area | 32%, 10% | 9.05%, 7.18% (resizer hold buffers, SRAM delay chains and ECO delay cells) | 8.38%, 3.94% (resizer hold buffers only, as the script then counted) | `make cell-mix CLOCK_STAGE=6_final` in the same runs |
-| IR drop | 3% per rail | VDD 3.05% at the tree root, VSS 1.66% (static, estimate) | VDD 1.86%, VSS 1.70% (static, estimate) | sign-off in the same runs |
-| power |  | 102.4 mW (estimate) | 110.1 mW (estimate) | same runs |
+| cells after synthesis | about 50,000 (sign-off size 100,000) | 69,673 | 87,426 | the runs of f522282 ([Both revisions after the window, counter and reset repairs](runs/repairs_f522282.rst)) |
+| standard-cell area and utilization at placement | final drop 48%, base near 44% | 10,095.1 um2, 38.6% | 12,886.1 um2, 49.3% | `make check-floorplan`: base in its run of f522282, final drop in its run of a9d2ab4 |
+| setup WNS at SS, placed | at least 0 | +7.0 ps | +6.0 ps | the runs of f522282 |
+| setup and hold at global route | at least 0 | setup +13.2 ps (SS), hold -36.0 ps (SS), -146.8 ps (FF, in the flow's two-corner session, which times `axi_clk` with the slow corner's divider latency), no overflow | setup -82.6 ps (SS, `frag_ready` into the skid buffer's clock gate), hold -35.1 ps (SS), -130.6 ps (FF, the same kind of path), no overflow | same runs |
+| router markers | 0 | 0 by itself at pass 12 of the route stage, 0 after each ECO round | 0 after the ECO round (0 by itself at pass 13 of the route stage) | base: run of f522282 ([ECO rounds in sessions of their own, and the final drop's output registers](runs/eco_sessions_f522282.rst)); final drop: its run with the flow of 4ab24b5 ([Final drop with the flow of 4ab24b5, and clock gates cloned by location](runs/final_4ab24b5.rst)) |
+| setup and hold at sign-off | at least 0 in every mode and corner | setup -29.2 ps (SS, 203 endpoints); hold met | setup -9.4 ps (SS, 10 endpoints), hold met | same runs (the base run of bdd0d0f had -5.7 ps on 6 endpoints) |
+| insertion delay, skew at SS | 350 ps (420 ps on axi_clk), 80 ps | clk 408.0 ps, 128.5 ps; axi_clk 390.0 ps, 4.9 ps | clk 425.3 ps, 96.6 ps; axi_clk 376.4 ps, 5.9 ps | `make clock-report CLOCK_STAGE=6_final` in the same runs |
+| insertion delay, skew at FF | as at SS | clk 302.1 ps, 110.4 ps; axi_clk 251.0 ps, 4.8 ps | clk 300.1 ps, 85.2 ps; axi_clk 221.2 ps, 5.4 ps | same runs |
+| clock slew at TT | 60 ps | 76.8 ps on 6 register clock pins; port skew passes | 138.7 ps on 43 register clock pins | sign-off in the same runs |
+| data slew | 320 ps | no pin over (33 at SS before the ECO rounds) | 4 pins over at SS (1 at TT), worst 346.1 ps, drivers that the ECO round resized by one step | same runs |
+| SLVT share, hold-buffer area | 32%, 10% | 8.34%, 6.49% (resizer hold buffers, SRAM delay chains and ECO delay cells) | 8.38%, 3.94% (resizer hold buffers only, as the script then counted) | `make cell-mix CLOCK_STAGE=6_final` in the same runs |
+| IR drop | 3% per rail | VDD 2.69%, VSS 1.64% (static, estimate) | VDD 1.86%, VSS 1.70% (static, estimate) | sign-off in the same runs |
+| power |  | 102.1 mW (estimate) | 110.1 mW (estimate) | same runs |
 | scan flush | every chain shifts | 16 of 16 on the final netlist | 16 of 16 on the final netlist | `scripts/scan_flush.sh` in the same runs (the final drop's with the chain report of its placement copied in, see its record) |
 | no unknown control output after reset | 0 | 0 | 0 | `make xcheck` in the same runs |
 | pins of the two revisions | equal | 1,221 pins and the die equal on the routed databases of 4ab24b5; sign-off's frozen check finds 0 changes |  | `make compare-pins PIN_STAGE=6_final` on the routed base revision and final drop of 4ab24b5, and the final drop's sign-off run ([Final drop with the flow of 4ab24b5, and clock gates cloned by location](runs/final_4ab24b5.rst)) |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN; open: ir, slack, clocks; 24 checks pass (run of e028047). The run of bdd0d0f: SIGNOFF FAIL; failed: electrical; open: slack, clocks | SIGNOFF FAIL; failed: electrical (4 data slew pins, now a pending row); open: slack, clocks; 25 checks pass | sign-off in the same runs, runs/signoff.csv |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL; failed: ir, whose pending row (3.05% in the run of e028047) no longer fails and is now taken out; open: slack, clocks; 24 checks pass | SIGNOFF FAIL; failed: electrical (4 data slew pins, now a pending row); open: slack, clocks; 25 checks pass | sign-off in the same runs, runs/signoff.csv |
 
 Power and IR drop rest on the typical-only SRAM views and are estimates, as is every path through an SRAM.
 
 Closed:
 - The specification, interface and integration notes (doc/), the full-size RTL of both revisions, the testbench, coverage, mutants and the mutant proofs, and the four-state reset simulation.
 - The base revision's flow from RTL to GDS with 16 scan chains, run from a clean checkout to a whole sign-off verdict in both modes at every corner, with the current RTL (run of bdd0d0f).
-- Routing of both revisions: no router marker after the ECO round, and sign-off's routing, DRC and LVS checks find nothing (base: runs of bdd0d0f and e028047, where the route stage reached 0 markers by itself at pass 16; final drop: its run).
-- Data slew of the base revision: no pin over 320 ps after the ECO round of e028047, which sizes a driver by its slew ratio and gives far pins a repeater of their own ([Base revision with BUFx16f tree buffers](runs/base_3e92474.rst)).
+- Routing of both revisions: no router marker after the ECO rounds, and sign-off's routing, DRC and LVS checks find nothing (base: runs of bdd0d0f, e028047 and f522282, where the route stage reached 0 markers by itself at pass 16 and 12; final drop: its run with the flow of 4ab24b5).
+- ECO rounds whose route stops with DRT-1231 (a pin without access point) start again in a new session with that pin's net unrouted as well; in the same session the second route kept the first one's 804 markers, in a new one it ended at 0 (5f5bc16, [ECO rounds in sessions of their own, and the final drop's output registers](runs/eco_sessions_f522282.rst)).
+- Static IR drop of the base revision: VDD 2.69% and VSS 1.64% in the run of f522282 (estimates on the typical-only SRAM views).
+- Port skew and hold of the base revision at sign-off (run of f522282).
+- Data slew of the base revision: no pin over 320 ps after the ECO rounds of e028047 and f522282, which sizes a driver by its slew ratio and gives far pins a repeater of their own ([Base revision with BUFx16f tree buffers](runs/base_3e92474.rst)).
 - The final drop through every stage to GDS in the base revision's outline, with the flow of 4ab24b5: the route stage reached 0 markers by itself, the ECO round left none, hold passes in every mode and corner, and in its sign-off every check but electrical, slack and clocks passes (25, the frozen pins, pin order and outline among them), and so do the own scripts' cell mix, floorplan check, bench-internal, scan flush and four-state simulation.
 - The pin comparison of the two routed databases of 4ab24b5: 1,221 pins and the die equal.
 - `make views` and `make check-views` for both revisions on the routed databases of 4ab24b5 (built, not committed); the Liberty models come from one corner a session.
@@ -67,14 +72,14 @@ Closed:
 - Settings given on make's command line (placement density, tree buffers and their distance, setup margin) and the trial switches `QFM_GATE_TREE` and `QFM_GATE_CLONE` enter the stage hashes (c455a07).
 
 Open:
-- The RTL of f522282 is not signed off in either revision. Its base run routed with -75.6 ps of setup at SS: routing took 88.8 ps from global route, and placement has 14.6 ps less slack than before the repairs. The first ECO round left -39.5 ps and 804 router markers on the nets it routed again (the same 804 with 20 router passes), and the run stopped there. The final drop ends global route at -82.6 ps, worst on `frag_ready` into the clock gate of the unpack's skid buffer, and has not been routed with this RTL ([Both revisions after the window, counter and reset repairs](runs/repairs_f522282.rst)).
-- The flow's hold repair after global route inserts buffers for scan inputs of `axi_clk` registers that its two-corner session times up to 147 ps worse than a one-corner session does (2,186 hold buffers in the base run of f522282 for one input at -146.8 ps, which the ECO's sessions time at -18.5 ps at FF and -34.1 ps at SS).
-- The hand-off views have not been rebuilt on the RTL of f522282, so the views' `axi_clk` latency is checked only on the tree-stage database of f6064ea, where the written constraints of the old views gave `axi_clk` a zero source latency and the new ones keep its 199.9 ps path to the mux output; the timing models have no arcs on the AXI ports in either form.
-- Base revision, not signed off (run of e028047, [Base revision with BUFx16f tree buffers](runs/base_3e92474.rst)): setup -29.6 ps at SS on 94 window endpoints, after global route had ended at +23.0 ps; hold -0.4 ps at FF on 3 scan inputs and -0.7 ps on 10 output ports, where the ECO round's delay cells came out a little short and the round runs once; port skew 55.7 ps on 50 port registers and clock slew at TT on 6 pins; static IR drop on VDD 3.05% at the `BUFx16f` tree root and the feed buffer that flow/clock_balance.tcl places beside it, the only two instances below 97% of the supply (2.34% there with `BUFx12` in the run of ac559bf). The run of bdd0d0f keeps the base revision's best setup (-5.7 ps).
-- Clock insertion delay and skew in both revisions (own clock report at SS: 441.0 ps and 136.8 ps on the base of e028047, 489.4 ps and 139.0 ps on that of 4ab24b5, 425.3 ps and 96.6 ps on the final drop of 4ab24b5). Five tree designs have gone through global route or further, listed with their records under "Attempts by class" in [Base revision with BUFx16f tree buffers](runs/base_3e92474.rst); none reached 350 ps or 80 ps. The routed trees come out 22 to 43 ps later than their global-route estimates, and the free tree reaches its root through a 108 ps wire from the clock port's buffer.
-- Setup lost in detailed routing: about 72 ps on the window's paths in the run of e028047 and 76 ps in that of 4ab24b5, more than the 60 ps margin of the setup repair. On the one path read at both stages the data path grew 47.5 ps on cells that drive long nets while both clocks arrived earlier, so the global router's estimate of the data wires is short of the extraction.
+- The RTL of f522282 is not signed off in either revision. Base revision (run of f522282, [ECO rounds in sessions of their own, and the final drop's output registers](runs/eco_sessions_f522282.rst)): setup -29.2 ps at SS on 203 window endpoints after two ECO rounds, every one behind an `OR5x2` and an `OR3x4` in SLVT that have no faster cell, on paths from the ingress head row whose capturing key registers are clocked about 48 ps before the launching registers; clock slew 76.8 ps at TT on 6 pins. The run of bdd0d0f keeps the base revision's best setup (-5.7 ps).
+- The final drop of f522282 ends global route at -82.6 ps, worst on `frag_ready` into the clock gate of the unpack's skid buffer, whose output registers the placer draws about 200 um from the fragment pins, and has no routed database. Fixing those registers at the middle of the fragment pins (391f1c5) is being tried; fixed beside `frag_ready`'s pin they made placement miss by 244.5 ps.
+- The tree stage's hold repair still times the paths between `clk` and `axi_clk` with both corners loaded, which gives `axi_clk` the slow corner's divider latency at the fast corner too. Global route's hold repair leaves these paths to the ECO rounds since 5595db5, which no run has yet carried through its ECO rounds (2,186 hold buffers in the base run of f522282 for one scan input at -146.8 ps in the two-corner session, -18.5 ps at FF in a one-corner session).
+- The hand-off views of the final drop have not been rebuilt on the RTL of f522282. Those of the base revision were ([ECO rounds in sessions of their own, and the final drop's output registers](runs/eco_sessions_f522282.rst)): `make check-views` passes, the written constraints give a source latency to `clk` alone, timing the view netlist, SPEF and constraints brings `axi_clk` to the mux output at 275.2 ps at SS through the divider, and the timing models have no arcs on the AXI ports.
+- Clock insertion delay and skew in both revisions (own clock report at SS: 408.0 ps and 128.5 ps on the base of f522282, 441.0 ps and 136.8 ps on that of e028047, 489.4 ps and 139.0 ps on that of 4ab24b5, 425.3 ps and 96.6 ps on the final drop of 4ab24b5). Five tree designs have gone through global route or further, listed with their records under "Attempts by class" in [Base revision with BUFx16f tree buffers](runs/base_3e92474.rst); none reached 350 ps or 80 ps. The routed trees come out 22 to 43 ps later than their global-route estimates, and the free tree reaches its root through a 108 ps wire from the clock port's buffer.
+- Setup lost in detailed routing: 88.8 ps in the base run of f522282, about 72 ps in that of e028047 and 76 ps in that of 4ab24b5, more than the 60 ps margin of the setup repair. On the one path read at both stages of the run of f522282 the data path grew 85.1 ps, 65 ps of it on two long nets, while both clocks arrived earlier; the extracted wire capacitance of nets above 2 fF is 6 to 12% above the global route's estimate, so resistance is the likelier cause, which was not measured.
 - Final drop, not signed off: 4 data pins over the slew limit at SS (worst 346.1 ps), which the ECO round of 4ab24b5 resized one step; setup -9.4 ps on 10 endpoints at SS, three of them behind an SLVT AND4x2 with no faster cell; clock slew at TT on 43 pins (138.7 ps); insertion 425.3 ps and skew 96.6 ps at SS. Its views and sign-off come from a clone at commit 666481a, whose flow is that of 4ab24b5, not from one `make signoff`, and on the tree of 3e92474 it has been routed and through its ECO round (0 markers, setup -33.9 ps on 16 endpoints, hold met, no slew pin in the round's sessions) but its sign-off is not recorded. Its hold-buffer share (3.94%) was counted before the cell mix counted the SRAM delay chains and the ECO round's delay cells.
-- No single clean-checkout `make signoff` of both revisions with the current flow: the base run of e028047 went through three clones whose stage hashes held.
+- No single clean-checkout `make signoff` of both revisions with the current flow: the base run of f522282 went through one clone whose sources were brought to 5f5bc16 for its ECO rounds, and the flow has changed since (the gates' lead before the tree, global route's hold repair, the final drop's output registers); the base revision runs again with the flow of 391f1c5.
 - Workload seed 25 of the base revision and seed 3 of the final drop lose one window cycle, where the head group holds entries of two draws (pending row bench_internal_seeds); seeds 21 to 23 and `merge_stream` pass since 4ab4fb2.
 - The cell count is about 1.4 times the planned 50,000 ([Window depth from the first synthesis](runs/window_depth.rst)).
 
@@ -86,7 +91,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs the bench and coverage on the RTL of both revisions and the mutants on the base, the four-state reset simulation, the proofs for the two surviving mutants, the flow of the base revision through placement, the floorplan and scan check, `signoff run --early` on the placed database, and the scan flush simulation through every chain. `.ci/run` on a clean clone of adc8e53, with an empty home folder and 3 threads (`QFM_CI_CORES=3`) beside a 14-thread layout job, passed in 48 min.
+It runs the bench and coverage on the RTL of both revisions and the mutants on the base, the four-state reset simulation, the proofs for the two surviving mutants, the flow of the base revision through placement, the floorplan and scan check, `signoff run --early` on the placed database, and the scan flush simulation through every chain. `.ci/run` on a clean clone of caaeb21 (whose flow, RTL and checks are those of this commit), with an empty home folder and 3 threads (`QFM_CI_CORES=3`) beside two layout jobs of 6 and 8 threads, ran every step of `make ci` to the last, the scan flush, with no error in 44 min.
 
 | Target | What it does |
 |---|---|
@@ -98,7 +103,7 @@ It runs the bench and coverage on the RTL of both revisions and the mutants on t
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains and layers of the placed design |
 | `make early` | constraints and taps on the placed database |
 | `make cts grt route final` | clock tree, global route, detailed route, fill, final database, netlist and GDS |
-| `make eco eco2` | two ECO rounds on the routed database, the second on the first's database and timing; `make final` reads the second's. Hold, slew and setup misses, timed on extracted parasitics in each mode and corner, are fixed with at most `ECO_MAX_CELLS` (200) cells: delay cells ahead of register pins and output ports, drivers sized by their slew ratio or a repeater halfway to far pins, and for setup the SLVT twin or a stronger cell of the slowest of a path's three slowest cells that has one. Only the nets whose pins changed are routed again. The stage stops when more miss, or when the router leaves markers on those nets or more than the route stage left. Changes and slack before and after are listed in build/REV/reports/eco_changes.txt and eco_changes_2.txt |
+| `make eco eco2` | two ECO rounds on the routed database, the second on the first's database and timing; `make final` reads the second's. Hold, slew and setup misses, timed on extracted parasitics in each mode and corner, are fixed with at most `ECO_MAX_CELLS` (200) cells: delay cells ahead of register pins and output ports, drivers sized by their slew ratio or a repeater halfway to far pins, and for setup the SLVT twin or a stronger cell of the slowest of a path's three slowest cells that has one. Only the nets whose pins changed are routed again. A route that stops with DRT-1231 (a pin without access point) ends its session; `eco-retry` starts the round again in a new one, at most four attempts, with the wires of the named pins' nets taken off as well. The stage stops when more miss, or when the router leaves markers on those nets or more than the route stage left. Changes and slack before and after are listed in build/REV/reports/eco_changes.txt and eco_changes_2.txt |
 | `make clock-report cell-mix CLOCK_STAGE=...` | insertion delay and skew at each corner (with `CLOCK_DETAIL=1`, arrivals by branch), SLVT share and hold-buffer area (resizer hold buffers, SRAM delay chains and ECO delay cells) of a stage's database |
 | `make clock-estimate` | the tree stage's database routed globally, and the clock report on those parasitics, which the routed tree followed within 22 ps |
 | `make final-image` | the routed layout picture |
