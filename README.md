@@ -81,6 +81,7 @@ Open:
 - Final drop, not signed off: 4 data pins over the slew limit at SS (worst 346.1 ps), which the ECO round of 4ab24b5 resized one step; setup -9.4 ps on 10 endpoints at SS, three of them behind an SLVT AND4x2 with no faster cell; clock slew at TT on 43 pins (138.7 ps); insertion 425.3 ps and skew 96.6 ps at SS. Its views and sign-off come from a clone at commit 666481a, whose flow is that of 4ab24b5, not from one `make signoff`, and on the tree of 3e92474 it has been routed and through its ECO round (0 markers, setup -33.9 ps on 16 endpoints, hold met, no slew pin in the round's sessions) but its sign-off is not recorded. Its hold-buffer share (3.94%) was counted before the cell mix counted the SRAM delay chains and the ECO round's delay cells.
 - No single clean-checkout `make signoff` of both revisions with the current flow: the base run of f522282 went through one clone whose sources were brought to 5f5bc16 for its ECO rounds, and the flow has changed since (the gates' lead before the tree, global route's hold repair, the final drop's output registers); the base revision runs again with the flow of 391f1c5.
 - Workload seed 25 of the base revision and seed 3 of the final drop lose one window cycle, where the head group holds entries of two draws (pending row bench_internal_seeds); seeds 21 to 23 and `merge_stream` pass since 4ab4fb2.
+- `duplicates` finds one pair in flow/record_band.tcl: the tap check of the output registers repeats that of the band (8 lines). It stays until the floorplan stage next runs, since any edit of the file reruns both revisions' layout runs from the floorplan.
 - The cell count is about 1.4 times the planned 50,000 ([Window depth from the first synthesis](runs/window_depth.rst)).
 
 ## Using it
