@@ -80,6 +80,7 @@ final 12, place    e5725f6     place     -19.4      -0.28       none yet  none y
 final 14, place    5468850     place     -244.5     -7.98       none yet  none yet   none yet    not read
 final 15, place    391f1c5     place     6.9        0.0         none yet  none yet   none yet    not read
 final 15, cts      391f1c5     cts       60.3       0.0         -122.7    none yet   none yet    not read
+final 15, grt      391f1c5     grt       29.4       0.0         -113.1    0          none yet    not read
 base 7, place      391f1c5     place     53.3       0.0         none yet  none yet   none yet    not read
 base 7, cts        391f1c5     cts       52.7       0.0         -103.8    none yet   none yet    not read
 =================  ==========  ========  =========  ==========  ========  =========  ==========  =========================

@@ -20,7 +20,7 @@ The base revision's current run is that of the RTL of f522282 ([Both revisions a
 
 Routing took 88.8 ps of setup from global route here, against 72 ps in the run of e028047 and 76 ps with the flow of 4ab24b5; on the one path read at both stages the data path grew 85.1 ps, most of it on two long nets, while the extracted wire capacitance of long nets is only 6 to 12% above the global route's estimate. The run of bdd0d0f still has the base revision's best setup (-5.7 ps on 6 endpoints, [Clean-checkout run of commit bdd0d0f](runs/closure_bdd0d0f.rst)). The run of f522282 is not one `make signoff` from a clean checkout: its stages ran in one clone of 0d96f0b whose sources were brought to 5f5bc16 for the ECO rounds, which changes only that stage.
 
-The final drop of f522282 placed at +6.0 ps and ended global route at -82.6 ps on `frag_ready` into the clock gate of the unpack's skid buffer: with the record buffers in the band north of the field, the placer drew the unpack's output registers about 200 um from the fragment pins. Three changes of the flow were tried on it (run record above). A 200 ps lead of each clock gate's clock pin in the flow's constraints before the tree stays. Clocking a gate later where its enable lacks margin put the skid buffer's scan inputs at -308.5 ps of hold and was taken out. The unpack's five output registers fixed beside `frag_ready`'s pin made placement miss by 244.5 ps on the record path into the output data registers; fixed at the middle of the fragment pins (391f1c5) they are being tried. The final drop of the current RTL has no routed database.
+The final drop of f522282 placed at +6.0 ps and ended global route at -82.6 ps on `frag_ready` into the clock gate of the unpack's skid buffer: with the record buffers in the band north of the field, the placer drew the unpack's output registers about 200 um from the fragment pins. Three changes of the flow were tried on it (run record above). A 200 ps lead of each clock gate's clock pin in the flow's constraints before the tree stays. Clocking a gate later where its enable lacks margin put the skid buffer's scan inputs at -308.5 ps of hold and was taken out. The unpack's five output registers fixed beside `frag_ready`'s pin made placement miss by 244.5 ps on the record path into the output data registers; fixed at the middle of the fragment pins (391f1c5) they let the final drop place at +6.9 ps, end the tree stage at +60.3 ps and global route at +29.4 ps with no overflow, in 3,244 s (8,903 s before). The final drop of the current RTL has no routed database yet.
 
 The final drop with the flow of 4ab24b5 went through its ECO round and sign-off ([Final drop with the flow of 4ab24b5, and clock gates cloned by location](runs/final_4ab24b5.rst)). The verdict is SIGNOFF FAIL: electrical fails on 4 data pins over the slew limit (worst 346.1 ps at SS), whose drivers that ECO round resized by one step only; the round of e028047 sizes by the slew ratio and adds repeaters, and has not run on the final drop. Slack (setup -9.4 ps at SS on 10 endpoints, hold met) and clocks (clock slew at TT on 43 pins) are open. Its tree is the best the block has routed: 425.3 ps of insertion and 96.6 ps of skew at SS. With the tree of 3e92474 and the flow of cb65f51 its global route ended at -0.8 ps of setup (+32.8 ps with the flow of 4ab24b5), and its route stage reached 0 markers by itself at pass 8, with setup at -50.5 ps on 24 endpoints and hold at -7.2 ps on 8 before its ECO round, and -33.9 ps on 16 endpoints with hold met and no slew pin after it; its sign-off is not recorded.
 
@@ -73,7 +73,7 @@ Closed:
 
 Open:
 - The RTL of f522282 is not signed off in either revision. Base revision (run of f522282, [ECO rounds in sessions of their own, and the final drop's output registers](runs/eco_sessions_f522282.rst)): setup -29.2 ps at SS on 203 window endpoints after two ECO rounds, every one behind an `OR5x2` and an `OR3x4` in SLVT that have no faster cell, on paths from the ingress head row whose capturing key registers are clocked about 48 ps before the launching registers; clock slew 76.8 ps at TT on 6 pins. The run of bdd0d0f keeps the base revision's best setup (-5.7 ps).
-- The final drop of f522282 ends global route at -82.6 ps, worst on `frag_ready` into the clock gate of the unpack's skid buffer, whose output registers the placer draws about 200 um from the fragment pins, and has no routed database. Fixing those registers at the middle of the fragment pins (391f1c5) is being tried; fixed beside `frag_ready`'s pin they made placement miss by 244.5 ps.
+- The final drop of f522282 ends global route at -82.6 ps, worst on `frag_ready` into the clock gate of the unpack's skid buffer, whose output registers the placer draws about 200 um from the fragment pins, and has no routed database. Fixed at the middle of the fragment pins (391f1c5) they take that path off the worst list: global route ends at +29.4 ps with no overflow, but the route, ECO rounds and sign-off have not run; fixed beside `frag_ready`'s pin they made placement miss by 244.5 ps.
 - The tree stage's hold repair still times the paths between `clk` and `axi_clk` with both corners loaded, which gives `axi_clk` the slow corner's divider latency at the fast corner too. Global route's hold repair leaves these paths to the ECO rounds since 5595db5, which no run has yet carried through its ECO rounds (2,186 hold buffers in the base run of f522282 for one scan input at -146.8 ps in the two-corner session, -18.5 ps at FF in a one-corner session).
 - The hand-off views of the final drop have not been rebuilt on the RTL of f522282. Those of the base revision were ([ECO rounds in sessions of their own, and the final drop's output registers](runs/eco_sessions_f522282.rst)): `make check-views` passes, the written constraints give a source latency to `clk` alone, timing the view netlist, SPEF and constraints brings `axi_clk` to the mux output at 275.2 ps at SS through the divider, and the timing models have no arcs on the AXI ports.
 - Clock insertion delay and skew in both revisions (own clock report at SS: 408.0 ps and 128.5 ps on the base of f522282, 441.0 ps and 136.8 ps on that of e028047, 489.4 ps and 139.0 ps on that of 4ab24b5, 425.3 ps and 96.6 ps on the final drop of 4ab24b5). Five tree designs have gone through global route or further, listed with their records under "Attempts by class" in [Base revision with BUFx16f tree buffers](runs/base_3e92474.rst); none reached 350 ps or 80 ps. The routed trees come out 22 to 43 ps later than their global-route estimates, and the free tree reaches its root through a 108 ps wire from the clock port's buffer.
