@@ -73,7 +73,7 @@ Closed:
 
 Open:
 - The RTL of f522282 is not signed off in either revision. Base revision (run of f522282, [ECO rounds in sessions of their own, and the final drop's output registers](runs/eco_sessions_f522282.rst)): setup -29.2 ps at SS on 203 window endpoints after two ECO rounds, every one behind an `OR5x2` and an `OR3x4` in SLVT that have no faster cell, on paths from the ingress head row whose capturing key registers are clocked about 48 ps before the launching registers; clock slew 76.8 ps at TT on 6 pins. The run of bdd0d0f keeps the base revision's best setup (-5.7 ps).
-- The final drop of f522282 is not routed. With the flow of f522282 it ended global route at -82.6 ps, worst on `frag_ready` into the clock gate of the unpack's skid buffer, whose output registers the placer draws about 200 um from the fragment pins, and has no routed database. Fixed at the middle of the fragment pins (391f1c5) they take that path off the worst list: global route ends at +29.4 ps with no overflow, but the route, ECO rounds and sign-off have not run; fixed beside `frag_ready`'s pin they made placement miss by 244.5 ps.
+- The final drop of f522282 is not routed. With the flow of f522282 it ended global route at -82.6 ps, worst on `frag_ready` into the clock gate of the unpack's skid buffer, whose output registers the placer draws about 200 um from the fragment pins. Fixed at the middle of the fragment pins (391f1c5) they take that path off the worst list: global route ends at +29.4 ps with no overflow, but the route, ECO rounds and sign-off have not run; fixed beside `frag_ready`'s pin they made placement miss by 244.5 ps.
 - The tree stage's hold repair still times the paths between `clk` and `axi_clk` with both corners loaded, which gives `axi_clk` the slow corner's divider latency at the fast corner too. Global route's hold repair leaves these paths to the ECO rounds since 5595db5, which no run has yet carried through its ECO rounds (2,186 hold buffers in the base run of f522282 for one scan input at -146.8 ps in the two-corner session, -18.5 ps at FF in a one-corner session).
 - The hand-off views of the final drop have not been rebuilt on the RTL of f522282. Those of the base revision were ([ECO rounds in sessions of their own, and the final drop's output registers](runs/eco_sessions_f522282.rst)): `make check-views` passes, the written constraints give a source latency to `clk` alone, timing the view netlist, SPEF and constraints brings `axi_clk` to the mux output at 275.2 ps at SS through the divider, and the timing models have no arcs on the AXI ports.
 - Clock insertion delay and skew in both revisions (own clock report at SS: 408.0 ps and 128.5 ps on the base of f522282, 441.0 ps and 136.8 ps on that of e028047, 489.4 ps and 139.0 ps on that of 4ab24b5, 425.3 ps and 96.6 ps on the final drop of 4ab24b5). Five tree designs have gone through global route or further, listed with their records under "Attempts by class" in [Base revision with BUFx16f tree buffers](runs/base_3e92474.rst); none reached 350 ps or 80 ps. The routed trees come out 22 to 43 ps later than their global-route estimates, and the free tree reaches its root through a 108 ps wire from the clock port's buffer.
