@@ -51,7 +51,7 @@ Each trial ran ``make grt REV=final NUM_CORES=6`` in the final drop's clone of f
 - e5725f6, before the tree each clock gate's clock pin arrives 200 ps early in the flow's constraints and its output at the ideal time (the lead that the built tree gives a gate over its registers). On the old placement this turns ``frag_ready`` into ``u_unpack.u_skid_gate`` from +150.7 ps into the worst path, -49.3 ps. The new placement took it to -19.4 ps but moved the gate next to the unpack's output registers north-east of the field, 300 um from the pin, and put the register paths at -17.6 ps (+6.0 ps before). The tree stage then stopped in flow/clock_balance.tcl on an empty arrival, since the gates' ideal latencies were still set; since 975947b the tree stage reads the built-tree constraints, which take them off, before the gates are moved. The lead stays.
 - 975947b to 15c7d76, a gate whose enable has less than the setup margin is clocked later, as far as its registers' launch paths keep the margin, except where its registers are on port paths. The tree stage put the skid buffer's registers 265.8 ps after the median (enable -91.1 ps, launch paths +533.9 ps), and its hold repair then reported their scan inputs at -308.5 ps against their chain neighbours, with 917 buffers inserted and still running. The tree stages of four commits in this range ran side by side in one build folder, since stopping make had left its OpenROAD processes running, so no figure of these runs is kept in the run table; all were stopped, and 7e2f179 took the change out.
 - 5468850, the unpack's five output registers (``skid_valid_q``, ``skid_second_q``, ``frag_valid_q``, ``frag_gate_q``) FIRM in the two lowest rows beside ``frag_ready``'s pin, where they stand in the base revision. Placement missed by 244.5 ps (TNS -7.98 ns) on the record path from the band into the output data registers (``u_unpack.g_buffer[1].first[10]`` into ``u_unpack.frag_data[83]``), which the registers at the west end had drawn away from the record data.
-- 391f1c5, the same registers at the middle of the fragment pins (x 46.46 um). Placement passes with +6.9 ps (TNS 0, 1,119 s), worst from the ingress head row into a window key. The skid buffer's gate stands at (50.2, 2.7) um beside the registers, and ``frag_ready`` reaches it through its input buffer at (25.8, 1.1) um and one NOR and one AND; the gate's other enable term comes from the buffers' state north-east of the field, through four buffers. The tree stage ended at +60.3 ps of setup at SS with no failing endpoint (-53.7 ps in the run of f522282), hold -38.1 ps at SS and -122.7 ps at FF before global route's repair, in 1,238 s.
+- 391f1c5, the same registers at the middle of the fragment pins (x 46.46 um). Placement passes with +6.9 ps (TNS 0, 1,119 s), worst from the ingress head row into a window key; ``make check-floorplan`` finds 0 misses at 12,875.6 um2 and 49.2% utilization. The skid buffer's gate stands at (50.2, 2.7) um beside the registers, and ``frag_ready`` reaches it through its input buffer at (25.8, 1.1) um and one NOR and one AND; the gate's other enable term comes from the buffers' state north-east of the field, through four buffers. The tree stage ended at +60.3 ps of setup at SS with no failing endpoint (-53.7 ps in the run of f522282), hold -38.1 ps at SS and -122.7 ps at FF before global route's repair, in 1,238 s.
   Global route ended with no overflow at +29.4 ps of setup at SS (-52.9 ps before its repairs; -82.6 ps in the run of f522282), in 3,244 s (8,903 s in the run of f522282). Its hold repair inserted 1,894 buffers. Hold reads -28.2 ps at SS on one path from the control reset synchronizer into ``u_clock_gen.ctl_rst_core_n`` (``axi_clk`` into ``clk``), which the repair left to the ECO rounds, and -113.1 ps at FF on ``scan_in[15]`` into ``u_ctrl.write_ready_q`` and -84.8 ps on counter registers into ``u_ctrl.axi_rdata`` (``clk`` into ``axi_clk``), in the stage's two-corner session; one-corner figures come with the ECO rounds. The final drop was not routed in this session, since the base revision's route held the memory.
 
 Global route: hold between the clocks
