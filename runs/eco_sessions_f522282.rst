@@ -62,7 +62,7 @@ Commit 5595db5 leaves hold between ``clk`` and ``axi_clk`` to the ECO rounds, wh
 Base revision with the flow of 391f1c5
 --------------------------------------
 
-``make signoff-rev REV=base NUM_CORES=8`` in a fresh clone at 391f1c5: placement +53.3 ps (649 s; +7.0 ps with the flow of f522282), worst from ``u_ingress.head_valid`` into a merge way's sequence number; tree stage +52.7 ps, hold +14.5 ps at SS and -103.8 ps at FF on one endpoint (1,077 s).
+``make signoff-rev REV=base NUM_CORES=8`` in a fresh clone at 391f1c5: placement +53.3 ps (649 s; +7.0 ps with the flow of f522282), worst from ``u_ingress.head_valid`` into a merge way's sequence number; tree stage +52.7 ps, hold +14.5 ps at SS and -103.8 ps at FF on one endpoint (1,077 s); global route +5.6 ps at SS with no overflow (-120.7 ps, TNS -87.3 ns, before its repairs), hold +18.4 ps at SS and -99.8 ps at FF on ``scan_in[15]`` into ``u_ctrl.write_ready_q`` in its two-corner session, after 175 hold buffers (2,186 with the flow of f522282), in 5,817 s (3,661 s). Its route stage started at 03:41 UTC and had not ended when this record was written.
 
 Views and pins
 --------------

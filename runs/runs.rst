@@ -83,6 +83,7 @@ final 15, cts      391f1c5     cts       60.3       0.0         -122.7    none y
 final 15, grt      391f1c5     grt       29.4       0.0         -113.1    0          none yet    not read
 base 7, place      391f1c5     place     53.3       0.0         none yet  none yet   none yet    not read
 base 7, cts        391f1c5     cts       52.7       0.0         -103.8    none yet   none yet    not read
+base 7, grt        391f1c5     grt       5.6        0.0         -99.8     0          none yet    not read
 =================  ==========  ========  =========  ==========  ========  =========  ==========  =========================
 
 The repairs and final 11 rows are the runs of the RTL of f522282 from fresh clones of 0d96f0b; repairs, eco 2 and eco2 are its base route's ECO rounds again with the ECO stage of 5f5bc16, and final 12 to 15 and base 7 are runs of the same RTL with later flows (*ECO rounds in sessions of their own, and the final drop's output registers*; final 13, the later clocking of gates, kept no figure). Their hold is the worse of SS and FF, in the flow's two-corner session at global route and in the ECO stage's one-corner sessions after routing (*Both revisions after the window, counter and reset repairs*).

@@ -74,12 +74,12 @@ Closed:
 Open:
 - The RTL of f522282 is not signed off in either revision. Base revision (run of f522282, [ECO rounds in sessions of their own, and the final drop's output registers](runs/eco_sessions_f522282.rst)): setup -29.2 ps at SS on 203 window endpoints after two ECO rounds, every one behind an `OR5x2` and an `OR3x4` in SLVT that have no faster cell, on paths from the ingress head row whose capturing key registers are clocked about 48 ps before the launching registers; clock slew 76.8 ps at TT on 6 pins. The run of bdd0d0f keeps the base revision's best setup (-5.7 ps).
 - The final drop of f522282 is not routed. With the flow of f522282 it ended global route at -82.6 ps, worst on `frag_ready` into the clock gate of the unpack's skid buffer, whose output registers the placer draws about 200 um from the fragment pins. Fixed at the middle of the fragment pins (391f1c5) they take that path off the worst list: global route ends at +29.4 ps with no overflow, but the route, ECO rounds and sign-off have not run; fixed beside `frag_ready`'s pin they made placement miss by 244.5 ps.
-- The tree stage's hold repair still times the paths between `clk` and `axi_clk` with both corners loaded, which gives `axi_clk` the slow corner's divider latency at the fast corner too. Global route's hold repair leaves these paths to the ECO rounds since 5595db5, which no run has yet carried through its ECO rounds (2,186 hold buffers in the base run of f522282 for one scan input at -146.8 ps in the two-corner session, -18.5 ps at FF in a one-corner session).
+- The tree stage's hold repair still times the paths between `clk` and `axi_clk` with both corners loaded, which gives `axi_clk` the slow corner's divider latency at the fast corner too. Global route's hold repair leaves these paths to the ECO rounds since 5595db5 (175 hold buffers at the base revision's global route of 391f1c5), and no run has yet carried that through its ECO rounds (2,186 hold buffers in the base run of f522282 for one scan input at -146.8 ps in the two-corner session, -18.5 ps at FF in a one-corner session).
 - The hand-off views of the final drop have not been rebuilt on the RTL of f522282. Those of the base revision were ([ECO rounds in sessions of their own, and the final drop's output registers](runs/eco_sessions_f522282.rst)): `make check-views` passes, the written constraints give a source latency to `clk` alone, timing the view netlist, SPEF and constraints brings `axi_clk` to the mux output at 275.2 ps at SS through the divider, and the timing models have no arcs on the AXI ports.
 - Clock insertion delay and skew in both revisions (own clock report at SS: 408.0 ps and 128.5 ps on the base of f522282, 441.0 ps and 136.8 ps on that of e028047, 489.4 ps and 139.0 ps on that of 4ab24b5, 425.3 ps and 96.6 ps on the final drop of 4ab24b5). Five tree designs have gone through global route or further, listed with their records under "Attempts by class" in [Base revision with BUFx16f tree buffers](runs/base_3e92474.rst); none reached 350 ps or 80 ps. The routed trees come out 22 to 43 ps later than their global-route estimates, and the free tree reaches its root through a 108 ps wire from the clock port's buffer.
 - Setup lost in detailed routing: 88.8 ps in the base run of f522282, about 72 ps in that of e028047 and 76 ps in that of 4ab24b5, more than the 60 ps margin of the setup repair. On the one path read at both stages of the run of f522282 the data path grew 85.1 ps, 65 ps of it on two long nets, while both clocks arrived earlier; the extracted wire capacitance of nets above 2 fF is 6 to 12% above the global route's estimate, so resistance is the likelier cause, which was not measured.
 - Final drop, not signed off: 4 data pins over the slew limit at SS (worst 346.1 ps), which the ECO round of 4ab24b5 resized one step; setup -9.4 ps on 10 endpoints at SS, three of them behind an SLVT AND4x2 with no faster cell; clock slew at TT on 43 pins (138.7 ps); insertion 425.3 ps and skew 96.6 ps at SS. Its views and sign-off come from a clone at commit 666481a, whose flow is that of 4ab24b5, not from one `make signoff`, and on the tree of 3e92474 it has been routed and through its ECO round (0 markers, setup -33.9 ps on 16 endpoints, hold met, no slew pin in the round's sessions) but its sign-off is not recorded. Its hold-buffer share (3.94%) was counted before the cell mix counted the SRAM delay chains and the ECO round's delay cells.
-- No single clean-checkout `make signoff` of both revisions with the current flow: the base run of f522282 went through one clone whose sources were brought to 5f5bc16 for its ECO rounds, and the flow has changed since (the gates' lead before the tree, global route's hold repair, the final drop's output registers); the base revision runs again with the flow of 391f1c5.
+- No single clean-checkout `make signoff` of both revisions with the current flow: the base run of f522282 went through one clone whose sources were brought to 5f5bc16 for its ECO rounds, and the flow has changed since (the gates' lead before the tree, global route's hold repair, the final drop's output registers); the base revision runs again with the flow of 391f1c5: global route ended at +5.6 ps with no overflow and 175 hold buffers (2,186 before), and its route was running when this README was written.
 - Workload seed 25 of the base revision and seed 3 of the final drop lose one window cycle, where the head group holds entries of two draws (pending row bench_internal_seeds); seeds 21 to 23 and `merge_stream` pass since 4ab4fb2.
 - `duplicates` finds one pair in flow/record_band.tcl: the tap check of the output registers repeats that of the band (8 lines). It stays until the floorplan stage next runs, since any edit of the file reruns both revisions' layout runs from the floorplan.
 - The cell count is about 1.4 times the planned 50,000 ([Window depth from the first synthesis](runs/window_depth.rst)).
