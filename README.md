@@ -26,6 +26,8 @@ The final drop with the flow of 4ab24b5 went through its ECO round and sign-off 
 
 `make compare-pins PIN_STAGE=6_final` on the final drop and the routed base revision of 4ab24b5 finds the 1,221 pins and the die equal, and `scripts/compare_pins.sh` finds them equal on the two placed databases of 391f1c5. `make views` and `make check-views` have built every view of both revisions from those two routed databases of 4ab24b5, and of the base revision from its routed database of f522282.
 
+Each row of the table names the runs of its figures. The base revision's layout figures come from its run of the RTL of f522282 (a clone of 0d96f0b, whose ECO rounds ran with 5f5bc16); the final drop's placement and global-route figures from its runs of f522282, and the rest from its run with the flow of 4ab24b5, whose RTL precedes f522282. The flow of this commit has not yet taken either revision past global route.
+
 | Target | Limit | Base | Final drop | Run |
 |---|---|---|---|---|
 | input rate, workload | at least 2,000 quads per 1,000 cycles | 2,000 | 2,000 | `make function NUM_CORES=2` on 1a31c2e |
