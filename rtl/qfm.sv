@@ -66,7 +66,6 @@ module qfm
   logic axi_clk;
   logic core_rst_n;
   logic ctl_rst_n;
-  logic ctl_all_rst_n;
   logic ctl_rst_gate_n;
   logic ctl_rst_core_n;
   logic all_rst_n;
@@ -156,7 +155,6 @@ module qfm
     .ctl_phase       (ctl_phase),
     .core_rst_n      (core_rst_n),
     .ctl_rst_n       (ctl_rst_n),
-    .ctl_all_rst_n   (ctl_all_rst_n),
     .ctl_rst_gate_n  (ctl_rst_gate_n),
     .ctl_rst_core_n  (ctl_rst_core_n),
     .all_rst_n       (all_rst_n)
@@ -364,7 +362,6 @@ module qfm
   ) u_ctrl (
     .axi_clk            (axi_clk),
     .ctl_rst_n          (ctl_rst_n),
-    .ctl_all_rst_n      (ctl_all_rst_n),
     .ctl_rst_gate_n     (ctl_rst_gate_n),
     .ctl_rst_core_n     (ctl_rst_core_n),
     .axi_awvalid        (axi_awvalid),

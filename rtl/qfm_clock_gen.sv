@@ -7,7 +7,6 @@ module qfm_clock_gen (
   output logic ctl_phase,
   output logic core_rst_n,
   output logic ctl_rst_n,
-  output logic ctl_all_rst_n,
   output logic ctl_rst_gate_n,
   output logic ctl_rst_core_n,
   output logic all_rst_n
@@ -21,7 +20,6 @@ module qfm_clock_gen (
   logic all_rst_q;
   logic ctl_rst_q;
   logic ctl_started_q;
-  logic ctl_all_rst_q;
   logic divider_q;
   logic ctl_phase_q;
 
@@ -108,14 +106,7 @@ module qfm_clock_gen (
     end
   end
 
-  // low from both resets until the control domain leaves reset, so that a control reset alone keeps the
-  // responses that the bus master waits for
-  always_ff @(posedge axi_clk) begin
-    ctl_all_rst_q <= ctl_started_q & (ctl_all_rst_q | ctl_sync_n);
-  end
-
   assign ctl_rst_n = ctl_rst_q;
-  assign ctl_all_rst_n = ctl_all_rst_q;
   assign ctl_rst_gate_n = ctl_rst_q & ctl_started_q;
 
 endmodule

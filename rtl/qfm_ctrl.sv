@@ -6,7 +6,6 @@ module qfm_ctrl
 ) (
   input  logic             axi_clk,
   input  logic             ctl_rst_n,
-  input  logic             ctl_all_rst_n,
   input  logic             ctl_rst_gate_n,
   input  logic             ctl_rst_core_n,
 
@@ -107,9 +106,9 @@ module qfm_ctrl
     end
   end
 
-  // a response waits through a control reset alone and is presented after it
+  // a control reset drops a waiting response, since the bus master is reset with it
   always_ff @(posedge axi_clk) begin
-    if (!ctl_all_rst_n) begin
+    if (!ctl_rst_n) begin
       bvalid_q <= 1'b0;
       bresp_q <= RESP_OKAY;
     end else if (write_take) begin
@@ -184,7 +183,7 @@ module qfm_ctrl
   end
 
   always_ff @(posedge axi_clk) begin
-    if (!ctl_all_rst_n) begin
+    if (!ctl_rst_n) begin
       rvalid_q <= 1'b0;
       rresp_q <= RESP_OKAY;
     end else begin

@@ -90,7 +90,7 @@ if {[info exists qfm_test_pins_free]} {
 # resets
 # rst_n and axi_rst_n reach only the asynchronous clear and set pins of the reset synchronizers. Their fall passes
 # at once to the synchronizer outputs, which only the reset registers in u_clock_gen sample (core_rst_q,
-# all_rst_q, ctl_rst_core_q, ctl_rst_q, ctl_all_rst_q), and every port gate and control flip-flop takes the reset
+# all_rst_q, ctl_rst_core_q, ctl_rst_q), and every port gate and control flip-flop takes the reset
 # from those registers on timed paths. The fall has no relation to either clock, so the port paths are bounded to
 # one clk period instead of timed against an edge.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
