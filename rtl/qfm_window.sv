@@ -50,7 +50,9 @@ module qfm_window
 
   localparam int SPAN_BITS = $clog2(WINDOW_DEPTH + 1);
   localparam logic [SPAN_BITS-1:0] ROOM_LIMIT = SPAN_BITS'(WINDOW_DEPTH - 2);
-  localparam logic [SPAN_BITS-1:0] PRESSURE_LIMIT = SPAN_BITS'(WINDOW_DEPTH - 8);
+  // the pressure close starts two slots before the last free group, to leave room for a new draw while three warps
+  // drain the old one
+  localparam logic [SPAN_BITS-1:0] PRESSURE_LIMIT = SPAN_BITS'(WINDOW_DEPTH - 10);
   localparam logic [SPAN_BITS-1:0] GROUP_SPAN = SPAN_BITS'(8);
   localparam logic [1:0] FULL_COUNT = 2'(MERGE_WAYS);
 
@@ -296,9 +298,9 @@ module qfm_window
   logic first_key_match0;
   logic first_key_match1;
 
-  assign first_is_quad1 = ~allocate0;
-  assign first_valid = allocate0 | allocate1;
-  assign second_valid = allocate0 & allocate1;
+  assign first_is_quad1 = ~allocate0 & ~skip1;
+  assign first_valid = skip1 ? allocate0 : allocate0 | allocate1;
+  assign second_valid = skip1 ? allocate1 : allocate0 & allocate1;
   assign first_taken = row_take & first_valid;
   assign second_taken = row_take & second_valid;
   assign first_youngest = first_is_quad1 | ~(same_position & allocate1);
@@ -315,19 +317,81 @@ module qfm_window
   assign first_key_match0 = first_is_quad1 ? direct_key_equal0[1] : direct_key_equal0[0];
   assign first_key_match1 = first_is_quad1 ? direct_key_equal1[1] : direct_key_equal1[0];
 
-  // allocation slots
-  logic [WINDOW_DEPTH-1:0] first_slot;
-  logic [WINDOW_DEPTH-1:0] second_slot;
-  logic [WINDOW_DEPTH-1:0] key_write;
-
-  assign first_slot = tail_q;
-  assign second_slot = {tail_q[WINDOW_DEPTH-2:0], tail_q[WINDOW_DEPTH-1]};
-  assign key_write = {WINDOW_DEPTH{row_take}} & (first_slot | second_slot);
-
-  // head advance and span
+  // head advance
   logic group_empty;
   logic advance;
   logic [SPAN_BITS-1:0] span_base;
+
+  assign group_empty = ~|(valid_q[head_group_q * 8 +: 8] & ~entry_free[head_group_q * 8 +: 8]);
+  assign advance = group_empty & (span_q >= GROUP_SPAN);
+  assign span_base = advance ? span_q - GROUP_SPAN : span_q;
+
+  // allocation slots
+  // a quad of a new draw starts the next group, so that the old draw's last warp empties its group. The slots in
+  // between stay free. The skip needs room for both quads after it, else the quad takes the next slot. Both cases
+  // of the head advance are decided from registers, and the late advance only selects between them.
+  logic [WINDOW_DEPTH-1:0] first_slot;
+  logic [WINDOW_DEPTH-1:0] second_slot;
+  logic [WINDOW_DEPTH-1:0] key_write;
+  logic [2:0] tail_offset;
+  logic [SPAN_BITS-1:0] skip0_slots;
+  logic [1:0] skip0_case;
+  logic [1:0] skip1_case;
+  logic [SPAN_BITS-1:0] skip1_slots [2];
+  logic [SPAN_BITS-1:0] skip_room [2];
+  logic skip0_request;
+  logic skip1_request;
+  logic skip0;
+  logic skip1;
+  logic [SPAN_BITS-1:0] skip0_used;
+  logic [SPAN_BITS-1:0] skip1_used;
+
+  function automatic logic [WINDOW_DEPTH-1:0] next_group_start(input logic [WINDOW_DEPTH-1:0] slot);
+    logic [WINDOW_DEPTH-1:0] result;
+    result = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      result[g * 8] = slot[g * 8] | |slot[((g + GROUPS - 1) % GROUPS) * 8 + 1 +: 7];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [WINDOW_DEPTH-1:0] rotate_one(input logic [WINDOW_DEPTH-1:0] slot);
+    return {slot[WINDOW_DEPTH-2:0], slot[WINDOW_DEPTH-1]};
+  endfunction
+
+  always_comb begin
+    tail_offset = '0;
+    for (int i = 0; i < WINDOW_DEPTH; i++) begin
+      if (tail_q[i]) tail_offset = tail_offset | 3'(i % 8);
+    end
+  end
+
+  assign skip0_request = quad_valid0 ? close_all0 : close_all1;
+  assign skip1_request = quad_valid0 & close_all1;
+  assign skip0_slots = SPAN_BITS'(3'(3'd0 - tail_offset));
+  assign skip_room[0] = span_q;
+  assign skip_room[1] = span_q - GROUP_SPAN;
+
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      skip0_case[a] = skip0_request & (skip_room[a] + skip0_slots <= ROOM_LIMIT);
+      skip1_slots[a] = SPAN_BITS'(3'(3'd7 - (skip0_case[a] ? 3'd0 : tail_offset)));
+      skip1_case[a] = skip1_request & (skip_room[a] + (skip0_case[a] ? skip0_slots : '0) + skip1_slots[a] <= ROOM_LIMIT);
+    end
+  end
+
+  assign skip0 = advance ? skip0_case[1] : skip0_case[0];
+  assign skip1 = advance ? skip1_case[1] : skip1_case[0];
+  assign skip0_used = skip0 ? skip0_slots : '0;
+  assign skip1_used = advance ? skip1_slots[1] : skip1_slots[0];
+
+  // with skip1 quad 0 keeps the first slot even when it merges, so that both slots come from registers
+  assign first_slot = skip0 ? next_group_start(tail_q) : tail_q;
+  assign second_slot = skip1 ? next_group_start(rotate_one(first_slot)) : rotate_one(first_slot);
+  assign key_write = {WINDOW_DEPTH{row_take}} & (first_slot | second_slot);
+
+  // span
+  logic [SPAN_BITS-1:0] span_skipped;
   logic [SPAN_BITS-1:0] span_next;
   logic [GROUP_BITS-1:0] head_group_next;
   logic [GROUP_BITS-1:0] second_group_next;
@@ -337,15 +401,15 @@ module qfm_window
   (* keep *) logic take_room_early;
   (* keep *) logic take_room_on_transfer;
 
-  assign group_empty = ~|(valid_q[head_group_q * 8 +: 8] & ~entry_free[head_group_q * 8 +: 8]);
-  assign advance = group_empty & (span_q >= GROUP_SPAN);
-  assign span_base = advance ? span_q - GROUP_SPAN : span_q;
-  assign span_next = second_taken ? span_base + SPAN_BITS'(2) : first_taken ? span_base + SPAN_BITS'(1) : span_base;
+  assign span_skipped = row_take ? span_base + skip0_used + (skip1 ? skip1_used + SPAN_BITS'(2) : '0) : span_base;
+  assign span_next = skip1 | ~first_taken ? span_skipped : second_taken ? span_skipped + SPAN_BITS'(2) : span_skipped + SPAN_BITS'(1);
   assign head_group_next = !advance ? head_group_q : (head_group_q == GROUP_BITS'(GROUPS - 1)) ? '0 : head_group_q + 1'b1;
   assign second_group_next = (head_group_next == GROUP_BITS'(GROUPS - 1)) ? '0 : head_group_next + 1'b1;
 
-  // room for two quads, and pressure close when the tail is in the last free group
-  assign room_next = second_taken ? span_base <= ROOM_LIMIT - SPAN_BITS'(2) : first_taken ? span_base <= ROOM_LIMIT - SPAN_BITS'(1) : span_base <= ROOM_LIMIT;
+  // room for two quads, and pressure close near the last free group
+  // the late allocation flags select among compares made before them
+  assign room_next = skip1 | ~first_taken ? span_skipped <= ROOM_LIMIT :
+                     second_taken ? span_skipped <= ROOM_LIMIT - SPAN_BITS'(2) : span_skipped <= ROOM_LIMIT - SPAN_BITS'(1);
 
   // a row may also be taken when the next cycle's fire drains the head group, because the head then advances in
   // that cycle and the row's slots are written at the edge that frees them.
@@ -354,7 +418,8 @@ module qfm_window
   assign take_room_early = room_next | head_drain_idle;
   assign take_room_on_transfer = head_drain_on_transfer;
   assign take_room_next = take_room_early | take_room_on_transfer & warp_ready;
-  assign pressure_next = second_taken ? span_base >= PRESSURE_LIMIT - SPAN_BITS'(2) : first_taken ? span_base >= PRESSURE_LIMIT - SPAN_BITS'(1) : span_base >= PRESSURE_LIMIT;
+  assign pressure_next = skip1 | ~first_taken ? span_skipped >= PRESSURE_LIMIT :
+                         second_taken ? span_skipped >= PRESSURE_LIMIT - SPAN_BITS'(2) : span_skipped >= PRESSURE_LIMIT - SPAN_BITS'(1);
 
   always_ff @(posedge clk) begin
     if (!reset_q) begin
@@ -370,10 +435,10 @@ module qfm_window
       quads_merged_q <= '0;
       last_draw_q <= '0;
     end else begin
-      if (second_taken) begin
-        tail_q <= {tail_q[WINDOW_DEPTH-3:0], tail_q[WINDOW_DEPTH-1:WINDOW_DEPTH-2]};
+      if (row_take && (skip1 || second_valid)) begin
+        tail_q <= rotate_one(second_slot);
       end else if (first_taken) begin
-        tail_q <= {tail_q[WINDOW_DEPTH-2:0], tail_q[WINDOW_DEPTH-1]};
+        tail_q <= rotate_one(first_slot);
       end
       span_q <= span_next;
       room_q <= room_next;
