@@ -328,8 +328,9 @@ module qfm_window
 
   // allocation slots
   // a quad of a new draw starts the next group, so that the old draw's last warp empties its group. The slots in
-  // between stay free. The skip needs room for both quads after it, else the quad takes the next slot. Both cases
-  // of the head advance are decided from registers, and the late advance only selects between them.
+  // between stay free. The skip is made only when the row and the next row still fit after it, so that it never
+  // blocks the window. Both cases of the head advance are decided from registers, and the late advance only
+  // selects between them.
   logic [WINDOW_DEPTH-1:0] first_slot;
   logic [WINDOW_DEPTH-1:0] second_slot;
   logic [WINDOW_DEPTH-1:0] key_write;
@@ -374,9 +375,9 @@ module qfm_window
 
   always_comb begin
     for (int a = 0; a < 2; a++) begin
-      skip0_case[a] = skip0_request & (skip_room[a] + skip0_slots <= ROOM_LIMIT);
+      skip0_case[a] = skip0_request & (skip_room[a] + skip0_slots <= ROOM_LIMIT - SPAN_BITS'(2));
       skip1_slots[a] = SPAN_BITS'(3'(3'd7 - (skip0_case[a] ? 3'd0 : tail_offset)));
-      skip1_case[a] = skip1_request & (skip_room[a] + (skip0_case[a] ? skip0_slots : '0) + skip1_slots[a] <= ROOM_LIMIT);
+      skip1_case[a] = skip1_request & (skip_room[a] + (skip0_case[a] ? skip0_slots : '0) + skip1_slots[a] <= ROOM_LIMIT - SPAN_BITS'(2));
     end
   end
 
