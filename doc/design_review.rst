@@ -241,10 +241,20 @@ These faults were found after both revisions had been laid out, by runs longer o
    * - L3
      - ``rst_n`` falls a few hundred ps before a ``clk`` edge while a token is presented with ``cmpl_ready`` high. The dispatcher, behind its outside delay, still samples ready high and delivers the token, while the block decided the transfer from the asynchronously gated ready and did not take it. The warp's outstanding flag never cleared and issue stopped at that warp ID. The warp port and the AXI port (a B response that never came) had the same window.
      - high
-     - Every handshake output is gated by registers and the block decides its side of each transfer from the gated output, so a reset is taken at a clock edge on both sides. A transfer at that edge completes or is accounted for, and AXI responses outlast a control reset alone (specification, Handshakes and Resets).
+     - Every handshake output is gated by registers and the block decides its side of each transfer from the gated output, so a reset is taken at a clock edge on both sides. A transfer at that edge completes or is accounted for (specification, Handshakes and Resets).
      - ``test=core_reset_edge`` and ``test=ctl_reset_edge``, whose neighbours sample the outputs half a cycle before the edge with the reset falling in between
    * - L4
      - The written constraints and timing models of the views gave ``axi_clk`` a source latency of zero, which replaced its path from ``clk`` through the tree, the divider and the mux, so chip-level timing saw the control clock about 200 ps early.
      - medium
      - Only ``clk`` gets a source latency in the views (integration notes, Views).
      - ``make check-views``, which fails on a source latency given to another clock
+   * - L5
+     - A control reset alone kept a waiting B or R response, whose flags reset only under both resets, and presented it after the release. The bus master, reset by the same ``axi_rst_n`` as AXI4-Lite requires, had no request outstanding, and a master that raised ``axi_arvalid`` in the first cycle after the release took the old read data as its own.
+     - high
+     - The response flags reset with the control domain (``ctl_rst_q``), so a control reset drops a waiting response and a request taken at the gate's edge (specification, Handshakes and Resets).
+     - ``test=ctl_reset_response``, which fails when a response appears before a new request has been taken
+   * - L6
+     - Both ports offered every cycle on the band stream with a draw change every 100 to 600 quads. A draw boundary inside the head group left the new draw's first entries there after the old draw's last warp, which kept the head for another warp interval, and a draw change that found more than 24 entries of the old draw needed four warps before the first warp of the new draw. The window refused rows and the ingress FIFO filled after 370,000 to 570,000 cycles.
+     - high
+     - A quad of a new draw starts the next group when the span has room, and the pressure close starts at ``WINDOW_DEPTH`` - 10 (specification, Window).
+     - ``test=merge_draw_stream`` in ``make bench-internal``, 600,000 cycles, which fails on a port rate below 2,000 per 1,000 cycles or on FIFO growth

@@ -93,6 +93,6 @@ AXI write and read of one register in the same cycle           The read returns 
 Counter increment and ``COUNTER_CLEAR`` write                  A ``COUNTER_CLEAR`` write taken at the ``axi_clk`` edge C clears the counter. Events at ``clk`` edges up to C+2 are not counted, and events from C+3 on are.
 Counter increment and read in the same ``axi_clk`` cycle        The order is free: the read returns the value with or without those events.
 ``MERGE_ENABLE`` written to 0 with entries open                Every open entry closes and no quad merges from the next ``clk`` cycle on.
-A transfer at the edge at which a reset closes the gates       It counts on both sides. The specification's Handshakes table gives that edge and the outcome for each port.
+A transfer at the edge at which a reset closes the gates       A data port's transfer counts on both sides, and an AXI request or response is dropped on both, since the bus master is reset with the block. The specification's Handshakes table gives that edge and the outcome for each port.
 A request in the first cycle after a reset ends                 It waits until ready rises, at least two cycles of its domain's clock after the reset input rises.
 =============================================================  ==============================================================

@@ -138,10 +138,12 @@ An entry closes when any of these holds. A closed entry never changes again.
 - It loses the youngest flag.
 - Its age has reached ``FLUSH_TIMEOUT``. The age is zero in the cycle after the allocation and counts up by one each cycle, saturating at 255, so an entry can take merges from the rows of at most ``FLUSH_TIMEOUT`` cycles after the one that allocated it. With ``FLUSH_TIMEOUT`` = 0 only quad 1 of the allocating row can merge into it.
 - Merging is disabled. Every open entry then closes, and while merging stays disabled every new entry closes in the cycle after its allocation, with no merge.
-- The tail has entered the last free group (pressure close). Every open entry in the two oldest groups then closes. The close acts from the cycle after the allocation that brings the tail into the last free group, so quad 1 of that row can still merge into an entry of the two oldest groups.
+- The span has reached ``WINDOW_DEPTH`` - 10, two slots before the last free group (pressure close). Every open entry in the two oldest groups then closes. The close acts from the cycle after the allocation that brings the span there, so quad 1 of that row can still merge into an entry of the two oldest groups.
 - The window takes a quad whose draw differs from the draw of the quad taken before it (draw change close). Every open entry then closes before that quad is judged, so the new quad cannot merge into an entry of the old draw and the old draw's entries are ready together.
 
-The tail allocates slots in order. Occupancy is the span from the head group to the tail, holes included, because slots freed out of order are only reused once the head has passed them. The head advances past every group that holds no valid entry. A row is taken only when the span leaves room for both of its quads, or when the warp issued in the same cycle frees every valid entry of the head group. The head then advances in that cycle, and the row's quads are written into the old head group's free slots at the edge that frees the rest. The window knows this a cycle ahead from registers. While it cannot take the head row, a warp is issued in the first cycle that the spacing and the issue stage allow, and that warp takes the whole head group when every valid entry in it is ready and none is of another draw than the oldest. The pressure close keeps the two oldest groups draining, so allocation never waits on an open entry with free slots behind it. The close takes effect at an edge before the snapshot shows it. A warp due in the cycle that this edge begins therefore waits one cycle whenever the close has made ready a head group entry in front of its candidates, and it then takes that entry in age order (see Selection and issue).
+The tail allocates slots in order. A quad whose draw differs from the draw of the quad taken before it starts the next group instead, when the span, after the head advance of that cycle, leaves room for the skipped slots, both quads of the row and the next row. The skipped slots stay free. When quad 1 starts the new draw, quad 0 keeps its slot even if it merges. Occupancy is the span from the head group to the tail, holes included, because slots freed out of order or skipped are only reused once the head has passed them. The head advances past every group that holds no valid entry. A row is taken only when the span leaves room for both of its quads, or when the warp issued in the same cycle frees every valid entry of the head group. The head then advances in that cycle, and the row's quads are written into the old head group's free slots at the edge that frees the rest. The window knows this a cycle ahead from registers. While it cannot take the head row, a warp is issued in the first cycle that the spacing and the issue stage allow, and that warp takes the whole head group when every valid entry in it is ready and none is of another draw than the oldest. The pressure close keeps the two oldest groups draining, so allocation never waits on an open entry with free slots behind it.
+
+A draw change makes every entry of the old draw ready at once. They leave at one warp per 4 cycles, and no warp can take an entry of the new draw before the old draw is gone, while the new draw's quads keep arriving at two per cycle. The window holds both draws at the full input rate when the old draw fits in three warps and its last warp empties its group. The draw skip gives the old draw's last warp a group of its own, since a warp never takes two draws and a group shared by both would stay at the head for another warp interval. The pressure close two slots before the last free group keeps the window's occupancy low enough that a draw change seldom finds more than 24 entries of the old draw. Neither change alone keeps the band stream with a draw change every 100 to 600 quads (``test=merge_draw_stream``) at the full input rate. The earlier close costs about one point of the merge rate on the workload. The close takes effect at an edge before the snapshot shows it. A warp due in the cycle that this edge begins therefore waits one cycle whenever the close has made ready a head group entry in front of its candidates, and it then takes that entry in age order (see Selection and issue).
 
 Selection and issue
 ~~~~~~~~~~~~~~~~~~~
@@ -164,7 +166,7 @@ The selector decides from a *snapshot*, which it registers at every edge from th
 
 Every close rule of the Window section takes effect at an edge, and the snapshot registered at that edge was made before it. A warp fired on that snapshot would take the candidates behind a head group entry that the close has just made ready and leave the entry in the head group until the next warp. The fourth condition holds the fire back for one cycle instead, so that the next warp ranks the entry from a snapshot that shows the close. Every entry behind an open entry has the open entry's draw, because a draw change closes every open entry. An open entry therefore has a candidate behind it when a ready entry follows it, its draw is the draw of the oldest ready entry, and no ready entry of another draw comes before it. In cycle c the condition needs only the registered flags and the entries' open flags, which the window derives from registers and the merge enable.
 
-The condition never holds back a fire that the window's row take counts on, since the window takes a row on a draining warp only when the head group held no open entry in the cycle before. It never holds back a fire while the window cannot take the head row either, because the pressure close has then been in force for at least three cycles and the two oldest groups hold no open entry. Each head group entry holds back at most one fire.
+The condition never holds back a fire that the window's row take counts on, since the window takes a row on a draining warp only when the head group held no open entry in the cycle before. It never holds back a fire while the window cannot take the head row either. The window is blocked only after the pressure close has been in force for at least three cycles, or, behind a draw skip, which leaves room for one more row, at least one cycle after a draw change closed every entry of the old draw, so the snapshot shows no open entry in the two oldest groups. Each head group entry holds back at most one fire.
 
 The pack stage builds each slot from its entry. A pixel is covered when any primitive of the slot covers one of its samples. The *owner* of a covered pixel is the first primitive (A, then B, then C) that covers a sample of it. An uncovered pixel is a *helper lane*, and its owner is the owner of its horizontal neighbor if that pixel is covered, else of its vertical neighbor, else of its diagonal neighbor. Every slot has at least one covered pixel unless all its quads had empty coverage, in which case every lane of the slot is a helper lane owned by primitive A.
 
@@ -195,8 +197,6 @@ The chosen entries are ready in the snapshot, so they were closed before cycle c
 
 The crossed register holds 8 x 116 flip-flops in the base revision and 8 x 160 in the final drop (928 and 1,280), behind one clock gate. The gate's enable is the snapshot's candidate flag with the hold count at zero. Both are registers, which keeps the enable early, and both are conditions of a fire, so every fire captures. A capture without a fire is never read. The draw and slot valid registers beside it (16 and 8 flip-flops) were already there before the split. The selector's registered copy of the rank is gone. It had 128 bits, but the 28 bits that would give an entry a rank above its own place among the oldest 16 are always zero and were removed by synthesis, so 100 flip-flops go. The 16 group copies (64 flip-flops) moved from the pack stage to the selector. The split therefore adds 828 flip-flops to the base revision and 1,180 to the final drop.
 
-The pack was split because its long path did not fit the period. With rotation, slot build and crossbar in one cycle, the worst setup path of the routed run of commit ac559bf (Clean-checkout passes of the base revision, worst paths) ran from a group select register through all three into the pack output register, and its data path alone took 1.07 ns at SS. The latency from ``fire`` to the issue stage is still two cycles, so the split costs no rate.
-
 The issue stage gives the warp the next warp ID, writes its scatter record into the first eleven scatter SRAMs at that address, and presents the warp on the dispatch port in the next cycle. Warp IDs are issued in order and wrap at 256. Issue stops while 256 warps are in flight, and while the next warp ID is still waiting for a token from before a core reset (see Resets). A warp is *in flight* from its issue until it retires.
 
 Return
@@ -225,7 +225,7 @@ Handshakes
 
 Every port uses valid/ready. An output's valid, once high, stays high with its data unchanged until the transfer or a reset of its domain. ``frag_valid`` and both records on ``frag_data`` hold until the transfer, so a single record is never joined by a second before it transfers. An input's ready may fall without a transfer. Every handshake output (``rast0_ready``, ``rast1_ready``, ``warp_valid``, ``cmpl_ready``, ``frag_valid``, the AXI ready and valid outputs) is a flip-flop output ANDed with a gate made of registers, and the block decides its own side of each transfer from the gated output. The outputs therefore change only at clock edges, and a transfer happens on both sides of a port or on neither.
 
-A reset closes the gates of its domain at one clock edge (see Resets). Every transfer up to and including that edge counts, and no port transfers after it until the domain has left reset. The table gives that edge and the outcome of a transfer at it.
+A reset closes the gates of its domain at one clock edge (see Resets). Every transfer before that edge counts, and no port transfers after it until the domain has left reset. The table gives that edge and the outcome of a transfer at it. The bus master is reset with ``axi_rst_n``, since AXI4-Lite has one reset for both ends of an interface, so a request or response at the control domain's edge is dropped on both sides.
 
 =================================  =====================================  ========================================================================
 Port                               Last edge that transfers               Transfer at that edge
@@ -235,10 +235,10 @@ Port                               Last edge that transfers               Transf
 ``warp_valid``                     as above                               The warp is transferred and keeps its outstanding flag until its token is handled.
 ``cmpl_ready``                     as above                               The token is taken, and the core reset clears its warp's outstanding flag, as for every token it holds.
 ``frag_valid``                     as above                               The records are transferred.
-``axi_awready``, ``axi_wready``    first rising ``axi_clk`` edge after    The write is taken and answered on the B channel after the control reset ends. It changes no setting and clears no counter.
+``axi_awready``, ``axi_wready``    first rising ``axi_clk`` edge after    The write is dropped. It changes no setting, clears no counter and gets no B response.
                                    ``axi_rst_n`` falls
-``axi_arready``                    as above                               The read is taken with the register's value at that edge and answered on the R channel after the control reset ends.
-``axi_bvalid``, ``axi_rvalid``     as above                               The response is transferred. A response that does not transfer is presented again after the control reset ends.
+``axi_arready``                    as above                               The read is dropped and gets no R response.
+``axi_bvalid``, ``axi_rvalid``     as above                               The response is dropped, and one that has not transferred is not presented again.
 =================================  =====================================  ========================================================================
 
 Control
@@ -257,8 +257,8 @@ Both resets are active low and asserted asynchronously. Each is held for at leas
 Reset                 Effect
 ====================  ===============================================================================================
 ``rst_n`` alone       The window, the FIFO, the pipelines, the event counters and the in-flight state are cleared. Every warp in flight is retired without records, and a warp waiting in the output register is withdrawn. The warp ID counter and the outstanding flags keep their values, so a late token for a warp from before the reset is dropped, and its ID is not issued again until that token arrives. The control domain keeps running and its registers keep their values.
-``axi_rst_n`` alone   The control registers return to their defaults and the AXI ports take no request. A B or R response that is waiting keeps its code and data and is presented after the reset. While it is asserted the core uses the default settings. The core keeps running, and the counters keep their values.
-both                  Everything above, and the warp ID counter, the outstanding flags and waiting B and R responses are cleared. The ``axi_clk`` divider is held only in this case, so a reset of either domain alone leaves ``axi_clk`` running. The bus master must be reset as well.
+``axi_rst_n`` alone   The control registers return to their defaults, the AXI ports take no request, and a waiting B or R response is dropped. While it is asserted the core uses the default settings. The core keeps running, and the counters keep their values.
+both                  Everything above, and the warp ID counter and the outstanding flags are cleared. The ``axi_clk`` divider is held only in this case, so a reset of either domain alone leaves ``axi_clk`` running.
 ====================  ===============================================================================================
 
 Each reset reaches the ``clk`` domain through a two-stage synchronizer, whose output rises at the second rising ``clk`` edge after the reset input rises. Both resets count as applied when one falls while the other is low, or before the second rising ``clk`` edge after the other rose; a reset that falls after that edge acts alone. When both apply, the warp ID counter, the outstanding flags and the unpack head restart at warp ID 0, and the ``axi_clk`` divider is cleared. The two synchronized copies are registered once more, and while that register reads both low the divider is cleared to 0 at each rising ``clk`` edge, so ``axi_clk`` and ``ctl_phase`` stay low. This can last a single ``clk`` cycle.
@@ -271,7 +271,7 @@ The datapath flip-flops have no reset. Control flip-flops use a synchronous rese
 
 The synchronizers' outputs drive only registers. In the core a register behind the synchronizer (``core_rst_q``) reads low from the first rising ``clk`` edge after ``rst_n`` falls. Its copies, a local reset copy in each unit and a gate register beside each port, read low from the second edge, and the control flip-flops take their reset values at the third. Every step follows ``core_rst_q``, so when ``rst_n`` falls so close to an edge that ``core_rst_q`` takes it one edge later, all of them move by that edge. The units are still out of reset at the second edge, and the transfers there count as Handshakes lists. A warp issued at the first edge is presented for one cycle and can transfer at the second. A warp issued at the second edge is issued in full, although ``warp_valid`` is already gated low. Its scatter record is written, its warp ID is spent and its outstanding flag is set. At the third edge the reset withdraws the warp still in the output register, clearing its flag with the register's valid, and clears the flag of a token that it holds. No warp is issued at a later edge until the core reset ends. A warp that has fired but has not reached the issue stage by then is lost with the window's contents and takes no warp ID.
 
-In the control domain the register behind the synchronizer (``ctl_rst_q``) reads low from the first rising ``axi_clk`` edge after ``axi_rst_n`` falls. It gates the AXI handshake outputs and resets the control flip-flops, which take their reset values at the next ``axi_clk`` edge. The B and R response flags, their codes and the read data are not reset by a control reset alone. A response that is waiting when ``axi_rst_n`` falls, or that answers a request taken at the first edge, is presented when the gate opens again, from the third rising ``axi_clk`` edge after ``axi_rst_n`` rises. That is one ``axi_clk`` cycle before the ready outputs can rise.
+In the control domain the register behind the synchronizer (``ctl_rst_q``) reads low from the first rising ``axi_clk`` edge after ``axi_rst_n`` falls. It gates the AXI handshake outputs and resets the control flip-flops, the B and R response flags among them, which take their reset values at the next ``axi_clk`` edge. A response that is waiting when ``axi_rst_n`` falls, or that answers a request taken at the first edge, is therefore dropped, and after the reset no response comes before the master has made a new request.
 
 While the divider is held, ``ctl_rst_q`` is not clocked. A ``clk`` register that is cleared under both resets, and set at the ``clk`` edge after the first ``axi_clk`` edge that follows them, therefore also gates the AXI handshake outputs, so that they are low under both resets and after them until ``ctl_rst_q`` has taken the reset. It never changes at a rising ``axi_clk`` edge. After both resets the response registers are cleared at every ``axi_clk`` edge from the second one after the divider restarts up to the edge at which ``ctl_rst_q`` rises.
 
