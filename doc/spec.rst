@@ -313,7 +313,7 @@ Every entry that leaves in a warp is checked against the merge rules of the Wind
 
 The selector is checked from an idle window, whose tail the bench knows from the entries that have left in warps. ``test=timeout`` fills the oldest 16 entries with ready entries among open ones, for every number of ready entries in each of the two groups, some of them closed by the merge that brings them to ``MERGE_WAYS`` primitives. With eight or more ready, the first warp must take exactly eight entries and leave within 20 cycles of the quad that completed the eighth. With fewer, no warp may leave within ``FLUSH_TIMEOUT`` cycles of the first quad. Every window slot must once hold an entry closed by its last merge among exactly eight ready ones.
 
-The same bench built with ``QFM_TB_INTERNAL`` also reads signals inside the design: the row take between the ingress and the window (``row_take`` with ``head_quad_valid``), the ingress FIFO count (``u_ingress.fifo_count_q``), the issue write and record read request at the scatter store (``ram_write``, ``read_request``), and the selector's fire (``u_select.fire``). With them it decides the age of every entry exactly, measures the rate at which the window takes quads, and finds the tokens whose record read meets an issue write. The gate-level and mutant runs of the sign-off see a flat netlist, so this build stays out of the sign-off configuration and runs as ``make bench-internal`` (``REV=final`` for the final drop), with the workload and ``test=token_write``. Its figures are printed in its logs and are not sign-off figures. The design's bench holds twelve runs, the most that the sign-off takes, so ``test=ctl_reset_traffic``, ``test=counter_clear_edges``, ``test=core_reset_edge`` and ``test=ctl_reset_edge``, which need no internal signal, run as an extra bench of each configuration and count for coverage and mutants.
+The same bench built with ``QFM_TB_INTERNAL`` also reads signals inside the design: the row take between the ingress and the window (``row_take`` with ``head_quad_valid``), the ingress FIFO count (``u_ingress.fifo_count_q``), the issue write and record read request at the scatter store (``ram_write``, ``read_request``), and the selector's fire (``u_select.fire``). With them it decides the age of every entry exactly, measures the rate at which the window takes quads, and finds the tokens whose record read meets an issue write. The gate-level and mutant runs of the sign-off see a flat netlist, so this build stays out of the sign-off configuration and runs as ``make bench-internal`` (``REV=final`` for the final drop), with the workload and ``test=token_write``. Its figures are printed in its logs and are not sign-off figures. The design's bench holds twelve runs, the most that the sign-off takes, so ``test=ctl_reset_traffic``, ``test=counter_clear_edges``, ``test=core_reset_edge``, ``test=ctl_reset_edge`` and ``test=ctl_reset_response``, which need no internal signal, run as an extra bench of each configuration and count for coverage and mutants.
 
 ==============================================  =========================================  ========================
 Check                                           Limit                                      Run
@@ -337,7 +337,9 @@ The merge rate floor lies one point under the rates of the current RTL (16% for 
 
 ``test=ctl_reset_traffic`` resets the control domain alone four times while the core streams, with a write and a read of ``FLUSH_TIMEOUT`` raised just after the edge at which each reset closes the AXI gates. The control port must take neither until the release, the read in the first ``axi_clk`` cycle after the release must return the default, the write must land, and every record and counter must match the bench's model.
 
-``test=counter_clear_edges`` places one event of each counter at every ``clk`` edge from C-4 to C+4 around a ``COUNTER_CLEAR`` write taken at the ``axi_clk`` edge C, and checks the edges given in :doc:`interface`. ``test=core_reset_edge`` and ``test=ctl_reset_edge`` let the dispatcher, the output merger and the bus master sample the block's outputs half a ``clk`` cycle before each edge, as a neighbour behind its outside delay does, and drop a reset between that sample and the edge. A token, a warp, quads and records, or an AXI write and read, are presented across the edge at which the reset closes the gates. After a core reset 300 more warps must pass, past a wrap of the warp IDs, and after a control reset every request that the master saw taken must be answered.
+``test=counter_clear_edges`` places one event of each counter at every ``clk`` edge from C-4 to C+4 around a ``COUNTER_CLEAR`` write taken at the ``axi_clk`` edge C, and checks the edges given in :doc:`interface`. ``test=core_reset_edge`` and ``test=ctl_reset_edge`` let the dispatcher, the output merger and the bus master sample the block's outputs half a ``clk`` cycle before each edge, as a neighbour behind its outside delay does, and drop a reset between that sample and the edge. A token, a warp, quads and records, or an AXI write and read, are presented across the edge at which the reset closes the gates. After a core reset 300 more warps must pass, past a wrap of the warp IDs. AXI4-Lite has one reset for both ends (AMBA AXI protocol specification, section Reset), so the bench's bus master is reset with the control domain. It drops its valids after the edge at which the gates close and forgets every request, taken or not, and after a control reset no B or R response may appear until it has had a new request taken.
+
+``test=ctl_reset_response`` takes a write or a read of ``FLUSH_TIMEOUT`` at an ``axi_clk`` edge while the core streams, with ``axi_bready`` or ``axi_rready`` held low so that the response waits. ``axi_rst_n`` then falls 100 ps or 750 ps ahead of one of the ``clk`` edges from the take to six cycles after it, and rises 12 cycles later. When it falls ahead of the take's own edge, that edge is the one at which the gates close, and the request is taken and dropped on both sides. The run fails when ``axi_bvalid`` or ``axi_rvalid`` is high after the release before the master has had a new request taken. A new read must then return the default, and a new write must land.
 
 Floorplan
 ---------

@@ -12,6 +12,7 @@ plusargs = [
   "+test=counter_clear_edges +seed=15",
   "+test=core_reset_edge +seed=16",
   "+test=ctl_reset_edge +seed=17",
+  "+test=ctl_reset_response +seed=19",
 ]
 
 [[macro]]

@@ -350,7 +350,6 @@ module qfm_tb;
   // control port gates, which pass the transfers up to the first rising axi_clk edge after axi_rst_n falls
   bit ctl_resetting = 1'b0;
   bit ctl_cleared = 1'b1;
-  bit ctl_both = 1'b0;
   bit ctl_presented_checked = 1'b0;
   longint ctl_last_sample = -1;
   longint ctl_release_cycle = -1;
@@ -1146,15 +1145,15 @@ module qfm_tb;
     token_pool.delete();
     held_tokens.delete();
     token_presented = 1'b0;
-    if (ctl_resetting) ctl_both = 1'b1;
     if (ctl_cleared) clear_responses();
   endfunction
 
-  // a waiting response, and one that answers a request taken at the last edge, outlast a control reset alone
+  // the bus master shares axi_rst_n, so it is reset here too and forgets every request, taken or not
   function automatic void control_reset_event();
     shadow_control = CONTROL_DEFAULT;
     shadow_timeout = FLUSH_TIMEOUT_DEFAULT;
-    if (ctl_both) clear_responses();
+    clear_responses();
+    master_resets++;
   endfunction
 
   always @(negedge rst_n) begin
@@ -1171,7 +1170,6 @@ module qfm_tb;
   always @(negedge axi_rst_n) begin
     ctl_resetting = 1'b1;
     ctl_cleared = 1'b0;
-    ctl_both = 1'b0;
     ctl_presented_checked = 1'b0;
     ctl_release_cycle = -1;
     ctl_release_edges = 0;
@@ -1227,8 +1225,8 @@ module qfm_tb;
             axi_rvalid ? {axi_rdata, axi_rresp} : 34'd0};
   endfunction
 
-  // the gates close after the last edge and open again at the third rising axi_clk edge after the release, where a
-  // kept response is presented; the readies follow one axi_clk cycle later
+  // the gates close after the last edge and open again at the third rising axi_clk edge after the release, with no
+  // response, since the master was reset as well; the readies follow one axi_clk cycle later
   function automatic bit check_control_gate();
     if (ctl_resetting && axi_rst_n && ctl_phase && cycle > ctl_release_cycle) ctl_release_edges++;
     if (!control_gate_open()) begin
@@ -1246,13 +1244,9 @@ module qfm_tb;
     if (ctl_resetting && ctl_last_sample >= 0 && cycle > ctl_last_sample) begin
       if (!ctl_presented_checked) begin
         ctl_presented_checked = 1'b1;
-        if (axi_bvalid != (writes_outstanding > 0)) begin
-          fail($sformatf("B response valid %0d at the third rising axi_clk edge after axi_rst_n rose, with %0d writes waiting for it",
-                         axi_bvalid, writes_outstanding));
-        end
-        if (axi_rvalid != (reads_outstanding > 0)) begin
-          fail($sformatf("R response valid %0d at the third rising axi_clk edge after axi_rst_n rose, with %0d reads waiting for it",
-                         axi_rvalid, reads_outstanding));
+        if (axi_bvalid || axi_rvalid) begin
+          fail($sformatf("%s response presented at the third rising axi_clk edge after axi_rst_n rose, before the bus master, reset with the block, had a request taken",
+                         axi_bvalid ? "B" : "R"));
         end
       end
       if (ctl_release_edges < 4 && (axi_awready || axi_wready || axi_arready)) begin
@@ -1524,7 +1518,7 @@ module qfm_tb;
   endtask
 
   // control bus master, driving just after axi_clk rising edges
-  // a control reset alone leaves the master waiting until the gates open again, while both resets reset it as well
+  // the master is reset with the control domain, after the last edge that transfers, and by both resets
   task automatic axi_sample_point(input int generation, output bit aborted);
     forever begin
       @(negedge clk);
@@ -1620,7 +1614,7 @@ module qfm_tb;
       return;
     end
 
-    // a write taken at the last edge of a control reset is answered after it and changes nothing
+    // a write taken at the last edge of a control reset changes nothing
     last_write_applied = !control_last_edge(last_write_edge);
     if (last_write_applied) apply_write(address, data, strobe);
     forever begin
@@ -2118,8 +2112,8 @@ module qfm_tb;
     merge_off_mode = 1'b0;
     set_exact(1'b0, 0, 1'b0);
 
-    // control reset in mid-traffic with a read and a write response waiting for rready and bready, which the master
-    // takes after the reset
+    // control reset in mid-traffic with a read and a write response waiting for rready and bready; the master is reset
+    // with the block and drops both
     warp_ready_percent = 80;
     frag_ready_percent = 80;
     discard_percent = 20;
@@ -2131,12 +2125,10 @@ module qfm_tb;
       begin
         bit read_done;
         axi_read(ADDR_CONTROL, value, read_done);
-        if (!read_done) fail("R response waiting through a control reset did not complete after it");
       end
       begin
         bit write_done;
         axi_write(ADDR_FLUSH_TIMEOUT, 32'h77, 4'hf, write_done);
-        if (!write_done) fail("B response waiting through a control reset did not complete after it");
       end
       begin
         wait_cycles(20);
@@ -3670,14 +3662,13 @@ module qfm_tb;
     core_unseen_warp_trial();
   endtask
 
-  // a write and a read taken at the last axi_clk edge of a control reset, whose responses the master takes after the
-  // reset; axi_rst_n falls lead_ns ahead of that edge, after the master's sample below 0.5 ns and before it above
+  // a write and a read taken at the last axi_clk edge of a control reset, which the master, reset with the block, then
+  // drops; axi_rst_n falls lead_ns ahead of that edge, after the master's sample below 0.5 ns and before it above
   task automatic control_edge_trial(input logic [11:0] write_address, input logic [31:0] write_data,
                                     input logic [11:0] read_address, input real lead_ns);
     logic [31:0] value;
     longint axi_start;
     longint reset_edge;
-    longint release_cycle;
     int fall_cycles;
     fall_cycles = int'($ceil(lead_ns / period_ns + 0.5));
     axi_start = axi_edge_from(cycle + 4);
@@ -3709,39 +3700,35 @@ module qfm_tb;
         end
         wait_cycles(10);
         axi_rst_n = 1'b1;
-        release_cycle = cycle;
-        while (!(edge_write_done && edge_read_done)) begin
-          @(posedge clk);
-          if (cycle - release_cycle > 200) begin
-            fail($sformatf("%s%s%s 200 cycles after the control reset ended, for the write to %03x and the read of %03x that the master saw taken at clk edge %0d, %.0f ps after axi_rst_n fell",
-                           edge_write_done ? "" : "no B response", edge_write_done || edge_read_done ? "" : " and ",
-                           edge_read_done ? "" : "no R response", write_address, read_address, reset_edge, 1000.0 * lead_ns));
-          end
-        end
       end
     join
     if (last_write_edge != reset_edge || last_read_edge != reset_edge) begin
       fail($sformatf("write taken at clk edge %0d and read at %0d, %0d planned", last_write_edge, last_read_edge, reset_edge));
     end
     if (last_write_applied) fail("the bench applied a write taken at the last edge of a control reset");
-    $display("ctl_reset_edge: axi_rst_n falls %.0f ps ahead of clk edge %0d, at which the master saw a write to %03x and a read of %03x taken, read returns %08x",
-             1000.0 * lead_ns, reset_edge, write_address, read_address, value);
+    $display("ctl_reset_edge: axi_rst_n falls %.0f ps ahead of clk edge %0d, at which the master saw a write to %03x and a read of %03x taken",
+             1000.0 * lead_ns, reset_edge, write_address, read_address);
+
+    // the gates open again within these cycles, with no response for the dropped requests
     wait_cycles(20);
   endtask
 
-  task automatic run_ctl_reset_edge();
-    logic [31:0] value;
-
-    // core traffic throughout
+  // core traffic throughout, and the axi_clk phase that the bus requests are timed from
+  task automatic start_control_reset_traffic();
     warp_ready_percent = 90;
     frag_ready_percent = 90;
     discard_percent = 20;
     start_stream(1);
     wait_cycles(400);
     find_axi_parity();
+  endtask
 
-    // the read returns the value at the reset edge, and after the reset every setting is at its default and no counter
-    // was cleared
+  task automatic run_ctl_reset_edge();
+    logic [31:0] value;
+
+    start_control_reset_traffic();
+
+    // after the reset every setting is at its default and no counter was cleared
     set_timeout(35);
     control_edge_trial(ADDR_FLUSH_TIMEOUT, 32'h11, ADDR_FLUSH_TIMEOUT, RESET_LEAD_NS);
     read_register(ADDR_FLUSH_TIMEOUT, value);
@@ -3758,6 +3745,80 @@ module qfm_tb;
     stop_stream();
     wait_idle(4000, "control reset at the edge");
     check_counters("control reset at the edge");
+  endtask
+
+  // a write or a read taken at clk edge T while the master holds its response back, then axi_rst_n falling lead_ns
+  // ahead of clk edge T + offset; the master shares axi_rst_n and forgets the request, so no response may follow it
+  task automatic control_response_trial(input bit read, input int offset, input real lead_ns, input int trial);
+    logic [31:0] value;
+    bit done;
+    longint axi_start;
+    longint take_edge;
+    int fall_cycles;
+    string kind;
+    kind = read ? "read" : "write";
+    axi_start = axi_edge_from(cycle + 4);
+    take_edge = axi_start + (read ? 2 : 4);
+    fall_cycles = int'($ceil(lead_ns / period_ns + 0.5));
+    last_write_edge = -1;
+    last_read_edge = -1;
+    bready_percent = 0;
+    rready_percent = 0;
+    fork
+      begin
+        start_at_axi_edge(axi_start);
+        if (read) axi_read(ADDR_FLUSH_TIMEOUT, value, done, 1'b1);
+        else axi_write(ADDR_FLUSH_TIMEOUT, 32'h20 + 32'(trial), 4'hf, done, 1'b1);
+      end
+      begin
+        wait_sample_in(take_edge + offset - fall_cycles, "control reset after a take");
+        #(fall_cycles * period_ns - period_ns / 2.0 - lead_ns);
+        axi_rst_n = 1'b0;
+        if (offset > 0 && !(read ? axi_rvalid : axi_bvalid)) begin
+          fail($sformatf("no response waiting for the %s taken at clk edge %0d when axi_rst_n fell", kind, take_edge));
+        end
+        wait_cycles(12);
+        axi_rst_n = 1'b1;
+      end
+    join
+    if ((read ? last_read_edge : last_write_edge) != take_edge) begin
+      fail($sformatf("%s taken at clk edge %0d, %0d planned", kind, read ? last_read_edge : last_write_edge, take_edge));
+    end
+    $display("ctl_reset_response: %s taken at clk edge %0d, axi_rst_n falls %.0f ps ahead of clk edge %0d, gates close at clk edge %0d",
+             kind, take_edge, 1000.0 * lead_ns, take_edge + offset, ctl_last_sample + 1);
+
+    // responses still held back until the gates have opened again
+    while (ctl_resetting) @(posedge clk);
+    wait_cycles(10);
+
+    // a new read must return the default, and a new write must land
+    bready_percent = 100;
+    rready_percent = 100;
+    read_register(ADDR_FLUSH_TIMEOUT, value);
+    set_timeout(100 + trial);
+    read_register(ADDR_FLUSH_TIMEOUT, value);
+  endtask
+
+  task automatic run_ctl_reset_response();
+    real leads[2] = '{RESET_LEAD_NS, 0.75};
+    int trial;
+
+    start_control_reset_traffic();
+    set_timeout(40);
+
+    // the reset falls from just ahead of the take's edge, which then closes the gates, to three axi_clk cycles after it
+    trial = 0;
+    for (int read = 0; read < 2; read++) begin
+      for (int offset = 0; offset <= 6; offset++) begin
+        foreach (leads[i]) begin
+          control_response_trial(read == 1, offset, leads[i], trial);
+          trial++;
+        end
+      end
+    end
+    stop_stream();
+    wait_idle(4000, "control resets with a response held back");
+    check_counters("control resets with a response held back");
   endtask
 
   // watchdog
@@ -3837,6 +3898,7 @@ module qfm_tb;
       "counter_clear_edges": run_counter_clear_edges();
       "core_reset_edge": run_core_reset_edge();
       "ctl_reset_edge": run_ctl_reset_edge();
+      "ctl_reset_response": run_ctl_reset_response();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
