@@ -315,17 +315,19 @@ The selector is checked from an idle window, whose tail the bench knows from the
 
 The same bench built with ``QFM_TB_INTERNAL`` also reads signals inside the design: the row take between the ingress and the window (``row_take`` with ``head_quad_valid``), the ingress FIFO count (``u_ingress.fifo_count_q``), the issue write and record read request at the scatter store (``ram_write``, ``read_request``), and the selector's fire (``u_select.fire``). With them it decides the age of every entry exactly, measures the rate at which the window takes quads, and finds the tokens whose record read meets an issue write. The gate-level and mutant runs of the sign-off see a flat netlist, so this build stays out of the sign-off configuration and runs as ``make bench-internal`` (``REV=final`` for the final drop), with the workload and ``test=token_write``. Its figures are printed in its logs and are not sign-off figures. The design's bench holds twelve runs, the most that the sign-off takes, so ``test=ctl_reset_traffic``, ``test=counter_clear_edges``, ``test=core_reset_edge``, ``test=ctl_reset_edge`` and ``test=ctl_reset_response``, which need no internal signal, run as an extra bench of each configuration and count for coverage and mutants.
 
-==============================================  =========================================  ========================
+==============================================  =========================================  ==========================
 Check                                           Limit                                      Run
-==============================================  =========================================  ========================
+==============================================  =========================================  ==========================
 quads taken by the window per 1,000 cycles      the input rate above                       ``make bench-internal``
 quads accepted on a merging stream per 1,000    the input rate above                       ``test=merge_stream``
 ingress FIFO growth on that stream              at most 2 rows                             ``test=merge_stream``
+quads accepted with changing draws per 1,000    the input rate above                       ``test=merge_draw_stream``
+ingress FIFO growth on that stream              at most 2 rows                             ``test=merge_draw_stream``
 ingress FIFO growth over the same span          at most 2 rows                             ``make bench-internal``
 quads merged in the workload                    at least 15% (base), 17% (final drop)      ``test=workload``
 oldest-warp tokens that meet an issue write     at least 100                               ``test=token_write``
 first record after such a token                 the token-to-record bound above            ``test=token_write``
-==============================================  =========================================  ========================
+==============================================  =========================================  ==========================
 
 The window take is counted over the same span as the input rate, from 2,000 to 36,000 cycles after the workload's stream starts. The window takes at most one row per cycle and the ports deliver one, so when the window keeps up, the occupancy at the two ends of the span differs by at most the two rows between the port register and the SRAM read. A larger growth means that the window lost cycles which the 128-row FIFO hid from the port figure, and a long enough run would stall the input.
 
@@ -334,6 +336,8 @@ The merge rate floor lies one point under the rates of the current RTL (16% for 
 ``test=token_write`` holds every token, and sends the oldest warp's token while the unpack is idle, in the cycle after a fire, so that its record read falls in the cycle of that warp's issue write. The spacing of issue writes varies from 4 to 11 cycles under full input, so a token timed from the last write would often miss. A token counts when its record read and an issue write fall in the cycle after its transfer, so that the read waits behind the write.
 
 ``test=merge_stream`` runs in ``make bench-internal``. Both ports are offered a quad in every cycle for 300,000 cycles, all of draw 7 with the default settings. Quad n lies at quad x = (n/4 + r) mod 8192, with r drawn from 0 to 23, and quad y = n/32768, so the positions form a band that moves on and about one quad in five merges. The dispatcher and the output merger are always ready, and each warp's token returns 40 cycles after its transfer. The run fails when the ports take fewer than 2,000 quads per 1,000 cycles after the first 1,000 cycles, or when the ingress FIFO grows by more than 2 rows over that span. A stream this long fills the FIFO when the window loses one row in a thousand.
+
+``test=merge_draw_stream`` offers the same stream for 600,000 cycles, except that the draw starts at 7 and goes up by one after every 100 to 600 quads, drawn uniformly, so that draw boundaries often fall inside the head group. The plusargs ``+draw_quads_min`` and ``+draw_quads_max`` set that range, and ``make bench-internal`` also runs the test with 600 to 6,000 quads per draw. It fails under the same two conditions as ``test=merge_stream``.
 
 ``test=ctl_reset_traffic`` resets the control domain alone four times while the core streams, with a write and a read of ``FLUSH_TIMEOUT`` raised just after the edge at which each reset closes the AXI gates. The control port must take neither until the release, the read in the first ``axi_clk`` cycle after the release must return the default, the write must land, and every record and counter must match the bench's model.
 

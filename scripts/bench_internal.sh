@@ -66,7 +66,7 @@ while read -r name args; do
   status=0
   (cd "$repo" && timeout 300 "$out/obj/bench" $args +period_ns=1) > "$out/$name.log" 2>&1 || status=$?
   echo "== $name: $args"
-  grep -E '^(FIGURE|workload:|token_write:|merge_stream:|BENCH)' "$out/$name.log" || true
+  grep -E '^(FIGURE|workload:|token_write:|merge_stream:|merge_draw_stream:|BENCH)' "$out/$name.log" || true
   if [ $status -ne 0 ]; then
     echo "$name: simulation ended with status $status"
     failed=1
@@ -78,12 +78,20 @@ done <<'RUNS'
 window_take +test=workload +seed=1 +window_probe
 token_write +test=token_write +seed=13
 merge_stream +test=merge_stream +seed=18
+merge_draw_stream +test=merge_draw_stream +seed=20
+merge_long_draws +test=merge_draw_stream +seed=21 +draw_quads_min=600 +draw_quads_max=6000
 RUNS
 
 grep -q '^FIGURE window_quads_per_kcycle ' "$out/window_take.log" || fail "no window take figure in $out/window_take.log"
 grep -q '^FIGURE fifo_growth_rows ' "$out/window_take.log" || fail "no FIFO growth figure in $out/window_take.log"
 grep -q '^FIGURE token_write_samples ' "$out/token_write.log" || fail "no token write figure in $out/token_write.log"
-grep -q '^FIGURE merge_stream_quads_per_kcycle ' "$out/merge_stream.log" || fail "no port rate figure in $out/merge_stream.log"
-grep -q '^FIGURE fifo_growth_rows ' "$out/merge_stream.log" || fail "no FIFO growth figure in $out/merge_stream.log"
+while read -r name test; do
+  grep -q "^FIGURE ${test}_quads_per_kcycle " "$out/$name.log" || fail "no port rate figure in $out/$name.log"
+  grep -q '^FIGURE fifo_growth_rows ' "$out/$name.log" || fail "no FIFO growth figure in $out/$name.log"
+done <<'STREAMS'
+merge_stream merge_stream
+merge_draw_stream merge_draw_stream
+merge_long_draws merge_draw_stream
+STREAMS
 [ $failed -eq 0 ] || fail "a run failed, see $out"
 echo "BENCH_INTERNAL PASS"

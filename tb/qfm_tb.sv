@@ -28,6 +28,7 @@ module qfm_tb;
 
   // merging stream, long enough to fill the ingress FIFO when the window loses a cycle now and then
   localparam longint MERGE_STREAM_CYCLES = 300000;
+  localparam longint MERGE_DRAW_STREAM_CYCLES = 600000;
   localparam longint MERGE_STREAM_SETTLE = 1000;
 
   // a reset that falls after the neighbours have sampled the block's outputs, 100 ps ahead of the clk edge
@@ -221,6 +222,11 @@ module qfm_tb;
   int recent_y[$];
   bit band_stream = 1'b0;
   longint band_quads = 0;
+  logic [15:0] band_draw = 16'd7;
+  bit band_draw_changes = 1'b0;
+  int band_draw_left = 0;
+  int draw_quads_min = 100;
+  int draw_quads_max = 600;
   logic [31:0] directed_primitive = 32'h0010_0000;
 
   // dispatcher
@@ -552,8 +558,15 @@ module qfm_tb;
     band_quads++;
     x = int'((band_quads / 4 + longint'($urandom_range(23, 0))) % 8192);
     y = int'(band_quads / 32768);
-    stream.push_back(make_quad(13'(x), 13'(y), 16'd7, stream_primitive, band_coverage(), random_bits128()[37:0]));
+    stream.push_back(make_quad(13'(x), 13'(y), band_draw, stream_primitive, band_coverage(), random_bits128()[37:0]));
     stream_primitive = stream_primitive + 32'd1;
+    if (band_draw_changes) begin
+      band_draw_left--;
+      if (band_draw_left == 0) begin
+        band_draw = band_draw + 16'd1;
+        band_draw_left = $urandom_range(draw_quads_max, draw_quads_min);
+      end
+    end
   endfunction
 
   function automatic logic [127:0] next_stream_quad();
@@ -1897,40 +1910,54 @@ module qfm_tb;
   endfunction
 
   // both ports offered every cycle from reset on a merging stream, with the settings at their defaults
-  task automatic run_merge_stream();
+  task automatic band_stream_run(input longint cycles);
     longint span;
     longint port_tenths;
     longint take_figure;
     int growth;
-    if (!probe_built) fail("test=merge_stream needs a bench built with QFM_TB_INTERNAL");
+    if (!probe_built) fail($sformatf("test=%s needs a bench built with QFM_TB_INTERNAL", test_name));
     probe_requested = 1'b1;
-    max_cycles = MERGE_STREAM_CYCLES + 20000;
+    max_cycles = cycles + 20000;
     far_ends_ready();
     token_latency_min = 40;
     token_latency_span = 0;
     discard_percent = 0;
     band_stream = 1'b1;
     window_start = cycle + MERGE_STREAM_SETTLE;
-    window_end = cycle + MERGE_STREAM_CYCLES;
+    window_end = cycle + cycles;
     start_stream(0);
-    wait_cycles(int'(MERGE_STREAM_CYCLES));
+    wait_cycles(int'(cycles));
     stop_stream();
-    wait_idle(5000, "merge stream drain");
-    check_counters("merge stream");
+    wait_idle(5000, $sformatf("%s drain", test_name));
+    check_counters(test_name);
     span = window_end - window_start;
     port_tenths = window_quads * 10000 / span;
-    $display("FIGURE merge_stream_quads_per_kcycle %0d", window_quads * 1000 / span);
-    if (!window_take_figures("merge_stream", take_figure, growth)) return;
+    $display("FIGURE %s_quads_per_kcycle %0d", test_name, window_quads * 1000 / span);
+    if (!window_take_figures(test_name, take_figure, growth)) return;
     $display("FIGURE merge_rate_pct %0d", merged_total * 100 / accepted_total);
-    $display("merge_stream: %0d quads, %0d merged, %0d warps, %0d records, %0d cycles with a port offered and not ready",
-             accepted_total, merged_total, warps_total, records_total, stall_cycles);
+    $display("%s: %0d quads of draw IDs 7 to %0d, %0d merged, %0d warps, %0d records, %0d cycles with a port offered and not ready",
+             test_name, accepted_total, band_draw, merged_total, warps_total, records_total, stall_cycles);
     if (fifo_full_cycle >= 0) begin
-      $display("merge_stream: ingress FIFO full %0d cycles after the stream started", fifo_full_cycle - window_start + MERGE_STREAM_SETTLE);
+      $display("%s: ingress FIFO full %0d cycles after the stream started", test_name, fifo_full_cycle - window_start + MERGE_STREAM_SETTLE);
     end
     if (window_quads < 2 * span || take_figure < 2000 || growth > FIFO_GROWTH_ROWS) begin
       fail($sformatf("the ports take %0d.%0d quads per 1000 cycles after the first %0d (2000 needed), the window takes %0d, and the ingress FIFO grows by %0d rows (%0d allowed)",
                      port_tenths / 10, port_tenths % 10, MERGE_STREAM_SETTLE, take_figure, growth, FIFO_GROWTH_ROWS));
     end
+  endtask
+
+  task automatic run_merge_stream();
+    band_stream_run(MERGE_STREAM_CYCLES);
+  endtask
+
+  // the same stream, with the draw going up by one after every draw_quads_min to draw_quads_max quads
+  task automatic run_merge_draw_stream();
+    if (draw_quads_min < 1 || draw_quads_max < draw_quads_min) begin
+      fail($sformatf("+draw_quads_min=%0d +draw_quads_max=%0d give no draw length", draw_quads_min, draw_quads_max));
+    end
+    band_draw_changes = 1'b1;
+    band_draw_left = $urandom_range(draw_quads_max, draw_quads_min);
+    band_stream_run(MERGE_DRAW_STREAM_CYCLES);
   endtask
 
   task automatic random_control_traffic(input int duration);
@@ -3836,6 +3863,8 @@ module qfm_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("merge_ways=%d", expected_merge_ways));
     void'($value$plusargs("window_depth=%d", expected_window_depth));
+    void'($value$plusargs("draw_quads_min=%d", draw_quads_min));
+    void'($value$plusargs("draw_quads_max=%d", draw_quads_max));
     probe_requested = $test$plusargs("window_probe");
     drive_delay = period_ns * 0.25;
     void'($urandom(seed));
@@ -3895,6 +3924,7 @@ module qfm_tb;
       "merge_matrix": run_merge_matrix();
       "reset_overlap": run_reset_overlap();
       "merge_stream": run_merge_stream();
+      "merge_draw_stream": run_merge_draw_stream();
       "counter_clear_edges": run_counter_clear_edges();
       "core_reset_edge": run_core_reset_edge();
       "ctl_reset_edge": run_ctl_reset_edge();
