@@ -278,45 +278,6 @@ module qfm_window
   assign merge1 = (|merge_into1) | merge_new1;
   assign allocate1 = quad_valid1 & ~merge1;
 
-  // new entries
-  logic first_is_quad1;
-  logic first_valid;
-  logic second_valid;
-  logic first_taken;
-  logic second_taken;
-  logic first_youngest;
-  logic first_open;
-  logic second_open;
-  logic [1:0] first_count;
-  logic [DRAW_WIDTH-1:0] first_draw;
-  logic [POSITION_WIDTH-1:0] first_position;
-  logic [COV_WIDTH-1:0] first_coverage;
-  logic [TAG_WIDTH-1:0] first_tag;
-  logic [SEQ_WIDTH-1:0] first_sequence;
-  logic first_position_match0;
-  logic first_position_match1;
-  logic first_key_match0;
-  logic first_key_match1;
-
-  assign first_is_quad1 = ~allocate0 & ~skip1;
-  assign first_valid = skip1 ? allocate0 : allocate0 | allocate1;
-  assign second_valid = skip1 ? allocate1 : allocate0 & allocate1;
-  assign first_taken = row_take & first_valid;
-  assign second_taken = row_take & second_valid;
-  assign first_youngest = first_is_quad1 | ~(same_position & allocate1);
-  assign first_open = first_is_quad1 ? ~full1_q : ~(same_position & allocate1) & ~close_all1 & ~(merge_new1 ? (full_both_q | (MERGE_WAYS == 2)) : full0_q);
-  assign second_open = ~full1_q;
-  assign first_count = merge_new1 ? 2'd2 : 2'd1;
-  assign first_draw = first_is_quad1 ? head_quad1[DRAW_LSB +: DRAW_WIDTH] : head_quad0[DRAW_LSB +: DRAW_WIDTH];
-  assign first_position = first_is_quad1 ? head_quad1[X_LSB +: POSITION_WIDTH] : head_quad0[X_LSB +: POSITION_WIDTH];
-  assign first_coverage = first_is_quad1 ? coverage1 : coverage0;
-  assign first_tag = first_is_quad1 ? head_quad1[PRIM_LSB +: TAG_WIDTH] : head_quad0[PRIM_LSB +: TAG_WIDTH];
-  assign first_sequence = first_is_quad1 ? sequence1 : sequence0;
-  assign first_position_match0 = first_is_quad1 ? direct_position_equal0[1] : direct_position_equal0[0];
-  assign first_position_match1 = first_is_quad1 ? direct_position_equal1[1] : direct_position_equal1[0];
-  assign first_key_match0 = first_is_quad1 ? direct_key_equal0[1] : direct_key_equal0[0];
-  assign first_key_match1 = first_is_quad1 ? direct_key_equal1[1] : direct_key_equal1[0];
-
   // head advance
   logic group_empty;
   logic advance;
@@ -390,6 +351,45 @@ module qfm_window
   assign first_slot = skip0 ? next_group_start(tail_q) : tail_q;
   assign second_slot = skip1 ? next_group_start(rotate_one(first_slot)) : rotate_one(first_slot);
   assign key_write = {WINDOW_DEPTH{row_take}} & (first_slot | second_slot);
+
+  // new entries
+  logic first_is_quad1;
+  logic first_valid;
+  logic second_valid;
+  logic first_taken;
+  logic second_taken;
+  logic first_youngest;
+  logic first_open;
+  logic second_open;
+  logic [1:0] first_count;
+  logic [DRAW_WIDTH-1:0] first_draw;
+  logic [POSITION_WIDTH-1:0] first_position;
+  logic [COV_WIDTH-1:0] first_coverage;
+  logic [TAG_WIDTH-1:0] first_tag;
+  logic [SEQ_WIDTH-1:0] first_sequence;
+  logic first_position_match0;
+  logic first_position_match1;
+  logic first_key_match0;
+  logic first_key_match1;
+
+  assign first_is_quad1 = ~allocate0 & ~skip1;
+  assign first_valid = skip1 ? allocate0 : allocate0 | allocate1;
+  assign second_valid = skip1 ? allocate1 : allocate0 & allocate1;
+  assign first_taken = row_take & first_valid;
+  assign second_taken = row_take & second_valid;
+  assign first_youngest = first_is_quad1 | ~(same_position & allocate1);
+  assign first_open = first_is_quad1 ? ~full1_q : ~(same_position & allocate1) & ~close_all1 & ~(merge_new1 ? (full_both_q | (MERGE_WAYS == 2)) : full0_q);
+  assign second_open = ~full1_q;
+  assign first_count = merge_new1 ? 2'd2 : 2'd1;
+  assign first_draw = first_is_quad1 ? head_quad1[DRAW_LSB +: DRAW_WIDTH] : head_quad0[DRAW_LSB +: DRAW_WIDTH];
+  assign first_position = first_is_quad1 ? head_quad1[X_LSB +: POSITION_WIDTH] : head_quad0[X_LSB +: POSITION_WIDTH];
+  assign first_coverage = first_is_quad1 ? coverage1 : coverage0;
+  assign first_tag = first_is_quad1 ? head_quad1[PRIM_LSB +: TAG_WIDTH] : head_quad0[PRIM_LSB +: TAG_WIDTH];
+  assign first_sequence = first_is_quad1 ? sequence1 : sequence0;
+  assign first_position_match0 = first_is_quad1 ? direct_position_equal0[1] : direct_position_equal0[0];
+  assign first_position_match1 = first_is_quad1 ? direct_position_equal1[1] : direct_position_equal1[0];
+  assign first_key_match0 = first_is_quad1 ? direct_key_equal0[1] : direct_key_equal0[0];
+  assign first_key_match1 = first_is_quad1 ? direct_key_equal1[1] : direct_key_equal1[0];
 
   // span
   logic [SPAN_BITS-1:0] span_skipped;
