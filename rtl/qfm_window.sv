@@ -297,16 +297,16 @@ module qfm_window
   logic [WINDOW_DEPTH-1:0] key_write;
   logic [2:0] tail_offset;
   logic [SPAN_BITS-1:0] skip0_slots;
+  logic [SPAN_BITS-1:0] skip1_slots;
+  logic [SPAN_BITS-1:0] skip_room [2];
   logic [1:0] skip0_case;
   logic [1:0] skip1_case;
-  logic [SPAN_BITS-1:0] skip1_slots [2];
-  logic [SPAN_BITS-1:0] skip_room [2];
+  logic [WINDOW_DEPTH-1:0] first_slot_case [2];
+  logic [WINDOW_DEPTH-1:0] second_slot_case [2];
+  logic [SPAN_BITS-1:0] span_case [2];
   logic skip0_request;
   logic skip1_request;
-  logic skip0;
   logic skip1;
-  logic [SPAN_BITS-1:0] skip0_used;
-  logic [SPAN_BITS-1:0] skip1_used;
 
   function automatic logic [WINDOW_DEPTH-1:0] next_group_start(input logic [WINDOW_DEPTH-1:0] slot);
     logic [WINDOW_DEPTH-1:0] result;
@@ -334,30 +334,31 @@ module qfm_window
   assign skip_room[0] = span_q;
   assign skip_room[1] = span_q - GROUP_SPAN;
 
+  // span_case is the span after the skips and, with skip1, both quads
   always_comb begin
     for (int a = 0; a < 2; a++) begin
       skip0_case[a] = skip0_request & (skip_room[a] + skip0_slots <= ROOM_LIMIT - SPAN_BITS'(2));
-      skip1_slots[a] = SPAN_BITS'(3'(3'd7 - (skip0_case[a] ? 3'd0 : tail_offset)));
-      skip1_case[a] = skip1_request & (skip_room[a] + (skip0_case[a] ? skip0_slots : '0) + skip1_slots[a] <= ROOM_LIMIT - SPAN_BITS'(2));
+      skip1_slots = SPAN_BITS'(3'(3'd7 - (skip0_case[a] ? 3'd0 : tail_offset)));
+      skip1_case[a] = skip1_request & (skip_room[a] + (skip0_case[a] ? skip0_slots : '0) + skip1_slots <= ROOM_LIMIT - SPAN_BITS'(2));
+      first_slot_case[a] = skip0_case[a] ? next_group_start(tail_q) : tail_q;
+      second_slot_case[a] = skip1_case[a] ? next_group_start(rotate_one(first_slot_case[a])) : rotate_one(first_slot_case[a]);
+      span_case[a] = skip_room[a];
+      if (row_take) begin
+        span_case[a] = span_case[a] + (skip0_case[a] ? skip0_slots : '0) + (skip1_case[a] ? skip1_slots + SPAN_BITS'(2) : '0);
+      end
     end
   end
 
-  assign skip0 = advance ? skip0_case[1] : skip0_case[0];
-  assign skip1 = advance ? skip1_case[1] : skip1_case[0];
-  assign skip0_used = skip0 ? skip0_slots : '0;
-  assign skip1_used = advance ? skip1_slots[1] : skip1_slots[0];
-
   // with skip1 quad 0 keeps the first slot even when it merges, so that both slots come from registers
-  assign first_slot = skip0 ? next_group_start(tail_q) : tail_q;
-  assign second_slot = skip1 ? next_group_start(rotate_one(first_slot)) : rotate_one(first_slot);
+  assign skip1 = advance ? skip1_case[1] : skip1_case[0];
+  assign first_slot = advance ? first_slot_case[1] : first_slot_case[0];
+  assign second_slot = advance ? second_slot_case[1] : second_slot_case[0];
   assign key_write = {WINDOW_DEPTH{row_take}} & (first_slot | second_slot);
 
   // new entries
   logic first_is_quad1;
   logic first_valid;
   logic second_valid;
-  logic first_taken;
-  logic second_taken;
   logic first_youngest;
   logic first_open;
   logic second_open;
@@ -375,8 +376,6 @@ module qfm_window
   assign first_is_quad1 = ~allocate0 & ~skip1;
   assign first_valid = skip1 ? allocate0 : allocate0 | allocate1;
   assign second_valid = skip1 ? allocate1 : allocate0 & allocate1;
-  assign first_taken = row_take & first_valid;
-  assign second_taken = row_take & second_valid;
   assign first_youngest = first_is_quad1 | ~(same_position & allocate1);
   assign first_open = first_is_quad1 ? ~full1_q : ~(same_position & allocate1) & ~close_all1 & ~(merge_new1 ? (full_both_q | (MERGE_WAYS == 2)) : full0_q);
   assign second_open = ~full1_q;
@@ -392,25 +391,55 @@ module qfm_window
   assign first_key_match1 = first_is_quad1 ? direct_key_equal1[1] : direct_key_equal1[0];
 
   // span
-  logic [SPAN_BITS-1:0] span_skipped;
+  // the late advance and allocation flags select among sums and compares made before them
   logic [SPAN_BITS-1:0] span_next;
+  logic [SPAN_BITS-1:0] span_next_case [2];
+  logic [1:0] room_case;
+  logic [1:0] pressure_case;
+  logic [WINDOW_DEPTH-1:0] tail_case [2];
   logic [GROUP_BITS-1:0] head_group_next;
   logic [GROUP_BITS-1:0] second_group_next;
   logic pressure_next;
   logic room_next;
   logic take_room_next;
+  logic one_taken;
+  logic two_taken;
   (* keep *) logic take_room_early;
   (* keep *) logic take_room_on_transfer;
 
-  assign span_skipped = row_take ? span_base + skip0_used + (skip1 ? skip1_used + SPAN_BITS'(2) : '0) : span_base;
-  assign span_next = skip1 | ~first_taken ? span_skipped : second_taken ? span_skipped + SPAN_BITS'(2) : span_skipped + SPAN_BITS'(1);
+  assign one_taken = row_take & (allocate0 ^ allocate1);
+  assign two_taken = row_take & allocate0 & allocate1;
+
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      if (skip1_case[a] || !(one_taken || two_taken)) begin
+        span_next_case[a] = span_case[a];
+        room_case[a] = span_case[a] <= ROOM_LIMIT;
+        pressure_case[a] = span_case[a] >= PRESSURE_LIMIT;
+      end else if (two_taken) begin
+        span_next_case[a] = span_case[a] + SPAN_BITS'(2);
+        room_case[a] = span_case[a] <= ROOM_LIMIT - SPAN_BITS'(2);
+        pressure_case[a] = span_case[a] >= PRESSURE_LIMIT - SPAN_BITS'(2);
+      end else begin
+        span_next_case[a] = span_case[a] + SPAN_BITS'(1);
+        room_case[a] = span_case[a] <= ROOM_LIMIT - SPAN_BITS'(1);
+        pressure_case[a] = span_case[a] >= PRESSURE_LIMIT - SPAN_BITS'(1);
+      end
+      if (row_take && (skip1_case[a] || allocate0 && allocate1)) begin
+        tail_case[a] = rotate_one(second_slot_case[a]);
+      end else if (one_taken || two_taken) begin
+        tail_case[a] = rotate_one(first_slot_case[a]);
+      end else begin
+        tail_case[a] = tail_q;
+      end
+    end
+  end
+
+  assign span_next = advance ? span_next_case[1] : span_next_case[0];
+  assign room_next = advance ? room_case[1] : room_case[0];
+  assign pressure_next = advance ? pressure_case[1] : pressure_case[0];
   assign head_group_next = !advance ? head_group_q : (head_group_q == GROUP_BITS'(GROUPS - 1)) ? '0 : head_group_q + 1'b1;
   assign second_group_next = (head_group_next == GROUP_BITS'(GROUPS - 1)) ? '0 : head_group_next + 1'b1;
-
-  // room for two quads, and pressure close near the last free group
-  // the late allocation flags select among compares made before them
-  assign room_next = skip1 | ~first_taken ? span_skipped <= ROOM_LIMIT :
-                     second_taken ? span_skipped <= ROOM_LIMIT - SPAN_BITS'(2) : span_skipped <= ROOM_LIMIT - SPAN_BITS'(1);
 
   // a row may also be taken when the next cycle's fire drains the head group, because the head then advances in
   // that cycle and the row's slots are written at the edge that frees them.
@@ -419,8 +448,6 @@ module qfm_window
   assign take_room_early = room_next | head_drain_idle;
   assign take_room_on_transfer = head_drain_on_transfer;
   assign take_room_next = take_room_early | take_room_on_transfer & warp_ready;
-  assign pressure_next = skip1 | ~first_taken ? span_skipped >= PRESSURE_LIMIT :
-                         second_taken ? span_skipped >= PRESSURE_LIMIT - SPAN_BITS'(2) : span_skipped >= PRESSURE_LIMIT - SPAN_BITS'(1);
 
   always_ff @(posedge clk) begin
     if (!reset_q) begin
@@ -436,11 +463,7 @@ module qfm_window
       quads_merged_q <= '0;
       last_draw_q <= '0;
     end else begin
-      if (row_take && (skip1 || second_valid)) begin
-        tail_q <= rotate_one(second_slot);
-      end else if (first_taken) begin
-        tail_q <= rotate_one(first_slot);
-      end
+      tail_q <= advance ? tail_case[1] : tail_case[0];
       span_q <= span_next;
       room_q <= room_next;
       take_room_q <= take_room_next;
