@@ -328,8 +328,11 @@ module qfm_tb;
   entry_t youngest[int];
   int entry_size[$];
 
-  // window slots as the tail allocates them, counted from the slots that leave in warps
+  // window slots as the tail allocates them, counted from the slots that leave in warps and the slots that draw
+  // skips pass over
   longint entries_issued = 0;
+  longint slots_skipped = 0;
+  bit tail_known = 1'b1;
   bit merge_close_seen[64];
 
   // reset and output history
@@ -608,7 +611,8 @@ module qfm_tb;
   endfunction
 
   // exact merge prediction
-  // the tail stands one slot past the last entry allocated after this one
+  // the tail stands one slot past the last entry allocated after this one. No draw skip lies between them, because
+  // the draw change that makes a skip closes every open entry.
   function automatic bit pressure_reach(input entry_t entry);
     return entry_size.size() - entry.id >= pressure_close_distance(window_depth);
   endfunction
@@ -668,8 +672,25 @@ module qfm_tb;
     foreach (youngest[key]) youngest[key].open = 1'b0;
   endfunction
 
+  // a quad of a new draw starts the next group when the span leaves room for the skip. From an empty window it always
+  // does, and a quad 0 before it in its row allocates. Behind waiting entries the span decides, which the ports do
+  // not show, so the tail is lost until the next core reset.
+  function automatic void draw_skip(input bit window_empty);
+    longint tail;
+    if (!window_empty) begin
+      tail_known = 1'b0;
+      return;
+    end
+    tail = entries_issued + slots_skipped + longint'(pending_quads);
+    slots_skipped += (SLOTS - tail % SLOTS) % SLOTS;
+  endfunction
+
+  function automatic longint window_tail();
+    return entries_issued + slots_skipped;
+  endfunction
+
   // handshake bookkeeping
-  function automatic void accept_quad(input logic [127:0] quad);
+  function automatic void accept_quad(input logic [127:0] quad, input bit window_empty);
     quad_t entry;
     int index;
     entry.quad = quad;
@@ -683,6 +704,7 @@ module qfm_tb;
     entry.issue_cycle = -1;
     if (!last_draw_known || quad_draw(quad) != last_draw) draw_run++;
     entry.draw_run = draw_run;
+    if (draw_change_close(last_draw_known, last_draw, quad_draw(quad))) draw_skip(window_empty);
     index = quads.size();
     quads.push_back(entry);
     position_queue[quad_position(quad)].push_back(index);
@@ -698,9 +720,11 @@ module qfm_tb;
   endfunction
 
   function automatic void accept_row();
+    bit window_empty;
+    window_empty = pending_quads == 0;
     row_count++;
-    if (rast0_valid) accept_quad(rast0_quad);
-    if (rast1_valid) accept_quad(rast1_quad);
+    if (rast0_valid) accept_quad(rast0_quad, window_empty);
+    if (rast1_valid) accept_quad(rast1_quad, window_empty);
   endfunction
 
   function automatic logic [31:0] random_discard(input logic [7:0] mask);
@@ -1118,6 +1142,8 @@ module qfm_tb;
     sample_last.delete();
     next_sequence = 16'd0;
     entries_issued = 0;
+    slots_skipped = 0;
+    tail_known = 1'b1;
     for (int c = 0; c < COUNTERS; c++) counter_model[c] = '0;
 
     // a warp presented at the last edge is transferred or withdrawn, and either way spends its ID; with none presented,
@@ -2717,7 +2743,8 @@ module qfm_tb;
     pieces[0] = 16'h0003;
     pieces[1] = 16'h0030;
     pieces[2] = 16'h0300;
-    base = entries_issued;
+    if (!tail_known) fail($sformatf("%s: window tail unknown since a draw changed behind waiting entries", name));
+    base = window_tail();
     start = int'(base % 8);
     if (start + entries > 16) fail($sformatf("%s: %0d entries from place %0d", name, entries, start));
     ready = ready & 16'((17'd1 << entries) - 17'd1);
@@ -2798,17 +2825,9 @@ module qfm_tb;
     wait_idle(2000, "timeout 0 lone quad");
     check_issue_delay(lone, 0, 40, "FLUSH_TIMEOUT 0");
 
-    // random traffic at FLUSH_TIMEOUT 0
-    set_exact(1'b0, 0, 1'b0);
-    warp_ready_percent = 90;
-    start_stream(0);
-    wait_cycles(1500);
-    stop_stream();
-    wait_idle(3000, "timeout 0 traffic");
     timeout_zero_mode = 1'b0;
 
     // FLUSH_TIMEOUT 255: merges across rows, a lone quad waits the timeout
-    far_ends_ready();
     set_timeout(255);
     set_exact(1'b1, 255, 1'b1);
     for (int i = 0; i < 4; i++) begin
@@ -2894,8 +2913,8 @@ module qfm_tb;
     set_timeout(48);
     set_exact(1'b1, 48, 1'b1);
     for (int w = 0; w < 64; w++) merge_close_seen[w] = 1'b0;
-    if (entries_issued % 8 != 0) begin
-      ready_spread_trial("ready spread alignment", 16 - int'(entries_issued % 8), 16'h00ff, 16'h0000, 48);
+    if (window_tail() % 8 != 0) begin
+      ready_spread_trial("ready spread alignment", 16 - int'(window_tail() % 8), 16'h00ff, 16'h0000, 48);
     end
     begin
       int pairs[$];
@@ -2923,7 +2942,18 @@ module qfm_tb;
       if (!merge_close_seen[w]) fail($sformatf("ready spread: no trial of eight ready entries closed the one in slot %0d by a merge", w));
     end
 
+    // random traffic at FLUSH_TIMEOUT 0, after the trials since its draw changes lose the tail
+    set_timeout(0);
+    timeout_zero_mode = 1'b1;
+    warp_ready_percent = 90;
+    start_stream(0);
+    wait_cycles(1500);
+    stop_stream();
+    wait_idle(3000, "timeout 0 traffic");
+    timeout_zero_mode = 1'b0;
+
     // random traffic at FLUSH_TIMEOUT 255
+    far_ends_ready();
     set_timeout(255);
     start_stream(0);
     wait_cycles(1500);
