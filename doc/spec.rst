@@ -309,9 +309,9 @@ Verification
 
 The testbench ``qfm_tb`` checks both revisions at the ports against the rules of this page. The revision it expects comes from its build, from the defines ``QFM_MERGE_WAYS`` and ``QFM_WINDOW_DEPTH`` that each revision's sign-off configuration sets (2 and 32 when they are absent), and the plusargs ``+merge_ways`` and ``+window_depth`` override them. Every run reads ``ID`` first and fails when its fields differ from that revision.
 
-Every entry that leaves in a warp is checked against the merge rules of the Window section, in both directions. A merge fails when a draw change lies between the entry's first quad and the merged quad, or when the entry's coverage was already full. While the settings have not changed since 8 cycles before the entry's first quad was accepted, a merge also fails with merging disabled or when its row was taken more than ``FLUSH_TIMEOUT`` cycles after the entry's row. A quad that opens a new entry fails when the rules required it to merge into the entry before it at its position. That is decided only where every close rule is known to have left the entry open, so the quad must be at most ``WINDOW_DEPTH`` - 24 quads after the entry's first quad, because a pressure close reaches an entry only once the tail stands ``WINDOW_DEPTH`` - 23 slots past it. The slots that a new draw leaves free when it starts the next group never lie between the two, because the draw change closes the entry. From the ports alone the age of an entry is known only for two quads of one row.
+Every entry that leaves in a warp is checked against the merge rules of the Window section, in both directions. A merge fails when a draw change lies between the entry's first quad and the merged quad, or when the entry's coverage was already full. While the settings have not changed since 8 cycles before the entry's first quad was accepted, a merge also fails with merging disabled or when its row was taken more than ``FLUSH_TIMEOUT`` cycles after the entry's row. A quad that opens a new entry fails when the rules required it to merge into the entry before it at its position. That is decided only where every close rule is known to have left the entry open, so the quad must be at most ``WINDOW_DEPTH`` - 26 quads after the entry's first quad. The pressure close starts at the edge that brings the span to ``WINDOW_DEPTH`` - 10 and reaches no further than the last slot of the second group, so it reaches an entry only once the tail stands ``WINDOW_DEPTH`` - 25 slots past it. The slots that a new draw leaves free when it starts the next group never lie between the two, because the draw change closes the entry. From the ports alone the age of an entry is known only for two quads of one row.
 
-The selector is checked from an idle window, whose tail the bench knows from the entries that have left in warps and the slots that new draws have left free. In an idle window a quad of a new draw always takes the first slot of a group. Behind waiting entries the span decides, which the ports do not show, so a trial after such a draw change fails, and ``test=timeout`` runs its random traffic after the trials. ``test=timeout`` fills the oldest 16 entries with ready entries among open ones, for every number of ready entries in each of the two groups, some of them closed by the merge that brings them to ``MERGE_WAYS`` primitives. With eight or more ready, the first warp must take exactly eight entries and leave within 20 cycles of the quad that completed the eighth. With fewer, no warp may leave within ``FLUSH_TIMEOUT`` cycles of the first quad. Every window slot must once hold an entry closed by its last merge among exactly eight ready ones.
+The selector is checked from an idle window, whose tail the bench knows from the entries that have left in warps and the slots that new draws have left free. In an idle window a quad of a new draw always takes the first slot of a group. Behind waiting entries the span decides, which the ports do not show, so a trial after such a draw change fails, and ``test=timeout`` runs its random traffic after the trials. ``test=timeout`` fills the oldest 16 entries with ready entries among open ones, for every number of ready entries in each of the two groups, some of them closed by the merge that brings them to ``MERGE_WAYS`` primitives. With eight or more ready, the first warp must take exactly eight entries and leave within 20 cycles of the quad that completed the eighth. With fewer, no warp may leave within ``FLUSH_TIMEOUT`` cycles of the first quad. A trial keeps the span below the pressure close, so no open entry may leave within ``FLUSH_TIMEOUT`` cycles of its quad. Every window slot must once hold an entry closed by its last merge among exactly eight ready ones.
 
 The same bench built with ``QFM_TB_INTERNAL`` also reads signals inside the design: the row take between the ingress and the window (``row_take`` with ``head_quad_valid``), the ingress FIFO count (``u_ingress.fifo_count_q``), the issue write and record read request at the scatter store (``ram_write``, ``read_request``), and the selector's fire (``u_select.fire``). With them it decides the age of every entry exactly, measures the rate at which the window takes quads, and finds the tokens whose record read meets an issue write. The gate-level and mutant runs of the sign-off see a flat netlist, so this build stays out of the sign-off configuration and runs as ``make bench-internal`` (``REV=final`` for the final drop), with the workload and ``test=token_write``. Its figures are printed in its logs and are not sign-off figures. The design's bench holds twelve runs, the most that the sign-off takes, so ``test=ctl_reset_traffic``, ``test=counter_clear_edges``, ``test=core_reset_edge`` and ``test=ctl_reset_edge``, which need no internal signal, run as an extra bench of each configuration and count for coverage and mutants.
 

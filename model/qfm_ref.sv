@@ -250,9 +250,15 @@ package qfm_ref;
     return row_distance <= longint'(flush_timeout);
   endfunction
 
-  // the tail must advance this far past an entry before a pressure close can reach it
+  // the pressure close starts at the edge that brings the span to this
+  function automatic int pressure_close_span(input int window_depth);
+    return window_depth - 10;
+  endfunction
+
+  // the tail must advance this far past an entry before a pressure close can reach it, since the close reaches no
+  // further than the last slot of the second group
   function automatic int pressure_close_distance(input int window_depth);
-    return window_depth - 3 * SLOTS + 1;
+    return pressure_close_span(window_depth) - (2 * SLOTS - 1);
   endfunction
 
   // token classification

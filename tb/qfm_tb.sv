@@ -2726,7 +2726,8 @@ module qfm_tb;
   endtask
 
   // one trial fills the oldest 16 entries from the tail, so the window must be idle and the head group hold the tail.
-  // a ready entry is full or reaches MERGE_WAYS primitives by merges in later rows, and the rest stay open.
+  // a ready entry is full or reaches MERGE_WAYS primitives by merges in later rows, and the rest stay open until the
+  // flush timeout, since the span stays below the pressure close.
   task automatic ready_spread_trial(input string name, input int entries, input logic [15:0] ready,
                                     input logic [15:0] merged, input int timeout);
     int start;
@@ -2747,6 +2748,9 @@ module qfm_tb;
     base = window_tail();
     start = int'(base % 8);
     if (start + entries > 16) fail($sformatf("%s: %0d entries from place %0d", name, entries, start));
+    if (start + entries >= pressure_close_span(window_depth)) begin
+      fail($sformatf("%s: %0d entries from place %0d reach the pressure close", name, entries, start));
+    end
     ready = ready & 16'((17'd1 << entries) - 17'd1);
     wanted = $countones(ready);
 
@@ -2780,6 +2784,16 @@ module qfm_tb;
     ready_cycles.sort();
     together = 0;
     for (int e = 0; e < entries; e++) if (quads[last_quad[e]].issue_cycle == first_issue) together++;
+
+    // open entries leave no sooner than the flush timeout
+    for (int e = 0; e < entries; e++) begin
+      longint delay;
+      delay = quads[last_quad[e]].issue_cycle - quads[last_quad[e]].accept_cycle;
+      if (!ready[e] && delay < timeout) begin
+        fail($sformatf("%s: ready entries %04x from place %0d, open entry %0d left %0d cycles after its quad, before FLUSH_TIMEOUT %0d",
+                       name, ready, start, e, delay, timeout));
+      end
+    end
 
     if (wanted >= 8) begin
       if (first_issue <= ready_cycles[7] || first_issue - ready_cycles[7] > 20) begin
@@ -2866,12 +2880,15 @@ module qfm_tb;
       exact_age = 1'b1;
       first = quads.size();
 
-      // the entry that must merge is quad 1, so that no more than seven allocations follow it, as the pressure guard needs
+      // the entry that must merge is quad 1, so that quad 0's entry does not count against the pressure guard
       push_row(1'b1, directed_quad(541 + 2 * t, 30, 6, 16'h0050), 1'b1, directed_quad(540 + 2 * t, 30, 6, 16'h0009), 0);
 
-      // the ingress may pass a row that follows a one-cycle gap sooner, so short distances are filled with full quads
+      // the ingress may pass a row that follows a one-cycle gap sooner, so short distances are filled with quads. They
+      // merge MERGE_WAYS to an entry, which keeps the allocations between the entry and its merge within the guard.
       if (timeout <= 8) begin
-        for (int i = 1; i < timeout; i++) push_row(1'b1, directed_quad(560 + i, 30, 6, FULL_COVERAGE), 1'b0, '0, 0);
+        for (int i = 0; i < timeout - 1; i++) begin
+          push_row(1'b1, directed_quad(561 + i / merge_ways, 30, 6, 16'h000f << (4 * (i % merge_ways))), 1'b0, '0, 0);
+        end
       end
       push_row(1'b1, directed_quad(540 + 2 * t, 30, 6, 16'h0090), 1'b0, '0, timeout <= 8 ? 0 : timeout - 1);
       push_row(1'b1, directed_quad(541 + 2 * t, 30, 6, 16'h0500), 1'b0, '0, 0);
