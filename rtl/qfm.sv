@@ -97,6 +97,7 @@ module qfm
   logic [WINDOW_DEPTH-1:0]                                entry_free;
   logic                                                   head_drain_idle;
   logic                                                   head_drain_on_transfer;
+  logic                                                   head_free_sure;
   logic [GROUP_BITS-1:0]                                  head_group;
   logic                                                   window_blocked;
   logic                                                   select_fire;
@@ -217,6 +218,7 @@ module qfm
     .entry_free      (entry_free),
     .head_drain_idle (head_drain_idle),
     .head_drain_on_transfer (head_drain_on_transfer),
+    .head_free_sure  (head_free_sure),
     .warp_ready      (warp_ready)
   );
 
@@ -242,7 +244,8 @@ module qfm
     .select_slot_valid   (select_slot_valid),
     .entry_free          (entry_free),
     .head_drain_idle     (head_drain_idle),
-    .head_drain_on_transfer (head_drain_on_transfer)
+    .head_drain_on_transfer (head_drain_on_transfer),
+    .head_free_sure      (head_free_sure)
   );
 
   qfm_pack #(

@@ -38,6 +38,7 @@ module qfm_window
   input  logic [WINDOW_DEPTH-1:0] entry_free,
   input  logic head_drain_idle,
   input  logic head_drain_on_transfer,
+  input  logic head_free_sure,
   input  logic warp_ready
 );
 
@@ -279,33 +280,32 @@ module qfm_window
   assign allocate1 = quad_valid1 & ~merge1;
 
   // head advance
+  // advance_sure comes from registers and implies advance
   logic group_empty;
   logic advance;
+  logic advance_sure;
   logic [SPAN_BITS-1:0] span_base;
 
   assign group_empty = ~|(valid_q[head_group_q * 8 +: 8] & ~entry_free[head_group_q * 8 +: 8]);
   assign advance = group_empty & (span_q >= GROUP_SPAN);
+  assign advance_sure = (~|valid_q[head_group_q * 8 +: 8] | head_free_sure) & (span_q >= GROUP_SPAN);
   assign span_base = advance ? span_q - GROUP_SPAN : span_q;
 
   // allocation slots
   // a quad of a new draw starts the next group, so that the old draw's last warp empties its group. The slots in
   // between stay free. The skip is made only when the row and the next row still fit after it, so that it never
-  // blocks the window. Both cases of the head advance are decided from registers, and the late advance only
-  // selects between them.
+  // blocks the window, and it counts only a head advance that is certain from registers, to keep the slots early.
   logic [WINDOW_DEPTH-1:0] first_slot;
   logic [WINDOW_DEPTH-1:0] second_slot;
   logic [WINDOW_DEPTH-1:0] key_write;
   logic [2:0] tail_offset;
+  logic [SPAN_BITS-1:0] skip_room;
   logic [SPAN_BITS-1:0] skip0_slots;
   logic [SPAN_BITS-1:0] skip1_slots;
-  logic [SPAN_BITS-1:0] skip_room [2];
-  logic [1:0] skip0_case;
-  logic [1:0] skip1_case;
-  logic [WINDOW_DEPTH-1:0] first_slot_case [2];
-  logic [WINDOW_DEPTH-1:0] second_slot_case [2];
-  logic [SPAN_BITS-1:0] span_case [2];
+  logic [SPAN_BITS-1:0] skip_slots;
   logic skip0_request;
   logic skip1_request;
+  logic skip0;
   logic skip1;
 
   function automatic logic [WINDOW_DEPTH-1:0] next_group_start(input logic [WINDOW_DEPTH-1:0] slot);
@@ -330,29 +330,16 @@ module qfm_window
 
   assign skip0_request = quad_valid0 ? close_all0 : close_all1;
   assign skip1_request = quad_valid0 & close_all1;
+  assign skip_room = advance_sure ? span_q - GROUP_SPAN : span_q;
   assign skip0_slots = SPAN_BITS'(3'(3'd0 - tail_offset));
-  assign skip_room[0] = span_q;
-  assign skip_room[1] = span_q - GROUP_SPAN;
-
-  // span_case is the span after the skips and, with skip1, both quads
-  always_comb begin
-    for (int a = 0; a < 2; a++) begin
-      skip0_case[a] = skip0_request & (skip_room[a] + skip0_slots <= ROOM_LIMIT - SPAN_BITS'(2));
-      skip1_slots = SPAN_BITS'(3'(3'd7 - (skip0_case[a] ? 3'd0 : tail_offset)));
-      skip1_case[a] = skip1_request & (skip_room[a] + (skip0_case[a] ? skip0_slots : '0) + skip1_slots <= ROOM_LIMIT - SPAN_BITS'(2));
-      first_slot_case[a] = skip0_case[a] ? next_group_start(tail_q) : tail_q;
-      second_slot_case[a] = skip1_case[a] ? next_group_start(rotate_one(first_slot_case[a])) : rotate_one(first_slot_case[a]);
-      span_case[a] = skip_room[a];
-      if (row_take) begin
-        span_case[a] = span_case[a] + (skip0_case[a] ? skip0_slots : '0) + (skip1_case[a] ? skip1_slots + SPAN_BITS'(2) : '0);
-      end
-    end
-  end
+  assign skip0 = skip0_request & (skip_room + skip0_slots <= ROOM_LIMIT - SPAN_BITS'(2));
+  assign skip1_slots = SPAN_BITS'(3'(3'd7 - (skip0 ? 3'd0 : tail_offset)));
+  assign skip1 = skip1_request & (skip_room + (skip0 ? skip0_slots : '0) + skip1_slots <= ROOM_LIMIT - SPAN_BITS'(2));
+  assign skip_slots = (skip0 ? skip0_slots : '0) + (skip1 ? skip1_slots + SPAN_BITS'(2) : '0);
 
   // with skip1 quad 0 keeps the first slot even when it merges, so that both slots come from registers
-  assign skip1 = advance ? skip1_case[1] : skip1_case[0];
-  assign first_slot = advance ? first_slot_case[1] : first_slot_case[0];
-  assign second_slot = advance ? second_slot_case[1] : second_slot_case[0];
+  assign first_slot = skip0 ? next_group_start(tail_q) : tail_q;
+  assign second_slot = skip1 ? next_group_start(rotate_one(first_slot)) : rotate_one(first_slot);
   assign key_write = {WINDOW_DEPTH{row_take}} & (first_slot | second_slot);
 
   // new entries
@@ -392,11 +379,11 @@ module qfm_window
 
   // span
   // the late advance and allocation flags select among sums and compares made before them
-  logic [SPAN_BITS-1:0] span_next;
+  logic [SPAN_BITS-1:0] span_case [2];
   logic [SPAN_BITS-1:0] span_next_case [2];
   logic [1:0] room_case;
   logic [1:0] pressure_case;
-  logic [WINDOW_DEPTH-1:0] tail_case [2];
+  logic [SPAN_BITS-1:0] span_next;
   logic [GROUP_BITS-1:0] head_group_next;
   logic [GROUP_BITS-1:0] second_group_next;
   logic pressure_next;
@@ -409,10 +396,12 @@ module qfm_window
 
   assign one_taken = row_take & (allocate0 ^ allocate1);
   assign two_taken = row_take & allocate0 & allocate1;
+  assign span_case[0] = row_take ? span_q + skip_slots : span_q;
+  assign span_case[1] = row_take ? span_q - GROUP_SPAN + skip_slots : span_q - GROUP_SPAN;
 
   always_comb begin
     for (int a = 0; a < 2; a++) begin
-      if (skip1_case[a] || !(one_taken || two_taken)) begin
+      if (skip1 || !(one_taken || two_taken)) begin
         span_next_case[a] = span_case[a];
         room_case[a] = span_case[a] <= ROOM_LIMIT;
         pressure_case[a] = span_case[a] >= PRESSURE_LIMIT;
@@ -424,13 +413,6 @@ module qfm_window
         span_next_case[a] = span_case[a] + SPAN_BITS'(1);
         room_case[a] = span_case[a] <= ROOM_LIMIT - SPAN_BITS'(1);
         pressure_case[a] = span_case[a] >= PRESSURE_LIMIT - SPAN_BITS'(1);
-      end
-      if (row_take && (skip1_case[a] || allocate0 && allocate1)) begin
-        tail_case[a] = rotate_one(second_slot_case[a]);
-      end else if (one_taken || two_taken) begin
-        tail_case[a] = rotate_one(first_slot_case[a]);
-      end else begin
-        tail_case[a] = tail_q;
       end
     end
   end
@@ -463,7 +445,11 @@ module qfm_window
       quads_merged_q <= '0;
       last_draw_q <= '0;
     end else begin
-      tail_q <= advance ? tail_case[1] : tail_case[0];
+      if (row_take && (skip1 || allocate0 && allocate1)) begin
+        tail_q <= rotate_one(second_slot);
+      end else if (one_taken || two_taken) begin
+        tail_q <= rotate_one(first_slot);
+      end
       span_q <= span_next;
       room_q <= room_next;
       take_room_q <= take_room_next;
