@@ -3,7 +3,7 @@ Otsego-QFM specification
 
 Otsego-QFM is the quad fragment merging unit of a GPU pixel front end. It sits between the rasterizer and the shader warp dispatcher of one graphics processing cluster. It accepts up to two 2x2 pixel quads per cycle, merges quads of one draw that land on the same screen position with disjoint sample coverage, packs up to eight merged quads into a 32-lane warp, and on each warp's completion sends one fragment record per original quad to the output merger, in API order for every sample position.
 
-The block is one flat ASAP7 layout with 16 SRAM macros, signed off at 1.0 GHz in the slow corner (SS, 0.63 V, 100 C). It is built in two revisions from one RTL: the base revision merges up to two primitives per quad (``MERGE_WAYS`` = 2) and the final drop up to three (``MERGE_WAYS`` = 3). Both revisions have the same ports, the same formats and the same outline. Ports and registers are listed in :doc:`interface`. The RTL of both revisions was frozen at commit 75a4c17. A later change to it needs a reason from a report, a review or a failing test, given in its commit message. Eight such changes have been made.
+The block is one flat ASAP7 layout with 16 SRAM macros, signed off at 1.0 GHz in the slow corner (SS, 0.63 V, 100 C). It is built in two revisions from one RTL: the base revision merges up to two primitives per quad (``MERGE_WAYS`` = 2) and the final drop up to three (``MERGE_WAYS`` = 3). Both revisions have the same ports, the same formats and the same outline. Ports and registers are listed in :doc:`interface`. The RTL of both revisions was frozen at commit 75a4c17. A later change to it needs a reason from a report, a review or a failing test, given in its commit message. Ten such changes have been made.
 
 - Commit a1abbee restarts the unpack head at 0 when both resets apply, because the bench run ``reset_overlap`` failed on the frozen RTL.
 - Commit 5f06259 splits the pack stage into two register stages, because its data path took longer than the period in the routed run of commit ac559bf (see Selection and issue).
@@ -13,6 +13,8 @@ The block is one flat ASAP7 layout with 16 SRAM macros, signed off at 1.0 GHz in
 - Commit ec5899a holds a fire back for one cycle when a close at its edge has made ready a head group entry in front of its candidates, because the bench run ``merge_stream`` lost input rate and filled the ingress FIFO (see Selection and issue).
 - Commit 53634b4 makes ``WARPS_ISSUED`` drop an event at the second ``clk`` edge of a ``COUNTER_CLEAR`` like the other counters, because the bench run ``counter_clear_edges`` failed.
 - Commit 14a499a gates every handshake output with registers and decides each transfer from the gated output, because the bench runs ``core_reset_edge`` and ``ctl_reset_edge`` showed a reset just before a ``clk`` edge taking a transfer on one side of a port only (see Handshakes and Resets).
+- Commit c1fc034 resets the B and R response flags with the control domain, because the bench run ``ctl_reset_response`` showed a response from before a control reset presented to a bus master that was reset with the block (see Resets).
+- Commits 9750bff to 2e1738c start a new draw at the next group and move the pressure close to ``WINDOW_DEPTH`` - 10, because the bench run ``merge_draw_stream`` lost input rate at draw changes (see Window).
 
 Terms
 -----
@@ -141,7 +143,7 @@ An entry closes when any of these holds. A closed entry never changes again.
 - The span has reached ``WINDOW_DEPTH`` - 10, two slots before the last free group (pressure close). Every open entry in the two oldest groups then closes. The close acts from the cycle after the allocation that brings the span there, so quad 1 of that row can still merge into an entry of the two oldest groups.
 - The window takes a quad whose draw differs from the draw of the quad taken before it (draw change close). Every open entry then closes before that quad is judged, so the new quad cannot merge into an entry of the old draw and the old draw's entries are ready together.
 
-The tail allocates slots in order. A quad whose draw differs from the draw of the quad taken before it starts the next group instead, when the span, after the head advance of that cycle, leaves room for the skipped slots, both quads of the row and the next row. The skipped slots stay free. When quad 1 starts the new draw, quad 0 keeps its slot even if it merges. Occupancy is the span from the head group to the tail, holes included, because slots freed out of order or skipped are only reused once the head has passed them. The head advances past every group that holds no valid entry. A row is taken only when the span leaves room for both of its quads, or when the warp issued in the same cycle frees every valid entry of the head group. The head then advances in that cycle, and the row's quads are written into the old head group's free slots at the edge that frees the rest. The window knows this a cycle ahead from registers. While it cannot take the head row, a warp is issued in the first cycle that the spacing and the issue stage allow, and that warp takes the whole head group when every valid entry in it is ready and none is of another draw than the oldest. The pressure close keeps the two oldest groups draining, so allocation never waits on an open entry with free slots behind it.
+The tail allocates slots in order. A quad whose draw differs from the draw of the quad taken before it starts the next group instead (draw skip), when the span leaves room for the skipped slots, both quads of the row and the next row. That span counts the head advance of the same cycle only when it is certain from registers, that is, when the head group is already empty or when a fire that no close can hold back takes every valid entry of it. The skipped slots stay free. When quad 1 starts the new draw, quad 0 keeps its slot even if it merges. Occupancy is the span from the head group to the tail, holes included, because slots freed out of order or skipped are only reused once the head has passed them. The head advances past every group that holds no valid entry. A row is taken only when the span leaves room for both of its quads, or when the warp issued in the same cycle frees every valid entry of the head group. The head then advances in that cycle, and the row's quads are written into the old head group's free slots at the edge that frees the rest. The window knows this a cycle ahead from registers. While it cannot take the head row, a warp is issued in the first cycle that the spacing and the issue stage allow, and that warp takes the whole head group when every valid entry in it is ready and none is of another draw than the oldest. The pressure close keeps the two oldest groups draining, so allocation never waits on an open entry with free slots behind it.
 
 A draw change makes every entry of the old draw ready at once. They leave at one warp per 4 cycles, and no warp can take an entry of the new draw before the old draw is gone, while the new draw's quads keep arriving at two per cycle. The window holds both draws at the full input rate when the old draw fits in three warps and its last warp empties its group. The draw skip gives the old draw's last warp a group of its own, since a warp never takes two draws and a group shared by both would stay at the head for another warp interval. The pressure close two slots before the last free group keeps the window's occupancy low enough that a draw change seldom finds more than 24 entries of the old draw. Neither change alone keeps the band stream with a draw change every 100 to 600 quads (``test=merge_draw_stream``) at the full input rate. The earlier close costs about one point of the merge rate on the workload. The close takes effect at an edge before the snapshot shows it. A warp due in the cycle that this edge begins therefore waits one cycle whenever the close has made ready a head group entry in front of its candidates, and it then takes that entry in age order (see Selection and issue).
 
@@ -191,7 +193,7 @@ The warp's draw is the snapshot's draw of the oldest ready entry. It is register
 
 The pack was split because its long path did not fit the period. With rotation, slot build and crossbar in one cycle, the worst setup path of the routed run of commit ac559bf (Clean-checkout passes of the base revision, worst paths) ran from a group select register through all three into the pack output register, and its data path alone took 1.07 ns at SS. The split costs no rate. The latency from ``fire`` to ``pack_valid`` is still two cycles, and the next ``fire`` comes 4 cycles later at the earliest, so the crossed register never holds two warps at once. The chosen entries are closed in cycle c and freed at the end of it, and the crossed register takes their contents at that edge, so a slot that the window writes again at the same edge still gives the warp its old contents.
 
-The rotation is steered by 16 one-hot copies of the head group, one per rotated position, registered in the selector. They load from the head group register at every edge, together with the snapshot, and have no enable and no reset. In every cycle they therefore equal the group from which the snapshot was ranked. The head group advances only at the edge that frees a fire's entries and, when that fire emptied both oldest groups, at the next edge as well. The hold count blocks a fire in those cycles, so the head group never changes between a snapshot and the fire that uses it.
+The rotation is steered by 16 one-hot copies of the head group, one per rotated position, registered in the selector. They load from the head group register at every edge, together with the snapshot, and have no enable and no reset. In every cycle they therefore equal the group from which the snapshot was ranked. The head group advances at the edge that frees a fire's entries and, when that fire emptied both oldest groups, at the next edge as well. The hold count blocks a fire in those cycles. The one other advance passes a group that the draw skip left with no entry (when quad 1 starts a new draw at a group start and quad 0 merges), at the edge after the head reaches it. A fire in the cycle after that edge still ranks from the empty group, with the copies that steered the snapshot, so it takes entries of the next group only and frees the slots it ranked. Every other fire sees the head group from which its snapshot was ranked.
 
 The chosen entries are ready in the snapshot, so they were closed before cycle c and cannot change in it. They are freed at the end of c, and a freed slot can be written again at the end of c+1 at the earliest, so the crossbar in cycle c reads the contents that the selector ranked.
 
@@ -331,7 +333,7 @@ first record after such a token                 the token-to-record bound above 
 
 The window take is counted over the same span as the input rate, from 2,000 to 36,000 cycles after the workload's stream starts. The window takes at most one row per cycle and the ports deliver one, so when the window keeps up, the occupancy at the two ends of the span differs by at most the two rows between the port register and the SRAM read. A larger growth means that the window lost cycles which the 128-row FIFO hid from the port figure, and a long enough run would stall the input.
 
-The merge rate floor lies one point under the rates of the current RTL (16% for the base and 18% for the final drop, ``make function`` on commit 76fd0c1). A change that keeps the input rate but closes entries before their neighbours arrive fails it, as a window of 24 entries did at 7%.
+The merge rate floors lie one point under the rates that the RTL had with the pressure close at ``WINDOW_DEPTH`` - 8 (16% for the base and 18% for the final drop, ``make function`` on commit 76fd0c1). The current RTL merges 15.3% to 15.6% of the workload's quads in the base revision and 17.6% to 18.1% in the final drop (seeds 1 to 4, ``make bench-internal`` builds of commit 2e1738c), so the base revision passes by 0.3 points, and of seeds 1 to 40 seed 38 misses it at 14.9%. A change that keeps the input rate but closes entries before their neighbours arrive fails it, as a window of 24 entries did at 7%.
 
 ``test=token_write`` holds every token, and sends the oldest warp's token while the unpack is idle, in the cycle after a fire, so that its record read falls in the cycle of that warp's issue write. The spacing of issue writes varies from 4 to 11 cycles under full input, so a token timed from the last write would often miss. A token counts when its record read and an issue write fall in the cycle after its transfer, so that the read waits behind the write.
 
