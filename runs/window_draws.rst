@@ -1,0 +1,83 @@
+Window at draw changes, and AXI responses at a control reset
+============================================================
+
+Two faults of the RTL of b0c2f95 and their repairs, with the bench runs that show them. The layout of the repaired RTL is recorded at the end.
+
+Draw changes on a merging stream
+--------------------------------
+
+``test=merge_draw_stream`` offers both ports a quad in every cycle for 600,000 cycles on the band stream of ``test=merge_stream``, with the draw going up by one after every 100 to 600 quads. On the RTL of c1fc034 the ports kept 2,000 quads per 1,000 cycles, but the window took 1,999 and the ingress FIFO grew::
+
+  FIGURE merge_draw_stream_quads_per_kcycle 2000
+  FIGURE window_quads_per_kcycle 1999
+  FIGURE fifo_growth_rows 51
+
+A scratch build of the bench, not kept, printed the span, the head group, the entry flags and every fire at each refused row. Two causes showed. When a draw boundary fell inside the head group, the old draw's last warp took the head group's old entries and left the new draw's first entries there, so the head stayed for another warp interval and the span reached 31. When a draw change found 25 or more entries of the old draw, they needed four warps, and the new draw's quads of those 17 cycles did not fit in the rest of the window::
+
+  REFUSAL cycle 1192: 12 after change at span 23, span now 31, head 2, fires since: f2:8 f6:8 f10:1
+  REFUSAL cycle 42471: 16 after change at span 25, span now 31, head 0, fires since: f1:8 f5:8 f9:8 f13:2
+
+The repair has two parts (specification, Window). A quad of a new draw starts the next group when the span leaves room for the skipped slots, the row and the next row, so the old draw's last warp empties its group. The pressure close starts at ``WINDOW_DEPTH`` - 10, two slots before the last free group, so a draw change seldom finds more than 24 entries of the old draw. The span of the skip counts a head advance of the same cycle only when it is certain from registers (``head_free_sure`` from the selector).
+
+Forms tried on the same stream in the scratch build (refused rows in 600,000 cycles, seeds 18 to 21 unless noted):
+
+======================================================================  ================  ================
+Form                                                                    Base              Final drop
+======================================================================  ================  ================
+RTL of c1fc034 (seeds 18 and 19)                                        32 and 47         not run
+skip with room for its own row only, close at ``WINDOW_DEPTH`` - 8      2 to 7            not run
+pressure close at ``WINDOW_DEPTH`` - 10 only                            1 to 8            not run
+both, the skip without the head advance of its cycle (seeds 18 to 29)   0 (7 seeds)       1 or 2 in 5 of 12
+both, as committed (seeds 18 to 29)                                     0                 0
+======================================================================  ================  ================
+
+With the committed bench, ``make bench-internal`` of both revisions:
+
+==========================================  ===========  ==========  ==========  ==========
+Run                                         Revision     RTL         Window      FIFO growth
+==========================================  ===========  ==========  ==========  ==========
+``merge_draw_stream``, seed 20              base         c1fc034     1,999       51 rows
+``merge_draw_stream``, seed 20              final drop   c1fc034     1,999       66 rows
+600 to 6,000 quads per draw, seed 21        both         c1fc034     1,999       7 rows
+``merge_draw_stream``, seed 20              both         2e1738c     2,000       0
+600 to 6,000 quads per draw, seed 21        both         2e1738c     2,000       0
+``merge_stream``, ``workload`` seed 1       both         2e1738c     2,000       0
+==========================================  ===========  ==========  ==========  ==========
+
+Seeds 22 to 29 of ``merge_draw_stream`` grew by 27 to 64 rows (base) and 60 to 81 rows (final drop) on c1fc034. Workload seeds 1 to 40 now pass the window take in both revisions with no growth, which also removes the loss of seed 25 (base) and seed 3 (final drop), whose head group held two draws (run record "Window take at the ingress FIFO").
+
+The earlier close costs merges. On workload seeds 1 to 4 the base revision merges 15.31% to 15.56% of the quads (16.00% to 16.05% before) and the final drop 17.60% to 18.08% (18.15% to 18.91%). The floors of ``test=workload`` stay at 15% and 17%, and seed 38 of the base revision misses at 14.88% (pending row ``bench_internal_seeds``).
+
+The bench's own model of the window needed two changes (commits b01a9ff and 13cddb5). The pressure guard, the number of slots the tail must pass an entry before a pressure close can reach it, is now 7 (it was 9), and the bench counts the slots that the skip leaves free when it follows the tail of an idle window. On the new RTL the old ``test=timeout`` had put all 146 selector trials at the wrong tail, and seed 7 passed by chance while seeds 1 and 2 failed. The reworked run checks every trial's tail and each open entry directly, and seeds 1 to 24 pass in both revisions.
+
+Timing of the skip
+------------------
+
+The skip decides the allocation slots, which steer the clock gates of the key registers and the select of their data. Two earlier forms of the committed logic failed placement in the base revision (``make signoff-rev REV=base``, stopped after placement):
+
+===========  ================================================================  ==========  ==========
+RTL          Skip room                                                         WNS         TNS
+===========  ================================================================  ==========  ==========
+acc3d72      span after the head advance of the cycle                          -44.0 ps    -4.0 ns
+18cf54b      both advance cases from registers, the advance selecting last     -54.7 ps    -30.4 ns
+===========  ================================================================  ==========  ==========
+
+In both the worst paths ran from the merge enable (``u_ctrl.merge_enable_q`` and ``u_clock_gen.ctl_rst_core_n``) through the open flags, the held fire and the head advance into the window's merge and key data. The committed form takes the advance only where it is certain from registers, so the slots depend on registers and on the fire's registered terms alone.
+
+AXI responses at a control reset
+--------------------------------
+
+``test=ctl_reset_response`` takes a write or a read with its ready held low and drops ``axi_rst_n`` 100 ps or 750 ps ahead of each ``clk`` edge from the take to six cycles after it, with the bus master reset by the same signal. On b0c2f95 the run failed in both revisions, and each of its 28 trials failed alone in the base revision::
+
+  BENCH FAIL test=ctl_reset_response cycle=470: B response presented at the third rising axi_clk edge after axi_rst_n rose, before the bus master, reset with the block, had a request taken
+
+The response flags were reset only when both resets applied. They now reset with the control domain's register (``ctl_rst_q``, commit c1fc034), and the run passes in both revisions. The bench's bus master is reset with ``axi_rst_n`` and forgets what it had outstanding, and ``test=ctl_reset`` and ``test=ctl_reset_edge`` now expect the waiting responses to be dropped.
+
+Every design and extra bench run and ``make bench-internal`` pass in both revisions on 2e1738c (bench builds with ``QFM_TB_INTERNAL``, ``scripts/bench_internal.sh`` and the plain runs on its executable).
+
+Open
+----
+
+- No run checks the pressure close's boundary itself: an RTL copy with the close one slot earlier still passes ``test=timeout``, and a later close cannot be seen at the ports at all.
+- After a draw change behind waiting entries the bench no longer knows the tail. Only the selector trials need it, and they run from an idle window.
+- ``test=ctl_reset_traffic`` raises its write and read during the reset, which a bus master reset with the block does not do. It still checks that the slave takes nothing in reset.
