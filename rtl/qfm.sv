@@ -97,7 +97,8 @@ module qfm
   logic [WINDOW_DEPTH-1:0]                                entry_free;
   logic                                                   head_drain_idle;
   logic                                                   head_drain_on_transfer;
-  logic                                                   head_free_sure;
+  logic                                                   fire_candidates;
+  logic                                                   fire_trigger;
   logic [GROUP_BITS-1:0]                                  head_group;
   logic                                                   window_blocked;
   logic                                                   select_fire;
@@ -218,7 +219,8 @@ module qfm
     .entry_free      (entry_free),
     .head_drain_idle (head_drain_idle),
     .head_drain_on_transfer (head_drain_on_transfer),
-    .head_free_sure  (head_free_sure),
+    .fire_candidates (fire_candidates),
+    .fire_trigger    (fire_trigger),
     .warp_ready      (warp_ready)
   );
 
@@ -245,7 +247,8 @@ module qfm
     .entry_free          (entry_free),
     .head_drain_idle     (head_drain_idle),
     .head_drain_on_transfer (head_drain_on_transfer),
-    .head_free_sure      (head_free_sure)
+    .fire_candidates     (fire_candidates),
+    .fire_trigger        (fire_trigger)
   );
 
   qfm_pack #(

@@ -27,7 +27,8 @@ module qfm_select
   output logic [WINDOW_DEPTH-1:0] entry_free,
   output logic head_drain_idle,
   output logic head_drain_on_transfer,
-  output logic head_free_sure
+  output logic fire_candidates,
+  output logic fire_trigger
 );
 
   logic reset_q;
@@ -306,6 +307,10 @@ module qfm_select
   end
 
   assign head_drains = ~group_open[head_group] & ~|other_draw[7:0] & |ready[7:0];
+
+  // snapshot terms that make the next cycle's trigger certain, for the window's draw skip
+  assign fire_candidates = |ready;
+  assign fire_trigger = |ready & (total_count[SLOTS] | |other_draw);
   logic head_drain_allowed;
 
   assign head_drain_allowed = head_drains & ~fire & (hold_q <= 2'd1);
@@ -329,23 +334,6 @@ module qfm_select
   // free the chosen entries at the fire edge, the same edge at which the pack stage captures their
   // contents, so the tail can reuse a freed slot from the next edge on
   assign entry_free = {WINDOW_DEPTH{fire}} & chosen_entries;
-
-  // a fire in this cycle that no close can hold back, and that frees every valid head group entry
-  // it is made from registers, without the late open flags of passed_closed, for the window's draw skip
-  logic fire_sure;
-  logic head_taken;
-
-  always_comb begin
-    head_taken = 1'b1;
-    for (int g = 0; g < GROUPS; g++) begin
-      if (head_group == GROUP_BITS'(g)) begin
-        head_taken = ~|(entry_valid[8*g +: 8] & ~chosen_entries[8*g +: 8]);
-      end
-    end
-  end
-
-  assign fire_sure = trigger & issue_ready & (hold_q == 2'd0) & ~|passed_open_q;
-  assign head_free_sure = fire_sure & head_taken;
 
   // crossbar control in the fire cycle
   // the enable is a superset of fire taken from registers alone, to keep the clock gate enable early.

@@ -38,7 +38,8 @@ module qfm_window
   input  logic [WINDOW_DEPTH-1:0] entry_free,
   input  logic head_drain_idle,
   input  logic head_drain_on_transfer,
-  input  logic head_free_sure,
+  input  logic fire_candidates,
+  input  logic fire_trigger,
   input  logic warp_ready
 );
 
@@ -280,15 +281,28 @@ module qfm_window
   assign allocate1 = quad_valid1 & ~merge1;
 
   // head advance
-  // advance_sure comes from registers and implies advance
+  // advance_sure comes from registers and implies advance. head_free_q is high when this cycle's fire is certain
+  // and takes every valid head group entry: the head drain flags of the cycle before make the spacing, the issue
+  // stage and the entries certain, eight candidates, another draw or the pressure close trigger it, and with the
+  // tail past the head group no row can add an entry there.
   logic group_empty;
   logic advance;
   logic advance_sure;
+  logic head_free_q;
   logic [SPAN_BITS-1:0] span_base;
+
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      head_free_q <= 1'b0;
+    end else begin
+      head_free_q <= (head_drain_idle | head_drain_on_transfer & warp_ready) & (fire_trigger | fire_candidates & pressure_q) &
+                     (span_q >= GROUP_SPAN);
+    end
+  end
 
   assign group_empty = ~|(valid_q[head_group_q * 8 +: 8] & ~entry_free[head_group_q * 8 +: 8]);
   assign advance = group_empty & (span_q >= GROUP_SPAN);
-  assign advance_sure = (~|valid_q[head_group_q * 8 +: 8] | head_free_sure) & (span_q >= GROUP_SPAN);
+  assign advance_sure = (~|valid_q[head_group_q * 8 +: 8] | head_free_q) & (span_q >= GROUP_SPAN);
   assign span_base = advance ? span_q - GROUP_SPAN : span_q;
 
   // allocation slots
