@@ -17,7 +17,7 @@ A scratch build of the bench, not kept, printed the span, the head group, the en
   REFUSAL cycle 1192: 12 after change at span 23, span now 31, head 2, fires since: f2:8 f6:8 f10:1
   REFUSAL cycle 42471: 16 after change at span 25, span now 31, head 0, fires since: f1:8 f5:8 f9:8 f13:2
 
-The repair has two parts (specification, Window). A quad of a new draw starts the next group when the span leaves room for the skipped slots, the row and the next row, so the old draw's last warp empties its group. The pressure close starts at ``WINDOW_DEPTH`` - 10, two slots before the last free group, so a draw change seldom finds more than 24 entries of the old draw. The span of the skip counts a head advance of the same cycle only when it is certain from registers (``head_free_sure`` from the selector).
+The repair has two parts (specification, Window). A quad of a new draw starts the next group when the span leaves room for the skipped slots, the row and the next row, so the old draw's last warp empties its group. The pressure close starts at ``WINDOW_DEPTH`` - 10, two slots before the last free group, so a draw change seldom finds more than 24 entries of the old draw. The span of the skip counts a head advance of the same cycle only when a register of the cycle before (``head_free_q``) makes it certain. A scratch monitor saw no cycle in which that register was high and the head did not advance, in every design run and the draw-change stream of both revisions; this is not proved.
 
 Forms tried on the same stream in the scratch build (refused rows in 600,000 cycles, seeds 18 to 21 unless noted):
 
@@ -60,9 +60,10 @@ RTL          Skip room                                                         W
 ===========  ================================================================  ==========  ==========
 acc3d72      span after the head advance of the cycle                          -44.0 ps    -4.0 ns
 18cf54b      both advance cases from registers, the advance selecting last     -54.7 ps    -30.4 ns
+2e1738c      the advance when the fire of the cycle is certain                 -99.3 ps    -180.6 ns
 ===========  ================================================================  ==========  ==========
 
-In both the worst paths ran from the merge enable (``u_ctrl.merge_enable_q`` and ``u_clock_gen.ctl_rst_core_n``) through the open flags, the held fire and the head advance into the window's merge and key data. The committed form takes the advance only where it is certain from registers, so the slots depend on registers and on the fire's registered terms alone.
+In the first two the worst paths ran from the merge enable (``u_ctrl.merge_enable_q`` and ``u_clock_gen.ctl_rst_core_n``) through the open flags, the held fire and the head advance into the window's merge and key data, and in the third from the snapshot's draw flags (``u_select.other_draw_q``) through the chosen entries into the key data. The committed form (be496e5) registers the certainty a cycle ahead (``head_free_q``), so the slots depend on registers alone.
 
 AXI responses at a control reset
 --------------------------------
