@@ -39,9 +39,9 @@ Run                                         Revision     RTL         Window     
 ``merge_draw_stream``, seed 20              base         c1fc034     1,999       51 rows
 ``merge_draw_stream``, seed 20              final drop   c1fc034     1,999       66 rows
 600 to 6,000 quads per draw, seed 21        both         c1fc034     1,999       7 rows
-``merge_draw_stream``, seed 20              both         2e1738c     2,000       0
-600 to 6,000 quads per draw, seed 21        both         2e1738c     2,000       0
-``merge_stream``, ``workload`` seed 1       both         2e1738c     2,000       0
+``merge_draw_stream``, seed 20              both         be496e5     2,000       0
+600 to 6,000 quads per draw, seed 21        both         be496e5     2,000       0
+``merge_stream``, ``workload`` seed 1       both         be496e5     2,000       0
 ==========================================  ===========  ==========  ==========  ==========
 
 Seeds 22 to 29 of ``merge_draw_stream`` grew by 27 to 64 rows (base) and 60 to 81 rows (final drop) on c1fc034. Workload seeds 1 to 40 now pass the window take in both revisions with no growth, which also removes the loss of seed 25 (base) and seed 3 (final drop), whose head group held two draws (run record "Window take at the ingress FIFO").
@@ -74,7 +74,7 @@ AXI responses at a control reset
 
 The response flags were reset only when both resets applied. They now reset with the control domain's register (``ctl_rst_q``, commit c1fc034), and the run passes in both revisions. The bench's bus master is reset with ``axi_rst_n`` and forgets what it had outstanding, and ``test=ctl_reset`` and ``test=ctl_reset_edge`` now expect the waiting responses to be dropped.
 
-Every design and extra bench run and ``make bench-internal`` pass in both revisions on 2e1738c (bench builds with ``QFM_TB_INTERNAL``, ``scripts/bench_internal.sh`` and the plain runs on its executable).
+Every design and extra bench run and ``make bench-internal`` pass in both revisions on be496e5, and so do the three proofs of ``make mutant-proofs`` (bench builds with ``QFM_TB_INTERNAL``, ``scripts/bench_internal.sh`` and the plain runs on its executable).
 
 Open
 ----
