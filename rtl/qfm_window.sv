@@ -289,7 +289,6 @@ module qfm_window
   logic advance;
   logic advance_sure;
   logic head_free_q;
-  logic [SPAN_BITS-1:0] span_base;
 
   always_ff @(posedge clk) begin
     if (!reset_q) begin
@@ -303,20 +302,21 @@ module qfm_window
   assign group_empty = ~|(valid_q[head_group_q * 8 +: 8] & ~entry_free[head_group_q * 8 +: 8]);
   assign advance = group_empty & (span_q >= GROUP_SPAN);
   assign advance_sure = (~|valid_q[head_group_q * 8 +: 8] | head_free_q) & (span_q >= GROUP_SPAN);
-  assign span_base = advance ? span_q - GROUP_SPAN : span_q;
 
   // allocation slots
   // a quad of a new draw starts the next group, so that the old draw's last warp empties its group. The slots in
   // between stay free. The skip is made only when the row and the next row still fit after it, so that it never
   // blocks the window, and it counts only a head advance that is certain from registers, to keep the slots early.
+  // The head group starts at a multiple of eight, so the tail's place in its group is the span's low bits, and
+  // each room check is a compare of span_q with a constant.
   logic [WINDOW_DEPTH-1:0] first_slot;
   logic [WINDOW_DEPTH-1:0] second_slot;
   logic [WINDOW_DEPTH-1:0] key_write;
-  logic [2:0] tail_offset;
+  logic [WINDOW_DEPTH-1:0] tail_group_start;
   logic [SPAN_BITS-1:0] skip_room;
-  logic [SPAN_BITS-1:0] skip0_slots;
-  logic [SPAN_BITS-1:0] skip1_slots;
-  logic [SPAN_BITS-1:0] skip_slots;
+  logic [SPAN_BITS-1:0] room_up;
+  logic [SPAN_BITS-1:0] room_down;
+  logic [SPAN_BITS-1:0] span_skipped;
   logic skip0_request;
   logic skip1_request;
   logic skip0;
@@ -335,26 +335,44 @@ module qfm_window
     return {slot[WINDOW_DEPTH-2:0], slot[WINDOW_DEPTH-1]};
   endfunction
 
-  always_comb begin
-    tail_offset = '0;
-    for (int i = 0; i < WINDOW_DEPTH; i++) begin
-      if (tail_q[i]) tail_offset = tail_offset | 3'(i % 8);
-    end
-  end
+  function automatic logic [WINDOW_DEPTH-1:0] rotate_group(input logic [WINDOW_DEPTH-1:0] slot);
+    return {slot[WINDOW_DEPTH-9:0], slot[WINDOW_DEPTH-1:WINDOW_DEPTH-8]};
+  endfunction
 
   assign skip0_request = quad_valid0 ? close_all0 : close_all1;
   assign skip1_request = quad_valid0 & close_all1;
-  assign skip_room = advance_sure ? span_q - GROUP_SPAN : span_q;
-  assign skip0_slots = SPAN_BITS'(3'(3'd0 - tail_offset));
-  assign skip0 = skip0_request & (skip_room + skip0_slots <= ROOM_LIMIT - SPAN_BITS'(2));
-  assign skip1_slots = SPAN_BITS'(3'(3'd7 - (skip0 ? 3'd0 : tail_offset)));
-  assign skip1 = skip1_request & (skip_room + (skip0 ? skip0_slots : '0) + skip1_slots <= ROOM_LIMIT - SPAN_BITS'(2));
-  assign skip_slots = (skip0 ? skip0_slots : '0) + (skip1 ? skip1_slots + SPAN_BITS'(2) : '0);
+  assign skip0 = skip0_request & (advance_sure | span_q <= SPAN_BITS'(24));
+  assign skip1 = skip1_request & (skip0 ? (advance_sure ? span_q <= SPAN_BITS'(24) : span_q <= SPAN_BITS'(16)) :
+                                          (advance_sure ? span_q <= SPAN_BITS'(31) : span_q <= SPAN_BITS'(23)));
 
   // with skip1 quad 0 keeps the first slot even when it merges, so that both slots come from registers
-  assign first_slot = skip0 ? next_group_start(tail_q) : tail_q;
-  assign second_slot = skip1 ? next_group_start(rotate_one(first_slot)) : rotate_one(first_slot);
+  assign tail_group_start = next_group_start(tail_q);
+  assign first_slot = skip0 ? tail_group_start : tail_q;
+
+  always_comb begin
+    case ({skip0, skip1})
+      2'b00: second_slot = rotate_one(tail_q);
+      2'b01: second_slot = next_group_start(rotate_one(tail_q));
+      2'b10: second_slot = rotate_one(tail_group_start);
+      default: second_slot = rotate_group(tail_group_start);
+    endcase
+  end
+
   assign key_write = {WINDOW_DEPTH{row_take}} & (first_slot | second_slot);
+
+  // span behind the skips, and with skip1 behind both quads
+  assign skip_room = advance_sure ? span_q - GROUP_SPAN : span_q;
+  assign room_down = {skip_room[SPAN_BITS-1:3], 3'b000};
+  assign room_up = room_down + ((|skip_room[2:0]) ? GROUP_SPAN : '0);
+
+  always_comb begin
+    case ({row_take, skip0, skip1})
+      3'b110: span_skipped = room_up;
+      3'b101: span_skipped = room_down + SPAN_BITS'(9);
+      3'b111: span_skipped = room_up + SPAN_BITS'(9);
+      default: span_skipped = skip_room;
+    endcase
+  end
 
   // new entries
   logic first_is_quad1;
@@ -392,7 +410,8 @@ module qfm_window
   assign first_key_match1 = first_is_quad1 ? direct_key_equal1[1] : direct_key_equal1[0];
 
   // span
-  // the late advance and allocation flags select among sums and compares made before them
+  // the late advance and allocation flags select among sums and compares made before them. span_case[1] is for
+  // an advance that advance_sure did not foresee.
   logic [SPAN_BITS-1:0] span_case [2];
   logic [SPAN_BITS-1:0] span_next_case [2];
   logic [1:0] room_case;
@@ -405,13 +424,15 @@ module qfm_window
   logic take_room_next;
   logic one_taken;
   logic two_taken;
+  logic late_advance;
   (* keep *) logic take_room_early;
   (* keep *) logic take_room_on_transfer;
 
   assign one_taken = row_take & (allocate0 ^ allocate1);
   assign two_taken = row_take & allocate0 & allocate1;
-  assign span_case[0] = row_take ? span_q + skip_slots : span_q;
-  assign span_case[1] = row_take ? span_q - GROUP_SPAN + skip_slots : span_q - GROUP_SPAN;
+  assign late_advance = advance & ~advance_sure;
+  assign span_case[0] = span_skipped;
+  assign span_case[1] = span_skipped - GROUP_SPAN;
 
   always_comb begin
     for (int a = 0; a < 2; a++) begin
@@ -431,9 +452,9 @@ module qfm_window
     end
   end
 
-  assign span_next = advance ? span_next_case[1] : span_next_case[0];
-  assign room_next = advance ? room_case[1] : room_case[0];
-  assign pressure_next = advance ? pressure_case[1] : pressure_case[0];
+  assign span_next = late_advance ? span_next_case[1] : span_next_case[0];
+  assign room_next = late_advance ? room_case[1] : room_case[0];
+  assign pressure_next = late_advance ? pressure_case[1] : pressure_case[0];
   assign head_group_next = !advance ? head_group_q : (head_group_q == GROUP_BITS'(GROUPS - 1)) ? '0 : head_group_q + 1'b1;
   assign second_group_next = (head_group_next == GROUP_BITS'(GROUPS - 1)) ? '0 : head_group_next + 1'b1;
 
