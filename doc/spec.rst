@@ -14,7 +14,7 @@ The block is one flat ASAP7 layout with 16 SRAM macros, signed off at 1.0 GHz in
 - Commit 53634b4 makes ``WARPS_ISSUED`` drop an event at the second ``clk`` edge of a ``COUNTER_CLEAR`` like the other counters, because the bench run ``counter_clear_edges`` failed.
 - Commit 14a499a gates every handshake output with registers and decides each transfer from the gated output, because the bench runs ``core_reset_edge`` and ``ctl_reset_edge`` showed a reset just before a ``clk`` edge taking a transfer on one side of a port only (see Handshakes and Resets).
 - Commit c1fc034 resets the B and R response flags with the control domain, because the bench run ``ctl_reset_response`` showed a response from before a control reset presented to a bus master that was reset with the block (see Resets).
-- Commits 9750bff to be496e5 start a new draw at the next group and move the pressure close to ``WINDOW_DEPTH`` - 10, because the bench run ``merge_draw_stream`` lost input rate at draw changes (see Window).
+- Commits 9750bff to 784c2d2 start a new draw at the next group and move the pressure close to ``WINDOW_DEPTH`` - 10, because the bench run ``merge_draw_stream`` lost input rate at draw changes (see Window).
 
 Terms
 -----
@@ -333,7 +333,7 @@ first record after such a token                 the token-to-record bound above 
 
 The window take is counted over the same span as the input rate, from 2,000 to 36,000 cycles after the workload's stream starts. The window takes at most one row per cycle and the ports deliver one, so when the window keeps up, the occupancy at the two ends of the span differs by at most the two rows between the port register and the SRAM read. A larger growth means that the window lost cycles which the 128-row FIFO hid from the port figure, and a long enough run would stall the input.
 
-The merge rate floors lie one point under the rates that the RTL had with the pressure close at ``WINDOW_DEPTH`` - 8 (16% for the base and 18% for the final drop, ``make function`` on commit 76fd0c1). The current RTL merges 15.3% to 15.6% of the workload's quads in the base revision and 17.6% to 18.1% in the final drop (seeds 1 to 4, ``make bench-internal`` builds of commit be496e5), so the base revision passes by 0.3 points, and of seeds 1 to 40 seed 38 misses it at 14.9%. A change that keeps the input rate but closes entries before their neighbours arrive fails it, as a window of 24 entries did at 7%.
+The merge rate floors lie one point under the rates that the RTL had with the pressure close at ``WINDOW_DEPTH`` - 8 (16% for the base and 18% for the final drop, ``make function`` on commit 76fd0c1). The current RTL merges 15.3% to 15.6% of the workload's quads in the base revision and 17.6% to 18.1% in the final drop (seeds 1 to 4, ``make bench-internal`` builds of commit 784c2d2), so the base revision passes by 0.3 points, and of seeds 1 to 40 seed 38 misses it at 14.9%. A change that keeps the input rate but closes entries before their neighbours arrive fails it, as a window of 24 entries did at 7%.
 
 ``test=token_write`` holds every token, and sends the oldest warp's token while the unpack is idle, in the cycle after a fire, so that its record read falls in the cycle of that warp's issue write. The spacing of issue writes varies from 4 to 11 cycles under full input, so a token timed from the last write would often miss. A token counts when its record read and an issue write fall in the cycle after its transfer, so that the read waits behind the write.
 

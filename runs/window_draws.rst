@@ -39,9 +39,9 @@ Run                                         Revision     RTL         Window     
 ``merge_draw_stream``, seed 20              base         c1fc034     1,999       51 rows
 ``merge_draw_stream``, seed 20              final drop   c1fc034     1,999       66 rows
 600 to 6,000 quads per draw, seed 21        both         c1fc034     1,999       7 rows
-``merge_draw_stream``, seed 20              both         be496e5     2,000       0
-600 to 6,000 quads per draw, seed 21        both         be496e5     2,000       0
-``merge_stream``, ``workload`` seed 1       both         be496e5     2,000       0
+``merge_draw_stream``, seed 20              both         784c2d2     2,000       0
+600 to 6,000 quads per draw, seed 21        both         784c2d2     2,000       0
+``merge_stream``, ``workload`` seed 1       both         784c2d2     2,000       0
 ==========================================  ===========  ==========  ==========  ==========
 
 Seeds 22 to 29 of ``merge_draw_stream`` grew by 27 to 64 rows (base) and 60 to 81 rows (final drop) on c1fc034. Workload seeds 1 to 40 now pass the window take in both revisions with no growth, which also removes the loss of seed 25 (base) and seed 3 (final drop), whose head group held two draws (run record "Window take at the ingress FIFO").
@@ -53,7 +53,7 @@ The bench's own model of the window needed two changes (commits b01a9ff and 13cd
 Timing of the skip
 ------------------
 
-The skip decides the allocation slots, which steer the clock gates of the key registers and the select of their data. Two earlier forms of the committed logic failed placement in the base revision (``make signoff-rev REV=base``, stopped after placement):
+The skip decides the allocation slots, which steer the clock gates of the key registers and the select of their data. Four earlier forms failed placement in the base revision (``make signoff-rev REV=base``, each stopped after placement):
 
 ===========  ================================================================  ==========  ==========
 RTL          Skip room                                                         WNS         TNS
@@ -61,9 +61,11 @@ RTL          Skip room                                                         W
 acc3d72      span after the head advance of the cycle                          -44.0 ps    -4.0 ns
 18cf54b      both advance cases from registers, the advance selecting last     -54.7 ps    -30.4 ns
 2e1738c      the advance when the fire of the cycle is certain                 -99.3 ps    -180.6 ns
+be496e5      the same certainty registered a cycle ahead                       -110.3 ps   -164.9 ns
+784c2d2      room checks as compares of ``span_q`` with constants              -3.5 ps     -6.7 ps
 ===========  ================================================================  ==========  ==========
 
-In the first two the worst paths ran from the merge enable (``u_ctrl.merge_enable_q`` and ``u_clock_gen.ctl_rst_core_n``) through the open flags, the held fire and the head advance into the window's merge and key data, and in the third from the snapshot's draw flags (``u_select.other_draw_q``) through the chosen entries into the key data. The committed form (be496e5) registers the certainty a cycle ahead (``head_free_q``), so the slots depend on registers alone.
+In the first two the worst paths ran from the merge enable (``u_ctrl.merge_enable_q`` and ``u_clock_gen.ctl_rst_core_n``) through the open flags, the held fire and the head advance into the window's merge and key data, and in the third from the snapshot's draw flags (``u_select.other_draw_q``) through the chosen entries into the key data. Registering the certainty a cycle ahead (``head_free_q``) left the skip's own adders on the tail offset and the room compares behind them, from ``head_group_q`` into the merge data. Since the head group starts at a multiple of eight, the tail's place in its group is the span's low three bits, and each room check of the committed form (784c2d2) is a compare of ``span_q`` with a constant. Its worst path at placement is again the merge path from ``u_ingress.head_valid`` (-3.5 ps on 2 endpoints), where the base revision of the RTL of b0c2f95 placed at +53.3 ps with the same flow.
 
 AXI responses at a control reset
 --------------------------------
@@ -74,7 +76,7 @@ AXI responses at a control reset
 
 The response flags were reset only when both resets applied. They now reset with the control domain's register (``ctl_rst_q``, commit c1fc034), and the run passes in both revisions. The bench's bus master is reset with ``axi_rst_n`` and forgets what it had outstanding, and ``test=ctl_reset`` and ``test=ctl_reset_edge`` now expect the waiting responses to be dropped.
 
-Every design and extra bench run and ``make bench-internal`` pass in both revisions on be496e5, and so do the three proofs of ``make mutant-proofs`` (bench builds with ``QFM_TB_INTERNAL``, ``scripts/bench_internal.sh`` and the plain runs on its executable).
+Every design and extra bench run and ``make bench-internal`` pass in both revisions on 784c2d2, and so do the three proofs of ``make mutant-proofs`` (bench builds with ``QFM_TB_INTERNAL``, ``scripts/bench_internal.sh`` and the plain runs on its executable).
 
 Open
 ----
