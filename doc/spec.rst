@@ -14,7 +14,7 @@ The block is one flat ASAP7 layout with 16 SRAM macros, signed off at 1.0 GHz in
 - Commit 53634b4 makes ``WARPS_ISSUED`` drop an event at the second ``clk`` edge of a ``COUNTER_CLEAR`` like the other counters, because the bench run ``counter_clear_edges`` failed.
 - Commit 14a499a gates every handshake output with registers and decides each transfer from the gated output, because the bench runs ``core_reset_edge`` and ``ctl_reset_edge`` showed a reset just before a ``clk`` edge taking a transfer on one side of a port only (see Handshakes and Resets).
 - Commit c1fc034 resets the B and R response flags with the control domain, because the bench run ``ctl_reset_response`` showed a response from before a control reset presented to a bus master that was reset with the block (see Resets).
-- Commits 9750bff to 784c2d2 start a new draw at the next group and move the pressure close to ``WINDOW_DEPTH`` - 10, because the bench run ``merge_draw_stream`` lost input rate at draw changes (see Window).
+- Commits 9750bff to 09e1d6a start a new draw at the next group and move the pressure close to ``WINDOW_DEPTH`` - 10, because the bench run ``merge_draw_stream`` lost input rate at draw changes (see Window).
 
 Terms
 -----
@@ -143,7 +143,7 @@ An entry closes when any of these holds. A closed entry never changes again.
 - The span has reached ``WINDOW_DEPTH`` - 10, two slots before the last free group (pressure close). Every open entry in the two oldest groups then closes. The close acts from the cycle after the allocation that brings the span there, so quad 1 of that row can still merge into an entry of the two oldest groups.
 - The window takes a quad whose draw differs from the draw of the quad taken before it (draw change close). Every open entry then closes before that quad is judged, so the new quad cannot merge into an entry of the old draw and the old draw's entries are ready together.
 
-The tail allocates slots in order. A quad whose draw differs from the draw of the quad taken before it starts the next group instead (draw skip), when the span leaves room for the skipped slots, both quads of the row and the next row. That span counts the head advance of the same cycle only when it is known from registers: the head group is already empty, or the cycle before showed that this cycle's fire will take every valid head group entry. That is so when the flags of the row take on a draining warp were high and the snapshot gives the fire a trigger that holds for certain (eight candidates, another draw, or the pressure close), with the tail past the head group. The skipped slots stay free. When quad 1 starts the new draw, quad 0 keeps its slot even if it merges. Occupancy is the span from the head group to the tail, holes included, because slots freed out of order or skipped are only reused once the head has passed them. The head advances past every group that holds no valid entry. A row is taken only when the span leaves room for both of its quads, or when the warp issued in the same cycle frees every valid entry of the head group. The head then advances in that cycle, and the row's quads are written into the old head group's free slots at the edge that frees the rest. The window knows this a cycle ahead from registers. While it cannot take the head row, a warp is issued in the first cycle that the spacing and the issue stage allow, and that warp takes the whole head group when every valid entry in it is ready and none is of another draw than the oldest. The pressure close keeps the two oldest groups draining, so allocation never waits on an open entry with free slots behind it.
+The tail allocates slots in order. A quad whose draw differs from the draw of the quad taken before it starts the next group instead (draw skip), when the span leaves room for the skipped slots, both quads of the row and the next row. That span counts the head advance of the same cycle only when a register shows that this cycle's fire will take every valid head group entry. The register is set when, in the cycle before, the flags of the row take on a draining warp are high, the snapshot gives the fire a trigger that holds for certain (eight candidates, another draw, or the pressure close), and the tail stands past the head group. The skipped slots stay free. When quad 1 starts the new draw, quad 0 keeps its slot even if it merges. Occupancy is the span from the head group to the tail, holes included, because slots freed out of order or skipped are only reused once the head has passed them. The head advances past every group that holds no valid entry. A row is taken only when the span leaves room for both of its quads, or when the warp issued in the same cycle frees every valid entry of the head group. The head then advances in that cycle, and the row's quads are written into the old head group's free slots at the edge that frees the rest. The window knows this a cycle ahead from registers. While it cannot take the head row, a warp is issued in the first cycle that the spacing and the issue stage allow, and that warp takes the whole head group when every valid entry in it is ready and none is of another draw than the oldest. The pressure close keeps the two oldest groups draining, so allocation never waits on an open entry with free slots behind it.
 
 A draw change makes every entry of the old draw ready at once. They leave at one warp per 4 cycles, and no warp can take an entry of the new draw before the old draw is gone, while the new draw's quads keep arriving at two per cycle. The window holds both draws at the full input rate when the old draw fits in three warps and its last warp empties its group. The draw skip gives the old draw's last warp a group of its own, since a warp never takes two draws and a group shared by both would stay at the head for another warp interval. The pressure close two slots before the last free group keeps the window's occupancy low enough that a draw change seldom finds more than 24 entries of the old draw. Neither change alone keeps the band stream with a draw change every 100 to 600 quads (``test=merge_draw_stream``) at the full input rate. The earlier close costs about one point of the merge rate on the workload. The close takes effect at an edge before the snapshot shows it. A warp due in the cycle that this edge begins therefore waits one cycle whenever the close has made ready a head group entry in front of its candidates, and it then takes that entry in age order (see Selection and issue).
 

@@ -281,10 +281,10 @@ module qfm_window
   assign allocate1 = quad_valid1 & ~merge1;
 
   // head advance
-  // advance_sure comes from registers and implies advance. head_free_q is high when this cycle's fire is certain
-  // and takes every valid head group entry: the head drain flags of the cycle before make the spacing, the issue
-  // stage and the entries certain, eight candidates, another draw or the pressure close trigger it, and with the
-  // tail past the head group no row can add an entry there.
+  // advance_sure is a register and implies advance. head_free_q is high when this cycle's fire is certain and
+  // takes every valid head group entry: the head drain flags of the cycle before make the spacing, the issue stage
+  // and the entries certain, eight candidates, another draw or the pressure close trigger it, and with the tail
+  // past the head group no row can add an entry there.
   logic group_empty;
   logic advance;
   logic advance_sure;
@@ -301,7 +301,7 @@ module qfm_window
 
   assign group_empty = ~|(valid_q[head_group_q * 8 +: 8] & ~entry_free[head_group_q * 8 +: 8]);
   assign advance = group_empty & (span_q >= GROUP_SPAN);
-  assign advance_sure = (~|valid_q[head_group_q * 8 +: 8] | head_free_q) & (span_q >= GROUP_SPAN);
+  assign advance_sure = head_free_q;
 
   // allocation slots
   // a quad of a new draw starts the next group, so that the old draw's last warp empties its group. The slots in
