@@ -14,7 +14,7 @@ The block is one flat ASAP7 layout with 16 SRAM macros, signed off at 1.0 GHz in
 - Commit 53634b4 makes ``WARPS_ISSUED`` drop an event at the second ``clk`` edge of a ``COUNTER_CLEAR`` like the other counters, because the bench run ``counter_clear_edges`` failed.
 - Commit 14a499a gates every handshake output with registers and decides each transfer from the gated output, because the bench runs ``core_reset_edge`` and ``ctl_reset_edge`` showed a reset just before a ``clk`` edge taking a transfer on one side of a port only (see Handshakes and Resets).
 - Commit c1fc034 resets the B and R response flags with the control domain, because the bench run ``ctl_reset_response`` showed a response from before a control reset presented to a bus master that was reset with the block (see Resets).
-- Commits 9750bff to 09e1d6a start a new draw at the next group and move the pressure close to ``WINDOW_DEPTH`` - 10, because the bench run ``merge_draw_stream`` lost input rate at draw changes (see Window).
+- Commits 9750bff to 9617b81 start a new draw at the next group and move the pressure close to ``WINDOW_DEPTH`` - 10, because the bench run ``merge_draw_stream`` lost input rate at draw changes (see Window).
 
 Terms
 -----
