@@ -14,31 +14,35 @@ The second picture shows the routed final drop in the same outline after its ECO
 
 The block is not signed off, and release 1.0 is not declared. Neither revision has SIGNOFF PASS.
 
+The RTL of this commit (last changed in 9617b81) holds two repairs beyond that of f522282. A control reset now drops a waiting AXI B or R response and a request taken at the gate's edge, since the bus master is reset with `axi_rst_n` (c1fc034). The window starts a new draw at the next group when the span has room, and its pressure close starts at `WINDOW_DEPTH` - 10, so that draw changes no longer cost input rate (9750bff to 9617b81, [Window at draw changes, and AXI responses at a control reset](runs/window_draws.rst)). The bench runs `ctl_reset_response` and `merge_draw_stream` fail on the RTL before and pass after. `make function NUM_CORES=2`, `make bench-internal` of both revisions, `make xcheck` and `make mutant-proofs` pass on 9617b81. The earlier pressure close lowers the workload's merge rate from 16.0% to 15.4% in the base revision and from 18.2% to 17.6% in the final drop (seed 1), and seed 38 of the base misses the bench's 15% floor (pending row bench_internal_seeds).
+
+The layout runs of the RTL of 9617b81 (clones of that commit, `make signoff-rev REV=base NUM_CORES=7` and `make grt REV=final NUM_CORES=6`) have placed both revisions, at +9.3 ps (base, 39.1%) and +16.9 ps (final drop, 49.6%), and `scripts/compare_pins.sh` finds the 1,221 pins and the die of the two placed databases equal. The base revision's tree stage ended at +55.9 ps of setup, with hold left to global route (-38.1 ps at SS, -140.8 ps at FF in the two-corner session). Their global route, route, ECO rounds, sign-off and views had not run when this README was written, so every figure of the table from global route on comes from the runs of the earlier RTL named in its rows.
+
 Commit f522282 changes the RTL of both revisions in three places: a fire waits one cycle for a close that its snapshot does not show, `WARPS_ISSUED` drops an event at the second `clk` edge of a `COUNTER_CLEAR` like the other counters, and every handshake output is gated by registers, with each transfer decided from the gated output. The views now give only `clk` a source latency. The bench runs `merge_stream`, `counter_clear_edges`, `core_reset_edge` and `ctl_reset_edge` fail on the RTL before and pass after (specification, Verification), and `make function`, `make bench-internal`, `make xcheck` and `make mutant-proofs` pass on it.
 
-The base revision's current run is that of the RTL of f522282 ([Both revisions after the window, counter and reset repairs](runs/repairs_f522282.rst), then [ECO rounds in sessions of their own, and the final drop's output registers](runs/eco_sessions_f522282.rst)). It placed at +7.0 ps, ended global route at +13.2 ps with no overflow, and its route stage reached 0 markers by itself, at -75.6 ps of setup on 339 endpoints. Its ECO rounds ran with the ECO stage of 5f5bc16, which starts a round again in a new session when the route stops with DRT-1231: in the first round's second attempt, and in the second round, the router ended at 0 markers. After the rounds setup is -29.2 ps at SS on 203 endpoints, hold is met in every mode and corner, and no pin is over the slew limit. The sign-off verdict is SIGNOFF FAIL, 24 checks pass. Failed: ir, because static IR drop now passes (VDD 2.69%, VSS 1.64%, estimates) and its pending row, written for the 3.05% of e028047, has nothing to cover; the row is now taken out. Open under pending rows: slack (setup -29.2 ps at SS on 203 endpoints, every one behind an `OR5x2` and an `OR3x4` in SLVT that have no faster cell) and clocks (clock slew 76.8 ps at TT on 6 pins). Port skew, electrical, routing, DRC and LVS pass. The routed tree has 408.0 ps of insertion and 128.5 ps of skew at SS.
+The base revision's last routed run is that of the RTL of f522282 ([Both revisions after the window, counter and reset repairs](runs/repairs_f522282.rst), then [ECO rounds in sessions of their own, and the final drop's output registers](runs/eco_sessions_f522282.rst)). It placed at +7.0 ps, ended global route at +13.2 ps with no overflow, and its route stage reached 0 markers by itself, at -75.6 ps of setup on 339 endpoints. Its ECO rounds ran with the ECO stage of 5f5bc16, which starts a round again in a new session when the route stops with DRT-1231: in the first round's second attempt, and in the second round, the router ended at 0 markers. After the rounds setup is -29.2 ps at SS on 203 endpoints, hold is met in every mode and corner, and no pin is over the slew limit. The sign-off verdict is SIGNOFF FAIL, 24 checks pass. Failed: ir, because static IR drop now passes (VDD 2.69%, VSS 1.64%, estimates) and its pending row, written for the 3.05% of e028047, has nothing to cover; the row is now taken out. Open under pending rows: slack (setup -29.2 ps at SS on 203 endpoints, every one behind an `OR5x2` and an `OR3x4` in SLVT that have no faster cell) and clocks (clock slew 76.8 ps at TT on 6 pins). Port skew, electrical, routing, DRC and LVS pass. The routed tree has 408.0 ps of insertion and 128.5 ps of skew at SS.
 
 Routing took 88.8 ps of setup from global route here, against 72 ps in the run of e028047 and 76 ps with the flow of 4ab24b5; on the one path read at both stages the data path grew 85.1 ps, most of it on two long nets, while the extracted wire capacitance of long nets is only 6 to 12% above the global route's estimate. The run of bdd0d0f still has the base revision's best setup (-5.7 ps on 6 endpoints, [Clean-checkout run of commit bdd0d0f](runs/closure_bdd0d0f.rst)). The run of f522282 is not one `make signoff` from a clean checkout: its stages ran in one clone of 0d96f0b whose sources were brought to 5f5bc16 for the ECO rounds, which changes only that stage.
 
-The final drop of f522282 placed at +6.0 ps and ended global route at -82.6 ps on `frag_ready` into the clock gate of the unpack's skid buffer: with the record buffers in the band north of the field, the placer drew the unpack's output registers about 200 um from the fragment pins. Three changes of the flow were tried on it (run record above). A 200 ps lead of each clock gate's clock pin in the flow's constraints before the tree stays. Clocking a gate later where its enable lacks margin put the skid buffer's scan inputs at -308.5 ps of hold and was taken out. The unpack's five output registers fixed beside `frag_ready`'s pin made placement miss by 244.5 ps on the record path into the output data registers; fixed at the middle of the fragment pins (391f1c5) they let the final drop place at +6.9 ps, end the tree stage at +60.3 ps and global route at +29.4 ps with no overflow, in 3,244 s (8,903 s before). The final drop of the current RTL has no routed database yet.
+The final drop of f522282 placed at +6.0 ps and ended global route at -82.6 ps on `frag_ready` into the clock gate of the unpack's skid buffer: with the record buffers in the band north of the field, the placer drew the unpack's output registers about 200 um from the fragment pins. Three changes of the flow were tried on it (run record above). A 200 ps lead of each clock gate's clock pin in the flow's constraints before the tree stays. Clocking a gate later where its enable lacks margin put the skid buffer's scan inputs at -308.5 ps of hold and was taken out. The unpack's five output registers fixed beside `frag_ready`'s pin made placement miss by 244.5 ps on the record path into the output data registers; fixed at the middle of the fragment pins (391f1c5) they let the final drop place at +6.9 ps, end the tree stage at +60.3 ps and global route at +29.4 ps with no overflow, in 3,244 s (8,903 s before). The final drop of that RTL has no routed database.
 
 The final drop with the flow of 4ab24b5 went through its ECO round and sign-off ([Final drop with the flow of 4ab24b5, and clock gates cloned by location](runs/final_4ab24b5.rst)). The verdict is SIGNOFF FAIL: electrical fails on 4 data pins over the slew limit (worst 346.1 ps at SS), whose drivers that ECO round resized by one step only; the round of e028047 sizes by the slew ratio and adds repeaters, and has not run on the final drop. Slack (setup -9.4 ps at SS on 10 endpoints, hold met) and clocks (clock slew at TT on 43 pins) are open. Its tree is the best the block has routed: 425.3 ps of insertion and 96.6 ps of skew at SS. With the tree of 3e92474 and the flow of cb65f51 its global route ended at -0.8 ps of setup (+32.8 ps with the flow of 4ab24b5), and its route stage reached 0 markers by itself at pass 8, with setup at -50.5 ps on 24 endpoints and hold at -7.2 ps on 8 before its ECO round, and -33.9 ps on 16 endpoints with hold met and no slew pin after it; its sign-off is not recorded.
 
 `make compare-pins PIN_STAGE=6_final` on the final drop and the routed base revision of 4ab24b5 finds the 1,221 pins and the die equal, and `scripts/compare_pins.sh` finds them equal on the two placed databases of 391f1c5. `make views` and `make check-views` have built every view of both revisions from those two routed databases of 4ab24b5, and of the base revision from its routed database of f522282.
 
-Each row of the table names the runs of its figures. The base revision's layout figures come from its run of the RTL of f522282 (a clone of 0d96f0b, whose ECO rounds ran with 5f5bc16); the final drop's placement and global-route figures from its runs of f522282, and the rest from its run with the flow of 4ab24b5, whose RTL precedes f522282. The flow of this commit has not yet taken either revision past global route.
+Each row of the table names the runs of its figures. The bench, coverage, mutant, synthesis and placement figures come from the RTL of this commit (9617b81). From global route on, the base revision's figures come from its run of the RTL of f522282 (a clone of 0d96f0b, whose ECO rounds ran with 5f5bc16), and the final drop's global-route figures from its runs of f522282 and the rest from its run with the flow of 4ab24b5, whose RTL precedes f522282. The flow of this commit has not yet taken either revision past global route.
 
 | Target | Limit | Base | Final drop | Run |
 |---|---|---|---|---|
-| input rate, workload | at least 2,000 quads per 1,000 cycles | 2,000 | 2,000 | `make function NUM_CORES=2` on 1a31c2e |
-| rate taken by the window, FIFO growth | 2,000, no growth | 2,000, none (workload seed 1 and `merge_stream`, 300,000 cycles) | 2,000, none (same runs) | `make bench-internal` on 4ab4fb2 ([Window take at the ingress FIFO](runs/window_take.rst)) |
-| token to first record | at most 6 cycles | 5 | 5 | `make function` on 1a31c2e |
+| input rate, workload | at least 2,000 quads per 1,000 cycles | 2,000 | 2,000 | `make function NUM_CORES=2` on a clone of 9617b81 |
+| rate taken by the window, FIFO growth | 2,000, no growth | 2,000, none (workload seed 1, `merge_stream` 300,000 cycles, `merge_draw_stream` 600,000 cycles with 100 to 600 and 600 to 6,000 quads a draw) | 2,000, none (same runs) | `make bench-internal` builds of 9617b81 ([Window at draw changes, and AXI responses at a control reset](runs/window_draws.rst)) |
+| token to first record | at most 6 cycles | 4 | 5 | `make function` on the clone of 9617b81 |
 | warp spacing | at least 4 cycles | 4 | 4 | same run |
-| coverage, lines and branches | 90% each | 99.2% and 99.0% | 100% and 100% | same run |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 | same run; the base revision's survivors 3 and 105 are proved to change no output by `make mutant-proofs`, the final drop's (3, 28 and 106) only at `MERGE_WAYS` = 2 |
-| cells after synthesis | about 50,000 (sign-off size 100,000) | 69,673 | 87,426 | the runs of f522282 ([Both revisions after the window, counter and reset repairs](runs/repairs_f522282.rst)) |
-| standard-cell area and utilization at placement | final drop 48%, base near 44% | 10,095.1 um2, 38.6% | 12,886.1 um2, 49.3% | `make check-floorplan`: base in its run of f522282, final drop in its run of a9d2ab4 |
-| setup WNS at SS, placed | at least 0 | +7.0 ps | +6.0 ps | the runs of f522282 |
+| coverage, lines and branches | 90% each | 99.3% and 99.1% | 100% and 100% | same run |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 29 of 30, 19 of 20 | same run, which now draws mutants for both revisions; every survivor (base 3, 29 and 107, final drop 3 and 108) is one of the three mechanisms that `make mutant-proofs` proves to change no output, at `MERGE_WAYS` = 2 |
+| cells after synthesis | about 50,000 (sign-off size 100,000) | 69,968 | 88,381 | the layout runs of 9617b81 |
+| standard-cell area and utilization at placement | final drop 48%, base near 44% | 10,215.1 um2, 39.1% | 12,956.2 um2, 49.6% | `make check-floorplan` in the layout runs of 9617b81, 0 misses |
+| setup WNS at SS, placed | at least 0 | +9.3 ps | +16.9 ps | the layout runs of 9617b81 (+7.0 ps and +6.0 ps in the runs of f522282) |
 | setup and hold at global route | at least 0 | setup +13.2 ps (SS), hold -36.0 ps (SS), -146.8 ps (FF, in the flow's two-corner session, which times `axi_clk` with the slow corner's divider latency), no overflow | setup -82.6 ps (SS, `frag_ready` into the skid buffer's clock gate), hold -35.1 ps (SS), -130.6 ps (FF, the same kind of path), no overflow | same runs |
 | router markers | 0 | 0 by itself at pass 12 of the route stage, 0 after each ECO round | 0 after the ECO round (0 by itself at pass 13 of the route stage) | base: run of f522282 ([ECO rounds in sessions of their own, and the final drop's output registers](runs/eco_sessions_f522282.rst)); final drop: its run with the flow of 4ab24b5 ([Final drop with the flow of 4ab24b5, and clock gates cloned by location](runs/final_4ab24b5.rst)) |
 | setup and hold at sign-off | at least 0 in every mode and corner | setup -29.2 ps (SS, 203 endpoints); hold met | setup -9.4 ps (SS, 10 endpoints), hold met | same runs (the base run of bdd0d0f had -5.7 ps on 6 endpoints) |
@@ -57,8 +61,9 @@ Each row of the table names the runs of its figures. The base revision's layout 
 Power and IR drop rest on the typical-only SRAM views and are estimates, as is every path through an SRAM.
 
 Closed:
+- A control reset drops waiting AXI responses and a request at the gate's edge, as a bus master reset with `axi_rst_n` requires (c1fc034, bench run `ctl_reset_response`), and the window keeps two quads per cycle through draw changes on the merging stream (9617b81, bench run `merge_draw_stream`), in both revisions at RTL level.
 - The specification, interface and integration notes (doc/), the full-size RTL of both revisions, the testbench, coverage, mutants and the mutant proofs, and the four-state reset simulation.
-- The base revision's flow from RTL to GDS with 16 scan chains, run from a clean checkout to a whole sign-off verdict in both modes at every corner, with the current RTL (run of bdd0d0f).
+- The base revision's flow from RTL to GDS with 16 scan chains, run from a clean checkout to a whole sign-off verdict in both modes at every corner, with the RTL of that commit (run of bdd0d0f).
 - Routing of both revisions: no router marker after the ECO rounds, and sign-off's routing, DRC and LVS checks find nothing (base: runs of bdd0d0f, e028047 and f522282, where the route stage reached 0 markers by itself at pass 16 and 12; final drop: its run with the flow of 4ab24b5).
 - ECO rounds whose route stops with DRT-1231 (a pin without access point) start again in a new session with that pin's net unrouted as well; in the same session the second route kept the first one's 804 markers, in a new one it ended at 0 (5f5bc16, [ECO rounds in sessions of their own, and the final drop's output registers](runs/eco_sessions_f522282.rst)).
 - Static IR drop of the base revision: VDD 2.69% and VSS 1.64% in the run of f522282 (estimates on the typical-only SRAM views).
@@ -74,6 +79,8 @@ Closed:
 - Settings given on make's command line (placement density, tree buffers and their distance, setup margin) and the trial switches `QFM_GATE_TREE` and `QFM_GATE_CLONE` enter the stage hashes (c455a07).
 
 Open:
+- The RTL of this commit (9617b81) is laid out through placement in both revisions, and the base revision through its tree stage. Its global route, route, ECO rounds, sign-off, views (their written constraints and models to be read again for `axi_clk`'s path) and `make compare-pins PIN_STAGE=6_final` are not done in either revision, so the repairs of the window, the counter clear, the registered gates, the views' `axi_clk` latency and the control reset have no signed-off layout.
+- The draw skip counts a head advance of its own cycle only when a register of the cycle before makes it certain (`head_free_q`). A scratch monitor saw that register high in about 100,000 cycles of each draw-change run and every design run with no cycle in which the head did not advance; this is not proved. No run checks the pressure close's boundary itself.
 - The RTL of f522282 is not signed off in either revision. Base revision (run of f522282, [ECO rounds in sessions of their own, and the final drop's output registers](runs/eco_sessions_f522282.rst)): setup -29.2 ps at SS on 203 window endpoints after two ECO rounds, every one behind an `OR5x2` and an `OR3x4` in SLVT that have no faster cell, on paths from the ingress head row whose capturing key registers are clocked about 48 ps before the launching registers; clock slew 76.8 ps at TT on 6 pins. The run of bdd0d0f keeps the base revision's best setup (-5.7 ps).
 - The final drop of f522282 is not routed. With the flow of f522282 it ended global route at -82.6 ps, worst on `frag_ready` into the clock gate of the unpack's skid buffer, whose output registers the placer draws about 200 um from the fragment pins. Fixed at the middle of the fragment pins (391f1c5) they take that path off the worst list: global route ends at +29.4 ps with no overflow, but the route, ECO rounds and sign-off have not run; fixed beside `frag_ready`'s pin they made placement miss by 244.5 ps.
 - The tree stage's hold repair still times the paths between `clk` and `axi_clk` with both corners loaded, which gives `axi_clk` the slow corner's divider latency at the fast corner too. Global route's hold repair leaves these paths to the ECO rounds since 5595db5 (175 hold buffers at the base revision's global route of 391f1c5), and no run has yet carried that through its ECO rounds (2,186 hold buffers in the base run of f522282 for one scan input at -146.8 ps in the two-corner session, -18.5 ps at FF in a one-corner session).
@@ -81,8 +88,8 @@ Open:
 - Clock insertion delay and skew in both revisions (own clock report at SS: 408.0 ps and 128.5 ps on the base of f522282, 441.0 ps and 136.8 ps on that of e028047, 489.4 ps and 139.0 ps on that of 4ab24b5, 425.3 ps and 96.6 ps on the final drop of 4ab24b5). Five tree designs have gone through global route or further, listed with their records under "Attempts by class" in [Base revision with BUFx16f tree buffers](runs/base_3e92474.rst); none reached 350 ps or 80 ps. The routed trees come out 22 to 43 ps later than their global-route estimates, and the free tree reaches its root through a 108 ps wire from the clock port's buffer.
 - Setup lost in detailed routing: 88.8 ps in the base run of f522282, about 72 ps in that of e028047 and 76 ps in that of 4ab24b5, more than the 60 ps margin of the setup repair. On the one path read at both stages of the run of f522282 the data path grew 85.1 ps, 65 ps of it on two long nets, while both clocks arrived earlier; the extracted wire capacitance of nets above 2 fF is 6 to 12% above the global route's estimate, so resistance is the likelier cause, which was not measured.
 - Final drop, not signed off: 4 data pins over the slew limit at SS (worst 346.1 ps), which the ECO round of 4ab24b5 resized one step; setup -9.4 ps on 10 endpoints at SS, three of them behind an SLVT AND4x2 with no faster cell; clock slew at TT on 43 pins (138.7 ps); insertion 425.3 ps and skew 96.6 ps at SS. Its views and sign-off come from a clone at commit 666481a, whose flow is that of 4ab24b5, not from one `make signoff`, and on the tree of 3e92474 it has been routed and through its ECO round (0 markers, setup -33.9 ps on 16 endpoints, hold met, no slew pin in the round's sessions) but its sign-off is not recorded. Its hold-buffer share (3.94%) was counted before the cell mix counted the SRAM delay chains and the ECO round's delay cells.
-- No single clean-checkout `make signoff` of both revisions with the current flow: the base run of f522282 went through one clone whose sources were brought to 5f5bc16 for its ECO rounds, and the flow has changed since (the gates' lead before the tree, global route's hold repair, the final drop's output registers); the base revision runs again with the flow of 391f1c5: global route ended at +5.6 ps with no overflow and 175 hold buffers (2,186 before), and its route was running when this README was written.
-- Workload seed 25 of the base revision and seed 3 of the final drop lose one window cycle, where the head group holds entries of two draws (pending row bench_internal_seeds); seeds 21 to 23 and `merge_stream` pass since 4ab4fb2.
+- No single clean-checkout `make signoff` of both revisions with the current flow: the base run of f522282 went through one clone whose sources were brought to 5f5bc16 for its ECO rounds. The base revision's run with the flow of 391f1c5 on the RTL of f522282 reached global route (+5.6 ps, no overflow, 175 hold buffers) and was stopped in its route stage, since the RTL changed.
+- Workload seeds 1 to 40 of both revisions of 9617b81 keep the window at 2,000 quads per 1,000 cycles with no FIFO growth, but seed 38 of the base revision merges 14.9% of its quads, under the workload run's 15% floor (pending row bench_internal_seeds).
 - `duplicates` finds one pair in flow/record_band.tcl: the tap check of the output registers repeats that of the band (8 lines). It stays until the floorplan stage next runs, since any edit of the file reruns both revisions' layout runs from the floorplan.
 - The cell count is about 1.4 times the planned 50,000 ([Window depth from the first synthesis](runs/window_depth.rst)).
 
@@ -94,14 +101,14 @@ The test command, which CI runs:
 
     make ci
 
-It runs the bench and coverage on the RTL of both revisions and the mutants on the base, the four-state reset simulation, the proofs for the two surviving mutants, the flow of the base revision through placement, the floorplan and scan check, `signoff run --early` on the placed database, and the scan flush simulation through every chain. `.ci/run` on a clean clone of caaeb21 (whose flow, RTL and checks are those of this commit), with an empty home folder and 3 threads (`QFM_CI_CORES=3`) beside two layout jobs of 6 and 8 threads, ran every step of `make ci` to the last, the scan flush, with no error in 44 min.
+It runs the bench, coverage and mutants on the RTL of both revisions, the four-state reset simulation, the proofs of the mechanisms behind the surviving mutants, the flow of the base revision through placement, the floorplan and scan check, `signoff run --early` on the placed database, and the scan flush simulation through every chain. `.ci/run` on a clean clone of caaeb21, with an empty home folder and 3 threads (`QFM_CI_CORES=3`), ran every step of `make ci` to the last with no error in 44 min; it has not been run on the RTL and bench of this commit, whose `make function`, `make xcheck`, `make mutant-proofs`, placement and floorplan check passed one by one in the runs named above.
 
 | Target | What it does |
 |---|---|
 | `make bench` | `signoff run --only lock,design,bench` on the RTL |
 | `make function` | the bench, coverage and mutants for both revisions |
 | `make xcheck` | four-state reset simulation in Icarus (`scripts/reset_xcheck.sh`) |
-| `make mutant-proofs` | k-induction proofs that the two surviving mutants change no output (`scripts/formal/`) |
+| `make mutant-proofs` | k-induction proofs that the mechanisms of the surviving mutants change no output (`scripts/formal/`) |
 | `make synth floorplan place` | the flow stages, `REV=base` (default) or `REV=final`, results in build/REV |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains and layers of the placed design |
 | `make early` | constraints and taps on the placed database |
