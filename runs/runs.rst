@@ -84,9 +84,20 @@ final 15, grt      391f1c5     grt       29.4       0.0         -113.1    0     
 base 7, place      391f1c5     place     53.3       0.0         none yet  none yet   none yet    not read
 base 7, cts        391f1c5     cts       52.7       0.0         -103.8    none yet   none yet    not read
 base 7, grt        391f1c5     grt       5.6        0.0         -99.8     0          none yet    not read
+skip 1, place      acc3d72     place     -44.0      -4.0        none yet  none yet   none yet    not read
+skip 2, place      18cf54b     place     -54.7      -30.4       none yet  none yet   none yet    not read
+skip 3, place      2e1738c     place     -99.3      -180.6      none yet  none yet   none yet    not read
+skip 4, place      be496e5     place     -110.3     -164.9      none yet  none yet   none yet    not read
+skip 5, place      784c2d2     place     -3.5       -0.01       none yet  none yet   none yet    not read
+skip 5 final       784c2d2     place     -11.8      -0.15       none yet  none yet   none yet    not read
+base 8, place      9617b81     place     9.3        0.0         none yet  none yet   none yet    10,215.1 (utilization 39.1%)
+base 8, cts        9617b81     cts       55.9       0.0         -140.8    none yet   none yet    not read
+final 16, place    9617b81     place     16.9       0.0         none yet  none yet   none yet    12,956.2 (utilization 49.6%)
 =================  ==========  ========  =========  ==========  ========  =========  ==========  =========================
 
 The repairs and final 11 rows are the runs of the RTL of f522282 from fresh clones of 0d96f0b; repairs, eco 2 and eco2 are its base route's ECO rounds again with the ECO stage of 5f5bc16, and final 12 to 15 and base 7 are runs of the same RTL with later flows (*ECO rounds in sessions of their own, and the final drop's output registers*; final 13, the later clocking of gates, kept no figure). Their hold is the worse of SS and FF, in the flow's two-corner session at global route and in the ECO stage's one-corner sessions after routing (*Both revisions after the window, counter and reset repairs*).
+
+The skip rows are placements of the base revision (and of the final drop in skip 5 final) with earlier forms of the window's draw skip, each stopped after placement, and base 8 and final 16 are the layout runs of the RTL of 9617b81, with both repairs of the window and the control reset (*Window at draw changes, and AXI responses at a control reset*).
 
 The clock tree and global route row is the first run of those stages, on the third placement, before repair after global routing (hold at SS).
 
@@ -129,3 +140,5 @@ Records, by title:
 - *Lowest tree buffers by their loads, and the final drop routed*: the tree buffers moved to their loads, a clock buffer for each SRAM, the final drop's route, ECO round, sign-off and views, and the pin comparison of the routed databases (final 8, tree 1 and 2)
 - *Both revisions after the window, counter and reset repairs*: the base revision placed, routed and through its ECO stage, and the final drop placed and globally routed, with the RTL of f522282 (repairs, final 11)
 - *ECO rounds in sessions of their own, and the final drop's output registers*: the base route of f522282 through both ECO rounds and sign-off with the ECO retry of 5f5bc16, the route's setup loss, the trials on the final drop's tree stage and output registers, and the base revision with the flow of 391f1c5 (repairs, eco 2 and eco2, final 12 to 15, base 7)
+
+- *Window at draw changes, and AXI responses at a control reset*: the draw skip and the earlier pressure close, the forms of the skip tried at placement, the control reset's dropped responses, and the layout runs of 9617b81 (skip 1 to 5, base 8, final 16)

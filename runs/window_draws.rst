@@ -84,3 +84,19 @@ Open
 - No run checks the pressure close's boundary itself: an RTL copy with the close one slot earlier still passes ``test=timeout``, and a later close cannot be seen at the ports at all.
 - After a draw change behind waiting entries the bench no longer knows the tail. Only the selector trials need it, and they run from an idle window.
 - ``test=ctl_reset_traffic`` raises its write and read during the reset, which a bus master reset with the block does not do. It still checks that the slave takes nothing in reset.
+
+Layout of the repaired RTL
+--------------------------
+
+The layout runs of 9617b81 run in clones of that commit (``make signoff-rev REV=base NUM_CORES=7``, ``make grt REV=final NUM_CORES=6``). Before that commit the final drop of 784c2d2 placed at -11.8 ps, from ``head_group_q`` through the head group's own empty flag into the merge data, so the skip counts ``head_free_q`` alone, and the draw-change stream still refuses no row in 24 seeds.
+
+===========  ==========  ================  ===============  ==========================
+Revision     Stage       Setup WNS (SS)    Hold (SS, FF)    Other
+===========  ==========  ================  ===============  ==========================
+base         place       +9.3 ps           none yet         39.1%, 0 floorplan misses
+base         cts         +55.9 ps          -38.1, -140.8    left to global route
+final drop   place       +16.9 ps          none yet         49.6%, 0 floorplan misses
+===========  ==========  ================  ===============  ==========================
+
+``scripts/compare_pins.sh`` on the two placed databases finds the 1,221 pins and the die equal. Synthesis gives 69,968 cells in the base revision and 88,381 in the final drop. Global route, route, the ECO rounds, sign-off and views had not run when this record was written.
+
