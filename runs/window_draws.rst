@@ -65,7 +65,7 @@ be496e5      the same certainty registered a cycle ahead                       -
 784c2d2      room checks as compares of ``span_q`` with constants              -3.5 ps     -6.7 ps
 ===========  ================================================================  ==========  ==========
 
-In the first two the worst paths ran from the merge enable (``u_ctrl.merge_enable_q`` and ``u_clock_gen.ctl_rst_core_n``) through the open flags, the held fire and the head advance into the window's merge and key data, and in the third from the snapshot's draw flags (``u_select.other_draw_q``) through the chosen entries into the key data. Registering the certainty a cycle ahead (``head_free_q``) left the skip's own adders on the tail offset and the room compares behind them, from ``head_group_q`` into the merge data. Since the head group starts at a multiple of eight, the tail's place in its group is the span's low three bits, and each room check of the committed form (784c2d2) is a compare of ``span_q`` with a constant. Its worst path at placement is again the merge path from ``u_ingress.head_valid`` (-3.5 ps on 2 endpoints), where the base revision of the RTL of b0c2f95 placed at +53.3 ps with the same flow.
+In the first two the worst paths ran from the merge enable (``u_ctrl.merge_enable_q`` and ``u_clock_gen.ctl_rst_core_n``) through the open flags, the held fire and the head advance into the window's merge and key data, and in the third from the snapshot's draw flags (``u_select.other_draw_q``) through the chosen entries into the key data. Registering the certainty a cycle ahead (``head_free_q``) left the skip's own adders on the tail offset and the room compares behind them, from ``head_group_q`` into the merge data. Since the head group starts at a multiple of eight, the tail's place in its group is the span's low three bits, and from 784c2d2 on each room check is a compare of ``span_q`` with a constant. Its worst path at placement is again the merge path from ``u_ingress.head_valid`` (-3.5 ps on 2 endpoints), where the base revision of the RTL of b0c2f95 placed at +53.3 ps with the same flow.
 
 AXI responses at a control reset
 --------------------------------
