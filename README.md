@@ -101,7 +101,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs the bench, coverage and mutants on the RTL of both revisions, the four-state reset simulation, the proofs of the mechanisms behind the surviving mutants, the flow of the base revision through placement, the floorplan and scan check, `signoff run --early` on the placed database, and the scan flush simulation through every chain. `.ci/run` on a clean clone of caaeb21, with an empty home folder and 3 threads (`QFM_CI_CORES=3`), ran every step of `make ci` to the last with no error in 44 min; it has not been run on the RTL and bench of this commit, whose `make function`, `make xcheck`, `make mutant-proofs`, placement and floorplan check passed one by one in the runs named above.
+It runs the bench, coverage and mutants on the RTL of both revisions, the four-state reset simulation, the proofs of the mechanisms behind the surviving mutants, the flow of the base revision through placement, the floorplan and scan check, `signoff run --early` on the placed database, and the scan flush simulation through every chain. `.ci/run` on a clean clone of 654bdd9, whose RTL, bench, flow and checks are those of this commit, with an empty home folder and 2 threads (`QFM_CI_CORES=2`) beside two layout jobs of 7 and 6 threads, ended with exit code 0 after 45 min.
 
 | Target | What it does |
 |---|---|
