@@ -90,13 +90,16 @@ Layout of the repaired RTL
 
 The layout runs of 9617b81 run in clones of that commit (``make signoff-rev REV=base NUM_CORES=7``, ``make grt REV=final NUM_CORES=6``). Before that commit the final drop of 784c2d2 placed at -11.8 ps, from ``head_group_q`` through the head group's own empty flag into the merge data, so the skip counts ``head_free_q`` alone, and the draw-change stream still refuses no row in 24 seeds.
 
-===========  ==========  ================  ===============  ==========================
-Revision     Stage       Setup WNS (SS)    Hold (SS, FF)    Other
-===========  ==========  ================  ===============  ==========================
-base         place       +9.3 ps           none yet         39.1%, 0 floorplan misses
-base         cts         +55.9 ps          -38.1, -140.8    left to global route
-final drop   place       +16.9 ps          none yet         49.6%, 0 floorplan misses
-===========  ==========  ================  ===============  ==========================
+===========  ===================  ================  ===============  ============================================
+Revision     Stage                Setup WNS (SS)    Hold (SS, FF)    Other
+===========  ===================  ================  ===============  ============================================
+base         place                +9.3 ps           none yet         39.1%, 0 floorplan misses
+base         cts                  +55.9 ps          -38.1, -140.8    hold left to global route
+base         grt, before repair   -137.4 ps         -34.5, -127.4    ``u_ingress.head_valid`` into the merge data
+final drop   place                +16.9 ps          none yet         49.6%, 0 floorplan misses
+final drop   cts                  +33.1 ps          +5.1, -90.3      hold left to global route
+final drop   grt, before repair   -73.0 ps          -35.6, -101.3
+===========  ===================  ================  ===============  ============================================
 
-``scripts/compare_pins.sh`` on the two placed databases finds the 1,221 pins and the die equal. Synthesis gives 69,968 cells in the base revision and 88,381 in the final drop. Global route, route, the ECO rounds, sign-off and views had not run when this record was written.
+``scripts/compare_pins.sh`` on the two placed databases finds the 1,221 pins and the die equal. Synthesis gives 69,968 cells in the base revision and 88,381 in the final drop. Both global routes were repairing when this record was written, and route, the ECO rounds, sign-off and views had not run. The base revision's worst path before repair is the merge path from the ingress head row that has led every base run, with 156 ps on one ``OR4x2`` driving a long wire.
 
