@@ -3,7 +3,7 @@ Otsego-QFM specification
 
 Otsego-QFM is the quad fragment merging unit of a GPU pixel front end. It sits between the rasterizer and the shader warp dispatcher of one graphics processing cluster. It accepts up to two 2x2 pixel quads per cycle, merges quads of one draw that land on the same screen position with disjoint sample coverage, packs up to eight merged quads into a 32-lane warp, and on each warp's completion sends one fragment record per original quad to the output merger, in API order for every sample position.
 
-The block is one flat ASAP7 layout with 16 SRAM macros, signed off at 1.0 GHz in the slow corner (SS, 0.63 V, 100 C). It is built in two revisions from one RTL: the base revision merges up to two primitives per quad (``MERGE_WAYS`` = 2) and the final drop up to three (``MERGE_WAYS`` = 3). Both revisions have the same ports, the same formats and the same outline. Ports and registers are listed in :doc:`interface`. The RTL of both revisions was frozen at commit 75a4c17. A later change to it needs a reason from a report, a review or a failing test, given in its commit message. Eight such changes have been made.
+The block is one flat ASAP7 layout with 16 SRAM macros, signed off at 1.0 GHz in the slow corner (SS, 0.63 V, 100 C). It is built in two revisions from one RTL: the base revision merges up to two primitives per quad (``MERGE_WAYS`` = 2) and the final drop up to three (``MERGE_WAYS`` = 3). Both revisions have the same ports, the same formats and the same outline. Ports and registers are listed in :doc:`interface`. The RTL of both revisions was frozen at commit 75a4c17. A later change to it needs a reason from a report, a review or a failing test, given in its commit message. Ten such changes have been made.
 
 - Commit a1abbee restarts the unpack head at 0 when both resets apply, because the bench run ``reset_overlap`` failed on the frozen RTL.
 - Commit 5f06259 splits the pack stage into two register stages, because its data path took longer than the period in the routed run of commit ac559bf (see Selection and issue).
@@ -13,6 +13,8 @@ The block is one flat ASAP7 layout with 16 SRAM macros, signed off at 1.0 GHz in
 - Commit ec5899a holds a fire back for one cycle when a close at its edge has made ready a head group entry in front of its candidates, because the bench run ``merge_stream`` lost input rate and filled the ingress FIFO (see Selection and issue).
 - Commit 53634b4 makes ``WARPS_ISSUED`` drop an event at the second ``clk`` edge of a ``COUNTER_CLEAR`` like the other counters, because the bench run ``counter_clear_edges`` failed.
 - Commit 14a499a gates every handshake output with registers and decides each transfer from the gated output, because the bench runs ``core_reset_edge`` and ``ctl_reset_edge`` showed a reset just before a ``clk`` edge taking a transfer on one side of a port only (see Handshakes and Resets).
+- Commit c1fc034 resets the B and R response flags with the control domain, because the bench run ``ctl_reset_response`` showed a response from before a control reset presented to a bus master that was reset with the block (see Resets).
+- Commits 9750bff to 9617b81 start a new draw at the next group and move the pressure close to ``WINDOW_DEPTH`` - 10, because the bench run ``merge_draw_stream`` lost input rate at draw changes (see Window).
 
 Terms
 -----
@@ -138,10 +140,12 @@ An entry closes when any of these holds. A closed entry never changes again.
 - It loses the youngest flag.
 - Its age has reached ``FLUSH_TIMEOUT``. The age is zero in the cycle after the allocation and counts up by one each cycle, saturating at 255, so an entry can take merges from the rows of at most ``FLUSH_TIMEOUT`` cycles after the one that allocated it. With ``FLUSH_TIMEOUT`` = 0 only quad 1 of the allocating row can merge into it.
 - Merging is disabled. Every open entry then closes, and while merging stays disabled every new entry closes in the cycle after its allocation, with no merge.
-- The tail has entered the last free group (pressure close). Every open entry in the two oldest groups then closes. The close acts from the cycle after the allocation that brings the tail into the last free group, so quad 1 of that row can still merge into an entry of the two oldest groups.
+- The span has reached ``WINDOW_DEPTH`` - 10, two slots before the last free group (pressure close). Every open entry in the two oldest groups then closes. The close acts from the cycle after the allocation that brings the span there, so quad 1 of that row can still merge into an entry of the two oldest groups.
 - The window takes a quad whose draw differs from the draw of the quad taken before it (draw change close). Every open entry then closes before that quad is judged, so the new quad cannot merge into an entry of the old draw and the old draw's entries are ready together.
 
-The tail allocates slots in order. Occupancy is the span from the head group to the tail, holes included, because slots freed out of order are only reused once the head has passed them. The head advances past every group that holds no valid entry. A row is taken only when the span leaves room for both of its quads, or when the warp issued in the same cycle frees every valid entry of the head group. The head then advances in that cycle, and the row's quads are written into the old head group's free slots at the edge that frees the rest. The window knows this a cycle ahead from registers. While it cannot take the head row, a warp is issued in the first cycle that the spacing and the issue stage allow, and that warp takes the whole head group when every valid entry in it is ready and none is of another draw than the oldest. The pressure close keeps the two oldest groups draining, so allocation never waits on an open entry with free slots behind it. The close takes effect at an edge before the snapshot shows it. A warp due in the cycle that this edge begins therefore waits one cycle whenever the close has made ready a head group entry in front of its candidates, and it then takes that entry in age order (see Selection and issue).
+The tail allocates slots in order. A quad whose draw differs from the draw of the quad taken before it starts the next group instead (draw skip), when the span leaves room for the skipped slots, both quads of the row and the next row. That span counts the head advance of the same cycle only when a register shows that this cycle's fire will take every valid head group entry. The register is set when, in the cycle before, the flags of the row take on a draining warp are high, the snapshot gives the fire a trigger that holds for certain (eight candidates, another draw, or the pressure close), and the tail stands past the head group. The skipped slots stay free. When quad 1 starts the new draw, quad 0 keeps its slot even if it merges. Occupancy is the span from the head group to the tail, holes included, because slots freed out of order or skipped are only reused once the head has passed them. The head advances past every group that holds no valid entry. A row is taken only when the span leaves room for both of its quads, or when the warp issued in the same cycle frees every valid entry of the head group. The head then advances in that cycle, and the row's quads are written into the old head group's free slots at the edge that frees the rest. The window knows this a cycle ahead from registers. While it cannot take the head row, a warp is issued in the first cycle that the spacing and the issue stage allow, and that warp takes the whole head group when every valid entry in it is ready and none is of another draw than the oldest. The pressure close keeps the two oldest groups draining, so allocation never waits on an open entry with free slots behind it.
+
+A draw change makes every entry of the old draw ready at once. They leave at one warp per 4 cycles, and no warp can take an entry of the new draw before the old draw is gone, while the new draw's quads keep arriving at two per cycle. The window holds both draws at the full input rate when the old draw fits in three warps and its last warp empties its group. The draw skip gives the old draw's last warp a group of its own, since a warp never takes two draws and a group shared by both would stay at the head for another warp interval. The pressure close two slots before the last free group keeps the window's occupancy low enough that a draw change seldom finds more than 24 entries of the old draw. Neither change alone keeps the band stream with a draw change every 100 to 600 quads (``test=merge_draw_stream``) at the full input rate. The earlier close costs about one point of the merge rate on the workload. The close takes effect at an edge before the snapshot shows it. A warp due in the cycle that this edge begins therefore waits one cycle whenever the close has made ready a head group entry in front of its candidates, and it then takes that entry in age order (see Selection and issue).
 
 Selection and issue
 ~~~~~~~~~~~~~~~~~~~
@@ -164,7 +168,7 @@ The selector decides from a *snapshot*, which it registers at every edge from th
 
 Every close rule of the Window section takes effect at an edge, and the snapshot registered at that edge was made before it. A warp fired on that snapshot would take the candidates behind a head group entry that the close has just made ready and leave the entry in the head group until the next warp. The fourth condition holds the fire back for one cycle instead, so that the next warp ranks the entry from a snapshot that shows the close. Every entry behind an open entry has the open entry's draw, because a draw change closes every open entry. An open entry therefore has a candidate behind it when a ready entry follows it, its draw is the draw of the oldest ready entry, and no ready entry of another draw comes before it. In cycle c the condition needs only the registered flags and the entries' open flags, which the window derives from registers and the merge enable.
 
-The condition never holds back a fire that the window's row take counts on, since the window takes a row on a draining warp only when the head group held no open entry in the cycle before. It never holds back a fire while the window cannot take the head row either, because the pressure close has then been in force for at least three cycles and the two oldest groups hold no open entry. Each head group entry holds back at most one fire.
+The condition never holds back a fire that the window's row take counts on, since the window takes a row on a draining warp only when the head group held no open entry in the cycle before. It never holds back a fire while the window cannot take the head row either. The window is blocked only after the pressure close has been in force for at least three cycles, or, behind a draw skip, which leaves room for one more row, at least one cycle after a draw change closed every entry of the old draw, so the snapshot shows no open entry in the two oldest groups. Each head group entry holds back at most one fire.
 
 The pack stage builds each slot from its entry. A pixel is covered when any primitive of the slot covers one of its samples. The *owner* of a covered pixel is the first primitive (A, then B, then C) that covers a sample of it. An uncovered pixel is a *helper lane*, and its owner is the owner of its horizontal neighbor if that pixel is covered, else of its vertical neighbor, else of its diagonal neighbor. Every slot has at least one covered pixel unless all its quads had empty coverage, in which case every lane of the slot is a helper lane owned by primitive A.
 
@@ -189,13 +193,11 @@ The warp's draw is the snapshot's draw of the oldest ready entry. It is register
 
 The pack was split because its long path did not fit the period. With rotation, slot build and crossbar in one cycle, the worst setup path of the routed run of commit ac559bf (Clean-checkout passes of the base revision, worst paths) ran from a group select register through all three into the pack output register, and its data path alone took 1.07 ns at SS. The split costs no rate. The latency from ``fire`` to ``pack_valid`` is still two cycles, and the next ``fire`` comes 4 cycles later at the earliest, so the crossed register never holds two warps at once. The chosen entries are closed in cycle c and freed at the end of it, and the crossed register takes their contents at that edge, so a slot that the window writes again at the same edge still gives the warp its old contents.
 
-The rotation is steered by 16 one-hot copies of the head group, one per rotated position, registered in the selector. They load from the head group register at every edge, together with the snapshot, and have no enable and no reset. In every cycle they therefore equal the group from which the snapshot was ranked. The head group advances only at the edge that frees a fire's entries and, when that fire emptied both oldest groups, at the next edge as well. The hold count blocks a fire in those cycles, so the head group never changes between a snapshot and the fire that uses it.
+The rotation is steered by 16 one-hot copies of the head group, one per rotated position, registered in the selector. They load from the head group register at every edge, together with the snapshot, and have no enable and no reset. In every cycle they therefore equal the group from which the snapshot was ranked. The head group advances at the edge that frees a fire's entries and, when that fire emptied both oldest groups, at the next edge as well. The hold count blocks a fire in those cycles. The one other advance passes a group that the draw skip left with no entry (when quad 1 starts a new draw at a group start and quad 0 merges), at the edge after the head reaches it. A fire in the cycle after that edge still ranks from the empty group, with the copies that steered the snapshot, so it takes entries of the next group only and frees the slots it ranked. Every other fire sees the head group from which its snapshot was ranked.
 
 The chosen entries are ready in the snapshot, so they were closed before cycle c and cannot change in it. They are freed at the end of c, and a freed slot can be written again at the end of c+1 at the earliest, so the crossbar in cycle c reads the contents that the selector ranked.
 
 The crossed register holds 8 x 116 flip-flops in the base revision and 8 x 160 in the final drop (928 and 1,280), behind one clock gate. The gate's enable is the snapshot's candidate flag with the hold count at zero. Both are registers, which keeps the enable early, and both are conditions of a fire, so every fire captures. A capture without a fire is never read. The draw and slot valid registers beside it (16 and 8 flip-flops) were already there before the split. The selector's registered copy of the rank is gone. It had 128 bits, but the 28 bits that would give an entry a rank above its own place among the oldest 16 are always zero and were removed by synthesis, so 100 flip-flops go. The 16 group copies (64 flip-flops) moved from the pack stage to the selector. The split therefore adds 828 flip-flops to the base revision and 1,180 to the final drop.
-
-The pack was split because its long path did not fit the period. With rotation, slot build and crossbar in one cycle, the worst setup path of the routed run of commit ac559bf (Clean-checkout passes of the base revision, worst paths) ran from a group select register through all three into the pack output register, and its data path alone took 1.07 ns at SS. The latency from ``fire`` to the issue stage is still two cycles, so the split costs no rate.
 
 The issue stage gives the warp the next warp ID, writes its scatter record into the first eleven scatter SRAMs at that address, and presents the warp on the dispatch port in the next cycle. Warp IDs are issued in order and wrap at 256. Issue stops while 256 warps are in flight, and while the next warp ID is still waiting for a token from before a core reset (see Resets). A warp is *in flight* from its issue until it retires.
 
@@ -225,7 +227,7 @@ Handshakes
 
 Every port uses valid/ready. An output's valid, once high, stays high with its data unchanged until the transfer or a reset of its domain. ``frag_valid`` and both records on ``frag_data`` hold until the transfer, so a single record is never joined by a second before it transfers. An input's ready may fall without a transfer. Every handshake output (``rast0_ready``, ``rast1_ready``, ``warp_valid``, ``cmpl_ready``, ``frag_valid``, the AXI ready and valid outputs) is a flip-flop output ANDed with a gate made of registers, and the block decides its own side of each transfer from the gated output. The outputs therefore change only at clock edges, and a transfer happens on both sides of a port or on neither.
 
-A reset closes the gates of its domain at one clock edge (see Resets). Every transfer up to and including that edge counts, and no port transfers after it until the domain has left reset. The table gives that edge and the outcome of a transfer at it.
+A reset closes the gates of its domain at one clock edge (see Resets). Every transfer before that edge counts, and no port transfers after it until the domain has left reset. The table gives that edge and the outcome of a transfer at it. The bus master is reset with ``axi_rst_n``, since AXI4-Lite has one reset for both ends of an interface, so a request or response at the control domain's edge is dropped on both sides.
 
 =================================  =====================================  ========================================================================
 Port                               Last edge that transfers               Transfer at that edge
@@ -235,10 +237,10 @@ Port                               Last edge that transfers               Transf
 ``warp_valid``                     as above                               The warp is transferred and keeps its outstanding flag until its token is handled.
 ``cmpl_ready``                     as above                               The token is taken, and the core reset clears its warp's outstanding flag, as for every token it holds.
 ``frag_valid``                     as above                               The records are transferred.
-``axi_awready``, ``axi_wready``    first rising ``axi_clk`` edge after    The write is taken and answered on the B channel after the control reset ends. It changes no setting and clears no counter.
+``axi_awready``, ``axi_wready``    first rising ``axi_clk`` edge after    The write is dropped. It changes no setting, clears no counter and gets no B response.
                                    ``axi_rst_n`` falls
-``axi_arready``                    as above                               The read is taken with the register's value at that edge and answered on the R channel after the control reset ends.
-``axi_bvalid``, ``axi_rvalid``     as above                               The response is transferred. A response that does not transfer is presented again after the control reset ends.
+``axi_arready``                    as above                               The read is dropped and gets no R response.
+``axi_bvalid``, ``axi_rvalid``     as above                               The response is dropped, and one that has not transferred is not presented again.
 =================================  =====================================  ========================================================================
 
 Control
@@ -257,8 +259,8 @@ Both resets are active low and asserted asynchronously. Each is held for at leas
 Reset                 Effect
 ====================  ===============================================================================================
 ``rst_n`` alone       The window, the FIFO, the pipelines, the event counters and the in-flight state are cleared. Every warp in flight is retired without records, and a warp waiting in the output register is withdrawn. The warp ID counter and the outstanding flags keep their values, so a late token for a warp from before the reset is dropped, and its ID is not issued again until that token arrives. The control domain keeps running and its registers keep their values.
-``axi_rst_n`` alone   The control registers return to their defaults and the AXI ports take no request. A B or R response that is waiting keeps its code and data and is presented after the reset. While it is asserted the core uses the default settings. The core keeps running, and the counters keep their values.
-both                  Everything above, and the warp ID counter, the outstanding flags and waiting B and R responses are cleared. The ``axi_clk`` divider is held only in this case, so a reset of either domain alone leaves ``axi_clk`` running. The bus master must be reset as well.
+``axi_rst_n`` alone   The control registers return to their defaults, the AXI ports take no request, and a waiting B or R response is dropped. While it is asserted the core uses the default settings. The core keeps running, and the counters keep their values.
+both                  Everything above, and the warp ID counter and the outstanding flags are cleared. The ``axi_clk`` divider is held only in this case, so a reset of either domain alone leaves ``axi_clk`` running.
 ====================  ===============================================================================================
 
 Each reset reaches the ``clk`` domain through a two-stage synchronizer, whose output rises at the second rising ``clk`` edge after the reset input rises. Both resets count as applied when one falls while the other is low, or before the second rising ``clk`` edge after the other rose; a reset that falls after that edge acts alone. When both apply, the warp ID counter, the outstanding flags and the unpack head restart at warp ID 0, and the ``axi_clk`` divider is cleared. The two synchronized copies are registered once more, and while that register reads both low the divider is cleared to 0 at each rising ``clk`` edge, so ``axi_clk`` and ``ctl_phase`` stay low. This can last a single ``clk`` cycle.
@@ -271,7 +273,7 @@ The datapath flip-flops have no reset. Control flip-flops use a synchronous rese
 
 The synchronizers' outputs drive only registers. In the core a register behind the synchronizer (``core_rst_q``) reads low from the first rising ``clk`` edge after ``rst_n`` falls. Its copies, a local reset copy in each unit and a gate register beside each port, read low from the second edge, and the control flip-flops take their reset values at the third. Every step follows ``core_rst_q``, so when ``rst_n`` falls so close to an edge that ``core_rst_q`` takes it one edge later, all of them move by that edge. The units are still out of reset at the second edge, and the transfers there count as Handshakes lists. A warp issued at the first edge is presented for one cycle and can transfer at the second. A warp issued at the second edge is issued in full, although ``warp_valid`` is already gated low. Its scatter record is written, its warp ID is spent and its outstanding flag is set. At the third edge the reset withdraws the warp still in the output register, clearing its flag with the register's valid, and clears the flag of a token that it holds. No warp is issued at a later edge until the core reset ends. A warp that has fired but has not reached the issue stage by then is lost with the window's contents and takes no warp ID.
 
-In the control domain the register behind the synchronizer (``ctl_rst_q``) reads low from the first rising ``axi_clk`` edge after ``axi_rst_n`` falls. It gates the AXI handshake outputs and resets the control flip-flops, which take their reset values at the next ``axi_clk`` edge. The B and R response flags, their codes and the read data are not reset by a control reset alone. A response that is waiting when ``axi_rst_n`` falls, or that answers a request taken at the first edge, is presented when the gate opens again, from the third rising ``axi_clk`` edge after ``axi_rst_n`` rises. That is one ``axi_clk`` cycle before the ready outputs can rise.
+In the control domain the register behind the synchronizer (``ctl_rst_q``) reads low from the first rising ``axi_clk`` edge after ``axi_rst_n`` falls. It gates the AXI handshake outputs and resets the control flip-flops, the B and R response flags among them, which take their reset values at the next ``axi_clk`` edge. A response that is waiting when ``axi_rst_n`` falls, or that answers a request taken at the first edge, is therefore dropped, and after the reset no response comes before the master has made a new request.
 
 While the divider is held, ``ctl_rst_q`` is not clocked. A ``clk`` register that is cleared under both resets, and set at the ``clk`` edge after the first ``axi_clk`` edge that follows them, therefore also gates the AXI handshake outputs, so that they are low under both resets and after them until ``ctl_rst_q`` has taken the reset. It never changes at a rising ``axi_clk`` edge. After both resets the response registers are cleared at every ``axi_clk`` edge from the second one after the divider restarts up to the edge at which ``ctl_rst_q`` rises.
 
@@ -309,35 +311,41 @@ Verification
 
 The testbench ``qfm_tb`` checks both revisions at the ports against the rules of this page. The revision it expects comes from its build, from the defines ``QFM_MERGE_WAYS`` and ``QFM_WINDOW_DEPTH`` that each revision's sign-off configuration sets (2 and 32 when they are absent), and the plusargs ``+merge_ways`` and ``+window_depth`` override them. Every run reads ``ID`` first and fails when its fields differ from that revision.
 
-Every entry that leaves in a warp is checked against the merge rules of the Window section, in both directions. A merge fails when a draw change lies between the entry's first quad and the merged quad, or when the entry's coverage was already full. While the settings have not changed since 8 cycles before the entry's first quad was accepted, a merge also fails with merging disabled or when its row was taken more than ``FLUSH_TIMEOUT`` cycles after the entry's row. A quad that opens a new entry fails when the rules required it to merge into the entry before it at its position. That is decided only where every close rule is known to have left the entry open, so the quad must be at most ``WINDOW_DEPTH`` - 24 quads after the entry's first quad, because a pressure close reaches an entry only once the tail stands ``WINDOW_DEPTH`` - 23 slots past it. From the ports alone the age of an entry is known only for two quads of one row.
+Every entry that leaves in a warp is checked against the merge rules of the Window section, in both directions. A merge fails when a draw change lies between the entry's first quad and the merged quad, or when the entry's coverage was already full. While the settings have not changed since 8 cycles before the entry's first quad was accepted, a merge also fails with merging disabled or when its row was taken more than ``FLUSH_TIMEOUT`` cycles after the entry's row. A quad that opens a new entry fails when the rules required it to merge into the entry before it at its position. That is decided only where every close rule is known to have left the entry open, so the quad must be at most ``WINDOW_DEPTH`` - 26 quads after the entry's first quad. The pressure close starts at the edge that brings the span to ``WINDOW_DEPTH`` - 10 and reaches no further than the last slot of the second group, so it reaches an entry only once the tail stands ``WINDOW_DEPTH`` - 25 slots past it. The slots that a new draw leaves free when it starts the next group never lie between the two, because the draw change closes the entry. From the ports alone the age of an entry is known only for two quads of one row.
 
-The selector is checked from an idle window, whose tail the bench knows from the entries that have left in warps. ``test=timeout`` fills the oldest 16 entries with ready entries among open ones, for every number of ready entries in each of the two groups, some of them closed by the merge that brings them to ``MERGE_WAYS`` primitives. With eight or more ready, the first warp must take exactly eight entries and leave within 20 cycles of the quad that completed the eighth. With fewer, no warp may leave within ``FLUSH_TIMEOUT`` cycles of the first quad. Every window slot must once hold an entry closed by its last merge among exactly eight ready ones.
+The selector is checked from an idle window, whose tail the bench knows from the entries that have left in warps and the slots that new draws have left free. In an idle window a quad of a new draw always takes the first slot of a group. Behind waiting entries the span decides, which the ports do not show, so a trial after such a draw change fails, and ``test=timeout`` runs its random traffic after the trials. ``test=timeout`` fills the oldest 16 entries with ready entries among open ones, for every number of ready entries in each of the two groups, some of them closed by the merge that brings them to ``MERGE_WAYS`` primitives. With eight or more ready, the first warp must take exactly eight entries and leave within 20 cycles of the quad that completed the eighth. With fewer, no warp may leave within ``FLUSH_TIMEOUT`` cycles of the first quad. A trial keeps the span below the pressure close, so no open entry may leave within ``FLUSH_TIMEOUT`` cycles of its quad. Every window slot must once hold an entry closed by its last merge among exactly eight ready ones.
 
-The same bench built with ``QFM_TB_INTERNAL`` also reads signals inside the design: the row take between the ingress and the window (``row_take`` with ``head_quad_valid``), the ingress FIFO count (``u_ingress.fifo_count_q``), the issue write and record read request at the scatter store (``ram_write``, ``read_request``), and the selector's fire (``u_select.fire``). With them it decides the age of every entry exactly, measures the rate at which the window takes quads, and finds the tokens whose record read meets an issue write. The gate-level and mutant runs of the sign-off see a flat netlist, so this build stays out of the sign-off configuration and runs as ``make bench-internal`` (``REV=final`` for the final drop), with the workload and ``test=token_write``. Its figures are printed in its logs and are not sign-off figures. The design's bench holds twelve runs, the most that the sign-off takes, so ``test=ctl_reset_traffic``, ``test=counter_clear_edges``, ``test=core_reset_edge`` and ``test=ctl_reset_edge``, which need no internal signal, run as an extra bench of each configuration and count for coverage and mutants.
+The same bench built with ``QFM_TB_INTERNAL`` also reads signals inside the design: the row take between the ingress and the window (``row_take`` with ``head_quad_valid``), the ingress FIFO count (``u_ingress.fifo_count_q``), the issue write and record read request at the scatter store (``ram_write``, ``read_request``), and the selector's fire (``u_select.fire``). With them it decides the age of every entry exactly, measures the rate at which the window takes quads, and finds the tokens whose record read meets an issue write. The gate-level and mutant runs of the sign-off see a flat netlist, so this build stays out of the sign-off configuration and runs as ``make bench-internal`` (``REV=final`` for the final drop), with the workload and ``test=token_write``. Its figures are printed in its logs and are not sign-off figures. The design's bench holds twelve runs, the most that the sign-off takes, so ``test=ctl_reset_traffic``, ``test=counter_clear_edges``, ``test=core_reset_edge``, ``test=ctl_reset_edge`` and ``test=ctl_reset_response``, which need no internal signal, run as an extra bench of each configuration and count for coverage and mutants.
 
-==============================================  =========================================  ========================
+==============================================  =========================================  ==========================
 Check                                           Limit                                      Run
-==============================================  =========================================  ========================
+==============================================  =========================================  ==========================
 quads taken by the window per 1,000 cycles      the input rate above                       ``make bench-internal``
 quads accepted on a merging stream per 1,000    the input rate above                       ``test=merge_stream``
 ingress FIFO growth on that stream              at most 2 rows                             ``test=merge_stream``
+quads accepted with changing draws per 1,000    the input rate above                       ``test=merge_draw_stream``
+ingress FIFO growth on that stream              at most 2 rows                             ``test=merge_draw_stream``
 ingress FIFO growth over the same span          at most 2 rows                             ``make bench-internal``
 quads merged in the workload                    at least 15% (base), 17% (final drop)      ``test=workload``
 oldest-warp tokens that meet an issue write     at least 100                               ``test=token_write``
 first record after such a token                 the token-to-record bound above            ``test=token_write``
-==============================================  =========================================  ========================
+==============================================  =========================================  ==========================
 
 The window take is counted over the same span as the input rate, from 2,000 to 36,000 cycles after the workload's stream starts. The window takes at most one row per cycle and the ports deliver one, so when the window keeps up, the occupancy at the two ends of the span differs by at most the two rows between the port register and the SRAM read. A larger growth means that the window lost cycles which the 128-row FIFO hid from the port figure, and a long enough run would stall the input.
 
-The merge rate floor lies one point under the rates of the current RTL (16% for the base and 18% for the final drop, ``make function`` on commit 76fd0c1). A change that keeps the input rate but closes entries before their neighbours arrive fails it, as a window of 24 entries did at 7%.
+The merge rate floors lie one point under the rates that the RTL had with the pressure close at ``WINDOW_DEPTH`` - 8 (16% for the base and 18% for the final drop, ``make function`` on commit 76fd0c1). The current RTL merges 15.3% to 15.6% of the workload's quads in the base revision and 17.6% to 18.1% in the final drop (seeds 1 to 4, ``make bench-internal`` builds of commit 784c2d2), so the base revision passes by 0.3 points, and of seeds 1 to 40 seed 38 misses it at 14.9%. A change that keeps the input rate but closes entries before their neighbours arrive fails it, as a window of 24 entries did at 7%.
 
 ``test=token_write`` holds every token, and sends the oldest warp's token while the unpack is idle, in the cycle after a fire, so that its record read falls in the cycle of that warp's issue write. The spacing of issue writes varies from 4 to 11 cycles under full input, so a token timed from the last write would often miss. A token counts when its record read and an issue write fall in the cycle after its transfer, so that the read waits behind the write.
 
 ``test=merge_stream`` runs in ``make bench-internal``. Both ports are offered a quad in every cycle for 300,000 cycles, all of draw 7 with the default settings. Quad n lies at quad x = (n/4 + r) mod 8192, with r drawn from 0 to 23, and quad y = n/32768, so the positions form a band that moves on and about one quad in five merges. The dispatcher and the output merger are always ready, and each warp's token returns 40 cycles after its transfer. The run fails when the ports take fewer than 2,000 quads per 1,000 cycles after the first 1,000 cycles, or when the ingress FIFO grows by more than 2 rows over that span. A stream this long fills the FIFO when the window loses one row in a thousand.
 
+``test=merge_draw_stream`` offers the same stream for 600,000 cycles, except that the draw starts at 7 and goes up by one after every 100 to 600 quads, drawn uniformly, so that draw boundaries often fall inside the head group. The plusargs ``+draw_quads_min`` and ``+draw_quads_max`` set that range, and ``make bench-internal`` also runs the test with 600 to 6,000 quads per draw. It fails under the same two conditions as ``test=merge_stream``.
+
 ``test=ctl_reset_traffic`` resets the control domain alone four times while the core streams, with a write and a read of ``FLUSH_TIMEOUT`` raised just after the edge at which each reset closes the AXI gates. The control port must take neither until the release, the read in the first ``axi_clk`` cycle after the release must return the default, the write must land, and every record and counter must match the bench's model.
 
-``test=counter_clear_edges`` places one event of each counter at every ``clk`` edge from C-4 to C+4 around a ``COUNTER_CLEAR`` write taken at the ``axi_clk`` edge C, and checks the edges given in :doc:`interface`. ``test=core_reset_edge`` and ``test=ctl_reset_edge`` let the dispatcher, the output merger and the bus master sample the block's outputs half a ``clk`` cycle before each edge, as a neighbour behind its outside delay does, and drop a reset between that sample and the edge. A token, a warp, quads and records, or an AXI write and read, are presented across the edge at which the reset closes the gates. After a core reset 300 more warps must pass, past a wrap of the warp IDs, and after a control reset every request that the master saw taken must be answered.
+``test=counter_clear_edges`` places one event of each counter at every ``clk`` edge from C-4 to C+4 around a ``COUNTER_CLEAR`` write taken at the ``axi_clk`` edge C, and checks the edges given in :doc:`interface`. ``test=core_reset_edge`` and ``test=ctl_reset_edge`` let the dispatcher, the output merger and the bus master sample the block's outputs half a ``clk`` cycle before each edge, as a neighbour behind its outside delay does, and drop a reset between that sample and the edge. A token, a warp, quads and records, or an AXI write and read, are presented across the edge at which the reset closes the gates. After a core reset 300 more warps must pass, past a wrap of the warp IDs. AXI4-Lite has one reset for both ends (AMBA AXI protocol specification, section Reset), so the bench's bus master is reset with the control domain. It drops its valids after the edge at which the gates close and forgets every request, taken or not, and after a control reset no B or R response may appear until it has had a new request taken.
+
+``test=ctl_reset_response`` takes a write or a read of ``FLUSH_TIMEOUT`` at an ``axi_clk`` edge while the core streams, with ``axi_bready`` or ``axi_rready`` held low so that the response waits. ``axi_rst_n`` then falls 100 ps or 750 ps ahead of one of the ``clk`` edges from the take to six cycles after it, and rises 12 cycles later. When it falls ahead of the take's own edge, that edge is the one at which the gates close, and the request is taken and dropped on both sides. The run fails when ``axi_bvalid`` or ``axi_rvalid`` is high after the release before the master has had a new request taken. A new read must then return the default, and a new write must land.
 
 Floorplan
 ---------

@@ -66,7 +66,6 @@ module qfm
   logic axi_clk;
   logic core_rst_n;
   logic ctl_rst_n;
-  logic ctl_all_rst_n;
   logic ctl_rst_gate_n;
   logic ctl_rst_core_n;
   logic all_rst_n;
@@ -98,6 +97,8 @@ module qfm
   logic [WINDOW_DEPTH-1:0]                                entry_free;
   logic                                                   head_drain_idle;
   logic                                                   head_drain_on_transfer;
+  logic                                                   fire_candidates;
+  logic                                                   fire_trigger;
   logic [GROUP_BITS-1:0]                                  head_group;
   logic                                                   window_blocked;
   logic                                                   select_fire;
@@ -156,7 +157,6 @@ module qfm
     .ctl_phase       (ctl_phase),
     .core_rst_n      (core_rst_n),
     .ctl_rst_n       (ctl_rst_n),
-    .ctl_all_rst_n   (ctl_all_rst_n),
     .ctl_rst_gate_n  (ctl_rst_gate_n),
     .ctl_rst_core_n  (ctl_rst_core_n),
     .all_rst_n       (all_rst_n)
@@ -219,6 +219,8 @@ module qfm
     .entry_free      (entry_free),
     .head_drain_idle (head_drain_idle),
     .head_drain_on_transfer (head_drain_on_transfer),
+    .fire_candidates (fire_candidates),
+    .fire_trigger    (fire_trigger),
     .warp_ready      (warp_ready)
   );
 
@@ -244,7 +246,9 @@ module qfm
     .select_slot_valid   (select_slot_valid),
     .entry_free          (entry_free),
     .head_drain_idle     (head_drain_idle),
-    .head_drain_on_transfer (head_drain_on_transfer)
+    .head_drain_on_transfer (head_drain_on_transfer),
+    .fire_candidates     (fire_candidates),
+    .fire_trigger        (fire_trigger)
   );
 
   qfm_pack #(
@@ -364,7 +368,6 @@ module qfm
   ) u_ctrl (
     .axi_clk            (axi_clk),
     .ctl_rst_n          (ctl_rst_n),
-    .ctl_all_rst_n      (ctl_all_rst_n),
     .ctl_rst_gate_n     (ctl_rst_gate_n),
     .ctl_rst_core_n     (ctl_rst_core_n),
     .axi_awvalid        (axi_awvalid),

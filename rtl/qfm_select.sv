@@ -26,7 +26,9 @@ module qfm_select
   output logic [SLOTS-1:0] select_slot_valid,
   output logic [WINDOW_DEPTH-1:0] entry_free,
   output logic head_drain_idle,
-  output logic head_drain_on_transfer
+  output logic head_drain_on_transfer,
+  output logic fire_candidates,
+  output logic fire_trigger
 );
 
   logic reset_q;
@@ -305,6 +307,10 @@ module qfm_select
   end
 
   assign head_drains = ~group_open[head_group] & ~|other_draw[7:0] & |ready[7:0];
+
+  // snapshot terms that make the next cycle's trigger certain, for the window's draw skip
+  assign fire_candidates = |ready;
+  assign fire_trigger = |ready & (total_count[SLOTS] | |other_draw);
   logic head_drain_allowed;
 
   assign head_drain_allowed = head_drains & ~fire & (hold_q <= 2'd1);

@@ -38,6 +38,8 @@ module qfm_window
   input  logic [WINDOW_DEPTH-1:0] entry_free,
   input  logic head_drain_idle,
   input  logic head_drain_on_transfer,
+  input  logic fire_candidates,
+  input  logic fire_trigger,
   input  logic warp_ready
 );
 
@@ -50,7 +52,9 @@ module qfm_window
 
   localparam int SPAN_BITS = $clog2(WINDOW_DEPTH + 1);
   localparam logic [SPAN_BITS-1:0] ROOM_LIMIT = SPAN_BITS'(WINDOW_DEPTH - 2);
-  localparam logic [SPAN_BITS-1:0] PRESSURE_LIMIT = SPAN_BITS'(WINDOW_DEPTH - 8);
+  // the pressure close starts two slots before the last free group, to leave room for a new draw while three warps
+  // drain the old one
+  localparam logic [SPAN_BITS-1:0] PRESSURE_LIMIT = SPAN_BITS'(WINDOW_DEPTH - 10);
   localparam logic [SPAN_BITS-1:0] GROUP_SPAN = SPAN_BITS'(8);
   localparam logic [1:0] FULL_COUNT = 2'(MERGE_WAYS);
 
@@ -276,12 +280,104 @@ module qfm_window
   assign merge1 = (|merge_into1) | merge_new1;
   assign allocate1 = quad_valid1 & ~merge1;
 
+  // head advance
+  // advance_sure is a register and implies advance. head_free_q is high when this cycle's fire is certain and
+  // takes every valid head group entry: the head drain flags of the cycle before make the spacing, the issue stage
+  // and the entries certain, eight candidates, another draw or the pressure close trigger it, and with the tail
+  // past the head group no row can add an entry there.
+  logic group_empty;
+  logic advance;
+  logic advance_sure;
+  logic head_free_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      head_free_q <= 1'b0;
+    end else begin
+      head_free_q <= (head_drain_idle | head_drain_on_transfer & warp_ready) & (fire_trigger | fire_candidates & pressure_q) &
+                     (span_q >= GROUP_SPAN);
+    end
+  end
+
+  assign group_empty = ~|(valid_q[head_group_q * 8 +: 8] & ~entry_free[head_group_q * 8 +: 8]);
+  assign advance = group_empty & (span_q >= GROUP_SPAN);
+  assign advance_sure = head_free_q;
+
+  // allocation slots
+  // a quad of a new draw starts the next group, so that the old draw's last warp empties its group. The slots in
+  // between stay free. The skip is made only when the row and the next row still fit after it, so that it never
+  // blocks the window, and it counts only a head advance that is certain from registers, to keep the slots early.
+  // The head group starts at a multiple of eight, so the tail's place in its group is the span's low bits, and
+  // each room check is a compare of span_q with a constant.
+  logic [WINDOW_DEPTH-1:0] first_slot;
+  logic [WINDOW_DEPTH-1:0] second_slot;
+  logic [WINDOW_DEPTH-1:0] key_write;
+  logic [WINDOW_DEPTH-1:0] tail_group_start;
+  logic [SPAN_BITS-1:0] skip_room;
+  logic [SPAN_BITS-1:0] room_up;
+  logic [SPAN_BITS-1:0] room_down;
+  logic [SPAN_BITS-1:0] span_skipped;
+  logic skip0_request;
+  logic skip1_request;
+  logic skip0;
+  logic skip1;
+
+  function automatic logic [WINDOW_DEPTH-1:0] next_group_start(input logic [WINDOW_DEPTH-1:0] slot);
+    logic [WINDOW_DEPTH-1:0] result;
+    result = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      result[g * 8] = slot[g * 8] | |slot[((g + GROUPS - 1) % GROUPS) * 8 + 1 +: 7];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [WINDOW_DEPTH-1:0] rotate_one(input logic [WINDOW_DEPTH-1:0] slot);
+    return {slot[WINDOW_DEPTH-2:0], slot[WINDOW_DEPTH-1]};
+  endfunction
+
+  function automatic logic [WINDOW_DEPTH-1:0] rotate_group(input logic [WINDOW_DEPTH-1:0] slot);
+    return {slot[WINDOW_DEPTH-9:0], slot[WINDOW_DEPTH-1:WINDOW_DEPTH-8]};
+  endfunction
+
+  assign skip0_request = quad_valid0 ? close_all0 : close_all1;
+  assign skip1_request = quad_valid0 & close_all1;
+  assign skip0 = skip0_request & (advance_sure | span_q <= SPAN_BITS'(24));
+  assign skip1 = skip1_request & (skip0 ? (advance_sure ? span_q <= SPAN_BITS'(24) : span_q <= SPAN_BITS'(16)) :
+                                          (advance_sure ? span_q <= SPAN_BITS'(31) : span_q <= SPAN_BITS'(23)));
+
+  // with skip1 quad 0 keeps the first slot even when it merges, so that both slots come from registers
+  assign tail_group_start = next_group_start(tail_q);
+  assign first_slot = skip0 ? tail_group_start : tail_q;
+
+  always_comb begin
+    case ({skip0, skip1})
+      2'b00: second_slot = rotate_one(tail_q);
+      2'b01: second_slot = next_group_start(rotate_one(tail_q));
+      2'b10: second_slot = rotate_one(tail_group_start);
+      default: second_slot = rotate_group(tail_group_start);
+    endcase
+  end
+
+  assign key_write = {WINDOW_DEPTH{row_take}} & (first_slot | second_slot);
+
+  // span behind the skips, and with skip1 behind both quads
+  assign skip_room = advance_sure ? span_q - GROUP_SPAN : span_q;
+  assign room_down = {skip_room[SPAN_BITS-1:3], 3'b000};
+  assign room_up = room_down + ((|skip_room[2:0]) ? GROUP_SPAN : '0);
+
+  always_comb begin
+    case ({row_take, skip0, skip1})
+      3'b110: span_skipped = room_up;
+      3'b101: span_skipped = room_down + SPAN_BITS'(9);
+      3'b111: span_skipped = room_up + SPAN_BITS'(9);
+      default: span_skipped = skip_room;
+    endcase
+  end
+
   // new entries
   logic first_is_quad1;
   logic first_valid;
   logic second_valid;
-  logic first_taken;
-  logic second_taken;
   logic first_youngest;
   logic first_open;
   logic second_open;
@@ -296,11 +392,9 @@ module qfm_window
   logic first_key_match0;
   logic first_key_match1;
 
-  assign first_is_quad1 = ~allocate0;
-  assign first_valid = allocate0 | allocate1;
-  assign second_valid = allocate0 & allocate1;
-  assign first_taken = row_take & first_valid;
-  assign second_taken = row_take & second_valid;
+  assign first_is_quad1 = ~allocate0 & ~skip1;
+  assign first_valid = skip1 ? allocate0 : allocate0 | allocate1;
+  assign second_valid = skip1 ? allocate1 : allocate0 & allocate1;
   assign first_youngest = first_is_quad1 | ~(same_position & allocate1);
   assign first_open = first_is_quad1 ? ~full1_q : ~(same_position & allocate1) & ~close_all1 & ~(merge_new1 ? (full_both_q | (MERGE_WAYS == 2)) : full0_q);
   assign second_open = ~full1_q;
@@ -315,37 +409,54 @@ module qfm_window
   assign first_key_match0 = first_is_quad1 ? direct_key_equal0[1] : direct_key_equal0[0];
   assign first_key_match1 = first_is_quad1 ? direct_key_equal1[1] : direct_key_equal1[0];
 
-  // allocation slots
-  logic [WINDOW_DEPTH-1:0] first_slot;
-  logic [WINDOW_DEPTH-1:0] second_slot;
-  logic [WINDOW_DEPTH-1:0] key_write;
-
-  assign first_slot = tail_q;
-  assign second_slot = {tail_q[WINDOW_DEPTH-2:0], tail_q[WINDOW_DEPTH-1]};
-  assign key_write = {WINDOW_DEPTH{row_take}} & (first_slot | second_slot);
-
-  // head advance and span
-  logic group_empty;
-  logic advance;
-  logic [SPAN_BITS-1:0] span_base;
+  // span
+  // the late advance and allocation flags select among sums and compares made before them. span_case[1] is for
+  // an advance that advance_sure did not foresee.
+  logic [SPAN_BITS-1:0] span_case [2];
+  logic [SPAN_BITS-1:0] span_next_case [2];
+  logic [1:0] room_case;
+  logic [1:0] pressure_case;
   logic [SPAN_BITS-1:0] span_next;
   logic [GROUP_BITS-1:0] head_group_next;
   logic [GROUP_BITS-1:0] second_group_next;
   logic pressure_next;
   logic room_next;
   logic take_room_next;
+  logic one_taken;
+  logic two_taken;
+  logic late_advance;
   (* keep *) logic take_room_early;
   (* keep *) logic take_room_on_transfer;
 
-  assign group_empty = ~|(valid_q[head_group_q * 8 +: 8] & ~entry_free[head_group_q * 8 +: 8]);
-  assign advance = group_empty & (span_q >= GROUP_SPAN);
-  assign span_base = advance ? span_q - GROUP_SPAN : span_q;
-  assign span_next = second_taken ? span_base + SPAN_BITS'(2) : first_taken ? span_base + SPAN_BITS'(1) : span_base;
+  assign one_taken = row_take & (allocate0 ^ allocate1);
+  assign two_taken = row_take & allocate0 & allocate1;
+  assign late_advance = advance & ~advance_sure;
+  assign span_case[0] = span_skipped;
+  assign span_case[1] = span_skipped - GROUP_SPAN;
+
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      if (skip1 || !(one_taken || two_taken)) begin
+        span_next_case[a] = span_case[a];
+        room_case[a] = span_case[a] <= ROOM_LIMIT;
+        pressure_case[a] = span_case[a] >= PRESSURE_LIMIT;
+      end else if (two_taken) begin
+        span_next_case[a] = span_case[a] + SPAN_BITS'(2);
+        room_case[a] = span_case[a] <= ROOM_LIMIT - SPAN_BITS'(2);
+        pressure_case[a] = span_case[a] >= PRESSURE_LIMIT - SPAN_BITS'(2);
+      end else begin
+        span_next_case[a] = span_case[a] + SPAN_BITS'(1);
+        room_case[a] = span_case[a] <= ROOM_LIMIT - SPAN_BITS'(1);
+        pressure_case[a] = span_case[a] >= PRESSURE_LIMIT - SPAN_BITS'(1);
+      end
+    end
+  end
+
+  assign span_next = late_advance ? span_next_case[1] : span_next_case[0];
+  assign room_next = late_advance ? room_case[1] : room_case[0];
+  assign pressure_next = late_advance ? pressure_case[1] : pressure_case[0];
   assign head_group_next = !advance ? head_group_q : (head_group_q == GROUP_BITS'(GROUPS - 1)) ? '0 : head_group_q + 1'b1;
   assign second_group_next = (head_group_next == GROUP_BITS'(GROUPS - 1)) ? '0 : head_group_next + 1'b1;
-
-  // room for two quads, and pressure close when the tail is in the last free group
-  assign room_next = second_taken ? span_base <= ROOM_LIMIT - SPAN_BITS'(2) : first_taken ? span_base <= ROOM_LIMIT - SPAN_BITS'(1) : span_base <= ROOM_LIMIT;
 
   // a row may also be taken when the next cycle's fire drains the head group, because the head then advances in
   // that cycle and the row's slots are written at the edge that frees them.
@@ -354,7 +465,6 @@ module qfm_window
   assign take_room_early = room_next | head_drain_idle;
   assign take_room_on_transfer = head_drain_on_transfer;
   assign take_room_next = take_room_early | take_room_on_transfer & warp_ready;
-  assign pressure_next = second_taken ? span_base >= PRESSURE_LIMIT - SPAN_BITS'(2) : first_taken ? span_base >= PRESSURE_LIMIT - SPAN_BITS'(1) : span_base >= PRESSURE_LIMIT;
 
   always_ff @(posedge clk) begin
     if (!reset_q) begin
@@ -370,10 +480,10 @@ module qfm_window
       quads_merged_q <= '0;
       last_draw_q <= '0;
     end else begin
-      if (second_taken) begin
-        tail_q <= {tail_q[WINDOW_DEPTH-3:0], tail_q[WINDOW_DEPTH-1:WINDOW_DEPTH-2]};
-      end else if (first_taken) begin
-        tail_q <= {tail_q[WINDOW_DEPTH-2:0], tail_q[WINDOW_DEPTH-1]};
+      if (row_take && (skip1 || allocate0 && allocate1)) begin
+        tail_q <= rotate_one(second_slot);
+      end else if (one_taken || two_taken) begin
+        tail_q <= rotate_one(first_slot);
       end
       span_q <= span_next;
       room_q <= room_next;
