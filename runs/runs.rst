@@ -92,6 +92,7 @@ skip 5, place      784c2d2     place     -3.5       -0.01       none yet  none y
 skip 5 final       784c2d2     place     -11.8      -0.15       none yet  none yet   none yet    not read
 base 8, place      9617b81     place     9.3        0.0         none yet  none yet   none yet    10,215.1 (utilization 39.1%)
 base 8, cts        9617b81     cts       55.9       0.0         -140.8    none yet   none yet    not read
+base 8, grt        9617b81     grt       -8.0       -0.02       -127.4    0          none yet    not read
 final 16, place    9617b81     place     16.9       0.0         none yet  none yet   none yet    12,956.2 (utilization 49.6%)
 final 16, cts      9617b81     cts       33.1       0.0         -90.3     none yet   none yet    not read
 =================  ==========  ========  =========  ==========  ========  =========  ==========  =========================
