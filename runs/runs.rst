@@ -95,6 +95,7 @@ base 8, cts        9617b81     cts       55.9       0.0         -140.8    none y
 base 8, grt        9617b81     grt       -8.0       -0.02       -127.4    0          none yet    not read
 final 16, place    9617b81     place     16.9       0.0         none yet  none yet   none yet    12,956.2 (utilization 49.6%)
 final 16, cts      9617b81     cts       33.1       0.0         -90.3     none yet   none yet    not read
+final 16, grt      9617b81     grt       45.3       0.0         -98.7     0          none yet    not read
 =================  ==========  ========  =========  ==========  ========  =========  ==========  =========================
 
 The repairs and final 11 rows are the runs of the RTL of f522282 from fresh clones of 0d96f0b; repairs, eco 2 and eco2 are its base route's ECO rounds again with the ECO stage of 5f5bc16, and final 12 to 15 and base 7 are runs of the same RTL with later flows (*ECO rounds in sessions of their own, and the final drop's output registers*; final 13, the later clocking of gates, kept no figure). Their hold is the worse of SS and FF, in the flow's two-corner session at global route and in the ECO stage's one-corner sessions after routing (*Both revisions after the window, counter and reset repairs*).

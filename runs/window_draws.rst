@@ -100,7 +100,8 @@ base         grt                  -8.0 ps           -24.1, -127.4    no overflow
 final drop   place                +16.9 ps          none yet         49.6%, 0 floorplan misses
 final drop   cts                  +33.1 ps          +5.1, -90.3      hold left to global route
 final drop   grt, before repair   -73.0 ps          -35.6, -101.3
+final drop   grt                  +45.3 ps          +13.3, -98.7     no overflow, 183 hold buffers, 3,601 s
 ===========  ===================  ================  ===============  ============================================
 
-``scripts/compare_pins.sh`` on the two placed databases finds the 1,221 pins and the die equal. Synthesis gives 69,968 cells in the base revision and 88,381 in the final drop. The base revision's global route ended at -8.0 ps of setup on 5 endpoints (20.6 ps in all) with no overflow and 3,414 hold buffers. The hold it leaves is on paths between ``clk`` and ``axi_clk``, which global route leaves to the ECO rounds' one-corner sessions (worst at SS: ``scan_in[15]`` into ``u_ctrl.bvalid_q``, -24.1 ps). Its route stage started at 09:57 UTC. The final drop's global route was repairing hold when this record was written, and route, the ECO rounds, sign-off and views had not run in either revision. The base revision's worst path before repair is the merge path from the ingress head row that has led every base run, with 156 ps on one ``OR4x2`` driving a long wire.
+``scripts/compare_pins.sh`` on the two placed databases finds the 1,221 pins and the die equal. Synthesis gives 69,968 cells in the base revision and 88,381 in the final drop. The base revision's global route ended at -8.0 ps of setup on 5 endpoints (20.6 ps in all) with no overflow and 3,414 hold buffers. The hold it leaves is on paths between ``clk`` and ``axi_clk``, which global route leaves to the ECO rounds' one-corner sessions (worst at SS: ``scan_in[15]`` into ``u_ctrl.bvalid_q``, -24.1 ps). Its route stage started at 09:57 UTC. The final drop's global route ended at +45.3 ps of setup with no overflow and 183 hold buffers; its hold at FF (-98.7 ps, ``scan_in[15]`` into ``u_ctrl.flush_timeout_q[6]``) is also a ``clk``/``axi_clk`` crossing left to the ECO rounds. Its route waits for the base revision's, since the router needs about 35 GB at these sizes. Route, the ECO rounds, sign-off and views had not run in either revision when this record was written. The base revision's worst path before repair is the merge path from the ingress head row that has led every base run, with 156 ps on one ``OR4x2`` driving a long wire.
 

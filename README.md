@@ -16,7 +16,7 @@ The block is not signed off, and release 1.0 is not declared. Neither revision h
 
 The RTL of this commit (last changed in 9617b81) holds two repairs beyond that of f522282. A control reset now drops a waiting AXI B or R response and a request taken at the gate's edge, since the bus master is reset with `axi_rst_n` (c1fc034). The window starts a new draw at the next group when the span has room, and its pressure close starts at `WINDOW_DEPTH` - 10, so that draw changes no longer cost input rate (9750bff to 9617b81, [Window at draw changes, and AXI responses at a control reset](runs/window_draws.rst)). The bench runs `ctl_reset_response` and `merge_draw_stream` fail on the RTL before and pass after. `make function NUM_CORES=2`, `make bench-internal` of both revisions, `make xcheck` and `make mutant-proofs` pass on 9617b81. The earlier pressure close lowers the workload's merge rate from 16.0% to 15.4% in the base revision and from 18.2% to 17.6% in the final drop (seed 1), and seed 38 of the base misses the bench's 15% floor (pending row bench_internal_seeds).
 
-The layout runs of the RTL of 9617b81 (clones of that commit, `make signoff-rev REV=base NUM_CORES=7` and `make grt REV=final NUM_CORES=6`) have placed both revisions, at +9.3 ps (base, 39.1%) and +16.9 ps (final drop, 49.6%), and `scripts/compare_pins.sh` finds the 1,221 pins and the die of the two placed databases equal. Their tree stages ended at +55.9 ps (base) and +33.1 ps (final drop) of setup, with hold left to global route (-140.8 ps and -90.3 ps at FF in the two-corner session). The base revision's global route ended at -8.0 ps of setup (from -137.4 ps before repair) with no overflow and 3,414 hold buffers, leaving the `clk`/`axi_clk` crossings' hold to the ECO rounds as the flow intends, and its route stage was running when this README was written. The final drop's global route was still repairing (-73.0 ps of setup before repair). No route, ECO round, sign-off or view of this RTL exists yet, so every figure of the table from global route on comes from the runs of the earlier RTL named in its rows.
+The layout runs of the RTL of 9617b81 (clones of that commit, `make signoff-rev REV=base NUM_CORES=7` and `make grt REV=final NUM_CORES=6`) have placed both revisions, at +9.3 ps (base, 39.1%) and +16.9 ps (final drop, 49.6%), and `scripts/compare_pins.sh` finds the 1,221 pins and the die of the two placed databases equal. Their tree stages ended at +55.9 ps (base) and +33.1 ps (final drop) of setup, with hold left to global route (-140.8 ps and -90.3 ps at FF in the two-corner session). The base revision's global route ended at -8.0 ps of setup (from -137.4 ps before repair) with no overflow and 3,414 hold buffers, leaving the `clk`/`axi_clk` crossings' hold to the ECO rounds as the flow intends, and its route stage was running when this README was written. The final drop's global route ended at +45.3 ps with no overflow and 183 hold buffers, its hold likewise left only on the crossings, and its route waits for the base revision's. No route, ECO round, sign-off or view of this RTL exists yet, so every figure of the table from global route on comes from the runs of the earlier RTL named in its rows.
 
 Commit f522282 changes the RTL of both revisions in three places: a fire waits one cycle for a close that its snapshot does not show, `WARPS_ISSUED` drops an event at the second `clk` edge of a `COUNTER_CLEAR` like the other counters, and every handshake output is gated by registers, with each transfer decided from the gated output. The views now give only `clk` a source latency. The bench runs `merge_stream`, `counter_clear_edges`, `core_reset_edge` and `ctl_reset_edge` fail on the RTL before and pass after (specification, Verification), and `make function`, `make bench-internal`, `make xcheck` and `make mutant-proofs` pass on it.
 
@@ -79,7 +79,7 @@ Closed:
 - Settings given on make's command line (placement density, tree buffers and their distance, setup margin) and the trial switches `QFM_GATE_TREE` and `QFM_GATE_CLONE` enter the stage hashes (c455a07).
 
 Open:
-- The RTL of this commit (9617b81) is laid out through global route in the base revision (-8.0 ps, route running) and through the tree stage in the final drop. The final drop's global route and, in both revisions, the route, ECO rounds, sign-off, views (their written constraints and models to be read again for `axi_clk`'s path) and `make compare-pins PIN_STAGE=6_final` are not done in either revision, so the repairs of the window, the counter clear, the registered gates, the views' `axi_clk` latency and the control reset have no signed-off layout.
+- The RTL of this commit (9617b81) is laid out through global route in both revisions (base -8.0 ps with its route running, final drop +45.3 ps). The route, ECO rounds, sign-off, views (their written constraints and models to be read again for `axi_clk`'s path) and `make compare-pins PIN_STAGE=6_final` are not done in either revision, so the repairs of the window, the counter clear, the registered gates, the views' `axi_clk` latency and the control reset have no signed-off layout.
 - The draw skip counts a head advance of its own cycle only when a register of the cycle before makes it certain (`head_free_q`). A scratch monitor saw that register high in about 100,000 cycles of each draw-change run and every design run with no cycle in which the head did not advance; this is not proved. No run checks the pressure close's boundary itself.
 - The RTL of f522282 is not signed off in either revision. Base revision (run of f522282, [ECO rounds in sessions of their own, and the final drop's output registers](runs/eco_sessions_f522282.rst)): setup -29.2 ps at SS on 203 window endpoints after two ECO rounds, every one behind an `OR5x2` and an `OR3x4` in SLVT that have no faster cell, on paths from the ingress head row whose capturing key registers are clocked about 48 ps before the launching registers; clock slew 76.8 ps at TT on 6 pins. The run of bdd0d0f keeps the base revision's best setup (-5.7 ps).
 - The final drop of f522282 is not routed. With the flow of f522282 it ended global route at -82.6 ps, worst on `frag_ready` into the clock gate of the unpack's skid buffer, whose output registers the placer draws about 200 um from the fragment pins. Fixed at the middle of the fragment pins (391f1c5) they take that path off the worst list: global route ends at +29.4 ps with no overflow, but the route, ECO rounds and sign-off have not run; fixed beside `frag_ready`'s pin they made placement miss by 244.5 ps.
