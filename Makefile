@@ -14,9 +14,11 @@ function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(CHECKS)/function
 	signoff run signoff/qfm_final.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out $(CHECKS)/function_final
 
-# bench runs that read inside the design: window take and FIFO growth, tokens that meet an issue write
+# bench runs that read inside the design: window take and FIFO growth, tokens that meet an issue write, and every
+# bench run of the revision with the window's advance check
 bench-internal:
-	scripts/bench_internal.sh --design $(if $(filter final,$(REV)),designs/qfm_final.json,design.json) --jobs $(NUM_CORES) \
+	scripts/bench_internal.sh --design $(if $(filter final,$(REV)),designs/qfm_final.json,design.json) \
+	  --config $(if $(filter final,$(REV)),signoff/qfm_final.toml,signoff/qfm.toml) --jobs $(NUM_CORES) \
 	  --out $(CHECKS)/bench_internal_$(REV)
 
 # four-state reset simulation

@@ -17,7 +17,7 @@ A scratch build of the bench, not kept, printed the span, the head group, the en
   REFUSAL cycle 1192: 12 after change at span 23, span now 31, head 2, fires since: f2:8 f6:8 f10:1
   REFUSAL cycle 42471: 16 after change at span 25, span now 31, head 0, fires since: f1:8 f5:8 f9:8 f13:2
 
-The repair has two parts (specification, Window). A quad of a new draw starts the next group when the span leaves room for the skipped slots, the row and the next row, so the old draw's last warp empties its group. The pressure close starts at ``WINDOW_DEPTH`` - 10, two slots before the last free group, so a draw change seldom finds more than 24 entries of the old draw. The span of the skip counts a head advance of the same cycle only when a register of the cycle before (``head_free_q``) makes it certain. A scratch monitor saw no cycle in which that register was high and the head did not advance, in every design run and the draw-change stream of both revisions; this is not proved.
+The repair has two parts (specification, Window). A quad of a new draw starts the next group when the span leaves room for the skipped slots, the row and the next row, so the old draw's last warp empties its group. The pressure close starts at ``WINDOW_DEPTH`` - 10, two slots before the last free group, so a draw change seldom finds more than 24 entries of the old draw. The span of the skip counts a head advance of the same cycle only when a register of the cycle before (``head_free_q``, read as ``advance_sure``) makes it certain. Every run of ``make bench-internal`` fails in a cycle where ``advance_sure`` is high and the head does not advance (section below); this is checked on the runs made, not proved.
 
 Forms tried on the same stream in the scratch build (refused rows in 600,000 cycles, seeds 18 to 21 unless noted):
 
@@ -77,6 +77,17 @@ AXI responses at a control reset
 The response flags were reset only when both resets applied. They now reset with the control domain's register (``ctl_rst_q``, commit c1fc034), and the run passes in both revisions. The bench's bus master is reset with ``axi_rst_n`` and forgets what it had outstanding, and ``test=ctl_reset`` and ``test=ctl_reset_edge`` now expect the waiting responses to be dropped.
 
 Every design and extra bench run and ``make bench-internal`` pass in both revisions on 784c2d2, and so do the three proofs of ``make mutant-proofs`` (bench builds with ``QFM_TB_INTERNAL``, ``scripts/bench_internal.sh`` and the plain runs on its executable).
+
+The head advance that the skip foresees
+---------------------------------------
+
+``make bench-internal`` reads ``u_window.advance_sure`` and ``u_window.advance`` and fails any cycle in which the first is high and the second low. It runs the five runs above and every run of the revision's design bench and extra bench, 22 in all, on the internal build. On the RTL of 9617b81 all 22 pass in both revisions; ``advance_sure`` is high in 104,105 cycles of the draw-change stream (base) and in every run but ``test=counter_clear_edges``, which offers no quad stream long enough to fill a group.
+
+Two copies of the RTL, each with one term taken out of ``head_free_q``, are the check's bad inputs (tests/cases/head_free_without_pressure.patch and tests/cases/head_free_without_warp_ready.patch, applied with ``git apply`` in a scratch clone of 9617b81, then ``make bench-internal``). Without ``pressure_q`` on the candidate term, 21 of the 22 runs fail, the first at cycle 79 of the workload::
+
+  BENCH FAIL test=workload cycle=79: advance_sure high in a cycle without a head advance
+
+Without ``warp_ready`` on the drain term, the five runs above pass, since their dispatcher is always ready, and 11 of the 17 design and extra runs, with a stalling dispatcher or resets, fail, the first at cycle 57 of ``test=backpressure``. Before the design and extra runs were added to ``make bench-internal``, that copy passed it.
 
 Open
 ----

@@ -129,6 +129,8 @@ module qfm_tb;
   wire probe_issue_write = dut.ram_write;
   wire probe_read_request = dut.read_request;
   wire probe_fire = dut.u_select.fire;
+  wire probe_advance_sure = dut.u_window.advance_sure;
+  wire probe_advance = dut.u_window.advance;
 `else
   bit probe_built = 1'b0;
   wire probe_row_take = 1'b0;
@@ -137,6 +139,8 @@ module qfm_tb;
   wire probe_issue_write = 1'b0;
   wire probe_read_request = 1'b0;
   wire probe_fire = 1'b0;
+  wire probe_advance_sure = 1'b0;
+  wire probe_advance = 1'b0;
 `endif
 
   // run state
@@ -171,6 +175,7 @@ module qfm_tb;
   longint window_start = -1;
   longint window_end = -1;
   longint window_quads = 0;
+  longint advance_sure_cycles = 0;
 
   // merge rules on every issued entry
   typedef struct {
@@ -1410,6 +1415,11 @@ module qfm_tb;
     // the read for the token goes out in the cycle after its transfer, and a write in that cycle goes first
     if (latency_armed && cycle == write_watch_cycle && probe_read_request && probe_issue_write) latency_on_write = 1'b1;
     fire_seen = probe_built && rst_n && probe_fire;
+    // the window's draw skip counts a head advance as made when advance_sure is high, so the advance must follow
+    if (probe_built && rst_n && probe_advance_sure) begin
+      advance_sure_cycles++;
+      if (!probe_advance) fail("advance_sure high in a cycle without a head advance");
+    end
     check_latency();
     if (cmpl_transfer) take_token();
     if (frag_transfer) take_records();
@@ -3982,6 +3992,7 @@ module qfm_tb;
     if (pending_quads != 0 || expected.size() != 0) fail("quads or records left at the end");
     $display("merge rules: %0d merges checked, %0d of them required by the rules", merges_checked, merges_required);
     $display("FIGURE cycles %0d", cycle);
+    if (probe_built) $display("FIGURE advance_sure_cycles %0d", advance_sure_cycles);
     if (!failed) $display("BENCH PASS");
     $finish;
   end
