@@ -315,7 +315,7 @@ Every entry that leaves in a warp is checked against the merge rules of the Wind
 
 The selector is checked from an idle window, whose tail the bench knows from the entries that have left in warps and the slots that new draws have left free. In an idle window a quad of a new draw always takes the first slot of a group. Behind waiting entries the span decides, which the ports do not show, so a trial after such a draw change fails, and ``test=timeout`` runs its random traffic after the trials. ``test=timeout`` fills the oldest 16 entries with ready entries among open ones, for every number of ready entries in each of the two groups, some of them closed by the merge that brings them to ``MERGE_WAYS`` primitives. With eight or more ready, the first warp must take exactly eight entries and leave within 20 cycles of the quad that completed the eighth. With fewer, no warp may leave within ``FLUSH_TIMEOUT`` cycles of the first quad. A trial keeps the span below the pressure close, so no open entry may leave within ``FLUSH_TIMEOUT`` cycles of its quad. Every window slot must once hold an entry closed by its last merge among exactly eight ready ones.
 
-The same bench built with ``QFM_TB_INTERNAL`` also reads signals inside the design: the row take between the ingress and the window (``row_take`` with ``head_quad_valid``), the ingress FIFO count (``u_ingress.fifo_count_q``), the issue write and record read request at the scatter store (``ram_write``, ``read_request``), the selector's fire (``u_select.fire``), and the window's head advance and the register that foresees it (``u_window.advance``, ``u_window.advance_sure``). With them it decides the age of every entry exactly, measures the rate at which the window takes quads, and finds the tokens whose record read meets an issue write. The draw skip counts the head advance of its own cycle whenever ``advance_sure`` is high (Window), so every run of this build fails in a cycle where ``advance_sure`` is high and the head does not advance. This is a check of the runs made, not a proof. The gate-level and mutant runs of the sign-off see a flat netlist, so this build stays out of the sign-off configuration and runs as ``make bench-internal`` (``REV=final`` for the final drop), with the workload, ``test=token_write``, the two stream tests below, and every run of the design's bench and of the extra bench of that revision's configuration. Its figures are printed in its logs and are not sign-off figures. The design's bench holds twelve runs, the most that the sign-off takes, so ``test=ctl_reset_traffic``, ``test=counter_clear_edges``, ``test=core_reset_edge``, ``test=ctl_reset_edge`` and ``test=ctl_reset_response``, which need no internal signal, run as an extra bench of each configuration and count for coverage and mutants.
+The same bench built with ``QFM_TB_INTERNAL`` also reads signals inside the design: the row take between the ingress and the window (``row_take`` with ``head_quad_valid``), the ingress FIFO count (``u_ingress.fifo_count_q``), the issue write and record read request at the scatter store (``ram_write``, ``read_request``), the selector's fire (``u_select.fire``), the window's head advance and the register that foresees it (``u_window.advance``, ``u_window.advance_sure``), and its span and pressure close (``u_window.span_q``, ``u_window.pressure_q``). With them it decides the age of every entry exactly, measures the rate at which the window takes quads, and finds the tokens whose record read meets an issue write. The draw skip counts the head advance of its own cycle whenever ``advance_sure`` is high (Window), so every run of this build fails in a cycle where ``advance_sure`` is high and the head does not advance, and in a cycle where the pressure close is in force and the span is under ``WINDOW_DEPTH`` - 10, or the other way round. These are checks of the runs made, not proofs. The gate-level and mutant runs of the sign-off see a flat netlist, so this build stays out of the sign-off configuration and runs as ``make bench-internal`` (``REV=final`` for the final drop), with the workload, ``test=token_write``, the two stream tests below, and every run of the design's bench and of the extra bench of that revision's configuration. Its figures are printed in its logs and are not sign-off figures. The design's bench holds twelve runs, the most that the sign-off takes, so ``test=ctl_reset_traffic``, ``test=counter_clear_edges``, ``test=core_reset_edge``, ``test=ctl_reset_edge`` and ``test=ctl_reset_response``, which need no internal signal, run as an extra bench of each configuration and count for coverage and mutants.
 
 ==============================================  =========================================  ==========================
 Check                                           Limit                                      Run

@@ -89,10 +89,15 @@ Two copies of the RTL, each with one term taken out of ``head_free_q``, are the 
 
 Without ``warp_ready`` on the drain term, the five runs above pass, since their dispatcher is always ready, and 11 of the 17 design and extra runs, with a stalling dispatcher or resets, fail, the first at cycle 57 of ``test=backpressure``. Before the design and extra runs were added to ``make bench-internal``, that copy passed it.
 
+The same build also fails a cycle in which ``u_window.pressure_q`` differs from ``u_window.span_q`` >= ``WINDOW_DEPTH`` - 10, the pressure close's boundary in the specification. At the ports an RTL copy with the close one slot earlier passes ``test=timeout``, and a later close does not show at all. That copy (tests/cases/pressure_close_one_slot_early.patch) fails 20 of the 22 runs, the first at cycle 91 of the workload::
+
+  BENCH FAIL test=workload cycle=91: pressure close 1 at a span of 21
+
+The check compares two registers of the window with the limit that the specification gives; it does not check which entries the close reaches, and the bench's merge rules fail a missed merge only where the close cannot have reached the entry yet (specification, Verification).
+
 Open
 ----
 
-- No run checks the pressure close's boundary itself: an RTL copy with the close one slot earlier still passes ``test=timeout``, and a later close cannot be seen at the ports at all.
 - After a draw change behind waiting entries the bench no longer knows the tail. Only the selector trials need it, and they run from an idle window.
 - ``test=ctl_reset_traffic`` raises its write and read during the reset, which a bus master reset with the block does not do. It still checks that the slave takes nothing in reset.
 

@@ -104,8 +104,10 @@ grep -q '^FIGURE token_write_samples ' "$out/token_write.log" || fail "no token 
 while read -r name test; do
   grep -q "^FIGURE ${test}_quads_per_kcycle " "$out/$name.log" || fail "no port rate figure in $out/$name.log"
   grep -q '^FIGURE fifo_growth_rows ' "$out/$name.log" || fail "no FIFO growth figure in $out/$name.log"
-  # the bench fails a run where advance_sure is high without a head advance; the streams must exercise it
+  # the bench fails a run where advance_sure is high without a head advance, or where the pressure close
+  # differs from its span limit; the streams must exercise both
   grep -q '^FIGURE advance_sure_cycles [1-9]' "$out/$name.log" || fail "advance_sure never high in $out/$name.log"
+  grep -q '^FIGURE pressure_cycles [1-9]' "$out/$name.log" || fail "no pressure close in $out/$name.log"
 done <<'STREAMS'
 merge_stream merge_stream
 merge_draw_stream merge_draw_stream

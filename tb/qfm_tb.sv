@@ -131,6 +131,8 @@ module qfm_tb;
   wire probe_fire = dut.u_select.fire;
   wire probe_advance_sure = dut.u_window.advance_sure;
   wire probe_advance = dut.u_window.advance;
+  wire [5:0] probe_span = 6'(dut.u_window.span_q);
+  wire probe_pressure = dut.u_window.pressure_q;
 `else
   bit probe_built = 1'b0;
   wire probe_row_take = 1'b0;
@@ -141,6 +143,8 @@ module qfm_tb;
   wire probe_fire = 1'b0;
   wire probe_advance_sure = 1'b0;
   wire probe_advance = 1'b0;
+  wire [5:0] probe_span = 6'd0;
+  wire probe_pressure = 1'b0;
 `endif
 
   // run state
@@ -176,6 +180,7 @@ module qfm_tb;
   longint window_end = -1;
   longint window_quads = 0;
   longint advance_sure_cycles = 0;
+  longint pressure_cycles = 0;
 
   // merge rules on every issued entry
   typedef struct {
@@ -1419,6 +1424,13 @@ module qfm_tb;
     if (probe_built && rst_n && probe_advance_sure) begin
       advance_sure_cycles++;
       if (!probe_advance) fail("advance_sure high in a cycle without a head advance");
+    end
+    // the pressure close is in force exactly while the span is at WINDOW_DEPTH - 10 or more
+    if (probe_built && rst_n) begin
+      if (probe_pressure) pressure_cycles++;
+      if (probe_pressure != (int'(probe_span) >= window_depth - 10)) begin
+        fail($sformatf("pressure close %0d at a span of %0d", probe_pressure, probe_span));
+      end
     end
     check_latency();
     if (cmpl_transfer) take_token();
@@ -3993,6 +4005,7 @@ module qfm_tb;
     $display("merge rules: %0d merges checked, %0d of them required by the rules", merges_checked, merges_required);
     $display("FIGURE cycles %0d", cycle);
     if (probe_built) $display("FIGURE advance_sure_cycles %0d", advance_sure_cycles);
+    if (probe_built) $display("FIGURE pressure_cycles %0d", pressure_cycles);
     if (!failed) $display("BENCH PASS");
     $finish;
   end
