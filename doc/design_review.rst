@@ -257,4 +257,4 @@ These faults were found after both revisions had been laid out, by runs longer o
      - Both ports offered every cycle on the band stream with a draw change every 100 to 600 quads. A draw boundary inside the head group left the new draw's first entries there after the old draw's last warp, which kept the head for another warp interval, and a draw change that found more than 24 entries of the old draw needed four warps before the first warp of the new draw. The window refused rows and the ingress FIFO filled after 370,000 to 570,000 cycles.
      - high
      - A quad of a new draw starts the next group when the span has room, and the pressure close starts at ``WINDOW_DEPTH`` - 10 (specification, Window).
-     - ``test=merge_draw_stream`` in ``make bench-internal``, 600,000 cycles, which fails on a port rate below 2,000 per 1,000 cycles or on FIFO growth
+     - ``test=merge_draw_stream`` in ``make bench-internal``, 600,000 cycles, which fails on a port rate below 2,000 per 1,000 cycles or on FIFO growth; every run of that build also fails where ``advance_sure`` is high without a head advance, or where the pressure close differs from its span limit
