@@ -81,6 +81,7 @@ Closed:
 Open:
 - The RTL of this commit (9617b81) is laid out through global route in both revisions (base -8.0 ps with its route running, final drop +45.3 ps). The route, ECO rounds, sign-off, views (their written constraints and models to be read again for `axi_clk`'s path) and `make compare-pins PIN_STAGE=6_final` are not done in either revision, so the repairs of the window, the counter clear, the registered gates, the views' `axi_clk` latency and the control reset have no signed-off layout.
 - The draw skip counts a head advance of its own cycle only when a register of the cycle before makes it certain (`head_free_q`, read as `advance_sure`). Every run of `make bench-internal`, which now also runs each design and extra bench run of the revision (22 runs), fails in a cycle where that register is high and the head does not advance; all 22 pass on 9617b81 in both revisions, and two RTL copies with one term of the register taken out fail (tests/cases/, [Window at draw changes, and AXI responses at a control reset](runs/window_draws.rst)). The same runs fail where the pressure close differs from its span limit (`WINDOW_DEPTH` - 10), which a copy with the close one slot earlier fails. Both are checks of the runs made, not proofs, and no run checks which entries the close reaches.
+- The draw skip's span limits in `qfm_window` (24, 16, 31 and 23) are written as numbers for a window of 32 entries, the depth of both revisions, not from `WINDOW_DEPTH`, so the RTL built with another depth would skip on wrong limits. No run builds another depth.
 - The RTL of f522282 is not signed off in either revision. Base revision (run of f522282, [ECO rounds in sessions of their own, and the final drop's output registers](runs/eco_sessions_f522282.rst)): setup -29.2 ps at SS on 203 window endpoints after two ECO rounds, every one behind an `OR5x2` and an `OR3x4` in SLVT that have no faster cell, on paths from the ingress head row whose capturing key registers are clocked about 48 ps before the launching registers; clock slew 76.8 ps at TT on 6 pins. The run of bdd0d0f keeps the base revision's best setup (-5.7 ps).
 - The final drop of f522282 is not routed. With the flow of f522282 it ended global route at -82.6 ps, worst on `frag_ready` into the clock gate of the unpack's skid buffer, whose output registers the placer draws about 200 um from the fragment pins. Fixed at the middle of the fragment pins (391f1c5) they take that path off the worst list: global route ends at +29.4 ps with no overflow, but the route, ECO rounds and sign-off have not run; fixed beside `frag_ready`'s pin they made placement miss by 244.5 ps.
 - The tree stage's hold repair still times the paths between `clk` and `axi_clk` with both corners loaded, which gives `axi_clk` the slow corner's divider latency at the fast corner too. Global route's hold repair leaves these paths to the ECO rounds since 5595db5 (175 hold buffers at the base revision's global route of 391f1c5), and no run has yet carried that through its ECO rounds (2,186 hold buffers in the base run of f522282 for one scan input at -146.8 ps in the two-corner session, -18.5 ps at FF in a one-corner session).
