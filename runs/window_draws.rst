@@ -17,7 +17,7 @@ A scratch build of the bench, not kept, printed the span, the head group, the en
   REFUSAL cycle 1192: 12 after change at span 23, span now 31, head 2, fires since: f2:8 f6:8 f10:1
   REFUSAL cycle 42471: 16 after change at span 25, span now 31, head 0, fires since: f1:8 f5:8 f9:8 f13:2
 
-The repair has two parts (specification, Window). A quad of a new draw starts the next group when the span leaves room for the skipped slots, the row and the next row, so the old draw's last warp empties its group. The pressure close starts at ``WINDOW_DEPTH`` - 10, two slots before the last free group, so a draw change seldom finds more than 24 entries of the old draw. The span of the skip counts a head advance of the same cycle only when a register of the cycle before (``head_free_q``) makes it certain. A scratch monitor saw no cycle in which that register was high and the head did not advance, in every design run and the draw-change stream of both revisions; this is not proved.
+The repair has two parts (specification, Window). A quad of a new draw starts the next group when the span leaves room for the skipped slots, the row and the next row, so the old draw's last warp empties its group. The pressure close starts at ``WINDOW_DEPTH`` - 10, two slots before the last free group, so a draw change seldom finds more than 24 entries of the old draw. The span of the skip counts a head advance of the same cycle only when a register of the cycle before (``head_free_q``, read as ``advance_sure``) makes it certain. Every run of ``make bench-internal`` fails in a cycle where ``advance_sure`` is high and the head does not advance (section below); this is checked on the runs made, not proved.
 
 Forms tried on the same stream in the scratch build (refused rows in 600,000 cycles, seeds 18 to 21 unless noted):
 
@@ -78,10 +78,26 @@ The response flags were reset only when both resets applied. They now reset with
 
 Every design and extra bench run and ``make bench-internal`` pass in both revisions on 784c2d2, and so do the three proofs of ``make mutant-proofs`` (bench builds with ``QFM_TB_INTERNAL``, ``scripts/bench_internal.sh`` and the plain runs on its executable).
 
+The head advance that the skip foresees
+---------------------------------------
+
+``make bench-internal`` reads ``u_window.advance_sure`` and ``u_window.advance`` and fails any cycle in which the first is high and the second low. It runs the five runs above and every run of the revision's design bench and extra bench, 22 in all, on the internal build. On the RTL of 9617b81 all 22 pass in both revisions; ``advance_sure`` is high in 104,105 cycles of the draw-change stream (base) and in every run but ``test=counter_clear_edges``, which offers no quad stream long enough to fill a group.
+
+Two copies of the RTL, each with one term taken out of ``head_free_q``, are the check's bad inputs (tests/cases/head_free_without_pressure.patch and tests/cases/head_free_without_warp_ready.patch, applied with ``git apply`` in a scratch clone of 9617b81, then ``make bench-internal``). Without ``pressure_q`` on the candidate term, 21 of the 22 runs fail, the first at cycle 79 of the workload::
+
+  BENCH FAIL test=workload cycle=79: advance_sure high in a cycle without a head advance
+
+Without ``warp_ready`` on the drain term, the five runs above pass, since their dispatcher is always ready, and 11 of the 17 design and extra runs, with a stalling dispatcher or resets, fail, the first at cycle 57 of ``test=backpressure``. Before the design and extra runs were added to ``make bench-internal``, that copy passed it.
+
+The same build also fails a cycle in which ``u_window.pressure_q`` differs from ``u_window.span_q`` >= ``WINDOW_DEPTH`` - 10, the pressure close's boundary in the specification. At the ports an RTL copy with the close one slot earlier passes ``test=timeout``, and a later close does not show at all. That copy (tests/cases/pressure_close_one_slot_early.patch) fails 20 of the 22 runs, the first at cycle 91 of the workload::
+
+  BENCH FAIL test=workload cycle=91: pressure close 1 at a span of 21
+
+The check compares two registers of the window with the limit that the specification gives; it does not check which entries the close reaches, and the bench's merge rules fail a missed merge only where the close cannot have reached the entry yet (specification, Verification).
+
 Open
 ----
 
-- No run checks the pressure close's boundary itself: an RTL copy with the close one slot earlier still passes ``test=timeout``, and a later close cannot be seen at the ports at all.
 - After a draw change behind waiting entries the bench no longer knows the tail. Only the selector trials need it, and they run from an idle window.
 - ``test=ctl_reset_traffic`` raises its write and read during the reset, which a bus master reset with the block does not do. It still checks that the slave takes nothing in reset.
 
