@@ -1,23 +1,23 @@
 name,figure,value
-qfm,bench_cycles,36266
+qfm,bench_cycles,36200
 qfm,bench_holes_quads_per_kcycle,1998
 qfm,bench_merge_rate_pct,15
 qfm,bench_quads_per_kcycle,2000
-qfm,bench_token_to_record_max_cycles,5
+qfm,bench_token_to_record_max_cycles,4
 qfm,bench_warp_gap_min_cycles,4
-qfm,cell_area_um2,11148
+qfm,cell_area_um2,11309
 qfm,core_area_um2,35694
 qfm,die_area_um2,36532.1
 qfm,excepted_endpoints,31
 qfm,exceptions,8
-qfm,hold_slack_ns,0.000275
+qfm,hold_slack_ns,0.000494
 qfm,max_delays_ns,1
 qfm,period_ns,1
-qfm,power_mw,102.055
-qfm,setup_slack_ns,-0.029193
-qfm,synth_cells,69673
+qfm,power_mw,103.319
+qfm,setup_slack_ns,-0.057324
+qfm,synth_cells,69968
 qfm,timed_endpoints,56488
-qfm,wire_length_um,829528
+qfm,wire_length_um,860977
 qfm_final,bench_cycles,36208
 qfm_final,bench_holes_quads_per_kcycle,1998
 qfm_final,bench_merge_rate_pct,18

@@ -113,11 +113,34 @@ base         place                +9.3 ps           none yet         39.1%, 0 fl
 base         cts                  +55.9 ps          -38.1, -140.8    hold left to global route
 base         grt, before repair   -137.4 ps         -34.5, -127.4    ``u_ingress.head_valid`` into the merge data
 base         grt                  -8.0 ps           -24.1, -127.4    no overflow, 3,414 hold buffers, 4,864 s
+base         route                -45.4 ps          -19.3, -9.7      0 markers at pass 9, 5,666 s, 32.2 GB
+base         eco                  -59.8 ps          met              101 cells, 0 markers
+base         eco2                 -57.3 ps          met              41 cells, 0 markers
+base         sign-off             -57.3 ps          +18.9, +0.5      SIGNOFF OPEN, 25 checks pass
 final drop   place                +16.9 ps          none yet         49.6%, 0 floorplan misses
 final drop   cts                  +33.1 ps          +5.1, -90.3      hold left to global route
 final drop   grt, before repair   -73.0 ps          -35.6, -101.3
 final drop   grt                  +45.3 ps          +13.3, -98.7     no overflow, 183 hold buffers, 3,601 s
 ===========  ===================  ================  ===============  ============================================
 
-``scripts/compare_pins.sh`` on the two placed databases finds the 1,221 pins and the die equal. Synthesis gives 69,968 cells in the base revision and 88,381 in the final drop. The base revision's global route ended at -8.0 ps of setup on 5 endpoints (20.6 ps in all) with no overflow and 3,414 hold buffers. The hold it leaves is on paths between ``clk`` and ``axi_clk``, which global route leaves to the ECO rounds' one-corner sessions (worst at SS: ``scan_in[15]`` into ``u_ctrl.bvalid_q``, -24.1 ps). Its route stage started at 09:57 UTC. The final drop's global route ended at +45.3 ps of setup with no overflow and 183 hold buffers; its hold at FF (-98.7 ps, ``scan_in[15]`` into ``u_ctrl.flush_timeout_q[6]``) is also a ``clk``/``axi_clk`` crossing left to the ECO rounds. Its route waits for the base revision's, since the router needs about 35 GB at these sizes. Route, the ECO rounds, sign-off and views had not run in either revision when this record was written. The base revision's worst path before repair is the merge path from the ingress head row that has led every base run, with 156 ps on one ``OR4x2`` driving a long wire.
+``scripts/compare_pins.sh`` on the two placed databases finds the 1,221 pins and the die equal. Synthesis gives 69,968 cells in the base revision and 88,381 in the final drop. The base revision's global route ended at -8.0 ps of setup on 5 endpoints (20.6 ps in all) with no overflow and 3,414 hold buffers. The hold it leaves is on paths between ``clk`` and ``axi_clk``, which global route leaves to the ECO rounds' one-corner sessions (worst at SS: ``scan_in[15]`` into ``u_ctrl.bvalid_q``, -24.1 ps). The final drop's global route ended at +45.3 ps of setup with no overflow and 183 hold buffers; its hold at FF (-98.7 ps, ``scan_in[15]`` into ``u_ctrl.flush_timeout_q[6]``) is also a ``clk``/``axi_clk`` crossing left to the ECO rounds. Its route waits for the base revision's, since the router needs about 32 GB at these sizes and the machine has 47 GB. The base revision's worst path before repair is the merge path from the ingress head row that has led every base run, with 156 ps on one ``OR4x2`` driving a long wire.
 
+Hold in the table is at SS and FF in the flow's sessions: at the tree stage and global route both corners are loaded, which gives ``axi_clk`` the slow corner's divider latency at the fast corner too; from the route on, each mode and corner is timed in a session of its own on extracted parasitics, and "met" means no endpoint below 0 in any of them.
+
+Base revision to sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stages after global route ran in one session of ``make signoff-rev REV=base NUM_CORES=8`` in the clone of 9617b81, restarted from the saved global route. The route stage reached 0 markers at pass 9 (42,578 after pass 1) in 1 h 34 min with a peak of 32.2 GB. Timed on its extraction, setup at SS was -45.4 ps on 1,708 of 22,222 endpoints (25.6 ns in all), against -8.0 ps on 5 at global route, so routing took 37.4 ps from the worst path. Nearly every miss ends in the window: the key registers (``g_key[*].position_q``, ``draw_q``, ``tag_q``), the merge registers and the match flags (``key_match0_q``, ``position_match0_q``), behind the write enable's ``OR5x1``/``AND5x2`` pair and the head row's buffers. Hold missed on 14 endpoints at FF in the functional mode and 15 in shift (worst -9.7 ps, into ``u_clock_gen.ctl_rst_core_n``), and on one at SS, the scan input of ``u_ctrl.bvalid_q`` at -19.3 ps; 24 pins were over the slew limit at SS.
+
+The first ECO round added 16 delay cells for hold and 3 repeaters for slew, and resized 82 cells for setup; the router ended at 0 markers. Hold and slew were then met everywhere, but setup was worse: -59.8 ps on 1,859 endpoints (31.4 ns). The round resizes the slowest cell of each path without timing the other paths through it, and a larger buffer at the head row (``place16433``, ``BUFx6f`` to ``BUFx8``) loads its driver, which slowed ``u_ingress.head_valid`` into ``position_match0_q`` from -32.8 ps to -59.8 ps. The second round resized 41 cells (0 markers) and ended at -57.3 ps on 1,088 endpoints (11.1 ns), with 177 misses on paths whose three slowest cells (``OR5x2``, ``AND5x2``, ``OR3x4`` or ``OA21x2`` in SLVT) have no faster twin.
+
+``signoff run signoff/qfm.toml --record`` on the final database: SIGNOFF OPEN, 25 checks pass, slack and clocks open under their pending rows, lock, frozen, antenna, rebuilt, levels, faults and record not applicable. Setup at SS -57.3 ps on 1,088 endpoints (worst ``u_ingress.head_valid`` into ``u_window.position_match0_q[20]``); hold +18.9 ps at SS and +0.5 ps at FF; setup at TT +149.6 ps and at FF +192.9 ps. Clock slew at TT is 103.8 ps on 35 of 10,626 register clock pins (limit 60 ps); port skew passes for both clocks at every corner (``clk`` 34.8 ps at SS, limit 50). Routing, DRC (0 violations), LVS, electrical (worst data slew 314.9 ps against 320), IR drop (VDD 2.33%, VSS 1.67%, static, estimates on the typical-only SRAM views), power (103.3 mW, estimate), crossings, equivalence, the gate-level simulation and the bench, coverage and mutant checks pass.
+
+The own scripts on the final database, in the same session: ``make clock-report CLOCK_STAGE=6_final`` gives ``clk`` 426.5 ps of insertion and 155.0 ps of skew at SS (320.4 ps and 135.4 ps at FF), the earliest sink ``u_pack.crossed_q[1][328]`` and the latest ``u_pack.pack_scatter[29]``, and ``axi_clk`` 374.6 ps and 7.6 ps (228.5 ps and 6.7 ps at FF); ``make cell-mix`` gives 7.82% SLVT cells and 6.75% hold-buffer area (10,464 buffers, 763.0 um2); ``scripts/scan_flush.sh`` flushes all 16 chains over 833 shift cycles; ``make xcheck`` passes.
+
+``make views NUM_CORES=4`` then built the base revision's hand-off views from the final database, each corner and mode in a session of its own, and ``make check-views`` passes: the written constraints give a source latency to ``clk`` alone (one latency line and one generated clock in ``qfm_func.sdc``). An OpenSTA session with the view netlist, the slow SPEF and ``qfm_func.sdc`` on the SS libraries, not kept in the repository, traced ``axi_clk`` from ``clk`` through ``u_clock_gen.divider_q`` to the mux output at 253.5 ps and to ``u_ctrl.bvalid_q`` at 300.3 ps. The timing models have arcs from ``clk`` on ``axi_arready``, ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_rvalid``, ``axi_bresp[1]`` and ``axi_rresp[1]`` (clock to output) and on ``axi_rst_n`` (setup), and none on the other AXI ports; ``warp_valid``'s clock-to-output starts at 507.8 ps in the slow model and 349.0 ps in the fast one. The layout picture ``runs/final_base.png`` comes from ``make final-image`` on the same database.
+
+Final drop to sign-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+The final drop's route started at 13:37 UTC, while the base revision's final stage and sign-off ran beside it. The kernel's memory guard stopped the router 22 minutes in, at 30.1 GB, when the sign-off checks took the rest of the memory (the router had been marked as the process to stop first). It started again at 14:09 UTC with ``make signoff-rev REV=final NUM_CORES=8`` from the saved global route.
