@@ -134,6 +134,8 @@ The stages after global route ran in one session of ``make signoff-rev REV=base 
 
 The first ECO round added 16 delay cells for hold and 3 repeaters for slew, and resized 82 cells for setup; the router ended at 0 markers. Hold and slew were then met everywhere, but setup was worse: -59.8 ps on 1,859 endpoints (31.4 ns). The round resizes the slowest cell of each path without timing the other paths through it, and a larger buffer at the head row (``place16433``, ``BUFx6f`` to ``BUFx8``) loads its driver, which slowed ``u_ingress.head_valid`` into ``position_match0_q`` from -32.8 ps to -59.8 ps. The second round resized 41 cells (0 markers) and ended at -57.3 ps on 1,088 endpoints (11.1 ns), with 177 misses on paths whose three slowest cells (``OR5x2``, ``AND5x2``, ``OR3x4`` or ``OA21x2`` in SLVT) have no faster twin.
 
+The worst path after the rounds, read in an OpenSTA session on the view netlist and slow SPEF with the final database's constraints, runs from ``u_ingress.head_valid`` through the head row's valid logic and the position compare into ``u_window.position_match0_q[20]``. Its clock skew is adverse by 82.4 ps: the launching register's leaf buffer (``clkbuf_leaf_65_clk_regs``, 81.7 ps including its input wire) brings the clock at 354.0 ps, while the capturing register's clock arrives at 271.6 ps; less the reconvergence credit of 18.8 ps that is still 63.6 ps, more than the whole miss of 57.3 ps. Of the 940.0 ps from the launching clock pin to the data pin, two long wires take most of the growth: ``place16433`` (``BUFx10``, 7 loads) at 143.3 ps, and ``_122835_`` (``NAND2x1``) at 133.9 ps behind the ``BUFx5`` that fans the compare result out to 15 loads.
+
 ``signoff run signoff/qfm.toml --record`` on the final database: SIGNOFF OPEN, 25 checks pass, slack and clocks open under their pending rows, lock, frozen, antenna, rebuilt, levels, faults and record not applicable. Setup at SS -57.3 ps on 1,088 endpoints (worst ``u_ingress.head_valid`` into ``u_window.position_match0_q[20]``); hold +18.9 ps at SS and +0.5 ps at FF; setup at TT +149.6 ps and at FF +192.9 ps. Clock slew at TT is 103.8 ps on 35 of 10,626 register clock pins (limit 60 ps); port skew passes for both clocks at every corner (``clk`` 34.8 ps at SS, limit 50). Routing, DRC (0 violations), LVS, electrical (worst data slew 314.9 ps against 320), IR drop (VDD 2.33%, VSS 1.67%, static, estimates on the typical-only SRAM views), power (103.3 mW, estimate), crossings, equivalence, the gate-level simulation and the bench, coverage and mutant checks pass.
 
 The own scripts on the final database, in the same session: ``make clock-report CLOCK_STAGE=6_final`` gives ``clk`` 426.5 ps of insertion and 155.0 ps of skew at SS (320.4 ps and 135.4 ps at FF), the earliest sink ``u_pack.crossed_q[1][328]`` and the latest ``u_pack.pack_scatter[29]``, and ``axi_clk`` 374.6 ps and 7.6 ps (228.5 ps and 6.7 ps at FF); ``make cell-mix`` gives 7.82% SLVT cells and 6.75% hold-buffer area (10,464 buffers, 763.0 um2); ``scripts/scan_flush.sh`` flushes all 16 chains over 833 shift cycles; ``make xcheck`` passes.
