@@ -102,7 +102,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs the bench, coverage and mutants on the RTL of both revisions, the four-state reset simulation, the proofs of the mechanisms behind the surviving mutants, the flow of the base revision through placement, the floorplan and scan check, `signoff run --early` on the placed database, and the scan flush simulation through every chain. `.ci/run` on a clean clone of 654bdd9, whose RTL and flow are those of this commit, with an empty home folder and 2 threads (`QFM_CI_CORES=2`) beside two layout jobs of 7 and 6 threads, ended with exit code 0 after 45 min. The bench and `make bench-internal` changed after it (a8ed098); its build without the internal define is unchanged in behaviour, and `signoff run signoff/qfm.toml --only lock,design,bench` passes on it. A `.ci/run` of this commit had not ended when this README was written.
+It runs the bench, coverage and mutants on the RTL of both revisions, the four-state reset simulation, the proofs of the mechanisms behind the surviving mutants, the flow of the base revision through placement, the floorplan and scan check, `signoff run --early` on the placed database, and the scan flush simulation through every chain. `.ci/run` on a clean clone of b86ef59, whose RTL, bench, flow and checks are those of this commit, with an empty home folder and no other environment than `PATH` and `FLOW_HOME`, and 5 threads (`QFM_CI_CORES=5`) beside a layout job of 8 threads, ended with exit code 0 after 26 min.
 
 | Target | What it does |
 |---|---|
