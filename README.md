@@ -14,7 +14,7 @@ The second picture shows the routed final drop in the same outline after its ECO
 
 The block is not signed off, and release 1.0 is not declared. Neither revision has SIGNOFF PASS.
 
-The RTL of this commit (last changed in 9617b81) holds two repairs beyond that of f522282. A control reset now drops a waiting AXI B or R response and a request taken at the gate's edge, since the bus master is reset with `axi_rst_n` (c1fc034). The window starts a new draw at the next group when the span has room, and its pressure close starts at `WINDOW_DEPTH` - 10, so that draw changes no longer cost input rate (9750bff to 9617b81, [Window at draw changes, and AXI responses at a control reset](runs/window_draws.rst)). The bench runs `ctl_reset_response` and `merge_draw_stream` fail on the RTL before and pass after. `make function NUM_CORES=2`, `make bench-internal` of both revisions, `make xcheck` and `make mutant-proofs` pass on 9617b81. The earlier pressure close lowers the workload's merge rate from 16.0% to 15.4% in the base revision and from 18.2% to 17.6% in the final drop (seed 1), and seed 38 of the base misses the bench's 15% floor (pending row bench_internal_seeds).
+The RTL of this commit (last changed in 9617b81) holds two repairs beyond that of f522282. A control reset now drops a waiting AXI B or R response and a request taken at the gate's edge, since the bus master is reset with `axi_rst_n` (c1fc034). The window starts a new draw at the next group when the span has room, and its pressure close starts at `WINDOW_DEPTH` - 10, so that draw changes no longer cost input rate (9750bff to 9617b81, [Window at draw changes, and AXI responses at a control reset](runs/window_draws.rst)). The bench runs `ctl_reset_response` and `merge_draw_stream` fail on the RTL before and pass after. `make function NUM_CORES=2`, `make bench-internal` of both revisions, `make xcheck` and `make mutant-proofs` pass on 9617b81. `make bench-internal` now runs every bench run of the revision on its internal build and fails a cycle where the draw skip's `advance_sure` is high without a head advance, or where the pressure close differs from its span limit; both revisions pass it. The earlier pressure close lowers the workload's merge rate from 16.0% to 15.4% in the base revision and from 18.2% to 17.6% in the final drop (seed 1), and seed 38 of the base misses the bench's 15% floor (pending row bench_internal_seeds).
 
 The base revision of the RTL of 9617b81 has gone through every stage to sign-off in one clone of that commit (`make signoff-rev REV=base`, NUM_CORES 7 to global route and 8 after it, [Window at draw changes, and AXI responses at a control reset](runs/window_draws.rst)). It placed at +9.3 ps (39.1%), ended the tree stage at +55.9 ps and global route at -8.0 ps with no overflow, and its route stage reached 0 markers by itself at pass 9, at -45.4 ps of setup on 1,708 endpoints. Its two ECO rounds met hold and slew everywhere and left 0 markers, but setup ended at -57.3 ps on 1,088 of 22,222 endpoints at SS (-59.8 ps after the first round, whose resized head-row buffer slowed the paths behind it). The sign-off verdict is SIGNOFF OPEN: 25 checks pass, among them routing, DRC, LVS, electrical, IR drop (VDD 2.33%, VSS 1.67%, estimates) and port skew, and slack (setup -57.3 ps, every miss in the window's key, merge and match registers) and clocks (clock slew 103.8 ps at TT on 35 pins) are open under pending rows; nothing fails outside them. The routed tree has 426.5 ps of insertion and 155.0 ps of skew at SS. The final drop of 9617b81 placed at +16.9 ps (49.6%), and `scripts/compare_pins.sh` finds the 1,221 pins and the die of the two placed databases equal. Its global route ended at +45.3 ps of setup with no overflow and 183 hold buffers. Its route, which needs about 32 GB and so waits for the base revision's router sessions, was running when this README was written; its ECO rounds, sign-off and views are not done.
 
@@ -22,8 +22,7 @@ Commit f522282 changes the RTL of both revisions in three places: a fire waits o
 
 Routing took 37.4 ps of setup from global route in the base run of 9617b81, against 88.8 ps in that of f522282, 72 ps in that of e028047 and 76 ps with the flow of 4ab24b5. The base run of f522282 ended its ECO rounds at -29.2 ps on 203 endpoints ([ECO rounds in sessions of their own, and the final drop's output registers](runs/eco_sessions_f522282.rst)), and the run of bdd0d0f still has the base revision's best setup (-5.7 ps on 6 endpoints, [Clean-checkout run of commit bdd0d0f](runs/closure_bdd0d0f.rst)). The ECO round sizes the slowest cell of each failing path without timing the other paths through that cell, so on a miss spread over a thousand endpoints it trades one path for another.
 
-
-The unpack's five output registers are fixed at the middle of the fragment pins since 391f1c5; before that the placer drew them about 200 um from the pins, and the final drop of f522282 ended global route at -82.6 ps on `frag_ready` into the clock gate of the unpack's skid buffer (run record above).
+The unpack's five output registers are fixed at the middle of the fragment pins since 391f1c5; before that the placer drew them about 200 um from the pins, and the final drop of f522282 ended global route at -82.6 ps on `frag_ready` into the clock gate of the unpack's skid buffer ([ECO rounds in sessions of their own, and the final drop's output registers](runs/eco_sessions_f522282.rst)).
 
 The final drop with the flow of 4ab24b5 went through its ECO round and sign-off ([Final drop with the flow of 4ab24b5, and clock gates cloned by location](runs/final_4ab24b5.rst)). The verdict is SIGNOFF FAIL: electrical fails on 4 data pins over the slew limit (worst 346.1 ps at SS), whose drivers that ECO round resized by one step only; the round of e028047 sizes by the slew ratio and adds repeaters, and has not run on the final drop. Slack (setup -9.4 ps at SS on 10 endpoints, hold met) and clocks (clock slew at TT on 43 pins) are open. Its tree is the best the block has routed: 425.3 ps of insertion and 96.6 ps of skew at SS. With the tree of 3e92474 and the flow of cb65f51 its global route ended at -0.8 ps of setup (+32.8 ps with the flow of 4ab24b5), and its route stage reached 0 markers by itself at pass 8, with setup at -50.5 ps on 24 endpoints and hold at -7.2 ps on 8 before its ECO round, and -33.9 ps on 16 endpoints with hold met and no slew pin after it; its sign-off is not recorded.
 
