@@ -121,6 +121,7 @@ final drop   place                +16.9 ps          none yet         49.6%, 0 fl
 final drop   cts                  +33.1 ps          +5.1, -90.3      hold left to global route
 final drop   grt, before repair   -73.0 ps          -35.6, -101.3
 final drop   grt                  +45.3 ps          +13.3, -98.7     no overflow, 183 hold buffers, 3,601 s
+final drop   route                -25.4 ps          +8.6, -23.9      0 markers at pass 10, 5,852 s, 37.3 GB
 ===========  ===================  ================  ===============  ============================================
 
 ``scripts/compare_pins.sh`` on the two placed databases finds the 1,221 pins and the die equal. Synthesis gives 69,968 cells in the base revision and 88,381 in the final drop. The base revision's global route ended at -8.0 ps of setup on 5 endpoints (20.6 ps in all) with no overflow and 3,414 hold buffers. The hold it leaves is on paths between ``clk`` and ``axi_clk``, which global route leaves to the ECO rounds' one-corner sessions (worst at SS: ``scan_in[15]`` into ``u_ctrl.bvalid_q``, -24.1 ps). The final drop's global route ended at +45.3 ps of setup with no overflow and 183 hold buffers; its hold at FF (-98.7 ps, ``scan_in[15]`` into ``u_ctrl.flush_timeout_q[6]``) is also a ``clk``/``axi_clk`` crossing left to the ECO rounds. Its route waits for the base revision's, since the router needs about 32 GB at these sizes and the machine has 47 GB. The base revision's worst path before repair is the merge path from the ingress head row that has led every base run, with 156 ps on one ``OR4x2`` driving a long wire.
@@ -146,3 +147,5 @@ Final drop to sign-off
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The final drop's route started at 13:37 UTC, while the base revision's final stage and sign-off ran beside it. The kernel's memory guard stopped the router 22 minutes in, at 30.1 GB, when the sign-off checks took the rest of the memory (the router had been marked as the process to stop first). It started again at 14:09 UTC with ``make signoff-rev REV=final NUM_CORES=8`` from the saved global route.
+
+The route stage reached 0 markers by itself at pass 10 (53,488 after pass 1) in 1 h 38 min, with a peak of 37.3 GB. Timed on its extraction, setup at SS was -25.4 ps on 27 of the endpoints (164.6 ps in all), against +45.3 ps at global route, so routing took 70.7 ps. The worst endpoints are the unpack's output registers (``u_unpack.frag_valid_q[1]`` at -25.4 ps, ``frag_data[26]`` and ``frag_data[90]`` at -18.0 ps and -17.9 ps), behind chains of placement buffers. Hold missed at FF on 24 endpoints in the functional mode and 39 in shift (worst -23.9 ps), and no pin was over the slew limit. The first ECO round planned 41 delay cells on 39 hold endpoints and 7 resized cells, leaving no miss in its plan, and was routing when this record was written; the second round, sign-off and views had not run.

@@ -16,7 +16,7 @@ The block is not signed off, and release 1.0 is not declared. Neither revision h
 
 The RTL of this commit (last changed in 9617b81) holds two repairs beyond that of f522282. A control reset now drops a waiting AXI B or R response and a request taken at the gate's edge, since the bus master is reset with `axi_rst_n` (c1fc034). The window starts a new draw at the next group when the span has room, and its pressure close starts at `WINDOW_DEPTH` - 10, so that draw changes no longer cost input rate (9750bff to 9617b81, [Window at draw changes, and AXI responses at a control reset](runs/window_draws.rst)). The bench runs `ctl_reset_response` and `merge_draw_stream` fail on the RTL before and pass after. `make function NUM_CORES=2`, `make bench-internal` of both revisions, `make xcheck` and `make mutant-proofs` pass on 9617b81. `make bench-internal` now runs every bench run of the revision on its internal build and fails a cycle where the draw skip's `advance_sure` is high without a head advance, or where the pressure close differs from its span limit; both revisions pass it. The earlier pressure close lowers the workload's merge rate from 16.0% to 15.4% in the base revision and from 18.2% to 17.6% in the final drop (seed 1), and seed 38 of the base misses the bench's 15% floor (pending row bench_internal_seeds).
 
-The base revision of the RTL of 9617b81 has gone through every stage to sign-off in one clone of that commit (`make signoff-rev REV=base`, NUM_CORES 7 to global route and 8 after it, [Window at draw changes, and AXI responses at a control reset](runs/window_draws.rst)). It placed at +9.3 ps (39.1%), ended the tree stage at +55.9 ps and global route at -8.0 ps with no overflow, and its route stage reached 0 markers by itself at pass 9, at -45.4 ps of setup on 1,708 endpoints. Its two ECO rounds met hold and slew everywhere and left 0 markers, but setup ended at -57.3 ps on 1,088 of 22,222 endpoints at SS (-59.8 ps after the first round, whose resized head-row buffer slowed the paths behind it). The sign-off verdict is SIGNOFF OPEN: 25 checks pass, among them routing, DRC, LVS, electrical, IR drop (VDD 2.33%, VSS 1.67%, estimates) and port skew, and slack (setup -57.3 ps, every miss in the window's key, merge and match registers) and clocks (clock slew 103.8 ps at TT on 35 pins) are open under pending rows; nothing fails outside them. The routed tree has 426.5 ps of insertion and 155.0 ps of skew at SS. The final drop of 9617b81 placed at +16.9 ps (49.6%), and `scripts/compare_pins.sh` finds the 1,221 pins and the die of the two placed databases equal. Its global route ended at +45.3 ps of setup with no overflow and 183 hold buffers. Its route, which needs about 32 GB and so waits for the base revision's router sessions, was running when this README was written; its ECO rounds, sign-off and views are not done.
+The base revision of the RTL of 9617b81 has gone through every stage to sign-off in one clone of that commit (`make signoff-rev REV=base`, NUM_CORES 7 to global route and 8 after it, [Window at draw changes, and AXI responses at a control reset](runs/window_draws.rst)). It placed at +9.3 ps (39.1%), ended the tree stage at +55.9 ps and global route at -8.0 ps with no overflow, and its route stage reached 0 markers by itself at pass 9, at -45.4 ps of setup on 1,708 endpoints. Its two ECO rounds met hold and slew everywhere and left 0 markers, but setup ended at -57.3 ps on 1,088 of 22,222 endpoints at SS (-59.8 ps after the first round, whose resized head-row buffer slowed the paths behind it). The sign-off verdict is SIGNOFF OPEN: 25 checks pass, among them routing, DRC, LVS, electrical, IR drop (VDD 2.33%, VSS 1.67%, estimates) and port skew, and slack (setup -57.3 ps, every miss in the window's key, merge and match registers) and clocks (clock slew 103.8 ps at TT on 35 pins) are open under pending rows; nothing fails outside them. The routed tree has 426.5 ps of insertion and 155.0 ps of skew at SS. The final drop of 9617b81 placed at +16.9 ps (49.6%), and `scripts/compare_pins.sh` finds the 1,221 pins and the die of the two placed databases equal. Its global route ended at +45.3 ps of setup with no overflow and 183 hold buffers. Its route stage, which needs about 37 GB and so ran after the base revision's router sessions, reached 0 markers by itself at pass 10, at -25.4 ps of setup on 27 endpoints (the unpack's output registers) and -23.9 ps of hold at FF; its first ECO round (41 delay cells, 7 resized cells) was routing when this README was written, and its second round, sign-off and views are not done.
 
 Commit f522282 changes the RTL of both revisions in three places: a fire waits one cycle for a close that its snapshot does not show, `WARPS_ISSUED` drops an event at the second `clk` edge of a `COUNTER_CLEAR` like the other counters, and every handshake output is gated by registers, with each transfer decided from the gated output. The views now give only `clk` a source latency. The bench runs `merge_stream`, `counter_clear_edges`, `core_reset_edge` and `ctl_reset_edge` fail on the RTL before and pass after (specification, Verification), and `make function`, `make bench-internal`, `make xcheck` and `make mutant-proofs` pass on it.
 
@@ -79,14 +79,14 @@ Closed:
 - Settings given on make's command line (placement density, tree buffers and their distance, setup margin) and the trial switches `QFM_GATE_TREE` and `QFM_GATE_CLONE` enter the stage hashes (c455a07).
 
 Open:
-- The final drop of 9617b81 is laid out through global route (+45.3 ps, no overflow); its route was running at this commit, and its ECO rounds, sign-off, views and `make compare-pins PIN_STAGE=6_final` against the base revision of 9617b81 are not done. So the repairs of the window, the counter clear, the registered gates, the views' `axi_clk` latency and the control reset have a routed layout in the base revision only, and no SIGNOFF PASS.
+- The final drop of 9617b81 is routed (0 markers by itself, setup -25.4 ps on 27 endpoints and hold -23.9 ps at FF before its ECO rounds); its first ECO round was running at this commit, and its ECO rounds, sign-off, views and `make compare-pins PIN_STAGE=6_final` against the base revision of 9617b81 are not done. So the repairs of the window, the counter clear, the registered gates, the views' `axi_clk` latency and the control reset have a routed layout in the base revision only, and no SIGNOFF PASS.
 - The draw skip counts a head advance of its own cycle only when a register of the cycle before makes it certain (`head_free_q`, read as `advance_sure`). Every run of `make bench-internal`, which now also runs each design and extra bench run of the revision (22 runs), fails in a cycle where that register is high and the head does not advance; all 22 pass on 9617b81 in both revisions, and two RTL copies with one term of the register taken out fail (tests/cases/, [Window at draw changes, and AXI responses at a control reset](runs/window_draws.rst)). The same runs fail where the pressure close differs from its span limit (`WINDOW_DEPTH` - 10), which a copy with the close one slot earlier fails. Both are checks of the runs made, not proofs, and no run checks which entries the close reaches.
 - The draw skip's span limits in `qfm_window` (24, 16, 31 and 23) are written as numbers for a window of 32 entries, the depth of both revisions, not from `WINDOW_DEPTH`, so the RTL built with another depth would skip on wrong limits. No run builds another depth.
 - The base revision of 9617b81 is not signed off ([Window at draw changes, and AXI responses at a control reset](runs/window_draws.rst)): setup -57.3 ps at SS on 1,088 of 22,222 endpoints (11.1 ns in all), all in the window, worst `u_ingress.head_valid` into `u_window.position_match0_q[20]`; 177 of the misses lie behind `OR5x2`, `AND5x2` and `OR3x4` or `OA21x2` cells in SLVT that have no faster twin, on the key write enable and the head row's match paths. Clock slew is 103.8 ps at TT on 35 register clock pins (limit 60). Global route ended at -8.0 ps; the ECO rounds cannot recover a miss of this spread, and the first made it worse (-45.4 ps to -59.8 ps). The worst path's clock skew is adverse by 63.6 ps after the reconvergence credit (launching leaf at 354.0 ps, capture at 271.6 ps), more than its miss, so the tree's 155.0 ps of skew is the larger cause. The run of bdd0d0f keeps the base revision's best setup (-5.7 ps).
 - The tree stage's and global route's hold repair time the paths between `clk` and `axi_clk` with both corners loaded, which gives `axi_clk` the slow corner's divider latency at the fast corner too, so global route leaves those paths to the ECO rounds. In the base run of 9617b81 global route still added 3,414 hold buffers and left the crossings at -24.1 ps (SS); the first ECO round met them with 16 delay cells.
 - The hand-off views of the final drop have not been rebuilt on the current RTL. Those of the base revision were, on its routed database of 9617b81 ([Window at draw changes, and AXI responses at a control reset](runs/window_draws.rst)): `make check-views` passes, the written constraints give a source latency to `clk` alone, and timing the view netlist, SPEF and functional constraints in OpenSTA at SS brings `axi_clk` through the divider to the mux output at 253.5 ps and to `u_ctrl.bvalid_q` at 300.3 ps. The timing models have arcs from `clk` on the eight AXI outputs that the `clk`-domain gates drive (the ready and valid flags and the response codes' upper bits) and none on the ports timed by `axi_clk` alone, so the AXI port's timing comes from the netlist, SPEF and constraints, not from the models. The fast model's clock-to-output is that of the fast corner (`warp_valid` 349 ps against 508 ps at SS), since each corner is written in a session of its own.
 - Clock insertion delay and skew in both revisions (own clock report at SS: 426.5 ps and 155.0 ps on the base of 9617b81, 408.0 ps and 128.5 ps on that of f522282, 441.0 ps and 136.8 ps on that of e028047, 489.4 ps and 139.0 ps on that of 4ab24b5, 425.3 ps and 96.6 ps on the final drop of 4ab24b5). Five tree designs have gone through global route or further, listed with their records under "Attempts by class" in [Base revision with BUFx16f tree buffers](runs/base_3e92474.rst); none reached 350 ps or 80 ps. The routed trees come out 22 to 43 ps later than their global-route estimates, and the free tree reaches its root through a 108 ps wire from the clock port's buffer.
-- Setup lost in detailed routing: 37.4 ps in the base run of 9617b81 (-8.0 ps at global route to -45.4 ps, and 1,708 endpoints below 0 against 5), 88.8 ps in that of f522282, about 72 ps in that of e028047 and 76 ps in that of 4ab24b5, more than the 60 ps margin of the setup repair. On the one path read at both stages of the run of f522282 the data path grew 85.1 ps, 65 ps of it on two long nets, while both clocks arrived earlier; the extracted wire capacitance of nets above 2 fF is 6 to 12% above the global route's estimate, so resistance is the likelier cause, which was not measured.
+- Setup lost in detailed routing: 37.4 ps in the base run of 9617b81 (-8.0 ps at global route to -45.4 ps, and 1,708 endpoints below 0 against 5) and 70.7 ps in its final drop (+45.3 ps to -25.4 ps), 88.8 ps in that of f522282, about 72 ps in that of e028047 and 76 ps in that of 4ab24b5, more than the 60 ps margin of the setup repair. On the one path read at both stages of the run of f522282 the data path grew 85.1 ps, 65 ps of it on two long nets, while both clocks arrived earlier; the extracted wire capacitance of nets above 2 fF is 6 to 12% above the global route's estimate, so resistance is the likelier cause, which was not measured.
 - Final drop, not signed off: 4 data pins over the slew limit at SS (worst 346.1 ps), which the ECO round of 4ab24b5 resized one step; setup -9.4 ps on 10 endpoints at SS, three of them behind an SLVT AND4x2 with no faster cell; clock slew at TT on 43 pins (138.7 ps); insertion 425.3 ps and skew 96.6 ps at SS. Its views and sign-off come from a clone at commit 666481a, whose flow is that of 4ab24b5, not from one `make signoff`, and on the tree of 3e92474 it has been routed and through its ECO round (0 markers, setup -33.9 ps on 16 endpoints, hold met, no slew pin in the round's sessions) but its sign-off is not recorded. Its hold-buffer share (3.94%) was counted before the cell mix counted the SRAM delay chains and the ECO round's delay cells.
 - No single clean-checkout `make signoff` of both revisions with the current flow. The base run of 9617b81 ran in one clone of that commit, but in two sessions: the route stage was stopped with its session and started again from the saved global route.
 - Workload seeds 1 to 40 of both revisions of 9617b81 keep the window at 2,000 quads per 1,000 cycles with no FIFO growth, but seed 38 of the base revision merges 14.9% of its quads, under the workload run's 15% floor (pending row bench_internal_seeds).
