@@ -14,7 +14,7 @@ export HOLD_SLACK_MARGIN ?= $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' f
 export SETUP_SLACK_MARGIN ?= $(shell sed -n 's/^export SETUP_SLACK_MARGIN = //p' flow/cts.mk)
 export QFM_ECO_DIR = $(WORK)/eco
 
-ECO_INPUTS = flow/eco.mk flow/eco.tcl flow/eco_timing.tcl flow/eco_record.tcl flow/constraints/qfm_func.sdc flow/constraints/qfm_shift.sdc \
+ECO_INPUTS = flow/eco.mk flow/eco.tcl flow/eco_cells.tcl flow/eco_timing.tcl flow/eco_record.tcl flow/constraints/qfm_func.sdc flow/constraints/qfm_shift.sdc \
 	$(STAMPS)/eco_settings.txt
 ECO_RESULTS = 5_4_eco.odb 5_4_eco.sdc
 

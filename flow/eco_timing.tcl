@@ -75,9 +75,9 @@ dict for {name hold} $listed {
 
 # setup misses and the slowest cells of each worst path
 # The cells that a resize would speed up are those with the largest delay from input to output pin on the path,
-# leaving out the launch register; the three slowest are listed, slowest first, so that the round can take the
-# next where the slowest has no faster cell (59 endpoints of the base revision's round of 3e92474 were left so).
-set setup_misses 0
+# leaving out the launch register; the three slowest are the candidates, so that the round can take the next where
+# the slowest has no faster cell (59 endpoints of the base revision's round of 3e92474 were left so).
+set setup_paths {}
 foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
   set endpoint [get_full_name [$path_end pin]]
   set slack [format %.1f [expr {[$path_end slack] * 1e12}]]
@@ -98,12 +98,66 @@ foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_cou
   }
   set slowest {}
   foreach entry [lrange [lsort -real -decreasing -index 0 $delays] 0 2] {
-    lappend slowest {*}[lrange $entry 1 2]
+    lappend slowest [lrange $entry 1 2]
   }
-  if {![llength $slowest]} { set slowest none }
-  puts $out "setup $endpoint $slack $slowest"
+  lappend setup_paths [list $endpoint $slack $slowest]
+}
+
+# resizes tried on the extraction
+# A faster cell can slow its own path, since its larger input loads the cell before it: in the final drop's second
+# round of 9617b81, place24903 taken from BUFx6f to BUFx8 moved u_unpack.frag_data[26] from -3.6 ps to -21.4 ps, and
+# in the base revision's first round a larger head-row buffer moved u_ingress.head_valid into position_match0_q
+# from -32.8 ps to -59.8 ps. So each candidate is resized here, on this session's extraction, timed and put back.
+# It stays a candidate only if the total negative slack rises and the worst slack does not fall; the candidates of
+# a path are listed by that rise, largest first, and a path with none is listed without cells. The worst paths'
+# cells are tried first, at most trial_limit cells a session; the paths beyond keep their three slowest, untried.
+source $::env(QFM_ROOT)/flow/eco_cells.tcl
+set trial_limit 400
+set trials [dict create]
+set worst_before [sta::worst_slack -max]
+set total_before [sta::total_negative_slack -max]
+set tried 0
+set beyond 0
+set setup_misses 0
+set lines {}
+foreach entry [lsort -real -index 1 $setup_paths] {
+  lassign $entry endpoint slack slowest
+  set listed $slowest
+  if {$tried + [llength $slowest] <= $trial_limit} {
+    set gains {}
+    foreach candidate $slowest {
+      lassign $candidate inst master
+      if {![dict exists $trials $inst]} {
+        set faster [faster_cell $master]
+        set gain ""
+        if {$faster ne ""} {
+          set cell [get_cells $inst]
+          replace_cell $cell [lindex [get_lib_cells */$faster] 0]
+          set worst_after [sta::worst_slack -max]
+          set total_after [sta::total_negative_slack -max]
+          replace_cell $cell [lindex [get_lib_cells */$master] 0]
+          if {$worst_after >= $worst_before && $total_after > $total_before} { set gain [expr {$total_after - $total_before}] }
+        }
+        dict set trials $inst $gain
+        incr tried
+      }
+      set gain [dict get $trials $inst]
+      if {$gain ne ""} { lappend gains [list $gain $inst $master] }
+    }
+    set listed [lmap gain [lsort -real -decreasing -index 0 $gains] { lrange $gain 1 2 }]
+  } else {
+    incr beyond
+  }
+  set cells [concat {*}$listed]
+  if {![llength $cells]} { set cells none }
+  puts $out "setup $endpoint $slack $cells"
   incr setup_misses
 }
+if {abs([sta::worst_slack -max] - $worst_before) > 0.01 || abs([sta::total_negative_slack -max] - $total_before) > 0.01} {
+  fail "setup after the tried resizes differs from before them"
+}
+set gaining [llength [lsearch -all -not -exact [dict values $trials] {}]]
+puts "eco_timing: $database $mode $eco_corner: $tried resizes tried, $gaining raise the total negative slack, $beyond paths beyond the trial limit"
 
 # slew over the limit, with the driver of each pin's net
 set slew_misses 0

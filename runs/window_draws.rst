@@ -143,6 +143,17 @@ The own scripts on the final database, in the same session: ``make clock-report 
 
 ``make views NUM_CORES=4`` then built the base revision's hand-off views from the final database, each corner and mode in a session of its own, and ``make check-views`` passes: the written constraints give a source latency to ``clk`` alone (one latency line and one generated clock in ``qfm_func.sdc``). An OpenSTA session with the view netlist, the slow SPEF and ``qfm_func.sdc`` on the SS libraries, not kept in the repository, traced ``axi_clk`` from ``clk`` through ``u_clock_gen.divider_q`` to the mux output at 253.5 ps and to ``u_ctrl.bvalid_q`` at 300.3 ps. The timing models have arcs from ``clk`` on ``axi_arready``, ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_rvalid``, ``axi_bresp[1]`` and ``axi_rresp[1]`` (clock to output) and on ``axi_rst_n`` (setup), and none on the other AXI ports; ``warp_valid``'s clock-to-output starts at 507.8 ps in the slow model and 349.0 ps in the fast one. The layout picture ``runs/final_base.png`` comes from ``make final-image`` on the same database.
 
+The base revision's tree and long wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read after sign-off on the same final database (``6_final.odb`` with ``6_final.spef``, SS, mode ``func``): ``make clock-report CLOCK_STAGE=6_final CLOCK_DETAIL=1``, and OpenSTA and odb sessions not kept in the repository.
+
+- By branch, the pack's gated branch (``u_pack.pack_clk``, 1,048 sinks) arrives at 329.4 to 426.5 ps (mean 355.3 ps), the crossed-entry branch (``u_pack.cross_clk``, 928 sinks) at 271.5 to 362.4 ps, the registers on the free tree (3,713) at 285.3 to 369.8 ps, and the 32 key branches at means of 321.8 to 343.2 ps. Of the 740 leaf nets, 530 have their latest sink between 300 and 340 ps, 124 between 350 and 380 ps, and four above 380 ps, all four in the pack branch. Both ends of the skew therefore lie in the pack's two branches.
+- The latest sink (``u_pack.pack_scatter[29]``) has a late arrival of 426.5 ps, which is the clock report's figure; its early arrival, which a setup check uses at the capturing end, is 366.3 ps. On the late path the clock reaches the root wire buffer at 62.4 ps, the gate's tree root (``clkbuf_0_clk``) at 121.2 ps and the pack's gate output at 191.2 ps, and two of the five buffer levels below the gate take 57.8 ps and 88.7 ps with their input wires (45.0 ps of wire and 150.6 ps of slew into ``clkbuf_leaf_58_u_pack.pack_clk`` on the early path).
+- 16 clock nets reach a load more than 60 um from their driver, and 7 more than 80 um: ``clknet_2_2_0_clk_regs`` (108.7 um), ``clknet_1_0__leaf_clk`` (106.9 um), ``clock_feed_33_net`` (101.6 um) and the root wire buffer's net (96.4 um) are the longest. The 40 um buffer distance of the tree stage does not bound the levels above the leaves.
+- The 35 register clock pins over the TT slew limit are sequence bits of the keys 4, 7, 15, 31, 12 and 23 and tag bits of key 6; the leaf nets that drive them span 45.1 to 91.5 um (half perimeter of their pins), and the sequence bits among them stand in one band at y = 86 to 89 um.
+- On the worst data path, the two long nets behind ``place16438`` (14 loads) and ``place13915`` (15 loads) are 126.5 um and 127.8 um long, with 95.4 um and 43.9 um of it on M2 and M3. The SPEF gives them 5.77 kOhm and 5.93 kOhm of summed segment resistance and 23.9 fF and 27.7 fF of wire capacitance, about 240 Ohm per fF, the ratio of M2 and M3 (M4 and M5 have about 110). Their global-route guides lie on M2 and M3 as well (134 of 171 um and 82 of 144 um), so these two nets did not move to lower layers in detailed routing. Their resistance at global route was not read: an OpenSTA session on ``5_1_grt.odb`` with the saved guides read back gave them no wire capacitance, so it did not rebuild the global routes.
+
 Final drop to sign-off
 ~~~~~~~~~~~~~~~~~~~~~~
 
