@@ -5,7 +5,7 @@ export ECO_MAX_CELLS ?= 200
 export ECO_WORST ?= 0
 # misses whose pin lies in this box (x1 y1 x2 y2, um) are listed as left, for example at a router hot spot
 export ECO_AVOID ?=
-export ECO_KINDS ?= hold slew setup
+export ECO_KINDS ?= hold slew setup clock
 # Ending at pass 3, the router took the round on the routed base revision of 33c16b0 from 598 markers after pass 0 to 58,
 # 3 of them on nets that the round routed again. Passes after the first cost a few minutes each.
 export ECO_ROUTE_ITERATIONS ?= 8

@@ -41,7 +41,7 @@ foreach value [list $margin $setup_margin $max_cells $worst] {
   if {![string is double -strict $value]} { fail "setting '$value' does not parse" }
 }
 foreach kind $kinds {
-  if {$kind ni {hold slew setup}} { fail "ECO_KINDS takes hold, slew and setup, not '$kind'" }
+  if {$kind ni {hold slew setup clock}} { fail "ECO_KINDS takes hold, slew, setup and clock, not '$kind'" }
 }
 if {[llength $avoid] ni {0 4} || ($avoid ne "" && ![string is list $avoid])} { fail "ECO_AVOID '$avoid' is not x1 y1 x2 y2" }
 set block [ord::get_db_block]
@@ -62,6 +62,7 @@ set hold_setup [dict create]
 set setup_misses [dict create]
 set slew_misses [dict create]
 set slew_pins [dict create]
+set clock_pins [dict create]
 proc keep_lower {name key value} {
   upvar 1 $name table
   if {![dict exists $table $key] || $value < [lindex [dict get $table $key] 0]} { return 1 }
@@ -95,6 +96,11 @@ foreach mode {func shift} {
         if {[keep_lower slew_misses $inst $over]} { dict set slew_misses $inst [list $over $name $master $slew $limit $mode $corner] }
         if {$inst ne "none" && (![dict exists $slew_pins $inst] || $name ni [dict get $slew_pins $inst])} {
           dict lappend slew_pins $inst $name
+        }
+      } elseif {$kind eq "clock" && $fields == 5} {
+        lassign $line - name slew inst master
+        if {![dict exists $clock_pins $inst $name] || $slew > [dict get $clock_pins $inst $name]} {
+          dict set clock_pins $inst $name $slew
         }
       } else {
         fail "unparsed line '$line' in $file"
@@ -296,6 +302,55 @@ foreach {kind table} [list slew $slew_misses setup $setup_misses] {
   }
 }
 
+# clock slew picks
+# A tree buffer whose register clock pins over the clock slew target lie more than far_distance from it is moved
+# to the centre of its register loads, with the tree builder's dummy loads (clkload*) on its net. In the final
+# drop of 9617b81, clkbuf_4_12_0_u_unpack.skid_clk stood at (146.8, 3.5) um, beside its dummy load, and its six
+# registers 72 um west of it saw 114.2 ps of clock slew at TT. A centre on a macro leaves the buffer where it is,
+# since legalization would put it in the nearest free rows, which can be as far.
+set macros {}
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} continue
+  set box [$inst getBBox]
+  lappend macros [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]
+}
+proc on_macro {location} {
+  lassign $location x y
+  foreach box $::macros {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 1 }
+  }
+  return 0
+}
+set clock_moves {}
+dict for {inst pins} $clock_pins {
+  set worst_slew [tcl::mathfunc::max {*}[dict values $pins]]
+  set reason [format "clock slew %.1f ps at SS on %d register clock pins, %s first" $worst_slew [dict size $pins] [lindex [dict keys $pins] 0]]
+  if {"clock" ni $kinds} { lappend left [list $inst $reason "clock not in ECO_KINDS"]; continue }
+  set driver [sta::sta_to_db_inst [get_cells $inst]]
+  if {![string match clkbuf_* [$driver getName]]} { lappend left [list $inst $reason "the driver is not a tree buffer"]; continue }
+  set names [dict keys $pins]
+  set xs [lmap name $names { lindex [pin_location $name] 0 }]
+  set ys [lmap name $names { lindex [pin_location $name] 1 }]
+  lassign [inst_location $inst] driver_x driver_y
+  set distance [expr {abs([tcl::mathop::+ {*}$xs] / [llength $xs] - $driver_x) + abs([tcl::mathop::+ {*}$ys] / [llength $ys] - $driver_y)}]
+  if {$distance <= $far_distance} { lappend left [list $inst $reason [format "pins %.0f um from the driver" $distance]]; continue }
+  set xs {}
+  set ys {}
+  set dummies {}
+  foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+    set load [$iterm getInst]
+    if {[string match clkload* [$load getName]]} { lappend dummies $load; continue }
+    set box [$load getBBox]
+    lappend xs [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    lappend ys [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  if {[on_macro $location]} { lappend left [list $inst $reason "the centre of its loads lies on a macro"]; continue }
+  lappend clock_moves [list $driver $dummies $location [format "%s, %.0f um from the driver" $reason $distance]]
+}
+
 foreach entry $chains {
   lassign $entry name hold need setup chain
   puts "eco: plan [llength $chain] delay cells ([join $chain {, }]) ahead of $name, hold $hold ps"
@@ -306,11 +361,15 @@ dict for {inst entry} $resizes {
 foreach entry $repeaters {
   puts "eco: plan a $repeater_cell at [lindex $entry 2] for [lindex $entry 3]"
 }
+foreach entry $clock_moves {
+  lassign $entry driver dummies location reason
+  puts [format "eco: plan %s and %d dummy loads moved to (%.1f, %.1f) um, %s" [$driver getName] [llength $dummies] {*}$location $reason]
+}
 
 # size of the round
-set cells [expr {$hold_cells + [dict size $resizes] + [llength $repeaters]}]
+set cells [expr {$hold_cells + [dict size $resizes] + [llength $repeaters] + [llength $clock_moves]}]
 puts "eco: [llength $chains] hold endpoints take $hold_cells delay cells, [dict size $resizes] cells are resized,\
-  [llength $repeaters] nets take a repeater, [llength $left] misses are left"
+  [llength $repeaters] nets take a repeater, [llength $clock_moves] tree buffers are moved, [llength $left] misses are left"
 if {$cells > $max_cells} {
   fail "the round needs $cells cells, over ECO_MAX_CELLS ($max_cells): [llength $hold_order] hold endpoints,\
     [dict size $slew_misses] drivers over the slew limit and [dict size $setup_misses] setup endpoints miss. A round\
@@ -405,10 +464,22 @@ foreach entry $repeaters {
   incr repeater_index
 }
 
-# the new and resized cells alone are legalized
+set moved [dict create]
+foreach entry $clock_moves {
+  lassign $entry driver dummies location reason
+  foreach inst [concat [list $driver] $dummies] {
+    set master [$inst getMaster]
+    $inst setLocation [ord::microns_to_dbu [expr {[lindex $location 0] - [ord::dbu_to_microns [$master getWidth]] / 2.0}]] \
+      [ord::microns_to_dbu [expr {[lindex $location 1] - [ord::dbu_to_microns [$master getHeight]] / 2.0}]]
+    $inst setPlacementStatus PLACED
+    dict set moved [$inst getName] 1
+  }
+}
+
+# the new, resized and moved cells alone are legalized
 set locked {}
 foreach inst [$block getInsts] {
-  if {![dict exists $cells_before [$inst getName]] || [dict exists $resizes [$inst getName]]} continue
+  if {![dict exists $cells_before [$inst getName]] || [dict exists $resizes [$inst getName]] || [dict exists $moved [$inst getName]]} continue
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
@@ -501,8 +572,8 @@ foreach line [split [read $source] \n] {
 close $source
 
 # record
-lappend record "" [format "changes: %d cells added on %d endpoints, %d repeaters, %d resized" $hold_cells [llength $chains] \
-  [llength $repeaters] [dict size $resizes]] ""
+lappend record "" [format "changes: %d cells added on %d endpoints, %d repeaters, %d resized, %d tree buffers moved" $hold_cells \
+  [llength $chains] [llength $repeaters] [dict size $resizes] [llength $clock_moves]] ""
 lappend record [format "%-16s %-22s %-20s %-52s %s" cell master location "net and load pin" reason]
 foreach entry $added {
   lassign $entry buffer_name net_name cell pin reason
@@ -513,6 +584,11 @@ foreach entry $added {
 dict for {inst entry} $resizes {
   lassign $entry master stronger reason
   lappend record [format "%-16s %-22s %-20s %-52s %s" $inst "$master to $stronger" "" "" $reason]
+}
+foreach entry $clock_moves {
+  lassign $entry driver dummies location reason
+  set placed [lmap value [$driver getLocation] { format %.2f [ord::dbu_to_microns $value] }]
+  lappend record [format "%-16s %-22s %-20s %-52s %s" [$driver getName] "moved, [llength $dummies] dummy loads" $placed "" $reason]
 }
 lappend record "" "left:"
 foreach entry $left {

@@ -180,6 +180,26 @@ close $report
 if {$slew_misses != [sta::max_slew_violation_count]} {
   fail "read $slew_misses slew misses from the report, the timer counts [sta::max_slew_violation_count]"
 }
+
+# register clock pins over the clock slew target, with the driver of each pin's net, slow sessions only
+# Sign-off limits the clock slew at register clock pins to 60 ps at TT. The wire sets it, so SS reads within 2 ps
+# of TT (final drop of 9617b81: u_unpack.skid_data_q[38] at 116.0 ps at SS and 114.2 ps at TT), and these sessions
+# list the pins over 50 ps.
+set clock_slew_target 50.0
+set clock_misses 0
+if {$eco_corner eq "slow"} {
+  foreach pin [all_registers -clock_pins] {
+    if {[[sta::sta_to_db_inst [get_cells -of_objects $pin]] isBlock]} continue
+    set vertex [lindex [$pin vertices] 0]
+    set slew [sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]]
+    if {$slew <= $clock_slew_target} continue
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] != 1} { fail "clock pin [get_full_name $pin] has [llength $drivers] drivers" }
+    set cell [get_cells -of_objects $drivers]
+    puts $out "clock [get_full_name $pin] [format %.1f $slew] [get_full_name $cell] [get_property $cell ref_name]"
+    incr clock_misses
+  }
+}
 close $out
 
 # summary line for the record
@@ -192,4 +212,4 @@ set summary [open $eco_dir/${database}_${mode}_${eco_corner}_summary.txt w]
 puts $summary "$mode $eco_corner [lindex $figures 0] [lindex $figures 1] $setup_misses [lindex $figures 2] [lindex $figures 3] $hold_misses $slew_misses"
 close $summary
 puts "eco_timing: $database $mode $eco_corner: [dict size $holds] endpoints below $margin ps of hold ($hold_misses below 0),\
-  $setup_misses below 0 of setup, $slew_misses pins over the slew limit"
+  $setup_misses below 0 of setup, $slew_misses pins over the slew limit, $clock_misses register clock pins over $clock_slew_target ps"
