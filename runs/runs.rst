@@ -100,11 +100,15 @@ final 16, place    9617b81     place     16.9       0.0         none yet  none y
 final 16, cts      9617b81     cts       33.1       0.0         -90.3     none yet   none yet    not read
 final 16, grt      9617b81     grt       45.3       0.0         -98.7     0          none yet    not read
 final 16, route    9617b81     route     -25.4      -0.16       -23.9     0          0           not read
+final 16, eco      9617b81     eco       -14.5      -0.03       met       0          0           not read
+final 16, eco2     9617b81     final     -21.4      -0.026      +0.2      0          0           14,054.3 (102,108 cells)
+final 17, eco      9617b81     eco       -10.1      -0.06       -33.6     0          0           not read
+final 17, eco2     9617b81     final     -7.0       -0.047      -0.013    0          0           14,054.9 (102,117 cells)
 =================  ==========  ========  =========  ==========  ========  =========  ==========  =========================
 
 The repairs and final 11 rows are the runs of the RTL of f522282 from fresh clones of 0d96f0b; repairs, eco 2 and eco2 are its base route's ECO rounds again with the ECO stage of 5f5bc16, and final 12 to 15 and base 7 are runs of the same RTL with later flows (*ECO rounds in sessions of their own, and the final drop's output registers*; final 13, the later clocking of gates, kept no figure). Their hold is the worse of SS and FF, in the flow's two-corner session at global route and in the ECO stage's one-corner sessions after routing (*Both revisions after the window, counter and reset repairs*).
 
-The skip rows are placements of the base revision (and of the final drop in skip 5 final) with earlier forms of the window's draw skip, each stopped after placement, and base 8 and final 16 are the layout runs of the RTL of 9617b81, with both repairs of the window and the control reset (*Window at draw changes, and AXI responses at a control reset*). Base 8 went on from its saved global route through route, both ECO rounds and sign-off (SIGNOFF OPEN, 25 checks pass), and final 16 through its route stage; their hold after routing is the worse of the ECO stage's one-corner sessions.
+The skip rows are placements of the base revision (and of the final drop in skip 5 final) with earlier forms of the window's draw skip, each stopped after placement, and base 8 and final 16 are the layout runs of the RTL of 9617b81, with both repairs of the window and the control reset (*Window at draw changes, and AXI responses at a control reset*). Base 8 went on from its saved global route through route, both ECO rounds and sign-off (SIGNOFF OPEN, 25 checks pass), and final 16 and final 17 through the final drop's route stage, both ECO rounds and sign-off; their hold after routing is the worse of the ECO stage's one-corner sessions. Final 16 and final 17 are the final drop's two ECO rounds and sign-off on that one route, with the rounds of 0bf62ec and then those of 9895464, which try each resize on the extraction and move tree buffers to their registers.
 
 The clock tree and global route row is the first run of those stages, on the third placement, before repair after global routing (hold at SS).
 

@@ -122,6 +122,12 @@ final drop   cts                  +33.1 ps          +5.1, -90.3      hold left t
 final drop   grt, before repair   -73.0 ps          -35.6, -101.3
 final drop   grt                  +45.3 ps          +13.3, -98.7     no overflow, 183 hold buffers, 3,601 s
 final drop   route                -25.4 ps          +8.6, -23.9      0 markers at pass 10, 5,852 s, 37.3 GB
+final drop   eco (0bf62ec)        -14.5 ps          met              48 cells, 0 markers
+final drop   eco2 (0bf62ec)       -21.4 ps          met              3 cells, 0 markers
+final drop   sign-off (0bf62ec)   -21.4 ps          +12.2, +0.2      SIGNOFF FAIL on a stale pending row
+final drop   eco (9895464)        -10.1 ps          -12.2, -33.6     73 cells (24 tree buffers moved), 0 markers
+final drop   eco2 (9895464)       -7.0 ps           +12.2, -0.0      18 cells (8 tree buffers moved), 0 markers
+final drop   sign-off (9895464)   -7.0 ps           +12.2, -0.013    SIGNOFF OPEN, 26 checks pass
 ===========  ===================  ================  ===============  ============================================
 
 ``scripts/compare_pins.sh`` on the two placed databases finds the 1,221 pins and the die equal. Synthesis gives 69,968 cells in the base revision and 88,381 in the final drop. The base revision's global route ended at -8.0 ps of setup on 5 endpoints (20.6 ps in all) with no overflow and 3,414 hold buffers. The hold it leaves is on paths between ``clk`` and ``axi_clk``, which global route leaves to the ECO rounds' one-corner sessions (worst at SS: ``scan_in[15]`` into ``u_ctrl.bvalid_q``, -24.1 ps). The final drop's global route ended at +45.3 ps of setup with no overflow and 183 hold buffers; its hold at FF (-98.7 ps, ``scan_in[15]`` into ``u_ctrl.flush_timeout_q[6]``) is also a ``clk``/``axi_clk`` crossing left to the ECO rounds. Its route waits for the base revision's, since the router needs about 32 GB at these sizes and the machine has 47 GB. The base revision's worst path before repair is the merge path from the ingress head row that has led every base run, with 156 ps on one ``OR4x2`` driving a long wire.
@@ -144,7 +150,7 @@ The own scripts on the final database, in the same session: ``make clock-report 
 ``make views NUM_CORES=4`` then built the base revision's hand-off views from the final database, each corner and mode in a session of its own, and ``make check-views`` passes: the written constraints give a source latency to ``clk`` alone (one latency line and one generated clock in ``qfm_func.sdc``). An OpenSTA session with the view netlist, the slow SPEF and ``qfm_func.sdc`` on the SS libraries, not kept in the repository, traced ``axi_clk`` from ``clk`` through ``u_clock_gen.divider_q`` to the mux output at 253.5 ps and to ``u_ctrl.bvalid_q`` at 300.3 ps. The timing models have arcs from ``clk`` on ``axi_arready``, ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_rvalid``, ``axi_bresp[1]`` and ``axi_rresp[1]`` (clock to output) and on ``axi_rst_n`` (setup), and none on the other AXI ports; ``warp_valid``'s clock-to-output starts at 507.8 ps in the slow model and 349.0 ps in the fast one. The layout picture ``runs/final_base.png`` comes from ``make final-image`` on the same database.
 
 The base revision's tree and long wires
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Read after sign-off on the same final database (``6_final.odb`` with ``6_final.spef``, SS, mode ``func``): ``make clock-report CLOCK_STAGE=6_final CLOCK_DETAIL=1``, and OpenSTA and odb sessions not kept in the repository.
 
@@ -159,4 +165,15 @@ Final drop to sign-off
 
 The final drop's route started at 13:37 UTC, while the base revision's final stage and sign-off ran beside it. The kernel's memory guard stopped the router 22 minutes in, at 30.1 GB, when the sign-off checks took the rest of the memory (the router had been marked as the process to stop first). It started again at 14:09 UTC with ``make signoff-rev REV=final NUM_CORES=8`` from the saved global route.
 
-The route stage reached 0 markers by itself at pass 10 (53,488 after pass 1) in 1 h 38 min, with a peak of 37.3 GB. Timed on its extraction, setup at SS was -25.4 ps on 27 of the endpoints (164.6 ps in all), against +45.3 ps at global route, so routing took 70.7 ps. The worst endpoints are the unpack's output registers (``u_unpack.frag_valid_q[1]`` at -25.4 ps, ``frag_data[26]`` and ``frag_data[90]`` at -18.0 ps and -17.9 ps), behind chains of placement buffers. Hold missed at FF on 24 endpoints in the functional mode and 39 in shift (worst -23.9 ps), and no pin was over the slew limit. The first ECO round planned 41 delay cells on 39 hold endpoints and 7 resized cells, leaving no miss in its plan, and was routing when this record was written; the second round, sign-off and views had not run.
+The route stage reached 0 markers by itself at pass 10 (53,488 after pass 1) in 1 h 38 min, with a peak of 37.3 GB. Timed on its extraction, setup at SS was -25.4 ps on 27 of the endpoints (164.6 ps in all), against +45.3 ps at global route, so routing took 70.7 ps. The worst endpoints are the unpack's output registers (``u_unpack.frag_valid_q[1]`` at -25.4 ps, ``frag_data[26]`` and ``frag_data[90]`` at -18.0 ps and -17.9 ps), behind chains of placement buffers. Hold missed at FF on 24 endpoints in the functional mode and 39 in shift (worst -23.9 ps), and no pin was over the slew limit. The first ECO round planned 41 delay cells on 39 hold endpoints and 7 resized cells, leaving no miss in its plan. Its router stopped on DRT-1231 in the first attempt (``u_pack.pack_scatter[617]`` and ``u_window.g_merge[16].g_way[1].tag_q[9]``, scan enable pins on nets the round had not touched), and the second attempt, with those two nets freed as well, routed 102 nets to 0 markers; the round had been started once before and was stopped with the session that started it. Hold was then met in every mode and corner and no pin was over the slew limit, with 4 setup endpoints at SS below 0 (worst ``u_unpack.frag_data[90]`` at -14.5 ps). The second round resized three buffers on those paths (``place24984`` BUFx4 to BUFx5, ``place22443`` BUFx3 to BUFx4, ``place24903`` BUFx6f to BUFx8) and routed 8 nets to 0 markers, but left 3 endpoints below 0, and ``u_unpack.frag_data[26]`` went from -3.6 ps to -21.4 ps behind the larger ``place24903``.
+
+``signoff run signoff/qfm_final.toml --record`` on that database: SIGNOFF FAIL, 25 checks pass. Electrical fails only because its pending row (4 data pins over the slew limit, from the final drop's run with the flow of 4ab24b5) has nothing under it any more: no pin is over the slew or capacitance limit at any corner (worst data slew 308.8 ps against 320). Slack is open at -21.4 ps at SS on 3 of 27,352 endpoints (26.1 ps in all; TT +137.5 ps, FF +181.8 ps; hold +12.2 ps at SS and +0.2 ps at FF), and clocks at a clock slew of 114.2 ps at TT on 28 of 13,111 register clock pins, worst ``u_unpack.skid_data_q[38]``. DRC (0), LVS, frozen pins and outline against the routed base revision of 9617b81, IR drop (VDD 2.05%, VSS 1.71%, estimates), power (110.0 mW, estimate), crossings, equivalence and the gate-level simulation pass. Own scripts: ``clk`` 407.9 ps of insertion and 106.8 ps of skew at SS (307.4 ps and 98.4 ps at FF), ``axi_clk`` 375.9 ps and 3.8 ps; 102,108 cells, 8.47% SLVT, 4.91% hold-buffer area (9,457 buffers, 689.8 um2); ``scripts/scan_flush.sh`` flushes all 16 chains over 999 shift cycles; ``make xcheck`` passes.
+
+The clock slew pins at TT are the unpack's skid registers (18 pins from 76.4 to 114.2 ps), two crossed-entry registers of the pack and eight key registers. The six worst hang on ``clkbuf_4_12_0_u_unpack.skid_clk``, which stood at (146.8, 3.5) um beside its dummy load, 72 um east of its registers. The ECO rounds were therefore changed in two ways and run again on this route (commits 1146250 and 9895464): each setup resize is tried on the extraction in the slow timing sessions and kept only where the total negative slack rises and the worst slack does not fall (the trial drops ``place24903`` to BUFx8 and ``place22443`` to BUFx4), and a tree buffer whose register clock pins over 50 ps at SS lie more than 30 um from it is moved to the centre of its register loads (24 buffers planned on the first round's database).
+
+Both rounds ran again from the same route in a new session of ``make signoff-rev REV=final NUM_CORES=8`` (the stages up to the route kept by their hashes). The first round planned the same 41 delay cells on 39 hold endpoints, 8 resized cells (the trial kept ``_085560_`` AND3x4 and ``_087912_`` OA211x2 in SLVT for the unpack's outputs in place of their buffers) and 24 moved tree buffers. Its router stopped on DRT-1231 at the same two scan enable pins, and the second attempt routed 148 nets to 0 markers. Then setup at SS was -10.1 ps on 12 endpoints (57.3 ps in all), hold -33.6 ps at FF on 8 endpoints and -12.2 ps at SS on 2, and 49 register clock pins were over 50 ps at SS (155 before). The four skid-register buffers were among those moved, and none of their pins is among the 49. But ``clkbuf_3_7_0_u_window.g_key[10].key_clk``, moved to the centre of its loads, left ``u_window.g_key[10].coverage_q[13]`` at 110.6 ps, and the sequence registers of key 22, whose buffer ``clkbuf_3_0_0_u_window.g_key[22].key_clk`` moved 32 um, missed setup by up to 7.0 ps (``sequence_q[3]`` was at -0.1 ps after the route stage). The second round added 9 delay cells on 7 hold endpoints, resized one cell, moved 8 more tree buffers and routed 20 nets to 0 markers: setup -7.0 ps on 11 endpoints at SS (47.0 ps in all, all of them sequence registers of key 22, for which the first round's trial had found no gaining resize), hold met at SS and below 0 by less than 0.05 ps at FF on one endpoint, and still 49 register clock pins over 50 ps at SS (19 over 58 ps, worst ``g_key[10].coverage_q[13]`` at 110.9 ps). A driver moved to the centre of all its loads helps where its registers form one group away from it, as at the skid registers, and not where one register stands apart from the rest; such a pin needs a buffer of its own.
+
+``signoff run signoff/qfm_final.toml --record`` on the second round's database, first at 9895464: SIGNOFF FAIL on the stale electrical row alone, as before. Again at 217dd01, whose pending rows give this run's figures: SIGNOFF OPEN, 26 checks pass, slack and clocks open under their rows, lock, antenna, rebuilt, levels, faults and record not applicable. Setup at SS is -7.0 ps on 11 of 27,352 endpoints (47.0 ps in all; worst ``u_clock_gen.ctl_rst_core_n`` into ``u_window.g_key[22].sequence_q[7]``), +137.0 ps at TT and +182.2 ps at FF, and met in shift. Hold is +12.2 ps at SS, +7.5 ps at TT and -0.013 ps at FF on one endpoint in both modes (``u_window.g_key[6].sequence_q[2]`` into the scan input of ``u_window.g_key[26].sequence_q[4]``). Clock slew at TT is 106.7 ps on 11 of 13,111 register clock pins (worst ``u_window.g_key[10].coverage_q[13]``); port skew passes (``clk`` 43.6 ps at SS, limit 50). No data pin is over the slew or capacitance limit (worst slew 308.8 ps). DRC (0), LVS, the frozen pins and outline against the base revision's routed database of 9617b81, IR drop (VDD 2.05%, 14.3 mV; VSS 1.71%, 12.0 mV), power (110.0 mW; both estimates), crossings, equivalence, the gate-level simulation, and the bench, coverage and mutant checks pass.
+
+The own scripts on the same database: ``make clock-report CLOCK_STAGE=6_final`` gives ``clk`` 407.8 ps of insertion and 106.8 ps of skew at SS (307.4 ps and 98.4 ps at FF), the latest sink ``u_window.g_key[19].sequence_q[12]``, and ``axi_clk`` 375.9 ps and 3.8 ps (233.3 ps and 3.8 ps at FF); ``make cell-mix`` gives 102,117 cells (14,054.9 um2), 8.47% SLVT and 4.91% hold-buffer area (9,466 buffers, 690.4 um2); ``scripts/scan_flush.sh`` flushes all 16 chains over 999 shift cycles; ``make xcheck`` passes. ``make views NUM_CORES=4`` built the final drop's views from this database, each corner and mode in a session of its own, and ``make check-views`` passes (one latency line and one generated clock in ``qfm_func.sdc``). ``make final-image REV=final`` wrote ``runs/final_drop.png``, and ``make compare-pins PIN_STAGE=6_final`` in the same clone, with the base revision's build linked in, finds the 1,221 pins and the die outline of the two routed databases of 9617b81 equal.
+
