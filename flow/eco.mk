@@ -5,7 +5,7 @@ export ECO_MAX_CELLS ?= 200
 export ECO_WORST ?= 0
 # misses whose pin lies in this box (x1 y1 x2 y2, um) are listed as left, for example at a router hot spot
 export ECO_AVOID ?=
-export ECO_KINDS ?= hold slew setup
+export ECO_KINDS ?= hold slew setup clock
 # Ending at pass 3, the router took the round on the routed base revision of 33c16b0 from 598 markers after pass 0 to 58,
 # 3 of them on nets that the round routed again. Passes after the first cost a few minutes each.
 export ECO_ROUTE_ITERATIONS ?= 8
@@ -14,7 +14,7 @@ export HOLD_SLACK_MARGIN ?= $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' f
 export SETUP_SLACK_MARGIN ?= $(shell sed -n 's/^export SETUP_SLACK_MARGIN = //p' flow/cts.mk)
 export QFM_ECO_DIR = $(WORK)/eco
 
-ECO_INPUTS = flow/eco.mk flow/eco.tcl flow/eco_timing.tcl flow/eco_record.tcl flow/constraints/qfm_func.sdc flow/constraints/qfm_shift.sdc \
+ECO_INPUTS = flow/eco.mk flow/eco.tcl flow/eco_cells.tcl flow/eco_timing.tcl flow/eco_record.tcl flow/constraints/qfm_func.sdc flow/constraints/qfm_shift.sdc \
 	$(STAMPS)/eco_settings.txt
 ECO_RESULTS = 5_4_eco.odb 5_4_eco.sdc
 
