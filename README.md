@@ -101,7 +101,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs the bench, coverage and mutants on the RTL of both revisions, the four-state reset simulation, the proofs of the mechanisms behind the surviving mutants, the flow of the base revision through placement, the floorplan and scan check, `signoff run --early` on the placed database, and the scan flush simulation through every chain. `.ci/run` on a clean clone of b86ef59, whose RTL, bench, flow and checks are those of this commit, with an empty home folder and no other environment than `PATH` and `FLOW_HOME`, and 5 threads (`QFM_CI_CORES=5`) beside a layout job of 8 threads, ended with exit code 0 after 26 min.
+It runs the bench, coverage and mutants on the RTL of both revisions, the four-state reset simulation, the proofs of the mechanisms behind the surviving mutants, the flow of the base revision through placement, the floorplan and scan check, `signoff run --early` on the placed database, and the scan flush simulation through every chain. `.ci/run` on a clean clone of f97f7aa, whose RTL, bench, flow and checks are those of this commit, with an empty home folder and no other environment than `PATH` and `FLOW_HOME`, and 8 threads (`QFM_CI_CORES=8`) beside a layout job of 6 threads, ended with exit code 0 after 22 min.
 
 | Target | What it does |
 |---|---|
