@@ -177,3 +177,7 @@ Both rounds ran again from the same route in a new session of ``make signoff-rev
 
 The own scripts on the same database: ``make clock-report CLOCK_STAGE=6_final`` gives ``clk`` 407.8 ps of insertion and 106.8 ps of skew at SS (307.4 ps and 98.4 ps at FF), the latest sink ``u_window.g_key[19].sequence_q[12]``, and ``axi_clk`` 375.9 ps and 3.8 ps (233.3 ps and 3.8 ps at FF); ``make cell-mix`` gives 102,117 cells (14,054.9 um2), 8.47% SLVT and 4.91% hold-buffer area (9,466 buffers, 690.4 um2); ``scripts/scan_flush.sh`` flushes all 16 chains over 999 shift cycles; ``make xcheck`` passes. ``make views NUM_CORES=4`` built the final drop's views from this database, each corner and mode in a session of its own, and ``make check-views`` passes (one latency line and one generated clock in ``qfm_func.sdc``). ``make final-image REV=final`` wrote ``runs/final_drop.png``, and ``make compare-pins PIN_STAGE=6_final`` in the same clone, with the base revision's build linked in, finds the 1,221 pins and the die outline of the two routed databases of 9617b81 equal.
 
+Base revision with the ECO rounds of 9895464
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base revision's two ECO rounds ran again from its saved route in its clone, checked out at f97f7aa (``make signoff-rev REV=base NUM_CORES=6``, the stages up to the route kept by their hashes), from 22:11 UTC. The first round planned 16 delay cells on 16 hold endpoints, 67 resized cells, 3 repeaters and 7 moved tree buffers (all on key branches), left 1,031 misses and routed 282 nets to 0 markers. After it, setup at SS was -67.6 ps on 1,317 endpoints (16.29 ns in all), against -45.4 ps on 1,708 endpoints (25.63 ns) after the route stage: the total fell by a third, but the worst endpoint is now ``u_window.position_match0_q[20]`` at -67.6 ps, which was not traced. Hold was -42.1 ps at FF on 16 endpoints and -13.3 ps at SS on one, and the register clock pins over 58 ps at SS went from 38 to 14. The second round (20 delay cells, 35 resized cells, 3 moved tree buffers, 148 nets routed to 0 markers), its timing sessions and the sign-off were still running when this record was written, and none of their figures is recorded here.

@@ -22,7 +22,7 @@ The final drop's ECO rounds ran twice on that route. With the rounds of 0bf62ec 
 
 Commit f522282 changes the RTL of both revisions in three places: a fire waits one cycle for a close that its snapshot does not show, `WARPS_ISSUED` drops an event at the second `clk` edge of a `COUNTER_CLEAR` like the other counters, and every handshake output is gated by registers, with each transfer decided from the gated output. The views now give only `clk` a source latency. The bench runs `merge_stream`, `counter_clear_edges`, `core_reset_edge` and `ctl_reset_edge` fail on the RTL before and pass after (specification, Verification), and `make function`, `make bench-internal`, `make xcheck` and `make mutant-proofs` pass on it.
 
-Routing took 37.4 ps of setup from global route in the base run of 9617b81, against 88.8 ps in that of f522282, 72 ps in that of e028047 and 76 ps with the flow of 4ab24b5. The base run of f522282 ended its ECO rounds at -29.2 ps on 203 endpoints ([ECO rounds in sessions of their own, and the final drop's output registers](runs/eco_sessions_f522282.rst)), and the run of bdd0d0f still has the base revision's best setup (-5.7 ps on 6 endpoints, [Clean-checkout run of commit bdd0d0f](runs/closure_bdd0d0f.rst)). The base revision's ECO rounds of 9617b81 ran before 1146250: they sized the slowest cell of each failing path without timing the design, and the first round's larger head-row buffer took the worst path from -32.8 ps to -59.8 ps. On the base revision's route the resize trial of 1146250 keeps 148 of the 195 resizes it tries and finds none that gains on 1,026 of the 1,708 failing paths; the base revision's rounds have not run again with it.
+Routing took 37.4 ps of setup from global route in the base run of 9617b81, against 88.8 ps in that of f522282, 72 ps in that of e028047 and 76 ps with the flow of 4ab24b5. The base run of f522282 ended its ECO rounds at -29.2 ps on 203 endpoints ([ECO rounds in sessions of their own, and the final drop's output registers](runs/eco_sessions_f522282.rst)), and the run of bdd0d0f still has the base revision's best setup (-5.7 ps on 6 endpoints, [Clean-checkout run of commit bdd0d0f](runs/closure_bdd0d0f.rst)). The base revision's ECO rounds of 9617b81 ran before 1146250: they sized the slowest cell of each failing path without timing the design, and the first round's larger head-row buffer took the worst path from -32.8 ps to -59.8 ps. On the base revision's route the resize trial of 1146250 keeps 148 of the 195 resizes it tries and finds none that gains on 1,026 of the 1,708 failing paths. The base revision's rounds were started again with the flow of f97f7aa: after the first, setup at SS was -67.6 ps on 1,317 endpoints (16.3 ns in all, against 25.6 ns after the route stage), the worst on `u_window.position_match0_q[20]`; the second round and sign-off were running at this commit and are not recorded ([Window at draw changes, and AXI responses at a control reset](runs/window_draws.rst)).
 
 The unpack's five output registers are fixed at the middle of the fragment pins since 391f1c5; before that the placer drew them about 200 um from the pins, and the final drop of f522282 ended global route at -82.6 ps on `frag_ready` into the clock gate of the unpack's skid buffer ([ECO rounds in sessions of their own, and the final drop's output registers](runs/eco_sessions_f522282.rst)).
 
@@ -83,7 +83,7 @@ Open:
 - The final drop of 9617b81 is not signed off ([Window at draw changes, and AXI responses at a control reset](runs/window_draws.rst)): setup -7.0 ps at SS on 11 sequence registers of window key 22, whose tree buffer the first ECO round moved 32 um (their worst was -0.1 ps after the route stage), and hold -0.013 ps at FF on one scan input; clock slew 106.7 ps at TT on 11 register clock pins, the worst (`u_window.g_key[10].coverage_q[13]`, 50.5 ps at SS before the rounds) left apart from the other registers of a buffer that the first round moved to the centre of its loads. A pin like that needs a buffer of its own, which the rounds do not add. So the repairs of the window, the counter clear, the registered gates, the views' `axi_clk` latency and the control reset have routed layouts in both revisions but no SIGNOFF PASS.
 - The draw skip counts a head advance of its own cycle only when a register of the cycle before makes it certain (`head_free_q`, read as `advance_sure`). Every run of `make bench-internal`, which now also runs each design and extra bench run of the revision (22 runs), fails in a cycle where that register is high and the head does not advance; all 22 pass on 9617b81 in both revisions, and two RTL copies with one term of the register taken out fail (tests/cases/, [Window at draw changes, and AXI responses at a control reset](runs/window_draws.rst)). The same runs fail where the pressure close differs from its span limit (`WINDOW_DEPTH` - 10), which a copy with the close one slot earlier fails. Both are checks of the runs made, not proofs, and no run checks which entries the close reaches.
 - The draw skip's span limits in `qfm_window` (24, 16, 31 and 23) are written as numbers for a window of 32 entries, the depth of both revisions, not from `WINDOW_DEPTH`, so the RTL built with another depth would skip on wrong limits. No run builds another depth.
-- The base revision of 9617b81 is not signed off ([Window at draw changes, and AXI responses at a control reset](runs/window_draws.rst)): setup -57.3 ps at SS on 1,088 of 22,222 endpoints (11.1 ns in all), all in the window, worst `u_ingress.head_valid` into `u_window.position_match0_q[20]`; 177 of the misses lie behind `OR5x2`, `AND5x2` and `OR3x4` or `OA21x2` cells in SLVT that have no faster twin, on the key write enable and the head row's match paths. Clock slew is 103.8 ps at TT on 35 register clock pins (limit 60). Global route ended at -8.0 ps; the ECO rounds cannot recover a miss of this spread, and the first made it worse (-45.4 ps to -59.8 ps). They ran before 1146250 and 9895464 and have not run again with the resize trial and the tree buffer moves. The worst path's clock skew is adverse by 63.6 ps after the reconvergence credit (launching leaf at 354.0 ps, capture at 271.6 ps), more than its miss, so the tree's 155.0 ps of skew is the larger cause. The run of bdd0d0f keeps the base revision's best setup (-5.7 ps).
+- The base revision of 9617b81 is not signed off ([Window at draw changes, and AXI responses at a control reset](runs/window_draws.rst)): setup -57.3 ps at SS on 1,088 of 22,222 endpoints (11.1 ns in all), all in the window, worst `u_ingress.head_valid` into `u_window.position_match0_q[20]`; 177 of the misses lie behind `OR5x2`, `AND5x2` and `OR3x4` or `OA21x2` cells in SLVT that have no faster twin, on the key write enable and the head row's match paths. Clock slew is 103.8 ps at TT on 35 register clock pins (limit 60). Global route ended at -8.0 ps; the ECO rounds cannot recover a miss of this spread, and the first made it worse (-45.4 ps to -59.8 ps). They ran before 1146250 and 9895464; run again with the resize trial and the tree buffer moves, the first round ended at -67.6 ps on 1,317 endpoints, and the second round and sign-off were not finished at this commit. The worst path's clock skew is adverse by 63.6 ps after the reconvergence credit (launching leaf at 354.0 ps, capture at 271.6 ps), more than its miss, so the tree's 155.0 ps of skew is the larger cause. The run of bdd0d0f keeps the base revision's best setup (-5.7 ps).
 - The tree stage's and global route's hold repair time the paths between `clk` and `axi_clk` with both corners loaded, which gives `axi_clk` the slow corner's divider latency at the fast corner too, so global route leaves those paths to the ECO rounds. In the base run of 9617b81 global route still added 3,414 hold buffers and left the crossings at -24.1 ps (SS); the first ECO round met them with 16 delay cells.
 - The hand-off views of both revisions come from their routed databases of 9617b81 ([Window at draw changes, and AXI responses at a control reset](runs/window_draws.rst)), and `make check-views` passes on both: the written constraints give a source latency to `clk` alone. On the base revision's views, timing the view netlist, SPEF and functional constraints in OpenSTA at SS brings `axi_clk` through the divider to the mux output at 253.5 ps and to `u_ctrl.bvalid_q` at 300.3 ps. The timing models have arcs from `clk` on the eight AXI outputs that the `clk`-domain gates drive (the ready and valid flags and the response codes' upper bits) and none on the ports timed by `axi_clk` alone, so the AXI port's timing comes from the netlist, SPEF and constraints, not from the models. The fast model's clock-to-output is that of the fast corner (`warp_valid` 349 ps against 508 ps at SS), since each corner is written in a session of its own.
 - Clock insertion delay and skew in both revisions (own clock report at SS: 426.5 ps and 155.0 ps on the base of 9617b81, 408.0 ps and 128.5 ps on that of f522282, 441.0 ps and 136.8 ps on that of e028047, 489.4 ps and 139.0 ps on that of 4ab24b5, 407.8 ps and 106.8 ps on the final drop of 9617b81, 425.3 ps and 96.6 ps on that of 4ab24b5). Five tree designs have gone through global route or further, listed with their records under "Attempts by class" in [Base revision with BUFx16f tree buffers](runs/base_3e92474.rst); none reached 350 ps or 80 ps. The routed trees come out 22 to 43 ps later than their global-route estimates, and the free tree reaches its root through a 108 ps wire from the clock port's buffer.
